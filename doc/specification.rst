@@ -1,0 +1,525 @@
+Hazelnut-LDB specification
+==========================
+
+Hazelnut-LDB is the digital core of a dual-link LVDS to MIPI DSI display bridge.
+It takes oversampled words from two 7:1 LVDS receive front ends, recovers each
+lane's bits, aligns the words to the link clock pattern, merges the two links
+into one pixel stream, stores it in a three-line buffer and sends it to the
+D-PHY transmitter as DSI video packets over the PPI. It is built in IHP SG13G2
+as one flat block, ``hazelnut_ldb``, with nine two-port 512 x 32 SRAMs.
+
+Ports, registers and the packet formats that the block sees or produces are in
+the interface description (``doc/interface.rst``). This document gives the
+behaviour, the clocking, the floorplan and the derived sizes.
+
+Operating modes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - video
+     - links
+     - DSI
+     - clk_core
+   * - mode_a
+     - 1920 x 1080p60, 148.5 MHz pixel rate
+     - A and B, 74.25 MHz each
+     - four lanes at 960 Mbps, burst
+     - clk_pll, 120 MHz
+   * - mode_b
+     - 1280 x 720p60, 74.25 MHz pixel rate
+     - A only, B idle
+     - three lanes at 594 Mbps, non-burst, pixel-locked
+     - clk_la, 74.25 MHz
+   * - shift
+     - none
+     - none
+     - none
+     - clk_tst, 25 MHz
+
+The functional mode is chosen by ``mode_sel`` (0 for mode_a, 1 for mode_b).
+Scan shift is entered with ``test_mode`` and ``scan_en`` both high. In mode_a
+link A carries the even pixels of each line (0, 2, 4 and so on) and link B the
+odd pixels, so each link cycle brings one pixel pair. In mode_b link A carries
+every pixel.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period (ns)
+     - modes
+   * - clk_la
+     - west pin, link A front end
+     - 13.468
+     - mode_a, mode_b
+   * - clk_lb
+     - west pin, link B front end
+     - 13.468
+     - mode_a
+   * - clk_pll
+     - east pin, chip PLL
+     - 8.333
+     - all
+   * - clk_core
+     - glitch-free mux in the clock hub
+     - 8.333 (mode_a), 13.468 (mode_b)
+     - mode_a, mode_b
+   * - clk_tst
+     - south pin, test pad
+     - 40.0
+     - shift
+
+clk_la, clk_lb and clk_pll are asynchronous to each other. clk_core is a copy
+of clk_pll in mode_a and of clk_la in mode_b, so in mode_b the link A to core
+crossings are timed as one clock. Setup uncertainty is 3% of each period and
+hold uncertainty 0.05 ns. No high or low phase of clk_core may be shorter than
+4.0 ns.
+
+Clock hub
+~~~~~~~~~
+
+The clock hub (``ldb_clock_hub``) holds the glitch-free mux
+(``ldb_clock_switch``), the clock activity detectors, the mode control and one
+test clock mux for each tree root. Every root passes the same cells between its
+pin and its tree: the core root passes the switch's clock gate, its AND gate
+and its OR gate, and the other roots pass a matched copy of the same three
+cells with their other inputs tied to pass the clock. Each root then passes a
+test mux that selects clk_tst when ``test_mode`` is high. The trees are
+balanced from the hub to one latency, so that in mode_b the direct clk_la tree
+and the core tree, which is clk_la through the switch, arrive together, and in
+shift mode every tree sees clk_tst with the same delay.
+
+The switch has one enable chain for each source. Each chain is a rising-edge
+flop followed by a falling-edge flop on its own clock. The chain's input is the
+source's select ANDed with the inverse of the other chain's output, taken
+through a two-stage synchronizer on this chain's clock. The chain output drives
+the enable of an ``sg13g2_lgcp_1`` clock gate (behind ``ldb_clock_gate``) on
+its source. The two gated clocks are ORed into clk_core.
+
+The clk_la branch also passes an AND gate after its clock gate. The gate's
+other input is the clk_la chain's falling-edge flop. The clk_la dead flag
+clears both flops of the clk_la chain asynchronously, so a clk_la that stops
+while high is cut by the AND gate, and the clk_pll chain may then start. When
+clk_la starts again, the branch reopens only through its chain, on a falling
+edge of clk_la and only if clk_la is still selected, so no short pulse reaches
+clk_core. The high phase that the dead flag cuts short has already lasted at
+least four clk_pll cycles (33 ns).
+
+Clock activity detectors
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A toggle flop on each link clock is synchronized into clk_pll. A link clock is
+dead when its synchronized toggle has not changed for four clk_pll cycles; the
+flag clears on the first change. The toggle flops are reset by rst_core_n, not
+by the link resets, so a link reset alone never stops clk_core in mode_b.
+
+Mode switch
+~~~~~~~~~~~
+
+``mode_sel`` is synchronized into clk_pll by two stages. When the synchronized
+value differs from the current mode, the mode control raises ``core_hold``,
+which resets the core domain asynchronously, and changes the switch's select in
+the next clk_pll cycle. When the new source's enable chain is on (seen in the
+clk_pll domain), the mode is updated, and ``core_hold`` is released one clk_pll
+cycle later. The core leaves reset two clk_core cycles after that.
+
+A switch therefore starts within four clk_pll cycles of the pin change, and the
+first edge of the new clock reaches clk_core within 16 cycles of the slower
+clock (215 ns), or of clk_pll (133 ns) when clk_la has stopped. The frame in
+flight is lost, ``ppi_req`` drops with the core reset, and output restarts at
+the next frame start in the new mode. A switch to mode_b while clk_la is dead
+waits, with the core held, until clk_la runs.
+
+After rst_core_n the block runs in mode_a and switches to mode_b at once if
+``mode_sel`` is high.
+
+Resets
+------
+
+Each domain has its own asynchronous active-low reset, asserted at once and
+released by a two-stage synchronizer in its domain (``ldb_reset_sync``). In
+shift mode ``test_mode`` holds every synchronized reset inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - resets
+     - effect on the other domains
+   * - rst_la_n
+     - link A receiver, link A delay, deskew read side, merge, configuration
+       receiver, line buffer write side
+     - sts_lock[0] falls. The core sees the writer go away, finishes any line
+       packet it is sending, and sends no further line until the frame start
+       after link A is out of reset. A configuration write in flight is
+       either written once, if the core had already taken the request, or
+       dropped. It is never written twice and never with other data.
+   * - rst_lb_n
+     - link B receiver, deskew write side
+     - sts_lock[1] falls. In mode_a the odd pixels are replaced by zero and
+       sts_err[2] is set, until link B is locked again and a line start
+       realigns the two links.
+   * - rst_core_n
+     - line buffer read side, packetizer, register file, mode control, clock
+       switch, activity detectors and status
+     - All registers return to their defaults, ``ppi_req`` and
+       ``ppi_clk_req`` fall, and output restarts at the next frame start. A
+       configuration write whose request is still raised when the core leaves
+       reset is acknowledged without being written, so a write already made
+       before the reset is not repeated, and one not yet made is dropped.
+
+No port accepts a transfer while the logic behind it is in reset. The samples
+of a link in reset are ignored, and ``ppi_ready`` is ignored while the core is
+in reset. The first transfer after a reset ends is accepted normally: a link
+starts its lock search on the first word after its reset, and the PPI stage
+accepts ``ppi_ready`` from the first core cycle after its reset.
+
+Front-end interface
+-------------------
+
+Each link has five lanes: data lanes 0 to 3 and the clock lane 4. Each link
+cycle the front end delivers 28 samples of every lane, which is one 7-bit word
+sampled at four times the bit rate. Lane l uses sample bits ``28l`` to
+``28l+27`` of ``la_smp`` (or ``lb_smp``), and sample ``s`` of a lane is bit
+``28l+s``. Sample 0 is the earliest in time, and sample ``s`` is taken a
+quarter bit after sample ``s-1``.
+
+Each lane gets a 5-bit fine delay code on code bits ``5l`` to ``5l+4`` of
+``la_code`` (or ``lb_code``). The code delays every sample of the lane by
+``code / 32`` of a sample interval, so 0 is the earliest and 31 the latest
+sampling. A code that the block drives after rising edge ``n`` of the link
+clock is applied by the front end to word ``n+3`` and later words. Word ``m``
+is the set of samples that are valid at the pins from 5.4 ns to 14.1 ns after
+rising edge ``m`` at the clock pin.
+
+The lanes of a link may be skewed against each other by less than half a bit
+(two samples). Link B may be skewed against link A by up to
+``DESKEW_DEPTH/2`` pixels either way.
+
+Bit order and mapping
+~~~~~~~~~~~~~~~~~~~~~
+
+Bit slot 0 of a word is sent first. On the clock lane the aligned word is
+``1, 1, 0, 0, 0, 1, 1`` in slots 0 to 6. The data lanes carry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - slot 0
+     - slot 1
+     - slot 2
+     - slot 3
+     - slot 4
+     - slot 5
+     - slot 6
+   * - 0
+     - R0
+     - R1
+     - R2
+     - R3
+     - R4
+     - R5
+     - G0
+   * - 1
+     - G1
+     - G2
+     - G3
+     - G4
+     - G5
+     - B0
+     - B1
+   * - 2
+     - B2
+     - B3
+     - B4
+     - B5
+     - HS
+     - VS
+     - DE
+   * - 3
+     - R6
+     - R7
+     - G6
+     - G7
+     - B6
+     - B7
+     - RES
+
+HS, VS and DE are active high. RES is the reserved bit that carries
+configuration packets on link A.
+
+Phase picker
+------------
+
+Each lane has a phase picker (``ldb_phase_picker``). It chooses which of the
+samples to keep (the coarse select), and it drives the lane's fine delay code.
+Both are steered by early and late votes counted from the transitions between
+adjacent samples.
+
+Pipeline
+~~~~~~~~
+
+Rising edges of the link clock are numbered as the words are.
+
+#. Word ``n`` is captured on the falling edge of the link clock after edge
+   ``n``, about 8.9 ns after the pin edge, which lies inside its valid window.
+#. At edge ``n+1`` word ``n`` moves to the current word register, and word
+   ``n-1`` to the previous word register.
+#. At edge ``n+2`` the picked bits and the vote of word ``n`` are registered.
+#. At edge ``n+3`` the vote of word ``n`` updates the code, the hysteresis
+   counter or the select.
+
+The vote-to-select loop is therefore three link cycles from a word at the pins
+to the select that picks a later word, inside the four-cycle bound.
+
+Picking
+~~~~~~~
+
+The select ``sp`` runs from 0 to 27 and resets to 14. With the previous word's
+samples as ``X[0]`` to ``X[27]`` and the current word's as ``X[28]`` to
+``X[55]``, bit ``k`` of the picked word is ``X[sp + 4k]``, for ``k`` from 0 to
+6. Stepping ``sp`` up from 27 makes it 24, and stepping it down from 0 makes
+it 3. Each of these is a bit slip of one bit later or one bit earlier, and is
+reported to the aligner with the first word picked at the new select.
+
+Voting
+~~~~~~
+
+Gap ``i`` of word ``n`` (``i`` from 0 to 27) lies between sample ``i-1`` and
+sample ``i``, where sample -1 is the previous word's sample 27. A gap holds a
+transition when the two samples differ. With ``p = sp mod 4``, gap ``i`` is of
+class ``d = (i - p) mod 4``:
+
+* class 0 (just before a picked sample) and class 3 (1.5 samples before the
+  next picked sample) vote to sample later;
+* class 1 (just after a picked sample) and class 2 (1.5 samples after it)
+  vote to sample earlier.
+
+The word's vote is *later* if it has more later transitions than earlier ones,
+*earlier* in the opposite case, and none when they are equal.
+
+Loops
+~~~~~
+
+The code resets to 16, the hysteresis counter ``h`` to 0, and a hold-off
+counter to 5. At every rising edge exactly one of these applies, in this order:
+
+#. The aligner loads the picker (see below): ``sp`` and the code take the
+   clock lane's values, ``h`` becomes 0 and the hold-off becomes 5.
+#. The hold-off is above 0: it counts down by one and the vote is discarded.
+#. The vote is *later*. If the code is below 31 it steps up by one. If the
+   code is 31 and ``h`` is below 3, ``h`` steps up. If the code is 31 and
+   ``h`` is 3, ``sp`` steps up, the code becomes 16 and ``h`` becomes 0.
+#. The vote is *earlier*: the same, downwards, with code 0 and ``h`` of -3.
+
+Every change of the code, whether a fine step or the recentring after a
+coarse move, sets the hold-off to 5. The next vote used is then that of the
+first word sampled with the new code, because a code driven after edge ``c``
+reaches word ``c+3``, whose vote is applied at edge ``c+6``. The fine code
+therefore never wraps, and the code and the select never move on the same
+word. A coarse move takes about half a sample net, since the code returns from
+31 (or 0) to 16.
+
+Tracking never stops, so the picker follows slow phase wander after lock.
+
+Aligner
+-------
+
+The aligner (``ldb_link_aligner``) keeps, for each lane, a 21-bit window of
+its last three picked words in time order, and a rotation ``r`` from 0 to 14
+that selects window bits ``r`` to ``r+6`` as the lane's aligned word.
+
+While unlocked it compares window bits ``r`` to ``r+6`` of the clock lane,
+for ``r`` from 7 to 13, with the clock pattern. When the same rotation (moved
+by the clock lane's slips) matches on four consecutive words, the link locks.
+The lock rotation is the matching one, less 7 if it is 11 or more, so that it
+lies between 4 and 10. Every lane takes the lock rotation, and the four data
+pickers are loaded with the clock picker's select and code, so that every data
+lane restarts its tracking at the clock lane's sample. Because the lane skew
+is under half a bit, each data lane then settles on the bit that belongs to
+the same word as the clock lane.
+
+While locked, a slip of one bit later raises that lane's rotation by one, and
+a slip of one bit earlier lowers it. The link unlocks, and reports an error,
+when the clock lane's aligned word differs from the pattern on four
+consecutive words, or when a rotation leaves 0 to 14.
+
+The unpacked pixel (RGB, HS, VS, DE and RES, as in the mapping table) is valid
+from the fourth cycle after lock until the link unlocks or is reset.
+
+Deskew FIFO
+-----------
+
+The deskew FIFO (``ldb_deskew_fifo``) moves link B pixels into the clk_la
+domain. ``DESKEW_DEPTH`` (D) is even, from 16 to 64. L is 3, the bound in
+clk_la cycles on the synchronization of the write pointer.
+
+* Link A passes a fixed delay of D/2 + L link cycles.
+* Link B writes every valid pixel with DE high, marked as a line's first when
+  DE was low in the cycle before.
+* The FIFO has N = D + L + 1 entries, so with link B leading by D/2 or lagging
+  by D/2 it holds between L and D + L words at the delayed link A's line start.
+* Its pointers count through the 2N central states of a reflected Gray code
+  (from ``2^(k-1) - N`` to ``2^(k-1) + N - 1``, with ``2^k`` the smallest power
+  of two of at least 2N). The two end states differ in one bit, so every step,
+  the wrap included, changes one bit. The entry is the state's offset modulo N.
+
+The read side pairs one link B word with each delayed link A pixel that has DE
+high, in mode_a only.
+
+* When the delayed link A starts a line and the FIFO's head is a line's first
+  word, the line is read in order, one word per link A pixel.
+* Otherwise the line's link B pixels are zero, sts_err[2] is set, and the read
+  side drops words that are not a line's first, one per cycle, until a line's
+  first word is at the head. That word waits for the next line start.
+* A read that finds the FIFO empty gives zero, sets sts_err[2], and starts the
+  same search.
+* A write that finds the FIFO full is dropped and sets sts_err[2]. When a
+  write finds it full and a read finds it empty at once, both rules apply.
+
+Pixel merge
+-----------
+
+The merge (``ldb_pixel_merge``) packs four pixels into a 96-bit word, pixel
+``4w+i`` in bits ``24i`` to ``24i+23`` of word ``w``, with red in the top byte
+of each pixel. In mode_a each delayed link A pixel is followed by its paired
+link B pixel, so a word takes two link cycles. In mode_b it takes four. A line
+must have a multiple of four pixels. The merge also marks the line start (the
+delayed link A's HS rising) with the VS level at that time, and the line end
+(DE falling).
+
+Line buffer
+-----------
+
+The line buffer (``ldb_line_buffer``) is a ring of three lines. Line bank
+``k`` is three SRAMs (``ldb_sram_2p512x32``) side by side, slice ``s`` holding
+bits ``32s`` to ``32s+31`` of each word at one of 480 addresses. Port A writes
+on clk_la and port B reads on clk_core. Every SRAM input is launched from a
+falling-edge flop, and every read data bit goes straight into a rising-edge
+flop, so read data is available two core cycles after the read request. The
+bit masks are tied high, BIST is tied off and the delay inputs are tied to 1,
+as the SRAM's datasheet requires. In shift mode every memory is disabled.
+
+Lines are handed over by two 3-bit Johnson counters (six states in the order
+000, 001, 011, 111, 110, 100, bank = state index mod 3), one written by each
+side and synchronized into the other, so each step changes one bit.
+
+* The writer writes each word at the next address of its bank and, at the line
+  end, steps its counter, unless that would make it three lines ahead of the
+  reader. It then keeps its counter, so the next line overwrites the same
+  bank, and sets sts_err[3]. Words past address 479 are dropped and set
+  sts_err[3].
+* Each line start is sent to the core as a toggle with the VS level held
+  beside it. The core turns it into a line event.
+* At each frame start (a line event with VS high after one with VS low), the
+  reader loads its counter from the synchronized write counter and is armed.
+  It is disarmed by its own reset and whenever it sees the link A side in
+  reset. A line is available while the reader is armed and the two counters
+  differ. The reader never reads the bank being written.
+
+A line that is cut short by a mode switch or a reset therefore never shifts
+later frames, because every frame starts from the writer's count.
+
+DSI packetizer
+--------------
+
+The packetizer (``ldb_dsi_packetizer``) sends one HS burst for each line
+event, working from the shadow copy of the register file. The burst holds, in
+order:
+
+#. The start packet: VSS on a frame start, VSE on the first line with VS low
+   after a VS line when sync pulses are enabled, and HSS otherwise.
+#. With sync pulses enabled, a blanking packet of HSA payload bytes, then HSE.
+#. On a frame start, with the command table enabled, CMD_COUNT short packets
+   from the command table.
+#. In mode_b, a blanking packet of HBP_B payload bytes.
+#. When a line is available, the pixel packet of that line: 3 x HACT bytes,
+   with HACT from HACT_A or HACT_B. In mode_b, when no line is available, a
+   blanking packet of the same length keeps the burst length fixed.
+
+The shadow copy is loaded from the register file when a frame start's line
+event is taken, before that burst is built. A line event that arrives during a
+burst is kept and taken when the burst ends; a second one that arrives then is
+lost and sets sts_err[3].
+
+The bytes of a burst are spread over four lanes in mode_a and three in mode_b,
+byte ``i`` on lane ``i mod N`` in the ``i div N``-th cycle of the burst. The
+PPI handshake and the packet formats are in the interface description.
+
+With the default registers a mode_a line burst is 4 + 5766 = 5770 bytes, or
+1443 core cycles (12.0 us, against a 14.8 us line), and a mode_b line burst is
+4 + 778 + 3846 = 4628 bytes, or 1543 core cycles against a 1650-cycle line.
+The bytes per cycle that carried any byte are then 3.9986 in mode_a and 2.9994
+in mode_b.
+
+Configuration
+-------------
+
+The configuration receiver (``ldb_cfg_rx``) takes link A's RES bit in every
+valid link A cycle with VS high and DE low, and hunts for configuration
+packets in that bit stream. A good packet is passed to the register file in
+clk_core over a four-phase request and acknowledge handshake, with the address
+and data held in registers that no reset clears while the request is raised.
+
+The register file (``ldb_regfile``) holds 64 16-bit registers and a shadow
+copy of them. A write and a shadow load in the same cycle give the shadow the
+value from before the write, so the write takes effect from the next frame.
+
+Status
+------
+
+``sts_lock`` and ``sts_err`` are registered on clk_pll, which runs in every
+functional mode. sts_lock[0] is high while link A is locked and clk_lb or
+clk_la (as the bit's link) is not dead, sts_lock[1] likewise for link B in
+mode_a. A lock bit falls within ten clk_pll cycles of its link clock stopping.
+sts_err bits are set by the events named in the interface description and
+stay set until rst_core_n.
+
+Scan
+----
+
+There are 16 scan chains on clk_tst, with ``sg13g2_sdfrbp_1`` scan flops,
+stitched by location after the first global placement. Every flop is scanned
+except those of the clock switch and the activity detectors. In the RTL,
+``scan_in`` is not read and ``scan_out`` is tied low. Falling-edge flops come
+first in their chain, behind one scan-only rising-edge flop, so that no chain
+passes from a rising-edge flop to a falling-edge flop. A lockup latch is placed
+wherever a chain moves to another functional clock's tree. No chain ends on the
+first stage of a synchronizer. Clock gates use ``sg13g2_slgcp_1`` with
+``scan_en`` on the test enable.
+
+Size
+----
+
+The units were estimated at about 21,000 cells before the deskew FIFO's depth,
+and each FIFO entry with its share of the link A delay adds about 75 cells.
+``DESKEW_DEPTH`` is set, within 16 to 64, to bring the first synthesized count
+nearest the planned 30,000 cells; the measured count is recorded here and in
+the run records.
+
+Floorplan
+---------
+
+The outline is a 4:3 rectangle at 53% starting utilization, counting standard
+cells with scan flops and macros over the core area outside the PLL keep-out.
+Data flows from west to east. The pickers sit against their sample pins on the
+west edge, link A in the north half and link B in the south half, with the
+deskew FIFO, merge and configuration receiver between them. The SRAM array of
+two columns fills the centre, with its pins facing channels that hold the input
+and read flops. The packetizer and register file sit against the PPI pins on
+the east edge. The PLL keep-out is a square of one sixth of the block width in
+the north-east corner, with no cells, no signal routes and no block grid.
+clk_pll enters on the east edge just below it. Resets, mode, status and test
+ports are on the south edge.
+
+Signals use Metal1 to Metal5, the grid uses Metal5 and TopMetal1, with Metal5
+straps crossing each SRAM's Metal4 supply pins, and TopMetal2 is left to the
+chip. Static IR drop is at most 3% on each rail.
