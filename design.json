@@ -4,6 +4,7 @@
     "rtl/ldb_sync.sv",
     "rtl/ldb_reset_sync.sv",
     "rtl/ldb_clock_gate.sv",
+    "rtl/ldb_clock_match.sv",
     "rtl/ldb_clock_switch.sv",
     "rtl/ldb_mode_ctrl.sv",
     "rtl/ldb_clock_hub.sv",
@@ -22,29 +23,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_pll", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "clk_la", "period_ns": 13.468, "target_ns": 13.468},
-    {"port": "clk_lb", "period_ns": 13.468, "target_ns": 13.468},
-    {"port": "clk_tst", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_pll",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "clk_la",
+      "period_ns": 13.468,
+      "target_ns": 13.468
+    },
+    {
+      "port": "clk_lb",
+      "period_ns": 13.468,
+      "target_ns": 13.468
+    },
+    {
+      "port": "clk_tst",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_la_n", "active": "low", "sync": false},
-    {"port": "rst_lb_n", "active": "low", "sync": false}
+    {
+      "port": "rst_la_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_lb_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "hazelnut_ldb_tb",
-    "files": ["model/ldb_model_pkg.sv", "tb/hazelnut_ldb_tb.sv"],
+    "files": [
+      "model/ldb_model_pkg.sv",
+      "tb/ldb_tb_stimulus_pkg.sv",
+      "tb/ldb_tb_front_end_pkg.sv",
+      "tb/ldb_tb_scoreboard_pkg.sv",
+      "tb/hazelnut_ldb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload_a"]
+    "plusargs": [
+      "+test=workload_a"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ldb_model_pkg.sv",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/hazelnut_ldb_mode_a.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/hazelnut_ldb_mode_a.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

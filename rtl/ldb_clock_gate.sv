@@ -1,0 +1,15 @@
+// Latch-based clock gate, one kit cell.
+module ldb_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  output logic gated_clk
+);
+
+  (* keep *)
+  sg13g2_lgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

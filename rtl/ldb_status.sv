@@ -1,0 +1,124 @@
+// Lock and sticky error status, registered on clk_pll. Each error pulse flips
+// a toggle in its own domain, and a change of the toggle seen on clk_pll sets
+// the error bit. The clk_pll copies of a toggle are cleared by the same domain
+// reset as the toggle, so a domain reset never reads as an error.
+module ldb_status (
+  input  logic       clk_pll,
+  input  logic       rst_pll_n,
+  input  logic       clk_la,
+  input  logic       rst_la_n,
+  input  logic       clk_lb,
+  input  logic       rst_lb_n,
+  input  logic       clk_core,
+  input  logic       rst_core_n,
+  input  logic       lock_a,
+  input  logic       lock_b,
+  input  logic       la_dead,
+  input  logic       lb_dead,
+  input  logic       mode_b,
+  input  logic       err_link_a,
+  input  logic       err_link_b,
+  input  logic       err_deskew,
+  input  logic       err_deskew_wr,
+  input  logic       err_cfg,
+  input  logic       err_buf,
+  input  logic       err_pkt,
+  output logic [1:0] sts_lock,
+  output logic [3:0] sts_err
+);
+
+  // error toggles
+  logic [2:0] la_toggle;
+  logic [1:0] lb_toggle;
+  logic       core_toggle;
+
+  always_ff @(posedge clk_la or negedge rst_la_n) begin
+    if (!rst_la_n) begin
+      la_toggle <= '0;
+    end else begin
+      la_toggle <= la_toggle ^ {err_cfg | err_buf, err_deskew, err_link_a};
+    end
+  end
+
+  always_ff @(posedge clk_lb or negedge rst_lb_n) begin
+    if (!rst_lb_n) begin
+      lb_toggle <= '0;
+    end else begin
+      lb_toggle <= lb_toggle ^ {err_deskew_wr, err_link_b};
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_toggle <= 1'b0;
+    end else begin
+      core_toggle <= core_toggle ^ err_pkt;
+    end
+  end
+
+  // toggles seen on clk_pll
+  // The copies leave reset with the domain, asynchronously to clk_pll. That is
+  // safe because they read 0 until the domain's first error, a cycle later.
+  logic [5:0] toggle;
+  logic [5:0] toggle_rst_n;
+  logic [5:0] change;
+
+  assign toggle = {core_toggle, lb_toggle, la_toggle};
+  assign toggle_rst_n = {rst_core_n, rst_lb_n, rst_lb_n, rst_la_n, rst_la_n, rst_la_n};
+
+  for (genvar i = 0; i < 6; i++) begin : g_toggle
+    logic seen;
+    logic last;
+
+    ldb_sync u_sync (
+      .clk   (clk_pll),
+      .rst_n (toggle_rst_n[i]),
+      .d     (toggle[i]),
+      .q     (seen)
+    );
+
+    always_ff @(posedge clk_pll or negedge toggle_rst_n[i]) begin
+      if (!toggle_rst_n[i]) begin
+        last <= 1'b0;
+      end else begin
+        last <= seen;
+      end
+    end
+
+    assign change[i] = seen ^ last;
+  end
+
+  // lock
+  logic lock_a_seen;
+  logic lock_b_seen;
+
+  ldb_sync u_sync_lock_a (
+    .clk   (clk_pll),
+    .rst_n (rst_pll_n),
+    .d     (lock_a),
+    .q     (lock_a_seen)
+  );
+
+  ldb_sync u_sync_lock_b (
+    .clk   (clk_pll),
+    .rst_n (rst_pll_n),
+    .d     (lock_b),
+    .q     (lock_b_seen)
+  );
+
+  // outputs
+  always_ff @(posedge clk_pll or negedge rst_pll_n) begin
+    if (!rst_pll_n) begin
+      sts_lock <= '0;
+      sts_err <= '0;
+    end else begin
+      sts_lock[0] <= lock_a_seen & ~la_dead;
+      sts_lock[1] <= lock_b_seen & ~lb_dead & ~mode_b;
+      sts_err[0] <= sts_err[0] | change[0];
+      sts_err[1] <= sts_err[1] | change[3];
+      sts_err[2] <= sts_err[2] | change[1] | change[4];
+      sts_err[3] <= sts_err[3] | change[2] | change[5];
+    end
+  end
+
+endmodule
