@@ -1,0 +1,135 @@
+// Configuration register file with the frame shadow copy.
+// A synchronized request from the configuration receiver writes one main
+// register and is acknowledged until the request falls. The packetizer loads
+// the main file into the shadow at a frame start and reads only the shadow.
+// Bits that no field uses are not stored and read as zero.
+module ldb_regfile (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              req,
+  input  logic [5:0]        addr,
+  input  logic [15:0]       data,
+  output logic              ack,
+  input  logic              shadow_load,
+  output logic [63:0][15:0] shadow
+);
+
+  // register defaults
+  localparam logic [15:0] CTRL_DEFAULT = 16'h0001;
+  localparam logic [15:0] HACT_A_DEFAULT = 16'd1920;
+  localparam logic [15:0] HACT_B_DEFAULT = 16'd1280;
+  localparam logic [15:0] HBP_B_DEFAULT = 16'd772;
+  localparam logic [15:0] HSA_DEFAULT = 16'd114;
+  localparam logic [15:0] DT_PIXEL_DEFAULT = 16'h003E;
+  localparam logic [15:0] BLANK_DT_DEFAULT = 16'h0019;
+
+  // Stored bits. HACT keeps bits 10:2 only, because a line is a whole number
+  // of four-pixel words and at most 1920 pixels wide.
+  localparam logic [15:0] CTRL_BITS = 16'h00C7;
+  localparam logic [15:0] HACT_BITS = 16'h07FC;
+  localparam logic [15:0] COUNT_BITS = 16'hFFFF;
+  localparam logic [15:0] DT_BITS = 16'h003F;
+  localparam logic [15:0] CMD_COUNT_BITS = 16'h001F;
+  localparam logic [15:0] CMD_HEAD_BITS = 16'hFFFF;
+  localparam logic [15:0] CMD_DATA_BITS = 16'h00FF;
+
+  function automatic logic [15:0] default_of(int index);
+    case (index)
+      0: return CTRL_DEFAULT;
+      1: return HACT_A_DEFAULT;
+      2: return HACT_B_DEFAULT;
+      3: return HBP_B_DEFAULT;
+      4: return HSA_DEFAULT;
+      5: return DT_PIXEL_DEFAULT;
+      7: return BLANK_DT_DEFAULT;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] bits_of(int index);
+    case (index)
+      0: return CTRL_BITS;
+      1: return HACT_BITS;
+      2: return HACT_BITS;
+      3: return COUNT_BITS;
+      4: return COUNT_BITS;
+      5: return DT_BITS;
+      6: return CMD_COUNT_BITS;
+      7: return DT_BITS;
+      default: return (index % 2 == 0) ? CMD_HEAD_BITS : CMD_DATA_BITS;
+    endcase
+  endfunction
+
+  logic       req_sync;
+  logic [1:0] settle;
+  logic       stale;
+  logic       write;
+
+  ldb_sync u_sync_req (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (req),
+    .q     (req_sync)
+  );
+
+  // A request that is already high when we leave reset may have been written
+  // before the reset, so it is acknowledged without a write. The synchronizer
+  // reads 0 for two cycles after reset, and settle keeps that from clearing
+  // stale.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 2'b00;
+      stale <= 1'b1;
+    end else begin
+      settle <= {settle[0], 1'b1};
+      if (settle[1] & ~req_sync) begin
+        stale <= 1'b0;
+      end
+    end
+  end
+
+  assign write = req_sync & ~ack & ~stale;
+
+  // handshake
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack <= 1'b0;
+    end else begin
+      ack <= req_sync;
+    end
+  end
+
+  // main and shadow registers
+  for (genvar index = 0; index < 64; index++) begin : g_register
+    localparam logic [15:0] BITS = bits_of(index);
+    localparam logic [15:0] DEFAULT = default_of(index);
+
+    for (genvar b = 0; b < 16; b++) begin : g_bit
+      if (BITS[b]) begin : g_stored
+        logic main_bit;
+        logic shadow_bit;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            main_bit <= DEFAULT[b];
+          end else if (write & (addr == 6'(index))) begin
+            main_bit <= data[b];
+          end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            shadow_bit <= DEFAULT[b];
+          end else if (shadow_load) begin
+            shadow_bit <= main_bit;
+          end
+        end
+
+        assign shadow[index][b] = shadow_bit;
+      end else begin : g_unused
+        assign shadow[index][b] = 1'b0;
+      end
+    end
+  end
+
+endmodule
