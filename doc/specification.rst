@@ -116,8 +116,11 @@ Clock activity detectors
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A toggle flop on each link clock is synchronized into clk_pll. A link clock is
-dead when its synchronized toggle has not changed for four clk_pll cycles; the
-flag clears on the first change. The toggle flops are reset by rst_core_n, not
+dead when its synchronized toggle has not changed for four clk_pll cycles, and
+from reset until the first change. The flag clears on the first change. The
+dead flag clears the clk_la enable chain through a reset synchronizer on
+clk_la, so the chain is cleared at once and released two clk_la edges after the
+flag clears. The toggle flops are reset by rst_core_n, not
 by the link resets, so a link reset alone never stops clk_core in mode_b.
 
 Mode switch
@@ -156,7 +159,8 @@ shift mode ``test_mode`` holds every synchronized reset inactive.
    * - rst_la_n
      - link A receiver, link A delay, deskew read side, merge, configuration
        receiver, line buffer write side
-     - sts_lock[0] falls. The core sees the writer go away, finishes any line
+     - sts_lock[0] falls. In mode_a link B keeps writing into the deskew FIFO,
+       which fills and sets sts_err[2]. The core sees the writer go away, finishes any line
        packet it is sending, and sends no further line until the frame start
        after link A is out of reset. A configuration write in flight is
        either written once, if the core had already taken the request, or
@@ -373,17 +377,29 @@ clk_la cycles on the synchronization of the write pointer.
   the wrap included, changes one bit. The entry is the state's offset modulo N.
 
 The read side pairs one link B word with each delayed link A pixel that has DE
-high, in mode_a only.
+high, in mode_a only. A line starts with a valid pixel with DE high after a
+valid pixel with DE low, on either link.
 
 * When the delayed link A starts a line and the FIFO's head is a line's first
   word, the line is read in order, one word per link A pixel.
-* Otherwise the line's link B pixels are zero, sts_err[2] is set, and the read
-  side drops words that are not a line's first, one per cycle, until a line's
-  first word is at the head. That word waits for the next line start.
-* A read that finds the FIFO empty gives zero, sets sts_err[2], and starts the
-  same search.
+* When the head is not a line's first word at that time, or the FIFO is
+  empty, the line's link B pixels are zero, sts_err[2] is set, and the read
+  side flushes the FIFO (its read pointer takes the synchronized write
+  pointer) and then waits for a line's first word at the head.
+* A line's first word that reaches the head inside a link A line is not read.
+  That pixel and the rest of the line are zero, sts_err[2] is set, and the
+  word waits for its own line start.
+* A first word that waits at the head outside a line for more than N cycles
+  is stale. sts_err[2] is set and the FIFO is flushed. Inside the skew window
+  a first word waits at most D + 1 cycles.
+* A read that finds the FIFO empty inside a line gives zero, sets sts_err[2]
+  and flushes.
 * A write that finds the FIFO full is dropped and sets sts_err[2]. When a
   write finds it full and a read finds it empty at once, both rules apply.
+* The FIFO is held flushed in mode_b, while either side is in reset and while
+  the write side's reset is seen on the read side. Flushing, not hunting word
+  by word, is used because link B writes one word a cycle, so a hunt could
+  never catch up.
 
 Pixel merge
 -----------
@@ -392,9 +408,10 @@ The merge (``ldb_pixel_merge``) packs four pixels into a 96-bit word, pixel
 ``4w+i`` in bits ``24i`` to ``24i+23`` of word ``w``, with red in the top byte
 of each pixel. In mode_a each delayed link A pixel is followed by its paired
 link B pixel, so a word takes two link cycles. In mode_b it takes four. A line
-must have a multiple of four pixels. The merge also marks the line start (the
-delayed link A's HS rising) with the VS level at that time, and the line end
-(DE falling).
+must have a multiple of four pixels, and a partial word at the end of a line is
+dropped. The merge also marks the line start (the delayed link A's HS rising,
+after a valid cycle with HS low) with the VS level at that time, and the line
+end (DE falling).
 
 Line buffer
 -----------
@@ -413,17 +430,31 @@ Lines are handed over by two 3-bit Johnson counters (six states in the order
 side and synchronized into the other, so each step changes one bit.
 
 * The writer writes each word at the next address of its bank and, at the line
-  end, steps its counter, unless that would make it three lines ahead of the
-  reader. It then keeps its counter, so the next line overwrites the same
-  bank, and sets sts_err[3]. Words past address 479 are dropped and set
-  sts_err[3].
+  end, steps its counter, unless the reader is armed and the step would make
+  the writer three lines ahead of it. It then keeps its counter, so the next
+  line overwrites the same bank, and sets sts_err[3]. Words past address 479
+  are dropped and set sts_err[3]. The reader's armed flag reaches the writer
+  through a synchronizer, so a core reset or a mode switch never makes the
+  writer report an overrun.
 * Each line start is sent to the core as a toggle with the VS level held
-  beside it. The core turns it into a line event.
+  beside it. The core turns it into a line event one cycle after it sees the
+  toggle change, and drops it if the link A side went into reset in that
+  cycle, because that reset also clears the toggle.
 * At each frame start (a line event with VS high after one with VS low), the
   reader loads its counter from the synchronized write counter and is armed.
-  It is disarmed by its own reset and whenever it sees the link A side in
-  reset. A line is available while the reader is armed and the two counters
-  differ. The reader never reads the bank being written.
+  The last VS level resets to high, so the first frame start after a reset
+  needs a line with VS low before it. The reader is disarmed by its own reset
+  and whenever it sees the link A side in reset. A line is available while
+  the reader is armed and the two counters have differed for two cycles
+  running, which hides the one cycle of a mixed synchronized count during a
+  link A reset. The reader never reads the bank being written.
+* A read request is served even when no line is available, so the core can
+  finish a line that it started before link A went into reset, and every
+  line done steps the read counter.
+
+A frame must have at least one line with VS low between its last active line
+and the next VS line, because that line's event carries the last active line
+and the frame start reloads the reader.
 
 A line that is cut short by a mode switch or a reset therefore never shifts
 later frames, because every frame starts from the writer's count.
@@ -445,8 +476,15 @@ order:
    with HACT from HACT_A or HACT_B. In mode_b, when no line is available, a
    blanking packet of the same length keeps the burst length fixed.
 
-The shadow copy is loaded from the register file when a frame start's line
-event is taken, before that burst is built. A line event that arrives during a
+No burst is sent after a reset until the first frame start, which is found by
+the same rule as the line buffer's (the last VS level resets to high). The
+shadow copy is loaded from the register file when a frame start's line event is
+taken, before that burst is built, and the line buffer's line available flag is
+read once for each burst, after that load. The first byte reaches the PPI six to
+ten core cycles after the line event. With video disabled (CTRL bit 0 low) no
+burst is sent, an available line is released without being read, and the
+shadow copy is still loaded at each frame start. HACT is taken as a multiple of
+four (bits 10 to 2), and a CMD_COUNT above 28 sends 28 entries. A line event that arrives during a
 burst is kept and taken when the burst ends; a second one that arrives then is
 lost and sets sts_err[3].
 
@@ -465,9 +503,15 @@ Configuration
 
 The configuration receiver (``ldb_cfg_rx``) takes link A's RES bit in every
 valid link A cycle with VS high and DE low, and hunts for configuration
-packets in that bit stream. A good packet is passed to the register file in
+packets in that bit stream. The start byte must arrive in eight consecutive bit
+cycles, and any cycle without a bit, as well as the end of every packet,
+restarts the hunt. A good packet is passed to the register file in
 clk_core over a four-phase request and acknowledge handshake, with the address
-and data held in registers that no reset clears while the request is raised.
+and data held in registers that no reset clears while the request is raised. A
+running core completes the handshake in about ten link cycles, inside one
+40-bit packet, so packets sent back to back are all written. A request that
+rst_la_n clears within about one link cycle of raising it is dropped, and any
+later one has already been taken by the core and is written once.
 
 The register file (``ldb_regfile``) holds 64 16-bit registers and a shadow
 copy of them. A write and a shadow load in the same cycle give the shadow the
@@ -481,7 +525,9 @@ functional mode. sts_lock[0] is high while link A is locked and clk_lb or
 clk_la (as the bit's link) is not dead, sts_lock[1] likewise for link B in
 mode_a. A lock bit falls within ten clk_pll cycles of its link clock stopping.
 sts_err bits are set by the events named in the interface description and
-stay set until rst_core_n.
+stay set until rst_core_n. Each event crosses into clk_pll as a toggle, and the
+clk_pll copies of a toggle are cleared by the same domain reset as the toggle,
+so a reset of a domain never reads as an error of that domain.
 
 Scan
 ----
