@@ -1,0 +1,46 @@
+# shift: scan shift on clk_tst through the test clock muxes
+
+source [file join [file dirname [info script]] hazelnut_ldb_clocks.sdc]
+
+# scan clock, 25 MHz
+create_clock -name clk_tst -period 40.0 [get_ports clk_tst]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_tst]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_tst]
+
+# mode and test pins
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# crossings
+# The unscanned clock switch and activity detectors stay on the free-running clocks.
+# Each crossing keeps a bound of the shorter period.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_pll] -to [get_clocks clk_tst]
+set_false_path -hold -from [get_clocks clk_pll] -to [get_clocks clk_tst]
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks {clk_la clk_lb}] -to [get_clocks clk_pll]
+set_false_path -hold -from [get_clocks {clk_la clk_lb}] -to [get_clocks clk_pll]
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_pll] -to [get_clocks {clk_la clk_lb}]
+set_false_path -hold -from [get_clocks clk_pll] -to [get_clocks {clk_la clk_lb}]
+
+# asynchronous inputs
+# The mode strap and the resets are synchronized in the design. test_mode holds
+# the synchronized resets inactive, but the raw resets still clear the
+# synchronizers.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports {mode_sel rst_core_n}]
+set_false_path -hold -from [get_ports {mode_sel rst_core_n}]
+set_max_delay 13.468 -ignore_clock_latency -from [get_ports {rst_la_n rst_lb_n}]
+set_false_path -hold -from [get_ports {rst_la_n rst_lb_n}]
+
+# every data port at half the scan period
+source /opt/signoff/sdc.tcl
+set scan [at_mean_arrival clk_tst]
+set inputs [get_ports {ppi_ready scan_in*}]
+set_input_delay {*}$scan -max 20.0 $inputs
+set_input_delay {*}$scan -min 0.0 $inputs
+set_output_delay {*}$scan -max 20.0 [all_outputs]
+set_output_delay {*}$scan -min 0.0 [all_outputs]
+
+# The sample pins feed falling-edge flops, so their half period counts from
+# the falling edge of clk_tst.
+set samples [get_ports {la_smp* lb_smp*}]
+set_input_delay {*}$scan -clock_fall -max 20.0 $samples
+set_input_delay {*}$scan -clock_fall -min 0.0 $samples

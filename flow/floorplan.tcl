@@ -1,0 +1,110 @@
+# Floorplan: die from the netlist's area, SRAM array, PLL keep-out, pins and grid
+
+source flow/settings.tcl
+source flow/checks.tcl
+set top $::env(TOP)
+set out $::env(LAYOUT_DIR)
+set reports $::env(REPORT_DIR)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+read_lef $::env(SRAM_LEF)
+read_liberty $::env(LIB_SLOW)
+read_liberty $::env(SRAM_LIB_SLOW)
+read_verilog $::env(SYNTH_DIR)/$top.v
+link_design $top
+
+source flow/scan_swap.tcl
+
+# die size
+# Solve the 4:3 die for the target utilization, with the keep-out square of a
+# sixth of the die width taken off the core.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set needed [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
+set low 100.0
+set high 10000.0
+while {$high - $low > 0.01} {
+  set width [expr {($low + $high) / 2}]
+  set side [expr {$width * $PLL_KEEPOUT_SHARE}]
+  set free [expr {($width - 2 * $CORE_MARGIN) * ($width * $CORE_ASPECT_RATIO - 2 * $CORE_MARGIN)
+    - ($side - $CORE_MARGIN) ** 2}]
+  if {$free < $needed} { set low $width } else { set high $width }
+}
+foreach lib [[ord::get_db] getLibs] {
+  if {[set site [$lib findSite $PLACE_SITE]] ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set margin_x [expr {ceil($CORE_MARGIN / $site_width) * $site_width}]
+set margin_y [expr {ceil($CORE_MARGIN / $row_height) * $row_height}]
+set core_width [expr {ceil(($high - 2 * $margin_x) / $site_width) * $site_width}]
+set core_height [expr {ceil(($high * $CORE_ASPECT_RATIO - 2 * $margin_y) / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site $PLACE_SITE \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# routing tracks
+# Metal1 to Metal5 get the cells' own grid in both directions.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# PLL keep-out
+# No cells, signal routes or grid in the north-east square: a placement
+# blockage and routing obstructions on every layer the block uses.
+set keepout_side [expr {ceil($die_width * $PLL_KEEPOUT_SHARE / $site_width) * $site_width}]
+set keepout [list [expr {round(($die_width - $keepout_side) * $dbu)}] [expr {round(($die_height - $keepout_side) * $dbu)}] \
+  [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
+odb::dbBlockage_create $block {*}$keepout
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] {*}$keepout
+}
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, keep-out %.2f um square" \
+  $die_width $die_height $core_width $core_height $keepout_side]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+
+source flow/macros.tcl
+
+# rows
+# Rows stop at the macros and at the keep-out.
+cut_rows -halo_width_x $MACRO_ROW_HALO -halo_width_y $MACRO_ROW_HALO
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [lindex $keepout 1] || [$box xMax] <= [lindex $keepout 0]} continue
+  set sites [expr {([lindex $keepout 0] - [$box xMin]) / [$site getWidth]}]
+  set name [$row getName]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+  }
+}
+
+source flow/pins.tcl
+source flow/pdn.tcl
+
+# checks
+read_constraints $::env(FLOW_SDC) $reports/1_floorplan_sdc.log
+check_constrained $reports/1_floorplan_setup.log
+check_macros
+check_supplies
+
+write_db $out/1_floorplan.odb
+write_def $out/1_floorplan.def

@@ -1,0 +1,67 @@
+# Pins by edge, in the order of the data flow
+
+# West: link A in the north half and link B in the south half, lane by lane
+# (samples then codes), each link clock in the middle of its link. East: the
+# PPI just below the keep-out, with clk_pll at the top. South: resets, mode,
+# status and test ports. North: none.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set keepout_side [expr {ceil($die_width * $PLL_KEEPOUT_SHARE / 0.48) * 0.48}]
+
+proc link_pins {link} {
+  set names {}
+  for {set lane 0} {$lane < 5} {incr lane} {
+    for {set bit [expr {28 * $lane}]} {$bit < 28 * $lane + 28} {incr bit} { lappend names "${link}_smp\[$bit\]" }
+    for {set bit [expr {5 * $lane}]} {$bit < 5 * $lane + 5} {incr bit} { lappend names "${link}_code\[$bit\]" }
+  }
+  linsert $names [expr {[llength $names] / 2}] clk_$link
+}
+
+# Spread the pins evenly from first to last along an edge, on the layer's tracks.
+proc place_edge {names edge layer first last} {
+  set pitch [expr {($last - $first) / max(1, [llength $names] - 1)}]
+  set track [expr {$edge eq "bottom" ? 0.48 : 0.42}]
+  set at $first
+  foreach name $names {
+    set along [expr {round($at / $track) * $track}]
+    switch $edge {
+      left   { set location [list 0 $along] }
+      right  { set location [list $::die_width $along] }
+      bottom { set location [list $along 0] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    set at [expr {$at + $pitch}]
+  }
+}
+
+set middle [expr {$die_height / 2}]
+place_edge [link_pins la] left $IO_PLACER_H [expr {$die_height - $IO_CORNER_AVOIDANCE}] [expr {$middle + $IO_CORNER_AVOIDANCE}]
+place_edge [link_pins lb] left $IO_PLACER_H [expr {$middle - $IO_CORNER_AVOIDANCE}] $IO_CORNER_AVOIDANCE
+
+set ppi {clk_pll}
+for {set lane 3} {$lane >= 0} {incr lane -1} {
+  lappend ppi "ppi_lane_en\[$lane\]" "ppi_req\[$lane\]"
+  for {set bit [expr {8 * $lane + 7}]} {$bit >= 8 * $lane} {incr bit -1} { lappend ppi "ppi_data\[$bit\]" }
+}
+lappend ppi ppi_clk_req ppi_ready
+set ppi_top [expr {$die_height - $keepout_side - $IO_CORNER_AVOIDANCE}]
+place_edge $ppi right $IO_PLACER_H $ppi_top [expr {$ppi_top - 5.0 * ([llength $ppi] - 1)}]
+
+set south {rst_la_n rst_lb_n}
+for {set chain 0} {$chain < 16} {incr chain} { lappend south "scan_in\[$chain\]" }
+lappend south clk_tst test_mode scan_en mode_sel rst_core_n
+for {set chain 0} {$chain < 16} {incr chain} { lappend south "scan_out\[$chain\]" }
+lappend south {sts_lock[0]} {sts_lock[1]} {sts_err[0]} {sts_err[1]} {sts_err[2]} {sts_err[3]}
+place_edge $south bottom $IO_PLACER_V $IO_CORNER_AVOIDANCE [expr {$die_width - $IO_CORNER_AVOIDANCE}]
+
+set placed 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] ne "NONE"} { incr placed }
+}
+if {$placed != [llength [$block getBTerms]]} {
+  error "pins: [expr {[llength [$block getBTerms]] - $placed}] ports have no pin"
+}
+puts "pins: $placed ports placed"

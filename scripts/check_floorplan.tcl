@@ -1,0 +1,231 @@
+# Holds a floorplanned or placed hazelnut_ldb and the flow settings to the
+# specification's floorplan and scan targets. Exits 1 on any miss.
+
+source flow/settings.tcl
+read_db $::env(DB)
+set stage $::env(STAGE)
+
+# targets from the specification
+set target_utilization 53.0
+set target_aspect [expr {4.0 / 3}]
+set target_keepout_share [expr {1.0 / 6}]
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set grid_layers {Metal1 Metal5 TopMetal1}
+
+set misses {}
+proc miss {text} {
+  lappend ::misses $text
+  puts "floorplan MISS $text"
+}
+proc pass {text} { puts "floorplan ok   $text" }
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um {value} { expr {double($value) / $::dbu} }
+
+# outline
+set aspect [expr {double([$die dx]) / [$die dy]}]
+if {abs($aspect / $target_aspect - 1) > 0.005} {
+  miss [format "die is %.3f:1, not 4:3" $aspect]
+} else {
+  pass [format "die %.2f x %.2f um, 4:3" [um [$die dx]] [um [$die dy]]]
+}
+
+# keep-out
+set side [expr {[$die dx] * $target_keepout_share}]
+set keepout [list [expr {[$die xMax] - $side}] [expr {[$die yMax] - $side}] [$die xMax] [$die yMax]]
+proc in_keepout {box} {
+  lassign $::keepout x0 y0 x1 y1
+  expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
+}
+set inside 0
+foreach inst [$block getInsts] {
+  if {[in_keepout [$inst getBBox]]} { incr inside }
+}
+set grid_shapes 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[in_keepout $wire]} { incr grid_shapes }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [in_keepout [$wire getBBox]]} { incr grid_shapes }
+}
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  lassign $keepout x0 y0 x1 y1
+  if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
+    lappend blocked [[$box getTechLayer] getName]
+  }
+}
+set unblocked [lmap layer [concat $signal_layers TopMetal1] { if {$layer in $blocked} continue; set layer }]
+if {$inside || $grid_shapes || [llength $unblocked]} {
+  miss "keep-out holds $inside cells and $grid_shapes wires, and is open on [join $unblocked {, }]"
+} else {
+  pass [format "keep-out %.2f um square is empty and blocked" [um $side]]
+}
+
+# utilization over the core outside the keep-out
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+}
+lassign $keepout x0 y0
+set overlap [expr {double(max(0, [$core xMax] - $x0)) * max(0, [$core yMax] - $y0)}]
+set utilization [expr {100 * $area / (double([$core dx]) * [$core dy] - $overlap)}]
+# Placement adds buffers and tie cells on top of the starting figure.
+set ceiling [expr {$stage eq "floorplan" ? $target_utilization + 1 : $target_utilization + 7}]
+if {$CORE_UTILIZATION != $target_utilization || $utilization < $target_utilization - 1 || $utilization > $ceiling} {
+  miss [format "utilization %.1f%% (setting %s%%, target %.0f%%)" $utilization $CORE_UTILIZATION $target_utilization]
+} else {
+  pass [format "utilization %.1f%% at %s" $utilization $stage]
+}
+
+# pin sides
+set width [$die dx]
+set height [$die dy]
+set wrong {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box xMin] <= [$die xMin]} {
+    set edge [expr {$y >= $height / 2 ? "west_north" : "west_south"}]
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set edge [expr {$y < $height - $side ? "east" : "keepout"}]
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set edge south
+  } else {
+    set edge north
+  }
+  switch -glob $name {
+    clk_la - la_* { set want west_north }
+    clk_lb - lb_* { set want west_south }
+    clk_pll - ppi_* { set want east }
+    default { set want south }
+  }
+  if {$edge ne $want} { lappend wrong "$name ($edge)" }
+}
+set east_pins [lmap bterm [$block getBTerms] {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box xMax] < [$die xMax]} continue
+  list [$box yMax] [$bterm getName]
+}]
+set top_east [lindex [lsort -real -index 0 $east_pins] end 1]
+if {$top_east ne "clk_pll"} { lappend wrong "clk_pll is not the pin just below the keep-out" }
+if {[llength $wrong]} {
+  miss "pins on the wrong edge: [join [lrange $wrong 0 9] {, }]"
+} else {
+  pass "every pin on its edge, clk_pll just below the keep-out"
+}
+
+# macros face their channels
+set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
+set bad {}
+foreach macro $macros {
+  set orient [$macro getOrient]
+  set box [$macro getBBox]
+  if {$orient eq "R0"} {
+    set face [list [$box xMin] [expr {[$box yMin] - round($MACRO_CHANNEL * $dbu)}] [$box xMax] [$box yMin]]
+  } elseif {$orient eq "MX"} {
+    set face [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + round($MACRO_CHANNEL * $dbu)}]]
+  } else {
+    lappend bad "[$macro getName] is $orient"
+    continue
+  }
+  lassign $face fx0 fy0 fx1 fy1
+  foreach other $macros {
+    set obox [$other getBBox]
+    if {[$obox xMin] < $fx1 && [$obox xMax] > $fx0 && [$obox yMin] < $fy1 && [$obox yMax] > $fy0} {
+      lappend bad "[$macro getName] faces [$other getName]"
+    }
+  }
+  if {$fy0 < [$core yMin] || $fy1 > [$core yMax]} { lappend bad "[$macro getName] faces the core edge" }
+}
+if {[llength $macros] != 9 || [llength $bad]} {
+  miss "[llength $macros] macros; [join $bad {, }]"
+} else {
+  pass "9 SRAMs turn their pins to an open channel of $MACRO_CHANNEL um"
+}
+
+# routing and grid layers
+set high {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ni $signal_layers} { lappend high [$bterm getName] }
+    }
+  }
+}
+set grid {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      set layer [[$wire getTechLayer] getName]
+      if {$layer ni $grid_layers} { lappend grid $layer }
+    }
+  }
+}
+if {$MAX_ROUTING_LAYER ni $signal_layers || $MIN_ROUTING_LAYER ni $signal_layers || [llength $high] || [llength $grid]} {
+  miss "signal layers $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER, pins above Metal5: [lsort -unique $high], grid on [lsort -unique $grid]"
+} else {
+  pass "signals on $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER, grid on [join $grid_layers {, }]"
+}
+
+# scan flops
+# The enable may reach a flop through the buffer and inverter tree that
+# placement builds, with an even number of inverters.
+proc tree_source {net} {
+  set inverted 0
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  expr {$inverted ? "NULL" : $net}
+}
+set scan_en [$block findNet scan_en]
+set plain {}
+set scanned 0
+set hub 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_s?dfrbp} $master]} continue
+  if {[string match u_clock_hub.* [$inst getName]]} {
+    if {[string match sg13g2_sdf* $master]} { lappend plain "[$inst getName] (hub, scanned)" }
+    incr hub
+    continue
+  }
+  if {$master ne "sg13g2_sdfrbp_1"} {
+    lappend plain [$inst getName]
+  } elseif {[tree_source [[$inst findITerm SCE] getNet]] ne $scan_en} {
+    lappend plain "[$inst getName] (SCE)"
+  } else {
+    incr scanned
+  }
+}
+if {[llength $plain]} {
+  miss "[llength $plain] flops off target, such as [lindex $plain 0]"
+} else {
+  pass "$scanned scan flops on scan_en, $hub hub flops unscanned; chains not yet stitched"
+}
+
+if {[llength $misses]} {
+  puts "floorplan FAIL [llength $misses] misses"
+  exit 1
+}
+puts "floorplan PASS"
