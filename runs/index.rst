@@ -1,0 +1,22 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS mode_a / mode_b / shift (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - design area (um2)
+   * - place_01
+     - placement
+     - 0.197 / 0.561 / 2.782
+     - 0
+     - 0.182
+     - not routed
+     - not routed
+     - 1,981,426
