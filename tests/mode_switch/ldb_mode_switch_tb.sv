@@ -1,0 +1,496 @@
+// Mode switch under traffic, checked at the clock switch output
+`timescale 1ns/1ps
+
+// The probe is the switch's OR cell output, which is clk_core before the test
+// mux. Synthesis flattens the hierarchy into escaped instance names, so a
+// netlist run defines LDB_NETLIST.
+`ifndef LDB_CORE_CLOCK
+`ifdef LDB_NETLIST
+`define LDB_CORE_CLOCK dut.\u_clock_hub.u_switch.u_or .X
+`else
+`define LDB_CORE_CLOCK dut.u_clock_hub.u_switch.u_or.X
+`endif
+`endif
+
+module ldb_mode_switch_tb;
+
+  // clocks
+  localparam real PLL_PERIOD = 8.333;
+  localparam real LINK_PERIOD = 13.468;
+  localparam real TST_PERIOD = 40.0;
+
+  // The resets fall at 1 ns, because an asynchronous reset acts on its edge
+  // and clk_lb may never run. Clocks start after that.
+  localparam real RESET_START = 1.0;
+  localparam real CLOCK_START = 2.0;
+
+  // limits
+  localparam real MIN_PHASE = 4.0;
+  localparam real SWITCH_LIMIT = 16 * LINK_PERIOD;
+  localparam real STOPPED_LIMIT = 16 * PLL_PERIOD;
+
+  parameter int SWITCHES = 20;
+  parameter int STOP_ROUNDS = 4;
+
+  // A frame takes 5.4 us and a mode_a burst at least 12 us, so gaps up to
+  // 12 us let most switches find a burst under way.
+  parameter real GAP_MIN = 300.0;
+  parameter real GAP_MAX = 12000.0;
+  parameter real LOCK_LIMIT = 100000.0;
+
+  // An output edge belongs to a source clock when it follows that clock's
+  // pin edge by at most this much. Zero-delay runs need no more. A run with
+  // back-annotated delays must raise it above the pin-to-switch delay.
+  parameter real EDGE_WINDOW = 0.05;
+
+  typedef enum int {PLL, LA} source_t;
+  typedef enum int {RUNNING, LA_STOPPED, FROM_RESTART} kind_t;
+
+  // dut ports
+  logic         clk_la = 1'b0;
+  logic         clk_lb = 1'b0;
+  logic         clk_pll = 1'b0;
+  logic         clk_tst = 1'b0;
+  logic [139:0] la_smp;
+  logic [139:0] lb_smp;
+  logic [24:0]  la_code;
+  logic [24:0]  lb_code;
+  logic [31:0]  ppi_data;
+  logic [3:0]   ppi_req;
+  logic [3:0]   ppi_lane_en;
+  logic         ppi_clk_req;
+  logic         ppi_ready = 1'b0;
+  logic         rst_la_n = 1'b1;
+  logic         rst_lb_n = 1'b1;
+  logic         rst_core_n = 1'b1;
+  logic         mode_sel = 1'b0;
+  logic [1:0]   sts_lock;
+  logic [3:0]   sts_err;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  hazelnut_ldb dut (.*);
+
+  // source clocks
+  real pll_rise = -1.0e6;
+  real pll_fall = -1.0e6;
+  real la_rise = -1.0e6;
+  real la_fall = -1.0e6;
+  bit  la_running = 1'b1;
+  real la_restart_time;
+
+  function automatic real random_ns(real low, real high);
+    return low + (high - low) * real'($urandom_range(0, 1000000)) / 1.0e6;
+  endfunction
+
+  initial begin
+    #(CLOCK_START + random_ns(0.0, PLL_PERIOD));
+    forever begin
+      pll_rise = $realtime;
+      clk_pll = 1'b1;
+      #4.166;
+      pll_fall = $realtime;
+      clk_pll = 1'b0;
+      #4.167;
+    end
+  end
+
+  // clk_la holds its level while stopped and restarts with an edge at the
+  // moment the test sets la_running again.
+  initial begin
+    #(CLOCK_START + random_ns(0.0, LINK_PERIOD));
+    forever begin
+      if (!la_running) begin
+        wait (la_running);
+      end
+      if (clk_la) begin
+        la_fall = $realtime;
+      end else begin
+        la_rise = $realtime;
+      end
+      clk_la = ~clk_la;
+      #(LINK_PERIOD / 2);
+    end
+  end
+
+  initial begin
+    #(CLOCK_START + random_ns(0.0, LINK_PERIOD));
+    forever begin
+      clk_lb = ~clk_lb;
+      #(LINK_PERIOD / 2);
+    end
+  end
+
+  initial begin
+    #(CLOCK_START);
+    forever begin
+      clk_tst = ~clk_tst;
+      #(TST_PERIOD / 2);
+    end
+  end
+
+  // link traffic
+  // The lanes of each link are skewed by under two samples, and link B is
+  // placed half a bit away from link A.
+  ldb_link_source #(
+    .PHASE ('{1.2, 1.5, 1.0, 1.7, 1.3})
+  ) u_source_a (
+    .clk  (clk_la),
+    .code (la_code),
+    .smp  (la_smp),
+    .hs   (),
+    .vs   (),
+    .de   ()
+  );
+
+  ldb_link_source #(
+    .PHASE ('{3.1, 2.8, 3.4, 3.0, 3.2})
+  ) u_source_b (
+    .clk  (clk_lb),
+    .code (lb_code),
+    .smp  (lb_smp),
+    .hs   (),
+    .vs   (),
+    .de   ()
+  );
+
+  wire core_clock = `LDB_CORE_CLOCK;
+
+  always @(negedge core_clock) begin
+    ppi_ready <= $urandom_range(0, 1);
+  end
+
+  int bursts = 0;
+
+  always @(posedge (|ppi_req)) begin
+    bursts++;
+  end
+
+  // switch bookkeeping
+  bit      monitoring = 1'b0;
+  bit      switching = 1'b0;
+  bit      have_selected = 1'b0;
+  source_t selected = PLL;
+  source_t target = PLL;
+  real     switch_start;
+  real     last_latency;
+  int      errors = 0;
+
+  real shortest_high = 1.0e9;
+  real shortest_low = 1.0e9;
+  real longest_to_a = 0.0;
+  real longest_to_b = 0.0;
+  real longest_to_a_stopped = 0.0;
+  real longest_to_b_restart = 0.0;
+  real longest_resume = 0.0;
+  int  switches_to_a = 0;
+  int  switches_to_b = 0;
+  int  random_switches = 0;
+  int  busy_to_a = 0;
+  int  busy_to_b = 0;
+  int  cases_passed = 0;
+  int  cases_failed = 0;
+  bit [7:0] pll_bins = '0;
+  bit [7:0] la_bins = '0;
+
+  function automatic string source_name(source_t source);
+    return source == PLL ? "clk_pll" : "clk_la";
+  endfunction
+
+  function automatic bit aligned(source_t source, bit rising, real now);
+    real edge_time;
+    if (source == PLL) begin
+      edge_time = rising ? pll_rise : pll_fall;
+    end else begin
+      edge_time = rising ? la_rise : la_fall;
+    end
+    return now - edge_time <= EDGE_WINDOW;
+  endfunction
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 100) begin
+      $error("%0.3f ns: %s", $realtime, message);
+    end else if (errors == 101) begin
+      $display("mode_switch: further errors are counted but not shown");
+    end
+  endtask
+
+  // output clock monitor
+  logic last_level = 1'bx;
+  real  last_edge = 0.0;
+
+  always @(core_clock) begin
+    real now;
+    real phase;
+    bit  rising;
+    bit  old_ok;
+    bit  new_ok;
+    now = $realtime;
+    rising = core_clock === 1'b1;
+    phase = now - last_edge;
+
+    if (monitoring && $isunknown(core_clock)) begin
+      fail("clk_core is unknown");
+    end
+
+    if (monitoring && !$isunknown(core_clock) && !$isunknown(last_level)) begin
+      if (rising) begin
+        if (phase < shortest_low) shortest_low = phase;
+        if (phase < MIN_PHASE) fail($sformatf("low phase of %0.3f ns", phase));
+      end else begin
+        if (phase < shortest_high) shortest_high = phase;
+        if (phase < MIN_PHASE) fail($sformatf("high phase of %0.3f ns", phase));
+      end
+
+      old_ok = have_selected && aligned(selected, rising, now);
+      new_ok = switching && aligned(target, rising, now);
+      if (switching && rising && new_ok && !old_ok) begin
+        last_latency = now - switch_start;
+        if (ppi_req !== '0) fail($sformatf("ppi_req is %b when the new clock starts", ppi_req));
+        selected = target;
+        have_selected = 1'b1;
+        switching = 1'b0;
+      end else if (!old_ok && !new_ok) begin
+        // A clk_la stopped high is cut by the dead flag, on a clk_pll edge.
+        if (!rising && selected == LA && !la_running && clk_la) begin
+          $display("%0.3f ns: clk_core cut after clk_la stopped high", now);
+        end else begin
+          fail($sformatf("%s edge of clk_core matches no edge of %s", rising ? "rising" : "falling",
+                         switching ? "either clock" : source_name(selected)));
+        end
+      end
+    end
+
+    last_level = core_clock;
+    last_edge = now;
+  end
+
+  // test steps
+  task automatic random_gap();
+    #(random_ns(GAP_MIN, GAP_MAX));
+  endtask
+
+  task automatic note_phase();
+    int pll_bin;
+    int la_bin;
+    pll_bin = int'($floor(($realtime - pll_rise) / PLL_PERIOD * 8.0));
+    la_bin = int'($floor(($realtime - la_rise) / LINK_PERIOD * 8.0));
+    if (pll_bin >= 0 && pll_bin < 8) pll_bins[pll_bin] = 1'b1;
+    if (la_running && la_bin >= 0 && la_bin < 8) la_bins[la_bin] = 1'b1;
+  endtask
+
+  task automatic wait_switch(real limit, string name);
+    fork
+      wait (!switching);
+      #(4 * SWITCH_LIMIT);
+    join_any
+    disable fork;
+    if (switching) begin
+      fail($sformatf("%s: no edge of %s at clk_core after %0.1f ns", name, source_name(target),
+                     $realtime - switch_start));
+      switching = 1'b0;
+      selected = target;
+      return;
+    end
+    $display("%0.3f ns: %s took %0.3f ns (limit %0.3f)", $realtime, name, last_latency, limit);
+    if (last_latency > limit) begin
+      fail($sformatf("%s took %0.3f ns, over %0.3f ns", name, last_latency, limit));
+    end
+  endtask
+
+  task automatic switch_mode(source_t new_source);
+    kind_t kind;
+    real   limit;
+    int    errors_before;
+    errors_before = errors;
+    kind = la_running ? RUNNING : (new_source == PLL ? LA_STOPPED : FROM_RESTART);
+    if (kind == RUNNING) begin
+      note_phase();
+      if (ppi_req != '0 && new_source == LA) busy_to_b++;
+      if (ppi_req != '0 && new_source == PLL) busy_to_a++;
+    end
+    target = new_source;
+    limit = kind == LA_STOPPED ? STOPPED_LIMIT : SWITCH_LIMIT;
+    switch_start = $realtime;
+    switching = 1'b1;
+    mode_sel = new_source == LA;
+    if (kind == FROM_RESTART) begin
+      return;
+    end
+    wait_switch(limit, new_source == LA ? "switch to mode_b" : "switch to mode_a");
+    if (kind == LA_STOPPED) begin
+      if (last_latency > longest_to_a_stopped) longest_to_a_stopped = last_latency;
+    end else if (new_source == LA) begin
+      switches_to_b++;
+      if (last_latency > longest_to_b) longest_to_b = last_latency;
+    end else begin
+      switches_to_a++;
+      if (last_latency > longest_to_a) longest_to_a = last_latency;
+    end
+    if (errors == errors_before) cases_passed++;
+    else cases_failed++;
+  endtask
+
+  task automatic stop_link_a(bit level);
+    if (level) begin
+      @(posedge clk_la);
+    end else begin
+      @(negedge clk_la);
+    end
+    la_running = 1'b0;
+    $display("%0.3f ns: clk_la stopped %s", $realtime, level ? "high" : "low");
+  endtask
+
+  task automatic restart_link_a();
+    la_restart_time = $realtime;
+    la_running = 1'b1;
+    $display("%0.3f ns: clk_la restarted", $realtime);
+  endtask
+
+  // clk_la stops in mode_b and restarts in mode_b: clk_core must resume
+  // without a short pulse.
+  task automatic restart_in_mode_b(bit level);
+    int  errors_before;
+    real resume;
+    errors_before = errors;
+    stop_link_a(level);
+    #(random_ns(150.0, 400.0));
+    restart_link_a();
+    fork
+      @(posedge core_clock);
+      #(4 * SWITCH_LIMIT);
+    join_any
+    disable fork;
+    resume = $realtime - la_restart_time;
+    $display("%0.3f ns: clk_core resumed %0.3f ns after the restart (limit %0.3f)", $realtime, resume, SWITCH_LIMIT);
+    if (resume > SWITCH_LIMIT) fail($sformatf("clk_core resumed %0.3f ns after clk_la restarted", resume));
+    if (resume > longest_resume) longest_resume = resume;
+    random_gap();
+    if (errors == errors_before) cases_passed++;
+    else cases_failed++;
+  endtask
+
+  // clk_la stops in mode_b, the block switches to mode_a, and clk_la then
+  // restarts: none of its pulses may reach clk_core.
+  task automatic stop_then_switch_to_a(bit level);
+    int errors_before;
+    errors_before = errors;
+    stop_link_a(level);
+    #(random_ns(150.0, 400.0));
+    switch_mode(PLL);
+    #(random_ns(50.0, 400.0));
+    restart_link_a();
+    random_gap();
+    if (errors == errors_before) cases_passed++;
+    else cases_failed++;
+    switch_mode(LA);
+    random_gap();
+  endtask
+
+  // A switch to mode_b while clk_la is stopped waits for clk_la, so its
+  // time is counted from the restart.
+  task automatic switch_to_b_while_stopped(bit level);
+    int errors_before;
+    errors_before = errors;
+    stop_link_a(level);
+    #(random_ns(150.0, 400.0));
+    switch_mode(LA);
+    #(random_ns(200.0, 600.0));
+    restart_link_a();
+    switch_start = la_restart_time;
+    wait_switch(SWITCH_LIMIT, "switch to mode_b after the restart");
+    if (last_latency > longest_to_b_restart) longest_to_b_restart = last_latency;
+    random_gap();
+    if (errors == errors_before) cases_passed++;
+    else cases_failed++;
+  endtask
+
+  initial begin
+    scan_in = $urandom;
+
+    // reset and first clock
+    #(RESET_START);
+    rst_core_n = 1'b0;
+    rst_la_n = 1'b0;
+    rst_lb_n = 1'b0;
+    #(random_ns(100.0, 200.0));
+    rst_core_n = 1'b1;
+    #(random_ns(10.0, 50.0));
+    rst_la_n = 1'b1;
+    rst_lb_n = 1'b1;
+    target = PLL;
+    switch_start = $realtime;
+    switching = 1'b1;
+    monitoring = 1'b1;
+    wait_switch(1.0e6, "start after reset");
+
+    // lock of both links
+    fork
+      wait (sts_lock == 2'b11);
+      #(LOCK_LIMIT);
+    join_any
+    disable fork;
+    if (sts_lock != 2'b11) begin
+      fail($sformatf("links not locked %0.1f ns after reset (sts_lock %b)", LOCK_LIMIT, sts_lock));
+    end
+    $display("%0.3f ns: both links locked", $realtime);
+    random_gap();
+
+    // switches with both clocks running
+    repeat (SWITCHES) begin
+      switch_mode(LA);
+      random_gap();
+      switch_mode(PLL);
+      random_gap();
+      random_switches++;
+    end
+
+    // clk_la stopped and restarted
+    repeat (STOP_ROUNDS) begin
+      switch_mode(LA);
+      random_gap();
+      stop_then_switch_to_a(1'b1);
+      stop_then_switch_to_a(1'b0);
+      restart_in_mode_b(1'b1);
+      restart_in_mode_b(1'b0);
+      switch_mode(PLL);
+      random_gap();
+      switch_to_b_while_stopped(1'b1);
+      switch_mode(PLL);
+      random_gap();
+      switch_to_b_while_stopped(1'b0);
+      switch_mode(PLL);
+      random_gap();
+    end
+
+    // results
+    if (busy_to_a == 0 || busy_to_b == 0) begin
+      fail("no switch each way met a PPI burst");
+    end
+    $display("mode_switch: %0d switches each way at random phase, %0d to mode_a and %0d to mode_b in all with both clocks running",
+             random_switches, switches_to_a, switches_to_b);
+    $display("mode_switch: %0d PPI bursts, %0d switches to mode_a and %0d to mode_b during a burst", bursts, busy_to_a, busy_to_b);
+    $display("mode_switch: mode_sel phase bins hit: clk_pll %0d of 8, clk_la %0d of 8", $countones(pll_bins), $countones(la_bins));
+    $display("mode_switch: shortest high phase %0.3f ns, shortest low phase %0.3f ns (limit %0.3f)", shortest_high, shortest_low, MIN_PHASE);
+    $display("mode_switch: longest switch to mode_a %0.3f ns, to mode_b %0.3f ns (limit %0.3f)", longest_to_a, longest_to_b, SWITCH_LIMIT);
+    $display("mode_switch: longest switch to mode_a with clk_la stopped %0.3f ns (limit %0.3f)", longest_to_a_stopped, STOPPED_LIMIT);
+    $display("mode_switch: longest switch to mode_b after the clk_la restart %0.3f ns, longest resume in mode_b %0.3f ns (limit %0.3f)",
+             longest_to_b_restart, longest_resume, SWITCH_LIMIT);
+    $display("mode_switch: %0d errors", errors);
+    $display("cases: %0d passed, %0d failed", cases_passed, cases_failed);
+    if (errors != 0) begin
+      $fatal(1, "mode_switch FAILED");
+    end
+    $display("mode_switch PASSED");
+    $finish;
+  end
+
+  initial begin
+    #5.0e6;
+    $fatal(1, "mode_switch: timed out");
+  end
+
+endmodule
