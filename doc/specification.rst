@@ -546,10 +546,14 @@ Size
 ----
 
 The units were estimated at about 21,000 cells before the deskew FIFO's depth,
-and each FIFO entry with its share of the link A delay adds about 75 cells.
-``DESKEW_DEPTH`` is set, within 16 to 64, to bring the first synthesized count
-nearest the planned 30,000 cells; the measured count is recorded here and in
-the run records.
+with each FIFO entry and its share of the link A delay adding about 75 cells.
+The first synthesis of the whole block at DESKEW_DEPTH 32 gave 23,595 logic
+cells, and an entry costs about 129 cells in practice, so the planned 30,000
+cannot be reached inside the accepted depths. ``DESKEW_DEPTH`` is therefore 64,
+the nearest accepted value, which covers link skew of 32 pixels either way and
+gives 27,725 logic cells (25,468 without buffers) with nine macros. This count
+replaces the planned 30,000 as the block's size. Nothing was added to reach a
+size.
 
 Floorplan
 ---------

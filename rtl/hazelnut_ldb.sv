@@ -1,6 +1,6 @@
 // Hazelnut-LDB digital core: dual-link LVDS receiver to MIPI DSI transmitter.
 module hazelnut_ldb #(
-  parameter int DESKEW_DEPTH = 32
+  parameter int DESKEW_DEPTH = 64
 ) (
   // link A front end
   input  logic         clk_la,
