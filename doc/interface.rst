@@ -54,7 +54,8 @@ Ports
      - out
      - 4
      - clk_core
-     - lanes in use: 1111 in mode_a, 0111 in mode_b, 0000 in reset
+     - lanes in use: 1111 in mode_a, 0111 in mode_b, 0000 in reset and until
+       the first frame start after it
    * - ppi_clk_req
      - out
      - 1
@@ -254,7 +255,8 @@ write takes effect from the next frame start after it.
    * - 0x06
      - CMD_COUNT
      - 0
-     - command table entries sent at each frame start, 0 to 28
+     - command table entries sent at each frame start, 0 to 28; a larger
+       value sends 28
    * - 0x07
      - BLANK_DT
      - 0x0019

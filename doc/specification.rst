@@ -319,10 +319,16 @@ counter to 5. At every rising edge exactly one of these applies, in this order:
 #. The aligner loads the picker (see below): ``sp`` and the code take the
    clock lane's values, ``h`` becomes 0 and the hold-off becomes 5.
 #. The hold-off is above 0: it counts down by one and the vote is discarded.
-#. The vote is *later*. If the code is below 31 it steps up by one. If the
-   code is 31 and ``h`` is below 3, ``h`` steps up. If the code is 31 and
-   ``h`` is 3, ``sp`` steps up, the code becomes 16 and ``h`` becomes 0.
+#. The vote is *later*. If the code is below 31 it steps up by one and ``h``
+   becomes 0. If the code is 31 and ``h`` is below 3, ``h`` steps up. If the
+   code is 31 and ``h`` is 3, ``sp`` steps up, the code becomes 16 and ``h``
+   becomes 0.
 #. The vote is *earlier*: the same, downwards, with code 0 and ``h`` of -3.
+
+Because every fine step clears ``h``, a coarse move needs four saturated votes
+in the same direction with no fine step between them. A lane whose eye centre
+lies on a sample boundary then dithers between code 0 and 1 (or 30 and 31)
+instead of moving its select back and forth.
 
 Every change of the code, whether a fine step or the recentring after a
 coarse move, sets the hold-off to 5. The next vote used is then that of the
@@ -341,8 +347,11 @@ The aligner (``ldb_link_aligner``) keeps, for each lane, a 21-bit window of
 its last three picked words in time order, and a rotation ``r`` from 0 to 14
 that selects window bits ``r`` to ``r+6`` as the lane's aligned word.
 
-While unlocked it compares window bits ``r`` to ``r+6`` of the clock lane,
-for ``r`` from 7 to 13, with the clock pattern. When the same rotation (moved
+The search starts 512 link cycles after the link's reset, so that the clock
+picker has settled on its eye before its select is copied into the data
+pickers. A relock after a loss of lock searches at once. While unlocked the
+aligner compares window bits ``r`` to ``r+6`` of the clock lane, for ``r``
+from 7 to 13, with the clock pattern. When the same rotation (moved
 by the clock lane's slips) matches on four consecutive words, the link locks.
 The lock rotation is the matching one, less 7 if it is 11 or more, so that it
 lies between 4 and 10. Every lane takes the lock rotation, and the four data
@@ -357,7 +366,9 @@ when the clock lane's aligned word differs from the pattern on four
 consecutive words, or when a rotation leaves 0 to 14.
 
 The unpacked pixel (RGB, HS, VS, DE and RES, as in the mapping table) is valid
-from the fourth cycle after lock until the link unlocks or is reset.
+from the tenth cycle after lock until the link unlocks or is reset. The delay
+covers the loaded code, which reaches the data lanes' samples three words
+after the load, and the picked words already in the window.
 
 Deskew FIFO
 -----------
@@ -451,6 +462,9 @@ side and synchronized into the other, so each step changes one bit.
 * A read request is served even when no line is available, so the core can
   finish a line that it started before link A went into reset, and every
   line done steps the read counter.
+* A frame start that arrives while a line is being read (between its first
+  read request and its line done) is applied when that line is done, so the
+  reader never changes bank inside a line.
 
 A frame must have at least one line with VS low between its last active line
 and the next VS line, because that line's event carries the last active line

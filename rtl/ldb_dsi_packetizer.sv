@@ -104,7 +104,7 @@ module ldb_dsi_packetizer (
   assign virtual_channel = shadow[0][7:6];
   assign pixel_dt = shadow[5][5:0];
   assign blank_dt = shadow[7][5:0];
-  assign cmd_count = (shadow[6][4:0] > CMD_MAX) ? CMD_MAX : shadow[6][4:0];
+  assign cmd_count = (shadow[6] > 16'(CMD_MAX)) ? CMD_MAX : shadow[6][4:0];
   assign line_words = mode_b ? shadow[2][10:2] : shadow[1][10:2];
   assign line_bytes = 16'({line_words, 3'b000}) + 16'({line_words, 2'b00});
 
@@ -616,7 +616,7 @@ module ldb_dsi_packetizer (
       ppi_lane_en <= 4'b0000;
       ppi_clk_req <= 1'b0;
     end else begin
-      ppi_lane_en <= mode_b ? 4'b0111 : 4'b1111;
+      ppi_lane_en <= !started ? 4'b0000 : mode_b ? 4'b0111 : 4'b1111;
       ppi_clk_req <= video_enable;
     end
   end

@@ -156,6 +156,34 @@ module ldb_line_buffer (
   assign event_take = event_pending & wr_alive_rd;
   assign frame_start = event_take & pending_vs & ~last_vs;
 
+  // A frame start that arrives while a line is read waits for that line's end,
+  // so the reader never changes bank inside a line.
+  logic reading;
+  logic reload_pending;
+  logic read_busy;
+  logic reload;
+
+  assign read_busy = (reading & ~rd_done) | rd_en;
+  assign reload = (frame_start | reload_pending) & wr_alive_rd & ~read_busy;
+
+  always_ff @(posedge clk_rd or negedge rst_rd_n) begin
+    if (!rst_rd_n) begin
+      reading <= 1'b0;
+      reload_pending <= 1'b0;
+    end else begin
+      if (rd_en) begin
+        reading <= 1'b1;
+      end else if (rd_done) begin
+        reading <= 1'b0;
+      end
+      if (!wr_alive_rd || reload) begin
+        reload_pending <= 1'b0;
+      end else if (frame_start) begin
+        reload_pending <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk_rd or negedge rst_rd_n) begin
     if (!rst_rd_n) begin
       toggle_seen <= 1'b0;
@@ -183,10 +211,10 @@ module ldb_line_buffer (
       end
       if (!wr_alive_rd) begin
         rd_armed <= 1'b0;
-      end else if (frame_start) begin
+      end else if (reload) begin
         rd_armed <= 1'b1;
       end
-      if (frame_start) begin
+      if (reload) begin
         rd_line <= wr_line_rd;
       end else if (rd_done) begin
         rd_line <= johnson_step(rd_line);

@@ -79,7 +79,20 @@ module ldb_link_aligner (
   logic [1:0] streak;
   logic       expected_match;
 
-  assign match = clock_hit[13:7];
+  // search start
+  // The search waits 512 words after reset, so that the clock picker has settled on
+  // its eye before its select is loaded into the data pickers.
+  logic [9:0] startup;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      startup <= '0;
+    end else if (!startup[9]) begin
+      startup <= startup + 10'd1;
+    end
+  end
+
+  assign match = startup[9] ? clock_hit[13:7] : 7'd0;
 
   always_comb begin
     lowest_match = '0;
@@ -119,7 +132,7 @@ module ldb_link_aligner (
   assign unlock = locked && ((clock_miss && misses == 2'd3) || |out_of_range);
 
   // lock state
-  logic [1:0] settle;
+  logic [3:0] settle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,8 +148,8 @@ module ldb_link_aligner (
       if (!locked) begin
         settle <= '0;
         misses <= '0;
-      end else if (settle != 2'd3) begin
-        settle <= settle + 2'd1;
+      end else if (settle != 4'd9) begin
+        settle <= settle + 4'd1;
       end
 
       if (load) begin
@@ -186,7 +199,7 @@ module ldb_link_aligner (
       pix_vs <= aligned[2][5];
       pix_de <= aligned[2][6];
       pix_res <= aligned[3][6];
-      pix_valid <= locked && !unlock && settle == 2'd3;
+      pix_valid <= locked && !unlock && settle == 4'd9;
     end
   end
 

@@ -159,6 +159,7 @@ module ldb_phase_picker (
     end else if (vote_later) begin
       if (code != 5'd31) begin
         code_next = code + 5'd1;
+        hysteresis_next = 3'sd0;
         holdoff_next = 3'd5;
       end else if (hysteresis != 3'sd3) begin
         hysteresis_next = hysteresis + 3'sd1;
@@ -172,6 +173,7 @@ module ldb_phase_picker (
     end else if (vote_earlier) begin
       if (code != 5'd0) begin
         code_next = code - 5'd1;
+        hysteresis_next = 3'sd0;
         holdoff_next = 3'd5;
       end else if (hysteresis != -3'sd3) begin
         hysteresis_next = hysteresis - 3'sd1;

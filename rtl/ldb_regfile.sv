@@ -29,7 +29,7 @@ module ldb_regfile (
   localparam logic [15:0] HACT_BITS = 16'h07FC;
   localparam logic [15:0] COUNT_BITS = 16'hFFFF;
   localparam logic [15:0] DT_BITS = 16'h003F;
-  localparam logic [15:0] CMD_COUNT_BITS = 16'h001F;
+  localparam logic [15:0] CMD_COUNT_BITS = 16'hFFFF;
   localparam logic [15:0] CMD_HEAD_BITS = 16'hFFFF;
   localparam logic [15:0] CMD_DATA_BITS = 16'h00FF;
 
