@@ -74,7 +74,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload_a"
+      "+test=workload_a",
+      "+test=stream_b",
+      "+test=skew_lag",
+      "+test=skew_lead",
+      "+test=wander",
+      "+test=lane_skew",
+      "+test=config",
+      "+test=resets",
+      "+test=clock_stop",
+      "+test=mode_switch",
+      "+test=cut_frame"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,522 @@
+// Reference model of Hazelnut-LDB for the testbench
+package ldb_model_pkg;
+
+  // register map
+  localparam int REG_CTRL      = 6'h00;
+  localparam int REG_HACT_A    = 6'h01;
+  localparam int REG_HACT_B    = 6'h02;
+  localparam int REG_HBP_B     = 6'h03;
+  localparam int REG_HSA       = 6'h04;
+  localparam int REG_DT_PIXEL  = 6'h05;
+  localparam int REG_CMD_COUNT = 6'h06;
+  localparam int REG_BLANK_DT  = 6'h07;
+  localparam int REG_CMD_BASE  = 6'h08;
+  localparam int CMD_ENTRIES   = 28;
+
+  // DSI data types
+  localparam bit [5:0] DT_VSS = 6'h01;
+  localparam bit [5:0] DT_VSE = 6'h11;
+  localparam bit [5:0] DT_HSS = 6'h21;
+  localparam bit [5:0] DT_HSE = 6'h31;
+
+  localparam bit [7:0] CFG_START = 8'hD5;
+
+  // link word
+  localparam bit [6:0] CLOCK_PATTERN = 7'b1100011;
+
+  function automatic bit [15:0] register_default(int address);
+    case (address)
+      REG_CTRL:     return 16'h0001;
+      REG_HACT_A:   return 16'd1920;
+      REG_HACT_B:   return 16'd1280;
+      REG_HBP_B:    return 16'd772;
+      REG_HSA:      return 16'd114;
+      REG_DT_PIXEL: return 16'h003E;
+      REG_BLANK_DT: return 16'h0019;
+      default:      return 16'h0000;
+    endcase
+  endfunction
+
+  // Lane words of one link cycle, slot 0 in bit 0, lane 4 the clock lane.
+  function automatic bit [34:0] link_word(bit [23:0] rgb, bit hs, bit vs, bit de, bit res);
+    bit [7:0] r;
+    bit [7:0] g;
+    bit [7:0] b;
+    bit [6:0] lane [5];
+    r = rgb[23:16];
+    g = rgb[15:8];
+    b = rgb[7:0];
+    lane[0] = {g[0], r[5], r[4], r[3], r[2], r[1], r[0]};
+    lane[1] = {b[1], b[0], g[5], g[4], g[3], g[2], g[1]};
+    lane[2] = {de, vs, hs, b[5], b[4], b[3], b[2]};
+    lane[3] = {res, b[7], b[6], g[7], g[6], r[7], r[6]};
+    lane[4] = CLOCK_PATTERN;
+    return {lane[4], lane[3], lane[2], lane[1], lane[0]};
+  endfunction
+
+  // DSI header ECC
+  function automatic bit [7:0] dsi_ecc(bit [7:0] id, bit [7:0] byte1, bit [7:0] byte2);
+    bit [23:0] d;
+    bit [5:0] p;
+    d = {byte2, byte1, id};
+    p[0] = ^(d & 24'hF12CB7);
+    p[1] = ^(d & 24'hF2555B);
+    p[2] = ^(d & 24'h749A6D);
+    p[3] = ^(d & 24'hB8E38E);
+    p[4] = ^(d & 24'hDF03F0);
+    p[5] = ^(d & 24'hEFFC00);
+    return {2'b00, p};
+  endfunction
+
+  // DSI checksum, least significant bit first
+  function automatic bit [15:0] dsi_crc16(bit [15:0] crc, bit [7:0] data);
+    bit feedback;
+    for (int i = 0; i < 8; i++) begin
+      feedback = crc[0] ^ data[i];
+      crc = crc >> 1;
+      if (feedback)
+        crc = crc ^ 16'h8408;
+    end
+    return crc;
+  endfunction
+
+  // configuration CRC-8, most significant bit first
+  function automatic bit [7:0] cfg_crc8(bit [23:0] message);
+    bit [7:0] crc;
+    bit feedback;
+    crc = 8'h00;
+    for (int i = 23; i >= 0; i--) begin
+      feedback = crc[7] ^ message[i];
+      crc = crc << 1;
+      if (feedback)
+        crc = crc ^ 8'h07;
+    end
+    return crc;
+  endfunction
+
+  // Configuration packet, bit 39 sent first. A bad packet has its CRC inverted in bit 0.
+  function automatic bit [39:0] cfg_packet(bit [7:0] address_byte, bit [15:0] data, bit bad_crc);
+    bit [7:0] crc;
+    crc = cfg_crc8({address_byte, data});
+    if (bad_crc)
+      crc[0] = ~crc[0];
+    return {CFG_START, address_byte, data, crc};
+  endfunction
+
+  // one line as written into the line buffer
+  class video_line;
+    bit [23:0] pixel[];
+    bit odd_may_drop;
+    string name;
+  endclass
+
+  // The bytes of one HS burst. Where odd_may_drop is set, the odd pixels of the payload may turn to
+  // zero from some pixel on, and the checksum is then taken over the bytes received.
+  class dsi_burst;
+    bit [7:0] data[$];
+    int payload_start = -1;
+    int payload_length = 0;
+    bit odd_may_drop = 0;
+    string what = "";
+  endclass
+
+  function automatic void put_short(dsi_burst burst, bit [7:0] id, bit [7:0] byte1, bit [7:0] byte2);
+    burst.data.push_back(id);
+    burst.data.push_back(byte1);
+    burst.data.push_back(byte2);
+    burst.data.push_back(dsi_ecc(id, byte1, byte2));
+  endfunction
+
+  function automatic void put_long(dsi_burst burst, bit [7:0] id, bit [7:0] payload[$]);
+    bit [15:0] count;
+    bit [15:0] crc;
+    count = payload.size();
+    crc = 16'hFFFF;
+    put_short(burst, id, count[7:0], count[15:8]);
+    foreach (payload[i]) begin
+      burst.data.push_back(payload[i]);
+      crc = dsi_crc16(crc, payload[i]);
+    end
+    burst.data.push_back(crc[7:0]);
+    burst.data.push_back(crc[15:8]);
+  endfunction
+
+  // Model of the line buffer hand-over, the register file with its shadow and the packetizer,
+  // one event at a time. The bench calls it in the order the core sees the events.
+  class dsi_stream_model;
+    bit [15:0] registers [64];
+    bit [15:0] shadow [64];
+    bit mode_b;
+    bit started;
+    bit armed;
+    int write_count;
+    int read_count;
+    video_line bank [3];
+    bit last_vs;
+    bit busy;
+    bit reading;
+    bit pending;
+    bit pending_vs;
+    int lost_events;
+    int overruns;
+    dsi_burst expected[$];
+
+    function new(bit initial_mode_b);
+      core_reset(initial_mode_b);
+      write_count = 0;
+      read_count = 0;
+      lost_events = 0;
+      overruns = 0;
+    endfunction
+
+    function dsi_stream_model copy();
+      dsi_stream_model other = new(mode_b);
+      other.registers = registers;
+      other.shadow = shadow;
+      other.started = started;
+      other.armed = armed;
+      other.write_count = write_count;
+      other.read_count = read_count;
+      other.bank = bank;
+      other.last_vs = last_vs;
+      other.busy = busy;
+      other.reading = reading;
+      other.pending = pending;
+      other.pending_vs = pending_vs;
+      other.lost_events = lost_events;
+      other.overruns = overruns;
+      other.expected = expected;
+      return other;
+    endfunction
+
+    // rst_core_n, or the core hold of a mode switch
+    function void core_reset(bit new_mode_b);
+      for (int a = 0; a < 64; a++) begin
+        registers[a] = register_default(a);
+        shadow[a] = register_default(a);
+      end
+      mode_b = new_mode_b;
+      started = 0;
+      armed = 0;
+
+      // A frame start needs a line event with VS low first, so none has been seen yet.
+      last_vs = 1;
+      busy = 0;
+      reading = 0;
+      pending = 0;
+      expected.delete();
+    endfunction
+
+    // rst_la_n: the reader waits for the next frame start
+    function void link_a_reset();
+      armed = 0;
+    endfunction
+
+    function void write(int address, bit [15:0] data);
+      registers[address] = data;
+    endfunction
+
+    // The writer keeps its counter, and rewrites the bank, only when the reader is armed and the step
+    // would put it three lines ahead.
+    function void line_end(video_line line);
+      if (armed && write_count + 1 - read_count >= 3) begin
+        overruns++;
+      end else begin
+        bank[write_count % 3] = line;
+        write_count++;
+      end
+    endfunction
+
+    function void line_start(bit vs);
+      if (!busy) begin
+        take(vs);
+      end else if (!pending) begin
+        pending = 1;
+        pending_vs = vs;
+      end else begin
+        lost_events++;
+      end
+    endfunction
+
+    function void burst_done();
+      busy = 0;
+      if (reading)
+        read_count++;
+      reading = 0;
+      if (pending) begin
+        pending = 0;
+        take(pending_vs);
+      end
+    endfunction
+
+    local function void take(bit vs);
+      bit frame_start;
+      bit after_vs;
+      video_line line;
+      frame_start = vs && !last_vs;
+      after_vs = !vs && last_vs;
+      last_vs = vs;
+      if (frame_start) begin
+        shadow = registers;
+        armed = 1;
+        read_count = write_count;
+        started = 1;
+      end
+      if (!started)
+        return;
+      line = null;
+      if (armed && read_count != write_count)
+        line = bank[read_count % 3];
+
+      // with video disabled an available line is released unread
+      if (!shadow[REG_CTRL][0]) begin
+        if (line != null)
+          read_count++;
+        return;
+      end
+      expected.push_back(build(frame_start, after_vs, line));
+      busy = 1;
+      reading = (line != null);
+    endfunction
+
+    function dsi_burst build(bit frame_start, bit after_vs, video_line line);
+      dsi_burst burst = new();
+      bit [1:0] channel;
+      bit sync_pulses;
+      bit commands;
+      bit [5:0] start_type;
+      int count;
+      int active;
+      bit [7:0] payload[$];
+      channel = shadow[REG_CTRL][7:6];
+      sync_pulses = shadow[REG_CTRL][1];
+      commands = shadow[REG_CTRL][2];
+
+      // start packet
+      start_type = DT_HSS;
+      if (frame_start)
+        start_type = DT_VSS;
+      else if (after_vs && sync_pulses)
+        start_type = DT_VSE;
+      put_short(burst, {channel, start_type}, 8'h00, 8'h00);
+      burst.what = frame_start ? "VSS" : (start_type == DT_VSE ? "VSE" : "HSS");
+
+      // horizontal sync pulse
+      if (sync_pulses) begin
+        payload.delete();
+        repeat (shadow[REG_HSA]) payload.push_back(8'h00);
+        put_long(burst, {channel, shadow[REG_BLANK_DT][5:0]}, payload);
+        put_short(burst, {channel, DT_HSE}, 8'h00, 8'h00);
+      end
+
+      // command table
+      if (frame_start && commands) begin
+        count = shadow[REG_CMD_COUNT];
+        if (count > CMD_ENTRIES)
+          count = CMD_ENTRIES;
+        for (int e = 0; e < count; e++)
+          put_short(burst, shadow[REG_CMD_BASE + 2 * e][7:0], shadow[REG_CMD_BASE + 2 * e][15:8],
+                    shadow[REG_CMD_BASE + 2 * e + 1][7:0]);
+        burst.what = {burst.what, $sformatf(" +%0d commands", count)};
+      end
+
+      // horizontal back porch
+      if (mode_b) begin
+        payload.delete();
+        repeat (shadow[REG_HBP_B]) payload.push_back(8'h00);
+        put_long(burst, {channel, shadow[REG_BLANK_DT][5:0]}, payload);
+      end
+
+      // pixels, or blanking of the same length
+      active = mode_b ? {shadow[REG_HACT_B][10:2], 2'b00} : {shadow[REG_HACT_A][10:2], 2'b00};
+      payload.delete();
+      if (line != null) begin
+        for (int p = 0; p < active; p++) begin
+          payload.push_back(line.pixel[p][23:16]);
+          payload.push_back(line.pixel[p][15:8]);
+          payload.push_back(line.pixel[p][7:0]);
+        end
+        burst.payload_start = burst.data.size() + 4;
+        burst.payload_length = payload.size();
+        burst.odd_may_drop = line.odd_may_drop;
+        put_long(burst, {channel, shadow[REG_DT_PIXEL][5:0]}, payload);
+        burst.what = {burst.what, " + ", line.name};
+      end else if (mode_b) begin
+        repeat (3 * active) payload.push_back(8'h00);
+        put_long(burst, {channel, shadow[REG_BLANK_DT][5:0]}, payload);
+        burst.what = {burst.what, " + blanking"};
+      end
+      return burst;
+    endfunction
+  endclass
+
+  // Configuration receiver on link A's RES bit
+  class config_receiver;
+    bit [7:0] hunt;
+    int taken;
+    bit [31:0] body;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      hunt = 8'h00;
+      taken = -1;
+      body = '0;
+    endfunction
+
+    // Returns 1 for a good packet, 2 for a bad one, 0 otherwise.
+    function int take_bit(bit res, bit vs, bit de, output bit [5:0] address, output bit [15:0] data);
+      bit [7:0] crc;
+      bit bad;
+      address = body[29:24];
+      data = body[23:8];
+      if (!vs || de) begin
+        reset();
+        return 0;
+      end
+      if (taken < 0) begin
+        hunt = {hunt[6:0], res};
+        if (hunt == CFG_START)
+          taken = 0;
+        return 0;
+      end
+      body = {body[30:0], res};
+      taken++;
+      if (taken < 32)
+        return 0;
+      address = body[29:24];
+      data = body[23:8];
+      crc = cfg_crc8(body[31:8]);
+      bad = (crc != body[7:0] || body[31:30] != 2'b00);
+      reset();
+      return bad ? 2 : 1;
+    endfunction
+  endclass
+
+  // One lane's phase picker, stepped once for each rising edge of its link clock
+  class phase_picker;
+    int sp;
+    int code;
+    int hysteresis;
+    int hold_off;
+    int vote_q;
+    bit [27:0] current;
+    bit [27:0] previous;
+    bit coarse_moved;
+    int last_vote;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      sp = 14;
+      code = 16;
+      hysteresis = 0;
+      hold_off = 5;
+      vote_q = 0;
+      current = '0;
+      previous = '0;
+      coarse_moved = 0;
+      last_vote = 0;
+    endfunction
+
+    function phase_picker copy();
+      phase_picker other = new();
+      other.sp = sp;
+      other.code = code;
+      other.hysteresis = hysteresis;
+      other.hold_off = hold_off;
+      other.vote_q = vote_q;
+      other.current = current;
+      other.previous = previous;
+      other.coarse_moved = coarse_moved;
+      other.last_vote = last_vote;
+      return other;
+    endfunction
+
+    function bit same_as(phase_picker other);
+      return sp == other.sp && code == other.code && hysteresis == other.hysteresis &&
+             hold_off == other.hold_off && vote_q == other.vote_q &&
+             current == other.current && previous == other.previous;
+    endfunction
+
+    // +1 to sample later, -1 to sample earlier, 0 for none
+    static function int vote(bit [27:0] word, bit [27:0] prior, int select);
+      int later;
+      int earlier;
+      int phase;
+      int class_of_gap;
+      bit left;
+      later = 0;
+      earlier = 0;
+      phase = select % 4;
+      for (int i = 0; i < 28; i++) begin
+        left = (i == 0) ? prior[27] : word[i - 1];
+        if (left != word[i]) begin
+          class_of_gap = (i - phase + 4) % 4;
+          if (class_of_gap == 0 || class_of_gap == 3)
+            later++;
+          else
+            earlier++;
+        end
+      end
+      if (later > earlier)
+        return 1;
+      if (earlier > later)
+        return -1;
+      return 0;
+    endfunction
+
+    // One rising edge. captured is the word taken on the last falling edge. With load set the
+    // aligner loads the select and code of the clock lane instead of the vote.
+    function void step(bit [27:0] captured, bit load, int load_sp, int load_code);
+      int next_vote;
+      next_vote = vote(current, previous, sp);
+      coarse_moved = 0;
+
+      if (load) begin
+        sp = load_sp;
+        code = load_code;
+        hysteresis = 0;
+        hold_off = 5;
+      end else if (hold_off > 0) begin
+        hold_off--;
+      end else if (vote_q > 0) begin
+        if (code < 31) begin
+          code++;
+          hold_off = 5;
+        end else if (hysteresis < 3) begin
+          hysteresis++;
+        end else begin
+          sp = (sp == 27) ? 24 : sp + 1;
+          code = 16;
+          hysteresis = 0;
+          hold_off = 5;
+          coarse_moved = 1;
+        end
+      end else if (vote_q < 0) begin
+        if (code > 0) begin
+          code--;
+          hold_off = 5;
+        end else if (hysteresis > -3) begin
+          hysteresis--;
+        end else begin
+          sp = (sp == 0) ? 3 : sp - 1;
+          code = 16;
+          hysteresis = 0;
+          hold_off = 5;
+          coarse_moved = 1;
+        end
+      end
+
+      vote_q = next_vote;
+      last_vote = next_vote;
+      previous = current;
+      current = captured;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,357 @@
+// LVDS front end and fine code checker for one link of the Hazelnut-LDB testbench
+package ldb_tb_front_end_pkg;
+  import ldb_model_pkg::*;
+  import ldb_tb_stimulus_pkg::*;
+
+  // the four data lane pickers, for one guess at the edges where the aligner loaded them
+  class data_lanes;
+    phase_picker lane [4];
+    int loads;
+
+    function new();
+      for (int l = 0; l < 4; l++)
+        lane[l] = new();
+      loads = 0;
+    endfunction
+
+    function data_lanes copy();
+      data_lanes other = new();
+      for (int l = 0; l < 4; l++)
+        other.lane[l] = lane[l].copy();
+      other.loads = loads;
+      return other;
+    endfunction
+
+    function bit same_as(data_lanes other);
+      for (int l = 0; l < 4; l++)
+        if (!lane[l].same_as(other.lane[l]))
+          return 0;
+      return 1;
+    endfunction
+  endclass
+
+  function automatic int ring(longint n);
+    return int'(((n % 64) + 64) % 64);
+  endfunction
+
+  class front_end;
+    int link;
+    string name;
+    video_source source;
+
+    // lane phase in 1/32 of a sample: a fixed offset, a slow triangle per lane and a common wander
+    int lane_offset [5];
+    int wobble_amplitude [5];
+    int wobble_period;
+    longint spread_cycle[$];
+    int spread_value[$];
+
+    // codes after the last four rising edges, newest first, and the word driven after the last one
+    bit [24:0] code_seen [4];
+    bit [27:0] last_word [5];
+    longint current_cycle;
+    longint edge_count;
+    int since_release;
+
+    // pickers, with every guess at the aligner's loads that the codes seen so far allow
+    phase_picker clock_lane;
+    data_lanes guesses[$];
+    int load_window;
+    int loads_needed;
+    longint window_until;
+
+    // link cycles in which the clock lane carries a wrong pattern, to make the link unlock
+    longint break_from;
+    longint break_until;
+
+    // clock lane history for the loop measurement, indexed by edge modulo 64
+    int code_history [64];
+    int hysteresis_history [64];
+    int vote_history [64];
+    int coarse_moves;
+    int slips_later;
+    int slips_earlier;
+    int loops_measured;
+    int longest_loop;
+    int shortest_loop;
+
+    longint cached_cycle [8];
+    bit [34:0] cached_word [8];
+
+    function new(int link_index, video_source video);
+      data_lanes first;
+      link = link_index;
+      name = (link_index == 0) ? "la_code" : "lb_code";
+      source = video;
+      for (int l = 0; l < 5; l++) begin
+        lane_offset[l] = -16;
+        wobble_amplitude[l] = 0;
+        last_word[l] = '0;
+      end
+      wobble_period = 1000;
+      for (int i = 0; i < 4; i++)
+        code_seen[i] = {5{5'd16}};
+      for (int i = 0; i < 8; i++) begin
+        cached_cycle[i] = -1000;
+        cached_word[i] = '0;
+      end
+      for (int i = 0; i < 64; i++) begin
+        code_history[i] = 16;
+        hysteresis_history[i] = 0;
+        vote_history[i] = 0;
+      end
+      edge_count = 0;
+      since_release = 0;
+      load_window = 80;
+      loads_needed = 1;
+      window_until = 0;
+      break_from = -1;
+      break_until = -1;
+      current_cycle = 0;
+      clock_lane = new();
+      first = new();
+      guesses.push_back(first);
+      coarse_moves = 0;
+      slips_later = 0;
+      slips_earlier = 0;
+      loops_measured = 0;
+      longest_loop = 0;
+      shortest_loop = 1000;
+    endfunction
+
+    function void add_spread_point(longint cycle, int value);
+      spread_cycle.push_back(cycle);
+      spread_value.push_back(value);
+    endfunction
+
+    function int spread(longint cycle);
+      longint span;
+      if (spread_cycle.size() == 0)
+        return 0;
+      if (cycle <= spread_cycle[0])
+        return spread_value[0];
+      for (int i = 1; i < spread_cycle.size(); i++)
+        if (cycle < spread_cycle[i]) begin
+          span = spread_cycle[i] - spread_cycle[i - 1];
+          return spread_value[i - 1] +
+                 int'((spread_value[i] - spread_value[i - 1]) * (cycle - spread_cycle[i - 1]) / span);
+        end
+      return spread_value[spread_value.size() - 1];
+    endfunction
+
+    function int lane_phase(int lane, longint cycle);
+      int position;
+      int half;
+      int wobble;
+      half = wobble_period / 2;
+      position = int'((cycle + lane * wobble_period / 5) % wobble_period);
+      if (position < half)
+        wobble = wobble_amplitude[lane] * (2 * position - half) / half;
+      else
+        wobble = wobble_amplitude[lane] * (3 * half - 2 * position) / half;
+      return lane_offset[lane] + wobble + spread(cycle);
+    endfunction
+
+    function bit [34:0] transmitted(longint cycle);
+      int slot;
+      video_word w;
+      slot = int'(cycle & 7);
+      if (cached_cycle[slot] != cycle) begin
+        w = source.word(link, cycle);
+        cached_cycle[slot] = cycle;
+        cached_word[slot] = link_word(w.rgb, w.hs, w.vs, w.de, w.res);
+        if (cycle >= break_from && cycle < break_until)
+          cached_word[slot][34:28] = ~CLOCK_PATTERN;
+      end
+      return cached_word[slot];
+    endfunction
+
+    // Samples of the word at this cycle, taken with the code driven after the edge three back.
+    // A word is 896 steps of 1/32 sample, so the lane's bits of the words two either side are
+    // enough for any phase the bench uses.
+    function bit [139:0] samples(longint cycle);
+      bit [139:0] all;
+      bit [34:0] around [5];
+      bit [34:0] lane_bits;
+      int base;
+      int k;
+      current_cycle = cycle;
+      for (int w = 0; w < 5; w++)
+        around[w] = transmitted(cycle - 2 + w);
+      for (int l = 0; l < 5; l++) begin
+        for (int w = 0; w < 5; w++)
+          lane_bits[7 * w +: 7] = around[w][7 * l +: 7];
+        base = int'(code_seen[3][5 * l +: 5]) + lane_phase(l, cycle);
+        for (int s = 0; s < 28; s++) begin
+          k = ((32 * s + base) >>> 7) + 14;
+          if (k < 0 || k > 34)
+            $fatal(1, "lane phase out of the bench's range");
+          all[28 * l + s] = lane_bits[k];
+        end
+        last_word[l] = all[28 * l +: 28];
+      end
+      return all;
+    endfunction
+
+    function void reset_models();
+      data_lanes first = new();
+      clock_lane.reset();
+      guesses.delete();
+      guesses.push_back(first);
+      loads_needed = 1;
+    endfunction
+
+    // The clock pattern is broken for a number of words from this cycle on. The link unlocks, and
+    // the aligner loads the data lanes again when it locks.
+    function void break_clock_lane(longint from, int words);
+      break_from = from;
+      break_until = from + words;
+      loads_needed++;
+      window_until = edge_count + (from - current_cycle) + words + load_window;
+    endfunction
+
+    // cycles around a break or a reset in which the link delivers no pixels
+    function bit delivering(longint cycle);
+      return since_release >= 60 && !(cycle >= break_from && cycle < break_until + 60);
+    endfunction
+
+    // Called 1 ns after each rising edge with the code now on the pins.
+    function string after_rise(bit [24:0] code, bit in_reset);
+      for (int i = 3; i > 0; i--)
+        code_seen[i] = code_seen[i - 1];
+      code_seen[0] = code;
+      edge_count++;
+      if (in_reset) begin
+        since_release = 0;
+        reset_models();
+      end else if (since_release < 2) begin
+        since_release++;
+      end else begin
+        since_release++;
+        if (since_release == 3)
+          window_until = edge_count + load_window;
+        step_models();
+      end
+      return compare(code);
+    endfunction
+
+    function void step_models();
+      int clock_sp;
+      int clock_code;
+      int old_sp;
+      data_lanes next[$];
+      data_lanes loaded;
+      clock_sp = clock_lane.sp;
+      clock_code = clock_lane.code;
+      old_sp = clock_lane.sp;
+
+      // clock lane
+      clock_lane.step(last_word[4], 0, 0, 0);
+      if (clock_lane.coarse_moved) begin
+        coarse_moves++;
+        if (old_sp == 27 && clock_lane.sp == 24)
+          slips_later++;
+        if (old_sp == 0 && clock_lane.sp == 3)
+          slips_earlier++;
+      end
+      vote_history[ring(edge_count - 2)] = clock_lane.last_vote;
+      hysteresis_history[ring(edge_count)] = clock_lane.hysteresis;
+
+      // data lanes, with a fresh guess that the aligner loads them at this edge
+      foreach (guesses[g]) begin
+        if (guesses[g].loads < loads_needed && edge_count <= window_until) begin
+          loaded = guesses[g].copy();
+          for (int l = 0; l < 4; l++)
+            loaded.lane[l].step(last_word[l], 1, clock_sp, clock_code);
+          loaded.loads++;
+          next.push_back(loaded);
+        end
+        for (int l = 0; l < 4; l++)
+          guesses[g].lane[l].step(last_word[l], 0, 0, 0);
+        if (guesses[g].loads >= loads_needed || edge_count < window_until)
+          next.push_back(guesses[g]);
+      end
+      guesses = next;
+    endfunction
+
+    function string compare(bit [24:0] code);
+      data_lanes kept[$];
+      bit match;
+      bit seen;
+      string message;
+
+      // clock lane
+      if (code[24:20] != clock_lane.code[4:0])
+        return $sformatf("%s lane 4 is %0d after edge %0d, expected %0d", name, code[24:20],
+                         edge_count, clock_lane.code);
+      measure_loop(code[24:20]);
+
+      // data lanes
+      foreach (guesses[g]) begin
+        match = 1;
+        for (int l = 0; l < 4; l++)
+          if (code[5 * l +: 5] != guesses[g].lane[l].code[4:0])
+            match = 0;
+        if (match) begin
+          seen = 0;
+          foreach (kept[k])
+            if (kept[k].loads == guesses[g].loads && kept[k].same_as(guesses[g]))
+              seen = 1;
+          if (!seen)
+            kept.push_back(guesses[g]);
+        end
+      end
+      if (kept.size() == 0) begin
+        if (guesses.size() == 0)
+          return $sformatf("%s: the data lanes were not loaded at lock (edge %0d)", name, edge_count);
+        message = $sformatf("%s data lanes are %0d %0d %0d %0d after edge %0d, expected %0d %0d %0d %0d",
+                            name, code[4:0], code[9:5], code[14:10], code[19:15], edge_count,
+                            guesses[0].lane[0].code, guesses[0].lane[1].code,
+                            guesses[0].lane[2].code, guesses[0].lane[3].code);
+        if (guesses[0].loads < loads_needed)
+          message = {message, " (before the aligner load)"};
+        return message;
+      end
+      guesses = kept;
+      return "";
+    endfunction
+
+    // Vote-to-select loop from the pins: from the word whose vote completes the hysteresis count at
+    // a saturated code to the edge after which the code shows the recentre.
+    function void measure_loop(int code);
+      int previous;
+      int direction;
+      longint start;
+      int needed;
+      int count;
+      longint pushing;
+      previous = code_history[ring(edge_count - 1)];
+      code_history[ring(edge_count)] = code;
+      if (since_release < 3 || code != 16 || (previous != 31 && previous != 0))
+        return;
+      direction = (previous == 31) ? 1 : -1;
+      start = edge_count - 1;
+      while (start > edge_count - 60 && code_history[ring(start - 1)] == previous)
+        start--;
+      if (start <= edge_count - 60)
+        return;
+      needed = 4 - direction * hysteresis_history[ring(start)];
+      count = 0;
+      pushing = -1;
+      for (longint n = start + 3; n < edge_count; n++)
+        if (vote_history[ring(n)] == direction && pushing < 0) begin
+          count++;
+          if (count == needed)
+            pushing = n;
+        end
+      if (pushing < 0)
+        return;
+      loops_measured++;
+      if (edge_count - pushing > longest_loop)
+        longest_loop = int'(edge_count - pushing);
+      if (edge_count - pushing < shortest_loop)
+        shortest_loop = int'(edge_count - pushing);
+    endfunction
+  endclass
+
+endpackage
