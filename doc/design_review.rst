@@ -159,8 +159,8 @@ Second review
        read side can see a false fill level.
      - The pointers count through the 2N central states of a reflected Gray
        code, so the wrap changes one bit.
-     - not visible in RTL simulation, where every bit changes at once; stated
-       in the specification and read in the RTL (no own check yet)
+     - assertions in the deskew FIFO that every pointer step changes one bit,
+       in every bench run (a metastable capture itself is not simulated)
    * - S4
      - serious
      - A frame cut short by a mode switch, or a reset of link A alone, leaves

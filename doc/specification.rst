@@ -412,6 +412,12 @@ valid pixel with DE low, on either link.
   by word, is used because link B writes one word a cycle, so a hunt could
   never catch up.
 
+A flush moves the read pointer by more than one state at once, so for one cycle
+the write side can see a mixed pointer and may drop one write as full, which
+sets sts_err[2]. A flush always follows an error that is already flagged, and
+the next line start realigns the links. Every other pointer step changes one
+bit, which assertions in the FIFO check in every simulation.
+
 Pixel merge
 -----------
 

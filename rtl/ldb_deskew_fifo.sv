@@ -307,4 +307,28 @@ module ldb_deskew_fifo #(
     end
   end
 
+  // pointer checks
+  // Each pointer step crosses to the other clock, so it may change one bit only,
+  // the wrap included. The read pointer jumps at a flush, which is excluded.
+  logic wr_in_reset;
+  logic rd_in_reset;
+  logic flush_last;
+
+  assign wr_in_reset = !rst_wr_n;
+  assign rd_in_reset = !rst_rd_n;
+
+  always_ff @(posedge clk_rd or negedge rst_rd_n) begin
+    if (!rst_rd_n) begin
+      flush_last <= 1'b1;
+    end else begin
+      flush_last <= flush;
+    end
+  end
+
+  write_pointer_one_bit: assert property (@(posedge clk_wr) disable iff (wr_in_reset)
+    $countones(wr_gray ^ $past(wr_gray)) <= 1);
+
+  read_pointer_one_bit: assert property (@(posedge clk_rd) disable iff (rd_in_reset)
+    flush_last || $countones(rd_gray ^ $past(rd_gray)) <= 1);
+
 endmodule
