@@ -160,7 +160,7 @@ module ldb_xcheck_tb;
     case (index)
       0: return 25'(4'b0000);
       1: return 25'(1'b1);
-      2: return 25'(mode_b ? 4'b0111 : 4'b1111);
+      2: return 25'(4'b0000);
       3: return 25'(2'b00);
       4: return 25'(4'b0000);
       default: return {5{5'd16}};
