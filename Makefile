@@ -1,4 +1,4 @@
-# Hazelnut-LDB: synthesis, floorplan and placement of hazelnut_ldb
+# Hazelnut-LDB: synthesis and layout of hazelnut_ldb
 
 TOP := hazelnut_ldb
 BUILD ?= build
@@ -7,6 +7,9 @@ EQUIV_BUDGET_S ?= 1800
 export TOP THREADS
 
 include tools/tools.mk
+
+# tests and CI
+include $(wildcard mk/*.mk)
 
 # kit
 # Cells come from the flow's copy of the kit, which is the one sign-off reads,
@@ -20,8 +23,15 @@ export SC_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 export SRAM_LEF := $(KIT)/sg13g2_sram/lef/$(SRAM).lef
 export LIB_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SRAM_LIB_SLOW := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+export LIB_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_LIB_FAST := $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 export RC_FILE := $(PLATFORM)/setRC.tcl
+export RCX_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
 KIT_FILES := $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(LIB_SLOW) $(SRAM_LIB_SLOW)
+LAYOUT_KIT_FILES := $(KIT_FILES) $(LIB_FAST) $(SRAM_LIB_FAST) $(RC_FILE)
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+LAYER_MAP := $(PLATFORM)/sg13g2.map
 
 # design
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -42,9 +52,20 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN := $(LAYOUT_DIR)/1_floorplan.odb
 PLACED := $(LAYOUT_DIR)/2_place.odb
 PLACED_DEF := $(LAYOUT_DIR)/2_place.def
+CTS := $(LAYOUT_DIR)/3_cts.odb
+GROUTE := $(LAYOUT_DIR)/4_groute.odb
+ROUTED := $(LAYOUT_DIR)/5_route.odb
+ECO := $(LAYOUT_DIR)/6_eco.odb
+FINAL_DEF := $(LAYOUT_DIR)/final.def
+FINAL_GDS := $(LAYOUT_DIR)/final.gds
+FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 
-.PHONY: all synth floorplan place timing picture check-floorplan equiv early ci clean
-all: timing picture
+# The ECO rounds run in these modes, in order, on the routed database.
+ECO_MODES ?= mode_a
+
+.PHONY: all synth floorplan place cts groute route eco final timing pictures \
+  check-floorplan check-clocks check-layout signoff equiv early ci clean
+all: final timing pictures
 
 # A stage reruns only when the contents of its inputs change. Each stamp holds
 # the hashes of one stage's inputs and is rewritten only when they differ.
@@ -54,18 +75,35 @@ define stamp
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
+REPORT_FILES := flow/report_timing.tcl $(SDC_FILES)
+
 $(STAMPS)/synth.sha: FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC_FILES) $(KIT_FILES))
 
 $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) flow/settings.tcl flow/checks.tcl flow/floorplan.tcl \
-	  flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_SDC_FILES) $(KIT_FILES))
+	  flow/scan_swap.tcl flow/macros.tcl flow/hub.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_SDC_FILES) $(KIT_FILES))
 
 $(STAMPS)/place.sha: $(FLOORPLAN) FORCE
-	$(call stamp,$(FLOORPLAN) flow/settings.tcl flow/checks.tcl flow/place.tcl $(PRE_GLOBAL_PLACE_TCL) $(FLOW_SDC_FILES) $(RC_FILE))
+	$(call stamp,$(FLOORPLAN) flow/settings.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch.tcl \
+	  $(PRE_GLOBAL_PLACE_TCL) $(REPORT_FILES) $(LAYOUT_KIT_FILES))
 
-$(STAMPS)/timing.sha: $(PLACED) FORCE
-	$(call stamp,$(PLACED) flow/checks.tcl flow/report_timing.tcl $(SDC_FILES) $(RC_FILE))
+$(STAMPS)/cts.sha: $(PLACED) FORCE
+	$(call stamp,$(PLACED) flow/settings.tcl flow/checks.tcl flow/libraries.tcl flow/cts.tcl \
+	  flow/repair.tcl $(REPAIR_TCL) $(REPORT_FILES) $(LAYOUT_KIT_FILES))
+
+$(STAMPS)/groute.sha: $(CTS) FORCE
+	$(call stamp,$(CTS) flow/settings.tcl flow/checks.tcl flow/libraries.tcl flow/global_route.tcl \
+	  flow/global_route_settings.tcl flow/repair.tcl $(REPAIR_TCL) $(REPORT_FILES) $(LAYOUT_KIT_FILES))
+
+$(STAMPS)/route.sha: $(GROUTE) FORCE
+	$(call stamp,$(GROUTE) flow/settings.tcl flow/checks.tcl flow/libraries.tcl flow/route.tcl \
+	  flow/global_route_settings.tcl $(REPORT_FILES) $(LAYOUT_KIT_FILES) $(RCX_RULES))
+
+$(STAMPS)/eco.sha: $(ROUTED) FORCE
+	@echo "$(ECO_MODES)" > $(STAMPS)/eco_modes.txt
+	$(call stamp,$(ROUTED) $(STAMPS)/eco_modes.txt flow/settings.tcl flow/checks.tcl flow/libraries.tcl \
+	  flow/eco.tcl flow/global_route_settings.tcl $(REPAIR_TCL) $(REPORT_FILES) $(LAYOUT_KIT_FILES) $(RCX_RULES))
 
 # synthesis
 synth: $(NETLIST)
@@ -83,22 +121,85 @@ $(FLOORPLAN): $(STAMPS)/floorplan.sha
 place: $(PLACED)
 $(PLACED): $(STAMPS)/place.sha
 	$(call run_pnr,flow/place.tcl,$(LAYOUT_DIR)/2_place.log) || (tail -20 $(LAYOUT_DIR)/2_place.log; exit 1)
+	$(call report_modes,2_place,placement,)
 $(PLACED_DEF): $(PLACED)
 
-# slow-corner timing of the placed design in every mode
-timing: $(REPORT_DIR)/timing_summary.txt
-$(REPORT_DIR)/timing_summary.txt: $(STAMPS)/timing.sha
-	@for mode in $(MODES); do \
-	  MODE=$$mode $(call run_pnr,flow/report_timing.tcl,$(REPORT_DIR)/timing_$$mode.log) \
-	    || { tail -20 $(REPORT_DIR)/timing_$$mode.log; exit 1; }; \
+# Repair passes after a stage: everything in the flow's mode first, then only
+# added and larger cells in shift, mode_b and mode_a again.
+# $(call repair_passes,first database,stage,extra settings)
+define repair_passes
+	@in=$(1); for pass in first:mode_a:2 again:shift:3 again:mode_b:4 again:mode_a:5; do \
+	  kind=$${pass%%:*}; rest=$${pass#*:}; mode=$${rest%%:*}; step=$${rest#*:}; \
+	  out=$(2)_$${step}_$$mode; test $$step = 5 && out=$(2); \
+	  echo "repair $(2): $$kind pass in $$mode"; \
+	  $(3) PASS=$$kind MODE=$$mode STAGE=$(2) STAGE_IN=$$in STAGE_OUT=$$out \
+	    $(call run_pnr,flow/repair.tcl,$(LAYOUT_DIR)/$$out.log) || { tail -20 $(LAYOUT_DIR)/$$out.log; exit 1; }; \
+	  grep -h "^worst slack\|^tns" $(LAYOUT_DIR)/$$out.log; \
+	  in=$$out; \
 	done
-	@cat $(foreach mode,$(MODES),$(REPORT_DIR)/timing_$(mode).txt) > $@
-	@cat $@
+endef
 
-# layout picture, drawn by OpenROAD from the DEF
-picture: $(LAYOUT_DIR)/2_place.png
-$(LAYOUT_DIR)/2_place.png: $(PLACED_DEF) flow/picture.tcl
-	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+# Timing of a stage in every mode at both corners: $(call report_modes,stage,parasitics,clocks built)
+define report_modes
+	@for mode in $(MODES); do \
+	  MODE=$$mode STAGE=$(1) PARASITICS=$(2) $(if $(3),CLOCKS_BUILT=1) \
+	    $(call run_pnr,flow/report_timing.tcl,$(REPORT_DIR)/$(1)_$$mode.log) \
+	    || { tail -20 $(REPORT_DIR)/$(1)_$$mode.log; exit 1; }; \
+	done
+	@cat $(foreach mode,$(MODES),$(REPORT_DIR)/$(1)_$(mode).txt) > $(REPORT_DIR)/timing_$(1).txt
+	@cat $(REPORT_DIR)/timing_$(1).txt
+endef
+
+cts: $(CTS)
+$(CTS): $(STAMPS)/cts.sha
+	$(call run_pnr,flow/cts.tcl,$(LAYOUT_DIR)/3_1_cts.log) || (tail -20 $(LAYOUT_DIR)/3_1_cts.log; exit 1)
+	$(call repair_passes,3_1_cts,3_cts)
+	$(call report_modes,3_cts,placement,built)
+
+groute: $(GROUTE)
+$(GROUTE): $(STAMPS)/groute.sha
+	$(call run_pnr,flow/global_route.tcl,$(LAYOUT_DIR)/4_1_groute.log) || (tail -20 $(LAYOUT_DIR)/4_1_groute.log; exit 1)
+	@grep -h "overflow\|GRT-0096\|GRT-0119" $(LAYOUT_DIR)/4_1_groute.log | tail -5
+	$(call repair_passes,4_1_groute,4_groute,ROUTED=1)
+	$(call report_modes,4_groute,global_route,built)
+
+route: $(ROUTED)
+$(ROUTED): $(STAMPS)/route.sha
+	$(call run_pnr,flow/route.tcl,$(LAYOUT_DIR)/5_route.log) || (tail -20 $(LAYOUT_DIR)/5_route.log; exit 1)
+	$(call report_modes,5_route,extracted,built)
+
+# ECO rounds on the routed database, one for each mode in ECO_MODES
+eco: $(ECO)
+$(ECO): $(STAMPS)/eco.sha
+	@in=5_route; step=1; for mode in $(ECO_MODES); do \
+	  out=6_$${step}_eco_$$mode; \
+	  MODE=$$mode STAGE_IN=$$in STAGE_OUT=$$out \
+	    $(call run_pnr,flow/eco.tcl,$(LAYOUT_DIR)/$$out.log) || { tail -20 $(LAYOUT_DIR)/$$out.log; exit 1; }; \
+	  grep -h "^eco:" $(LAYOUT_DIR)/$$out.log; \
+	  in=$$out; step=$$((step + 1)); \
+	done; \
+	for suffix in odb def v; do cp $(LAYOUT_DIR)/$$in.$$suffix $(LAYOUT_DIR)/6_eco.$$suffix; done
+	$(call report_modes,6_eco,extracted,built)
+
+# hand-off layout: DEF and netlist of the last ECO, GDS merged from the kit's cell views
+final: $(FINAL_GDS)
+$(FINAL_DEF): $(ECO)
+	cp $(LAYOUT_DIR)/6_eco.def $@
+	cp $(LAYOUT_DIR)/6_eco.v $(FINAL_NETLIST)
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd out=$@ -rd lefs="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" \
+	  -rd gds="$(CELL_GDS) $(SRAM_GDS)" -rd layer_map=$(LAYER_MAP) > $(LAYOUT_DIR)/gds.log 2>&1 \
+	  || (tail -20 $(LAYOUT_DIR)/gds.log; exit 1)
+	@tail -3 $(LAYOUT_DIR)/gds.log
+
+# timing of the placed design in every mode
+timing: $(REPORT_DIR)/timing_2_place.txt
+$(REPORT_DIR)/timing_2_place.txt: $(PLACED)
+
+# layout pictures, drawn by OpenROAD from the DEF
+pictures: $(LAYOUT_DIR)/2_place.png $(LAYOUT_DIR)/final.png
+$(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
+	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture_$*.log 2>&1
 
 # floorplan and scan targets of the placed design
 check-floorplan: $(PLACED)
@@ -106,6 +207,22 @@ check-floorplan: $(PLACED)
 	  status=$$?; grep -h "^floorplan" $(REPORT_DIR)/check_floorplan_1.log; test $$status = 0
 	DB=$(PLACED) STAGE=place $(call run_pnr,scripts/check_floorplan.tcl,$(REPORT_DIR)/check_floorplan_2.log); \
 	  status=$$?; grep -h "^floorplan" $(REPORT_DIR)/check_floorplan_2.log; test $$status = 0
+
+# the same targets on the routed database, and the routed trees
+check-layout: $(ECO) check-clocks
+	DB=$(ECO) STAGE=route $(call run_pnr,scripts/check_floorplan.tcl,$(REPORT_DIR)/check_floorplan_6.log); \
+	  status=$$?; grep -h "^floorplan" $(REPORT_DIR)/check_floorplan_6.log; test $$status = 0
+
+# skew and insertion delay of the routed trees in every mode
+check-clocks: $(ECO)
+	@for mode in $(MODES); do \
+	  DB=$(ECO) MODE=$$mode $(call run_pnr,scripts/check_clocks.tcl,$(REPORT_DIR)/check_clocks_$$mode.log); \
+	  status=$$?; grep -h "^clocks" $(REPORT_DIR)/check_clocks_$$mode.log; test $$status = 0 || exit 1; \
+	done
+
+# full sign-off of the final layout, after the project's own layout checks
+signoff: final check-layout
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(TOP)
 
 # equivalence of the placed netlist with the RTL
 EQUIV_DIR := $(BUILD)/equiv

@@ -44,6 +44,15 @@ set_false_path -hold -from [get_ports {rst_la_n rst_lb_n}]
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
+# scan ports
+# scan_en holds every scan mux closed in this mode, so scan_in reaches no
+# functional register and scan_out carries no result. The chains still start
+# and end on live registers, so both ports keep a bound of one core period.
+set_max_delay 13.468 -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 13.468 -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
+
 # port budgets
 source /opt/signoff/sdc.tcl
 

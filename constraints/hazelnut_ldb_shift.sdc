@@ -40,7 +40,9 @@ set_output_delay {*}$scan -max 20.0 [all_outputs]
 set_output_delay {*}$scan -min 0.0 [all_outputs]
 
 # The sample pins feed falling-edge flops, so their half period counts from
-# the falling edge of clk_tst.
+# the falling edge of clk_tst. The tester changes them just after the rising
+# edge, so their hold counts from that edge. Held from the falling edge, the
+# hold pad on these pins would break the link B setup of mode_b.
 set samples [get_ports {la_smp* lb_smp*}]
 set_input_delay {*}$scan -clock_fall -max 20.0 $samples
-set_input_delay {*}$scan -clock_fall -min 0.0 $samples
+set_input_delay {*}$scan -min 0.0 -add_delay $samples

@@ -80,6 +80,7 @@ puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, keep-out %.2f 
 puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
 source flow/macros.tcl
+source flow/hub.tcl
 
 # rows
 # Rows stop at the macros and at the keep-out.

@@ -2,9 +2,9 @@
 
 # All SRAM pins are on one long edge (south in R0). Rows 0 and 1, and rows 2
 # and 3, turn their pin edges towards the channel between them, and row 4
-# faces north towards the clock hub. The SRAMs take the slots in name order,
-# bank by bank, and the tenth slot, at the top of the east column, stays empty
-# beside the keep-out.
+# faces north into the logic above the array. The SRAMs take the slots in
+# name order, bank by bank, and the tenth slot, at the top of the east column,
+# stays empty beside the keep-out.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

@@ -17,6 +17,27 @@ if {[info exists ::env(PRE_GLOBAL_PLACE_TCL)]} {
 }
 
 global_placement -timing_driven -density $PLACE_DENSITY -pad_left 1 -pad_right 1
+source flow/scan_stitch.tcl
+
+# port buffers
+# Every port that switches gets a buffer of its own. buffer_ports skips the
+# inputs that the constraints hold by case analysis, so those get one here,
+# kept from later repairs, which would take a buffer on a constant net out.
+buffer_ports -inputs -outputs -buffer_cell $PORT_BUFFER
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $name in $CLOCK_PORTS || [$bterm getSigType] in {POWER GROUND}} continue
+  set loads [lmap iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+    set iterm
+  }]
+  if {[llength $loads]} {
+    set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $PORT_BUFFER \
+      -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+  }
+}
 
 # slew, load and fanout repair
 estimate_parasitics -placement

@@ -28,6 +28,9 @@ set MACRO_BACK_GAP 10.0
 set MACRO_COLUMN_GAP 40.0
 set MACRO_ROW_HALO 2.0
 
+# clock hub
+set HUB_REGION_WIDTH 120.0
+
 # pins
 set IO_PLACER_H Metal3
 set IO_PLACER_V Metal2
@@ -42,3 +45,48 @@ set PDN_SRAM_M5_PITCH 20.0
 
 # placement
 set PLACE_DENSITY 0.60
+set PORT_BUFFER sg13g2_buf_4
+set CLOCK_PORTS {clk_la clk_lb clk_pll clk_tst}
+
+# scan
+# The roots are listed in the order in which the rising-edge flops fill the
+# chains, so that each change of root costs one lockup latch.
+set SCAN_CHAINS 16
+set SCAN_STRIPE 40.0
+set SCAN_ROOTS {
+  u_clock_hub.u_tmux_la u_clock_hub.u_tmux_lb u_clock_hub.u_tmux_core u_clock_hub.u_tmux_pll
+}
+
+# clock trees
+# Liberty's fanout limit of 8 holds on the clock nets too, so clusters of
+# sinks stay at 8.
+set CTS_ROOT_BUFFER sg13g2_buf_16
+set CTS_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set CTS_CLUSTER_SIZE 8
+set CTS_CLUSTER_DIAMETER 200
+
+# timing repair
+# The SRAM inputs are launched on the falling edge, so their hold needs no
+# extra margin. A larger margin pads the link B samples in shift mode until
+# they miss setup in mode_b, where their budget counts from the mean arrival.
+set HOLD_SLACK_MARGIN 0.03
+set SETUP_SLACK_MARGIN 0.0
+
+# Hold is padded with the smallest buffer only, in steps fine enough to fit
+# the narrow window of the link B samples.
+set HOLD_DONT_USE {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# global routing
+set GRT_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set ANTENNA_CELL sg13g2_antennanp
+set ANTENNA_MARGIN 10
+
+# ECO
+# Sign-off reads the slow corner with 12% more capacitance than the flow's
+# extraction, so the last slew and load repair keeps that much in hand.
+set ECO_SLEW_MARGIN 15
+set ECO_CAP_MARGIN 15
+
+# detailed routing and fill
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set DETAILED_ROUTE_TIME_LIMIT 3600

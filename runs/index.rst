@@ -20,3 +20,11 @@ Runs
      - not routed
      - not routed
      - 1,981,426
+   * - route_01
+     - GDS, full sign-off
+     - 0.677 / 0.147 / 1.410
+     - 0
+     - 0.062 (fast)
+     - 0 (2,852 gcell edges over the adjusted capacity)
+     - 0 (router and the kit's deck)
+     - 2,134,200

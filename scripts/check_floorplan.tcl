@@ -53,7 +53,16 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL" && [in_keepout [$wire getBBox]]} { incr grid_shapes }
+  if {$wire eq "NULL" || ![in_keepout [$wire getBBox]]} continue
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[in_keepout [$shape getBox]]} {
+      incr grid_shapes
+      break
+    }
+  }
 }
 set blocked {}
 foreach obstruction [$block getObstructions] {
@@ -70,10 +79,11 @@ if {$inside || $grid_shapes || [llength $unblocked]} {
   pass [format "keep-out %.2f um square is empty and blocked" [um $side]]
 }
 
-# utilization over the core outside the keep-out
+# utilization over the core outside the keep-out, without fill
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 lassign $keepout x0 y0
@@ -221,7 +231,120 @@ foreach inst [$block getInsts] {
 if {[llength $plain]} {
   miss "[llength $plain] flops off target, such as [lindex $plain 0]"
 } else {
-  pass "$scanned scan flops on scan_en, $hub hub flops unscanned; chains not yet stitched"
+  pass "$scanned scan flops on scan_en, $hub hub flops unscanned"
+}
+
+# scan chains
+# Each chain is followed from scan_in through the scan pins (and any buffers
+# that repair put on them) to scan_out. Falling-edge flops may only follow the
+# chain's head flop or each other, and a lockup latch on the launching tree
+# must sit at every change of tree.
+proc clock_root {iterm} {
+  set falling 0
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set falling [expr {!$falling}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      return [list [$inst getName] $falling]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list none $falling]
+}
+
+# the next chain element on a net, through the buffers and inverter pairs that
+# repair put in: a flop's SCD, a latch's D or a scan output
+proc next_element {net {inverted 0}} {
+  if {!$inverted} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" || ([string match sg13g2_dllrq* $master] && $pin eq "D")} {
+        return [list inst $inst]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { return [list port [$bterm getName]] }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set found [next_element [[$inst findITerm X] getNet] $inverted]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set found [next_element [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+    } else {
+      continue
+    }
+    if {[llength $found]} { return $found }
+  }
+  return {}
+}
+
+if {$stage ne "floorplan"} {
+  set chain_sizes {}
+  set faults {}
+  set latches 0
+  set chained 0
+  for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
+    set net [$block findNet "scan_in\[$chain\]"]
+    set flops 0
+    set previous {}
+    set latch_root ""
+    set last ""
+    set guard 0
+    while {$net ne "NULL" && [incr guard] < 100000} {
+      lassign [next_element $net] kind item
+      if {$kind eq "port"} {
+        if {$item ne "scan_out\[$chain\]"} { lappend faults "chain $chain ends on $item" }
+        break
+      }
+      if {$kind ne "inst"} {
+        lappend faults "chain $chain breaks after [expr {$last eq "" ? "scan_in" : $last}]"
+        break
+      }
+      set name [$item getName]
+      if {[string match sg13g2_dllrq* [[$item getMaster] getName]]} {
+        lassign [clock_root [$item findITerm GATE_N]] latch_root
+        incr latches
+      } else {
+        set here [clock_root [$item findITerm CLK]]
+        if {[llength $previous]} {
+          lassign $previous root falling head
+          if {!$falling && [lindex $here 1] && !$head} {
+            lappend faults "chain $chain passes from rising to falling at $name"
+          }
+          if {[lindex $here 0] ne $root && $latch_root ne $root} {
+            lappend faults "chain $chain changes tree without a lockup latch at $name"
+          }
+        }
+        set previous [concat $here [string match scan_head_* $name]]
+        set latch_root ""
+        set last $name
+        incr flops
+      }
+      set net [[$item findITerm Q] getNet]
+    }
+    if {[string match *.stage1\$* $last]} { lappend faults "chain $chain ends on the first stage $last" }
+    lappend chain_sizes $flops
+    incr chained $flops
+  }
+  set heads [llength [lmap inst [$block getInsts] { if {![string match scan_head_* [$inst getName]]} continue; set inst }]]
+  set spread [expr {[tcl::mathfunc::max {*}$chain_sizes] - [tcl::mathfunc::min {*}$chain_sizes]}]
+  if {$chained != $scanned} { lappend faults "[expr {$scanned - $chained}] scan flops are on no chain" }
+  if {$spread > 1} { lappend faults "chain lengths differ by $spread" }
+  if {[llength $faults]} {
+    miss "scan chains: [llength $faults] faults, such as [lindex $faults 0]"
+  } else {
+    pass "$SCAN_CHAINS chains of [tcl::mathfunc::min {*}$chain_sizes] to [tcl::mathfunc::max {*}$chain_sizes] flops, $heads head flops, $latches lockup latches"
+  }
 }
 
 if {[llength $misses]} {

@@ -1,10 +1,19 @@
 include = "signoff/hazelnut_ldb.limits.toml"
 design = "design.json"
 
+# The build folder can be moved with -D build=PATH.
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/hazelnut_ldb.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "$build/synth/hazelnut_ldb.v"
+def = "$build/layout/final.def"
+gds = "$build/layout/final.gds"
+
+# The kit's extra DRC rules run on one core and are left out at a release of
+# this size too.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "mode_a"
@@ -34,12 +43,19 @@ modes = ["mode_b"]
 output_ns = [0.0, 6.1]
 
 # Scan flops replace the plain ones after the floorplan, and the chains are
-# stitched after placement. The RTL ties scan_out low and leaves scan_in unread.
+# stitched after the first global placement, with a head flop in front of each
+# chain that starts with falling-edge flops and a lockup latch at each change of
+# tree. The RTL ties scan_out low and leaves scan_in unread.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added by the layout flow"
+reason = "scan flops, chain head flops and lockup latches are added by the layout flow"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, transparent while the launching clock is low"
 
 # Crossings in the functional modes. Shift moves data along the scan chains
 # only, on one clock.
