@@ -84,7 +84,8 @@
       "+test=resets",
       "+test=clock_stop",
       "+test=mode_switch",
-      "+test=cut_frame"
+      "+test=cut_frame",
+      "+test=short_lines"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,6 +24,10 @@ package ldb_model_pkg;
   // link word
   localparam bit [6:0] CLOCK_PATTERN = 7'b1100011;
 
+  // words from the first clocked edge after a link reset to the first word that the aligner
+  // searches
+  localparam int SEARCH_WAIT = 512;
+
   function automatic bit [15:0] register_default(int address);
     case (address)
       REG_CTRL:     return 16'h0001;
@@ -142,7 +146,9 @@ package ldb_model_pkg;
   endfunction
 
   // Model of the line buffer hand-over, the register file with its shadow and the packetizer,
-  // one event at a time. The bench calls it in the order the core sees the events.
+  // one event at a time. The bench calls it in the order the core sees the events. The reader
+  // and the packetizer each keep their own last VS level, because an event lost by the
+  // packetizer still reaches the reader.
   class dsi_stream_model;
     bit [15:0] registers [64];
     bit [15:0] shadow [64];
@@ -153,6 +159,8 @@ package ldb_model_pkg;
     int read_count;
     video_line bank [3];
     bit last_vs;
+    bit reader_last_vs;
+    bit reload_pending;
     bit busy;
     bit reading;
     bit pending;
@@ -179,6 +187,8 @@ package ldb_model_pkg;
       other.read_count = read_count;
       other.bank = bank;
       other.last_vs = last_vs;
+      other.reader_last_vs = reader_last_vs;
+      other.reload_pending = reload_pending;
       other.busy = busy;
       other.reading = reading;
       other.pending = pending;
@@ -201,6 +211,8 @@ package ldb_model_pkg;
 
       // A frame start needs a line event with VS low first, so none has been seen yet.
       last_vs = 1;
+      reader_last_vs = 1;
+      reload_pending = 0;
       busy = 0;
       reading = 0;
       pending = 0;
@@ -210,6 +222,7 @@ package ldb_model_pkg;
     // rst_la_n: the reader waits for the next frame start
     function void link_a_reset();
       armed = 0;
+      reload_pending = 0;
     endfunction
 
     function void write(int address, bit [15:0] data);
@@ -227,7 +240,27 @@ package ldb_model_pkg;
       end
     endfunction
 
+    // The reader takes the writer's count at a frame start, or after the line it is reading.
+    local function void reader_event(bit vs);
+      bit frame_start;
+      frame_start = vs && !reader_last_vs;
+      reader_last_vs = vs;
+      if (!frame_start)
+        return;
+      if (reading)
+        reload_pending = 1;
+      else
+        reload();
+    endfunction
+
+    local function void reload();
+      armed = 1;
+      read_count = write_count;
+      reload_pending = 0;
+    endfunction
+
     function void line_start(bit vs);
+      reader_event(vs);
       if (!busy) begin
         take(vs);
       end else if (!pending) begin
@@ -243,6 +276,8 @@ package ldb_model_pkg;
       if (reading)
         read_count++;
       reading = 0;
+      if (reload_pending)
+        reload();
       if (pending) begin
         pending = 0;
         take(pending_vs);
@@ -258,8 +293,6 @@ package ldb_model_pkg;
       last_vs = vs;
       if (frame_start) begin
         shadow = registers;
-        armed = 1;
-        read_count = write_count;
         started = 1;
       end
       if (!started)
@@ -395,7 +428,9 @@ package ldb_model_pkg;
     endfunction
   endclass
 
-  // One lane's phase picker, stepped once for each rising edge of its link clock
+  // One lane's phase picker, stepped once for each rising edge of its link clock. Besides the
+  // loop state it keeps the outputs that the aligner sees: the picked word, the slip flags and
+  // the bit that an earlier slip skips.
   class phase_picker;
     int sp;
     int code;
@@ -406,6 +441,12 @@ package ldb_model_pkg;
     bit [27:0] previous;
     bit coarse_moved;
     int last_vote;
+    bit wrapped_later;
+    bit wrapped_earlier;
+    bit [6:0] bits;
+    bit slip_later;
+    bit slip_earlier;
+    bit lost_bit;
 
     function new();
       reset();
@@ -421,26 +462,12 @@ package ldb_model_pkg;
       previous = '0;
       coarse_moved = 0;
       last_vote = 0;
-    endfunction
-
-    function phase_picker copy();
-      phase_picker other = new();
-      other.sp = sp;
-      other.code = code;
-      other.hysteresis = hysteresis;
-      other.hold_off = hold_off;
-      other.vote_q = vote_q;
-      other.current = current;
-      other.previous = previous;
-      other.coarse_moved = coarse_moved;
-      other.last_vote = last_vote;
-      return other;
-    endfunction
-
-    function bit same_as(phase_picker other);
-      return sp == other.sp && code == other.code && hysteresis == other.hysteresis &&
-             hold_off == other.hold_off && vote_q == other.vote_q &&
-             current == other.current && previous == other.previous;
+      wrapped_later = 0;
+      wrapped_earlier = 0;
+      bits = '0;
+      slip_later = 0;
+      slip_earlier = 0;
+      lost_bit = 0;
     endfunction
 
     // +1 to sample later, -1 to sample earlier, 0 for none
@@ -470,12 +497,28 @@ package ldb_model_pkg;
       return 0;
     endfunction
 
+    // bit k of the picked word is sample sp + 4k of the previous word followed by the current one
+    static function bit [6:0] pick(bit [27:0] word, bit [27:0] prior, int select);
+      bit [55:0] samples;
+      bit [6:0] picked;
+      samples = {word, prior};
+      for (int k = 0; k < 7; k++)
+        picked[k] = samples[select + 4 * k];
+      return picked;
+    endfunction
+
     // One rising edge. captured is the word taken on the last falling edge. With load set the
     // aligner loads the select and code of the clock lane instead of the vote.
     function void step(bit [27:0] captured, bit load, int load_sp, int load_code);
       int next_vote;
       next_vote = vote(current, previous, sp);
+      bits = pick(current, previous, sp);
+      slip_later = wrapped_later;
+      slip_earlier = wrapped_earlier;
+      lost_bit = previous[0];
       coarse_moved = 0;
+      wrapped_later = 0;
+      wrapped_earlier = 0;
 
       if (load) begin
         sp = load_sp;
@@ -487,10 +530,12 @@ package ldb_model_pkg;
       end else if (vote_q > 0) begin
         if (code < 31) begin
           code++;
+          hysteresis = 0;
           hold_off = 5;
         end else if (hysteresis < 3) begin
           hysteresis++;
         end else begin
+          wrapped_later = (sp == 27);
           sp = (sp == 27) ? 24 : sp + 1;
           code = 16;
           hysteresis = 0;
@@ -500,10 +545,12 @@ package ldb_model_pkg;
       end else if (vote_q < 0) begin
         if (code > 0) begin
           code--;
+          hysteresis = 0;
           hold_off = 5;
         end else if (hysteresis > -3) begin
           hysteresis--;
         end else begin
+          wrapped_earlier = (sp == 0);
           sp = (sp == 0) ? 3 : sp - 1;
           code = 16;
           hysteresis = 0;
@@ -516,6 +563,127 @@ package ldb_model_pkg;
       last_vote = next_vote;
       previous = current;
       current = captured;
+    endfunction
+  endclass
+
+  // The aligner of one link, stepped at each rising edge from the pickers' outputs before it. Each
+  // lane's window holds its last three picked words, oldest bit first. A later slip repeats a bit,
+  // which is dropped, and an earlier slip skips one, which the picker hands over.
+  class link_aligner;
+    bit [13:0] history [5];
+    int rotation [5];
+    bit locked;
+    int candidate;
+    int streak;
+    int misses;
+    int settle;
+    int startup;
+    bit load;
+    bit unlock;
+    bit valid;
+    int lock_count;
+    int unlock_count;
+
+    function new();
+      reset();
+      lock_count = 0;
+      unlock_count = 0;
+    endfunction
+
+    function void reset();
+      for (int l = 0; l < 5; l++) begin
+        history[l] = '0;
+        rotation[l] = 0;
+      end
+      locked = 0;
+      candidate = 0;
+      streak = 0;
+      misses = 0;
+      settle = 0;
+      startup = 0;
+      load = 0;
+      unlock = 0;
+      valid = 0;
+    endfunction
+
+    // Returns 1 when the data pickers are loaded at this edge.
+    function bit step(phase_picker lane [5]);
+      bit [20:0] window [5];
+      int rotation_now [5];
+      bit out_of_range;
+      bit [14:0] clock_hit;
+      bit [6:0] match;
+      int lowest;
+      int expected;
+      bit expected_match;
+      bit clock_miss;
+
+      // windows and rotations
+      out_of_range = 0;
+      for (int l = 0; l < 5; l++) begin
+        if (lane[l].slip_later)
+          window[l] = {lane[l].bits[6:1], history[l], history[l][0]};
+        else if (lane[l].slip_earlier)
+          window[l] = {lane[l].bits, lane[l].lost_bit, history[l][13:1]};
+        else
+          window[l] = {lane[l].bits, history[l]};
+        rotation_now[l] = rotation[l] + lane[l].slip_later - lane[l].slip_earlier;
+        if (rotation_now[l] < 0 || rotation_now[l] > 14)
+          out_of_range = 1;
+      end
+      for (int r = 0; r < 15; r++)
+        clock_hit[r] = (window[4][r +: 7] == CLOCK_PATTERN);
+
+      // search, with the candidate following the clock lane's slips modulo one word
+      match = (startup >= SEARCH_WAIT) ? clock_hit[13:7] : 7'd0;
+      lowest = 0;
+      for (int i = 6; i >= 0; i--)
+        if (match[i])
+          lowest = i;
+      expected = candidate;
+      if (lane[4].slip_later)
+        expected = (candidate + 1) % 7;
+      else if (lane[4].slip_earlier)
+        expected = (candidate + 6) % 7;
+      expected_match = match[expected];
+      // no lock while the clock lane's select wrap is still on its way as a slip
+      load = !locked && streak == 3 && expected_match && !(lane[4].wrapped_later || lane[4].wrapped_earlier);
+
+      // loss of lock
+      clock_miss = !(rotation_now[4] >= 0 && rotation_now[4] <= 14 && clock_hit[rotation_now[4]]);
+      unlock = locked && ((clock_miss && misses == 3) || out_of_range);
+
+      valid = locked && !unlock && settle == 9;
+      if (!locked) begin
+        settle = 0;
+        misses = 0;
+      end else if (settle != 9) begin
+        settle++;
+      end
+      if (load) begin
+        locked = 1;
+        lock_count++;
+      end else if (unlock) begin
+        locked = 0;
+        streak = 0;
+        unlock_count++;
+      end else if (locked) begin
+        misses = clock_miss ? misses + 1 : 0;
+      end else if (streak != 0 && expected_match) begin
+        candidate = expected;
+        if (streak < 3)
+          streak++;
+      end else begin
+        candidate = lowest;
+        streak = (match != 0) ? 1 : 0;
+      end
+      if (startup < SEARCH_WAIT)
+        startup++;
+      for (int l = 0; l < 5; l++) begin
+        history[l] = window[l][20:7];
+        rotation[l] = load ? (expected >= 4 ? expected : expected + 7) : rotation_now[l];
+      end
+      return load;
     endfunction
   endclass
 

@@ -11,6 +11,10 @@ module hazelnut_ldb_tb;
   localparam real LINK_PERIOD = 13.468;
   localparam real TEST_PERIOD = 40.0;
 
+  // Link cycles before the first frame. The lead-in line start must come after both links have
+  // locked, 512 words after their reset, and after link B's stray words.
+  localparam longint LEAD_IN = 760;
+
   localparam int LINK_RUNNING = 0;
   localparam int LINK_HELD_HIGH = 1;
   localparam int LINK_HELD_LOW = 2;
@@ -129,7 +133,6 @@ module hazelnut_ldb_tb;
   bit ready_toggles = 0;
   int output_state = OUT_IDLE;
   realtime settle_until = 0;
-  bit settle_any_mode = 0;
   bit video_on = 1;
   realtime video_settle_until = 0;
 
@@ -274,6 +277,21 @@ module hazelnut_ldb_tb;
       ppi_ready = 1;
   endtask
 
+  // The model takes the first frame start a few cycles before the core does, so between the two
+  // either value is allowed. Once a burst has been seen the lanes must be on.
+  task automatic check_lane_enable(bit [3:0] lanes);
+    if (!board.models[0].started) begin
+      if (ppi_lane_en != 0)
+        fail($sformatf("ppi_lane_en is %b before the first frame start", ppi_lane_en));
+    end else if (board.burst_seen) begin
+      if (ppi_lane_en != lanes)
+        fail($sformatf("ppi_lane_en is %b, expected %b", ppi_lane_en, lanes));
+    end else if (ppi_lane_en != 0 && ppi_lane_en != lanes) begin
+      fail($sformatf("ppi_lane_en is %b at the first frame start, expected 0000 or %b", ppi_lane_en,
+                     lanes));
+    end
+  endtask
+
   task automatic check_outputs();
     bit [3:0] lanes;
     lanes = mode_b ? 4'b0111 : 4'b1111;
@@ -288,14 +306,12 @@ module hazelnut_ldb_tb;
       OUT_SETTLING: begin
         if (ppi_req != 0)
           fail($sformatf("ppi_req %b before the core has settled", ppi_req));
-        if (ppi_lane_en != 0 && ppi_lane_en != lanes && !(settle_any_mode && ppi_lane_en == 4'b1111))
-          fail($sformatf("ppi_lane_en is %b after reset, expected 0000 or %b", ppi_lane_en, lanes));
+        check_lane_enable(lanes);
         if ($realtime > settle_until)
           output_state = OUT_RUNNING;
       end
       default: begin
-        if (ppi_lane_en != lanes)
-          fail($sformatf("ppi_lane_en is %b, expected %b", ppi_lane_en, lanes));
+        check_lane_enable(lanes);
         if (board.models[0].shadow[REG_CTRL][0] != video_on) begin
           video_on = board.models[0].shadow[REG_CTRL][0];
           video_settle_until = $realtime + 1000.0;
@@ -469,7 +485,7 @@ module hazelnut_ldb_tb;
       rst_la_n = 1;
     else
       rst_lb_n = 1;
-    expect_lock(link, link == 1 && mode_b ? 0 : 1, 120 * LINK_PERIOD);
+    expect_lock(link, link == 1 && mode_b ? 0 : 1, (SEARCH_WAIT + 120) * LINK_PERIOD);
   endtask
 
   // rst_core_n alone. The burst in flight is cut, and output restarts at the next frame start.
@@ -532,9 +548,9 @@ module hazelnut_ldb_tb;
   endtask
 
   // Break link's clock pattern for some words: the link unlocks, sets its error flag and locks again.
-  task automatic break_lock(int link, int words);
+  task automatic break_lock(int link, int words, int delay = 10);
     longint from;
-    from = link_cycle[link] + 10;
+    from = link_cycle[link] + delay;
     fronts[link].break_clock_lane(from, words);
     expect_error(link, (words + 80) * LINK_PERIOD);
     while (link_cycle[link] < from)
@@ -660,10 +676,11 @@ module hazelnut_ldb_tb;
     $display("bench: %0d bursts and %0d pixel packets checked, %0d configuration writes, %0d bad packets",
              board.bursts_checked, board.lines_checked, board.writes, board.bad_packets);
     for (int link = 0; link < 2; link++)
-      $display("bench: %s clock lane made %0d coarse moves and %0d + %0d slips, loop %0d to %0d link cycles over %0d moves",
+      $display("bench: %s clock lane made %0d coarse moves and %0d + %0d slips, loop %0d to %0d link cycles over %0d moves, %0d locks and %0d unlocks",
                fronts[link].name, fronts[link].coarse_moves, fronts[link].slips_later, fronts[link].slips_earlier,
                fronts[link].loops_measured > 0 ? fronts[link].shortest_loop : 0,
-               fronts[link].longest_loop, fronts[link].loops_measured);
+               fronts[link].longest_loop, fronts[link].loops_measured, fronts[link].aligner.lock_count,
+               fronts[link].aligner.unlock_count);
     if (switches[0] + switches[1] > 0)
       $display("bench: %0d switches to mode_a and %0d to mode_b, closest to its bound %s", switches[0],
                switches[1], slowest_switch_note);
@@ -682,21 +699,21 @@ module hazelnut_ldb_tb;
   endtask
 
   // the run's objects, before any clock starts
-  function automatic void prepare(bit start_in_mode_b, longint lead_in);
+  function automatic void prepare(bit start_in_mode_b);
     mode_b = start_in_mode_b;
     mode_sel = start_in_mode_b;
-    source.start(start_in_mode_b ? format_b : format_a, lead_in);
+    source.start(start_in_mode_b ? format_b : format_a, LEAD_IN);
     board = new(source, start_in_mode_b);
     fronts[0] = new(0, source);
     fronts[1] = new(1, source);
     set_lanes(0, 3, rng.below(7) - 3);
     set_lanes(1, -4, rng.below(7) - 3);
 
-    // the clock pattern only appears some words after reset, so the aligner searches for a while
+    // The clock pattern is broken across the start of the search, so the aligner searches for a
+    // while.
     for (int link = 0; link < 2; link++) begin
-      fronts[link].break_from = 0;
-      fronts[link].break_until = 30 + rng.below(20);
-      fronts[link].load_window = 120;
+      fronts[link].break_from = SEARCH_WAIT - 30;
+      fronts[link].break_until = SEARCH_WAIT + 20 + rng.below(30);
     end
   endfunction
 
@@ -720,7 +737,6 @@ module hazelnut_ldb_tb;
     #(pll_period / 2.0);
     rst_core_n = 1;
     output_state = OUT_SETTLING;
-    settle_any_mode = start_in_mode_b;
     settle_until = $realtime + 1.0e6;
     release_link_reset(0);
     release_link_reset(1);
@@ -730,7 +746,6 @@ module hazelnut_ldb_tb;
     core_clock = start_in_mode_b ? CORE_LA : CORE_PLL;
     board.core_held = 0;
     settle_until = $realtime;
-    settle_any_mode = 0;
   endtask
 
   // Lane phases in 1/32 of a sample. The clock lane settles near code 16 and the data lanes
@@ -749,15 +764,15 @@ module hazelnut_ldb_tb;
   // runs
 
   task automatic test_workload_a();
-    prepare(0, 200);
+    prepare(0);
     start_up();
     wait_position(3, 0, 200);
   endtask
 
   task automatic test_stream_b();
     ready_startup = 4;
-    prepare(1, 200);
-    write_register(0, REG_HBP_B, 16'd700);
+    prepare(1);
+    write_register(0, REG_HBP_B, 16'd701);
     write_register(0, REG_HACT_B, 16'd1200);
     write_register(0, REG_BLANK_DT, 16'h000A);
     write_register(0, REG_DT_PIXEL, 16'h0024);
@@ -773,7 +788,7 @@ module hazelnut_ldb_tb;
     ready_startup = 8;
     stall_rate = 0.01;
     ready_toggles = (skew < 0);
-    prepare(0, 200);
+    prepare(0);
     source.skew_b = skew;
 
     // Keep the effective skew inside DESKEW_DEPTH/2 once bit shifts and clock phases are added.
@@ -781,20 +796,70 @@ module hazelnut_ldb_tb;
     link_start[0] = 8.0;
     link_start[1] = (skew > 0) ? 8.0 - 0.3 * LINK_PERIOD : 8.0 + 0.3 * LINK_PERIOD;
     start_up();
+
+    // Link B stops for a few words at the end of a line. Leading by DESKEW_DEPTH/2, it has
+    // queued the first word of its next line by the time the delayed link A runs out of the
+    // short line's words, so the last odd pixels of that line are zero and the first word
+    // waits for its own line.
+    if (skew < 0) begin
+      wait_position(1, 2, 500);
+      while (source.word(1, link_cycle[1]).x < format_a.active_start + format_a.active_cycles - 6)
+        @(posedge clk_lb);
+      expect_error(2, 3000.0);
+      stop_link_clock(1, STOP_HIGH, 4.5 * LINK_PERIOD);
+    end
     wait_position(2, 0, 200);
 
-    // A stall of almost two lines: the next line event waits for the burst, the one after is lost,
-    // the writer runs into the reader, and the next frame start arrives while a line is being sent.
+    // A stall of three lines: the next line event waits for the burst, the two after it are lost,
+    // the writer runs into the reader, and the frame start arrives while a line is being sent. The
+    // reader must then take the writer's count at that line's end, which leaves no line for the
+    // waiting event.
     if (skew > 0) begin
       wait_position(2, 2, 300);
       ready_low_from = $realtime;
-      ready_low_until = $realtime + 1764 * LINK_PERIOD;
+      ready_low_until = $realtime + 2940 * LINK_PERIOD;
       wait_position(4, 0, 200);
     end
   endtask
 
+  // A link drifts later in its VS lines until its clock lane is about to slip later from a
+  // rotation that the search sees as candidate 6. Its clock pattern is then broken for ten
+  // words, so that the relock search is still running when the slip arrives and the candidate
+  // must wrap from 6 to 0. The slip reaches the aligner about 16 words after the code steps to
+  // 30 at select 27. The break ends early enough in the VS line that the link delivers again
+  // before the next line start.
+  task automatic wrap_search(int link);
+    longint start;
+    for (int frame = now_at().frame + 1; fronts[link].search_wraps == 0; frame++) begin
+      if (frame > 16)
+        fail($sformatf("bench: the relock search of %s never saw a later slip from candidate 6",
+                       fronts[link].name));
+      wait_position(frame, 0, 50);
+      start = link_cycle[link];
+      fronts[link].add_spread_point(start, fronts[link].spread(start));
+      fronts[link].add_spread_point(start + 800, fronts[link].spread(start) - 200);
+      while (now_at().line == 0 && now_at().x < 880) begin
+        if (fronts[link].aligner.locked && fronts[link].aligner.rotation[4] % 7 == 6 &&
+            fronts[link].clock_lane.sp == 27 && fronts[link].clock_lane.code == 30 &&
+            fronts[link].clock_lane.hold_off == 5) begin
+          break_lock(link, 10, 1);
+          wait_link_edges(link, 20);
+          break;
+        end
+        if (link == 0)
+          @(posedge clk_la);
+        else
+          @(posedge clk_lb);
+        #1.5;
+      end
+      fronts[link].hold_spread(link_cycle[link] + 1);
+    end
+  endtask
+
   task automatic test_wander();
-    prepare(0, 200);
+    longint start;
+    prepare(0);
+    set_lanes(0, 3, -3);
 
     // Fifteen samples one way, thirty back and fifteen again, at a quarter of a code step a cycle.
     // Each link slips both ways, link A first later and link B first earlier.
@@ -807,19 +872,59 @@ module hazelnut_ldb_tb;
     fronts[1].add_spread_point(500 + 5760, 480);
     fronts[1].add_spread_point(500 + 7680, 0);
     start_up();
-    wait_position(2, 0, 200);
+    while (link_cycle[0] < 400 + 7680)
+      @(posedge clk_la);
     for (int link = 0; link < 2; link++)
       if (fronts[link].slips_later == 0 || fronts[link].slips_earlier == 0)
         fail($sformatf("the wander did not slip %s both ways", fronts[link].name));
     if (fronts[0].loops_measured == 0 || fronts[1].loops_measured == 0)
       fail("no vote-to-select loop was measured");
+
+    // Link A then drifts until its clock lane slips earlier down to rotation 0, with the data lanes
+    // a third of a sample behind so that they slip after it. The drift stops there, and a broken
+    // clock pattern in the next VS line must still unlock the link.
+    for (int l = 0; l < 4; l++)
+      fronts[0].lane_offset[l] = fronts[0].lane_offset[4] - 10;
+    start = link_cycle[0];
+    fronts[0].add_spread_point(start, 0);
+    fronts[0].add_spread_point(start + 6000, 1500);
+    while (!(fronts[0].aligner.locked && fronts[0].aligner.rotation[4] == 0)) begin
+      if (link_cycle[0] > start + 6000)
+        fail("bench: the drift did not bring link A's clock lane to rotation 0");
+      @(posedge clk_la);
+    end
+    fronts[0].hold_spread(link_cycle[0] + 1);
+    wait_position(now_at().frame + 1, 0, 300);
+    break_lock(0, 20);
+
+    // In the next VS line the drift starts again, and the link relocks while the clock lane's
+    // code sits at 0, so the data lanes are loaded with a saturated code. Lane 3 lies ahead of
+    // the clock lane and votes earlier.
+    fronts[0].lane_offset[3] = fronts[0].lane_offset[4] + 10;
+    wait_position(now_at().frame + 1, 0, 100);
+    start = link_cycle[0];
+    fronts[0].add_spread_point(start, fronts[0].spread(start));
+    fronts[0].add_spread_point(start + 1600, fronts[0].spread(start) + 400);
+    while (!(fronts[0].clock_lane.code == 1 && fronts[0].clock_lane.hold_off == 5)) begin
+      if (link_cycle[0] > start + 600)
+        fail("bench: link A's clock lane did not step its code to 1");
+      @(posedge clk_la);
+    end
+    break_lock(0, 6, 1);
+
+    // Both links drift in their VS lines until each has seen a later slip during a relock.
+    fork
+      wrap_search(0);
+      wrap_search(1);
+    join
+    wait_position(now_at().frame + 1, 0, 200);
   endtask
 
   // A data lane one sample off its clock lane, either way. The lines are also eight pixels too long,
   // so the line buffer drops the last two words of each and sets sts_err[3].
   task automatic test_lane_skew();
     format_a.active_cycles = 964;
-    prepare(0, 200);
+    prepare(0);
     fronts[0].lane_offset[2] = fronts[0].lane_offset[4] + 32;
     fronts[1].lane_offset[0] = fronts[1].lane_offset[4] - 32;
     start_up();
@@ -835,7 +940,7 @@ module hazelnut_ldb_tb;
     ready_startup = 8;
     stall_rate = 0.01;
     format_a.vs_lines = 3;
-    prepare(0, 200);
+    prepare(0);
 
     // frame 0: every command, bad packets and settings
     for (int a = REG_CMD_BASE; a < REG_CMD_BASE + 2 * CMD_ENTRIES; a++)
@@ -844,7 +949,7 @@ module hazelnut_ldb_tb;
     source.add_packet(0, 8'h40 | REG_CTRL, 16'h00C7, 0);
     write_register(0, REG_CMD_COUNT, 16'd28);
     write_register(0, REG_CTRL, 16'h0047);
-    write_register(0, REG_HSA, 16'd40);
+    write_register(0, REG_HSA, 16'd43);
     write_register(0, REG_BLANK_DT, 16'h0009);
 
     // frame 1: every command bit the other way, written while the frame start burst sends the old ones
@@ -881,7 +986,7 @@ module hazelnut_ldb_tb;
     test_clock_on = 1;
     format_a.line_cycles = 1090;
     format_a.active_start = 120;
-    prepare(0, 200);
+    prepare(0);
     write_register(0, REG_CTRL, 16'h0041);
     write_register(1, REG_CTRL, 16'h0081);
     write_register(2, REG_CTRL, 16'h0047);
@@ -913,7 +1018,7 @@ module hazelnut_ldb_tb;
   task automatic test_clock_stop();
     int frame;
     ready_startup = 5;
-    prepare(0, 200);
+    prepare(0);
     start_up();
 
     // each link unlocks for a while in the VS line
@@ -947,10 +1052,10 @@ module hazelnut_ldb_tb;
     int stop_la;
     test_clock_on = 1;
     ready_startup = 3;
-    prepare(0, 200);
+    prepare(0);
     source.b_lead_words = 5 + rng.below(30);
     start_up();
-    expect_error(2, 3000.0);
+    expect_error(2, LEAD_IN * LINK_PERIOD + 3000.0);
     wait_position(1, 0, 200);
 
     for (int n = 0; n < 40; n++) begin
@@ -981,10 +1086,10 @@ module hazelnut_ldb_tb;
     ready_startup = 0;
     stall_rate = 0.01;
     format_a.active_lines = 5;
-    prepare(0, 200);
+    prepare(0);
     source.b_lead_words = 5 + rng.below(30);
     start_up();
-    expect_error(2, 3000.0);
+    expect_error(2, LEAD_IN * LINK_PERIOD + 3000.0);
 
     // rst_la_n alone after two lines
     wait_position(0, 3, 400);
@@ -997,6 +1102,40 @@ module hazelnut_ldb_tb;
     switch_mode(1, STOP_NONE);
     frame = source.newest_first_frame();
     wait_position(frame, 3, 1600);
+  endtask
+
+  // Many short lines, so that a line's first link B word lands on every deskew FIFO entry. A
+  // line of 38 link cycles moves the write pointer by 38 of the 68 entries, which reaches every
+  // entry of one parity in 34 lines, and the odd count of stray link B words in each lead-in
+  // changes the parity. Frame 0 has no active lines and only carries the settings, and the two
+  // VS lines of the short frames have room for two packets.
+  task automatic test_short_lines();
+    video_format short_format;
+    longint frame_one;
+    longint frame_two;
+    ready_startup = 4;
+    format_a.active_lines = 0;
+    prepare(0);
+    write_register(0, REG_HACT_A, 16'd76);
+    write_register(1, REG_HSA, 16'd0);
+    write_register(1, REG_CTRL, 16'h0003);
+
+    short_format = new(0, 100, 34);
+    short_format.active_cycles = 38;
+    short_format.vs_lines = 2;
+    frame_one = LEAD_IN + format_a.frame_cycles() + 200;
+    frame_two = frame_one + short_format.frame_cycles() + 200;
+    source.switch_format(frame_one - 200, short_format, -200, 17);
+    source.switch_format(frame_two - 200, short_format, -200, 17);
+    start_up();
+    expect_error(2, frame_one * LINK_PERIOD + 3000.0);
+
+    // The frame start burst of four bytes is held until the next line event has arrived, so
+    // that event must wait for the end of the burst.
+    wait_position(1, 0, 0);
+    ready_low_from = $realtime;
+    ready_low_until = $realtime + 160 * LINK_PERIOD;
+    wait_position(3, 0, 100);
   endtask
 
   initial begin
@@ -1029,7 +1168,7 @@ module hazelnut_ldb_tb;
         test_skew(-DESKEW_DEPTH / 2);
       end
       "wander": begin
-        watchdog_ns = 200000.0;
+        watchdog_ns = 1000000.0;
         test_wander();
       end
       "lane_skew": begin
@@ -1056,6 +1195,10 @@ module hazelnut_ldb_tb;
         watchdog_ns = 500000.0;
         test_cut_frame();
       end
+      "short_lines": begin
+        watchdog_ns = 300000.0;
+        test_short_lines();
+      end
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase
@@ -1063,3 +1206,5 @@ module hazelnut_ldb_tb;
   end
 
 endmodule
+
+

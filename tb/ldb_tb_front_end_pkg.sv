@@ -3,33 +3,6 @@ package ldb_tb_front_end_pkg;
   import ldb_model_pkg::*;
   import ldb_tb_stimulus_pkg::*;
 
-  // the four data lane pickers, for one guess at the edges where the aligner loaded them
-  class data_lanes;
-    phase_picker lane [4];
-    int loads;
-
-    function new();
-      for (int l = 0; l < 4; l++)
-        lane[l] = new();
-      loads = 0;
-    endfunction
-
-    function data_lanes copy();
-      data_lanes other = new();
-      for (int l = 0; l < 4; l++)
-        other.lane[l] = lane[l].copy();
-      other.loads = loads;
-      return other;
-    endfunction
-
-    function bit same_as(data_lanes other);
-      for (int l = 0; l < 4; l++)
-        if (!lane[l].same_as(other.lane[l]))
-          return 0;
-      return 1;
-    endfunction
-  endclass
-
   function automatic int ring(longint n);
     return int'(((n % 64) + 64) % 64);
   endfunction
@@ -53,12 +26,10 @@ package ldb_tb_front_end_pkg;
     longint edge_count;
     int since_release;
 
-    // pickers, with every guess at the aligner's loads that the codes seen so far allow
+    // pickers and aligner
     phase_picker clock_lane;
-    data_lanes guesses[$];
-    int load_window;
-    int loads_needed;
-    longint window_until;
+    phase_picker data_lane [4];
+    link_aligner aligner;
 
     // link cycles in which the clock lane carries a wrong pattern, to make the link unlock
     longint break_from;
@@ -69,6 +40,7 @@ package ldb_tb_front_end_pkg;
     int hysteresis_history [64];
     int vote_history [64];
     int coarse_moves;
+    int search_wraps;
     int slips_later;
     int slips_earlier;
     int loops_measured;
@@ -79,7 +51,6 @@ package ldb_tb_front_end_pkg;
     bit [34:0] cached_word [8];
 
     function new(int link_index, video_source video);
-      data_lanes first;
       link = link_index;
       name = (link_index == 0) ? "la_code" : "lb_code";
       source = video;
@@ -102,16 +73,15 @@ package ldb_tb_front_end_pkg;
       end
       edge_count = 0;
       since_release = 0;
-      load_window = 80;
-      loads_needed = 1;
-      window_until = 0;
       break_from = -1;
       break_until = -1;
       current_cycle = 0;
       clock_lane = new();
-      first = new();
-      guesses.push_back(first);
+      for (int l = 0; l < 4; l++)
+        data_lane[l] = new();
+      aligner = new();
       coarse_moves = 0;
+      search_wraps = 0;
       slips_later = 0;
       slips_earlier = 0;
       loops_measured = 0;
@@ -122,6 +92,17 @@ package ldb_tb_front_end_pkg;
     function void add_spread_point(longint cycle, int value);
       spread_cycle.push_back(cycle);
       spread_value.push_back(value);
+    endfunction
+
+    // keep the spread at its value from this cycle on
+    function void hold_spread(longint cycle);
+      int value;
+      value = spread(cycle);
+      while (spread_cycle.size() > 0 && spread_cycle[spread_cycle.size() - 1] >= cycle) begin
+        void'(spread_cycle.pop_back());
+        void'(spread_value.pop_back());
+      end
+      add_spread_point(cycle, value);
     endfunction
 
     function int spread(longint cycle);
@@ -194,11 +175,10 @@ package ldb_tb_front_end_pkg;
     endfunction
 
     function void reset_models();
-      data_lanes first = new();
       clock_lane.reset();
-      guesses.delete();
-      guesses.push_back(first);
-      loads_needed = 1;
+      for (int l = 0; l < 4; l++)
+        data_lane[l].reset();
+      aligner.reset();
     endfunction
 
     // The clock pattern is broken for a number of words from this cycle on. The link unlocks, and
@@ -206,13 +186,13 @@ package ldb_tb_front_end_pkg;
     function void break_clock_lane(longint from, int words);
       break_from = from;
       break_until = from + words;
-      loads_needed++;
-      window_until = edge_count + (from - current_cycle) + words + load_window;
     endfunction
 
-    // cycles around a break or a reset in which the link delivers no pixels
+    // Cycles in which the link delivers pixels. The aligner's valid flag trails the pins by a few
+    // words, which is early enough at lock, and the cycles around a break are left out so that
+    // the unlock is covered too.
     function bit delivering(longint cycle);
-      return since_release >= 60 && !(cycle >= break_from && cycle < break_until + 60);
+      return aligner.valid && !(cycle >= break_from && cycle < break_until + 60);
     endfunction
 
     // Called 1 ns after each rising edge with the code now on the pins.
@@ -228,8 +208,6 @@ package ldb_tb_front_end_pkg;
         since_release++;
       end else begin
         since_release++;
-        if (since_release == 3)
-          window_until = edge_count + load_window;
         step_models();
       end
       return compare(code);
@@ -239,11 +217,20 @@ package ldb_tb_front_end_pkg;
       int clock_sp;
       int clock_code;
       int old_sp;
-      data_lanes next[$];
-      data_lanes loaded;
+      phase_picker lanes [5];
+      bit load;
       clock_sp = clock_lane.sp;
       clock_code = clock_lane.code;
       old_sp = clock_lane.sp;
+
+      // aligner, from the pickers' outputs before this edge, counting later slips that wrap the
+      // search candidate from 6 to 0
+      for (int l = 0; l < 4; l++)
+        lanes[l] = data_lane[l];
+      lanes[4] = clock_lane;
+      if (!aligner.locked && aligner.streak != 0 && aligner.candidate == 6 && clock_lane.slip_later)
+        search_wraps++;
+      load = aligner.step(lanes);
 
       // clock lane
       clock_lane.step(last_word[4], 0, 0, 0);
@@ -257,27 +244,12 @@ package ldb_tb_front_end_pkg;
       vote_history[ring(edge_count - 2)] = clock_lane.last_vote;
       hysteresis_history[ring(edge_count)] = clock_lane.hysteresis;
 
-      // data lanes, with a fresh guess that the aligner loads them at this edge
-      foreach (guesses[g]) begin
-        if (guesses[g].loads < loads_needed && edge_count <= window_until) begin
-          loaded = guesses[g].copy();
-          for (int l = 0; l < 4; l++)
-            loaded.lane[l].step(last_word[l], 1, clock_sp, clock_code);
-          loaded.loads++;
-          next.push_back(loaded);
-        end
-        for (int l = 0; l < 4; l++)
-          guesses[g].lane[l].step(last_word[l], 0, 0, 0);
-        if (guesses[g].loads >= loads_needed || edge_count < window_until)
-          next.push_back(guesses[g]);
-      end
-      guesses = next;
+      // data lanes, loaded with the clock lane's select and code at lock
+      for (int l = 0; l < 4; l++)
+        data_lane[l].step(last_word[l], load, clock_sp, clock_code);
     endfunction
 
     function string compare(bit [24:0] code);
-      data_lanes kept[$];
-      bit match;
-      bit seen;
       string message;
 
       // clock lane
@@ -287,32 +259,16 @@ package ldb_tb_front_end_pkg;
       measure_loop(code[24:20]);
 
       // data lanes
-      foreach (guesses[g]) begin
-        match = 1;
-        for (int l = 0; l < 4; l++)
-          if (code[5 * l +: 5] != guesses[g].lane[l].code[4:0])
-            match = 0;
-        if (match) begin
-          seen = 0;
-          foreach (kept[k])
-            if (kept[k].loads == guesses[g].loads && kept[k].same_as(guesses[g]))
-              seen = 1;
-          if (!seen)
-            kept.push_back(guesses[g]);
+      for (int l = 0; l < 4; l++)
+        if (code[5 * l +: 5] != data_lane[l].code[4:0]) begin
+          message = $sformatf("%s data lanes are %0d %0d %0d %0d after edge %0d, expected %0d %0d %0d %0d",
+                              name, code[4:0], code[9:5], code[14:10], code[19:15], edge_count,
+                              data_lane[0].code, data_lane[1].code, data_lane[2].code,
+                              data_lane[3].code);
+          if (aligner.lock_count == 0)
+            message = {message, " (before the first lock)"};
+          return message;
         end
-      end
-      if (kept.size() == 0) begin
-        if (guesses.size() == 0)
-          return $sformatf("%s: the data lanes were not loaded at lock (edge %0d)", name, edge_count);
-        message = $sformatf("%s data lanes are %0d %0d %0d %0d after edge %0d, expected %0d %0d %0d %0d",
-                            name, code[4:0], code[9:5], code[14:10], code[19:15], edge_count,
-                            guesses[0].lane[0].code, guesses[0].lane[1].code,
-                            guesses[0].lane[2].code, guesses[0].lane[3].code);
-        if (guesses[0].loads < loads_needed)
-          message = {message, " (before the aligner load)"};
-        return message;
-      end
-      guesses = kept;
       return "";
     endfunction
 

@@ -90,6 +90,7 @@ package ldb_tb_stimulus_pkg;
     longint start;
     longint phase;
     int first_frame;
+    int b_stray;
     video_format format;
   endclass
 
@@ -115,17 +116,20 @@ package ldb_tb_stimulus_pkg;
       segment.start = 0;
       segment.phase = -lead_in;
       segment.first_frame = 0;
+      segment.b_stray = 0;
       segment.format = format;
       segments.push_back(segment);
     endfunction
 
-    // From link A cycle at_cycle on, the video has the new format at the given frame position.
-    function void switch_format(longint at_cycle, video_format format, longint phase);
+    // From link A cycle at_cycle on, the video has the new format at the given frame position. A
+    // lead-in before the first frame can carry stray link B words.
+    function void switch_format(longint at_cycle, video_format format, longint phase, int b_stray = 0);
       video_segment segment = new();
       video_word last;
       last = word(0, at_cycle - 1);
       segment.start = at_cycle;
       segment.phase = phase;
+      segment.b_stray = b_stray;
       segment.first_frame = segments[segments.size() - 1].first_frame + 1;
       if (last.frame >= segment.first_frame)
         segment.first_frame = last.frame + 1;
@@ -206,7 +210,8 @@ package ldb_tb_stimulus_pkg;
       position = position - segment.start + segment.phase;
       if (position < 0) begin
         w.hs = (position >= -60 && position < -60 + format.sync_cycles);
-        w.de = (link == 1 && segment == segments[0] && position >= -110 && position < -110 + b_lead_words);
+        w.de = (link == 1 && position >= -110 &&
+                position < -110 + (segment == segments[0] ? b_lead_words : segment.b_stray));
         return w;
       end
 
