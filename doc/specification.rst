@@ -354,7 +354,10 @@ aligner compares window bits ``r`` to ``r+6`` of the clock lane, for ``r``
 from 7 to 13, with the clock pattern. When the same rotation (moved
 by the clock lane's slips) matches on four consecutive words, the link locks.
 The lock rotation is the matching one, less 7 if it is 11 or more, so that it
-lies between 4 and 10. Every lane takes the lock rotation, and the four data
+lies between 4 and 10. A lock waits while the clock picker's select has just
+wrapped and its slip has not reached the aligner, because the data pickers
+would otherwise take the new select with the old rotation and land one bit
+off. Every lane takes the lock rotation, and the four data
 pickers are loaded with the clock picker's select and code, so that every data
 lane restarts its tracking at the clock lane's sample. Because the lane skew
 is under half a bit, each data lane then settles on the bit that belongs to

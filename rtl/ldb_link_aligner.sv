@@ -11,6 +11,7 @@ module ldb_link_aligner (
   input  logic [4:0]      slip_later,
   input  logic [4:0]      slip_earlier,
   input  logic [4:0]      lost_bit,
+  input  logic            clock_wrap,
   output logic            load,
   output logic [23:0]     pix_rgb,
   output logic            pix_hs,
@@ -116,7 +117,10 @@ module ldb_link_aligner (
   end
 
   assign expected_match = |(match & (7'd1 << expected));
-  assign load = !locked && streak == 2'd3 && expected_match;
+  // A lock waits while the clock lane's select has wrapped and its slip is not
+  // here yet, because the data pickers would take the new select with the old
+  // rotation and land one bit off.
+  assign load = !locked && streak == 2'd3 && expected_match && !clock_wrap;
 
   // lock rotation between 4 and 10
   logic [3:0] lock_rotation;
@@ -161,7 +165,7 @@ module ldb_link_aligner (
         misses <= clock_miss ? misses + 2'd1 : 2'd0;
       end else if (streak != 2'd0 && expected_match) begin
         candidate <= expected;
-        streak <= streak + 2'd1;
+        streak <= (streak == 2'd3) ? 2'd3 : streak + 2'd1;
       end else begin
         candidate <= lowest_match;
         streak <= (match != 7'd0) ? 2'd1 : 2'd0;

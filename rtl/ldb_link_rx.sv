@@ -18,6 +18,7 @@ module ldb_link_rx (
   logic [4:0]      slip_later;
   logic [4:0]      slip_earlier;
   logic [4:0]      lost_bit;
+  logic [4:0]      wrap_pending;
   logic [4:0]      lane_sp [5];
   logic            load;
 
@@ -34,7 +35,8 @@ module ldb_link_rx (
     .bits         (bits[0]),
     .slip_later   (slip_later[0]),
     .slip_earlier (slip_earlier[0]),
-    .lost_bit     (lost_bit[0])
+    .lost_bit     (lost_bit[0]),
+    .wrap_pending (wrap_pending[0])
   );
 
   ldb_phase_picker u_picker_1 (
@@ -49,7 +51,8 @@ module ldb_link_rx (
     .bits         (bits[1]),
     .slip_later   (slip_later[1]),
     .slip_earlier (slip_earlier[1]),
-    .lost_bit     (lost_bit[1])
+    .lost_bit     (lost_bit[1]),
+    .wrap_pending (wrap_pending[1])
   );
 
   ldb_phase_picker u_picker_2 (
@@ -64,7 +67,8 @@ module ldb_link_rx (
     .bits         (bits[2]),
     .slip_later   (slip_later[2]),
     .slip_earlier (slip_earlier[2]),
-    .lost_bit     (lost_bit[2])
+    .lost_bit     (lost_bit[2]),
+    .wrap_pending (wrap_pending[2])
   );
 
   ldb_phase_picker u_picker_3 (
@@ -79,7 +83,8 @@ module ldb_link_rx (
     .bits         (bits[3]),
     .slip_later   (slip_later[3]),
     .slip_earlier (slip_earlier[3]),
-    .lost_bit     (lost_bit[3])
+    .lost_bit     (lost_bit[3]),
+    .wrap_pending (wrap_pending[3])
   );
 
   // clock lane, never loaded
@@ -95,7 +100,8 @@ module ldb_link_rx (
     .bits         (bits[4]),
     .slip_later   (slip_later[4]),
     .slip_earlier (slip_earlier[4]),
-    .lost_bit     (lost_bit[4])
+    .lost_bit     (lost_bit[4]),
+    .wrap_pending (wrap_pending[4])
   );
 
   ldb_link_aligner u_aligner (
@@ -105,6 +111,7 @@ module ldb_link_rx (
     .slip_later   (slip_later),
     .slip_earlier (slip_earlier),
     .lost_bit     (lost_bit),
+    .clock_wrap   (wrap_pending[4]),
     .load         (load),
     .pix_rgb      (pix_rgb),
     .pix_hs       (pix_hs),

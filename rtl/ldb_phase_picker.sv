@@ -15,7 +15,8 @@ module ldb_phase_picker (
   output logic [6:0]  bits,
   output logic        slip_later,
   output logic        slip_earlier,
-  output logic        lost_bit
+  output logic        lost_bit,
+  output logic        wrap_pending
 );
 
   // sample capture
@@ -112,6 +113,9 @@ module ldb_phase_picker (
   logic vote_earlier;
   logic wrapped_later;
   logic wrapped_earlier;
+
+  // A wrap of sp reaches the aligner as a slip one edge later.
+  assign wrap_pending = wrapped_later | wrapped_earlier;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -823,7 +823,7 @@ module hazelnut_ldb_tb;
   endtask
 
   // A link drifts later in its VS lines until its clock lane is about to slip later from a
-  // rotation that the search sees as candidate 6. Its clock pattern is then broken for ten
+  // rotation that the search sees as candidate 6. Its clock pattern is then broken for nine
   // words, so that the relock search is still running when the slip arrives and the candidate
   // must wrap from 6 to 0. The slip reaches the aligner about 16 words after the code steps to
   // 30 at select 27. The break ends early enough in the VS line that the link delivers again
@@ -842,7 +842,7 @@ module hazelnut_ldb_tb;
         if (fronts[link].aligner.locked && fronts[link].aligner.rotation[4] % 7 == 6 &&
             fronts[link].clock_lane.sp == 27 && fronts[link].clock_lane.code == 30 &&
             fronts[link].clock_lane.hold_off == 5) begin
-          break_lock(link, 10, 1);
+          break_lock(link, 9, 1);
           wait_link_edges(link, 20);
           break;
         end
