@@ -209,7 +209,7 @@ check-floorplan: $(PLACED)
 	  status=$$?; grep -h "^floorplan" $(REPORT_DIR)/check_floorplan_2.log; test $$status = 0
 
 # the same targets on the routed database, and the routed trees
-check-layout: $(ECO) check-clocks
+check-layout: $(ECO)
 	DB=$(ECO) STAGE=route $(call run_pnr,scripts/check_floorplan.tcl,$(REPORT_DIR)/check_floorplan_6.log); \
 	  status=$$?; grep -h "^floorplan" $(REPORT_DIR)/check_floorplan_6.log; test $$status = 0
 
@@ -217,12 +217,23 @@ check-layout: $(ECO) check-clocks
 check-clocks: $(ECO)
 	@for mode in $(MODES); do \
 	  DB=$(ECO) MODE=$$mode $(call run_pnr,scripts/check_clocks.tcl,$(REPORT_DIR)/check_clocks_$$mode.log); \
-	  status=$$?; grep -h "^clocks" $(REPORT_DIR)/check_clocks_$$mode.log; test $$status = 0 || exit 1; \
-	done
+	  status=$$?; grep -h "^clocks" $(REPORT_DIR)/check_clocks_$$mode.log; test $$status = 0 || misses=1; \
+	done; test -z "$$misses"
 
-# full sign-off of the final layout, after the project's own layout checks
-signoff: final check-layout
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(TOP)
+# Full sign-off of the final layout, then the project's own checks of it. Every
+# step runs even after another has failed, and the last line counts them.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := check-clocks check-layout scan-shift mode-switch-netlist mode-switch xcheck
+signoff: final pictures
+	@passed=0; failed=0; \
+	if signoff run signoff/$(TOP).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP); \
+	then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAIL signoff"; fi; \
+	for target in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAIL $$target"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed = 0
 
 # equivalence of the placed netlist with the RTL
 EQUIV_DIR := $(BUILD)/equiv

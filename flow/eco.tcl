@@ -27,7 +27,7 @@ puts "eco: before, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f 
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_CAP_MARGIN
-repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_last_gasp -skip_buffer_removal -skip_size_down
+repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_last_gasp -skip_buffer_removal -skip_size_down
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 detailed_placement
 check_placement -verbose

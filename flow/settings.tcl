@@ -87,6 +87,11 @@ set ANTENNA_MARGIN 10
 set ECO_SLEW_MARGIN 15
 set ECO_CAP_MARGIN 15
 
+# For the same reason the last setup repair works to a margin. On the line
+# buffer's bank select into the packetizer, whose nets cross the SRAM array,
+# the flow read 0.424 ns of slack where sign-off read -0.112 ns (route_02).
+set ECO_SETUP_MARGIN 0.6
+
 # detailed routing and fill
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set DETAILED_ROUTE_TIME_LIMIT 3600

@@ -1,7 +1,7 @@
 # Landing checks, run by .ci/run as the README says
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_DIR := $(BUILD)/ci
 CI_CHECKS := signoff-function flow-placed floorplan-targets equivalence signoff-early mode-switch xcheck
 
@@ -24,7 +24,7 @@ check:
 
 # lock, design.json, the bench on the RTL, mutants and coverage
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
 
 flow-placed: place timing
 
