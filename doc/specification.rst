@@ -94,7 +94,15 @@ cells with their other inputs tied to pass the clock. Each root then passes a
 test mux that selects clk_tst when ``test_mode`` is high. The trees are
 balanced from the hub to one latency, so that in mode_b the direct clk_la tree
 and the core tree, which is clk_la through the switch, arrive together, and in
-shift mode every tree sees clk_tst with the same delay.
+shift mode every tree sees clk_tst with the same delay. The trees are built
+with the shift constraints, in which the four roots are branches of clk_tst,
+so the builder balances them against each other. The hub is placed at the
+crossing of the middle channel of the SRAM array and the gap between its two
+columns, the point from which the longest branch is shortest.
+
+Skew and insertion delay are measured on the routed layout as the tree's own
+delay, without the on-chip variation derates, from each clock pin to every
+register and SRAM clock pin of the domain, at the slow and fast corners.
 
 The switch has one enable chain for each source. Each chain is a rising-edge
 flop followed by a falling-edge flop on its own clock. The chain's input is the
@@ -556,14 +564,28 @@ Scan
 ----
 
 There are 16 scan chains on clk_tst, with ``sg13g2_sdfrbp_1`` scan flops,
-stitched by location after the first global placement. Every flop is scanned
-except those of the clock switch and the activity detectors. In the RTL,
-``scan_in`` is not read and ``scan_out`` is tied low. Falling-edge flops come
-first in their chain, behind one scan-only rising-edge flop, so that no chain
-passes from a rising-edge flop to a falling-edge flop. A lockup latch is placed
-wherever a chain moves to another functional clock's tree. No chain ends on the
-first stage of a synchronizer. Clock gates use ``sg13g2_slgcp_1`` with
-``scan_en`` on the test enable.
+stitched by location after the first global placement, of 468 or 469 flops
+each. Every flop is scanned except those of the clock hub (the switch, the
+activity detectors and the hub's own synchronizers). In the RTL, ``scan_in``
+is not read and ``scan_out`` is tied low.
+
+A rising-edge flop ahead of a falling-edge flop in a chain would pass its
+captured bit on before it is shifted out, so that bit would be lost at unload.
+The falling-edge flops (the sample capture flops and the SRAM input flops)
+therefore come first in their chains, each such chain behind one scan-only
+rising-edge head flop that takes scan_in. The head flop holds its own value
+outside shift and adds no shift cycle, because the falling-edge flop behind it
+takes the same bit half a cycle later. A chain that starts with falling-edge
+flops continues with rising-edge flops of the same tree, and the chains then
+fill tree by tree (clk_la, clk_lb, clk_core, clk_pll), with a lockup latch
+(``sg13g2_dllrq_1``) wherever a chain moves to another tree. No chain ends on
+the first stage of a synchronizer.
+
+In shift mode the SRAMs are disabled, so the 288 read data flops capture an
+unknown value in a capture cycle and must be masked by pattern generation.
+Clock gates use ``sg13g2_slgcp_1`` with ``scan_en`` on the test enable; the
+only clock gates in the design are the switch's and their matched copies,
+which use ``sg13g2_lgcp_1`` because the hub is not scanned.
 
 Size
 ----
@@ -587,7 +609,8 @@ Data flows from west to east. The pickers sit against their sample pins on the
 west edge, link A in the north half and link B in the south half, with the
 deskew FIFO, merge and configuration receiver between them. The SRAM array of
 two columns fills the centre, with its pins facing channels that hold the input
-and read flops. The packetizer and register file sit against the PPI pins on
+and read flops, and the clock hub sits where the middle channel crosses the gap
+between the columns. The packetizer and register file sit against the PPI pins on
 the east edge. The PLL keep-out is a square of one sixth of the block width in
 the north-east corner, with no cells, no signal routes and no block grid.
 clk_pll enters on the east edge just below it. Resets, mode, status and test
