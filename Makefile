@@ -60,8 +60,10 @@ FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 
-# The ECO rounds run in these modes, in order, on the routed database.
-ECO_MODES ?= mode_a
+# The ECO rounds run in these modes, in order, on the routed database. The
+# second round sees the first round's buffers on their routed wires (route_03:
+# one of them drove 324.5 fF at sign-off against the 300 fF limit).
+ECO_MODES ?= mode_a mode_a
 
 .PHONY: all synth floorplan place cts groute route eco final timing pictures \
   check-floorplan check-clocks check-layout signoff equiv early ci clean
