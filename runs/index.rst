@@ -28,3 +28,19 @@ Runs
      - 0 (2,852 gcell edges over the adjusted capacity)
      - 0 (router and the kit's deck)
      - 2,134,200
+   * - route_02
+     - GDS, full sign-off
+     - -0.112 / met / met at sign-off
+     - -0.134 (3 endpoints, mode_a)
+     - met
+     - 0
+     - 0 (router and the kit's deck)
+     - cell area 788,720 (sign-off)
+   * - route_03
+     - GDS, full sign-off, SIGNOFF PASS
+     - 0.165 / 0.218 / 0.933 at sign-off
+     - 0
+     - 0.058 (fast)
+     - 0
+     - 0 (router and the kit's deck)
+     - cell area 794,999 (sign-off)
