@@ -619,3 +619,13 @@ ports are on the south edge.
 Signals use Metal1 to Metal5, the grid uses Metal5 and TopMetal1, with Metal5
 straps crossing each SRAM's Metal4 supply pins, and TopMetal2 is left to the
 chip. Static IR drop is at most 3% on each rail.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ed1a616, after the first full pass through
+sign-off. Its synthesized netlist has 27,874 logic cells (25,625 without
+buffers) and nine SRAMs, and the routed cells cover 794,999 um2. At 53%
+starting utilization and 4:3 the outline is 2341.44 x 1757.70 um, a die area
+of 4,115,549 um2. A later change of the RTL needs a reason from a report, a
+review or a failing test.
