@@ -39,10 +39,9 @@ Open items:
   (`[decks] extra_rules = false`).
 - The scan, mode-switch and unknown-output simulations are zero-delay, and the
   scan shift check cannot see a missing lockup latch without clock skew.
-- Four mutants survive in the last draw (27 of 30 and 19 of 20 caught); each
-  is explained in the bench record of the commit that added the short_lines
-  run, and one more (a synchronizer's second stage without reset) is only
-  visible for one cycle after a core reset, where no output depends on it.
+- Four mutants survive in the last draw (27 of 30 and 19 of 20 caught). Each
+  is explained in [runs/bench_01.rst](runs/bench_01.rst), with the RTL faults
+  that the bench found.
 - The locked limits plan 60,000 cells, twice the requirements' estimate of
   about 30,000. The specification corrects the planned size to the measured
   27,874 at DESKEW_DEPTH 64, the largest accepted depth.
