@@ -598,7 +598,8 @@ cannot be reached inside the accepted depths. ``DESKEW_DEPTH`` is therefore 64,
 the nearest accepted value, which covers link skew of 32 pixels either way and
 gives 27,725 logic cells (25,468 without buffers) with nine macros. This count
 replaces the planned 30,000 as the block's size. Nothing was added to reach a
-size.
+size. Sign-off holds the block under a ceiling of 60,000 cells, twice the planned
+size, because synthesis settings alone can move the count by half.
 
 Floorplan
 ---------

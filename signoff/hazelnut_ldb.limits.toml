@@ -120,3 +120,9 @@ min = 3.95
 [[goal]]
 figure = "bench_ppi_bytes_per_cycle_b"
 min = 2.95
+
+# outline at RTL freeze: 4:3 at 53% starting utilization, 2341.44 x 1757.70 um
+[[goal]]
+figure = "die_area_um2"
+min = 4074000
+max = 4157000

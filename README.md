@@ -42,9 +42,6 @@ Open items:
 - Four mutants survive in the last draw (27 of 30 and 19 of 20 caught). Each
   is explained in [runs/bench_01.rst](runs/bench_01.rst), with the RTL faults
   that the bench found.
-- The locked limits plan 60,000 cells, twice the requirements' estimate of
-  about 30,000. The specification corrects the planned size to the measured
-  27,874 at DESKEW_DEPTH 64, the largest accepted depth.
 - The cell and technology views are read from the flow's copy of the IHP
   SG13G2 kit, because sign-off reads that copy and the kit's own LEF names a
   TopMetal1 via rule differently.
