@@ -229,7 +229,6 @@ module ldb_line_buffer (
   // read pipeline
   logic [2:0] rd_bank;
   logic [2:0] rd_bank_issued;
-  logic [2:0] rd_bank_data;
   logic       rd_issued;
 
   assign rd_bank = bank_of(rd_line);
@@ -239,12 +238,10 @@ module ldb_line_buffer (
       rd_issued <= 1'b0;
       rd_valid <= 1'b0;
       rd_bank_issued <= 3'b000;
-      rd_bank_data <= 3'b000;
     end else begin
       rd_issued <= rd_en;
       rd_valid <= rd_issued;
       rd_bank_issued <= rd_bank;
-      rd_bank_data <= rd_bank_issued;
     end
   end
 
@@ -266,6 +263,7 @@ module ldb_line_buffer (
     .b_rst_n   (rst_rd_n),
     .b_en      (rd_en_bank[0]),
     .b_addr    (rd_index),
+    .b_select  (rd_bank_issued[0]),
     .b_dout    (bank_dout[0][31:0]),
     .test_mode (test_mode)
   );
@@ -280,6 +278,7 @@ module ldb_line_buffer (
     .b_rst_n   (rst_rd_n),
     .b_en      (rd_en_bank[0]),
     .b_addr    (rd_index),
+    .b_select  (rd_bank_issued[0]),
     .b_dout    (bank_dout[0][63:32]),
     .test_mode (test_mode)
   );
@@ -294,6 +293,7 @@ module ldb_line_buffer (
     .b_rst_n   (rst_rd_n),
     .b_en      (rd_en_bank[0]),
     .b_addr    (rd_index),
+    .b_select  (rd_bank_issued[0]),
     .b_dout    (bank_dout[0][95:64]),
     .test_mode (test_mode)
   );
@@ -308,6 +308,7 @@ module ldb_line_buffer (
     .b_rst_n   (rst_rd_n),
     .b_en      (rd_en_bank[1]),
     .b_addr    (rd_index),
+    .b_select  (rd_bank_issued[1]),
     .b_dout    (bank_dout[1][31:0]),
     .test_mode (test_mode)
   );
@@ -322,6 +323,7 @@ module ldb_line_buffer (
     .b_rst_n   (rst_rd_n),
     .b_en      (rd_en_bank[1]),
     .b_addr    (rd_index),
+    .b_select  (rd_bank_issued[1]),
     .b_dout    (bank_dout[1][63:32]),
     .test_mode (test_mode)
   );
@@ -336,6 +338,7 @@ module ldb_line_buffer (
     .b_rst_n   (rst_rd_n),
     .b_en      (rd_en_bank[1]),
     .b_addr    (rd_index),
+    .b_select  (rd_bank_issued[1]),
     .b_dout    (bank_dout[1][95:64]),
     .test_mode (test_mode)
   );
@@ -350,6 +353,7 @@ module ldb_line_buffer (
     .b_rst_n   (rst_rd_n),
     .b_en      (rd_en_bank[2]),
     .b_addr    (rd_index),
+    .b_select  (rd_bank_issued[2]),
     .b_dout    (bank_dout[2][31:0]),
     .test_mode (test_mode)
   );
@@ -364,6 +368,7 @@ module ldb_line_buffer (
     .b_rst_n   (rst_rd_n),
     .b_en      (rd_en_bank[2]),
     .b_addr    (rd_index),
+    .b_select  (rd_bank_issued[2]),
     .b_dout    (bank_dout[2][63:32]),
     .test_mode (test_mode)
   );
@@ -378,13 +383,13 @@ module ldb_line_buffer (
     .b_rst_n   (rst_rd_n),
     .b_en      (rd_en_bank[2]),
     .b_addr    (rd_index),
+    .b_select  (rd_bank_issued[2]),
     .b_dout    (bank_dout[2][95:64]),
     .test_mode (test_mode)
   );
 
-  // read data select
-  assign rd_data = ({96{rd_bank_data[0]}} & bank_dout[0])
-                 | ({96{rd_bank_data[1]}} & bank_dout[1])
-                 | ({96{rd_bank_data[2]}} & bank_dout[2]);
+  // Each SRAM gates its read data with its own registered copy of
+  // rd_bank_issued, so only the selected bank is nonzero here.
+  assign rd_data = bank_dout[0] | bank_dout[1] | bank_dout[2];
 
 endmodule

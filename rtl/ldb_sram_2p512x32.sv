@@ -1,4 +1,4 @@
-// Line buffer SRAM: port A writes, port B reads, with the macro's input and read flops.
+// Line buffer SRAM: port A writes, port B reads, with the macro's flops and a bank select.
 module ldb_sram_2p512x32 (
   input  logic        a_clk,
   input  logic        a_rst_n,
@@ -9,6 +9,7 @@ module ldb_sram_2p512x32 (
   input  logic        b_rst_n,
   input  logic        b_en,
   input  logic [8:0]  b_addr,
+  input  logic        b_select,
   output logic [31:0] b_dout,
   input  logic        test_mode
 );
@@ -94,8 +95,26 @@ module ldb_sram_2p512x32 (
 
   // The read access is 6.62 ns at the slow corner, so B_DOUT goes into these
   // flops with nothing but wire in between.
+  logic [31:0] b_dout_q;
+
   always_ff @(posedge b_clk) begin
-    b_dout <= b_dout_mem;
+    b_dout_q <= b_dout_mem;
   end
+
+  // Each macro keeps its own copy of the bank select beside its read flops,
+  // so the select drives the 32 gates of this macro alone. One select per bank
+  // spanned the array and missed setup in route run 2 (rd_bank_data[2] to
+  // u_packetizer.words[2][74], -0.11207 ns at mode_a slow_1p08V_125C).
+  logic b_select_q;
+
+  always_ff @(posedge b_clk or negedge b_rst_n) begin
+    if (!b_rst_n) begin
+      b_select_q <= 1'b0;
+    end else begin
+      b_select_q <= b_select;
+    end
+  end
+
+  assign b_dout = b_dout_q & {32{b_select_q}};
 
 endmodule
