@@ -11,12 +11,12 @@ set_case_analysis 0 [get_ports clk_tst]
 
 # The switch's enable flops hold the clk_la branch closed in this mode, and the
 # mode_sel case above stops at their synchronizer. Tie the branch's input of the
-# output OR so that only clk_pll reaches clk_core.
-set_case_analysis 0 [get_pins u_clock_hub.u_switch.u_or/B]
+# output cell so that only clk_pll reaches clk_core.
+set_case_analysis 0 [get_pins u_clock_hub.u_switch.u_out/A1]
 
 # core clock at the glitch-free mux output
 create_generated_clock -name clk_core -source [get_ports clk_pll] -master_clock clk_pll \
-  -combinational [get_pins u_clock_hub.u_switch.u_or/X]
+  -combinational [get_pins u_clock_hub.u_switch.u_out/X]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 # No high or low phase at the mux output may be shorter than 4 ns.

@@ -11,13 +11,13 @@ set_case_analysis 0 [get_ports clk_tst]
 
 # The switch's enable flops hold the clk_pll branch closed in this mode, and the
 # mode_sel case above stops at their synchronizer. Tie the branch's input of the
-# output OR so that only clk_la reaches clk_core.
-set_case_analysis 0 [get_pins u_clock_hub.u_switch.u_or/A]
+# output cell so that only clk_la reaches clk_core.
+set_case_analysis 0 [get_pins u_clock_hub.u_switch.u_out/B1]
 
 # core clock at the glitch-free mux output
 # Link A to core paths are timed as one clock in this mode.
 create_generated_clock -name clk_core -source [get_ports clk_la] -master_clock clk_la \
-  -combinational [get_pins u_clock_hub.u_switch.u_or/X]
+  -combinational [get_pins u_clock_hub.u_switch.u_out/X]
 set_clock_uncertainty -setup 0.404 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 # No high or low phase at the mux output may be shorter than 4 ns.

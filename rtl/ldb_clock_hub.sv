@@ -1,7 +1,7 @@
 // Clock roots, core clock switch, link clock activity detectors and mode
-// control. Every root passes the switch's three cells (the core root) or a
-// matched copy of them (the other roots and clk_tst), and then a test mux that
-// takes clk_tst in test mode, so all trees start from the hub with one delay.
+// control. The core root passes the switch's two cells, the clk_la and clk_pll
+// roots a matched copy of them, and every root then a test mux that takes
+// clk_tst in test mode.
 // The flops in here run on the pin clocks, are reset from rst_core_n and are
 // not scanned.
 module ldb_clock_hub (
@@ -172,19 +172,17 @@ module ldb_clock_hub (
   );
 
   // matched roots
+  // The clk_la and clk_pll roots pass a copy of the switch's cells, so that each
+  // matches the core root in the mode where clk_core comes from that pin. The
+  // clk_lb root and the clk_tst inputs need no match: clk_lb is asynchronous to
+  // every other clock, and in shift every root takes clk_tst through its own
+  // test mux.
   logic la_matched;
-  logic lb_matched;
   logic pll_matched;
-  logic tst_matched;
 
   ldb_clock_match u_match_la (
     .clk         (clk_la),
     .matched_clk (la_matched)
-  );
-
-  ldb_clock_match u_match_lb (
-    .clk         (clk_lb),
-    .matched_clk (lb_matched)
   );
 
   ldb_clock_match u_match_pll (
@@ -192,24 +190,19 @@ module ldb_clock_hub (
     .matched_clk (pll_matched)
   );
 
-  ldb_clock_match u_match_tst (
-    .clk         (clk_tst),
-    .matched_clk (tst_matched)
-  );
-
   // test muxes
   (* keep *)
   sg13g2_mux2_2 u_tmux_la (
     .A0 (la_matched),
-    .A1 (tst_matched),
+    .A1 (clk_tst),
     .S  (test_mode),
     .X  (clk_la_root)
   );
 
   (* keep *)
   sg13g2_mux2_2 u_tmux_lb (
-    .A0 (lb_matched),
-    .A1 (tst_matched),
+    .A0 (clk_lb),
+    .A1 (clk_tst),
     .S  (test_mode),
     .X  (clk_lb_root)
   );
@@ -217,7 +210,7 @@ module ldb_clock_hub (
   (* keep *)
   sg13g2_mux2_2 u_tmux_pll (
     .A0 (pll_matched),
-    .A1 (tst_matched),
+    .A1 (clk_tst),
     .S  (test_mode),
     .X  (clk_pll_root)
   );
@@ -225,7 +218,7 @@ module ldb_clock_hub (
   (* keep *)
   sg13g2_mux2_2 u_tmux_core (
     .A0 (clk_core_raw),
-    .A1 (tst_matched),
+    .A1 (clk_tst),
     .S  (test_mode),
     .X  (clk_core_root)
   );

@@ -5,7 +5,6 @@ module ldb_clock_match (
 );
 
   logic gated_clk;
-  logic and_clk;
 
   // These cells match the core root's delay, so synthesis must keep them.
   ldb_clock_gate u_gate (
@@ -15,17 +14,11 @@ module ldb_clock_match (
   );
 
   (* keep *)
-  sg13g2_and2_1 u_and (
-    .A (gated_clk),
-    .B (1'b1),
-    .X (and_clk)
-  );
-
-  (* keep *)
-  sg13g2_or2_1 u_or (
-    .A (1'b0),
-    .B (and_clk),
-    .X (matched_clk)
+  sg13g2_a21o_2 u_out (
+    .A1 (gated_clk),
+    .A2 (1'b1),
+    .B1 (1'b0),
+    .X  (matched_clk)
   );
 
 endmodule

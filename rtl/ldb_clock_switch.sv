@@ -21,7 +21,6 @@ module ldb_clock_switch (
   logic la_stage;
   logic la_enable;
   logic la_gated;
-  logic la_branch;
   logic select_la_seen;
   logic pll_off_seen;
 
@@ -97,18 +96,14 @@ module ldb_clock_switch (
     .gated_clk (la_gated)
   );
 
+  // One AND-OR cell joins the branches, so the core root passes two cells
+  // ahead of its test mux.
   (* keep *)
-  sg13g2_and2_1 u_and_la (
-    .A (la_gated),
-    .B (la_enable),
-    .X (la_branch)
-  );
-
-  (* keep *)
-  sg13g2_or2_1 u_or (
-    .A (pll_gated),
-    .B (la_branch),
-    .X (clk_core)
+  sg13g2_a21o_2 u_out (
+    .A1 (la_gated),
+    .A2 (la_enable),
+    .B1 (pll_gated),
+    .X  (clk_core)
   );
 
 endmodule
