@@ -215,12 +215,36 @@ check-layout: $(ECO)
 	DB=$(ECO) STAGE=route $(call run_pnr,scripts/check_floorplan.tcl,$(REPORT_DIR)/check_floorplan_6.log); \
 	  status=$$?; grep -h "^floorplan" $(REPORT_DIR)/check_floorplan_6.log; test $$status = 0
 
-# skew and insertion delay of the routed trees in every mode
+# skew and insertion delay of the trees in every mode at both corners, on the
+# routed database, and on the tree stage's database with placement estimates
+define check_clocks
+	@for mode in $(MODES); do for corner in slow fast; do \
+	  DB=$(1) MODE=$$mode CORNER=$$corner PARASITICS=$(2) \
+	    $(call run_pnr,scripts/check_clocks.tcl,$(REPORT_DIR)/check_clocks_$(3)_$${mode}_$$corner.log); \
+	  status=$$?; grep -h "^clocks" $(REPORT_DIR)/check_clocks_$(3)_$${mode}_$$corner.log; \
+	  test $$status = 0 || misses=1; \
+	done; done; test -z "$$misses"
+endef
+
+# insertion split into trunk, hub and tree at the earliest and latest sink
+define clock_breakdown
+	@for mode in $(MODES); do for corner in slow fast; do \
+	  DB=$(1) MODE=$$mode CORNER=$$corner PARASITICS=$(2) \
+	    $(call run_pnr,scripts/clock_breakdown.tcl,$(REPORT_DIR)/clock_breakdown_$(3)_$${mode}_$$corner.log) \
+	    || { tail -5 $(REPORT_DIR)/clock_breakdown_$(3)_$${mode}_$$corner.log; exit 1; }; \
+	  grep -h "^breakdown" $(REPORT_DIR)/clock_breakdown_$(3)_$${mode}_$$corner.log; \
+	done; done
+endef
+
+.PHONY: check-clocks-cts clock-breakdown clock-breakdown-cts
 check-clocks: $(ECO)
-	@for mode in $(MODES); do \
-	  DB=$(ECO) MODE=$$mode $(call run_pnr,scripts/check_clocks.tcl,$(REPORT_DIR)/check_clocks_$$mode.log); \
-	  status=$$?; grep -h "^clocks" $(REPORT_DIR)/check_clocks_$$mode.log; test $$status = 0 || misses=1; \
-	done; test -z "$$misses"
+	$(call check_clocks,$(ECO),extracted,route)
+check-clocks-cts: $(CTS)
+	$(call check_clocks,$(CTS),placement,cts)
+clock-breakdown: $(ECO)
+	$(call clock_breakdown,$(ECO),extracted,route)
+clock-breakdown-cts: $(CTS)
+	$(call clock_breakdown,$(CTS),placement,cts)
 
 # Full sign-off of the final layout, then the project's own checks of it. Every
 # step runs even after another has failed, and the last line counts them.

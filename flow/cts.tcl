@@ -1,4 +1,4 @@
-# Clock trees from the hub roots, built in shift mode
+# Clock distribution from the pins through the hub to every register
 
 source flow/settings.tcl
 source flow/checks.tcl
@@ -8,44 +8,134 @@ set reports $::env(REPORT_DIR)
 source flow/libraries.tcl
 read_db $out/2_place.odb
 
-# In shift mode clk_tst reaches every root through the hub's test muxes, so the
-# four trees are built as branches of one clock and balanced to one latency
-# from the hub. The direct clk_la tree and the core tree then also agree in
-# mode_b, where both are clk_la behind matched hub cells. The pin clocks keep
-# their own small trees for the hub flops.
+# In shift mode clk_tst reaches every root through the hub's test muxes, and
+# the pin clocks reach only the hub's own registers.
 read_constraints constraints/$::env(TOP)_shift.sdc $reports/3_cts_sdc.log
 source $::env(RC_FILE)
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # Each falling-edge register gets its own copy of the synthesized clock
-# inverter. A shared inverter starts a subtree of its own behind one leaf of
-# the rising tree, which spanned the die and ran 0.6 ns later than the rest.
+# inverter, so the inverters become sinks of the tree.
 repair_clock_inverters
-clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS \
-  -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
-  {*}[expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : ""}]
 
-# A clock with only a few hub flops can be left without a tree, which sign-off
-# does not accept. Give each such net a buffer of its own.
-set block [ord::get_db_block]
+source flow/clock_tree.tcl
+create_ndr -name $CLOCK_NDR -width $CLOCK_NDR_WIDTH -spacing $CLOCK_NDR_SPACING
+
+# trunks to the hub's centre
+set hub_box [lindex [[$block findRegion hub] getBoundaries] 0]
+set hub_x [expr {([$hub_box xMin] + [$hub_box xMax]) / 2}]
+set hub_y [expr {([$hub_box yMin] + [$hub_box yMax]) / 2}]
 foreach port $CLOCK_PORTS {
-  set net [$block findNet $port]
-  set loads [lmap iterm [$net getITerms] {
-    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
-    set iterm
-  }]
-  if {[llength $loads] > 1} {
-    insert_buffer -net $port -buffer_cell $CTS_ROOT_BUFFER -buffer_name clkbuf_port -net_name clk_port
-    puts "cts: $port had no tree, buffered its [llength $loads] loads"
-  }
+  set trunk($port) [build_trunk $port $hub_x $hub_y]
 }
 
+# a tree under each root
+set roots {la lb pll core}
+foreach root $roots {
+  set root_net [[[$block findInst u_clock_hub.u_tmux_$root] findITerm X] getNet]
+  build_tree $root $root_net
+}
+
+# the hub's registers on each pin clock
+set branch_ports {clk_la clk_lb clk_pll}
+foreach port $branch_ports {
+  set branch($port) [build_hub_branch hub_$port $trunk($port)]
+}
 detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balance the roots at the slow corner. In shift every root takes clk_tst, so
+# each tree's mean arrival there is its own delay plus one common offset.
+# Smaller trees get delay stages between their test mux and their root buffer,
+# in two rounds: the first with a high guess of the stage delay, the second
+# with the delay measured in the first.
+proc root_sinks {root} {
+  get_pins -of_objects [get_nets clknet_${root}_1_*] -filter "direction==input"
+}
+proc tree_means {} {
+  set means {}
+  foreach root $::roots {
+    lassign [arrival_spread [root_sinks $root]] earliest mean latest
+    puts [format "clock tree: %s sinks from %.3f to %.3f ns, mean %.3f" $root $earliest $latest $mean]
+    lappend means $root $mean
+  }
+  return $means
+}
+set stage_delay $CLOCK_STAGE_DELAY_GUESS
+for {set round 1} {$round <= 2} {incr round} {
+  set means [tree_means]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set added {}
+  foreach root $roots {
+    set stages [expr {int(floor(($latest - [dict get $means $root]) / $stage_delay + 0.25))}]
+    if {$stages <= 0} continue
+    set tmux [$block findInst u_clock_hub.u_tmux_$root]
+    lassign [$tmux getLocation] x y
+    insert_chain pad_$root [[$tmux findITerm X] getNet] $stages $CLOCK_BRANCH_CELL $x $y
+    dict set added $root $stages
+    puts [format "clock tree: round %d, %s %.3f ns early, %d stages" $round $root       [expr {$latest - [dict get $means $root]}] $stages]
+  }
+  if {![dict size $added]} break
+  detailed_placement
+  estimate_parasitics -placement
+  set after [tree_means]
+  set delays {}
+  dict for {root stages} $added {
+    lappend delays [expr {([dict get $after $root] - [dict get $means $root]) / $stages}]
+  }
+  set stage_delay [expr {[tcl::mathfunc::max {*}$delays]}]
+}
+
+# Then pad the early subtrees of all trees against the latest sink.
+set latest 0.0
+foreach root $roots {
+  set latest [expr {max($latest, [lindex [arrival_spread [root_sinks $root]] 2])}]
+}
+set padded [pad_subtrees $roots $latest $CLOCK_PAD_WINDOW $stage_delay]
+detailed_placement
+estimate_parasitics -placement
+puts "clock tree: $padded padding stages against [format %.3f $latest] ns"
+tree_means
+
+# Bring the hub's registers to their domain's mean latency. A domain's tree
+# is reached from the pin through the hub's cells to the test mux input, then
+# has the tree's delay measured from clk_tst at the other input.
+set port_root {clk_la la clk_lb lb clk_pll pll}
+set stage_delay $CLOCK_STAGE_DELAY_GUESS
+for {set round 1} {$round <= 2} {incr round} {
+  set added {}
+  set means {}
+  foreach port $branch_ports {
+    if {$branch($port) eq ""} continue
+    set root [dict get $port_root $port]
+    set tmux u_clock_hub.u_tmux_$root
+    set target [expr {[mean_arrival [get_pins $tmux/A0]] + [mean_arrival [root_sinks $root]] \
+                      - [mean_arrival [get_pins $tmux/A1]]}]
+    set registers [get_pins -of_objects [get_nets clknet_hub_${port}_leaf_*] -filter "direction==input"]
+    set mean [mean_arrival $registers]
+    dict set means $port $mean
+    set stages [expr {int(floor(($target - $mean) / $stage_delay + 0.25))}]
+    puts [format "clock tree: round %d, hub registers on %s at %.3f ns against %.3f, %d stages" \
+      $round $port $mean $target [expr {max(0, $stages)}]]
+    if {$stages <= 0} continue
+    set head [$block findInst clkbuf_hub_${port}_head]
+    lassign [$head getLocation] x y
+    insert_chain hub_${port}_delay $branch($port) $stages $CLOCK_BRANCH_CELL $x $y
+    dict set added $port $stages
+  }
+  if {![dict size $added]} break
+  detailed_placement
+  estimate_parasitics -placement
+  set delays {}
+  dict for {port stages} $added {
+    set registers [get_pins -of_objects [get_nets clknet_hub_${port}_leaf_*] -filter "direction==input"]
+    lappend delays [expr {([mean_arrival $registers] - [dict get $means $port]) / $stages}]
+  }
+  set stage_delay [expr {[tcl::mathfunc::max {*}$delays]}]
+}
 check_placement -verbose
 
-estimate_parasitics -placement
 report_clock_latency -digits 3
-report_clock_skew -digits 3
-
 write_db $out/3_1_cts.odb

@@ -1,9 +1,11 @@
 # Pins by edge, in the order of the data flow
 
 # West: link A in the north half and link B in the south half, lane by lane
-# (samples then codes), each link clock in the middle of its link. East: the
-# PPI just below the keep-out, with clk_pll at the top. South: resets, mode,
-# status and test ports. North: none.
+# (samples then codes). East: the PPI just below the keep-out. South: resets,
+# mode, status and test ports. North: none. Each clock pin sits at the point of
+# its edge region nearest the clock hub, which shortens its trunk: the link
+# clocks at the inner ends of their runs, clk_pll at the lower end of the PPI
+# run and clk_tst on the south edge under the hub.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -17,7 +19,7 @@ proc link_pins {link} {
     for {set bit [expr {28 * $lane}]} {$bit < 28 * $lane + 28} {incr bit} { lappend names "${link}_smp\[$bit\]" }
     for {set bit [expr {5 * $lane}]} {$bit < 5 * $lane + 5} {incr bit} { lappend names "${link}_code\[$bit\]" }
   }
-  linsert $names [expr {[llength $names] / 2}] clk_$link
+  return $names
 }
 
 # Spread the pins evenly from first to last along an edge, on the layer's tracks.
@@ -38,23 +40,30 @@ proc place_edge {names edge layer first last} {
 }
 
 set middle [expr {$die_height / 2}]
-place_edge [link_pins la] left $IO_PLACER_H [expr {$die_height - $IO_CORNER_AVOIDANCE}] [expr {$middle + $IO_CORNER_AVOIDANCE}]
-place_edge [link_pins lb] left $IO_PLACER_H [expr {$middle - $IO_CORNER_AVOIDANCE}] $IO_CORNER_AVOIDANCE
+place_edge [concat [link_pins la] clk_la] left $IO_PLACER_H [expr {$die_height - $IO_CORNER_AVOIDANCE}] [expr {$middle + $IO_CORNER_AVOIDANCE}]
+place_edge [concat clk_lb [link_pins lb]] left $IO_PLACER_H [expr {$middle - $IO_CORNER_AVOIDANCE}] $IO_CORNER_AVOIDANCE
 
-set ppi {clk_pll}
+set ppi {}
 for {set lane 3} {$lane >= 0} {incr lane -1} {
   lappend ppi "ppi_lane_en\[$lane\]" "ppi_req\[$lane\]"
   for {set bit [expr {8 * $lane + 7}]} {$bit >= 8 * $lane} {incr bit -1} { lappend ppi "ppi_data\[$bit\]" }
 }
-lappend ppi ppi_clk_req ppi_ready
+lappend ppi ppi_clk_req ppi_ready clk_pll
 set ppi_top [expr {$die_height - $keepout_side - $IO_CORNER_AVOIDANCE}]
 place_edge $ppi right $IO_PLACER_H $ppi_top [expr {$ppi_top - 5.0 * ([llength $ppi] - 1)}]
 
 set south {rst_la_n rst_lb_n}
 for {set chain 0} {$chain < 16} {incr chain} { lappend south "scan_in\[$chain\]" }
-lappend south clk_tst test_mode scan_en mode_sel rst_core_n
+lappend south test_mode scan_en mode_sel rst_core_n
 for {set chain 0} {$chain < 16} {incr chain} { lappend south "scan_out\[$chain\]" }
 lappend south {sts_lock[0]} {sts_lock[1]} {sts_err[0]} {sts_err[1]} {sts_err[2]} {sts_err[3]}
+
+# clk_tst takes the slot under the hub's centre
+set hub_box [lindex [[$block findRegion hub] getBoundaries] 0]
+set hub_x [expr {double([$hub_box xMin] + [$hub_box xMax]) / 2 / $dbu}]
+set south_pitch [expr {($die_width - 2 * $IO_CORNER_AVOIDANCE) / [llength $south]}]
+set slot [expr {round(($hub_x - $IO_CORNER_AVOIDANCE) / $south_pitch)}]
+set south [linsert $south $slot clk_tst]
 place_edge $south bottom $IO_PLACER_V $IO_CORNER_AVOIDANCE [expr {$die_width - $IO_CORNER_AVOIDANCE}]
 
 set placed 0

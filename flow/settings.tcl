@@ -57,13 +57,25 @@ set SCAN_ROOTS {
   u_clock_hub.u_tmux_la u_clock_hub.u_tmux_lb u_clock_hub.u_tmux_core u_clock_hub.u_tmux_pll
 }
 
-# clock trees
-# Liberty's fanout limit of 8 holds on the clock nets too, so clusters of
-# sinks stay at 8.
-set CTS_ROOT_BUFFER sg13g2_buf_16
-set CTS_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set CTS_CLUSTER_SIZE 8
-set CTS_CLUSTER_DIAMETER 200
+# clock distribution
+# A trunk of large buffers runs from each clock pin to the hub on a wide rule.
+# Under each hub root a tree of fixed depth keeps Liberty's fanout limit of 8
+# at every level, so that the four roots have the same number of stages. The
+# hub's registers on the pin clocks sit behind delay chains that bring them
+# to their domain's latency.
+set CLOCK_NDR clock_double
+set CLOCK_NDR_WIDTH {Metal4 0.4 Metal5 0.4}
+set CLOCK_NDR_SPACING {Metal4 0.42 Metal5 0.42}
+set CLOCK_TRUNK_CELL sg13g2_buf_16
+set CLOCK_TRUNK_SPACING 1300.0
+set CLOCK_TREE_LEVELS 5
+set CLOCK_TREE_CELLS {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16}
+set CLOCK_LAYERS Metal4-Metal5
+set CLOCK_ROOT_CELL sg13g2_buf_16
+set CLOCK_BRANCH_CELL sg13g2_buf_4
+set CLOCK_CLUSTER_GAP 20.0
+set CLOCK_STAGE_DELAY_GUESS 0.14
+set CLOCK_PAD_WINDOW 0.2
 
 # timing repair
 # The SRAM inputs are launched on the falling edge, so their hold needs no
