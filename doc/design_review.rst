@@ -167,11 +167,27 @@ Second review
        the read and write line counters offset for every later frame.
      - The reader loads its counter from the writer's at every frame start
        and reads nothing after a reset of either side until it has.
-     - bench run ``frame_cut``
+     - bench run ``cut_frame``
    * - S5
      - serious
      - A chain that passes from a rising-edge flop to a falling-edge flop
        loses the rising flop's captured value at unload.
      - Falling-edge flops come first in their chain, behind one scan-only
        rising-edge flop, and no other rising-to-falling link is allowed.
-     - own scan shift simulation (scan not built yet)
+       The 16 chains are stitched in the layout flow.
+     - own scan shift simulation through every chain of the routed netlist
+       (passed in route run 3)
+   * - S6
+     - serious
+     - A rewrite of all 64 registers takes 2,560 link cycles, more than two
+       lines. A host that starts it in the last VS line of a frame ends it in
+       the next frame's VS lines, and the shadow, loaded from the main file at
+       every frame start, built that frame from a mix of old and new settings.
+     - CTRL bit 15 commits the main file. The shadow is loaded at a frame start
+       only with a commit pending, the load clears it, and the host writes
+       CTRL last with the bit set.
+     - bench run ``config`` (three groups that each span a frame start, every
+       burst matched against each whole register set). Before the fix it
+       failed at frame 5 (``VSS +28 commands matches none of the register
+       sets, so it was built from a mix``), after it passes. Bench run
+       ``resets`` clears a pending commit with rst_core_n.

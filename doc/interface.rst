@@ -214,9 +214,11 @@ Registers
 ---------
 
 The register file holds 64 registers of 16 bits, all written by configuration
-packets. None can be read back over a port; their effect is seen in the DSI
-stream. The packetizer uses a shadow copy loaded at each frame start, so a
-write takes effect from the next frame start after it.
+packets, and every address is in use. None can be read back over a port; their
+effect is seen in the DSI stream. The packetizer uses a shadow copy of the
+whole file, which is loaded at a frame start only when a commit (CTRL bit 15)
+is pending. A write therefore takes effect from the first frame start after the
+next commit.
 
 .. list-table::
    :header-rows: 1
@@ -229,8 +231,9 @@ write takes effect from the next frame start after it.
      - CTRL
      - 0x0001
      - bit 0 video enable, bit 1 sync pulses (0 sends sync events only), bit
-       2 command table enable, bits 7 and 6 virtual channel, bits 15 to 8 and
-       5 to 3 unused
+       2 command table enable, bits 7 and 6 virtual channel, bit 15 commit
+       (1 loads the shadow copy at the next frame start, 0 has no effect,
+       cleared by that load), bits 14 to 8 and 5 to 3 unused
    * - 0x01
      - HACT_A
      - 1920
@@ -271,6 +274,26 @@ write takes effect from the next frame start after it.
      - 0
      - bits 7 to 0 the second data byte, bits 15 to 8 unused
 
+Programming sequence
+~~~~~~~~~~~~~~~~~~~~
+
+The host sends a group of writes in the VS lines, in any order and over as
+many VS lines and frames as it needs, and ends the group with a CTRL write
+that has bit 15 set and carries CTRL's new value. The next frame start loads
+the whole group, and every frame is built either from the set committed before
+or from the whole new one. The next group must wait for that frame start,
+because the load takes every register as it stands at that moment.
+
+For example, a host that rewrites all 64 registers needs 2,560 link cycles. If
+it starts in the last VS line of frame n, it ends in the VS lines of frame
+n+1 with CTRL = 0x80C7 (video, sync pulses, command table, virtual channel 3).
+Frame n+1 is still built from the old set and frame n+2 from the new one.
+
+After rst_core_n or a mode switch every register holds its default and no
+commit is pending, so the first frame uses the defaults until the host writes
+and commits its set again. A link A reset can drop the write in flight, so the
+host repeats a group that was in flight during rst_la_n.
+
 Requests that meet
 ------------------
 
@@ -281,9 +304,15 @@ Requests that meet
      - outcome
    * - A configuration write and the packetizer's use of the same register
      - The packetizer reads only the shadow copy, so the frame in flight keeps
-       its value and the write is used from the next frame start.
+       its value and the write is used from the first frame start after the
+       next commit.
    * - A configuration write and the shadow load in the same core cycle
-     - The shadow gets the value from before the write.
+     - The shadow gets the value from before the write. A commit written in
+       that cycle stays pending for the next frame start.
+   * - A write after a commit and before the frame start that loads it
+     - The write is loaded with the committed set.
+   * - A CTRL write with bit 15 low while a commit is pending
+     - The commit stays pending, and CTRL's new value is loaded with it.
    * - Two configuration packets closer than the handshake
      - The first is written, the second is dropped and sets sts_err[3].
    * - Deskew FIFO full at a write and empty at a read at once

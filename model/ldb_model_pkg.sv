@@ -13,6 +13,9 @@ package ldb_model_pkg;
   localparam int REG_CMD_BASE  = 6'h08;
   localparam int CMD_ENTRIES   = 28;
 
+  // CTRL bit that commits the main file to the next frame start
+  localparam bit [15:0] CTRL_COMMIT = 16'h8000;
+
   // DSI data types
   localparam bit [5:0] DT_VSS = 6'h01;
   localparam bit [5:0] DT_VSE = 6'h11;
@@ -115,13 +118,19 @@ package ldb_model_pkg;
   endclass
 
   // The bytes of one HS burst. Where odd_may_drop is set, the odd pixels of the payload may turn to
-  // zero from some pixel on, and the checksum is then taken over the bytes received.
+  // zero from some pixel on, and the checksum is then taken over the bytes received. The frame
+  // count, the line and the start packet are kept, so that the burst can be built again from
+  // other settings.
   class dsi_burst;
     bit [7:0] data[$];
     int payload_start = -1;
     int payload_length = 0;
     bit odd_may_drop = 0;
     string what = "";
+    int frame = -1;
+    bit frame_start = 0;
+    bit after_vs = 0;
+    video_line line = null;
   endclass
 
   function automatic void put_short(dsi_burst burst, bit [7:0] id, bit [7:0] byte1, bit [7:0] byte2);
@@ -152,8 +161,10 @@ package ldb_model_pkg;
   class dsi_stream_model;
     bit [15:0] registers [64];
     bit [15:0] shadow [64];
+    bit commit_pending;
     bit mode_b;
     bit started;
+    int frame;
     bit armed;
     int write_count;
     int read_count;
@@ -181,7 +192,9 @@ package ldb_model_pkg;
       dsi_stream_model other = new(mode_b);
       other.registers = registers;
       other.shadow = shadow;
+      other.commit_pending = commit_pending;
       other.started = started;
+      other.frame = frame;
       other.armed = armed;
       other.write_count = write_count;
       other.read_count = read_count;
@@ -205,8 +218,10 @@ package ldb_model_pkg;
         registers[a] = register_default(a);
         shadow[a] = register_default(a);
       end
+      commit_pending = 0;
       mode_b = new_mode_b;
       started = 0;
+      frame = -1;
       armed = 0;
 
       // A frame start needs a line event with VS low first, so none has been seen yet.
@@ -225,8 +240,11 @@ package ldb_model_pkg;
       reload_pending = 0;
     endfunction
 
+    // A CTRL write with the commit bit set marks the whole main file for the next frame start.
     function void write(int address, bit [15:0] data);
       registers[address] = data;
+      if (address == REG_CTRL && (data & CTRL_COMMIT) != 0)
+        commit_pending = 1;
     endfunction
 
     // The writer keeps its counter, and rewrites the bank, only when the reader is armed and the step
@@ -292,8 +310,11 @@ package ldb_model_pkg;
       after_vs = !vs && last_vs;
       last_vs = vs;
       if (frame_start) begin
-        shadow = registers;
+        if (commit_pending)
+          shadow = registers;
+        commit_pending = 0;
         started = 1;
+        frame++;
       end
       if (!started)
         return;
@@ -313,6 +334,10 @@ package ldb_model_pkg;
     endfunction
 
     function dsi_burst build(bit frame_start, bit after_vs, video_line line);
+      return build_from(shadow, frame_start, after_vs, line);
+    endfunction
+
+    function dsi_burst build_from(bit [15:0] settings [64], bit frame_start, bit after_vs, video_line line);
       dsi_burst burst = new();
       bit [1:0] channel;
       bit sync_pulses;
@@ -321,9 +346,13 @@ package ldb_model_pkg;
       int count;
       int active;
       bit [7:0] payload[$];
-      channel = shadow[REG_CTRL][7:6];
-      sync_pulses = shadow[REG_CTRL][1];
-      commands = shadow[REG_CTRL][2];
+      burst.frame = frame;
+      burst.frame_start = frame_start;
+      burst.after_vs = after_vs;
+      burst.line = line;
+      channel = settings[REG_CTRL][7:6];
+      sync_pulses = settings[REG_CTRL][1];
+      commands = settings[REG_CTRL][2];
 
       // start packet
       start_type = DT_HSS;
@@ -337,31 +366,31 @@ package ldb_model_pkg;
       // horizontal sync pulse
       if (sync_pulses) begin
         payload.delete();
-        repeat (shadow[REG_HSA]) payload.push_back(8'h00);
-        put_long(burst, {channel, shadow[REG_BLANK_DT][5:0]}, payload);
+        repeat (settings[REG_HSA]) payload.push_back(8'h00);
+        put_long(burst, {channel, settings[REG_BLANK_DT][5:0]}, payload);
         put_short(burst, {channel, DT_HSE}, 8'h00, 8'h00);
       end
 
       // command table
       if (frame_start && commands) begin
-        count = shadow[REG_CMD_COUNT];
+        count = settings[REG_CMD_COUNT];
         if (count > CMD_ENTRIES)
           count = CMD_ENTRIES;
         for (int e = 0; e < count; e++)
-          put_short(burst, shadow[REG_CMD_BASE + 2 * e][7:0], shadow[REG_CMD_BASE + 2 * e][15:8],
-                    shadow[REG_CMD_BASE + 2 * e + 1][7:0]);
+          put_short(burst, settings[REG_CMD_BASE + 2 * e][7:0], settings[REG_CMD_BASE + 2 * e][15:8],
+                    settings[REG_CMD_BASE + 2 * e + 1][7:0]);
         burst.what = {burst.what, $sformatf(" +%0d commands", count)};
       end
 
       // horizontal back porch
       if (mode_b) begin
         payload.delete();
-        repeat (shadow[REG_HBP_B]) payload.push_back(8'h00);
-        put_long(burst, {channel, shadow[REG_BLANK_DT][5:0]}, payload);
+        repeat (settings[REG_HBP_B]) payload.push_back(8'h00);
+        put_long(burst, {channel, settings[REG_BLANK_DT][5:0]}, payload);
       end
 
       // pixels, or blanking of the same length
-      active = mode_b ? {shadow[REG_HACT_B][10:2], 2'b00} : {shadow[REG_HACT_A][10:2], 2'b00};
+      active = mode_b ? {settings[REG_HACT_B][10:2], 2'b00} : {settings[REG_HACT_A][10:2], 2'b00};
       payload.delete();
       if (line != null) begin
         for (int p = 0; p < active; p++) begin
@@ -372,11 +401,11 @@ package ldb_model_pkg;
         burst.payload_start = burst.data.size() + 4;
         burst.payload_length = payload.size();
         burst.odd_may_drop = line.odd_may_drop;
-        put_long(burst, {channel, shadow[REG_DT_PIXEL][5:0]}, payload);
+        put_long(burst, {channel, settings[REG_DT_PIXEL][5:0]}, payload);
         burst.what = {burst.what, " + ", line.name};
       end else if (mode_b) begin
         repeat (3 * active) payload.push_back(8'h00);
-        put_long(burst, {channel, shadow[REG_BLANK_DT][5:0]}, payload);
+        put_long(burst, {channel, settings[REG_BLANK_DT][5:0]}, payload);
         burst.what = {burst.what, " + blanking"};
       end
       return burst;

@@ -1,8 +1,9 @@
 // Configuration register file with the frame shadow copy.
 // A synchronized request from the configuration receiver writes one main
-// register and is acknowledged until the request falls. The packetizer loads
-// the main file into the shadow at a frame start and reads only the shadow.
-// Bits that no field uses are not stored and read as zero.
+// register and is acknowledged until the request falls. The packetizer reads
+// only the shadow, which takes the whole main file at a frame start once the
+// host has committed it with CTRL bit 15. Bits that no field uses are not
+// stored and read as zero.
 module ldb_regfile (
   input  logic              clk,
   input  logic              rst_n,
@@ -24,8 +25,10 @@ module ldb_regfile (
   localparam logic [15:0] BLANK_DT_DEFAULT = 16'h0019;
 
   // Stored bits. HACT keeps bits 10:2 only, because a line is a whole number
-  // of four-pixel words and at most 1920 pixels wide.
-  localparam logic [15:0] CTRL_BITS = 16'h00C7;
+  // of four-pixel words and at most 1920 pixels wide. CTRL bit 15 is the
+  // commit flag.
+  localparam int COMMIT_BIT = 15;
+  localparam logic [15:0] CTRL_BITS = 16'h80C7;
   localparam logic [15:0] HACT_BITS = 16'h07FC;
   localparam logic [15:0] COUNT_BITS = 16'hFFFF;
   localparam logic [15:0] DT_BITS = 16'h003F;
@@ -64,6 +67,8 @@ module ldb_regfile (
   logic [1:0] settle;
   logic       stale;
   logic       write;
+  logic       commit;
+  logic       load;
 
   ldb_sync u_sync_req (
     .clk   (clk),
@@ -99,6 +104,12 @@ module ldb_regfile (
     end
   end
 
+  // A host that rewrites the file needs more than a line for it, so a group
+  // of writes can span a frame start. The shadow therefore takes the main
+  // file only at a frame start with a commit pending, and that load clears
+  // the commit, so every frame sees either the old or the whole new set.
+  assign load = shadow_load & commit;
+
   // main and shadow registers
   for (genvar index = 0; index < 64; index++) begin : g_register
     localparam logic [15:0] BITS = bits_of(index);
@@ -107,25 +118,44 @@ module ldb_regfile (
     for (genvar b = 0; b < 16; b++) begin : g_bit
       if (BITS[b]) begin : g_stored
         logic main_bit;
-        logic shadow_bit;
 
-        always_ff @(posedge clk or negedge rst_n) begin
-          if (!rst_n) begin
-            main_bit <= DEFAULT[b];
-          end else if (write & (addr == 6'(index))) begin
-            main_bit <= data[b];
+        // The commit flag is kept as CTRL's stored bit 15, so that it takes
+        // the held write data through the same crossing as every main bit. A
+        // write with the bit low leaves a pending commit alone.
+        if ((index == 0) && (b == COMMIT_BIT)) begin : g_commit
+          always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+              main_bit <= 1'b0;
+            end else if (write & (addr == 6'd0) & data[b]) begin
+              main_bit <= 1'b1;
+            end else if (shadow_load) begin
+              main_bit <= 1'b0;
+            end
           end
-        end
 
-        always_ff @(posedge clk or negedge rst_n) begin
-          if (!rst_n) begin
-            shadow_bit <= DEFAULT[b];
-          end else if (shadow_load) begin
-            shadow_bit <= main_bit;
+          assign commit = main_bit;
+          assign shadow[index][b] = 1'b0;
+        end else begin : g_setting
+          logic shadow_bit;
+
+          always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+              main_bit <= DEFAULT[b];
+            end else if (write & (addr == 6'(index))) begin
+              main_bit <= data[b];
+            end
           end
-        end
 
-        assign shadow[index][b] = shadow_bit;
+          always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+              shadow_bit <= DEFAULT[b];
+            end else if (load) begin
+              shadow_bit <= main_bit;
+            end
+          end
+
+          assign shadow[index][b] = shadow_bit;
+        end
       end else begin : g_unused
         assign shadow[index][b] = 1'b0;
       end

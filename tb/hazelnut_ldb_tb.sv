@@ -779,7 +779,7 @@ module hazelnut_ldb_tb;
     write_register(0, REG_CMD_COUNT, 16'd3);
     for (int a = REG_CMD_BASE; a < REG_CMD_BASE + 6; a++)
       write_register(0, a, random_data());
-    write_register(0, REG_CTRL, 16'h0007);
+    write_register(0, REG_CTRL, CTRL_COMMIT | 16'h0007);
     start_up();
     wait_position(2, 0, 200);
   endtask
@@ -933,10 +933,69 @@ module hazelnut_ldb_tb;
     wait_position(2, 0, 200);
   endtask
 
+  // bits that the register file stores
+  function automatic bit [15:0] stored_bits(int address);
+    case (address)
+      REG_CTRL: return 16'h00C7;
+      REG_HACT_A, REG_HACT_B: return 16'h07FC;
+      REG_DT_PIXEL, REG_BLANK_DT: return 16'h003F;
+      default: return (address >= REG_CMD_BASE && address % 2 == 1) ? 16'h00FF : 16'hFFFF;
+    endcase
+  endfunction
+
+  // A set in which every register differs from the previous set in its stored bits. The virtual
+  // channel is the set's number, and sync pulses and at least 20 commands are on, so that every
+  // burst of a frame shows which set it was built from.
+  function automatic register_set next_set(int number, register_set previous);
+    register_set set = new();
+    bit [15:0] value;
+    set.name = $sformatf("set %0d", number);
+    set.value[REG_CTRL] = 16'h0007 | 16'(number << 6);
+    if (set.value[REG_CTRL][7:6] == previous.value[REG_CTRL][7:6])
+      fail("bench: two register sets in a row have the same virtual channel");
+    for (int a = 1; a < 64; a++) begin
+      do begin
+        case (a)
+          REG_HACT_A: value = 16'(4 * (300 + rng.below(126)));
+          REG_HACT_B: value = 16'(4 * (1 + rng.below(480)));
+          REG_HSA: value = 16'(10 + rng.below(140));
+          REG_CMD_COUNT: value = 16'(20 + rng.below(9));
+          default: value = random_data();
+        endcase
+      end while (((value ^ previous.value[a]) & stored_bits(a)) == 0);
+      set.value[a] = value;
+    end
+    return set;
+  endfunction
+
+  // A host's rewrite of every register: CTRL without the commit bit, the other 63 registers in
+  // address order and CTRL with the commit bit. It starts with the last VS line of the frame, and
+  // the packets that do not fit into that line follow in the next frame's VS lines.
+  function automatic void write_group(int frame, register_set set);
+    bit [5:0] address [$];
+    bit [15:0] data [$];
+    int fitting;
+    address.push_back(REG_CTRL);
+    data.push_back(set.value[REG_CTRL]);
+    for (int a = 1; a < 64; a++) begin
+      address.push_back(a);
+      data.push_back(set.value[a]);
+    end
+    address.push_back(REG_CTRL);
+    data.push_back(CTRL_COMMIT | set.value[REG_CTRL]);
+    source.add_idle_until(frame, (format_a.vs_lines - 1) * format_a.line_cycles);
+    fitting = format_a.line_cycles / 40;
+    foreach (address[i])
+      write_register(i < fitting ? frame : frame + 1, address[i], data[i]);
+  endfunction
+
   // The command table and settings with random data over three VS lines, bad packets, packets back
-  // to back, a frame start burst held until the next frame's packets have landed, a packet cut by
-  // the end of VS, and a frame with video disabled.
+  // to back, a frame start burst held until the next frame's packets have landed, a commit cut by
+  // the end of VS, and a frame with video disabled. Then three groups rewrite every register
+  // across a frame start, and each frame must be built from one whole set.
   task automatic test_config();
+    register_set set;
+    int expected;
     ready_startup = 8;
     stall_rate = 0.01;
     format_a.vs_lines = 3;
@@ -948,26 +1007,26 @@ module hazelnut_ldb_tb;
     source.add_packet(0, REG_CTRL, 16'h00C7, 1);
     source.add_packet(0, 8'h40 | REG_CTRL, 16'h00C7, 0);
     write_register(0, REG_CMD_COUNT, 16'd28);
-    write_register(0, REG_CTRL, 16'h0047);
     write_register(0, REG_HSA, 16'd43);
     write_register(0, REG_BLANK_DT, 16'h0009);
+    write_register(0, REG_CTRL, CTRL_COMMIT | 16'h0047);
 
     // frame 1: every command bit the other way, written while the frame start burst sends the old ones
     for (int a = 0; a < 2 * CMD_ENTRIES; a++)
       write_register(1, REG_CMD_BASE + a, ~source.cfg_data(0, a));
-    write_register(1, REG_CTRL, 16'h0007);
     write_register(1, REG_HSA, 16'd12);
     write_register(1, REG_DT_PIXEL, 16'h0024);
     write_register(1, REG_HACT_A, 16'd1600);
+    write_register(1, REG_CTRL, CTRL_COMMIT | 16'h0007);
 
-    // a packet cut short by the end of VS is not written
+    // a commit cut short by the end of VS is not written
     source.add_idle_until(1, 3 * format_a.line_cycles - 20);
-    write_register(1, REG_CTRL, 16'h00C1);
+    write_register(1, REG_CTRL, CTRL_COMMIT | 16'h00C1);
 
     // video off for frame 3, and on again for frame 4 with a count above the table
-    write_register(2, REG_CTRL, 16'h0000);
+    write_register(2, REG_CTRL, CTRL_COMMIT | 16'h0000);
     write_register(3, REG_CMD_COUNT, 16'd45);
-    write_register(3, REG_CTRL, 16'h0005);
+    write_register(3, REG_CTRL, CTRL_COMMIT | 16'h0005);
     start_up();
 
     // The frame 1 start burst is held before its commands until the packets have landed. The
@@ -977,7 +1036,30 @@ module hazelnut_ldb_tb;
     ready_low_until = $realtime + 2496 * LINK_PERIOD;
     wait_position(2, 0, 200);
     ready_toggles = 1;
-    wait_position(4, 4, 500);
+
+    // Group n starts in the last VS line of frame 2 + 2n and ends in frame 3 + 2n, so frames 4
+    // and 5 keep the settings of frame 4, and the set of group n takes over at frame 4 + 2n.
+    wait_position(4, 1, 0);
+    set = new();
+    set.name = "set 0";
+    set.value = board.models[0].shadow;
+    board.sets.push_back(set);
+    for (int n = 1; n <= 3; n++) begin
+      board.sets.push_back(next_set(n, board.sets[n - 1]));
+      write_group(2 + 2 * n, board.sets[n]);
+    end
+    wait_position(10, 4, 500);
+    while (board.burst_pending())
+      @(posedge clk_pll);
+    for (int frame = 4; frame <= 10; frame++) begin
+      expected = 1 << ((frame - 4) / 2);
+      if (!board.frame_sets.exists(frame))
+        fail($sformatf("no burst of frame %0d was checked against the register sets", frame));
+      if (board.frame_sets[frame] != expected)
+        fail($sformatf("frame %0d was built from %s, expected %s", frame,
+                       board.set_names(board.frame_sets[frame]), board.set_names(expected)));
+      $display("bench: frame %0d was built from %s", frame, board.set_names(expected));
+    end
   endtask
 
   task automatic test_resets();
@@ -987,11 +1069,14 @@ module hazelnut_ldb_tb;
     format_a.line_cycles = 1090;
     format_a.active_start = 120;
     prepare(0);
-    write_register(0, REG_CTRL, 16'h0041);
-    write_register(1, REG_CTRL, 16'h0081);
-    write_register(2, REG_CTRL, 16'h0047);
+    write_register(0, REG_CTRL, CTRL_COMMIT | 16'h0041);
+    write_register(1, REG_CTRL, CTRL_COMMIT | 16'h0081);
     write_register(2, REG_CMD_COUNT, 16'd28);
-    source.add_packet(3, REG_CTRL, 16'h00C1, 0);
+    write_register(2, REG_CTRL, CTRL_COMMIT | 16'h0047);
+    source.add_packet(3, REG_CTRL, CTRL_COMMIT | 16'h00C1, 0);
+    write_register(5, REG_CTRL, CTRL_COMMIT | 16'h0041);
+    source.add_idle_until(5, 400);
+    write_register(5, REG_CTRL, 16'h0081);
     start_up();
 
     // rst_la_n just after a packet: the write is made once or dropped
@@ -1012,7 +1097,12 @@ module hazelnut_ldb_tb;
     // rst_core_n during the long frame start burst, with a write in flight
     wait_position(3, 0, DESKEW_DEPTH / 2 + 30);
     reset_core(800.0);
+
+    // rst_core_n with a commit pending: the reset clears it, so the write after the reset waits
+    // for a commit and frame 6 is built from the defaults
     wait_position(5, 0, 200);
+    reset_core(800.0);
+    wait_position(6, 1, 200);
   endtask
 
   task automatic test_clock_stop();
@@ -1117,8 +1207,9 @@ module hazelnut_ldb_tb;
     format_a.active_lines = 0;
     prepare(0);
     write_register(0, REG_HACT_A, 16'd76);
+    write_register(0, REG_CTRL, CTRL_COMMIT | 16'h0001);
     write_register(1, REG_HSA, 16'd0);
-    write_register(1, REG_CTRL, 16'h0003);
+    write_register(1, REG_CTRL, CTRL_COMMIT | 16'h0003);
 
     short_format = new(0, 100, 34);
     short_format.active_cycles = 38;
@@ -1176,11 +1267,11 @@ module hazelnut_ldb_tb;
         test_lane_skew();
       end
       "config": begin
-        watchdog_ns = 500000.0;
+        watchdog_ns = 1100000.0;
         test_config();
       end
       "resets": begin
-        watchdog_ns = 420000.0;
+        watchdog_ns = 560000.0;
         test_resets();
       end
       "clock_stop": begin

@@ -34,6 +34,12 @@ package ldb_tb_scoreboard_pkg;
     bit [15:0] data;
   endclass
 
+  // A whole set of register values that a frame may be built from
+  class register_set;
+    string name;
+    bit [15:0] value [64];
+  endclass
+
   class scoreboard;
     video_source source;
     dsi_stream_model models[$];
@@ -78,6 +84,10 @@ package ldb_tb_scoreboard_pkg;
     int bursts_checked;
     int lines_checked;
     string last_burst;
+
+    // register sets, and for each frame the sets that all its bursts matched, one bit per set
+    register_set sets[$];
+    int frame_sets[int];
 
     function new(video_source video, bit initial_mode_b);
       dsi_stream_model first;
@@ -387,6 +397,11 @@ package ldb_tb_scoreboard_pkg;
       string first_message;
       in_burst = 0;
       first_message = "";
+      if (sets.size() > 0) begin
+        message = classify(models[0].expected[0]);
+        if (message != "")
+          return $sformatf("burst from %0.1f ns: %s", burst_time, message);
+      end
       foreach (models[m]) begin
         message = compare(models[m].expected[0], got, 0);
         if (message == "")
@@ -406,6 +421,38 @@ package ldb_tb_scoreboard_pkg;
         models[m].burst_done();
       end
       return "";
+    endfunction
+
+    // The burst just received is built again from each register set. It must match at least one,
+    // and a frame's bursts must all match the same one.
+    function string classify(dsi_burst expected);
+      dsi_burst rebuilt;
+      int matching;
+      matching = 0;
+      foreach (sets[s]) begin
+        rebuilt = models[0].build_from(sets[s].value, expected.frame_start, expected.after_vs, expected.line);
+        if (compare(rebuilt, got, 0) == "")
+          matching |= 1 << s;
+      end
+      if (matching == 0)
+        return $sformatf("frame %0d: %s matches none of the register sets, so it was built from a mix",
+                         expected.frame, expected.what);
+      if (frame_sets.exists(expected.frame) && (frame_sets[expected.frame] & matching) == 0)
+        return $sformatf("frame %0d: %s matches %s, the frame's earlier bursts %s", expected.frame,
+                         expected.what, set_names(matching), set_names(frame_sets[expected.frame]));
+      if (frame_sets.exists(expected.frame))
+        matching &= frame_sets[expected.frame];
+      frame_sets[expected.frame] = matching;
+      return "";
+    endfunction
+
+    function string set_names(int mask);
+      string names;
+      names = "";
+      foreach (sets[s])
+        if (mask & (1 << s))
+          names = {names, names == "" ? "" : " or ", sets[s].name};
+      return names;
     endfunction
 
     // A burst cut by a core reset must agree with the expected one as far as it went.
