@@ -87,18 +87,62 @@ Clock hub
 
 The clock hub (``ldb_clock_hub``) holds the glitch-free mux
 (``ldb_clock_switch``), the clock activity detectors, the mode control and one
-test clock mux for each tree root. Every root passes the same cells between its
-pin and its tree: the core root passes the switch's clock gate, its AND gate
-and its OR gate, and the other roots pass a matched copy of the same three
-cells with their other inputs tied to pass the clock. Each root then passes a
-test mux that selects clk_tst when ``test_mode`` is high. The trees are
-balanced from the hub to one latency, so that in mode_b the direct clk_la tree
-and the core tree, which is clk_la through the switch, arrive together, and in
-shift mode every tree sees clk_tst with the same delay. The trees are built
-with the shift constraints, in which the four roots are branches of clk_tst,
-so the builder balances them against each other. The hub is placed at the
-crossing of the middle channel of the SRAM array and the gap between its two
-columns, the point from which the longest branch is shortest.
+test clock mux for each tree root. The core root passes the switch's clock
+gate and its AND-OR output cell. The clk_la and clk_pll roots pass a matched
+copy of those two cells with their other inputs tied to pass the clock, so that
+each of them matches the core root in the mode where clk_core is taken from its
+pin (clk_la in mode_b, clk_pll in mode_a). The clk_lb root needs no copy,
+because clk_lb is asynchronous to every other clock. Each root then passes a
+test mux that selects clk_tst when ``test_mode`` is high, and clk_tst reaches
+the four muxes directly, because in shift mode every root sees it through the
+same cell. The hub is placed at the crossing of the middle channel of the SRAM
+array and the gap between its two columns, the point from which the longest
+branch is shortest.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+Each clock pin sits at the point of its edge region nearest the hub (clk_la
+and clk_lb at the inner ends of their links' pin runs, clk_pll at the lower end
+of the PPI run and clk_tst on the south edge under the hub), and a trunk of
+``sg13g2_buf_16`` cells at most 1,300 um apart carries it to the hub on Metal4
+and Metal5 with a double-width rule. Under each root a root buffer beside the
+test mux drives a tree of five levels. Each level splits its part of the
+sinks into even counts by bisecting the longer side of their area, and a
+split moves into a wide gap (such as the channel between two SRAM rows) where
+both sides still fit. Every sink therefore sees the same number of stages. The
+upper levels are routed on Metal4 and Metal5, and every driver keeps Liberty's
+fanout limit of 8. After the trees are built, roots and subtrees that end
+early are delayed with buffers until they fall within 0.2 ns of the latest
+sink, and the hub's own registers on the pin clocks sit behind a delay chain
+that brings them to the middle of their domain's latencies.
+
+The insertion delay is budgeted at the slow corner as follows, which leaves
+0.15 ns below the 2.7 ns target. The skew budget is 0.55 ns, 0.05 ns below the
+0.6 ns target: 0.2 ns inside each tree after padding, 0.15 ns between trees in
+shift mode and 0.2 ns for the hub registers' delay chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - from, to
+     - budget (ns)
+   * - trunk
+     - clock pin to the first hub cell
+     - 0.45
+   * - hub
+     - clock gate and AND-OR cell (clk_la, clk_pll, core), test mux
+     - 0.55
+   * - distribution
+     - root buffer and the two upper levels
+     - 0.65
+   * - local tree
+     - three lower levels and the inverter of a falling-edge register
+     - 0.90
+   * - total
+     -
+     - 2.55
 
 Skew and insertion delay are measured on the routed layout as the tree's own
 delay, without the on-chip variation derates, from each clock pin to every
@@ -109,12 +153,13 @@ flop followed by a falling-edge flop on its own clock. The chain's input is the
 source's select ANDed with the inverse of the other chain's output, taken
 through a two-stage synchronizer on this chain's clock. The chain output drives
 the enable of an ``sg13g2_lgcp_1`` clock gate (behind ``ldb_clock_gate``) on
-its source. The two gated clocks are ORed into clk_core.
+its source. The two gated clocks are joined into clk_core by one AND-OR cell
+(``sg13g2_a21o_2``).
 
-The clk_la branch also passes an AND gate after its clock gate. The gate's
-other input is the clk_la chain's falling-edge flop. The clk_la dead flag
+The clk_la branch enters the AND input of that cell, whose other AND input is
+the clk_la chain's falling-edge flop. The clk_la dead flag
 clears both flops of the clk_la chain asynchronously, so a clk_la that stops
-while high is cut by the AND gate, and the clk_pll chain may then start. When
+while high is cut at the AND input, and the clk_pll chain may then start. When
 clk_la starts again, the branch reopens only through its chain, on a falling
 edge of clk_la and only if clk_la is still selected, so no short pulse reaches
 clk_core. The high phase that the dead flag cuts short has already lasted at
@@ -449,9 +494,13 @@ The line buffer (``ldb_line_buffer``) is a ring of three lines. Line bank
 bits ``32s`` to ``32s+31`` of each word at one of 480 addresses. Port A writes
 on clk_la and port B reads on clk_core. Every SRAM input is launched from a
 falling-edge flop, and every read data bit goes straight into a rising-edge
-flop, so read data is available two core cycles after the read request. The
-bit masks are tied high, BIST is tied off and the delay inputs are tied to 1,
-as the SRAM's datasheet requires. In shift mode every memory is disabled.
+flop, so read data is available two core cycles after the read request. Each
+SRAM also registers its own copy of the bank select beside its read flops and
+gates its 32 data bits with it, and the line buffer ORs the three banks. We
+keep nine copies because a single select per bank, driving 96 bits across the
+SRAM array, missed setup by 0.112 ns in route run 2. The bit masks are tied
+high, BIST is tied off and the delay inputs are tied to 1, as the SRAM's
+datasheet requires. In shift mode every memory is disabled.
 
 Lines are handed over by two 3-bit Johnson counters (six states in the order
 000, 001, 011, 111, 110, 100, bank = state index mod 3), one written by each
@@ -508,14 +557,15 @@ order:
    blanking packet of the same length keeps the burst length fixed.
 
 No burst is sent after a reset until the first frame start, which is found by
-the same rule as the line buffer's (the last VS level resets to high). The
-shadow copy is loaded from the register file when a frame start's line event is
-taken, before that burst is built, and the line buffer's line available flag is
-read once for each burst, after that load. The first byte reaches the PPI six to
-ten core cycles after the line event. With video disabled (CTRL bit 0 low) no
-burst is sent, an available line is released without being read, and the
-shadow copy is still loaded at each frame start. HACT is taken as a multiple of
-four (bits 10 to 2), and a CMD_COUNT above 28 sends 28 entries. A line event that arrives during a
+the same rule as the line buffer's (the last VS level resets to high). When a
+frame start's line event is taken, the shadow copy is loaded from the register
+file if a commit is pending (see Configuration), before that burst is built, and
+the line buffer's line available flag is read once for each burst, after that
+load. The first byte reaches the PPI six to ten core cycles after the line
+event. With video disabled (CTRL bit 0 low) no burst is sent, an available line
+is released without being read, and a pending commit is still taken at each
+frame start, so a committed write can enable video again. HACT is taken as a
+multiple of four (bits 10 to 2), and a CMD_COUNT above 28 sends 28 entries. A line event that arrives during a
 burst is kept and taken when the burst ends; a second one that arrives then is
 lost and sets sts_err[3].
 
@@ -545,8 +595,34 @@ rst_la_n clears within about one link cycle of raising it is dropped, and any
 later one has already been taken by the core and is written once.
 
 The register file (``ldb_regfile``) holds 64 16-bit registers and a shadow
-copy of them. A write and a shadow load in the same cycle give the shadow the
-value from before the write, so the write takes effect from the next frame.
+copy of them. Writes go to the main registers, and the packetizer reads only
+the shadow. The shadow takes the whole main file at a frame start, and only
+when a commit is pending. A write to CTRL with bit 15 (COMMIT) high sets the
+commit flag, a CTRL write with the bit low leaves the flag as it is, and the
+load clears it. The host writes its settings in any order and CTRL last, with
+COMMIT high, so every frame is built either from the set committed before or
+from the whole new one.
+
+The commit is needed because a group of writes can span a frame start. Each
+packet takes 40 link cycles, so a rewrite of all 64 registers takes 2,560 link
+cycles (34.5 us), more than two mode_a lines of 14.8 us. A host that starts
+such a group in the last VS line of a frame ends it in the VS lines of the
+next, and without the commit that frame would be built from a mix of old and
+new values.
+
+The load takes the main file as it is at the frame start, so a write that lands
+after a commit but before the frame start that takes it is loaded with the
+committed set. The host therefore starts its next group only after that frame
+start. A write in the same core cycle as a load is not seen by that load. If
+that write is a commit, it stays pending for the next frame start.
+
+rst_core_n and the core hold of a mode switch return the main registers and
+the shadow to their defaults and clear the commit flag. The first frame after a
+reset is therefore built from the defaults, or from a set committed before its
+frame start, and the host must write and commit its whole set again. A write
+that rst_la_n drops is missing from the next committed set, and a dropped
+commit leaves its group waiting in the main registers for the next commit, so
+the host repeats a group that was in flight during a link A reset.
 
 Status
 ------
@@ -614,8 +690,11 @@ and read flops, and the clock hub sits where the middle channel crosses the gap
 between the columns. The packetizer and register file sit against the PPI pins on
 the east edge. The PLL keep-out is a square of one sixth of the block width in
 the north-east corner, with no cells, no signal routes and no block grid.
-clk_pll enters on the east edge just below it. Resets, mode, status and test
-ports are on the south edge.
+The PPI pins run down the east edge from just below it, and clk_pll enters at
+the lower end of that run, level with the clock hub, so the chip carries the
+PLL's clock about 350 um down the edge to it. Resets, mode, status and test
+ports are on the south edge, with clk_tst under the hub. Each link clock is
+the pin of its link nearest the middle of the west edge.
 
 Signals use Metal1 to Metal5, the grid uses Metal5 and TopMetal1, with Metal5
 straps crossing each SRAM's Metal4 supply pins, and TopMetal2 is left to the
