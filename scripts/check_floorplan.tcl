@@ -129,12 +129,51 @@ set east_pins [lmap bterm [$block getBTerms] {
   if {[$box xMax] < [$die xMax]} continue
   list [$box yMax] [$bterm getName]
 }]
-set top_east [lindex [lsort -real -index 0 $east_pins] end 1]
-if {$top_east ne "clk_pll"} { lappend wrong "clk_pll is not the pin just below the keep-out" }
 if {[llength $wrong]} {
   miss "pins on the wrong edge: [join [lrange $wrong 0 9] {, }]"
 } else {
-  pass "every pin on its edge, clk_pll just below the keep-out"
+  pass "every pin on its edge"
+}
+
+# Each clock pin is the end of its run nearest the hub: clk_la the lowest
+# pin of link A, clk_lb the highest of link B, clk_pll the lowest on the east
+# edge, and clk_tst the south pin nearest the hub's centre.
+proc pins_on {edge} {
+  set found {}
+  foreach bterm [$::block getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set die [$::block getDieArea]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    switch $edge {
+      west_north { if {[$box xMin] > [$die xMin] || $y < [$die yMax] / 2} continue; lappend found [list $y [$bterm getName]] }
+      west_south { if {[$box xMin] > [$die xMin] || $y >= [$die yMax] / 2} continue; lappend found [list $y [$bterm getName]] }
+      east { if {[$box xMax] < [$die xMax]} continue; lappend found [list $y [$bterm getName]] }
+      south { if {[$box yMin] > [$die yMin]} continue; lappend found [list $x [$bterm getName]] }
+    }
+  }
+  return [lsort -real -index 0 $found]
+}
+set hub [$block findRegion hub]
+if {$hub eq "NULL"} {
+  miss "no hub region"
+} else {
+  set hub_box [lindex [$hub getBoundaries] 0]
+  set hub_x [expr {([$hub_box xMin] + [$hub_box xMax]) / 2}]
+  set south [pins_on south]
+  set nearest [lindex [lsort -real -index 0 [lmap pin $south {
+    list [expr {abs([lindex $pin 0] - $hub_x)}] [lindex $pin 1]
+  }]] 0 1]
+  set clock_wrong {}
+  if {[lindex [pins_on west_north] 0 1] ne "clk_la"} { lappend clock_wrong "clk_la is not the lowest link A pin" }
+  if {[lindex [pins_on west_south] end 1] ne "clk_lb"} { lappend clock_wrong "clk_lb is not the highest link B pin" }
+  if {[lindex [pins_on east] 0 1] ne "clk_pll"} { lappend clock_wrong "clk_pll is not the lowest east pin" }
+  if {$nearest ne "clk_tst"} { lappend clock_wrong "clk_tst is not the south pin under the hub ($nearest is)" }
+  if {[llength $clock_wrong]} {
+    miss [join $clock_wrong {, }]
+  } else {
+    pass "each clock pin at the end of its run nearest the hub"
+  }
 }
 
 # macros face their channels
