@@ -95,11 +95,20 @@ proc centroid {nodes} {
   return [list [expr {$sum_x / [llength $nodes]}] [expr {$sum_y / [llength $nodes]}]]
 }
 
-# Fanout of a node with sinks below it and levels of buffers under it, so that
-# every leaf buffer ends with at most 8 sinks.
-proc fanout_for {sinks levels} {
-  if {$levels <= 0} { return $sinks }
-  return [expr {min(8, max(1, int(ceil(pow($sinks / 8.0, 1.0 / $levels) - 1e-9))))}]
+# Fanout of a node at a level (the root above the top level) with sinks
+# below it: an even split over the levels below, within the level's limit
+# and never less than the levels below can take.
+proc fanout_for {sinks level} {
+  set below [expr {$level - 1}]
+  set limit [lindex $::CLOCK_TREE_MAX_FANOUTS [expr {$::CLOCK_TREE_LEVELS - $level + 1}]]
+  if {$below <= 0} { return $sinks }
+  set capacity 1
+  for {set lower 1} {$lower < $level} {incr lower} {
+    set capacity [expr {$capacity * [lindex $::CLOCK_TREE_MAX_FANOUTS [expr {$::CLOCK_TREE_LEVELS - $lower + 1}]]}]
+  }
+  set even [expr {int(ceil(pow($sinks / 8.0, 1.0 / $below) - 1e-9))}]
+  set needed [expr {int(ceil(double($sinks) / $capacity))}]
+  return [expr {max(1, $needed, min($limit, $even))}]
 }
 
 # A buffer at the centre of its sinks, driving either the sinks (level 1) or
@@ -114,8 +123,11 @@ proc build_subtree {name nodes level} {
   if {$level == 1} {
     foreach node $nodes { move_load [lindex $node 0] $net }
   } else {
-    set capacity [expr {int(pow(8, $level - 1))}]
-    foreach part [split_nodes $nodes [fanout_for [llength $nodes] [expr {$level - 1}]] $capacity] {
+    set capacity 1
+    for {set lower 1} {$lower < $level} {incr lower} {
+      set capacity [expr {$capacity * [lindex $::CLOCK_TREE_MAX_FANOUTS [expr {$::CLOCK_TREE_LEVELS - $lower + 1}]]}]
+    }
+    foreach part [split_nodes $nodes [fanout_for [llength $nodes] $level] $capacity] {
       [pin_of [build_subtree $name $part [expr {$level - 1}]] A] connect $net
     }
   }
@@ -138,7 +150,11 @@ proc build_tree {name root_net} {
   [pin_of $root X] connect $net
   [pin_of $root A] connect $root_net
   set levels $::CLOCK_TREE_LEVELS
-  set parts [split_nodes $nodes [fanout_for [llength $nodes] $levels] [expr {int(pow(8, $levels))}]]
+  set capacity 1
+  for {set lower 1} {$lower <= $levels} {incr lower} {
+    set capacity [expr {$capacity * [lindex $::CLOCK_TREE_MAX_FANOUTS [expr {$levels - $lower + 1}]]}]
+  }
+  set parts [split_nodes $nodes [fanout_for [llength $nodes] [expr {$levels + 1}]] $capacity]
   foreach part $parts {
     [pin_of [build_subtree $name $part $levels] A] connect $net
   }
@@ -233,16 +249,20 @@ proc build_hub_branch {name trunk_net} {
   return $net
 }
 
-# Inserts a chain of buffers between a net's driver and its loads, at (x, y).
+# Inserts a chain of stages between a net's driver and its loads, at (x, y).
+# A stage is one buffer, or two inverters where the cell inverts, so that
+# the rising and falling delays of a long chain stay equal.
 proc insert_chain {name net count cell x y} {
   set loads [loads_of $net]
   set input $net
+  set output [expr {[[master $cell] findMTerm X] ne "NULL" ? "X" : "Y"}]
+  set cells [expr {$output eq "Y" ? 2 * $count : $count}]
   set first [llength [lsearch -all -glob [lmap inst [$::block getInsts] {$inst getName}] clkbuf_${name}_*]]
-  for {set stage $first} {$stage < $first + $count} {incr stage} {
+  for {set stage $first} {$stage < $first + $cells} {incr stage} {
     set buffer [new_buffer clkbuf_${name}_$stage $cell $x $y]
     [pin_of $buffer A] connect $input
     set input [new_net clknet_${name}_$stage]
-    [pin_of $buffer X] connect $input
+    [pin_of $buffer $output] connect $input
   }
   foreach iterm $loads { move_load $iterm $input }
 }
@@ -306,7 +326,8 @@ proc latest_below {net} {
 
 # Delays each subtree whose latest sink is more than a window ahead of the
 # target, level by level from the top, so that branches with light loads or
-# short wires end near the heavy ones.
+# short wires end near the heavy ones. The delay stages go in ahead of the
+# subtree's buffer, beside it, so each drives one short wire.
 proc pad_subtrees {roots target window stage_delay} {
   set added 0
   for {set level [expr {$::CLOCK_TREE_LEVELS - 1}]} {$level >= 1} {incr level -1} {
@@ -320,10 +341,24 @@ proc pad_subtrees {roots target window stage_delay} {
         if {$stages <= 0} continue
         set driver [[driver_of $net] getInst]
         lassign [$driver getLocation] x y
-        insert_chain pad_[$net getName] $net $stages $::CLOCK_BRANCH_CELL $x $y
+        insert_ahead pad_[$net getName] [pin_of $driver A] $stages $::CLOCK_PAD_CELL $x $y
         incr added $stages
       }
     }
   }
   return $added
+}
+
+# Inserts a chain of buffers ahead of one input pin, at (x, y).
+proc insert_ahead {name iterm count cell x y} {
+  set net [$iterm getNet]
+  $iterm disconnect
+  set input $net
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer [new_buffer clkbuf_${name}_$stage $cell $x $y]
+    [pin_of $buffer A] connect $input
+    set input [new_net clknet_${name}_$stage]
+    [pin_of $buffer X] connect $input
+  }
+  $iterm connect $input
 }

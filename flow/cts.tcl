@@ -99,11 +99,12 @@ estimate_parasitics -placement
 puts "clock tree: $padded padding stages against [format %.3f $latest] ns"
 tree_means
 
-# Bring the hub's registers to their domain's mean latency. A domain's tree
+# Bring the hub's registers to the middle of their domain's latencies, which
+# leaves them inside the tree's spread however routing shifts it. A domain's tree
 # is reached from the pin through the hub's cells to the test mux input, then
 # has the tree's delay measured from clk_tst at the other input.
 set port_root {clk_la la clk_lb lb clk_pll pll}
-set stage_delay $CLOCK_STAGE_DELAY_GUESS
+set stage_delay $CLOCK_DELAY_STAGE_GUESS
 for {set round 1} {$round <= 2} {incr round} {
   set added {}
   set means {}
@@ -111,7 +112,8 @@ for {set round 1} {$round <= 2} {incr round} {
     if {$branch($port) eq ""} continue
     set root [dict get $port_root $port]
     set tmux u_clock_hub.u_tmux_$root
-    set target [expr {[mean_arrival [get_pins $tmux/A0]] + [mean_arrival [root_sinks $root]] \
+    lassign [arrival_spread [root_sinks $root]] earliest - latest
+    set target [expr {[mean_arrival [get_pins $tmux/A0]] + ($earliest + $latest) / 2 \
                       - [mean_arrival [get_pins $tmux/A1]]}]
     set registers [get_pins -of_objects [get_nets clknet_hub_${port}_leaf_*] -filter "direction==input"]
     set mean [mean_arrival $registers]
@@ -122,7 +124,7 @@ for {set round 1} {$round <= 2} {incr round} {
     if {$stages <= 0} continue
     set head [$block findInst clkbuf_hub_${port}_head]
     lassign [$head getLocation] x y
-    insert_chain hub_${port}_delay $branch($port) $stages $CLOCK_BRANCH_CELL $x $y
+    insert_chain hub_${port}_delay $branch($port) $stages $CLOCK_DELAY_CELL $x $y
     dict set added $port $stages
   }
   if {![dict size $added]} break

@@ -30,8 +30,9 @@ global_route -start_incremental
 # Long nets across the SRAM array reach slews of 1.2 to 1.6 ns, and their delay
 # is where the nominal extraction falls furthest short of sign-off's (route_02:
 # the line buffer's bank select, read as +0.424 ns here and -0.112 ns there).
-# A tighter slew bound for this repair alone buffers them.
-set_max_transition 0.8 [current_design]
+# The slew bound of the earlier stages holds here too, so this repair only
+# mends what routing changed.
+set_max_transition $REPAIR_MAX_SLEW [current_design]
 repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_CAP_MARGIN
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_last_gasp -skip_buffer_removal -skip_size_down
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN

@@ -41,7 +41,8 @@ foreach bterm [$block getBTerms] {
 
 # slew, load and fanout repair
 estimate_parasitics -placement
-repair_design
+set_max_transition $REPAIR_MAX_SLEW [current_design]
+repair_design -slew_margin $REPAIR_SLEW_MARGIN -cap_margin $REPAIR_CAP_MARGIN
 detailed_placement
 check_placement -verbose
 

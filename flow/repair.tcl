@@ -35,7 +35,8 @@ check_constrained $reports/${stage}_${mode}_setup.log
 # none undoes what an earlier mode needed. No pass may move clock arrivals,
 # which would spend the skew and insertion delay that the trees were built to.
 if {$::env(PASS) eq "first"} {
-  repair_design
+  set_max_transition $REPAIR_MAX_SLEW [current_design]
+  repair_design -slew_margin $REPAIR_SLEW_MARGIN -cap_margin $REPAIR_CAP_MARGIN
   repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_last_gasp
 } else {
   repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_last_gasp -skip_buffer_removal -skip_size_down

@@ -69,15 +69,29 @@ set CLOCK_NDR_SPACING {Metal4 0.42 Metal5 0.42}
 set CLOCK_TRUNK_CELL sg13g2_buf_16
 set CLOCK_TRUNK_SPACING 1300.0
 set CLOCK_TREE_LEVELS 5
+set CLOCK_TREE_MAX_FANOUTS {2 2 4 8 8 8}
 set CLOCK_TREE_CELLS {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16}
 set CLOCK_LAYERS Metal4-Metal5
 set CLOCK_ROOT_CELL sg13g2_buf_16
 set CLOCK_BRANCH_CELL sg13g2_buf_4
+set CLOCK_PAD_CELL sg13g2_buf_4
+# The hub registers' delay chains are inverter pairs. A chain of a dozen
+# buffers gave the falling edge 0.34 ns less delay than the rising one.
+set CLOCK_DELAY_CELL sg13g2_inv_2
+set CLOCK_DELAY_STAGE_GUESS 0.14
 set CLOCK_CLUSTER_GAP 20.0
 set CLOCK_STAGE_DELAY_GUESS 0.14
 set CLOCK_PAD_WINDOW 0.2
 
 # timing repair
+# Slews are held to 0.8 ns and loads get 15% in hand from placement on.
+# Sign-off reads the slow corner with about 12% more capacitance than the
+# flow's estimates, and long nets across the SRAM array reached 1.2 to 1.6 ns,
+# where delay estimates are poorest (route_03: the ECO resized 433 cells and
+# added 502 buffers for slews over 0.8 ns).
+set REPAIR_MAX_SLEW 0.8
+set REPAIR_SLEW_MARGIN 15
+set REPAIR_CAP_MARGIN 15
 # The SRAM inputs are launched on the falling edge, so their hold needs no
 # extra margin. A larger margin pads the link B samples in shift mode until
 # they miss setup in mode_b, where their budget counts from the mean arrival.
