@@ -18,6 +18,13 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_pll] -to [get_cl
 set_false_path -hold -from [get_clocks clk_pll] -to [get_clocks clk_tst]
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks {clk_la clk_lb}] -to [get_clocks clk_pll]
 set_false_path -hold -from [get_clocks {clk_la clk_lb}] -to [get_clocks clk_pll]
+
+# The switch's output cell feeds only the core root's test mux, which takes
+# clk_tst in this mode. With both of its branches open, the timer infers a
+# gating check of the clk_la chain's enable against clk_pll on that cell, which
+# guards no register's clock. The clk_pll branch is tied as in mode_b, which
+# leaves the clk_la branch and its own gating check.
+set_case_analysis 0 [get_pins u_clock_hub.u_switch.u_out/B1]
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_pll] -to [get_clocks {clk_la clk_lb}]
 set_false_path -hold -from [get_clocks clk_pll] -to [get_clocks {clk_la clk_lb}]
 
