@@ -27,4 +27,20 @@ sim_random_start = --two-state=random:$(1) --two-state-module $(2)
 # $(call sim_define,NAME=VALUE)
 sim_define = +define+$(1)
 
+# Timed runs keep the specify blocks and annotate one corner's SDF below the
+# testbench's dut, the slow corner's late values and the fast corner's early
+# ones. Timing checks only report, into a table that
+# tools/sim_timing_check.py reads with the run's log: a synchronizer's first
+# stage is meant to see violations, and a notifier would make it unknown.
+SIM_TIMED_OPTIONS = $(addprefix -v ,$(SIM_MODELS)) --timescale 1ns/1ps --threads $(SIM_THREADS) +no_notifier
+sim_sdf_values_slow = max
+sim_sdf_values_fast = min
+
+# $(call sim_run_timed,FILE_LIST,TOP,SEED,SDF,CORNER,VIOLATIONS,MORE)
+sim_run_timed = $(SIM) sim -f $(1) $(SIM_TIMED_OPTIONS) --top $(2) --seed $(3) \
+  -sdf $(sim_sdf_values_$(5)):$(2).dut=$(4) -tchk_report $(6) $(7)
+
+# reads a timed run's log and violation table (--help lists its options)
+sim_timed_check = python3 tools/sim_timing_check.py
+
 endif

@@ -12,8 +12,6 @@ run_reference = gatesyn ref --top $(TOP) --lib $(LIB_SLOW) --lib $(SRAM_LIB_SLOW
 # layout: $(call run_pnr,script,log)
 export PRE_GLOBAL_PLACE_TCL := tools/place_hook.tcl
 export REPAIR_TCL := tools/repair_hook.tcl
-# The router's tree builder spends skew on timing unless it is bounded.
-export CTS_TOOL_ARGS := -max_skew 0.3
 run_pnr = laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
 
 # equivalence job, run in its own folder with the inputs one folder below
