@@ -1,4 +1,4 @@
-# Mode-switch, unknown-output and scan shift tests
+# Mode-switch, unknown-output and scan shift tests, zero-delay and timed
 
 include tools/sim.mk
 
@@ -70,3 +70,90 @@ scan-shift:
 	  > $(SCAN_SHIFT_LOG) 2>&1 || { tail -n 40 $(SCAN_SHIFT_LOG); exit 1; }
 	grep '^scan_' $(SCAN_SHIFT_LOG)
 	grep -q '^scan_shift PASSED' $(SCAN_SHIFT_LOG)
+
+# Timed runs
+# The delays come from the routed database, one corner to a router session.
+# The netlist is written from the same database, so every SDF entry finds
+# its instance. Each run checks the annotation and the timing-check table
+# after the testbench's own checks.
+ifndef run_pnr
+include tools/tools.mk
+endif
+
+TOP ?= hazelnut_ldb
+TIMED_DB ?= $(or $(BUILD),build)/layout/6_eco.odb
+TIMED_BUILD = $(OWNTESTS_BUILD)/timed
+TIMED_CORNERS = slow fast
+TIMED_TIMEOUT = 3600
+TIMED_CHECK = $(sim_timed_check) --macro RM_IHPSG13_2P_512x32_c2_bm_bist:2
+
+# The database is read, never made here: the stamp holds its hash and the
+# script's, and changes only when they do.
+$(TIMED_BUILD)/%/inputs.sha: FORCE
+	test -f $(TIMED_DB)
+	mkdir -p $(@D)
+	sha256sum $(TIMED_DB) flow/write_sdf.tcl > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(TIMED_BUILD)/%/$(TOP).sdf: $(TIMED_BUILD)/%/inputs.sha
+	@test -n "$(RCX_RULES)" -a -n "$(LIB_$(shell echo $* | tr a-z A-Z))" \
+	  || { echo "sdf: no kit files for corner $*; run from the top Makefile"; exit 1; }
+	rm -f $@ $(@D)/$(TOP).v
+	CORNER=$* DB=$(TIMED_DB) SDF=$@ NETLIST=$(@D)/$(TOP).v \
+	  $(call run_pnr,flow/write_sdf.tcl,$(@D)/write_sdf.log) || { tail -n 20 $(@D)/write_sdf.log; exit 1; }
+	grep '^sdf:' $(@D)/write_sdf.log
+	test -s $@ -a -s $(@D)/$(TOP).v
+
+# The mode switch holds scan_en low, so the scan mux passes D and the checks
+# on the scan input say nothing. They are taken out of the SDF it reads.
+$(TIMED_BUILD)/%/$(TOP)_functional.sdf: $(TIMED_BUILD)/%/$(TOP).sdf
+	grep -v -E '^ *\((SETUP|HOLD|SETUPHOLD) \((posedge|negedge) SCD\)' $< > $@
+
+.PRECIOUS: $(TIMED_BUILD)/%/inputs.sha $(TIMED_BUILD)/%/$(TOP).sdf $(TIMED_BUILD)/%/$(TOP)_functional.sdf
+
+MODE_SWITCH_TIMED_RUNS = $(addprefix mode-switch-timed-,$(TIMED_CORNERS))
+SCAN_SHIFT_TIMED_RUNS = $(addprefix scan-shift-timed-,$(TIMED_CORNERS))
+
+.PHONY: mode-switch-timed scan-shift-timed $(MODE_SWITCH_TIMED_RUNS) $(SCAN_SHIFT_TIMED_RUNS)
+
+mode-switch-timed: $(MODE_SWITCH_TIMED_RUNS)
+scan-shift-timed: $(SCAN_SHIFT_TIMED_RUNS)
+
+# Mode switch on the timed netlist. The clk_core checks run at register clock
+# pins, one behind every leaf of the tree. Violations before 10 ns come from
+# the trees leaving X, and those on the first stage of a synchronizer are
+# expected. So are those on the cells of the clk_core tree while the core is
+# in reset, because the reset reaches them with the reset tree's skew.
+$(MODE_SWITCH_TIMED_RUNS): mode-switch-timed-%: $(TIMED_BUILD)/%/$(TOP)_functional.sdf
+	mkdir -p $(TIMED_BUILD)/$*/mode_switch
+	rm -f $(TIMED_BUILD)/$*/mode_switch/violations.tsv $(TIMED_BUILD)/$*/mode_switch/reset_windows.txt
+	python3 tests/mode_switch/core_clock_pins.py $(TIMED_BUILD)/$*/$(TOP).v \
+	  --report $(TIMED_BUILD)/$*/mode_switch/core_clock_pins.txt --map $(TIMED_BUILD)/$*/mode_switch/ldb_core_clock_pins.sv \
+	  --cells $(TIMED_BUILD)/$*/mode_switch/core_cells.txt
+	timeout $(TIMED_TIMEOUT) $(call sim_run_timed,tests/mode_switch/mode_switch_timed.f,ldb_mode_switch_tb,$(SEED),$<,$*, \
+	  $(TIMED_BUILD)/$*/mode_switch/violations.tsv,$(call sim_define,LDB_NETLIST) $(call sim_define,LDB_CORE_PINS) \
+	  +reset_windows=$(TIMED_BUILD)/$*/mode_switch/reset_windows.txt \
+	  $(TIMED_BUILD)/$*/$(TOP).v $(TIMED_BUILD)/$*/mode_switch/ldb_core_clock_pins.sv) \
+	  > $(TIMED_BUILD)/$*/mode_switch/mode_switch.log 2>&1 || { tail -n 40 $(TIMED_BUILD)/$*/mode_switch/mode_switch.log; exit 1; }
+	grep -e '^mode_switch' -e '^cases:' $(TIMED_BUILD)/$*/mode_switch/mode_switch.log
+	grep -q '^mode_switch PASSED' $(TIMED_BUILD)/$*/mode_switch/mode_switch.log
+	$(TIMED_CHECK) --log $(TIMED_BUILD)/$*/mode_switch/mode_switch.log --sdf $< \
+	  --violations $(TIMED_BUILD)/$*/mode_switch/violations.tsv --after 10 --expect '*.stage1$$*' \
+	  --windows $(TIMED_BUILD)/$*/mode_switch/reset_windows.txt --window-cells $(TIMED_BUILD)/$*/mode_switch/core_cells.txt
+
+# Scan shift and unload on the timed netlist, with every violation after the
+# trees leave X counted.
+$(SCAN_SHIFT_TIMED_RUNS): scan-shift-timed-%: $(TIMED_BUILD)/%/$(TOP).sdf
+	mkdir -p $(TIMED_BUILD)/$*/scan_shift
+	rm -f $(TIMED_BUILD)/$*/scan_shift/violations.tsv
+	python3 tests/scan_shift/scan_chains.py $(TIMED_BUILD)/$*/$(TOP).v \
+	  --report $(TIMED_BUILD)/$*/scan_shift/chains.txt --map $(TIMED_BUILD)/$*/scan_shift/ldb_scan_chain_map.sv
+	timeout $(TIMED_TIMEOUT) $(call sim_run_timed,tests/scan_shift/scan_shift.f,ldb_scan_shift_tb,$(SEED),$<,$*, \
+	  $(TIMED_BUILD)/$*/scan_shift/violations.tsv,$(TIMED_BUILD)/$*/$(TOP).v $(TIMED_BUILD)/$*/scan_shift/ldb_scan_chain_map.sv) \
+	  > $(TIMED_BUILD)/$*/scan_shift/scan_shift.log 2>&1 || { tail -n 40 $(TIMED_BUILD)/$*/scan_shift/scan_shift.log; exit 1; }
+	grep '^scan_' $(TIMED_BUILD)/$*/scan_shift/scan_shift.log
+	grep -q '^scan_shift PASSED' $(TIMED_BUILD)/$*/scan_shift/scan_shift.log
+	$(TIMED_CHECK) --log $(TIMED_BUILD)/$*/scan_shift/scan_shift.log --sdf $< \
+	  --violations $(TIMED_BUILD)/$*/scan_shift/violations.tsv --after 10
+
+FORCE:

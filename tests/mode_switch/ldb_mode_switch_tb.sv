@@ -1,14 +1,19 @@
-// Mode switch under traffic, checked at the clock switch output
+// Mode switch under traffic, checked on clk_core
 `timescale 1ns/1ps
 
-// The probe is the switch's OR cell output, which is clk_core before the test
-// mux. Synthesis flattens the hierarchy into escaped instance names, so a
-// netlist run defines LDB_NETLIST.
+// The probe is the functional input of the core root's test mux, which is
+// clk_core as it leaves the switch. Synthesis flattens the hierarchy into
+// escaped instance names, so a netlist run defines LDB_NETLIST. A timed run
+// defines LDB_CORE_PINS and takes a pin map traced from the netlist. The map
+// probes one register clock pin behind every leaf of the clk_core tree for
+// the phase check, and one of them for the switch checks.
 `ifndef LDB_CORE_CLOCK
-`ifdef LDB_NETLIST
-`define LDB_CORE_CLOCK dut.\u_clock_hub.u_switch.u_or .X
+`ifdef LDB_CORE_PINS
+`define LDB_CORE_CLOCK u_pins.main_pin
+`elsif LDB_NETLIST
+`define LDB_CORE_CLOCK dut.\u_clock_hub.u_tmux_core .A0
 `else
-`define LDB_CORE_CLOCK dut.u_clock_hub.u_switch.u_or.X
+`define LDB_CORE_CLOCK dut.u_clock_hub.u_tmux_core.A0
 `endif
 `endif
 
@@ -39,9 +44,12 @@ module ldb_mode_switch_tb;
   parameter real LOCK_LIMIT = 100000.0;
 
   // An output edge belongs to a source clock when it follows that clock's
-  // pin edge by at most this much. Zero-delay runs need no more. A run with
-  // back-annotated delays must raise it above the pin-to-switch delay.
+  // pin edge by the source's measured delay to the probe, give or take this
+  // much. The delays are measured after reset, with each source selected in
+  // turn, and are zero in a zero-delay run.
   parameter real EDGE_WINDOW = 0.05;
+  parameter int  DELAY_EDGES = 32;
+  parameter real SETTLE_TIME = 2000.0;
 
   typedef enum int {PLL, LA} source_t;
   typedef enum int {RUNNING, LA_STOPPED, FROM_RESTART} kind_t;
@@ -199,24 +207,34 @@ module ldb_mode_switch_tb;
     return source == PLL ? "clk_pll" : "clk_la";
   endfunction
 
-  function automatic bit aligned(source_t source, bit rising, real now);
+  // source pin to probe, indexed by source
+  real delay_rise [2] = '{0.0, 0.0};
+  real delay_fall [2] = '{0.0, 0.0};
+
+  function automatic real offset(source_t source, bit rising, real now);
     real edge_time;
     if (source == PLL) begin
       edge_time = rising ? pll_rise : pll_fall;
     end else begin
       edge_time = rising ? la_rise : la_fall;
     end
-    return now - edge_time <= EDGE_WINDOW;
+    return now - edge_time;
   endfunction
 
-  task automatic fail(string message);
+  function automatic bit aligned(source_t source, bit rising, real now);
+    real expected;
+    expected = rising ? delay_rise[source] : delay_fall[source];
+    return offset(source, rising, now) >= expected - EDGE_WINDOW && offset(source, rising, now) <= expected + EDGE_WINDOW;
+  endfunction
+
+  function automatic void fail(string message);
     errors++;
     if (errors <= 100) begin
       $error("%0.3f ns: %s", $realtime, message);
     end else if (errors == 101) begin
       $display("mode_switch: further errors are counted but not shown");
     end
-  endtask
+  endfunction
 
   // output clock monitor
   logic last_level = 1'bx;
@@ -267,6 +285,119 @@ module ldb_mode_switch_tb;
     last_level = core_clock;
     last_edge = now;
   end
+
+  // Core reset windows, for the timing-check table of a timed run. While the
+  // core is in reset its registers see their inputs change at any time, as
+  // the reset reaches them with the tree's skew.
+`ifdef LDB_CORE_PINS
+  wire core_reset_n = dut.\u_rst_core.stage2 ;
+  int  window_file = 0;
+  real reset_start = 0.0;
+
+  initial begin
+    string path;
+    if ($value$plusargs("reset_windows=%s", path)) window_file = $fopen(path, "w");
+  end
+
+  always @(negedge core_reset_n) begin
+    reset_start = $realtime;
+  end
+
+  always @(posedge core_reset_n) begin
+    if (window_file != 0) $fdisplay(window_file, "%0.3f %0.3f", reset_start, $realtime);
+  end
+
+  final begin
+    if (window_file != 0) $fclose(window_file);
+  end
+`endif
+
+  // register clock pins of a timed run
+  // Each probe reports its edges here, with the level turned to that of
+  // clk_core on an inverted leaf.
+`ifdef LDB_CORE_PINS
+  ldb_core_clock_pins u_pins ();
+`endif
+
+  real   pin_edge_time [int];
+  logic  pin_level [int];
+  int    pins_seen = 0;
+  string shortest_high_pin = "";
+  string shortest_low_pin = "";
+
+  function automatic void pin_edge(int pin, string name, logic level, real now);
+    real phase;
+    if (!pin_level.exists(pin)) begin
+      pins_seen++;
+    end else if (monitoring) begin
+      phase = now - pin_edge_time[pin];
+      if ($isunknown(level)) begin
+        fail($sformatf("clk_core is unknown at %s", name));
+      end else if (!$isunknown(pin_level[pin]) && level !== pin_level[pin]) begin
+        if (level) begin
+          if (phase < shortest_low) begin
+            shortest_low = phase;
+            shortest_low_pin = name;
+          end
+          if (phase < MIN_PHASE) fail($sformatf("low phase of %0.3f ns at %s", phase, name));
+        end else begin
+          if (phase < shortest_high) begin
+            shortest_high = phase;
+            shortest_high_pin = name;
+          end
+          if (phase < MIN_PHASE) fail($sformatf("high phase of %0.3f ns at %s", phase, name));
+        end
+      end
+    end
+    pin_edge_time[pin] = now;
+    pin_level[pin] = level;
+  endfunction
+
+  // Offsets of DELAY_EDGES edges of each kind at the probe from the source's
+  // pin edges, with only that source selected. They must agree to within
+  // EDGE_WINDOW, or the probe does not follow the source alone.
+  task automatic measure_delay(source_t source);
+    real rise_low = 1.0e9;
+    real rise_high = -1.0e9;
+    real fall_low = 1.0e9;
+    real fall_high = -1.0e9;
+    real half_period;
+    half_period = (source == PLL ? PLL_PERIOD : LINK_PERIOD) / 2;
+    repeat (2 * DELAY_EDGES) begin
+      real start;
+      real now_offset;
+      start = $realtime;
+      fork
+        @(core_clock);
+        #(4 * half_period);
+      join_any
+      disable fork;
+      if ($realtime - start >= 4 * half_period) begin
+        fail($sformatf("clk_core stopped while measuring the %s delay", source_name(source)));
+        return;
+      end
+      if ($isunknown(core_clock)) begin
+        fail($sformatf("clk_core is unknown while measuring the %s delay", source_name(source)));
+        return;
+      end
+      now_offset = offset(source, core_clock, $realtime);
+      if (core_clock) begin
+        rise_low = now_offset < rise_low ? now_offset : rise_low;
+        rise_high = now_offset > rise_high ? now_offset : rise_high;
+      end else begin
+        fall_low = now_offset < fall_low ? now_offset : fall_low;
+        fall_high = now_offset > fall_high ? now_offset : fall_high;
+      end
+    end
+    $display("mode_switch: %s to clk_core probe %0.3f to %0.3f ns rising, %0.3f to %0.3f ns falling",
+             source_name(source), rise_low, rise_high, fall_low, fall_high);
+    if (rise_high - rise_low > EDGE_WINDOW || fall_high - fall_low > EDGE_WINDOW ||
+        rise_low < 0.0 || fall_low < 0.0 || rise_high > half_period || fall_high > half_period) begin
+      fail($sformatf("clk_core does not follow %s alone", source_name(source)));
+    end
+    delay_rise[source] = (rise_low + rise_high) / 2;
+    delay_fall[source] = (fall_low + fall_high) / 2;
+  endtask
 
   // test steps
   task automatic random_gap();
@@ -421,11 +552,18 @@ module ldb_mode_switch_tb;
     #(random_ns(10.0, 50.0));
     rst_la_n = 1'b1;
     rst_lb_n = 1'b1;
-    target = PLL;
-    switch_start = $realtime;
-    switching = 1'b1;
+
+    // delays from the clock pins
+    #(SETTLE_TIME);
+    measure_delay(PLL);
+    mode_sel = 1'b1;
+    #(SETTLE_TIME);
+    measure_delay(LA);
+    mode_sel = 1'b0;
+    #(SETTLE_TIME);
+    selected = PLL;
+    have_selected = 1'b1;
     monitoring = 1'b1;
-    wait_switch(1.0e6, "start after reset");
 
     // lock of both links
     fork
@@ -475,6 +613,10 @@ module ldb_mode_switch_tb;
     $display("mode_switch: %0d PPI bursts, %0d switches to mode_a and %0d to mode_b during a burst", bursts, busy_to_a, busy_to_b);
     $display("mode_switch: mode_sel phase bins hit: clk_pll %0d of 8, clk_la %0d of 8", $countones(pll_bins), $countones(la_bins));
     $display("mode_switch: shortest high phase %0.3f ns, shortest low phase %0.3f ns (limit %0.3f)", shortest_high, shortest_low, MIN_PHASE);
+`ifdef LDB_CORE_PINS
+    $display("mode_switch: phases at %0d register clock pins, shortest high at %s, shortest low at %s",
+             pins_seen, shortest_high_pin, shortest_low_pin);
+`endif
     $display("mode_switch: longest switch to mode_a %0.3f ns, to mode_b %0.3f ns (limit %0.3f)", longest_to_a, longest_to_b, SWITCH_LIMIT);
     $display("mode_switch: longest switch to mode_a with clk_la stopped %0.3f ns (limit %0.3f)", longest_to_a_stopped, STOPPED_LIMIT);
     $display("mode_switch: longest switch to mode_b after the clk_la restart %0.3f ns, longest resume in mode_b %0.3f ns (limit %0.3f)",
