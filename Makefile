@@ -249,7 +249,8 @@ clock-breakdown-cts: $(CTS)
 # Full sign-off of the final layout, then the project's own checks of it. Every
 # step runs even after another has failed, and the last line counts them.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-clocks check-layout scan-shift mode-switch-netlist mode-switch xcheck chip-timing
+OWN_CHECKS := check-clocks check-layout scan-shift mode-switch-netlist mode-switch xcheck chip-timing \
+  mode-switch-timed scan-shift-timed
 signoff: final pictures clock-picture views
 	@passed=0; failed=0; \
 	if signoff run signoff/$(TOP).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP); \
