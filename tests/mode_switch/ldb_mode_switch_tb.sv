@@ -46,8 +46,11 @@ module ldb_mode_switch_tb;
   // An output edge belongs to a source clock when it follows that clock's
   // pin edge by the source's measured delay to the probe, give or take this
   // much. The delays are measured after reset, with each source selected in
-  // turn, and are zero in a zero-delay run.
-  parameter real EDGE_WINDOW = 0.05;
+  // turn, and are zero in a zero-delay run. The switch's AND-OR output cell
+  // passes clk_pll 0.05 ns later on its falling edge while a clk_la stopped
+  // high holds the cell's other AND input (0.199 against 0.149 ns in the slow
+  // SDF), so the window is twice that.
+  parameter real EDGE_WINDOW = 0.1;
   parameter int  DELAY_EDGES = 32;
   parameter real SETTLE_TIME = 2000.0;
 
@@ -288,9 +291,12 @@ module ldb_mode_switch_tb;
 
   // Core reset windows, for the timing-check table of a timed run. While the
   // core is in reset its registers see their inputs change at any time, as
-  // the reset reaches them with the tree's skew.
+  // the reset reaches them with the tree's skew. A window opens when the
+  // reset reaches the core's reset synchronizer, whose first stage clears
+  // ahead of its own output (route_04: 3 ps ahead at the fast corner).
 `ifdef LDB_CORE_PINS
   wire core_reset_n = dut.\u_rst_core.stage2 ;
+  wire core_reset_in_n = dut.\u_rst_core.stage2$_DFF_PP0_ .RESET_B;
   int  window_file = 0;
   real reset_start = 0.0;
 
@@ -299,8 +305,8 @@ module ldb_mode_switch_tb;
     if ($value$plusargs("reset_windows=%s", path)) window_file = $fopen(path, "w");
   end
 
-  always @(negedge core_reset_n) begin
-    reset_start = $realtime;
+  always @(negedge core_reset_in_n) begin
+    if (core_reset_n !== 1'b0) reset_start = $realtime;
   end
 
   always @(posedge core_reset_n) begin
