@@ -640,8 +640,8 @@ Scan
 ----
 
 There are 16 scan chains on clk_tst, with ``sg13g2_sdfrbp_1`` scan flops,
-stitched by location after the first global placement, of 468 or 469 flops
-each. Every flop is scanned except those of the clock hub (the switch, the
+stitched by location after the first global placement, of at most 469 flops
+each (7,504 flops in 16 chains of 469 in route run 4). Every flop is scanned except those of the clock hub (the switch, the
 activity detectors and the hub's own synchronizers). In the RTL, ``scan_in``
 is not read and ``scan_out`` is tied low.
 
@@ -672,8 +672,10 @@ The first synthesis of the whole block at DESKEW_DEPTH 32 gave 23,595 logic
 cells, and an entry costs about 129 cells in practice, so the planned 30,000
 cannot be reached inside the accepted depths. ``DESKEW_DEPTH`` is therefore 64,
 the nearest accepted value, which covers link skew of 32 pixels either way and
-gives 27,725 logic cells (25,468 without buffers) with nine macros. This count
-replaces the planned 30,000 as the block's size. Nothing was added to reach a
+gave 27,725 logic cells (25,468 without buffers) with nine macros. This count
+replaces the planned 30,000 as the block's size. With the changes since the
+RTL freeze the block has 27,970 cells after synthesis (25,729 without buffers
+and ties, route run 4). Nothing was added to reach a
 size. Sign-off holds the block under a ceiling of 60,000 cells, twice the planned
 size, because synthesis settings alone can move the count by half.
 
@@ -691,8 +693,8 @@ between the columns. The packetizer and register file sit against the PPI pins o
 the east edge. The PLL keep-out is a square of one sixth of the block width in
 the north-east corner, with no cells, no signal routes and no block grid.
 The PPI pins run down the east edge from just below it, and clk_pll enters at
-the lower end of that run, level with the clock hub, so the chip carries the
-PLL's clock about 350 um down the edge to it. Resets, mode, status and test
+the lower end of that run, about 230 um below the keep-out and 150 um above
+the clock hub, so the chip carries the PLL's clock that far down the edge. Resets, mode, status and test
 ports are on the south edge, with clk_tst under the hub. Each link clock is
 the pin of its link nearest the middle of the west edge.
 
