@@ -44,3 +44,35 @@ Runs
      - 0
      - 0 (router and the kit's deck)
      - cell area 794,999 (sign-off)
+   * - clock_01
+     - breakdown of route_01's trees (no new layout)
+     - as route_01
+     - as route_01
+     - as route_01
+     - as route_01
+     - as route_01
+     - as route_01
+   * - clock_02
+     - clock trees by script, bottom-up (three attempts, judged at the tree stage)
+     - not timed past the tree stage
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+   * - clock_03
+     - clock trees by script, top-down; 3a and 3b routed with an ECO, 3c is route_04
+     - met in the flow's extraction (3a: 0.602 in mode_a after the ECO)
+     - 0
+     - met in the flow's extraction
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - route_04
+     - GDS, full sign-off, SIGNOFF PASS, own checks pass
+     - 0.445 / 0.279 / 1.338 at sign-off
+     - 0
+     - 0.028 (fast)
+     - 0 (2,283 gcell edges over the adjusted capacity)
+     - 0 (router and the kit's deck)
+     - cell area 804,852 (sign-off)
