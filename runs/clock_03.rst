@@ -130,3 +130,8 @@ share of the work fell accordingly:
 Not checked here: the estimate at the tree stage reads up to 0.19 ns below the
 extracted figure (clk_la 2.478 against 2.588 in 3b), so the tree stage is
 judged with that margin in mind.
+
+Not tried: moving the SRAM array or the hub region, or re-deriving the
+floorplan from the data flow (the south-east corner is still empty in the
+clock picture of route_04). With the targets met by 0.30 ns of insertion and
+0.23 ns of skew, the floorplan was left as it was frozen.
