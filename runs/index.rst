@@ -76,3 +76,11 @@ Runs
      - 0 (2,283 gcell edges over the adjusted capacity)
      - 0 (router and the kit's deck)
      - cell area 804,852 (sign-off)
+   * - bench_02
+     - bench, mutants and coverage on the RTL of route_04
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - mutants 29/30 and 19/20, coverage 100%

@@ -808,6 +808,20 @@ module hazelnut_ldb_tb;
       expect_error(2, 3000.0);
       stop_link_clock(1, STOP_HIGH, 4.5 * LINK_PERIOD);
     end
+
+    // rst_lb_n in mid-line, 1 ns after a clk_la edge. Lagging by DESKEW_DEPTH/2, link B writes each
+    // word less than three clk_la cycles before it is read, so the word due at the third edge after
+    // the reset, the first at which the read side acts on it, was never written. That pixel and the
+    // rest of the line must be zero, not the stale word left in its entry.
+    if (skew > 0) begin
+      wait_position(1, 2, 500);
+      @(posedge clk_la);
+      #1;
+      expect_error(2, 3000.0);
+      assert_link_reset(1);
+      #1000.0;
+      release_link_reset(1);
+    end
     wait_position(2, 0, 200);
 
     // A stall of three lines: the next line event waits for the burst, the two after it are lost,

@@ -518,10 +518,12 @@ package ldb_tb_scoreboard_pkg;
             if (zero)
               dropped = 1;
             else if (!as_expected || dropped)
-              return $sformatf("odd pixel at byte %0d is %h %h %h, expected %h %h %h%s in %s", i,
-                               received[i], received[i + 1], received[i + 2], expected.data[i],
-                               expected.data[i + 1], expected.data[i + 2],
-                               dropped ? " or zero after a dropped pixel" : "", expected.what);
+              return $sformatf("odd pixel at byte %0d is %h %h %h, expected %s in %s", i,
+                               received[i], received[i + 1], received[i + 2],
+                               dropped ? "zero after a dropped pixel" :
+                                         $sformatf("%h %h %h or zero", expected.data[i],
+                                                   expected.data[i + 1], expected.data[i + 2]),
+                               expected.what);
           end else if ((offset / 3) % 2 == 0 && received[i] != expected.data[i]) begin
             return $sformatf("byte %0d is %h, expected %h in %s", i, received[i], expected.data[i],
                              expected.what);
