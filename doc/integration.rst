@@ -573,8 +573,8 @@ so they run on their own with ``make drc-extra``.
    * - the kit's extra DRC rules on route_01's layout
      - passed: 862 rules, 0 markers, 8,060 s
    * - the kit's extra DRC rules on route_04's layout
-     - **still running when these notes were written; the result belongs
-       here**
+     - passed: 862 rules, 0 markers, 8,329 s (``make drc-extra`` on the
+       final GDS of route_04)
    * - metal density over the block after the chip's fill
      - not run yet; to be taken from the chip's fill and density run
 

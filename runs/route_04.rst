@@ -108,9 +108,16 @@ synchronizer. Both timed mode-switch runs then passed on this layout
          longest switch to mode_a 107.776 ns, with clk_la stopped 49.348 ns
          cases: 96 passed, 0 failed; timing: 0 other violations, PASS
 
-Not run
--------
+Extra DRC rules and fill
+------------------------
 
-The kit's extra DRC rules ran on this layout in a run of their own (``make
-drc-extra``); see the integration notes for the result. Metal fill and the
-density rules were not run: the block is delivered without metal fill.
+The kit's extra DRC rules ran on this layout's GDS in a run of their own
+(``make drc-extra``, 862 rules against 590 in sign-off's run) and found no
+marker in 8,329 s::
+
+   PASS  drc          3 of 3 items passed, 8329 s
+         note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+         note: density was not checked
+
+Metal fill and the density rules were not run: the block is delivered without
+metal fill, and the chip's fill step covers it.
