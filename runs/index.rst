@@ -84,3 +84,11 @@ Runs
      - not a layout run
      - not a layout run
      - mutants 29/30 and 19/20, coverage 100%
+   * - release_1_0
+     - route_04's layout at commit c312c52: make signoff and the release run, both SIGNOFF PASS, own checks pass
+     - 0.445 / 0.279 / 1.338 at sign-off
+     - 0
+     - 0.028 (fast)
+     - as route_04
+     - 0 (router, the kit's deck and its extra rules)
+     - cell area 804,852 (sign-off)
