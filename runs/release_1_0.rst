@@ -20,7 +20,8 @@ route_04 (its routed database and GDS are the same files):
   With the release bars sign-off also compares the figures with
   runs/signoff.csv (``record``, 17 items passed) and leaves out the kit's extra
   DRC rules for a block of over 10,000 cells. Those rules ran on the same GDS
-  in a run of their own and passed (runs/route_04.rst).
+  in a run of their own and passed (Route run 4, section Extra DRC rules and
+  fill).
 
 Excerpts of both runs are in release_1_0_reports.txt.
 
