@@ -64,7 +64,7 @@ Clocks
      - 13.468
      - mode_a
    * - clk_pll
-     - east pin, chip PLL
+     - pin on the keep-out's south side, chip PLL
      - 8.333
      - all
    * - clk_core
@@ -102,11 +102,12 @@ branch is shortest.
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-Each clock pin sits at the point of its edge region nearest the hub (clk_la
-and clk_lb at the inner ends of their links' pin runs, clk_pll at the lower end
-of the PPI run and clk_tst on the south edge under the hub), and a trunk of
-``sg13g2_buf_16`` cells at most 1,300 um apart carries it to the hub on Metal4
-and Metal5 with a double-width rule. Under each root a root buffer beside the
+clk_la and clk_lb sit at the inner ends of their links' pin runs and clk_tst
+on the south edge under the hub, the points of their edge regions nearest the
+hub. clk_pll sits where the PLL meets the block, on the keep-out's own south
+side, 10 um from its south-west corner (see Floorplan). From each pin a trunk of
+``sg13g2_buf_16`` cells at most 1,300 um apart carries the clock to the hub on
+Metal4 and Metal5 with a double-width rule. Under each root a root buffer beside the
 test mux drives a tree of five levels. Each level splits its part of the
 sinks into even counts by bisecting the longer side of their area, and a
 split moves into a wide gap (such as the channel between two SRAM rows) where
@@ -692,11 +693,24 @@ and read flops, and the clock hub sits where the middle channel crosses the gap
 between the columns. The packetizer and register file sit against the PPI pins on
 the east edge. The PLL keep-out is a square of one sixth of the block width in
 the north-east corner, with no cells, no signal routes and no block grid.
-The PPI pins run down the east edge from just below it, and clk_pll enters at
-the lower end of that run, about 230 um below the keep-out and 150 um above
-the clock hub, so the chip carries the PLL's clock that far down the edge. Resets, mode, status and test
-ports are on the south edge, with clk_tst under the hub. Each link clock is
-the pin of its link nearest the middle of the west edge.
+The PPI pins run down the east edge from just below it. Resets, mode, status
+and test ports are on the south edge, with clk_tst under the hub. Each link
+clock is the pin of its link nearest the middle of the west edge.
+
+clk_pll is the one pin off the outline. The requirements put it on the
+keep-out edge, and the PLL inside the keep-out drives the block's core tree
+from there, so the pin is a Metal4 shape whose top edge lies on the keep-out's
+south side, 10 um east of its south-west corner. The PLL's output comes
+straight down to it on Metal4 inside the keep-out, with no chip wire along the
+block's edge, and the pin is about 1,170 um from the hub along the routes,
+against 1,320 um from the lower end of the PPI run where release 1.0 had it.
+We took the south side rather than the east edge at the keep-out's corner
+because the router, the sign-off layout checks and the LEF abstract all take a
+pin there, and the south side is the side that faces the hub. The router reads
+a pin that touches an obstruction as a short, so the keep-out's Metal4
+obstruction leaves a notch one spacing (0.21 um) deep round the pin's top
+edge. The notch is too small for a wire, the keep-out stays free of wires, and
+the LEF abstract opens the whole keep-out, pin edge included, to the chip.
 
 Signals use Metal1 to Metal5, the grid uses Metal5 and TopMetal1, with Metal5
 straps crossing each SRAM's Metal4 supply pins, and TopMetal2 is left to the

@@ -163,8 +163,8 @@ proc build_tree {name root_net} {
 }
 
 # Trunk from a clock pin to a point: buffers at a fixed spacing on an L-shaped
-# path, first away from the pin's edge, then along it. The last buffer drives
-# the pin net's old loads.
+# path, first away from the pin's edge, then along it. A pin under the keep-out
+# starts its path downwards. The last buffer drives the pin net's old loads.
 proc build_trunk {port target_x target_y} {
   set bterm [$::block findBTerm $port]
   set net [$bterm getNet]
@@ -177,8 +177,10 @@ proc build_trunk {port target_x target_y} {
     set start [list [expr {$pin_x + $inset}] $pin_y]; set corner [list $target_x $pin_y]
   } elseif {[$box xMax] >= [$die xMax]} {
     set start [list [expr {$pin_x - $inset}] $pin_y]; set corner [list $target_x $pin_y]
-  } else {
+  } elseif {[$box yMin] <= [$die yMin]} {
     set start [list $pin_x [expr {$pin_y + $inset}]]; set corner [list $pin_x $target_y]
+  } else {
+    set start [list $pin_x [expr {$pin_y - $inset}]]; set corner [list $pin_x $target_y]
   }
   # evenly spaced points along the path, the last one at the target
   lassign $start x0 y0

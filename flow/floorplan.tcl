@@ -72,9 +72,23 @@ set keepout_side [expr {ceil($die_width * $PLL_KEEPOUT_SHARE / $site_width) * $s
 set keepout [list [expr {round(($die_width - $keepout_side) * $dbu)}] [expr {round(($die_height - $keepout_side) * $dbu)}] \
   [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
 odb::dbBlockage_create $block {*}$keepout
-foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+foreach name {Metal1 Metal2 Metal3 Metal5 TopMetal1} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] {*}$keepout
 }
+
+# clk_pll's pin meets the keep-out's south side (flow/pins.tcl). The router
+# reads a pin that touches an obstruction as a short, so the obstruction on the
+# pin's layer leaves a notch of one spacing round the pin's top edge. The notch
+# is too small to hold a wire.
+lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set pll_pin_x [expr {round(($keepout_x0 / double($dbu) + $PLL_PIN_INSET) / 0.48) * 0.48}]
+set pin_layer [[ord::get_db_tech] findLayer $PLL_PIN_LAYER]
+set notch_x0 [expr {round(($pll_pin_x - [lindex $PLL_PIN_SIZE 0] / 2) * $dbu) - [$pin_layer getSpacing]}]
+set notch_x1 [expr {round(($pll_pin_x + [lindex $PLL_PIN_SIZE 0] / 2) * $dbu) + [$pin_layer getSpacing]}]
+set notch_y1 [expr {$keepout_y0 + [$pin_layer getSpacing]}]
+odb::dbObstruction_create $block $pin_layer $keepout_x0 $notch_y1 $keepout_x1 $keepout_y1
+odb::dbObstruction_create $block $pin_layer $keepout_x0 $keepout_y0 $notch_x0 $notch_y1
+odb::dbObstruction_create $block $pin_layer $notch_x1 $keepout_y0 $keepout_x1 $notch_y1
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, keep-out %.2f um square" \
   $die_width $die_height $core_width $core_height $keepout_side]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]

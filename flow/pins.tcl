@@ -2,10 +2,10 @@
 
 # West: link A in the north half and link B in the south half, lane by lane
 # (samples then codes). East: the PPI just below the keep-out. South: resets,
-# mode, status and test ports. North: none. Each clock pin sits at the point of
-# its edge region nearest the clock hub, which shortens its trunk: the link
-# clocks at the inner ends of their runs, clk_pll at the lower end of the PPI
-# run and clk_tst on the south edge under the hub.
+# mode, status and test ports. North: none. The link clocks sit at the inner
+# ends of their runs and clk_tst on the south edge under the hub, nearest the
+# hub. clk_pll sits on the keep-out's own south side, next to its south-west
+# corner, so the PLL inside the keep-out drives it with no wire of the chip's.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -48,9 +48,17 @@ for {set lane 3} {$lane >= 0} {incr lane -1} {
   lappend ppi "ppi_lane_en\[$lane\]" "ppi_req\[$lane\]"
   for {set bit [expr {8 * $lane + 7}]} {$bit >= 8 * $lane} {incr bit -1} { lappend ppi "ppi_data\[$bit\]" }
 }
-lappend ppi ppi_clk_req ppi_ready clk_pll
+lappend ppi ppi_clk_req ppi_ready
 set ppi_top [expr {$die_height - $keepout_side - $IO_CORNER_AVOIDANCE}]
 place_edge $ppi right $IO_PLACER_H $ppi_top [expr {$ppi_top - 5.0 * ([llength $ppi] - 1)}]
+
+# clk_pll
+# The pin's top edge meets the keep-out's south side, on a Metal4 track next
+# to the keep-out's south-west corner, under the notch that flow/floorplan.tcl
+# leaves in the obstruction. Metal4 runs upright, so the PLL's output wire
+# comes straight down to it from inside the keep-out.
+set pll_pin_y [expr {$keepout_y0 / double($dbu) - [lindex $PLL_PIN_SIZE 1] / 2}]
+place_pin -pin_name clk_pll -layer $PLL_PIN_LAYER -location [list $pll_pin_x $pll_pin_y] -pin_size $PLL_PIN_SIZE
 
 set south {rst_la_n rst_lb_n}
 for {set chain 0} {$chain < 16} {incr chain} { lappend south "scan_in\[$chain\]" }

@@ -35,6 +35,10 @@ set HUB_REGION_WIDTH 120.0
 set IO_PLACER_H Metal3
 set IO_PLACER_V Metal2
 set IO_CORNER_AVOIDANCE 20.0
+# clk_pll's pin on the keep-out's south side, as wide as the clock rule
+set PLL_PIN_LAYER Metal4
+set PLL_PIN_SIZE {0.4 0.72}
+set PLL_PIN_INSET 10.0
 
 # power grid
 set PDN_RAIL_WIDTH 0.44

@@ -105,20 +105,13 @@ def main():
     print(f"make_lef: lvds_rx_7to1 {FRONT_END_WIDTH:.2f} x {half:.3f} um, {len(front)} pins from link A; "
           f"link B's at y = {link_b:.3f}, where {off} of {len(names)} of its pins lie off that pattern")
 
-    # D-PHY: its west edge against the PPI pins, below the clk_pll pin.
+    # D-PHY: its west edge against the PPI pins, below the keep-out.
     ppi = [("data", "ppi_data", 32), ("req", "ppi_req", 4), ("lane_en", "ppi_lane_en", 4)]
     names = [(f"{own}[{bit}]", "INPUT", f"{block}[{bit}]") for own, block, width in ppi for bit in range(width)]
     names += [("clk_req", "INPUT", "ppi_clk_req"), ("ready", "OUTPUT", "ppi_ready")]
     ys = [centre_y(pins[block]) for own, direction, block in names]
     bottom = min(ys) - DPHY_MARGIN
     top = min(max(ys) + DPHY_MARGIN, die[1] - keepout[1])
-    pll = centre_y(pins["clk_pll"])
-    if min(ys) < pll < max(ys):
-        sys.exit("make_lef: clk_pll sits inside the PPI pins, so the D-PHY's edge cannot leave it free")
-    if max(ys) < pll < top:
-        top = (max(ys) + pll) / 2
-    if bottom < pll < min(ys):
-        bottom = (min(ys) + pll) / 2
     height = top - bottom
     dphy = []
     for (own, direction, block), y in zip(names, ys):
@@ -129,21 +122,26 @@ def main():
     strips = [("Metal3", [0.0, 0.0, EDGE_STRIP, height]), ("Metal2", [0.0, height - EDGE_STRIP, DPHY_WIDTH, height])]
     with open(f"{out}/dphy_tx.lef", "w") as lef:
         lef.write(macro("dphy_tx", DPHY_WIDTH, height, (die[0], bottom), dphy, strips,
-                        "D-PHY transmitter's PPI edge, clear of the clk_pll pin and of the keep-out."))
+                        "D-PHY transmitter's PPI edge, clear of the keep-out."))
     print(f"make_lef: dphy_tx {DPHY_WIDTH:.2f} x {height:.3f} um at y = {bottom:.3f}, {len(dphy)} pins")
 
-    # PLL: the keep-out square, its output on the east edge just above clk_pll.
+    # PLL: the keep-out square, its output on its south edge right above the
+    # block's clk_pll pin, which meets the keep-out's south side.
     side = keepout[0]
     if abs(keepout[0] - keepout[1]) > 1e-3:
         sys.exit(f"make_lef: the keep-out is {keepout[0]} x {keepout[1]}, not a square")
-    pll = [("clk_out", "OUTPUT", pins["clk_pll"][0],
-            [side - PIN_DEPTH, PLL_PIN_HEIGHT - PIN_WIDTH / 2, side, PLL_PIN_HEIGHT + PIN_WIDTH / 2])]
-    strips = [("Metal3", [side - EDGE_STRIP, 0.0, side, side])]
+    layer, box = pins["clk_pll"]
+    origin = (die[0] - side, die[1] - side)
+    if abs(box[3] - origin[1]) > 1e-3 or not origin[0] <= box[0] < box[2] <= die[0]:
+        sys.exit(f"make_lef: clk_pll at {box} does not meet the keep-out's south side at y = {origin[1]:.3f}")
+    x0, x1 = box[0] - origin[0], box[2] - origin[0]
+    pll = [("clk_out", "OUTPUT", layer, [x0, 0.0, x1, PIN_DEPTH])]
+    strips = [(layer, [0.0, 0.0, side, EDGE_STRIP])]
     with open(f"{out}/chip_pll.lef", "w") as lef:
-        lef.write(macro("chip_pll", side, side, (die[0] - side, die[1] - side), pll, strips,
+        lef.write(macro("chip_pll", side, side, origin, pll, strips,
                         "Chip PLL, as large as the block's keep-out, in the keep-out corner."))
-    print(f"make_lef: chip_pll {side:.3f} um square at ({die[0] - side:.3f}, {die[1] - side:.3f}), "
-          f"clk_out {PLL_PIN_HEIGHT + die[1] - side - centre_y(pins['clk_pll']):.2f} um above clk_pll")
+    print(f"make_lef: chip_pll {side:.3f} um square at ({origin[0]:.3f}, {origin[1]:.3f}), "
+          f"clk_out on {layer} at x = {x0:.3f} to {x1:.3f}, on clk_pll")
 
 
 if __name__ == "__main__":

@@ -64,13 +64,63 @@ foreach net [$block getNets] {
     }
   }
 }
-set blocked {}
+# Each layer's obstructions must cover the keep-out, but for the notch of one
+# spacing round clk_pll's pin on the pin's layer.
+proc covered_area {boxes region} {
+  lassign $region rx0 ry0 rx1 ry1
+  set xs [list $rx0 $rx1]
+  set ys [list $ry0 $ry1]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    foreach x [list $x0 $x1] { if {$x > $rx0 && $x < $rx1} { lappend xs $x } }
+    foreach y [list $y0 $y1] { if {$y > $ry0 && $y < $ry1} { lappend ys $y } }
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set cx [expr {([lindex $xs $i] + [lindex $xs [expr {$i + 1}]]) / 2.0}]
+      set cy [expr {([lindex $ys $j] + [lindex $ys [expr {$j + 1}]]) / 2.0}]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1} {
+          set area [expr {$area + double([lindex $xs [expr {$i + 1}]] - [lindex $xs $i]) * ([lindex $ys [expr {$j + 1}]] - [lindex $ys $j])}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+set keepout_box [lmap value $keepout { expr {round($value)} }]
+lassign $keepout_box kx0 ky0 kx1 ky1
+set keepout_area [expr {double($kx1 - $kx0) * ($ky1 - $ky0)}]
+set obstruction_boxes {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  lassign $keepout x0 y0 x1 y1
-  if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
-    lappend blocked [[$box getTechLayer] getName]
-  }
+  dict lappend obstruction_boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set pll_pin [$block findBTerm clk_pll]
+set pll_layer ""
+set notch_area 0.0
+if {$pll_pin ne "NULL"} {
+  set pll_box [lindex [[lindex [$pll_pin getBPins] 0] getBoxes] 0]
+  set pll_layer [[$pll_box getTechLayer] getName]
+  set spacing [[$pll_box getTechLayer] getSpacing]
+  set notch_area [expr {double([$pll_box getDX] + 2 * $spacing) * $spacing}]
+}
+# The placed keep-out is the placement blockage, rounded up to the sites.
+set placed_keepout {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set placed_keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set blocked {}
+foreach layer [dict keys $obstruction_boxes] {
+  set open [expr {$keepout_area - [covered_area [dict get $obstruction_boxes $layer] $keepout_box]}]
+  set allowed [expr {$layer eq $pll_layer ? $notch_area : 0.0}]
+  if {$open <= $allowed + 1.0} { lappend blocked $layer }
 }
 set unblocked [lmap layer [concat $signal_layers TopMetal1] { if {$layer in $blocked} continue; set layer }]
 if {$inside || $grid_shapes || [llength $unblocked]} {
@@ -113,13 +163,17 @@ foreach bterm [$block getBTerms] {
     set edge [expr {$y < $height - $side ? "east" : "keepout"}]
   } elseif {[$box yMin] <= [$die yMin]} {
     set edge south
+  } elseif {[llength $placed_keepout] && abs([$box yMax] - [lindex $placed_keepout 1]) <= 1
+      && [$box xMin] >= [lindex $placed_keepout 0] && [$box xMax] <= [lindex $placed_keepout 2]} {
+    set edge keepout_south
   } else {
-    set edge north
+    set edge inside
   }
   switch -glob $name {
     clk_la - la_* { set want west_north }
     clk_lb - lb_* { set want west_south }
-    clk_pll - ppi_* { set want east }
+    clk_pll { set want keepout_south }
+    ppi_* { set want east }
     default { set want south }
   }
   if {$edge ne $want} { lappend wrong "$name ($edge)" }
@@ -132,12 +186,13 @@ set east_pins [lmap bterm [$block getBTerms] {
 if {[llength $wrong]} {
   miss "pins on the wrong edge: [join [lrange $wrong 0 9] {, }]"
 } else {
-  pass "every pin on its edge"
+  pass "every pin on its edge, clk_pll on the keep-out's south side"
 }
 
-# Each clock pin is the end of its run nearest the hub: clk_la the lowest
-# pin of link A, clk_lb the highest of link B, clk_pll the lowest on the east
-# edge, and clk_tst the south pin nearest the hub's centre.
+# Each edge clock pin is the end of its run nearest the hub: clk_la the
+# lowest pin of link A, clk_lb the highest of link B, and clk_tst the south pin
+# nearest the hub's centre. clk_pll's place on the keep-out's south side is
+# held by the pin sides above.
 proc pins_on {edge} {
   set found {}
   foreach bterm [$::block getBTerms] {
@@ -167,12 +222,11 @@ if {$hub eq "NULL"} {
   set clock_wrong {}
   if {[lindex [pins_on west_north] 0 1] ne "clk_la"} { lappend clock_wrong "clk_la is not the lowest link A pin" }
   if {[lindex [pins_on west_south] end 1] ne "clk_lb"} { lappend clock_wrong "clk_lb is not the highest link B pin" }
-  if {[lindex [pins_on east] 0 1] ne "clk_pll"} { lappend clock_wrong "clk_pll is not the lowest east pin" }
   if {$nearest ne "clk_tst"} { lappend clock_wrong "clk_tst is not the south pin under the hub ($nearest is)" }
   if {[llength $clock_wrong]} {
     miss [join $clock_wrong {, }]
   } else {
-    pass "each clock pin at the end of its run nearest the hub"
+    pass "each edge clock pin at the end of its run nearest the hub"
   }
 }
 

@@ -6,14 +6,19 @@ from collections import defaultdict
 
 
 def read_pins(path):
-    """Return the die size in um and, for each pin, its layer, boxes and direction."""
+    """Return the die size and the keep-out in um and, for each pin, its layer, boxes and direction."""
     pins = {}
+    keepout = None
     with open(path) as lines:
         scale = None
         die = None
         current = None
         inside = False
         for line in lines:
+            blockage = re.match(r"\s*- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if blockage and scale:
+                keepout = tuple(int(value) / scale for value in blockage.groups())
+                continue
             if line.startswith("UNITS DISTANCE MICRONS"):
                 scale = float(line.split()[3])
             elif line.startswith("DIEAREA"):
@@ -22,7 +27,7 @@ def read_pins(path):
             elif line.startswith("PINS"):
                 inside = True
             elif line.startswith("END PINS"):
-                break
+                inside = False
             elif inside:
                 start = re.match(r"\s*- (\S+) \+ NET \S+.*DIRECTION (\w+) \+ USE (\w+)", line)
                 if start:
@@ -42,13 +47,15 @@ def read_pins(path):
                         current["boxes"].append((layer, (x + x0) / scale, (y + y0) / scale,
                                                  (x + x1) / scale, (y + y1) / scale))
                     current["shapes"] = []
-    if scale is None or die is None or not pins:
-        sys.exit(f"chip_pin_map: no units, outline or pins in {path}")
-    return die, pins
+    if scale is None or die is None or not pins or keepout is None:
+        sys.exit(f"chip_pin_map: no units, outline, pins or keep-out in {path}")
+    return die, keepout, pins
 
 
-def edge_of(box, die):
+def edge_of(box, die, keepout):
     layer, x0, y0, x1, y1 = box
+    if abs(y1 - keepout[1]) < 1e-3 and keepout[0] <= x0 and x1 <= keepout[2]:
+        return "keep-out south", (x0 + x1) / 2
     if x0 <= 0.0:
         return "west", (y0 + y1) / 2
     if x1 >= die[0]:
@@ -94,7 +101,7 @@ def label(group):
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: chip_pin_map.py DEF")
-    die, pins = read_pins(sys.argv[1])
+    die, keepout, pins = read_pins(sys.argv[1])
     edges = defaultdict(list)
     supplies = []
     for name, pin in pins.items():
@@ -107,9 +114,9 @@ def main():
             continue
         if len(boxes) != 1:
             sys.exit(f"chip_pin_map: signal pin {name} has {len(boxes)} shapes")
-        edge, along = edge_of(boxes[0], die)
+        edge, along = edge_of(boxes[0], die, keepout)
         if edge is None:
-            sys.exit(f"chip_pin_map: pin {name} is not on the outline")
+            sys.exit(f"chip_pin_map: pin {name} is neither on the outline nor on the keep-out's south side")
         edges[edge].append((along, name, boxes[0][0]))
 
     print(".. list-table::")
@@ -120,9 +127,9 @@ def main():
     print("     - pins, in order along the edge")
     print("     - from (um)")
     print("     - to (um)")
-    order = {"west": True, "east": True, "north": False, "south": False}
+    order = {"west": True, "east": True, "north": False, "south": False, "keep-out south": False}
     count = 0
-    for edge in ("west", "east", "south", "north"):
+    for edge in ("west", "east", "south", "north", "keep-out south"):
         placed = sorted(edges.get(edge, []), reverse=order[edge])
         for group in runs(placed):
             print(f"   * - {edge}")
