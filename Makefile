@@ -87,11 +87,11 @@ $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
 	  flow/scan_swap.tcl flow/macros.tcl flow/hub.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_SDC_FILES) $(KIT_FILES))
 
 $(STAMPS)/place.sha: $(FLOORPLAN) FORCE
-	$(call stamp,$(FLOORPLAN) flow/settings.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch.tcl \
+	$(call stamp,$(FLOORPLAN) flow/settings.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
 	  $(PRE_GLOBAL_PLACE_TCL) $(REPORT_FILES) $(LAYOUT_KIT_FILES))
 
 $(STAMPS)/cts.sha: $(PLACED) FORCE
-	$(call stamp,$(PLACED) flow/settings.tcl flow/checks.tcl flow/libraries.tcl flow/cts.tcl \
+	$(call stamp,$(PLACED) flow/settings.tcl flow/checks.tcl flow/libraries.tcl flow/cts.tcl flow/clock_tree.tcl flow/spares.tcl \
 	  flow/repair.tcl $(REPAIR_TCL) $(REPORT_FILES) $(LAYOUT_KIT_FILES))
 
 $(STAMPS)/groute.sha: $(CTS) FORCE

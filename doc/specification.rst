@@ -664,6 +664,88 @@ Clock gates use ``sg13g2_slgcp_1`` with ``scan_en`` on the test enable; the
 only clock gates in the design are the switch's and their matched copies,
 which use ``sg13g2_lgcp_1`` because the hub is not scanned.
 
+Spare cells
+-----------
+
+The block carries spare cells so that a later functional change can be made
+in the metal layers alone. The cells sit in clusters of one fixed mix, each
+cluster belonging to one clock domain (clk_la, clk_lb, clk_pll or clk_core):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion, or a buffer from the pair
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 1 each
+     - any two-input gate with the inverters
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - AND-OR and OR-AND terms, such as an enable on a register's input
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a hold or a select in front of a register
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a parity bit, a compare or a toggle
+   * - ``sg13g2_buf_4``
+     - 1
+     - a repeater for a long patch wire
+   * - ``sg13g2_dfrbp_1``
+     - 1
+     - a register with asynchronous reset, clocked by the cluster's domain
+   * - ``sg13g2_tielo``
+     - 3
+     - ties for the 20 inputs above, at most 8 each (Liberty's fanout limit)
+
+The mix covers the fixes that a register-level change usually needs: a new
+term in front of a register, a register of its own, and a wire that needs a
+repeater. A cluster is 13 cells in two rows, 23.52 x 7.56 um.
+
+A patch wire adds delay and load to the path that it joins, so each register
+of a domain must have a cluster of that domain within 150 um in a straight
+line. The clusters are placed by
+``flow/spares.tcl`` after global placement. It finds each domain's registers
+by tracing their clock pins back to the hub roots, and chooses cluster spots
+greedily from free spots on a 40 um lattice, each time the one that brings the
+most registers within reach. Spots are chosen for 135 um, because registers
+still move by up to 15 um after that (14.4 um from placement to the last ECO
+in route run 4). Clusters stay out of the PLL keep-out, the hub region, the
+SRAMs and the channels between SRAM rows, which are kept for the SRAMs' input
+and read flops and their wires. Registers between two SRAMs, in a channel or
+between the SRAMs' backs, therefore get the nearest cluster at the array's
+edge or in the column gap, within 360 um, the least that the array allows.
+The floorplan check (``scripts/check_floorplan.tcl``) holds every register to
+these reaches after placement and after routing.
+
+The count follows from the reach. In the placement run from route run 4's
+floorplan the domains needed 31 (clk_la), 23 (clk_lb), 2 (clk_pll) and 30
+(clk_core) clusters, 86 in all, or 860 spare cells and 258 tie cells. The 860
+spares are 3.1% of the 27,956 cells that synthesis gives, and the tie cells
+bring the total to 4.0%, above the 1 to 3% that a block of this kind usually
+carries. We kept the full reach rather than the share, because the clock
+domains overlap little, so every domain needs its own cover, and the tie
+cells add no function.
+
+Every input of a spare is tied low through the cluster's tie cells, and every
+output is left open, so a spare flop holds 0 with its reset asserted. The
+cells are not scanned. Their placement is firm, so no placement or repair step
+moves them, and they are marked dont_touch, so no repair uses or removes them.
+
+A spare flop is a leaf of its domain's clock tree from the start. Its clock
+pin joins the domain's hub root before the trees are built, so the tree
+builder gives it a leaf net like any register, and it is counted in the
+domain's skew and insertion. A metal-only change that needs a register in the
+clk_lb area therefore takes the nearest clk_lb cluster's flop, which already
+has clk_lb at a balanced arrival, and only its data, reset and output wires
+are drawn. Such a change must first clear the dont_touch marks of the cells and
+nets that it uses, and its timing is that of the patched layout, checked as
+for any release.
+
 Size
 ----
 

@@ -139,5 +139,10 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 check_placement -verbose
 
+# spare flops
+# They stay open until their clock pins sit on the tree's leaf nets.
+source flow/spares.tcl
+mark_spares_dont_touch
+
 report_clock_latency -digits 3
 write_db $out/3_1_cts.odb

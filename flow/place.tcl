@@ -39,6 +39,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# spare cells
+source flow/spares.tcl
+
 # slew, load and fanout repair
 estimate_parasitics -placement
 set_max_transition $REPAIR_MAX_SLEW [current_design]

@@ -125,3 +125,33 @@ set ECO_SETUP_MARGIN 0.6
 # detailed routing and fill
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set DETAILED_ROUTE_TIME_LIMIT 3600
+
+# spare cells
+# Every register outside the SRAM array has a cluster of its own clock domain
+# within reach, so that a metal-only change finds gates and a flop nearby.
+# Registers between two SRAMs, where no cluster fits, get a wider reach, just
+# over the 356 um from the middle of such a gap to the nearest free spot. Each
+# cluster is one fixed mix, named by kind. The tie cells keep to Liberty's
+# fanout limit of 8, so a cluster of 20 tied inputs takes three of them.
+set SPARE_MIX {
+  inv1 sg13g2_inv_2
+  inv2 sg13g2_inv_2
+  nand sg13g2_nand2_2
+  nor sg13g2_nor2_2
+  aoi sg13g2_a21oi_1
+  oai sg13g2_o21ai_1
+  mux sg13g2_mux2_1
+  xor sg13g2_xor2_1
+  buf sg13g2_buf_4
+  flop sg13g2_dfrbp_1
+}
+set SPARE_TIE_CELL sg13g2_tielo
+set SPARE_TIE_FANOUT 8
+set SPARE_ROWS 2
+set SPARE_LATTICE 40.0
+set SPARE_REACH 150.0
+set SPARE_ARRAY_REACH 360.0
+# Clusters go in after global placement, and registers still move after that,
+# by up to 14.4 um from placement to the last ECO in route_04. The clusters
+# are chosen for a reach that much shorter.
+set SPARE_MARGIN 15.0

@@ -305,9 +305,14 @@ set scan_en [$block findNet scan_en]
 set plain {}
 set scanned 0
 set hub 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^sg13g2_s?dfrbp} $master]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   if {[string match u_clock_hub.* [$inst getName]]} {
     if {[string match sg13g2_sdf* $master]} { lappend plain "[$inst getName] (hub, scanned)" }
     incr hub
@@ -324,7 +329,7 @@ foreach inst [$block getInsts] {
 if {[llength $plain]} {
   miss "[llength $plain] flops off target, such as [lindex $plain 0]"
 } else {
-  pass "$scanned scan flops on scan_en, $hub hub flops unscanned"
+  pass "$scanned scan flops on scan_en, $hub hub flops and $spare_flops spare flops unscanned"
 }
 
 # scan chains
@@ -437,6 +442,212 @@ if {$stage ne "floorplan"} {
     miss "scan chains: [llength $faults] faults, such as [lindex $faults 0]"
   } else {
     pass "$SCAN_CHAINS chains of [tcl::mathfunc::min {*}$chain_sizes] to [tcl::mathfunc::max {*}$chain_sizes] flops, $heads head flops, $latches lockup latches"
+  }
+}
+
+# spare cells
+# Every spare has its signal inputs on tie cells of its own cluster, drives
+# nothing, and is fixed clear of the keep-out, the hub, the SRAMs and their
+# channels. Spare flops take their domain's root clock. Every register but
+# those between two SRAMs has a cluster of its own domain within reach.
+if {$stage eq "floorplan"} {
+  puts "floorplan skip spare cells, which placement adds"
+} else {
+  set target_reach 150.0
+  set domains {la lb pll core}
+  set faults {}
+  set kinds [dict create {*}$SPARE_MIX]
+
+  # clusters by name
+  set clusters [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    if {![regexp {^spare_([a-z]+)_(\d+)_([a-z]+\d*)$} $name -> domain index kind] || $domain ni $domains} {
+      lappend faults "$name has no domain, cluster and kind"
+      continue
+    }
+    dict lappend clusters ${domain}_$index [list $kind $inst]
+  }
+  if {![dict size $clusters]} { lappend faults "no spare cells" }
+
+  # keep-away boxes
+  set keep_away [list [concat keep-out $keepout]]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keep_away [list keep-out [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set hub_region [$block findRegion hub]
+  if {$hub_region eq "NULL"} {
+    lappend faults "no hub region"
+  } else {
+    foreach box [$hub_region getBoundaries] {
+      lappend keep_away [list hub [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set srams [lmap inst [$block getInsts] { if {![$inst isBlock]} continue; set inst }]
+  set halo [expr {round($MACRO_ROW_HALO * $dbu)}]
+  foreach sram $srams {
+    set box [$sram getBBox]
+    lappend keep_away [list [$sram getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  set array_x0 [tcl::mathfunc::min {*}[lmap sram $srams { [$sram getBBox] xMin }]]
+  set array_x1 [tcl::mathfunc::max {*}[lmap sram $srams { [$sram getBBox] xMax }]]
+  set channels {}
+  set row_gaps {}
+  foreach lower $srams {
+    set below [$lower getBBox]
+    set upper ""
+    foreach other $srams {
+      set above [$other getBBox]
+      if {[$above yMin] < [$below yMax] || [$above xMax] <= [$below xMin] || [$above xMin] >= [$below xMax]} continue
+      if {$upper eq "" || [$above yMin] < [[$upper getBBox] yMin]} { set upper $other }
+    }
+    if {$upper eq ""} continue
+    set above [$upper getBBox]
+    lappend row_gaps [list [expr {max([$below xMin], [$above xMin])}] [$below yMax] \
+      [expr {min([$below xMax], [$above xMax])}] [$above yMin]]
+    set channel [list $array_x0 [$below yMax] $array_x1 [$above yMin]]
+    if {[$lower getOrient] eq "MX" && [$upper getOrient] eq "R0" && $channel ni $channels} { lappend channels $channel }
+  }
+  if {[llength $channels] != 2} { lappend faults "[llength $channels] SRAM channels, not 2" }
+  foreach channel $channels { lappend keep_away [concat channel $channel] }
+
+  # each cluster
+  set cells 0
+  set centres [dict create]
+  dict for {cluster members} $clusters {
+    set domain [lindex [split $cluster _] 0]
+    set found [dict create]
+    set ties 0
+    set boxes {}
+    foreach member $members {
+      lassign $member kind inst
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      incr cells
+      if {[regexp {^tie\d+$} $kind]} {
+        incr ties
+        if {$master ne $SPARE_TIE_CELL} { lappend faults "$name is $master" }
+      } elseif {![dict exists $kinds $kind] || [dict get $kinds $kind] ne $master} {
+        lappend faults "$name is $master, outside the mix"
+      } else {
+        dict set found $kind 1
+      }
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend faults "$name is [$inst getPlacementStatus]"
+      }
+      if {$stage eq "route" || $kind ne "flop"} {
+        if {![$inst isDoNotTouch]} { lappend faults "$name is open to repairs" }
+      }
+      set box [$inst getBBox]
+      foreach zone $keep_away {
+        lassign $zone zone_name zx0 zy0 zx1 zy1
+        if {[$box xMin] < $zx1 && [$box xMax] > $zx0 && [$box yMin] < $zy1 && [$box yMax] > $zy0} {
+          lappend faults "$name overlaps $zone_name"
+        }
+      }
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set pin $name/[$mterm getName]
+        set net [$iterm getNet]
+        if {[$mterm getIoType] eq "OUTPUT"} {
+          if {$net eq "NULL"} continue
+          foreach load [$net getITerms] {
+            if {$load eq $iterm} continue
+            set load_name [[$load getInst] getName]
+            if {![regexp {^tie\d+$} $kind] || ![string match spare_${cluster}_* $load_name]} {
+              lappend faults "$pin drives $load_name"
+            }
+          }
+          if {[llength [$net getBTerms]]} { lappend faults "$pin drives a port" }
+          if {[regexp {^tie\d+$} $kind] && [llength [$net getITerms]] - 1 > $SPARE_TIE_FANOUT} {
+            lappend faults "$pin drives more than $SPARE_TIE_FANOUT inputs"
+          }
+        } elseif {[$mterm getSigType] eq "CLOCK"} {
+          lassign [clock_root $iterm] root falling
+          if {$root ne "u_clock_hub.u_tmux_$domain" || $falling} {
+            lappend faults "$pin is clocked from $root[expr {$falling ? " inverted" : ""}]"
+          }
+        } elseif {$net eq "NULL"} {
+          lappend faults "$pin is open"
+        } else {
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $SPARE_TIE_CELL
+              || ![string match spare_${cluster}_tie* [[$driver getInst] getName]]} {
+            lappend faults "$pin is not tied in its cluster"
+          }
+        }
+      }
+    }
+    set missing [lmap kind [dict keys $kinds] { if {[dict exists $found $kind]} continue; set kind }]
+    if {[llength $missing] || !$ties} {
+      lappend faults "spare_$cluster lacks [join [concat $missing [expr {$ties ? {} : {ties}}]] {, }]"
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+    dict lappend centres $domain [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  }
+
+  # reach from every register
+  set registers 0
+  set worst 0.0
+  set enclosed 0
+  set enclosed_worst 0.0
+  set far {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst isBlock] || [string match u_clock_hub.* $name] || [string match spare_* $name]} continue
+    set clock ""
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "CLOCK"} { set clock $iterm }
+    }
+    if {$clock eq ""} continue
+    set root [lindex [clock_root $clock] 0]
+    if {![regexp {^u_clock_hub\.u_tmux_([a-z]+)$} $root -> domain] || $domain ni $domains} {
+      lappend faults "$name is clocked from $root, no hub root"
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest Inf
+    foreach centre [expr {[dict exists $centres $domain] ? [dict get $centres $domain] : {}}] {
+      set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]) / $dbu)}]
+    }
+    set inside 0
+    foreach gap $row_gaps {
+      lassign $gap x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set inside 1 }
+    }
+    if {$inside} {
+      incr enclosed
+      set enclosed_worst [expr {max($enclosed_worst, $nearest)}]
+      continue
+    }
+    incr registers
+    set worst [expr {max($worst, $nearest)}]
+    if {$nearest > $target_reach} { lappend far [format "%s (%.1f um)" $name $nearest] }
+  }
+  if {[llength $far]} {
+    lappend faults "[llength $far] registers have no cluster of their domain within $target_reach um, such as [lindex $far 0]"
+  }
+  if {$SPARE_REACH > $target_reach} { lappend faults "SPARE_REACH is $SPARE_REACH um" }
+
+  if {[llength $faults]} {
+    miss "spare cells: [llength $faults] faults, such as [lindex $faults 0]"
+  } else {
+    set counts [lmap domain $domains {
+      format "%s %d" $domain [expr {[dict exists $centres $domain] ? [llength [dict get $centres $domain]] : 0}]
+    }]
+    pass [format "%d spare cells in %d clusters (%s), tied, open and fixed, with %d registers within %.1f um of a cluster of their domain and %d between SRAMs within %.1f um" \
+      $cells [dict size $clusters] [join $counts {, }] $registers $worst $enclosed $enclosed_worst]
   }
 }
 
