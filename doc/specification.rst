@@ -155,7 +155,10 @@ source's select ANDed with the inverse of the other chain's output, taken
 through a two-stage synchronizer on this chain's clock. The chain output drives
 the enable of an ``sg13g2_lgcp_1`` clock gate (behind ``ldb_clock_gate``) on
 its source. The two gated clocks are joined into clk_core by one AND-OR cell
-(``sg13g2_a21o_2``).
+(``sg13g2_a21o_1``). The smaller cell is used because the larger one's clk_pll
+input falls 0.084 ns later than it rises at the slow corner, against 0.050 ns
+for the smaller one, and that difference comes off clk_core's low phase (see
+Duty cycle).
 
 The clk_la branch enters the AND input of that cell, whose other AND input is
 the clk_la chain's falling-edge flop. The clk_la dead flag
@@ -165,6 +168,36 @@ clk_la starts again, the branch reopens only through its chain, on a falling
 edge of clk_la and only if clk_la is still selected, so no short pulse reaches
 clk_core. The high phase that the dead flag cuts short has already lasted at
 least four clk_pll cycles (33 ns).
+
+Duty cycle
+~~~~~~~~~~
+
+The requirements bound clk_core's high and low phases at 4.0 ns at the mux
+output, which by itself would let a clk_pll of 48% to 52% duty cycle through a
+path without distortion. Every stage between the pin and a register passes
+the rising and the falling edge with slightly different delays, so the phases
+at the registers differ from those at the pin. ``scripts/duty_breakdown.tcl``
+(``make duty-breakdown``) splits that distortion into the pin trunk, the switch
+cells (clock gate and AND-OR cell), the test mux and the tree, from the later
+arrival of each edge without derates, and gives the duty-cycle range of
+clk_pll that keeps every phase at 4.0 ns or more at the mux output and at the
+register clock pins.
+
+On route run 4's layout the AND-OR cell was the largest stage. Its clk_pll
+input fell 0.084 ns later than it rose at the slow corner while clk_la was
+stopped high, which is the state that the timer takes as the worst, and 0.040
+ns later in the ordinary state. The test mux added 0.049 ns, the trunk
+almost nothing, and the tree's buffers took 0.014 to 0.093 ns off again,
+depending on the sink. The spread of that last figure over the sinks fixes
+the width of the range at the register pins at about three points of duty
+cycle, so a change of cells can move the range but hardly widen it. With
+``sg13g2_a21o_1`` in place of ``sg13g2_a21o_2`` (estimated on route run 4's
+database with the cell swapped, at placement parasitics) the AND-OR cell's
+share fell to 0.050 ns, and the range at the register pins moved from 47.8%
+to 50.8% to 48.2% to 51.3%, centred on 50% instead of falling short of it on
+the high side. The matched copies on the clk_la and clk_pll roots use the
+same cell. A two-NAND form of the switch gave a little more (48.4% to 51.5%)
+but moves the constraints' case settings to other pins, so it was not taken.
 
 Clock activity detectors
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -14,7 +14,7 @@ module ldb_clock_match (
   );
 
   (* keep *)
-  sg13g2_a21o_2 u_out (
+  sg13g2_a21o_1 u_out (
     .A1 (gated_clk),
     .A2 (1'b1),
     .B1 (1'b0),

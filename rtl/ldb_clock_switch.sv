@@ -99,7 +99,7 @@ module ldb_clock_switch (
   // One AND-OR cell joins the branches, so the core root passes two cells
   // ahead of its test mux.
   (* keep *)
-  sg13g2_a21o_2 u_out (
+  sg13g2_a21o_1 u_out (
     .A1 (la_gated),
     .A2 (la_enable),
     .B1 (pll_gated),
