@@ -139,9 +139,14 @@ proc build_subtree {name nodes level} {
 # parts of even counts.
 proc build_tree {name root_net} {
   set nodes {}
+  set spares {}
   foreach iterm [loads_of $root_net] {
     lassign [centre $iterm] x y
-    lappend nodes [list $iterm $x $y]
+    if {[string match spare_* [[$iterm getInst] getName]]} {
+      lappend spares [list $iterm $x $y]
+    } else {
+      lappend nodes [list $iterm $x $y]
+    }
     $iterm disconnect
   }
   lassign [centre [driver_of $root_net]] x y
@@ -158,7 +163,27 @@ proc build_tree {name root_net} {
   foreach part $parts {
     [pin_of [build_subtree $name $part $levels] A] connect $net
   }
-  puts [format "clock tree: %s, %d sinks, %d levels, %d under the root" $name [llength $nodes] $levels [llength $parts]]
+
+  # Spare flops lie apart from the registers, so the splits leave them out and
+  # each joins the nearest leaf buffer with room under the fanout limit.
+  set leaves [lmap leaf [$::block getNets] {
+    if {![string match clknet_${name}_1_* [$leaf getName]]} continue
+    set leaf
+  }]
+  foreach spare $spares {
+    lassign $spare iterm x y
+    set best ""
+    foreach leaf $leaves {
+      if {[llength [loads_of $leaf]] >= [lindex $::CLOCK_TREE_MAX_FANOUTS end]} continue
+      lassign [centre [driver_of $leaf]] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+    }
+    if {$best eq ""} { error "clock tree: no leaf of $name has room for [[$iterm getInst] getName]" }
+    $iterm connect [lindex $best 1]
+  }
+  puts [format "clock tree: %s, %d sinks and %d spare flops, %d levels, %d under the root" $name [llength $nodes] \
+    [llength $spares] $levels [llength $parts]]
   return $root
 }
 

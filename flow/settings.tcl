@@ -25,7 +25,10 @@ set PLL_KEEPOUT_SHARE [expr {1.0 / 6}]
 # north-south routes.
 set MACRO_CHANNEL 80.0
 set MACRO_BACK_GAP 10.0
-set MACRO_COLUMN_GAP 40.0
+# The column gap carries the north-south routes across the array. At 40 um
+# its gcell edges took 17 tracks against an adjusted capacity of 9 along its
+# whole length (route_04 and the first placements for route_05).
+set MACRO_COLUMN_GAP 50.0
 set MACRO_ROW_HALO 2.0
 
 # clock hub
@@ -107,7 +110,12 @@ set SETUP_SLACK_MARGIN 0.0
 set HOLD_DONT_USE {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # global routing
-set GRT_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The detailed router takes about half a minute on this block, so the
+# adjustments keep less in hand than the runtime-minded 0.65 and 0.5 of
+# route_04, and the global router's estimate comes closer to what the
+# detailed router can fill (route_05: 1,328 tracks over the adjusted capacity
+# against 3,702).
+set GRT_ADJUSTMENTS {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set ANTENNA_CELL sg13g2_antennanp
 set ANTENNA_MARGIN 10
 
@@ -129,8 +137,9 @@ set DETAILED_ROUTE_TIME_LIMIT 3600
 # spare cells
 # Every register outside the SRAM array has a cluster of its own clock domain
 # within reach, so that a metal-only change finds gates and a flop nearby.
-# Registers between two SRAMs, where no cluster fits, get a wider reach, just
-# over the 356 um from the middle of such a gap to the nearest free spot. Each
+# Registers between two SRAMs, where no cluster fits, get a wider reach. The
+# middle of the longest such gap lies about 370 um from the nearest free spot
+# outside the hub's clearance, and the specification allows 400 um. Each
 # cluster is one fixed mix, named by kind. The tie cells keep to Liberty's
 # fanout limit of 8, so a cluster of 20 tied inputs takes three of them.
 set SPARE_MIX {
@@ -150,8 +159,12 @@ set SPARE_TIE_FANOUT 8
 set SPARE_ROWS 2
 set SPARE_LATTICE 40.0
 set SPARE_REACH 150.0
-set SPARE_ARRAY_REACH 360.0
+set SPARE_ARRAY_REACH 385.0
 # Clusters go in after global placement, and registers still move after that,
 # by up to 14.4 um from placement to the last ECO in route_04. The clusters
 # are chosen for a reach that much shorter.
 set SPARE_MARGIN 15.0
+# The hub's surroundings are the block's most crowded routing. With clusters
+# in the column gap next to the hub, global routing left 63 gcell edges short
+# of tracks there, and 35 with this clearance (trial placements for route_05).
+set SPARE_HUB_CLEARANCE 100.0

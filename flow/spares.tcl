@@ -72,8 +72,12 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend keep_away [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+# The hub's surroundings are the block's most crowded routing, so clusters
+# keep SPARE_HUB_CLEARANCE from the hub region as well.
+set clearance [expr {round($SPARE_HUB_CLEARANCE * $dbu)}]
 foreach box [[$block findRegion hub] getBoundaries] {
-  lappend keep_away [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend keep_away [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+    [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
 }
 set macros [lmap inst [$block getInsts] { if {![$inst isBlock]} continue; set inst }]
 set sram_boxes [lmap macro $macros {
@@ -102,7 +106,6 @@ foreach lower $macros {
   if {[$lower getOrient] eq "MX" && [$upper getOrient] eq "R0" && $channel ni $channels} { lappend channels $channel }
 }
 lappend keep_away {*}$channels
-puts "spares: [llength $channels] SRAM channels kept clear, [llength $row_gaps] gaps between SRAMs"
 
 proc inside {x y boxes} {
   foreach box $boxes {

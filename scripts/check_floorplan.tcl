@@ -35,8 +35,24 @@ if {abs($aspect / $target_aspect - 1) > 0.005} {
 }
 
 # keep-out
+# The placed keep-out is the placement blockage, one sixth of the width
+# rounded up to the sites. It must cover the target square in the north-east
+# corner, and everything below is checked over the placed one.
 set side [expr {[$die dx] * $target_keepout_share}]
-set keepout [list [expr {[$die xMax] - $side}] [expr {[$die yMax] - $side}] [$die xMax] [$die yMax]]
+set blockages [$block getBlockages]
+if {[llength $blockages] != 1} {
+  miss "[llength $blockages] placement blockages, not the keep-out alone"
+  set keepout [list [expr {[$die xMax] - $side}] [expr {[$die yMax] - $side}] [$die xMax] [$die yMax]]
+} else {
+  set box [[lindex $blockages 0] getBBox]
+  set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$box xMax] != [$die xMax] || [$box yMax] != [$die yMax] || [$box dx] < $side || [$box dy] < $side
+      || [$box dx] > $side + [$block getDbUnitsPerMicron]} {
+    miss [format "keep-out %.2f x %.2f um is not the north-east square of one sixth of the width" \
+      [um [$box dx]] [um [$box dy]]]
+  }
+}
+set side [expr {[lindex $keepout 2] - [lindex $keepout 0]}]
 proc in_keepout {box} {
   lassign $::keepout x0 y0 x1 y1
   expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
@@ -110,12 +126,7 @@ if {$pll_pin ne "NULL"} {
   set spacing [[$pll_box getTechLayer] getSpacing]
   set notch_area [expr {double([$pll_box getDX] + 2 * $spacing) * $spacing}]
 }
-# The placed keep-out is the placement blockage, rounded up to the sites.
-set placed_keepout {}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  set placed_keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
+set placed_keepout $keepout
 set blocked {}
 foreach layer [dict keys $obstruction_boxes] {
   set open [expr {$keepout_area - [covered_area [dict get $obstruction_boxes $layer] $keepout_box]}]
@@ -183,10 +194,22 @@ set east_pins [lmap bterm [$block getBTerms] {
   if {[$box xMax] < [$die xMax]} continue
   list [$box yMax] [$bterm getName]
 }]
+# clk_pll's shape is an interface of the PLL, so its layer, size and place
+# along the keep-out's south side are held as well.
+if {$pll_pin ne "NULL"} {
+  set pll_x [expr {round(([um [lindex $keepout 0]] + $PLL_PIN_INSET) / 0.48) * 0.48}]
+  lassign $PLL_PIN_SIZE pll_width pll_depth
+  if {$pll_layer ne $PLL_PIN_LAYER || abs([um [$pll_box getDX]] - $pll_width) > 0.001
+      || abs([um [$pll_box getDY]] - $pll_depth) > 0.001 || abs([um [$pll_box xCenter]] - $pll_x) > 0.001} {
+    lappend wrong [format "clk_pll (%s %.2f x %.2f um at x %.3f, not %s %.2f x %.2f um at x %.3f)" $pll_layer \
+      [um [$pll_box getDX]] [um [$pll_box getDY]] [um [$pll_box xCenter]] $PLL_PIN_LAYER $pll_width $pll_depth $pll_x]
+  }
+}
 if {[llength $wrong]} {
   miss "pins on the wrong edge: [join [lrange $wrong 0 9] {, }]"
 } else {
-  pass "every pin on its edge, clk_pll on the keep-out's south side"
+  pass [format "every pin on its edge, clk_pll on the keep-out's south side at %.2f um from its corner" \
+    [expr {$pll_x - [um [lindex $keepout 0]]}]]
 }
 
 # Each edge clock pin is the end of its run nearest the hub: clk_la the
@@ -454,6 +477,7 @@ if {$stage eq "floorplan"} {
   puts "floorplan skip spare cells, which placement adds"
 } else {
   set target_reach 150.0
+  set target_array_reach 400.0
   set domains {la lb pll core}
   set faults {}
   set kinds [dict create {*}$SPARE_MIX]
@@ -481,8 +505,10 @@ if {$stage eq "floorplan"} {
   if {$hub_region eq "NULL"} {
     lappend faults "no hub region"
   } else {
+    set clearance [expr {round($SPARE_HUB_CLEARANCE * $dbu)}]
     foreach box [$hub_region getBoundaries] {
-      lappend keep_away [list hub [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend keep_away [list hub [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
     }
   }
   set srams [lmap inst [$block getInsts] { if {![$inst isBlock]} continue; set inst }]
@@ -506,8 +532,9 @@ if {$stage eq "floorplan"} {
     }
     if {$upper eq ""} continue
     set above [$upper getBBox]
-    lappend row_gaps [list [expr {max([$below xMin], [$above xMin])}] [$below yMax] \
-      [expr {min([$below xMax], [$above xMax])}] [$above yMin]]
+    set trim [expr {round($SPARE_MARGIN * $dbu)}]
+    lappend row_gaps [list [expr {max([$below xMin], [$above xMin]) + $trim}] [$below yMax] \
+      [expr {min([$below xMax], [$above xMax]) - $trim}] [$above yMin]]
     set channel [list $array_x0 [$below yMax] $array_x1 [$above yMin]]
     if {[$lower getOrient] eq "MX" && [$upper getOrient] eq "R0" && $channel ni $channels} { lappend channels $channel }
   }
@@ -629,6 +656,7 @@ if {$stage eq "floorplan"} {
     if {$inside} {
       incr enclosed
       set enclosed_worst [expr {max($enclosed_worst, $nearest)}]
+      if {$nearest > $target_array_reach} { lappend far [format "%s (%.1f um, between SRAMs)" $name $nearest] }
       continue
     }
     incr registers
@@ -636,9 +664,10 @@ if {$stage eq "floorplan"} {
     if {$nearest > $target_reach} { lappend far [format "%s (%.1f um)" $name $nearest] }
   }
   if {[llength $far]} {
-    lappend faults "[llength $far] registers have no cluster of their domain within $target_reach um, such as [lindex $far 0]"
+    lappend faults "[llength $far] registers have no cluster of their domain within $target_reach um ($target_array_reach um between SRAMs), such as [lindex $far 0]"
   }
   if {$SPARE_REACH > $target_reach} { lappend faults "SPARE_REACH is $SPARE_REACH um" }
+  if {$SPARE_ARRAY_REACH > $target_array_reach} { lappend faults "SPARE_ARRAY_REACH is $SPARE_ARRAY_REACH um" }
 
   if {[llength $faults]} {
     miss "spare cells: [llength $faults] faults, such as [lindex $faults 0]"
