@@ -105,7 +105,8 @@ $(STAMPS)/route.sha: $(GROUTE) FORCE
 $(STAMPS)/eco.sha: $(ROUTED) FORCE
 	@echo "$(ECO_MODES)" > $(STAMPS)/eco_modes.txt
 	$(call stamp,$(ROUTED) $(STAMPS)/eco_modes.txt flow/settings.tcl flow/checks.tcl flow/libraries.tcl \
-	  flow/eco.tcl flow/global_route_settings.tcl $(REPAIR_TCL) $(REPORT_FILES) $(LAYOUT_KIT_FILES) $(RCX_RULES))
+	  flow/eco.tcl flow/eco_clock.tcl flow/clock_tree.tcl flow/global_route_settings.tcl $(REPAIR_TCL) \
+	  $(REPORT_FILES) $(LAYOUT_KIT_FILES) $(RCX_RULES))
 
 # synthesis
 synth: $(NETLIST)
@@ -170,10 +171,14 @@ $(ROUTED): $(STAMPS)/route.sha
 	$(call run_pnr,flow/route.tcl,$(LAYOUT_DIR)/5_route.log) || (tail -20 $(LAYOUT_DIR)/5_route.log; exit 1)
 	$(call report_modes,5_route,extracted,built)
 
-# ECO rounds on the routed database, one for each mode in ECO_MODES
+# ECO rounds on the routed database: the hub's delay chains first, then one
+# repair round for each mode in ECO_MODES
 eco: $(ECO)
 $(ECO): $(STAMPS)/eco.sha
-	@in=5_route; step=1; for mode in $(ECO_MODES); do \
+	MODE=shift STAGE_IN=5_route STAGE_OUT=6_0_clock \
+	  $(call run_pnr,flow/eco_clock.tcl,$(LAYOUT_DIR)/6_0_clock.log) || (tail -20 $(LAYOUT_DIR)/6_0_clock.log; exit 1)
+	@grep -h "^eco_clock:" $(LAYOUT_DIR)/6_0_clock.log
+	@in=6_0_clock; step=1; for mode in $(ECO_MODES); do \
 	  out=6_$${step}_eco_$$mode; \
 	  MODE=$$mode STAGE_IN=$$in STAGE_OUT=$$out \
 	    $(call run_pnr,flow/eco.tcl,$(LAYOUT_DIR)/$$out.log) || { tail -20 $(LAYOUT_DIR)/$$out.log; exit 1; }; \

@@ -164,23 +164,34 @@ proc build_tree {name root_net} {
     [pin_of [build_subtree $name $part $levels] A] connect $net
   }
 
-  # Spare flops lie apart from the registers, so the splits leave them out and
-  # each joins the nearest leaf buffer with room under the fanout limit.
-  set leaves [lmap leaf [$::block getNets] {
-    if {![string match clknet_${name}_1_* [$leaf getName]]} continue
-    set leaf
+  # Spare flops lie apart from the registers, so the splits leave them out.
+  # Each gets a leaf buffer of its own beside it, on the nearest buffer of the
+  # level above with room under the fanout limit, so it sees the same number
+  # of stages as every register and a short leaf wire. Joining an existing
+  # leaf net instead stretched some by 400 to 500 um, and their clock slew
+  # broke sign-off's limit (route_05).
+  set parents [lmap parent [$::block getNets] {
+    if {![string match clknet_${name}_2_* [$parent getName]]} continue
+    set parent
   }]
+  set room [lindex $::CLOCK_TREE_MAX_FANOUTS [expr {$levels - 1}]]
+  set index 0
   foreach spare $spares {
     lassign $spare iterm x y
     set best ""
-    foreach leaf $leaves {
-      if {[llength [loads_of $leaf]] >= [lindex $::CLOCK_TREE_MAX_FANOUTS end]} continue
-      lassign [centre [driver_of $leaf]] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+    foreach parent $parents {
+      if {[llength [loads_of $parent]] >= $room} continue
+      lassign [centre [driver_of $parent]] parent_x parent_y
+      set distance [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $parent] }
     }
-    if {$best eq ""} { error "clock tree: no leaf of $name has room for [[$iterm getInst] getName]" }
-    $iterm connect [lindex $best 1]
+    if {$best eq ""} { error "clock tree: no buffer of $name has room for [[$iterm getInst] getName]" }
+    set leaf [new_buffer clkbuf_${name}_1_spare_$index [lindex $::CLOCK_TREE_CELLS 0] $x $y]
+    set leaf_net [new_net clknet_${name}_1_spare_$index]
+    [pin_of $leaf X] connect $leaf_net
+    [pin_of $leaf A] connect [lindex $best 1]
+    $iterm connect $leaf_net
+    incr index
   }
   puts [format "clock tree: %s, %d sinks and %d spare flops, %d levels, %d under the root" $name [llength $nodes] \
     [llength $spares] $levels [llength $parts]]

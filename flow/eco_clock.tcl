@@ -1,0 +1,96 @@
+# Hub register delay chains trimmed on the routed database
+
+source flow/settings.tcl
+source flow/checks.tcl
+set out $::env(LAYOUT_DIR)
+set reports $::env(REPORT_DIR)
+set name $::env(STAGE_OUT)
+
+source flow/libraries.tcl
+read_db $out/$::env(STAGE_IN).odb
+set ::clock_tree_built 1
+read_constraints constraints/$::env(TOP)_shift.sdc $reports/${name}_sdc.log
+set_propagated_clock [all_clocks]
+source $::env(RC_FILE)
+set_dont_use $DONT_USE_CELLS
+source flow/global_route_settings.tcl
+source flow/clock_tree.tcl
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+
+# The tree stage sets each chain by placement estimates so that the hub's
+# registers sit at the middle of their domain's latencies. Routed, the chains
+# came out later than the trees (route_05: clk_pll's hub registers at up to
+# 2.591 ns against a tree ending at 2.473 ns). Whole inverter pairs are taken
+# off the head of a chain while the registers' mean lies more than half a
+# pair past that middle.
+proc root_sinks {root} {
+  get_pins -of_objects [get_nets clknet_${root}_1_*] -filter "direction==input"
+}
+proc chain_cells {port} {
+  set cells {}
+  set net [$::block findNet clknet_hub_${port}_head]
+  while {1} {
+    set next ""
+    foreach iterm [loads_of $net] {
+      if {[string match clkbuf_hub_${port}_delay_* [[$iterm getInst] getName]]} { set next [$iterm getInst] }
+    }
+    if {$next eq ""} break
+    lappend cells $next
+    set net [[$next findITerm Y] getNet]
+  }
+  return $cells
+}
+
+set port_root {clk_la la clk_lb lb clk_pll pll}
+set touched {}
+remove_fillers
+global_route -start_incremental
+foreach port {clk_la clk_lb clk_pll} {
+  set cells [chain_cells $port]
+  if {[llength $cells] < 2} continue
+  set root [dict get $port_root $port]
+  set tmux u_clock_hub.u_tmux_$root
+  lassign [arrival_spread [root_sinks $root]] earliest - latest
+  set target [expr {[mean_arrival [get_pins $tmux/A0]] + ($earliest + $latest) / 2 - [mean_arrival [get_pins $tmux/A1]]}]
+  set registers [get_pins -of_objects [get_nets clknet_hub_${port}_leaf_*] -filter "direction==input"]
+  set mean [mean_arrival $registers]
+  set pair [expr {([mean_arrival [get_pins [[lindex $cells 2] getName]/A]] \
+    - [mean_arrival [get_pins [[lindex $cells 0] getName]/A]])}]
+  set pairs [expr {min([llength $cells] / 2 - 1, int(floor(($mean - $target) / $pair + 0.5)))}]
+  puts [format "eco_clock: hub registers on %s at %.3f ns against %.3f, pair %.3f ns, %d pairs off" \
+    $port $mean $target $pair [expr {max(0, $pairs)}]]
+  if {$pairs <= 0} continue
+
+  # The head drives the first cell that stays, and the cells ahead of it go.
+  set head_net [$block findNet clknet_hub_${port}_head]
+  set keep [lindex $cells [expr {2 * $pairs}]]
+  set old_net [[$keep findITerm A] getNet]
+  [$keep findITerm A] disconnect
+  [$keep findITerm A] connect $head_net
+  foreach inst [lrange $cells 0 [expr {2 * $pairs - 1}]] {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL" && $output ne $old_net} { odb::dbNet_destroy $output }
+  }
+  if {[$old_net getWire] ne "NULL"} { odb::dbWire_destroy [$old_net getWire] }
+  odb::dbNet_destroy $old_net
+  if {[$head_net getWire] ne "NULL"} { odb::dbWire_destroy [$head_net getWire] }
+}
+global_route -end_incremental
+
+filler_placement $FILL_CELLS
+global_connect
+detailed_route -output_drc $reports/${name}_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+  -top_routing_layer $MAX_ROUTING_LAYER -droute_time_limit $DETAILED_ROUTE_TIME_LIMIT
+check_antennas -report_file $reports/${name}_antenna.rpt
+
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+foreach port {clk_la clk_lb clk_pll} {
+  set registers [get_pins -of_objects [get_nets clknet_hub_${port}_leaf_*] -filter "direction==input"]
+  puts [format "eco_clock: hub registers on %s now at %.3f ns" $port [mean_arrival $registers]]
+}
+
+check_supplies
+write_db $out/$name.odb
+write_def $out/$name.def
+write_verilog $out/$name.v
