@@ -16,8 +16,8 @@ source flow/global_route_settings.tcl
 
 # The router's estimate leaves a few gcell edges short of tracks in the gap
 # between the SRAM columns next to the hub, where the detailed router still
-# finds room (route_05). It goes on past them, and the detailed router's own
-# check and sign-off's routing check then judge the wires.
+# finds room (route_05 and route_06). It goes on past them, and the detailed
+# router's own check and sign-off's routing check then judge the wires.
 global_route -congestion_report_file $reports/4_congestion.rpt -verbose -allow_congestion
 repair_antennas $ANTENNA_CELL -ratio_margin $ANTENNA_MARGIN
 detailed_placement

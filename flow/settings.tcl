@@ -110,12 +110,11 @@ set SETUP_SLACK_MARGIN 0.0
 set HOLD_DONT_USE {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # global routing
-# The detailed router takes about half a minute on this block, so the
-# adjustments keep less in hand than the runtime-minded 0.65 and 0.5 of
-# route_04, and the global router's estimate comes closer to what the
-# detailed router can fill (route_05: 1,328 tracks over the adjusted capacity
-# against 3,702).
-set GRT_ADJUSTMENTS {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+# Lower adjustments on Metal2 and Metal3 (0.5 and 0.4) cut the global
+# router's overflow from 3,702 to 1,328 tracks, but the denser routes that
+# followed made the clock leaves slower: clk_core's insertion at slow rose
+# from 2.431 to 2.601 ns on the same placement (route_06 trials).
+set GRT_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set ANTENNA_CELL sg13g2_antennanp
 set ANTENNA_MARGIN 10
 
