@@ -40,6 +40,8 @@ COLOURS = {
     "clk_core": (0x9edac4, 0x129e74, 0x005a36),
     HUB: (0xe3242b, 0xe3242b, 0xa50f15),
 }
+SPARE_PREFIX = "spare_"
+SPARE_COLOUR = 0x222222
 GREY = 0xcfcfcf
 
 
@@ -319,6 +321,7 @@ hub_layer = layer(COLOURS[HUB][1])
 wire_layers = {domain: layer(COLOURS[domain][2], inset=False) for domain in DOMAINS}
 leaf_layers = {domain: layer(COLOURS[domain][2], inset=False) for domain in DOMAINS}
 buffer_layers = {domain: layer(COLOURS[domain][2], 0xffffff, 0, 1, inset=False) for domain in DOMAINS}
+spare_layer = layer(SPARE_COLOUR, 0xffffff, 0, 1)
 halo_layer = layer(0xffffff, inset=False)
 text_layer = layer(0x111111, inset=False)
 
@@ -328,7 +331,16 @@ for box in keepouts:
     keepout_layer.insert(box)
 for box in regions.values():
     hub_region_layer.insert(box)
+# Spare clusters are drawn as one dark box each, a little enlarged, so that
+# they show at the README's size.
+spare_clusters = {}
 for name, (macro, box) in cells.items():
+    if name.startswith(SPARE_PREFIX):
+        cluster = name.rsplit("_", 1)[0]
+        spare_clusters[cluster] = spare_clusters.get(cluster, db.DBox()) + box
+for name, (macro, box) in cells.items():
+    if name.startswith(SPARE_PREFIX):
+        continue
     if macro.block:
         macro_layer.insert(box)
     elif name.startswith(HUB_PREFIX):
@@ -339,6 +351,9 @@ for name, (macro, box) in cells.items():
         logic_layers[logic[name]].insert(box)
     elif name not in tree:
         grey_layer.insert(box)
+
+for box in spare_clusters.values():
+    spare_layer.insert(box.enlarged(unit * 0.3, unit * 0.3))
 
 # Every tree cell is marked, and wires are drawn from the roots down to the
 # given level. The hub's own trees are drawn whole, from the clock pins.
@@ -405,6 +420,10 @@ for domain in DOMAINS:
     else:
         entry = f"{domain}, {counts[domain]} registers"
     right = max(right, label(entry, left + size * 4.7, y, unit, "left", False))
+    y -= row
+if spare_clusters:
+    spare_layer.insert(db.DBox(left, y - size / 2, left + size * 2.2, y + size / 2))
+    right = max(right, label(f"spare cells, {len(spare_clusters)} clusters", left + size * 4.7, y, unit, "left", False))
     y -= row
 y -= row * 0.2
 notes = [
