@@ -215,3 +215,147 @@ Second review
        sets, so it was built from a mix``), after it passes. Bench run
        ``resets`` clears a pending commit with rst_core_n.
      - fail on the frozen RTL, pass after the fix (route_04)
+
+Review of the release 1.1 floorplan
+-----------------------------------
+
+Release 1.1 moves clk_pll's pin onto the keep-out's south side, adds spare
+cells and changes the switch's AND-OR cell. Before its layout, the
+requirements and the changed sections of the specification were read by a
+reviewer who had no part in the change, and three cases were worked through
+them: the trunk delay from the new pin against the latency budget, a
+metal-only change that needs a flop in the clk_lb area, and the chip's PLL in
+the keep-out. The findings were made on the placement trial of the new flow
+and on route run 4's databases. The result column gives the outcome on route
+run 6, the layout of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 31 28 17 11
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - V1
+     - serious
+     - The D-PHY's byte clock must be a copy of clk_pll in mode_a. With the
+       PLL's output now on the keep-out's south-west side, about 380 um from
+       the D-PHY, the byte clock still needs a chip wire, which no document
+       placed.
+     - The integration notes say that the byte clock branches at the PLL's
+       output, runs over the keep-out on TopMetal1 (the PLL outline leaves it
+       free) and counts inside the byte clock's required arrival.
+     - integration notes, PLL keep-out; chip-level timing
+     - stated; chip-level timing passes in all six runs on route_06's views
+   * - V2
+     - serious
+     - Insertion rose in every domain in the trial (clk_pll 2.292 to 2.519 ns
+       at the tree stage). Spare flops hung on leaf nets 250 to 370 um from
+       every other sink, and the padding grew from 82 to 143 stages.
+     - The tree builder leaves spare flops out of its splits and hangs each on
+       the nearest leaf buffer with room. The budget is restated from the
+       routed run.
+     - own clock check and clock breakdown, tree stage and routed
+     - route_06: clk_pll 2.460 ns, clk_core 2.431 ns (mode_a), inside the
+       budget; clk_la 2.617 ns, 0.067 ns over it and under the target; the
+       spares' leaf buffers stretch some nets of the level above (Spare cells)
+   * - V3
+     - note
+     - The trunk from the new pin is 1,147 um between its two buffers, one
+       segment as before, and the trunk row of the budget still holds, but
+       the figures for it were estimates.
+     - The budget is restated from route_06's breakdown, with the trunk row at
+       0.35 ns.
+     - clock breakdown, routed
+     - trunks 0.326 to 0.348 ns (route_06)
+   * - V4
+     - serious
+     - The keep-out test used the unrounded square (390.40 um) while the
+       placed keep-out is 390.72 um, so metal in the notch above clk_pll or
+       in a 0.32 um band would pass. The pin test did not hold the pin's
+       layer, size or inset.
+     - The floorplan check takes the placed keep-out from the placement
+       blockage and holds clk_pll's layer, size and inset. A 0.2 um Metal4
+       stub in the notch now fails it.
+     - floorplan check at floorplan, placement and route
+     - pass on route_06; the stub case failed as it should
+   * - V5
+     - serious
+     - The reach for registers between SRAMs was printed but never compared,
+       and was chosen with no margin (360.0 um measured against 360 um).
+     - The check compares it with 400 um, clusters are chosen for 385 um, and
+       the check's gap ends are trimmed like the placement script's.
+     - floorplan check
+     - pass on route_06 (384.1 um after routing)
+   * - V6
+     - serious
+     - A metal-only change that uses a spare would fail the floorplan check,
+       which holds every spare to its ties, and the specification did not tie
+       spare use to the ECO rule.
+     - Spare cells states the ECO rule for a change, and a used spare is
+       renamed, so the check goes on holding the unused ones.
+     - specification, Spare cells
+     - stated; no ECO rehearsal was run
+   * - V7, V8
+     - minor
+     - The clk_lb case worked through: the flop, its clock, reset and tie
+       cuts, a read-out in another domain, falling-edge registers and
+       registers between SRAMs each need more than the section said.
+     - Spare cells lists what a spare flop serves, the extra flops for a
+       crossing, the clock-pin inverter for a falling-edge register and the
+       re-checks of a change.
+     - specification, Spare cells
+     - stated
+   * - V9, V10
+     - minor
+     - Three duty ranges reached the chip with no word on which binds, the
+       breakdown left out the clock gate, and one comparison set extracted
+       figures against placement estimates.
+     - The integration notes give one binding range from the block's own
+       pulse-width check, and the breakdown's ranges at the mux output and at
+       register pins as explanation, all from the routed run.
+     - duty breakdown, views, timed mode-switch test
+     - one range from the views' check, 48.7% to 51.7%; breakdown 47.9% to
+       51.7% at the switch cell's output, 48.3% to 51.8% at register pins
+       (route_06)
+   * - V11
+     - minor
+     - The spare counts in the specification came from a placement on route
+       run 4's floorplan, not from the flow, and the added area was not given.
+     - Counts, share and area are taken from route run 6's placement.
+     - floorplan check
+     - 83 clusters, 1,079 cells, 14,608 um2 (route_06)
+   * - V12
+     - minor
+     - The requirements ask that every cell serve the function.
+     - Spare cells states that the spares are added by the layout flow, not
+       the RTL, so that the function can be corrected in metal.
+     - specification, Spare cells
+     - stated
+   * - V13
+     - minor
+     - The pin trial ran only sign-off's routing and LVS checks, on route run
+       4's layout.
+     - The full sign-off, the views and the neighbours' outlines run on route
+       run 6.
+     - sign-off, make views, make chip-outlines
+     - route_06: SIGNOFF PASS, views and outlines written
+   * - V14, V15
+     - note
+     - The pin's place is an interface of the PLL, and the die width moved by
+       0.48 um, so coordinates from route run 4 are stale.
+     - The integration notes give the PLL's output layer and place relative to
+       the keep-out corner, and every coordinate comes from route run 6's DEF.
+     - pin table, make chip-outlines
+     - pin table and outlines from route_06
+   * - V16
+     - note
+     - The cell change in the switch and its copies needs the timed
+       mode-switch test and equivalence again.
+     - Both run on route run 6.
+     - timed mode-switch test, equivalence
+     - pass on route_06: timed test at slow and fast (shortest phase 4.095
+       ns), sign-off's equivalence and netlist simulations

@@ -5,14 +5,14 @@ Hazelnut-LDB is delivered as a hard block for the bridge chip's top level. It
 sits between the two LVDS receive front ends on its west edge, the D-PHY
 transmitter on its east edge and the chip's control and test logic on its south
 edge. The chip PLL sits in the north-east corner, inside the block's keep-out.
-The block is a 4:3 rectangle of 2341.92 x 1757.70 um, with its origin at the
+The block is a 4:3 rectangle of 2342.40 x 1757.70 um, with its origin at the
 south-west corner.
 
-Every figure below comes from route run 4 (route_04, commit 564ad8c), the
-signed-off layout, whose routed database is the one that the flow of commit
-04b47f4 built. The views and the chip-level timing were written from that
-layout by its ``make signoff``, and the pin table and the neighbours' outlines
-were generated from it again.
+Every figure below comes from route run 6 (route_06), the signed-off layout
+of release 1.1, which ``make signoff`` built with the flow of commit
+ba1d603. The views and the chip-level timing were written from that layout by
+the same run, and the pin table and the neighbours' outlines were generated
+from it again.
 
 Pins
 ----
@@ -22,18 +22,22 @@ half and link B in the south half, lane by lane (28 samples, then 5 codes).
 Each link clock is the pin of its link nearest the middle of the edge, which
 is the end of its run nearest the clock hub, so clk_la is the lowest pin of
 link A and clk_lb the highest of link B, 39.90 um apart. The PPI pins run down
-the east edge from 20 um below the keep-out, and clk_pll is the lowest pin of
-that run, 230.04 um below the keep-out. Resets, the mode strap, status and the
-test ports are on the south edge, with clk_tst under the hub. The north edge
-has no pins. Pins on the west and east edges are Metal3 rectangles of 0.72 x
-0.20 um at the outline, and pins on the south edge are Metal2 rectangles of
-0.20 x 0.72 um.
+the east edge from 20 um below the keep-out. Resets, the mode strap, status and
+the test ports are on the south edge, with clk_tst under the hub. The north
+edge has no pins. Pins on the west and east edges are Metal3 rectangles of
+0.72 x 0.20 um at the outline, and pins on the south edge are Metal2
+rectangles of 0.20 x 0.72 um.
 
-The table is generated from route_04's DEF by ``scripts/chip_pin_map.py``
+clk_pll is the one pin inside the outline. It is a Metal4 rectangle of 0.40 x
+0.72 um whose top edge lies on the keep-out's south side, 10.08 um east of
+the keep-out's south-west corner, so the PLL in the keep-out reaches it
+straight down on Metal4 (see PLL keep-out).
+
+The table is generated from route_06's DEF by ``scripts/chip_pin_map.py``
 (``make views`` writes the same table beside the views). Positions are the
 pin centres along the edge, north to south on the west and east edges and
-west to east on the south edge, and a range such as ``la_smp[0:27]`` lists
-the bits in that order.
+west to east on the south edge and the keep-out's south side, and a range
+such as ``la_smp[0:27]`` lists the bits in that order.
 
 .. list-table::
    :header-rows: 1
@@ -223,11 +227,6 @@ the bits in that order.
      - ppi_ready
      - 1141.98
      - 1141.98
-   * - east
-     - Metal3
-     - clk_pll
-     - 1136.94
-     - 1136.94
    * - south
      - Metal2
      - rst_la_n
@@ -271,18 +270,23 @@ the bits in that order.
    * - south
      - Metal2
      - scan_out[0:15]
-     - 1223.04
-     - 2007.84
+     - 1223.52
+     - 2008.32
    * - south
      - Metal2
      - sts_lock[0:1]
-     - 2060.16
-     - 2112.48
+     - 2060.64
+     - 2112.96
    * - south
      - Metal2
      - sts_err[0:3]
-     - 2164.80
-     - 2321.76
+     - 2165.28
+     - 2322.24
+   * - keep-out south
+     - Metal4
+     - clk_pll
+     - 1961.76
+     - 1961.76
    * - top
      - TopMetal1
      - VDD, 46 straps at 50.0 um
@@ -328,8 +332,8 @@ ports). The mean arrivals are given with the timing views.
    * - clk_pll
      - chip PLL
      - 8.333
-     - from the PLL in the keep-out down the east edge to the lowest east pin
-       (see PLL keep-out)
+     - from the PLL in the keep-out straight down to the pin on the keep-out's
+       south side (see PLL keep-out)
    * - clk_tst
      - test pad
      - 40.0
@@ -344,22 +348,28 @@ wires, because only a difference between the two wires eats into these
 budgets.
 
 clk_pll must arrive with a duty cycle close to 50%, because clk_core, which is
-clk_pll in mode_a, may have no phase under 4.0 ns. Measured with the block's
-own pulse-width check, the pin needs a high phase of at least 4.030 ns and a
-low phase of at least 4.106 ns at the slow corner (4.003 ns and 4.049 ns at
-the fast corner). The duty cycle at the pin, with the PLL's own error and the
-chip's wire to the pin together, must therefore lie between 48.4% and 50.7%.
-At exactly 50% the low phase has 0.060 ns in hand at the slow corner. The
-timed mode-switch test, run with an exact 50%, saw no clk_core phase under
-4.077 ns at a register clock pin at the slow corner (4.124 ns at the fast
-corner).
+clk_pll in mode_a, may have no phase under 4.0 ns. The range that binds the
+chip is the one of the block's own pulse-width check, which the timing views
+carry as the clk_pll pin's ``min_pulse_width``: the pin needs a high phase of
+at least 4.060 ns and a low phase of at least 4.019 ns at the slow corner
+(4.012 ns and 4.022 ns at the fast corner), so the duty cycle at the pin, with
+the PLL's own error, must lie between 48.7% and 51.7%. Release 1.0 needed
+48.4% to 50.7%.
+
+The breakdown by stage (``make duty-breakdown``, later edge arrivals without
+derates) explains the range. At the switch cell's output, the point where the
+requirements set the 4.0 ns bound, clk_pll could lie between 47.9% and 51.7%.
+The test mux, the tree and the leaf's own edges shift that to 48.3% to 51.8%
+at the register clock pins. The timed mode-switch test, run with an exact 50%,
+saw no clk_core phase under 4.095 ns at a register clock pin at the slow
+corner (4.146 ns at the fast corner).
 
 The D-PHY's byte clock is not an output of the block. In mode_a it must be a
 copy of clk_pll, and in mode_b a copy of link A's clock, so that it has the
 same source as clk_core. The PPI budgets count from the block's mean clk_core
-arrival, so the chip's tree must deliver the byte clock at that arrival: 2.16
-ns at the slow corner and 0.91 ns at the fast corner in mode_a, and 2.21 ns
-and 0.94 ns in mode_b, measured from clk_pll or clk_la at the block's pin.
+arrival, so the chip's tree must deliver the byte clock at that arrival: 2.23
+ns at the slow corner and 0.92 ns at the fast corner in mode_a, and 2.29 ns
+and 0.95 ns in mode_b, measured from clk_pll or clk_la at the block's pin.
 Like clk_core, the byte clock must switch without a short pulse. The block
 holds its core in reset and keeps ``ppi_req`` low during a switch.
 
@@ -425,8 +435,9 @@ restarts at the next frame start in the new mode, from the register defaults
 until the host commits its set again. A switch to mode_b while clk_la is dead
 waits, with the core held, until clk_la runs.
 
-The timed mode-switch test on route_04's routed netlist (with the testbench of
-commit 69cb999, on the same layout) passed at both corners with these figures:
+The timed mode-switch test on route_06's routed netlist (with the testbench of
+commit 69cb999, run by the same ``make signoff``) passed at both corners with
+these figures:
 
 .. list-table::
    :header-rows: 1
@@ -441,7 +452,7 @@ commit 69cb999, on the same layout) passed at both corners with these figures:
      - 215.5
    * - to mode_b, both clocks running
      - 105.9
-     - not recorded
+     - 100.8
      - 215.5
    * - to mode_a with clk_la stopped
      - 49.4
@@ -454,8 +465,9 @@ Test and scan
 In shift mode (test_mode and scan_en high) every register except those of the
 clock hub shifts on clk_tst through 16 chains, the synchronized resets are
 held inactive and the SRAMs are disabled. test_mode and scan_en must be static
-in the functional modes. In route_04, 7,508 flops sit on scan_en (7,504 scan
-flops and four head flops), and the 39 flops of the hub are not scanned.
+in the functional modes. In route_06, 7,508 flops sit on scan_en (7,504 scan
+flops and four head flops), and the 39 flops of the hub and the 83 spare flops
+are not scanned.
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. A rising-edge flop
 ahead of a falling-edge flop would pass its bit on before it is shifted out,
@@ -465,7 +477,7 @@ scan_in. The head flop holds its own value outside shift and adds no shift
 cycle, because the falling-edge flop behind it takes the same bit half a cycle
 later. The chains then fill tree by tree (clk_la, clk_lb, clk_core, clk_pll),
 with a lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_*``) wherever a
-chain passes from one tree to the next. The chain report of route_04's netlist
+chain passes from one tree to the next. The chain report of route_06's netlist
 reads:
 
 .. list-table::
@@ -498,7 +510,7 @@ reads:
      - one each in chains 7, 11 and 15
 
 Every chain shifts in 469 clk_tst cycles (the head flop adds none), and the 16
-chains hold the 7,504 scan flops. route_04's scan shift test passed on every
+chains hold the 7,504 scan flops. route_06's scan shift test passed on every
 chain, without delays and with the routed delays at the slow and fast
 corners. In a capture cycle the SRAMs are disabled, so the 288 read data flops
 capture an unknown value and must be masked by pattern generation.
@@ -521,8 +533,8 @@ They are the supply pins of the LEF abstract. The chip connects to them from a
 TopMetal2 grid by TopVia2 on every strap.
 
 The block's share of the drop budget is 3% on each rail, counted from its
-TopMetal1 straps. route_04's sign-off found a static drop of 0.118% (1.41 mV)
-on VDD and 0.104% (1.25 mV) on VSS, fed at every one of the 46 pin shapes of
+TopMetal1 straps. route_06's sign-off found a static drop of 0.171% (2.05 mV)
+on VDD and 0.155% (1.86 mV) on VSS, fed at every one of the 46 pin shapes of
 each rail, so the chip must feed every strap to keep that figure. The rest of
 the chip's budget is left to the chip's grid above the straps.
 
@@ -530,37 +542,41 @@ PLL keep-out
 ------------
 
 The keep-out is a square of one sixth of the block width, rounded up to the
-placement site, 390.72 um, in the north-east corner (x from 1951.20 to
-2341.92 um, y from 1366.98 to 1757.70 um). It holds no cells, no signal
+placement site, 390.72 um, in the north-east corner (x from 1951.68 to
+2342.40 um, y from 1366.98 to 1757.70 um). It holds no cells, no signal
 routes and no block grid, on any layer up to TopMetal1. The LEF abstract
 leaves it free of obstructions and gives the block's L-shaped outline on the
 OVERLAP layer, so the chip's placer can put the PLL inside the block's
 rectangle.
 
-clk_pll enters at the lower end of the PPI run, 230.04 um below the keep-out,
-so the chip carries the PLL's clock down the east edge to it (235 um from the
-output of the PLL's outline in ``neighbours/``). The block obstructs Metal1 to
-TopMetal1 everywhere outside the keep-out, so the wire must leave the keep-out
-eastwards and run outside the block's edge. Over that stretch the D-PHY's
-outline covers the edge from 1139.46 to 1366.94 um, so the chip must either
-leave a channel for the wire between the block and the D-PHY or take it over
-the D-PHY on a layer that the D-PHY leaves free. The wire must be routed as a
-clock, shielded from the PPI wires beside it and with matched rise and fall
-delays, because its duty-cycle error counts against the range given under
-Clocks. In mode_a the D-PHY's byte clock must branch from this wire at the
-clk_pll pin, so that the wire's delay is common to both.
+The PLL's output meets the block at the clk_pll pin, whose top edge lies on
+the keep-out's south side. The outline of the PLL in ``neighbours/`` fills the
+keep-out and has its output pin on its own south edge, right above the block's
+pin, so the two pins abut and the chip draws no wire between them. The
+block's own Metal4 obstruction over the keep-out leaves a notch of one spacing
+(0.21 um) round the pin's top edge, because the router reads a pin that
+touches an obstruction as a short. The notch holds no wire. The LEF abstract
+leaves the whole keep-out open, so the chip's router reaches the pin from
+inside it on Metal4, or from Metal5 by a via inside the keep-out.
 
-The chip-level timing takes the wire as zero. A real one adds its delay to
-every clk_pll path of the block, the status outputs included, so the chip's
-own clk_pll logic on the south edge must count its clock latency from the
-block's pin as well.
+In mode_a the D-PHY's byte clock must branch from the PLL's output at that
+pin, so that the PLL's own delay is common to both. The branch still needs a
+wire of the chip's from there to the D-PHY, about 380 um east along the
+keep-out's south side, and it cannot run in the block's layers outside the
+keep-out. The PLL outline in ``neighbours/`` leaves TopMetal1 free over the
+keep-out for it (or TopMetal2 between the chip's straps). That wire is part of
+the byte clock's tree, whose delay must bring the byte clock to the block's
+mean clk_core arrival given under Clocks, so it needs no budget of its own,
+but it must be built and balanced as a clock. The chip-level timing joins the
+PLL's output to the block's pin with no wire, which is what the chip builds
+for clk_pll itself.
 
 Fill, DRC and antenna
 ---------------------
 
 The block is delivered without metal fill, and the chip's fill step covers
 it. Standard-cell fill is in place, and decap cells are not used. The block's
-own density was not checked. route_04 passed sign-off's DRC (590 rules of the
+own density was not checked. route_06 passed sign-off's DRC (590 rules of the
 kit's KLayout deck, 0 markers) and LVS. The sign-off configuration leaves
 out the kit's extra rules, which take over two hours on one core on this die,
 so they run on their own with ``make drc-extra``.
@@ -572,19 +588,18 @@ so they run on their own with ``make drc-extra``.
      - result
    * - the kit's extra DRC rules on route_01's layout
      - passed: 862 rules, 0 markers, 8,060 s
-   * - the kit's extra DRC rules on route_04's layout
-     - passed: 862 rules, 0 markers, 8,329 s (``make drc-extra`` on the
-       final GDS of route_04)
+   * - the kit's extra DRC rules on route_06's layout
+     - EXTRA_DRC_RESULT (on the final GDS of route_06)
    * - metal density over the block after the chip's fill
      - not run yet; to be taken from the chip's fill and density run
 
-route_04 passed sign-off's antenna check (0 nets break an antenna rule). Its
+route_06 passed sign-off's antenna check (0 nets break an antenna rule). Its
 layout has no antenna diode, so nothing inside the block protects a port net,
 and the chip's wires to the block's pins are the chip's to protect. The LEF
-abstract gives each signal pin the gate area that it feeds (0.3146 um2 on most
-inputs, the input of an ``sg13g2_buf_4``, and 1.4508 um2 on the clock pins),
-the diffusion area that drives it (1.4136 um2 on most outputs, again an
-``sg13g2_buf_4``), and the block's own metal and cut areas on the net.
+abstract gives each signal pin the gate area that it feeds (0.1807 um2 on most
+inputs, the input of an ``sg13g2_buf_1``, and 1.4508 um2 on the clock pins),
+the diffusion area that drives it (0.7086 um2 on most outputs, again an
+``sg13g2_buf_1``), and the block's own metal and cut areas on the net.
 ``make views`` compares the gate and diffusion areas with the layout and
 stops on a difference, so the chip's antenna check can take them as they are.
 
@@ -648,15 +663,16 @@ clock tree paths on each clock pin.
 
 The writer adds the tree's spread of rising and falling edges to the pulse
 width that a clock pin needs, without the reconvergence credit that the
-block's own check takes. On clk_pll in mode_a that asked for a 4.33 ns low
-phase at the slow corner, more than the half period. ``make views`` therefore
-measures each clock pin's shortest high and low phase with the block's own
-check and writes them into the view's pulse-width tables.
+block's own check takes. On clk_pll in mode_a that asked for a 4.31 ns high
+phase and a 4.25 ns low phase at the slow corner, both more than the half
+period. ``make views`` therefore measures each clock pin's shortest high and
+low phase with the block's own check and writes them into the view's
+pulse-width tables.
 
 The writer also leaves the block's 5% derates out of the clock-to-output arcs,
 whose early and late times then differ by a few ps. Against the block's own
-paths, route_04's written views gave the earliest output up to 0.24 ns late
-and the latest up to 0.24 ns early at the slow corner (up to 0.10 ns at the
+paths, route_06's written views gave the earliest output up to 0.18 ns late
+and the latest up to 0.19 ns early at the slow corner (up to 0.08 ns at the
 fast corner), which hides that much at the chip on both hold and setup.
 ``make views`` moves each output's early and late tables to the block's own
 earliest and latest arrival at the constraints' load of 20 fF. They are read
@@ -687,7 +703,7 @@ Chip-level timing
 and the D-PHY transmitter, each as a Verilog module, a Liberty view with the
 specification's budgets and a LEF outline. The LEF outlines are generated
 from the block's abstract by ``neighbours/make_lef.py`` (``make
-chip-outlines``), and were generated again from route_04's abstract. The chip
+chip-outlines``), and were generated again from route_06's abstract. The chip
 netlist (``scripts/chip_top.v``) joins them with the block's LEF and Liberty
 views, and each mode is timed at each corner in a session of its own. The run
 fails on any negative slack and on any endpoint that no constraint reaches,
@@ -707,7 +723,7 @@ The run assumes:
 * In shift the block captures nothing from its neighbours, so the link and
   PPI ports are not timed there.
 
-On route_04's views every mode passed at both corners with no miss and no
+On route_06's views every mode passed at both corners with no miss and no
 unconstrained endpoint. Worst slack in ns, given as setup / hold:
 
 .. list-table::
@@ -721,86 +737,86 @@ unconstrained endpoint. Worst slack in ns, given as setup / hold:
      - shift slow
      - shift fast
    * - link A samples
-     - 2.576 / 5.213
-     - 1.607 / 6.438
-     - 2.576 / 5.213
-     - 1.607 / 6.438
+     - 2.636 / 5.112
+     - 1.655 / 6.384
+     - 2.636 / 5.112
+     - 1.655 / 6.384
      - not timed
      - not timed
    * - link A codes
-     - 3.325 / 2.761
-     - 5.495 / 1.109
-     - 3.325 / 2.761
-     - 5.495 / 1.109
+     - 3.374 / 3.013
+     - 5.486 / 1.220
+     - 3.374 / 3.013
+     - 5.486 / 1.220
      - not timed
      - not timed
    * - link B samples
-     - 2.231 / 5.652
-     - 1.500 / 6.593
-     - 2.231 / 5.652
-     - 1.500 / 6.593
+     - 2.375 / 5.500
+     - 1.572 / 6.521
+     - 2.375 / 5.500
+     - 1.572 / 6.521
      - not timed
      - not timed
    * - link B codes
-     - 4.002 / 2.146
-     - 5.715 / 0.898
-     - 4.002 / 2.146
-     - 5.715 / 0.898
+     - 3.701 / 2.624
+     - 5.609 / 1.087
+     - 3.701 / 2.624
+     - 5.609 / 1.087
      - not timed
      - not timed
    * - PPI outputs
-     - 3.169 / 0.249
-     - 3.892 / 0.056
-     - 5.779 / 0.305
-     - 6.522 / 0.093
+     - 2.843 / 0.606
+     - 3.736 / 0.226
+     - 5.454 / 0.662
+     - 6.366 / 0.264
      - not timed
      - not timed
    * - ppi_ready
-     - 1.533 / 0.557
-     - 2.916 / 0.210
-     - 3.979 / 0.495
-     - 5.344 / 0.168
+     - 1.492 / 0.527
+     - 2.915 / 0.180
+     - 3.938 / 0.465
+     - 5.344 / 0.138
      - not timed
      - not timed
    * - status
-     - 2.152 / 0.811
-     - 3.265 / 0.243
-     - 2.152 / 0.811
-     - 3.265 / 0.243
-     - 16.995 / 0.919
-     - 18.127 / 0.293
+     - 2.181 / 0.710
+     - 3.264 / 0.225
+     - 2.181 / 0.710
+     - 3.264 / 0.225
+     - 17.043 / 0.800
+     - 18.125 / 0.276
    * - resets
-     - 7.880 / no hold
-     - 8.229 / no hold
-     - 7.880 / no hold
-     - 8.229 / no hold
-     - 8.303 / no hold
-     - 8.321 / no hold
+     - 7.957 / no hold
+     - 8.241 / no hold
+     - 8.039 / no hold
+     - 8.301 / no hold
+     - 8.308 / no hold
+     - 8.324 / no hold
    * - scan inputs
-     - 7.834 / no hold
-     - 8.125 / no hold
-     - 12.925 / no hold
-     - 13.168 / no hold
-     - 16.347 / 0.423
-     - 17.914 / 0.114
+     - 8.393 / no hold
+     - 8.286 / no hold
+     - 13.528 / no hold
+     - 13.345 / no hold
+     - 16.818 / 0.225
+     - 18.038 / 0.056
    * - scan outputs
-     - 2.817 / no hold
-     - 6.099 / no hold
-     - 7.845 / no hold
-     - 11.169 / no hold
-     - 15.333 / 0.660
-     - 17.428 / 0.192
+     - 4.107 / no hold
+     - 6.567 / no hold
+     - 9.242 / no hold
+     - 11.702 / no hold
+     - 16.855 / 0.706
+     - 18.008 / 0.250
    * - mode strap
      - constant
      - constant
      - constant
      - constant
-     - 9.502 / no hold
-     - 8.893 / no hold
+     - 9.463 / no hold
+     - 8.806 / no hold
 
 The link samples are tightest at the fast corner, because their budget counts
 from the clock pin and the block's shorter tree there brings the capturing
-edge earlier. The tightest hold is on the PPI outputs in mode_a at the fast
+edge earlier. The tightest hold is on the scan inputs in shift at the fast
 corner. Resets, and outside shift the scan ports, are bounded by one period
 with no hold check, and in shift the block's view has no check on the reset
 pins, so that row only bounds the wire to the block's pin. The mode strap is
@@ -821,34 +837,34 @@ given as pulse width / period):
      - shift slow
      - shift fast
    * - clk_la
-     - 6.296 / 3.845
-     - 6.577 / 9.111
-     - 2.682 / 3.845
-     - 2.705 / 9.111
-     - 6.296 / 7.393
-     - 6.577 / 10.477
+     - 6.276 / 3.162
+     - 6.584 / 8.768
+     - 2.649 / 3.162
+     - 2.711 / 8.768
+     - 6.333 / 7.378
+     - 6.584 / 10.412
    * - clk_lb
-     - 6.418 / 4.593
-     - 6.610 / 9.758
-     - 6.418 / 4.593
-     - 6.610 / 9.758
-     - 6.492 / 12.396
-     - 6.649 / 12.811
+     - 6.474 / 5.083
+     - 6.644 / 9.958
+     - 6.474 / 5.083
+     - 6.644 / 9.958
+     - 6.474 / 12.508
+     - 6.646 / 12.843
    * - clk_pll
-     - 0.060 / 2.599
-     - 0.117 / 5.650
-     - 3.793 / 2.599
-     - 4.022 / 5.650
-     - 3.793 / 2.599
-     - 4.022 / 5.650
+     - 0.107 / 2.281
+     - 0.144 / 5.504
+     - 3.793 / 2.281
+     - 4.023 / 5.504
+     - 3.793 / 2.281
+     - 4.023 / 5.504
    * - clk_tst
      - held low
      - held low
      - held low
      - held low
-     - 19.550 / 28.758
-     - 19.871 / 34.331
+     - 19.551 / 30.509
+     - 19.865 / 34.823
 
-clk_pll's pulse width in mode_a is the tight one. Its slack is the low phase's
-margin at a 50% duty cycle, which is where the duty-cycle range under Clocks
-comes from.
+clk_pll's pulse width in mode_a is the tight one. Its slack is the margin of
+the high phase at the slow corner and of the low phase at the fast corner at a
+50% duty cycle, which is where the duty-cycle range under Clocks comes from.

@@ -116,12 +116,20 @@ upper levels are routed on Metal4 and Metal5, and every driver keeps Liberty's
 fanout limit of 8. After the trees are built, roots and subtrees that end
 early are delayed with buffers until they fall within 0.2 ns of the latest
 sink, and the hub's own registers on the pin clocks sit behind a delay chain
-that brings them to the middle of their domain's latencies.
+that brings them to the middle of their domain's latencies. The chains are set
+by placement estimates, so the first step on the routed layout measures them
+again with extracted parasitics and takes whole inverter pairs off any chain
+whose registers came out more than half a pair late (route run 6: one pair
+off clk_la's chain and three off clk_lb's).
 
 The insertion delay is budgeted at the slow corner as follows, which leaves
 0.15 ns below the 2.7 ns target. The skew budget is 0.55 ns, 0.05 ns below the
 0.6 ns target: 0.2 ns inside each tree after padding, 0.15 ns between trees in
-shift mode and 0.2 ns for the hub registers' delay chains.
+shift mode and 0.2 ns for the hub registers' delay chains. Release 1.1 moved
+0.10 ns of the budget from the trunks, which all run from pins next to the hub
+and took at most 0.348 ns, to the trees, which now carry the spare flops and
+the SRAM channels' crowded leaves. The last column is the worst of each part
+over the domains, from ``make clock-breakdown`` on route run 6.
 
 .. list-table::
    :header-rows: 1
@@ -129,21 +137,31 @@ shift mode and 0.2 ns for the hub registers' delay chains.
    * - part
      - from, to
      - budget (ns)
+     - route run 6 (ns)
    * - trunk
      - clock pin to the first hub cell
-     - 0.45
+     - 0.35
+     - 0.348 (clk_lb)
    * - hub
      - clock gate and AND-OR cell (clk_la, clk_pll, core), test mux
      - 0.55
-   * - distribution
-     - root buffer and the two upper levels
-     - 0.65
-   * - local tree
-     - three lower levels and the inverter of a falling-edge register
-     - 0.90
+     - 0.507 (clk_core from clk_la)
+   * - tree
+     - root buffer, five levels, padding and the inverter of a falling-edge
+       register
+     - 1.65
+     - 1.778 (clk_la)
    * - total
      -
      - 2.55
+     - 2.617 (clk_la)
+
+clk_pll's sinks end at 2.460 ns (the hub's registers) and clk_core's at 2.431
+ns in mode_a and 2.480 ns in mode_b, inside the budget. clk_la's latest
+sinks, the SRAM input flops in the middle channel, take 1.778 ns in the tree
+and 2.617 ns in all, 0.067 ns over the budget's total and 0.083 ns under the
+target. The channel is the block's most crowded routing, and its leaf wires
+are the longest of the tree.
 
 Skew and insertion delay are measured on the routed layout as the tree's own
 delay, without the on-chip variation derates, from each clock pin to every
@@ -183,21 +201,46 @@ arrival of each edge without derates, and gives the duty-cycle range of
 clk_pll that keeps every phase at 4.0 ns or more at the mux output and at the
 register clock pins.
 
-On route run 4's layout the AND-OR cell was the largest stage. Its clk_pll
-input fell 0.084 ns later than it rose at the slow corner while clk_la was
-stopped high, which is the state that the timer takes as the worst, and 0.040
-ns later in the ordinary state. The test mux added 0.049 ns, the trunk
-almost nothing, and the tree's buffers took 0.014 to 0.093 ns off again,
-depending on the sink. The spread of that last figure over the sinks fixes
-the width of the range at the register pins at about three points of duty
-cycle, so a change of cells can move the range but hardly widen it. With
-``sg13g2_a21o_1`` in place of ``sg13g2_a21o_2`` (estimated on route run 4's
-database with the cell swapped, at placement parasitics) the AND-OR cell's
-share fell to 0.050 ns, and the range at the register pins moved from 47.8%
-to 50.8% to 48.2% to 51.3%, centred on 50% instead of falling short of it on
-the high side. The matched copies on the clk_la and clk_pll roots use the
-same cell. A two-NAND form of the switch gave a little more (48.4% to 51.5%)
-but moves the constraints' case settings to other pins, so it was not taken.
+On route run 4's layout the AND-OR cell (``sg13g2_a21o_2``) was the largest
+stage. Its clk_pll input fell 0.084 ns later than it rose at the slow corner
+while clk_la was stopped high, which is the state that the timer takes as the
+worst, and 0.040 ns later in the ordinary state. The test mux added 0.049 ns,
+the clock gate took 0.025 ns off, the trunk did almost nothing, and the tree's
+buffers took 0.014 to 0.093 ns off again, depending on the sink. The spread
+of that last figure over the sinks sets the width of the range at the
+register pins at about three points of duty cycle, so a change of cells can
+move the range but hardly widen it. On route run 4's database with the cell
+swapped, both at placement parasitics, ``sg13g2_a21o_1`` cut the AND-OR
+cell's share to 0.050 ns and moved the range at the register pins from 47.7%
+to 50.8% to 48.2% to 51.3%. The switch and the matched copies on the clk_la
+and clk_pll roots therefore use the smaller cell. A two-NAND form of the
+switch gave a little more (48.4% to 51.5%), but it moves the constraints'
+case settings to other pins, so it was not taken.
+
+Route run 6, extracted, slow corner, clk_core in mode_a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - fall minus rise delay (ns)
+   * - pin trunk
+     - -0.003
+   * - clock gate
+     - -0.025
+   * - AND-OR cell
+     - +0.050
+   * - test mux
+     - +0.044
+   * - tree, by sink
+     - -0.094 to -0.053
+
+The clk_pll duty-cycle range that keeps every clk_core phase at 4.0 ns or
+more is then 47.9% to 51.7% at the switch cell's output and 48.3% to 51.8% at
+the register clock pins (both corners). The block's own pulse-width check,
+which adds the derates and which the timing views carry, asks for 48.7% to
+51.7% at the pin, against 48.4% to 50.7% in release 1.0. The integration notes
+give that range to the chip.
 
 Clock activity detectors
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -747,37 +790,85 @@ by tracing their clock pins back to the hub roots, and chooses cluster spots
 greedily from free spots on a 40 um lattice, each time the one that brings the
 most registers within reach. Spots are chosen for 135 um, because registers
 still move by up to 15 um after that (14.4 um from placement to the last ECO
-in route run 4). Clusters stay out of the PLL keep-out, the hub region, the
-SRAMs and the channels between SRAM rows, which are kept for the SRAMs' input
-and read flops and their wires. Registers between two SRAMs, in a channel or
-between the SRAMs' backs, therefore get the nearest cluster at the array's
-edge or in the column gap, within 360 um, the least that the array allows.
+in route run 4). Clusters stay out of the PLL keep-out, the hub region and
+100 um round it, the SRAMs and the channels between SRAM rows. The channels
+are kept for the SRAMs' input and read flops and their wires, and the hub's
+surroundings are the most crowded routing of the block (with clusters in the
+column gap next to the hub, global routing fell 63 gcell edges short of
+tracks there in a trial placement, and 35 with the clearance). Registers
+between two SRAMs, in a channel or between the SRAMs' backs, therefore get
+the nearest cluster at the array's edge or in the column gap, which the
+floorplan check holds to 400 um. The clusters are chosen for 385 um there,
+and the middle of the longest gap is about 370 um from the nearest free spot.
 The floorplan check (``scripts/check_floorplan.tcl``) holds every register to
 these reaches after placement and after routing.
 
-The count follows from the reach. In the placement run from route run 4's
-floorplan the domains needed 31 (clk_la), 23 (clk_lb), 2 (clk_pll) and 30
-(clk_core) clusters, 86 in all, or 860 spare cells and 258 tie cells. The 860
-spares are 3.1% of the 27,956 cells that synthesis gives, and the tie cells
-bring the total to 4.0%, above the 1 to 3% that a block of this kind usually
-carries. We kept the full reach rather than the share, because the clock
-domains overlap little, so every domain needs its own cover, and the tie
-cells add no function.
+The count follows from the reach. In route run 6 the domains needed 27
+(clk_la), 23 (clk_lb), 3 (clk_pll) and 30 (clk_core) clusters, 83 in all. The
+pitch that results is about 175 um, the mean distance from a cluster to the
+nearest cluster of its own domain. A square grid that just reaches 150 um
+would have a pitch of 212 um, and the greedy cover packs closer because the
+domains' areas are irregular and the SRAMs leave holes in them. The 83
+clusters hold 830 spare cells and 249 tie cells, 14,608 um2 in all. The 830
+spares are 3.0% of the 27,956 cells that synthesis
+gives, and the tie cells bring the total to 3.9%. That is at the top of the 1
+to 3% that a block of this kind usually carries. We kept the full reach
+rather than cut the count, because the clock domains overlap little, so every
+domain needs its own cover, and the tie cells add no function.
 
 Every input of a spare is tied low through the cluster's tie cells, and every
 output is left open, so a spare flop holds 0 with its reset asserted. The
 cells are not scanned. Their placement is firm, so no placement or repair step
-moves them, and they are marked dont_touch, so no repair uses or removes them.
+moves them. The gates, ties and tie nets are marked dont_touch as they are
+added, so no repair uses, resizes or removes them. The flops are marked once
+the trees stand, because the tree builder must move their clock pins, so the
+placement repair and the tree could in principle resize them, and the floorplan
+check holds every spare's cell type after routing.
 
 A spare flop is a leaf of its domain's clock tree from the start. Its clock
-pin joins the domain's hub root before the trees are built, so the tree
-builder gives it a leaf net like any register, and it is counted in the
-domain's skew and insertion. A metal-only change that needs a register in the
-clk_lb area therefore takes the nearest clk_lb cluster's flop, which already
-has clk_lb at a balanced arrival, and only its data, reset and output wires
-are drawn. Such a change must first clear the dont_touch marks of the cells and
-nets that it uses, and its timing is that of the patched layout, checked as
-for any release.
+pin joins the domain's hub root before the trees are built. The tree builder
+leaves the spare flops out of its splits, because they lie apart from the
+registers and would stretch the leaf nets of their parts, and gives each a
+leaf buffer of its own beside it, hung on the nearest buffer of the level
+above that has room under the fanout limit. A spare flop therefore sees as
+many stages as a register and a short leaf wire, and it is counted in the
+domain's skew and insertion. Few buffers of that level have room, so in route
+run 6 some spare leaf buffers sit up to 934 um from the buffer that drives
+them, which makes that buffer's other leaves later. Hanging the spares on the
+registers' own leaves stretched leaf nets instead and broke sign-off's clock
+slew limit (route run 5), and a subtree of their own under the root buffer
+made clk_la's insertion 2.732 ns in a trial, over the target.
+
+A metal-only change that needs a register in the clk_lb area (for example a
+sticky error bit on link B's aligner) takes the flop of the nearest clk_lb
+cluster, which already has clk_lb at a balanced arrival. Its D input is built
+from the cluster's gates (a NOR2 and an inverter make ``err | q``), its reset
+is cut from the tie and joined to link B's synchronized reset, and its output
+is drawn to the reader. Only data, reset and output wires are drawn. A spare
+flop serves rising-edge logic of its own domain without scan. A register
+that is read in another domain needs a two-stage synchronizer there, from two
+further clusters of that domain, and a falling-edge register needs a cluster
+inverter on the spare flop's clock pin, which moves that leaf's arrival and
+must be checked as a clock change. A register between two SRAMs may have its
+nearest cluster up to 400 um away, and a patch wire across an SRAM can only
+use Metal5.
+
+Such a change follows the project's ECO rule. The released database and its
+scripts stay as they are, and the change is a script on that database, with
+the RTL patch beside it and a sign-off configuration of its own that lists the
+frozen cells. The script clears the dont_touch marks of the cells and nets
+that it uses and renames each used spare, so that the floorplan check, which
+holds every cell named ``spare_*`` to its ties, open outputs and firm place,
+goes on checking the unused ones. The patched layout must then pass what a
+release passes: timing in every mode at both corners with extracted
+parasitics, slew, load and fanout, hold at the fast corner, the crossings,
+equivalence with the patched RTL, the testbench on the patched netlist, DRC,
+LVS, antennas, and the project's clock and floorplan checks.
+
+The requirements ask that every cell of the RTL serve the function. The
+spares are not part of the RTL. The layout flow adds them so that the
+function can be corrected in the metal layers, and they hold no state that
+the design reads.
 
 Size
 ----
@@ -790,9 +881,9 @@ cannot be reached inside the accepted depths. ``DESKEW_DEPTH`` is therefore 64,
 the nearest accepted value, which covers link skew of 32 pixels either way and
 gave 27,725 logic cells (25,468 without buffers) with nine macros. This count
 replaces the planned 30,000 as the block's size. With the changes since the
-RTL freeze the block has 27,970 cells after synthesis (25,729 without buffers
-and ties, route run 4). Nothing was added to reach a
-size. Sign-off holds the block under a ceiling of 60,000 cells, twice the planned
+RTL freeze the block has 27,958 cells after synthesis (25,675 without buffers
+and ties, route run 6), and the layout adds 1,079 spare and tie cells (see
+Spare cells). Nothing was added to reach a size. Sign-off holds the block under a ceiling of 60,000 cells, twice the planned
 size, because synthesis settings alone can move the count by half.
 
 Floorplan
@@ -840,3 +931,19 @@ buffers) and nine SRAMs, and the routed cells cover 794,999 um2. At 53%
 starting utilization and 4:3 the outline is 2341.44 x 1757.70 um, a die area
 of 4,115,549 um2. A later change of the RTL needs a reason from a report, a
 review or a failing test.
+
+Changes since the freeze, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - bank select register in each SRAM wrapper
+     - route run 2's setup miss on the bank select across the SRAM array
+   * - commit flag in CTRL bit 15
+     - review case S6, a failing bench run
+   * - two-cell clock hub ahead of the test muxes
+     - the clock breakdown of clock run 1
+   * - ``sg13g2_a21o_1`` in the switch and its matched copies
+     - the duty-cycle breakdown of route run 4 (see Duty cycle)
