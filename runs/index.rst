@@ -92,3 +92,27 @@ Runs
      - as route_04
      - 0 (router, the kit's deck and its extra rules)
      - cell area 804,852 (sign-off)
+   * - pin_01
+     - clk_pll moved onto the keep-out's south side on route_04's routed database, sign-off's routing and LVS only
+     - not timed
+     - not timed
+     - not timed
+     - incremental, none
+     - 1 short with the pin touching the obstruction, 0 with the notch
+     - as route_04
+   * - route_05
+     - GDS, full sign-off, SIGNOFF FAIL (clock slew at two spare flops)
+     - 0.574 / 0.263 / 1.020 at sign-off
+     - 0
+     - 0.046 (fast)
+     - global route went on past 13 gcell edges short of tracks
+     - 0 (router and the kit's deck)
+     - cell area 829,493 (sign-off)
+   * - route_06
+     - GDS, full sign-off, SIGNOFF PASS, own checks pass
+     - 0.430 / 0.261 / 1.184 at sign-off
+     - 0
+     - 0.022 (fast)
+     - 6,787 tracks over the adjusted capacity; global route went on past the edges short of tracks next to the hub
+     - 0 (router and the kit's deck)
+     - cell area 834,192 (sign-off)
