@@ -588,8 +588,11 @@ so they run on their own with ``make drc-extra``.
      - result
    * - the kit's extra DRC rules on route_01's layout
      - passed: 862 rules, 0 markers, 8,060 s
+   * - the kit's extra DRC rules on route_04's layout (release 1.0)
+     - passed: 862 rules, 0 markers, 8,329 s
    * - the kit's extra DRC rules on route_06's layout
-     - EXTRA_DRC_RESULT (on the final GDS of route_06)
+     - still running when these notes were written (on the final GDS of
+       route_06)
    * - metal density over the block after the chip's fill
      - not run yet; to be taken from the chip's fill and density run
 

@@ -31,3 +31,15 @@ The LEF abstract written from the trial kept the whole keep-out open and cut
 the pin out of the Metal4 obstruction, and the neighbours' outlines put the
 PLL's output right above the pin. Sign-off's DRC, antenna and timing checks
 were not run on the trial. They ran on route run 5.
+
+The floorplan check (``scripts/check_floorplan.tcl``) now holds clk_pll to the
+keep-out's south side, with its layer, size and inset, and checks the keep-out
+over the placed square, notch included. It failed once on route_04's
+placement, as it should::
+
+   floorplan MISS pins on the wrong edge: clk_pll (east)
+
+and once on a copy of a 1.1 trial floorplan with a 0.2 um Metal4 shape put into
+the notch::
+
+   floorplan MISS keep-out holds 0 cells and 1 wires, and is open on

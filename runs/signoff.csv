@@ -1,16 +1,16 @@
 name,figure,value
 hazelnut_ldb,bench_ppi_bytes_per_cycle_a,3.9986
 hazelnut_ldb,bench_ppi_bytes_per_cycle_b,2.999
-hazelnut_ldb,cell_area_um2,804852
-hazelnut_ldb,core_area_um2,4.0283e+06
-hazelnut_ldb,die_area_um2,4.11639e+06
+hazelnut_ldb,cell_area_um2,834192
+hazelnut_ldb,core_area_um2,4.02913e+06
+hazelnut_ldb,die_area_um2,4.11724e+06
 hazelnut_ldb,excepted_endpoints,2190
 hazelnut_ldb,exceptions,61
-hazelnut_ldb,hold_slack_ns,0.028084
+hazelnut_ldb,hold_slack_ns,0.021666
 hazelnut_ldb,max_delays_ns,21.801
 hazelnut_ldb,period_ns,8.333
-hazelnut_ldb,power_mw,63.9372
-hazelnut_ldb,setup_slack_ns,0.279061
-hazelnut_ldb,synth_cells,27970
+hazelnut_ldb,power_mw,65.1219
+hazelnut_ldb,setup_slack_ns,0.260516
+hazelnut_ldb,synth_cells,27958
 hazelnut_ldb,timed_endpoints,52886
-hazelnut_ldb,wire_length_um,2.96943e+06
+hazelnut_ldb,wire_length_um,2.87966e+06

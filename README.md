@@ -8,46 +8,78 @@ PPI. It runs 1920 x 1080p60 over two links and four DSI lanes (mode_a), or
 1280 x 720p60 over one link and three lanes (mode_b), and both modes and scan
 shift are closed on one flat layout in IHP SG13G2.
 
-![placement after the clock trees, cells coloured by clock domain (route_04, drawn by flow/picture_clocks.py)](runs/route_04_clocks_small.png)
+![placement after the clock trees, cells coloured by clock domain, spare-cell clusters in black, clk_pll entering at the keep-out's south-west corner (route_06, drawn by flow/picture_clocks.py)](runs/route_06_clocks_small.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers and packet formats in [doc/interface.rst](doc/interface.rst),
-the review of the plan in [doc/design_review.rst](doc/design_review.rst) and
-the notes for chip integration, with the hand-off views, in
+the reviews of the plan and of release 1.1's floorplan in
+[doc/design_review.rst](doc/design_review.rst) and the notes for chip
+integration, with the hand-off views, in
 [doc/integration.rst](doc/integration.rst). Run records are in
 [runs/](runs/index.rst).
 
 ## Status
 
-**Release 1.0, signed off.** The figures below come from the release runs on
-commit c312c52 ([runs/release_1_0.rst](runs/release_1_0.rst)), whose layout is
-the one of run route_04 ([runs/route_04.rst](runs/route_04.rst)): `make
-signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS (29 checks passed, DRC and
-LVS included) and `10 passed, 0 failed` with every own check, and `signoff run
-signoff/hazelnut_ldb.toml --release` then gave SIGNOFF PASS with 30 checks
-passed. The README itself is from the commit that holds it. The own checks
-are clock skew and insertion in every mode at both corners, the floorplan and
-scan targets, scan shift through every chain (zero-delay and timed at slow and
-fast), the mode-switch test (RTL, routed netlist, and timed at slow and fast),
-the unknown-output check and the chip-level timing of the hand-off views.
-`signoff/pending` is empty.
+**Release 1.1, signed off.** The figures below come from the release runs on
+commit 6685cff ([runs/release_1_1.rst](runs/release_1_1.rst)), whose
+layout is the one of run route_06 ([runs/route_06.rst](runs/route_06.rst)):
+`make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS (29 checks passed, DRC
+and LVS included) and `10 passed, 0 failed` with every own check, and
+`signoff run signoff/hazelnut_ldb.toml --release` then gave SIGNOFF PASS with
+30 checks passed.
+The README itself is from the commit that holds it. The own checks are clock
+skew and insertion in every mode at both corners, the floorplan, scan and
+spare-cell targets, scan shift through every chain (zero-delay and timed at
+slow and fast), the mode-switch test (RTL, routed netlist, and timed at slow
+and fast), the unknown-output check and the chip-level timing of the hand-off
+views. `signoff/pending` is empty.
 
-The outline is 2341.92 x 1757.70 um (die_area_um2 4,116,393), with 27,970
-cells after synthesis (25,729 without buffers and ties), 804,852 um2 of cells
-after routing and nine macros.
+Release 1.0 (commit c312c52, layout of route_04) stays buildable: check out
+that commit and run `make signoff` in a clean build folder.
 
-The clock trees are built by the flow's own script: buffered trunks from pins
-placed at the end of their runs nearest the hub, a hub with two cells ahead of
-each test mux, and trees of five levels split from the top, padded and
-balanced ([runs/clock_03.rst](runs/clock_03.rst)). The worst insertion fell
-from 3.036 ns (route_03) to 2.402 ns and the worst skew from 0.615 to 0.370 ns.
+What changed since 1.0, and why:
+
+- clk_pll's pin sits on the keep-out's own south side, 10 um from its
+  south-west corner, where the requirements put it. The PLL in the keep-out
+  meets it straight down, and the chip no longer carries the clock 235 um down
+  the block's edge. The keep-out's Metal4 obstruction leaves a 0.21 um notch
+  round the pin, because the router reads a pin that touches an obstruction as
+  a short ([runs/pin_01.rst](runs/pin_01.rst)).
+- 83 clusters of spare cells (830 spares and 249 tie cells, 3.0% of the
+  synthesized cells without the ties) allow metal-only changes. Every register
+  outside the SRAM array has a cluster of its own clock domain within 150 um,
+  and every register between two SRAMs one within 400 um. Spare flops are
+  leaves of their domain's tree (specification, Spare cells).
+- The clock switch's AND-OR cell and its matched copies are `sg13g2_a21o_1`
+  instead of `sg13g2_a21o_2`, which cut the cell's duty-cycle distortion from
+  0.084 to 0.050 ns at slow. In the timed mode-switch test at slow the
+  shortest clk_core low phase rose from 4.077 to 4.151 ns and the shortest
+  phase of either kind from 4.077 to 4.095 ns, and the PLL duty range that the
+  chip must keep widened from 48.4-50.7% to 48.7-51.7% (integration notes,
+  Clocks).
+- The gap between the SRAM columns is 50 um instead of 40 um, and global
+  routing goes on past a few gcell edges that its estimate leaves short next
+  to the hub. The first layout with the new netlist stopped in global routing
+  there, with or without the spares and the new pin
+  ([runs/route_05.rst](runs/route_05.rst)).
+- The ECO stage first measures the hub registers' delay chains on the routed
+  database and takes whole inverter pairs off, because the chains are set
+  from placement estimates.
+
+The outline is 2342.40 x 1757.70 um (die_area_um2 4,117,236), with 27,958 cells
+after synthesis (25,675 without buffers and ties), 1,079 spare and tie cells
+added in placement, 834,192 um2 of cells after routing and nine macros.
 
 Open items and known weaknesses:
 
+- clk_la's latest sinks, the SRAM input flops in the middle channel, reach
+  2.617 ns at slow: under the 2.7 ns target but 0.067 ns over the latency
+  budget of 2.55 ns that the specification keeps below it. clk_pll's sinks
+  (2.460 ns) and clk_core's (2.431 ns in mode_a) are inside the budget.
 - The block is delivered without metal fill, and the density rules were not
   run; the chip's fill step covers the block. The kit's extra DRC rules, which
-  sign-off leaves out at this size, passed on the final GDS in a run of their
-  own (862 rules, no marker).
+  sign-off leaves out at this size, were still running on route_06's GDS when
+  this commit was made (release 1.0's GDS passed them).
 - Two mutants survive the default draw (29 of 30 and 19 of 20 caught). Both
   are explained in [runs/bench_01.rst](runs/bench_01.rst) and
   [runs/bench_02.rst](runs/bench_02.rst).
@@ -55,18 +87,23 @@ Open items and known weaknesses:
   the bench, because the bank never changes in the cycle after a read request,
   so no port can tell (argued in [runs/bench_02.rst](runs/bench_02.rst)). Only
   an assertion inside the line buffer would catch such a slip.
-- In the timed mode-switch run the shortest clk_core low phase at a register
-  clock pin is 4.077 ns at the slow corner, against 4.0 ns, with an exact 50%
-  clk_pll duty cycle. The chip must keep the PLL's duty cycle within
-  the range given in the integration notes.
+- Hold margin is thin at +0.022 ns (shift, fast), as in release 1.0
+  (+0.028 ns).
+- Each spare flop's own leaf buffer hangs on the nearest buffer of the level
+  above with room under the fanout limit. Few have room, so some of those nets
+  reach up to 934 um to a spare, which makes their other leaves later.
+- No metal-only change has been rehearsed on the spares. The specification
+  (Spare cells) says how one is made and what it must pass.
 - On route_01's layout the timed scan run still passed at both corners with
   the three lockup latches bypassed, so they were not needed at that skew.
-  That test was not repeated on route_04.
+  That test was not repeated on later layouts.
 - The register rewrite across a frame start (review case S6) is checked inside
   the bench run `config`, not in a run of its own, because sign-off takes at
   most twelve runs and the bench has twelve.
-- clk_pll now enters at the lower end of the PPI pins, about 230 um below the
-  keep-out, so the chip carries the PLL's clock that far down the east edge.
+- The D-PHY's byte clock in mode_a must branch from the PLL's output at the
+  clk_pll pin and reach the D-PHY by a chip wire over the keep-out, which the
+  chip builds as part of the byte clock's tree (integration notes, PLL
+  keep-out).
 - The cell and technology views are read from the flow's copy of the IHP
   SG13G2 kit, because sign-off reads that copy and the kit's own LEF names a
   TopMetal1 via rule differently.
@@ -75,21 +112,24 @@ Open items and known weaknesses:
 
 | target (specification) | result | from |
 |---|---|---|
-| setup at slow with 5% OCV, all modes: clk_core 8.333 ns (mode_a), 13.468 ns (mode_b), links 13.468 ns, clk_tst 40 ns | slack +0.445 ns (mode_a), +0.279 ns (mode_b), +1.338 ns (shift) | release 1.0 sign-off |
-| hold at slow and fast, all modes | slack +0.028 ns worst (fast) | release 1.0 sign-off |
-| skew 0.6 ns or less per domain and mode | 0.346 ns worst in mode_a and mode_b (clk_lb), 0.370 ns on clk_tst in shift; fast 0.334 ns at most | route_04 clock check, no derates (sign-off's clock_skew figure with its 5% derates: 0.609 ns) |
-| insertion 2.7 ns or less from each clock pin | 2.402 ns worst (clk_core in mode_b), 2.081 ns clk_tst; fast 1.195 ns at most | route_04 clock check |
-| 4:3 rectangle at 53% starting utilization, die area goal | 2341.92 x 1757.70 um, 53.6%, die_area_um2 4,116,393 (goal 4,074,000 to 4,157,000) | route_04 sign-off, floorplan check |
-| PLL keep-out, a square of one sixth of the width, empty | 390.72 um square (one sixth of the width, rounded up to the placement site), no cells, routes or grid | route_04 floorplan check and layout |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals on Metal2 to Metal5, grid on Metal1 rails, Metal5 over the SRAMs and TopMetal1 | route_04 floorplan check, sign-off routing |
-| static IR drop 3% or less per rail | 0.118% (VDD), 0.104% (VSS) | route_04 sign-off |
-| DRC and LVS clean | 0 router violations, kit DRC and LVS pass; the kit's extra rules pass too | route_04 sign-off, `make drc-extra` |
-| mode switch: 20 each way at random phase, no phase under 4.0 ns, done within 16 cycles of the slower clock (clk_pll when clk_la stopped) | timed at slow: shortest phase 4.077 ns at a register clock pin, longest switch 108.6 ns of 215.5, 49.4 ns of 133.3 with clk_la stopped | route_04 timed mode-switch test |
-| throughput 4 bytes a core cycle in mode_a, 3 in mode_b (goals 3.95, 2.95) | 3.9986 and 2.999 | release 1.0 sign-off (bench workload_a and stream_b) |
+| setup at slow with 5% OCV, all modes: clk_core 8.333 ns (mode_a), 13.468 ns (mode_b), links 13.468 ns, clk_tst 40 ns | slack +0.430 ns (mode_a), +0.261 ns (mode_b), +1.184 ns (shift) | release 1.1 sign-off |
+| hold at slow and fast, all modes | slack +0.022 ns worst (shift, fast) | release 1.1 sign-off |
+| skew 0.6 ns or less per domain and mode | 0.394 ns worst (clk_la in mode_a and mode_b, clk_tst in shift); fast 0.259 ns at most | route_06 clock check, no derates (sign-off's clock_skew figure with its 5% derates: 0.545 ns) |
+| insertion 2.7 ns or less from each clock pin, inside the latency budget of 2.55 ns | 2.617 ns worst (clk_la, over the budget); clk_pll 2.460 ns and clk_core 2.431 ns (mode_a) inside it; fast 1.242 ns at most | route_06 clock check and breakdown |
+| clk_pll's pin on the keep-out edge | Metal4 pin on the keep-out's south side, 10.08 um from its south-west corner | route_06 floorplan check, sign-off |
+| no clk_core phase under 4.0 ns at the mux output; PLL duty range | chip must keep 48.7% to 51.7% (release 1.0: 48.4% to 50.7%); 47.9% to 51.7% at the switch cell's output | route_06 views and duty breakdown |
+| spare cells for metal-only changes, a cluster within about 150 um of every register (400 um between SRAMs) | 83 clusters, 830 spares and 249 ties; 137.8 um and 384.1 um worst after routing | route_06 floorplan check |
+| 4:3 rectangle at 53% starting utilization, die area goal | 2342.40 x 1757.70 um, 53.0% at the floorplan, die_area_um2 4,117,236 (goal 4,074,000 to 4,157,000) | route_06 sign-off, floorplan check |
+| PLL keep-out, a square of one sixth of the width, empty | 390.72 um square (one sixth of the width, rounded up to the placement site), no cells, routes or grid | route_06 floorplan check and layout |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals on Metal2 to Metal5, grid on Metal1 rails, Metal5 over the SRAMs and TopMetal1 | route_06 floorplan check, sign-off routing |
+| static IR drop 3% or less per rail | 0.171% (VDD), 0.155% (VSS) | route_06 sign-off |
+| DRC and LVS clean | 0 router violations, kit DRC and LVS pass; the kit's extra rules were still running (see the open items) | route_06 sign-off, `make drc-extra` |
+| mode switch: 20 each way at random phase, no phase under 4.0 ns, done within 16 cycles of the slower clock (clk_pll when clk_la stopped) | timed at slow: shortest phases 4.095 ns high and 4.151 ns low at a register clock pin (release 1.0: 4.120 and 4.077), longest switch 108.6 ns of 215.5, 49.4 ns of 133.3 with clk_la stopped | route_06 timed mode-switch test |
+| throughput 4 bytes a core cycle in mode_a, 3 in mode_b (goals 3.95, 2.95) | 3.9986 and 2.999 | release 1.1 sign-off (bench workload_a and stream_b) |
 | vote-to-select loop of four link cycles or fewer | 3 link cycles over 144 coarse moves | bench wander |
-| about 30,000 cells and nine SRAMs; sign-off ceiling 60,000 | 27,970 cells at DESKEW_DEPTH 64 | route_04 sign-off |
-| 16 scan chains | 16 chains of 469, all shift, capture and unload correctly, timed at slow and fast | route_04 scan shift simulations |
-| bench coverage 90%, mutants 85% and 70% | lines and branches 100%, mutants 29/30 and 19/20 | release 1.0 sign-off |
+| about 30,000 cells and nine SRAMs; sign-off ceiling 60,000 | 27,958 cells at DESKEW_DEPTH 64, and 1,079 spare and tie cells | route_06 sign-off |
+| 16 scan chains | 16 chains of 469 to 470, all shift, capture and unload correctly, timed at slow and fast | route_06 scan shift simulations |
+| bench coverage 90%, mutants 85% and 70% | lines and branches 100%, mutants 29/30 and 19/20 | release 1.1 sign-off |
 
 ## Building
 
@@ -107,7 +147,7 @@ project's sign-off.
 | `make signoff` | the whole flow from the RTL to GDS (synthesis, floorplan, scan, clock trees, routing, ECO), the pictures, the hand-off views, the full sign-off, and the project's own checks of the routed layout: clock skew and insertion, floorplan and scan targets, scan shift through every chain, the mode-switch test on the RTL and on the routed netlist, the timed mode-switch and scan runs at slow and fast, the unknown-output check and the chip-level timing; it ends with a line `N passed, N failed` |
 | `make views` | the hand-off views of the final layout in `build/views` (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC, pin table) |
 | `make chip-timing` | the views joined to the neighbours' black boxes in `neighbours/`, timed in every mode at both corners |
-| `make check-clocks-cts clock-breakdown` | the clock check on the tree stage's database, and the split of insertion into trunk, hub and tree on the routed one |
+| `make check-clocks-cts clock-breakdown duty-breakdown` | the clock check on the tree stage's database, the split of insertion into trunk, hub and tree on the routed one, and the duty-cycle distortion of each clock stage with the PLL duty range |
 | `make drc-extra` | the kit's extra DRC rules on the final GDS, in a run of their own (over an hour) |
 | `make synth` | synthesis, with the cell count |
 | `make place timing pictures clock-picture` | floorplan and placement, per-mode timing and the layout pictures |
