@@ -591,8 +591,7 @@ so they run on their own with ``make drc-extra``.
    * - the kit's extra DRC rules on route_04's layout (release 1.0)
      - passed: 862 rules, 0 markers, 8,329 s
    * - the kit's extra DRC rules on route_06's layout
-     - still running when these notes were written (on the final GDS of
-       route_06)
+     - passed: 862 rules, 0 markers, 8,179 s
    * - metal density over the block after the chip's fill
      - not run yet; to be taken from the chip's fill and density run
 

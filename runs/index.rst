@@ -116,3 +116,11 @@ Runs
      - 6,787 tracks over the adjusted capacity; global route went on past the edges short of tracks next to the hub
      - 0 (router and the kit's deck)
      - cell area 834,192 (sign-off)
+   * - release_1_1
+     - route_06's layout at commit 6685cff: make signoff and the release run, both SIGNOFF PASS, own checks pass; a clean rebuild of e28ef5e gave the same
+     - 0.430 / 0.261 / 1.184 at sign-off
+     - 0
+     - 0.022 (fast)
+     - as route_06
+     - 0 (router, the kit's deck and its extra rules)
+     - cell area 834,192 (sign-off)

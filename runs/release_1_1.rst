@@ -21,8 +21,8 @@ are the same files):
   With the release bars sign-off also compares the figures with
   runs/signoff.csv (``record``, 17 items passed) and leaves out the kit's extra DRC rules for a block of
   over 10,000 cells. Those rules ran on the same GDS in a run of their own:
-  they were still running when this record was written, and the README gives
-  their result.
+  862 rules, 0 markers, 8,179 s (``make drc-extra``'s command on a copy of
+  the GDS).
 
 Excerpts of both runs are in release_1_1_reports.txt.
 
@@ -66,3 +66,19 @@ latency budget (under the target), no rehearsal of a metal-only change on the
 spares, the two mutant survivors explained in the bench records, and a bank
 select taken one cycle early in the line buffer, which reaches no port
 (bench_02).
+
+Clean rebuild
+-------------
+
+A clean checkout of commit e28ef5e (this record's first commit) in a folder
+of its own, with no build folder, ran ``make signoff`` from the RTL to the own
+checks in 44 minutes::
+
+   SIGNOFF PASS hazelnut_ldb: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   10 passed, 0 failed
+
+The lock is not applicable there, because sign-off compares it only beside
+the project's own folder, where the release runs above passed it. Every
+figure that sign-off reports was the same as route_06's, and so were the
+final DEF and netlist. The GDS differed in 1,518 bytes, all of them in the
+date fields of the library and cell headers.

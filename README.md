@@ -34,6 +34,11 @@ slow and fast), the mode-switch test (RTL, routed netlist, and timed at slow
 and fast), the unknown-output check and the chip-level timing of the hand-off
 views. `signoff/pending` is empty.
 
+A clean checkout of commit e28ef5e, built from nothing by `make signoff` in
+44 minutes, gave SIGNOFF PASS (29 checks; the lock is compared only beside
+the project's own folder) and `10 passed, 0 failed`, with the same figures,
+DEF and netlist as route_06 ([runs/release_1_1.rst](runs/release_1_1.rst)).
+
 Release 1.0 (commit c312c52, layout of route_04) stays buildable: check out
 that commit and run `make signoff` in a clean build folder.
 
@@ -78,8 +83,8 @@ Open items and known weaknesses:
   (2.460 ns) and clk_core's (2.431 ns in mode_a) are inside the budget.
 - The block is delivered without metal fill, and the density rules were not
   run; the chip's fill step covers the block. The kit's extra DRC rules, which
-  sign-off leaves out at this size, were still running on route_06's GDS when
-  this commit was made (release 1.0's GDS passed them).
+  sign-off leaves out at this size, passed on route_06's GDS in a run of their
+  own (862 rules, no marker, 8,179 s).
 - Two mutants survive the default draw (29 of 30 and 19 of 20 caught). Both
   are explained in [runs/bench_01.rst](runs/bench_01.rst) and
   [runs/bench_02.rst](runs/bench_02.rst).
@@ -123,7 +128,7 @@ Open items and known weaknesses:
 | PLL keep-out, a square of one sixth of the width, empty | 390.72 um square (one sixth of the width, rounded up to the placement site), no cells, routes or grid | route_06 floorplan check and layout |
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals on Metal2 to Metal5, grid on Metal1 rails, Metal5 over the SRAMs and TopMetal1 | route_06 floorplan check, sign-off routing |
 | static IR drop 3% or less per rail | 0.171% (VDD), 0.155% (VSS) | route_06 sign-off |
-| DRC and LVS clean | 0 router violations, kit DRC and LVS pass; the kit's extra rules were still running (see the open items) | route_06 sign-off, `make drc-extra` |
+| DRC and LVS clean | 0 router violations, kit DRC and LVS pass; the kit's extra rules pass too (862 rules, no marker) | route_06 sign-off, `make drc-extra` |
 | mode switch: 20 each way at random phase, no phase under 4.0 ns, done within 16 cycles of the slower clock (clk_pll when clk_la stopped) | timed at slow: shortest phases 4.095 ns high and 4.151 ns low at a register clock pin (release 1.0: 4.120 and 4.077), longest switch 108.6 ns of 215.5, 49.4 ns of 133.3 with clk_la stopped | route_06 timed mode-switch test |
 | throughput 4 bytes a core cycle in mode_a, 3 in mode_b (goals 3.95, 2.95) | 3.9986 and 2.999 | release 1.1 sign-off (bench workload_a and stream_b) |
 | vote-to-select loop of four link cycles or fewer | 3 link cycles over 144 coarse moves | bench wander |
