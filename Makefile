@@ -253,14 +253,20 @@ clock-breakdown-cts: $(CTS)
 
 # Full sign-off of the final layout, then the project's own checks of it. Every
 # step runs even after another has failed, and the last line counts them.
+# Each release that make builds adds its configuration to SIGNOFF_RUNS
+# (configuration:out folder) and its own checks to RELEASE_CHECKS.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-clocks check-layout scan-shift mode-switch-netlist mode-switch xcheck chip-timing \
   mode-switch-timed scan-shift-timed
+SIGNOFF_RUNS := signoff/$(TOP).toml:$(TOP)
+RELEASE_CHECKS := $(OWN_CHECKS)
 signoff: final pictures clock-picture views
 	@passed=0; failed=0; \
-	if signoff run signoff/$(TOP).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP); \
-	then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAIL signoff"; fi; \
-	for target in $(OWN_CHECKS); do \
+	for run in $(SIGNOFF_RUNS); do \
+	  if signoff run $${run%%:*} -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$${run#*:}; \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAIL signoff $${run%%:*}"; fi; \
+	done; \
+	for target in $(RELEASE_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAIL $$target"; fi; \
 	done; \
@@ -287,3 +293,6 @@ clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(STAMPS)
 
 FORCE:
+
+# metal-only changes of the released layout
+include $(wildcard eco/*/eco.mk)

@@ -13,6 +13,7 @@ GATE_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(or $(B
 
 # A netlist run gives its own file list and MODE_SWITCH_DEFINES=LDB_NETLIST.
 MODE_SWITCH_LIST ?= tests/mode_switch/mode_switch.f
+MODE_SWITCH_NETLIST_LIST ?= tests/mode_switch/mode_switch_netlist.f
 MODE_SWITCH_DEFINES ?=
 MODE_SWITCH_DESIGN ?=
 MODE_SWITCH_LOG ?= $(OWNTESTS_BUILD)/mode_switch.log
@@ -33,7 +34,7 @@ mode-switch:
 mode-switch-netlist:
 	test -f $(GATE_NETLIST)
 	$(MAKE) -f mk/owntests.mk mode-switch \
-	  MODE_SWITCH_LIST=tests/mode_switch/mode_switch_netlist.f MODE_SWITCH_DEFINES=LDB_NETLIST \
+	  MODE_SWITCH_LIST=$(MODE_SWITCH_NETLIST_LIST) MODE_SWITCH_DEFINES=LDB_NETLIST \
 	  MODE_SWITCH_DESIGN=$(GATE_NETLIST) MODE_SWITCH_LOG=$(OWNTESTS_BUILD)/mode_switch_netlist.log
 
 # A run from a random start state cannot show X, so it checks the values

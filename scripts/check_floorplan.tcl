@@ -483,14 +483,18 @@ if {$stage eq "floorplan"} {
   set kinds [dict create {*}$SPARE_MIX]
 
   # clusters by name
+  # A spare that a metal-only change has used is renamed eco_*. It keeps its
+  # cluster, cell and place, and its pins are the change's.
   set clusters [dict create]
+  set used 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match spare_* $name]} continue
-    if {![regexp {^spare_([a-z]+)_(\d+)_([a-z]+\d*)$} $name -> domain index kind] || $domain ni $domains} {
+    if {![string match spare_* $name] && ![string match eco_* $name]} continue
+    if {![regexp {^(spare|eco)_([a-z]+)_(\d+)_([a-z]+\d*)$} $name -> use domain index kind] || $domain ni $domains} {
       lappend faults "$name has no domain, cluster and kind"
       continue
     }
+    if {$use eq "eco"} { incr used }
     dict lappend clusters ${domain}_$index [list $kind $inst]
   }
   if {![dict size $clusters]} { lappend faults "no spare cells" }
@@ -577,6 +581,7 @@ if {$stage eq "floorplan"} {
       }
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 
+      if {[string match eco_* $name]} continue
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -587,7 +592,8 @@ if {$stage eq "floorplan"} {
           foreach load [$net getITerms] {
             if {$load eq $iterm} continue
             set load_name [[$load getInst] getName]
-            if {![regexp {^tie\d+$} $kind] || ![string match spare_${cluster}_* $load_name]} {
+            if {![regexp {^tie\d+$} $kind]
+                || (![string match spare_${cluster}_* $load_name] && ![string match eco_${cluster}_* $load_name])} {
               lappend faults "$pin drives $load_name"
             }
           }
@@ -630,7 +636,8 @@ if {$stage eq "floorplan"} {
   set far {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst isBlock] || [string match u_clock_hub.* $name] || [string match spare_* $name]} continue
+    if {[$inst isBlock] || [string match u_clock_hub.* $name] || [string match spare_* $name]
+        || [string match eco_* $name]} continue
     set clock ""
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "CLOCK"} { set clock $iterm }
@@ -675,8 +682,8 @@ if {$stage eq "floorplan"} {
     set counts [lmap domain $domains {
       format "%s %d" $domain [expr {[dict exists $centres $domain] ? [llength [dict get $centres $domain]] : 0}]
     }]
-    pass [format "%d spare cells in %d clusters (%s), tied, open and fixed, with %d registers within %.1f um of a cluster of their domain and %d between SRAMs within %.1f um" \
-      $cells [dict size $clusters] [join $counts {, }] $registers $worst $enclosed $enclosed_worst]
+    pass [format "%d spare cells in %d clusters (%s), %d used by metal-only changes, the rest tied, open and fixed, with %d registers within %.1f um of a cluster of their domain and %d between SRAMs within %.1f um" \
+      $cells [dict size $clusters] [join $counts {, }] $used $registers $worst $enclosed $enclosed_worst]
   }
 }
 
