@@ -459,6 +459,43 @@ these figures:
      - 49.3
      - 133.3
 
+In release 1.2 link B's own events set no error flag in mode_b, so link B
+may stop, reset or start there without a flag (the specification, section
+Status). The status register takes the new mode 13 to 15 clk_pll cycles after
+mode_sel changes, and by the 18th cycle (150 ns) at the latest. sts_lock[1]
+follows it, because it is held low in mode_b. We use this order.
+
+To mode_b:
+
+#. Keep link B running and rst_lb_n high, and set mode_sel to 1.
+#. Wait until sts_lock[1] falls, or for 18 clk_pll cycles.
+#. Stop link B's source, or hold rst_lb_n low, as the chip needs.
+
+To mode_a:
+
+#. With the block still in mode_b and clk_la running, release rst_lb_n and
+   start link B's source with the mode_a video on both links. The host cannot
+   see link B's lock in mode_b, so it waits at least 10 us (link B locks about
+   7 us after its reset ends).
+#. Set mode_sel to 0 in the vertical blanking, at least one line before the
+   first active line.
+#. Wait until sts_lock[1] rises, within 18 clk_pll cycles of the change when
+   link B is locked. A bit that never rises means link B is not locked.
+
+sts_err clears only with rst_core_n, which also restarts the mode control and
+the registers. The host therefore reads sts_err before it changes mode_sel and
+again after the last step, and takes a bit that is newly set as an event.
+Neither order sets a flag.
+
+Two ways of switching still set sts_err[2] in release 1.2. A switch to mode_a
+inside an active line can flush the first pixel of a link B line before the
+delayed link A has started that line, which then loses its odd pixels and
+sets the flag once. A switch to mode_a made
+while clk_la has stopped and link B sends video sets it too, because the
+deskew FIFO has filled. Both are avoided by the order above. A link B that is
+stopped or reset before the switch to mode_b, or started only after the
+switch to mode_a, sets sts_err[1] or sts_err[2] as in release 1.1.
+
 Test and scan
 -------------
 

@@ -123,13 +123,22 @@ Error flags
    * - sts_err[0]
      - link A lost lock after locking, or a lane rotation left its range
    * - sts_err[1]
-     - the same for link B
+     - the same for link B, in mode_a only
    * - sts_err[2]
-     - deskew: FIFO full at a write, empty at a read, or a line start without
-       a link B first word at the head
+     - deskew: FIFO full at a write (in mode_a only), empty at a read, or a
+       line start without a link B first word at the head
    * - sts_err[3]
      - configuration packet with a bad CRC or address byte, configuration
        write dropped, line buffer overrun or overlong line, line event lost
+
+Every flag stays set until rst_core_n. From release 1.2, link B's own events
+(its loss of lock, its lane range and a full FIFO at its write) set no flag
+while the block is in mode_b, in which link B is idle. Release 1.1 set
+sts_err[1] and sts_err[2] for them in mode_b too. At a mode switch the status
+register takes the new mode 13 to 15 clk_pll cycles after ``mode_sel``
+changes (18 at the latest), and an event is judged by the mode in force when
+it reaches the register. The specification (section Status) gives the exact
+window.
 
 PPI
 ---

@@ -538,8 +538,9 @@ valid pixel with DE low, on either link.
   a first word waits at most D + 1 cycles.
 * A read that finds the FIFO empty inside a line gives zero, sets sts_err[2]
   and flushes.
-* A write that finds the FIFO full is dropped and sets sts_err[2]. When a
-  write finds it full and a read finds it empty at once, both rules apply.
+* A write that finds the FIFO full is dropped and sets sts_err[2] (in mode_a
+  only, see Status). When a write finds it full and a read finds it empty at
+  once, both rules apply.
 * The FIFO is held flushed in mode_b, while either side is in reset and while
   the write side's reset is seen on the read side. Flushing, not hunting word
   by word, is used because link B writes one word a cycle, so a hunt could
@@ -712,6 +713,101 @@ sts_err bits are set by the events named in the interface description and
 stay set until rst_core_n. Each event crosses into clk_pll as a toggle, and the
 clk_pll copies of a toggle are cleared by the same domain reset as the toggle,
 so a reset of a domain never reads as an error of that domain.
+
+Link B is idle in mode_b, so from release 1.2 its own events set no flag
+there. These are the aligner's loss of lock and lane range events (sts_err[1])
+and a write that finds the deskew FIFO full (the write-side part of
+sts_err[2]). The status register masks them with the clk_pll mode register of
+the mode control, the same bit that holds sts_lock[1] low in mode_b. Link A,
+the deskew read side, configuration, line buffer and packet events are
+counted in both modes. Release 1.1 recorded link B's events in mode_b too.
+
+Window at a switch
+~~~~~~~~~~~~~~~~~~
+
+The mode register changes a fixed number of clk_pll cycles after the
+``mode_sel`` pin, and the status register uses its new value from the next
+edge on. The spread comes from the phase of clk_la against clk_pll, because
+both switches wait for the clk_la enable chain (it turns on for mode_b and off
+for mode_a). Counted in rising clk_pll edges after the pin change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - switch
+     - core_hold rises
+     - mode register changes
+     - status register uses the new mode
+   * - to mode_b
+     - 3
+     - 12 to 14
+     - 13 to 15
+   * - to mode_a
+     - 3
+     - 12 or 13
+     - 13 or 14
+   * - to mode_a, clk_la dead
+     - 3
+     - 6
+     - 7
+
+``core_hold`` falls on the edge after the mode register's, and the deskew
+read side takes the new mode on the second clk_la edge after it. These counts
+assume that every synchronizer takes its input at the first edge. One whose
+input changes close to its clock edge takes one cycle more, and there are
+three such crossings in a switch (``mode_sel`` into clk_pll, the select into
+clk_la and the clk_la enable back into clk_pll), so the status register has
+the new mode by the 18th clk_pll edge (150 ns) at the latest.
+
+A link B event flips its toggle one clk_lb edge after the aligner or the FIFO
+write side sees it. The toggle passes two synchronizer stages and an edge
+detector, so the status register takes it two clk_pll edges after the edge
+that first captures it, and judges it by the mode that it uses at that edge.
+With M the edge on which the mode register changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - switch
+     - recorded
+     - dropped
+   * - to mode_b
+     - toggle captured on edge M-2 or earlier
+     - toggle captured on edge M-1 or later
+   * - to mode_a
+     - toggle captured on edge M-1 or later
+     - toggle captured on edge M-2 or earlier
+
+In time, an event seen by link B more than one clk_lb cycle and two clk_pll
+cycles (30 ns) before the mode register changes is judged by the old mode, and
+a later one by the new mode. Near that boundary the synchronizer decides, so
+an event there can fall either way. For example, a loss of lock in mode_a
+because the source stopped before the host changed ``mode_sel`` is recorded,
+and a loss of lock in mode_b up to 30 ns before the switch back to mode_a is
+recorded too.
+
+The FIFO needs no extra rule at the switch back. While clk_la runs in mode_b
+the read side is held flushed, its read pointer taking the write pointer every
+clk_la cycle, so the write side sees at most a few words and the FIFO never
+fills. The read side leaves its hold one clk_la cycle after it takes mode_a,
+flushes once and hunts for a line's first word.
+
+A switch made in the order of the integration notes (section Mode switch) sets
+no flag. Two cases remain that release 1.2 does not change:
+
+* A switch to mode_a that lets the read side leave its hold between link B's
+  line start and the delayed link A's line start (a window of about D/2 + 3
+  link cycles plus link B's lead, in every active line) flushes that line's
+  first word. The line's link B pixels are zero and sts_err[2] is set by the
+  read side. A switch in the vertical blanking never meets the window.
+* If clk_la has stopped in mode_b while link B sends pixels with DE high, the
+  FIFO fills, because the read side no longer runs. The full writes are masked
+  in mode_b, but after a switch to mode_a they set sts_err[2] until clk_la
+  runs again and the read side has flushed the FIFO.
+
+A link B that is stopped or reset in mode_a, or started only after the switch
+to mode_a, sets sts_err[1] or sts_err[2] in both releases, as described under
+Resets and Deskew FIFO.
 
 Scan
 ----

@@ -52,6 +52,7 @@ $(ECO_DB): $(ECO_STAMPS)/layout.sha
 	python3 $(ECO_HOME)/hold_nets.py scratch $(ECO_LAYOUT)/6_1_patch.def $(ECO_LAYOUT)/changed_nets.txt $(ECO_LAYOUT)/6_2_scratch.def
 	$(ECO_ENV) $(call run_pnr,$(ECO_HOME)/route.tcl,$(ECO_LAYOUT)/6_2_route.log) || (tail -20 $(ECO_LAYOUT)/6_2_route.log; exit 1)
 	@grep -h "^eco_route:" $(ECO_LAYOUT)/6_2_route.log
+	python3 $(ECO_HOME)/hold_nets.py violations $(ECO_LAYOUT)/reports/eco_route_drc.rpt $(ECO_LAYOUT)/changed_nets.txt
 	python3 $(ECO_HOME)/hold_nets.py splice $(ECO_LAYOUT)/6_1_patch.def $(ECO_LAYOUT)/6_2_routed.def \
 	  $(ECO_LAYOUT)/changed_nets.txt $(ECO_LAYOUT)/6_3_splice.def
 	$(ECO_ENV) $(call run_pnr,$(ECO_HOME)/finish.tcl,$(ECO_LAYOUT)/6_3_finish.log) || (tail -20 $(ECO_LAYOUT)/6_3_finish.log; exit 1)

@@ -21,8 +21,11 @@ source flow/global_route_settings.tcl
 
 # The router's own check of the whole layout, and the antennas
 detailed_route -check_only -output_drc $reports/eco_check_drc.rpt
+if {[file size $reports/eco_check_drc.rpt] > 0} { error "eco_finish: the router finds violations in the patched layout" }
 check_antennas -report_file $reports/eco_antenna.rpt
-puts "eco_finish: wiring faults [check_wiring]"
+set faults [check_wiring]
+puts "eco_finish: router violations 0, wiring faults $faults"
+if {$faults > 0} { error "eco_finish: wiring faults in the patched layout" }
 
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 puts "eco_finish: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns (mode_a, nominal extraction)"

@@ -1,8 +1,10 @@
 include = "signoff/hazelnut_ldb.limits.toml"
+name = "hazelnut_ldb-1.2"
 design = "eco/link_b_error_mask/design.json"
 
-# Release 1.2, a metal-only change of release 1.1. The build folder can be
-# moved with -D build=PATH.
+# Release 1.2, a metal-only change of release 1.1, signed off as a variant of
+# the block, so that its recorded figures stand beside release 1.1's. The
+# build folder can be moved with -D build=PATH.
 [vars]
 build = "build"
 

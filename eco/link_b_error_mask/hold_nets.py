@@ -5,6 +5,8 @@ scratch: every routed net but the changed ones becomes a special net whose
 wires are special wires of the same shapes, so the router treats them as fixed.
 splice: the changed nets' routing from the routed scratch DEF replaces theirs
 in the patched DEF.
+violations: fails if a violation that the router left in the scratch layout
+involves a changed net. The others lie between held wires only.
 """
 
 import argparse
@@ -179,6 +181,21 @@ def splice(args):
     print("hold_nets: %d routed nets spliced into %s" % (len(changed), args.out))
 
 
+def violations(args):
+    text = open(args.report).read()
+    changed = set(open(args.changed).read().split())
+    found = re.findall(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)", text)
+    if text.strip() and not found:
+        sys.exit("hold_nets: no violation could be read from %s" % args.report)
+    ours = [(kind, sources, box) for kind, sources, box in found
+            if changed & {source.split(":", 1)[1] for source in sources.split() if source.startswith("net:")}]
+    for kind, sources, box in ours:
+        print("hold_nets: %s between %s at %s" % (kind, sources, box))
+    print("hold_nets: %d violations left in the scratch layout, %d on changed nets" % (len(found), len(ours)))
+    if ours:
+        sys.exit(1)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
@@ -191,8 +208,11 @@ def main():
     join.add_argument("routed")
     join.add_argument("changed")
     join.add_argument("out")
+    check = commands.add_parser("violations")
+    check.add_argument("report")
+    check.add_argument("changed")
     args = parser.parse_args()
-    scratch(args) if args.command == "scratch" else splice(args)
+    {"scratch": scratch, "splice": splice, "violations": violations}[args.command](args)
 
 
 if __name__ == "__main__":
