@@ -462,39 +462,56 @@ these figures:
 In release 1.2 link B's own events set no error flag in mode_b, so link B
 may stop, reset or start there without a flag (the specification, section
 Status). The status register takes the new mode 13 to 15 clk_pll cycles after
-mode_sel changes, and by the 18th cycle (150 ns) at the latest. sts_lock[1]
-follows it, because it is held low in mode_b. We use this order.
+mode_sel changes, 7 on a switch to mode_a with clk_la stopped, and by the 16th
+cycle at the latest. sts_lock[1] follows it, because it is held low in mode_b.
+The video on both links changes format at the mode_sel change, in link A's
+vertical blanking, as in the bench's own switches. We use this order.
 
 To mode_b:
 
-#. Keep link B running and rst_lb_n high, and set mode_sel to 1.
-#. Wait until sts_lock[1] falls, or for 18 clk_pll cycles.
-#. Stop link B's source, or hold rst_lb_n low, as the chip needs.
+#. Keep link B running and rst_lb_n high.
+#. In link A's vertical blanking, at least one line before the first active
+   line, set mode_sel to 1 and change link A's video to the mode_b format.
+#. Wait until sts_lock[1] falls, or for 18 clk_pll cycles (150 ns).
+#. Hold rst_lb_n low, or stop link B's source, as the chip needs. Holding
+   rst_lb_n low is the safer choice, because the flags can then be cleared in
+   mode_b (see below).
 
 To mode_a:
 
-#. With the block still in mode_b and clk_la running, release rst_lb_n and
-   start link B's source with the mode_a video on both links. The host cannot
-   see link B's lock in mode_b, so it waits at least 10 us (link B locks about
-   7 us after its reset ends).
-#. Set mode_sel to 0 in the vertical blanking, at least one line before the
-   first active line.
+#. With the block still in mode_b and link A carrying the mode_b video,
+   release rst_lb_n and start link B's source with idle words (clock running,
+   DE low). The host cannot see link B's lock in mode_b, so it waits at least
+   10 us (link B locks about 7 us after its reset ends).
+#. In link A's vertical blanking, at least one line before the first active
+   line, set mode_sel to 0 and change both links to the mode_a video.
 #. Wait until sts_lock[1] rises, within 18 clk_pll cycles of the change when
    link B is locked. A bit that never rises means link B is not locked.
 
+A link B that carries the mode_a video while the block is still in mode_b
+makes line events that a mode_b line cannot take, and sts_err[3] is set, so
+the video must not change before the mode_sel change.
+
 sts_err clears only with rst_core_n, which also restarts the mode control and
 the registers. The host therefore reads sts_err before it changes mode_sel and
-again after the last step, and takes a bit that is newly set as an event.
-Neither order sets a flag.
+again after the last step, and takes a bit that is newly set as an event. An
+rst_core_n pulse in mode_b runs the block in mode_a for about 15 clk_pll
+cycles until the mode control has switched back, and if link B is out of reset
+then, a link A line start in that window can find the deskew FIFO empty and
+set sts_err[2]. Clear the flags in mode_a, or in mode_b with rst_lb_n held low.
 
-Two ways of switching still set sts_err[2] in release 1.2. A switch to mode_a
-inside an active line can flush the first pixel of a link B line before the
-delayed link A has started that line, which then loses its odd pixels and
-sets the flag once. A switch to mode_a made
-while clk_la has stopped and link B sends video sets it too, because the
-deskew FIFO has filled. Both are avoided by the order above. A link B that is
-stopped or reset before the switch to mode_b, or started only after the
-switch to mode_a, sets sts_err[1] or sts_err[2] as in release 1.1.
+Cases that still set a flag in release 1.2:
+
+* A switch to mode_a inside an active line can flush the first pixel of a
+  link B line before the delayed link A has started that line, which then
+  loses its odd pixels and sets sts_err[2] once.
+* A switch to mode_a made while clk_la has stopped and link B sends video
+  sets sts_err[2], because the deskew FIFO has filled.
+* A link B that is stopped or reset before the switch to mode_b, or started
+  only after the switch to mode_a, sets sts_err[1] or sts_err[2] as in
+  release 1.1.
+
+The order above avoids all three.
 
 Test and scan
 -------------
@@ -502,7 +519,12 @@ Test and scan
 In shift mode (test_mode and scan_en high) every register except those of the
 clock hub shifts on clk_tst through 16 chains, the synchronized resets are
 held inactive and the SRAMs are disabled. test_mode and scan_en must be static
-in the functional modes. In route_06, 7,508 flops sit on scan_en (7,504 scan
+in the functional modes. The hub's flops are not scanned and keep the values
+they had when test_mode rose, since test_mode holds their resets off. Enter
+test from a functional reset: rst_core_n low with test_mode low and mode_sel
+low, then test_mode high with mode_sel held low. The mode register then reads
+0, which pattern generation must assume, and sts_err[1] and sts_err[2] capture
+link B's change terms as in mode_a. In route_06, 7,508 flops sit on scan_en (7,504 scan
 flops and four head flops), and the 39 flops of the hub and the 83 spare flops
 are not scanned.
 

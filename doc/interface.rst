@@ -136,8 +136,8 @@ Every flag stays set until rst_core_n. From release 1.2, link B's own events
 while the block is in mode_b, in which link B is idle. Release 1.1 set
 sts_err[1] and sts_err[2] for them in mode_b too. At a mode switch the status
 register takes the new mode 13 to 15 clk_pll cycles after ``mode_sel``
-changes (18 at the latest), and an event is judged by the mode in force when
-it reaches the register. The specification (section Status) gives the exact
+changes (7 on a switch to mode_a with clk_la stopped, and 16 at the latest),
+and an event is judged by the mode in force when it reaches the register. The specification (section Status) gives the exact
 window.
 
 PPI

@@ -725,9 +725,9 @@ counted in both modes. Release 1.1 recorded link B's events in mode_b too.
 Window at a switch
 ~~~~~~~~~~~~~~~~~~
 
-The mode register changes a fixed number of clk_pll cycles after the
-``mode_sel`` pin, and the status register uses its new value from the next
-edge on. The spread comes from the phase of clk_la against clk_pll, because
+The mode register changes 12 to 14 clk_pll cycles after the ``mode_sel``
+pin, and the status register uses its new value from the next edge on. The
+spread comes from the phase of clk_la against clk_pll, because
 both switches wait for the clk_la enable chain (it turns on for mode_b and off
 for mode_a). Counted in rising clk_pll edges after the pin change:
 
@@ -752,12 +752,14 @@ for mode_a). Counted in rising clk_pll edges after the pin change:
      - 7
 
 ``core_hold`` falls on the edge after the mode register's, and the deskew
-read side takes the new mode on the second clk_la edge after it. These counts
-assume that every synchronizer takes its input at the first edge. One whose
-input changes close to its clock edge takes one cycle more, and there are
-three such crossings in a switch (``mode_sel`` into clk_pll, the select into
-clk_la and the clk_la enable back into clk_pll), so the status register has
-the new mode by the 18th clk_pll edge (150 ns) at the latest.
+read side takes the new mode on the second clk_la edge after the mode register
+changes. These counts come from simulations at 270 phases of clk_la in each
+direction. A synchronizer whose input changes close to its clock edge can
+resolve a cycle late. At the clk_la crossings that looks like a nearby clk_la
+phase, which the spread already covers, so only the ``mode_sel`` synchronizer
+adds a cycle: the mode register changes by the 15th edge and the status
+register uses the new mode by the 16th. The host allows 18 clk_pll cycles
+(150 ns) to keep a margin.
 
 A link B event flips its toggle one clk_lb edge after the aligner or the FIFO
 write side sees it. The toggle passes two synchronizer stages and an edge
@@ -793,7 +795,16 @@ fills. The read side leaves its hold one clk_la cycle after it takes mode_a,
 flushes once and hunts for a line's first word.
 
 A switch made in the order of the integration notes (section Mode switch) sets
-no flag. Two cases remain that release 1.2 does not change:
+no flag. In that order the video of both links changes format at the
+``mode_sel`` change, in link A's vertical blanking. Four cases remain that
+release 1.2 does not change:
+
+* A link B that carries the mode_a video while the block is still in mode_b
+  makes line events that a mode_b line cannot take, and sts_err[3] is set.
+* An rst_core_n pulse in mode_b runs the block in mode_a for about 15 clk_pll
+  cycles, until the mode control has switched back. If link B is out of reset
+  then, a link A line start in that window can find the FIFO empty, and the
+  read side sets sts_err[2].
 
 * A switch to mode_a that lets the read side leave its hold between link B's
   line start and the delayed link A's line start (a window of about D/2 + 3
@@ -815,7 +826,7 @@ Scan
 There are 16 scan chains on clk_tst, with ``sg13g2_sdfrbp_1`` scan flops,
 stitched by location after the first global placement, of at most 469 flops
 each (7,504 flops in 16 chains of 469 in route run 4). Every flop is scanned except those of the clock hub (the switch, the
-activity detectors and the hub's own synchronizers). In the RTL, ``scan_in``
+activity detectors, the mode control and the hub's own synchronizers). In the RTL, ``scan_in``
 is not read and ``scan_out`` is tied low.
 
 A rising-edge flop ahead of a falling-edge flop in a chain would pass its
@@ -832,6 +843,11 @@ the first stage of a synchronizer.
 
 In shift mode the SRAMs are disabled, so the 288 read data flops capture an
 unknown value in a capture cycle and must be masked by pattern generation.
+The hub's flops keep in test the values they had when test_mode rose, because
+test_mode holds their resets off. The mode register gates sts_lock[1] and,
+from release 1.2, link B's error terms, so test entry starts from a functional
+reset with mode_sel low (integration notes, section Test and scan), and
+pattern generation takes the mode register as 0.
 Clock gates use ``sg13g2_slgcp_1`` with ``scan_en`` on the test enable; the
 only clock gates in the design are the switch's and their matched copies,
 which use ``sg13g2_lgcp_1`` because the hub is not scanned.
@@ -962,6 +978,18 @@ parasitics, slew, load and fanout, hold at the fast corner, the crossings,
 equivalence with the patched RTL, the testbench on the patched netlist, DRC,
 LVS, antennas, and the project's clock and floorplan checks.
 
+Release 1.2 is such a change (eco/link_b_error_mask, run record eco_01). The
+script picks the cluster nearest to the changed registers by query and
+renames each used spare from spare_* to eco_*, keeping its cluster in the
+name. The floorplan check counts an eco_* cell as part of its cluster and
+holds it to its cell type, firm place and dont_touch mark, but not to its
+ties. The router moves neighbouring wires to make room for new ones, so the
+touched nets are routed in a session of their own in which every other net is
+held as a special net, and their wiring is spliced back into the patched
+layout. Only the touched nets then change, and only on the layers they were
+given. A touched net whose wires reach a layer above the patch's keeps them,
+and only a stub is added to it.
+
 The requirements ask that every cell of the RTL serve the function. The
 spares are not part of the RTL. The layout flow adds them so that the
 function can be corrected in the metal layers, and they hold no state that
@@ -1044,3 +1072,9 @@ Changes since the freeze, each with its reason:
      - the clock breakdown of clock run 1
    * - ``sg13g2_a21o_1`` in the switch and its matched copies
      - the duty-cycle breakdown of route run 4 (see Duty cycle)
+   * - release 1.2: link B's lock, lane range and write-side FIFO events gated
+       by the mode register in the status (see Status)
+     - a switch to mode_b set sts_err[1] and sts_err[2] until rst_core_n; the
+       bench's clock_stop run fails on release 1.1's RTL. The change is a patch
+       applied to a copy (eco/link_b_error_mask) and made in the metal layers,
+       and rtl/ keeps release 1.1
