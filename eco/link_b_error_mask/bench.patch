@@ -1,6 +1,28 @@
 --- a/tb/hazelnut_ldb_tb.sv
 +++ b/tb/hazelnut_ldb_tb.sv
-@@ -375,6 +375,12 @@
+@@ -153,6 +153,10 @@
+   realtime switch_margin = 1.0e6;
+   string slowest_switch_note = "";
+ 
++  // flags held across a switch in the host's order
++  bit keep_flags = 0;
++  bit [3:0] kept_flags = '0;
++
+   function automatic void fail(string message);
+     $display("BENCH FAIL at %0.3f ns (%s): %s", $realtime, test_name, message);
+     $finish;
+@@ -348,6 +352,10 @@
+     if (board.dropped_writes > 0)
+       err_rule[3] = ERR_FREE;
+ 
++    if (keep_flags && sts_err != kept_flags)
++      fail($sformatf("sts_err changed from %b to %b across a switch in the host's order", kept_flags,
++                     sts_err));
++
+     for (int b = 0; b < 4; b++) begin
+       if (err_last[b] && !sts_err[b] && rst_core_n && $realtime - core_reset_seen > 60.0)
+         fail($sformatf("sts_err[%0d] fell without rst_core_n", b));
+@@ -375,6 +383,12 @@
      end
    endfunction
  
@@ -13,7 +35,7 @@
    function automatic void expect_lock(int b, bit value, realtime allowed);
      lock_expect[b] = value;
      lock_from[b] = $realtime + allowed;
-@@ -552,7 +558,7 @@
+@@ -552,7 +566,7 @@
      longint from;
      from = link_cycle[link] + delay;
      fronts[link].break_clock_lane(from, words);
@@ -22,7 +44,7 @@
      while (link_cycle[link] < from)
        @(posedge clk_pll);
      expect_lock(link, 0, 12 * LINK_PERIOD);
-@@ -561,6 +567,43 @@
+@@ -561,10 +575,49 @@
      expect_lock(link, 1, 60 * LINK_PERIOD);
    endtask
  
@@ -65,8 +87,58 @@
 +
    // Mode switch under traffic. The video changes format at the pin change, and its first frame
    // follows a short lead-in with one line start, because a frame start needs a line event with VS
-   // low before it.
-@@ -1138,10 +1181,30 @@
+-  // low before it.
+-  task automatic switch_mode(bit to_mode_b, int stop_la);
++  // low before it. A switch in the host's order is made in the vertical blanking with both links
++  // running and link B locked. It leaves every flag as it was, and sts_lock[1] takes the new mode
++  // within 18 clk_pll cycles.
++  task automatic switch_mode(bit to_mode_b, int stop_la, bit host_order = 0);
+     realtime changed;
+     realtime bound;
+     realtime taken;
+@@ -582,6 +635,16 @@
+       #(150.0 + rng.below(60));
+     end
+ 
++    if (host_order) begin
++      if (stop_la != STOP_NONE || link_state[0] != LINK_RUNNING || link_state[1] != LINK_RUNNING ||
++          !rst_lb_n || !fronts[1].aligner.locked)
++        fail("bench: a switch in the host's order needs both links running and link B locked");
++      if (now_at().active_line >= 0)
++        fail("bench: a switch in the host's order must be made in the vertical blanking");
++      kept_flags = sts_err;
++      keep_flags = 1;
++    end
++
+     format = to_mode_b ? format_b : format_a;
+     phase = -160 - rng.below(140);
+     changed = $realtime;
+@@ -596,8 +659,12 @@
+     board.core_reset(to_mode_b);
+     board.core_held = 1;
+     mode_b = to_mode_b;
+-    err_rule[2] = ERR_FREE;
+-    expect_lock(1, !to_mode_b, 16.0 * LINK_PERIOD + 20.0 * pll_period);
++    if (host_order) begin
++      expect_lock(1, !to_mode_b, 18.0 * pll_period + 1.0);
++    end else begin
++      err_rule[2] = ERR_FREE;
++      expect_lock(1, !to_mode_b, 16.0 * LINK_PERIOD + 20.0 * pll_period);
++    end
+     output_state = OUT_UNCHECKED;
+     #(4.0 * pll_period + 1.0);
+     output_state = OUT_IDLE;
+@@ -638,7 +705,8 @@
+     board.last_req = '0;
+     output_state = OUT_SETTLING;
+     settle_until = $realtime + 4.0 * new_period;
+-    expect_lock(1, !to_mode_b, 10.0 * pll_period);
++    if (!host_order)
++      expect_lock(1, !to_mode_b, 10.0 * pll_period);
+ 
+     if (stop_la != STOP_NONE) begin
+       #(50.0 + rng.below(100));
+@@ -1138,15 +1206,50 @@
      wait_position(1, 3, 972);
      stop_link_clock(1, STOP_LOW, 120.0);
  
@@ -76,28 +148,50 @@
 +    fill_deskew_fifo();
 +
 +    // Clear the flags with rst_core_n after frame 2's start burst, so that link B's events in mode_b
-+    // start from clear ones. The switch leaves sts_err[2] free, but nothing sets it across a switch
-+    // in a VS line.
++    // start from clear ones.
 +    wait_position(2, 0, 100);
 +    while (board.burst_pending())
 +      @(posedge clk_pll);
 +    reset_core(800.0);
-     wait_position(2, 0, 500);
-     switch_mode(1, STOP_NONE);
-+    if (sts_err[2])
-+      fail("bench: sts_err[2] was set across the switch, so the mode_b checks cannot start clear");
-+    err_rule[2] = ERR_CLEAR;
-     frame = source.newest_first_frame();
 +
-+    // link B's source stops after the switch, then writes into a stopped reader
++    // To mode_b in the host's order. Link B runs on until sts_lock[1] has fallen, and its source
++    // stops only then. The flags are held up to the end of the first active line.
+     wait_position(2, 0, 500);
+-    switch_mode(1, STOP_NONE);
++    switch_mode(1, STOP_NONE, 1);
+     frame = source.newest_first_frame();
++    while (sts_lock[1])
++      @(posedge clk_pll);
 +    stop_link_b_source(400, 1000.0);
 +    wait_position(frame, 1, 1340);
++    keep_flags = 0;
++
++    // link B writing into a stopped reader in mode_b
 +    fill_deskew_fifo();
++
++    // rst_lb_n with clk_lb stopped, then idle words. Link B locks about 7 us after its reset.
++    wait_position(frame, 2, 100);
++    assert_link_reset(1);
++    stop_link_clock(1, STOP_LOW, 1000.0);
++    release_link_reset(1);
 +
 +    // clk_la in mode_b, in the blanking after a line, so that no line is cut
      wait_position(frame, 2, 1340);
      stop_link_clock(0, STOP_HIGH, 300.0);
      wait_position(frame, 3, 1340);
+     stop_link_clock(0, STOP_LOW, 300.0);
+-    wait_position(frame + 1, 0, 200);
++
++    // Back to mode_a in the host's order, more than 10 us after rst_lb_n, in the VFP line. The
++    // flags are held until two lines of the new video have passed the deskew FIFO.
++    wait_position(frame, 4, 200);
++    switch_mode(0, STOP_NONE, 1);
++    frame = source.newest_first_frame();
++    wait_position(frame, 3, 0);
++    keep_flags = 0;
+   endtask
+ 
+   // Forty switches at random points of the frame. Each new frame start is checked, and every fifth
 --- a/tb/ldb_tb_front_end_pkg.sv
 +++ b/tb/ldb_tb_front_end_pkg.sv
 @@ -35,6 +35,10 @@

@@ -61,7 +61,7 @@ $(ECO_DB): $(ECO_STAMPS)/layout.sha
 # hand-off layout of release 1.2
 ECO_FINAL_DEF := $(ECO_LAYOUT)/final.def
 ECO_FINAL_GDS := $(ECO_LAYOUT)/final.gds
-eco-final: $(ECO_FINAL_GDS) eco-timing
+eco-final: $(ECO_FINAL_GDS) eco-timing eco-patch-paths
 $(ECO_FINAL_DEF): $(ECO_DB)
 	cp $(ECO_LAYOUT)/6_eco.def $@
 	cp $(ECO_LAYOUT)/6_eco.v $(ECO_LAYOUT)/final.v
@@ -77,6 +77,14 @@ $(ECO_LAYOUT)/reports/timing_6_eco.txt: LAYOUT_DIR := $(ECO_LAYOUT)
 $(ECO_LAYOUT)/reports/timing_6_eco.txt: REPORT_DIR := $(ECO_LAYOUT)/reports
 $(ECO_LAYOUT)/reports/timing_6_eco.txt: $(ECO_DB) $(REPORT_FILES)
 	$(call report_modes,6_eco,extracted,built)
+
+# worst paths through the used spares in each mode
+.PHONY: eco-patch-paths
+eco-patch-paths: $(foreach mode,$(MODES),$(ECO_LAYOUT)/reports/patch_$(mode).rpt)
+$(ECO_LAYOUT)/reports/patch_%.rpt: $(ECO_DB) $(ECO_HOME)/report_patch.tcl constraints/$(TOP)_%.sdc
+	MODE=$* $(ECO_ENV) $(call run_pnr,$(ECO_HOME)/report_patch.tcl,$(ECO_LAYOUT)/reports/patch_$*.log) \
+	  || (tail -20 $(ECO_LAYOUT)/reports/patch_$*.log; exit 1)
+	@cat $@
 
 # The project's own checks of release 1.2 run in a make of their own on the
 # patched build folder. -o keeps that make from rebuilding the layout there.
