@@ -61,7 +61,7 @@ $(ECO_DB): $(ECO_STAMPS)/layout.sha
 # hand-off layout of release 1.2
 ECO_FINAL_DEF := $(ECO_LAYOUT)/final.def
 ECO_FINAL_GDS := $(ECO_LAYOUT)/final.gds
-eco-final: $(ECO_FINAL_GDS) eco-timing eco-patch-paths
+eco-final: $(ECO_FINAL_GDS) $(ECO_NETLIST) eco-timing eco-patch-paths
 $(ECO_FINAL_DEF): $(ECO_DB)
 	cp $(ECO_LAYOUT)/6_eco.def $@
 	cp $(ECO_LAYOUT)/6_eco.v $(ECO_LAYOUT)/final.v
