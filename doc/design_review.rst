@@ -359,3 +359,133 @@ run 6, the layout of release 1.1.
      - timed mode-switch test, equivalence
      - pass on route_06: timed test at slow and fast (shortest phase 4.095
        ns), sign-off's equivalence and netlist simulations
+
+Review of release 1.2
+---------------------
+
+Release 1.2 masks link B's own events in mode_b, as a metal-only change of
+release 1.1. A reviewer who had no part in the change worked the following
+cases through the requirements and the changed documents, against the
+patched RTL, the bench patch, the ECO scripts, the patched netlist and its
+timing reports: a switch each way in the documented order and in the other
+order, link B's clock stopped, running with idle lanes and running with DE
+words in mode_b, rst_lb_n in mode_b, a toggle in flight across the mode
+change, test_mode and scan, and the timing of the new wires from the mode
+register to the patched gates in every mode. The review ran directed
+simulations of the patched RTL (zero delay, one seed each) and read the
+existing timing reports. It ran no gate-level or timed simulation, did not
+rerun the timer, sign-off or DRC, and did not go through the splice of the
+routed nets line by line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 31 28 17 11
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - W1
+     - serious
+     - The first host order for the switch to mode_a had link B start the
+       mode_a video while the block was still in mode_b. A mode_b line cannot
+       take mode_a's line events, and sts_err[3] was set 3.4 us later, so
+       the claim that the order sets no flag was false.
+     - Link B comes back with idle words, and both links change to the mode_a
+       video at the mode_sel change, in link A's vertical blanking. The
+       switch to mode_b changes link A's video at the pin change too. Both
+       documents give the case that sets sts_err[3].
+     - integration notes, Mode switch; specification, Status; bench run
+       clock_stop
+     - the bench run clock_stop switches each way in this order and holds
+       all four flags across both switches (release 1.2's bench)
+   * - W2
+     - minor
+     - An rst_core_n pulse in mode_b with link B's source stopped but out of
+       reset set sts_err[2] when a link A line start fell into the 15 clk_pll
+       cycles in which the block runs in mode_a before switching back (3 of 7
+       release positions). With rst_lb_n held low nothing was set.
+     - The integration notes tell the host to clear the flags in mode_a, or
+       in mode_b with rst_lb_n held low, and prefer rst_lb_n low after the
+       switch to mode_b. The specification lists the case.
+     - integration notes, Mode switch; specification, Status
+     - stated
+   * - W3
+     - minor
+     - The mode register is an unscanned hub flop whose reset test_mode holds
+       off. If pattern generation takes it as unknown, sts_err[1] and
+       sts_err[2] capture an unknown whenever a change term is 1, and the two
+       XOR gates and the new gates lose their only observation point. No
+       document said how the hub is set for test.
+     - The integration notes give the test entry (a functional reset with
+       mode_sel low, then test_mode high) and that pattern generation takes
+       the mode register as 0. The specification's Scan section lists the
+       mode control among the unscanned hub flops. Gating the mask with
+       test_mode would need test_mode routed to the cluster and was not done.
+     - integration notes, Test and scan; specification, Scan
+     - stated; with the mode at 0 only the mode pin's stuck-at-0 on the NOR
+       and the MUX and the MUX's tied input are untestable
+   * - W4
+     - note
+     - Every count in the window tables matched a sweep of 270 clk_la phases
+       each way, with no off-by-one, but the latest-edge bound was argued
+       wrongly (a late clk_la synchronizer costs a clk_la period, which the
+       spread already covers), one sentence called the delay fixed, one "it"
+       was ambiguous, and the summaries left out the 7-cycle switch with
+       clk_la stopped.
+     - The specification now argues the 16th edge as the latest and keeps 18
+       cycles as the host's wait. The wording and summaries were mended.
+     - specification, Status; interface, Error flags; integration notes
+     - stated
+   * - W5
+     - note
+     - The new wires time as single-cycle clk_pll paths in mode_a and mode_b
+       (setup slack 5.424 ns through the MUX and 5.744 ns through the NOR,
+       hold 0.573 ns) and, in shift, under the existing clk_pll to clk_tst
+       exceptions (5.927 ns). The new net is 476 um on Metal2 and Metal3.
+     - none needed. The shift exception now covers sts_err[1] and sts_err[2]
+       too, which raises sign-off's excepted endpoints from 2,190 to 2,194.
+     - eco_01 patch paths; sign-off of release 1.2
+     - met
+   * - W6
+     - minor
+     - The new bench checks pass on the patched RTL and fail on release 1.1's
+       status and on a mask of sts_err[1] alone, but every switch frees
+       sts_err[2] from checking and no run followed the documented order, so
+       W1 went unnoticed.
+     - clock_stop now makes one switch each way in the host's order. It holds
+       every bit of sts_err from the pin change to the end of the next active
+       lines and checks that sts_lock[1] follows within 18 clk_pll cycles.
+     - bench run clock_stop
+     - fails on a status that sets sts_err[2] one cycle after a switch to
+       mode_a and on release 1.1's status; passes on release 1.2
+   * - W7
+     - minor
+     - The patched layout in the build folder was made before the last edits
+       of the finishing script and the splice tool, so its stamp did not match
+       the committed files.
+     - The layout is rebuilt by the release run from the committed scripts.
+     - release 1.2 record
+     - rebuilt from the committed scripts in a clean build folder (commit
+       63869bf): the patched DEF and netlist are byte for byte the ones the
+       review read
+   * - W8
+     - note
+     - The patched netlist rewires two pins of the status and computes
+       change[3] and change[4] with the mode's complement, exactly as the RTL
+       patch. Nothing reaches sts_lock or another output. The buffer comes
+       from a clk_la cluster, which leaves that cluster without its buffer.
+     - none
+     - equivalence and RTL checks of sign-off
+     - met
+   * - W9
+     - note
+     - Link B stopped, idle or sending DE words in mode_b and rst_lb_n in
+       mode_b set nothing. Out-of-order switches set flags as the documents
+       say. A false full of the FIFO in mode_b cannot occur, because the read
+       side holds it flushed while clk_la runs.
+     - none
+     - bench run clock_stop; directed simulations
+     - met

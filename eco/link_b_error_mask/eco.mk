@@ -142,3 +142,11 @@ eco-signoff-function: eco-sources
 ifndef ECO_RELEASE
 CI_CHECKS += eco-signoff-function
 endif
+
+# the kit's extra DRC rules on release 1.2's GDS, as drc-extra does for 1.1
+.PHONY: eco-drc-extra
+eco-drc-extra: $(ECO_FINAL_GDS)
+	@mkdir -p $(ECO_BUILD)/drc_extra
+	sed -e 's/^extra_rules = false/extra_rules = true/' $(ECO_HOME)/$(TOP).toml > $(ECO_BUILD)/drc_extra/$(TOP).toml
+	grep -q '^extra_rules = true' $(ECO_BUILD)/drc_extra/$(TOP).toml
+	signoff run $(ECO_BUILD)/drc_extra/$(TOP).toml -D build=$(BUILD) --only drc -j $(THREADS) --out $(ECO_BUILD)/drc_extra/signoff
