@@ -12,7 +12,30 @@ Every figure below comes from route run 6 (route_06), the signed-off layout
 of release 1.1, which ``make signoff`` built with the flow of commit
 ba1d603. The views and the chip-level timing were written from that layout by
 the same run, and the pin table and the neighbours' outlines were generated
-from it again.
+from it again. Release 1.2 changes only the wiring described next, and its
+pins, outline, abstract and timing figures are those of release 1.1.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one change in the metal layers: link B's own
+events set no error flag in mode_b (the specification, section Status, and
+the host's order under Mode switch below). Four spare cells of release 1.1
+carry it. A buffer of cluster spare_la_19 takes the mode register's branch
+near the SRAM channel, an inverter, a NOR2 and a MUX2 of cluster spare_pll_0
+mask the two change terms in front of sts_err[1] and sts_err[2], and the
+used cells are renamed eco_* in the same place (run record eco_01). No cell
+was added, removed, moved or resized, and ten nets were rerouted.
+
+The masks to cut again from release 1.1's set are Metal1, Via1, Metal2, Via2
+and Metal3. Every base layer, Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1,
+TopVia2 and TopMetal2 are unchanged, which sign-off's comparison with
+release 1.1's layout confirms.
+
+The views of release 1.2 differ from release 1.1's only where the patch
+reaches. The pin table and the constraints are the same, the abstract has
+the same pins and obstructions (the supply pins come first in the file), and
+the timing views differ by a few tenths of a picosecond on clk_pll's arcs.
 
 Pins
 ----
@@ -668,8 +691,9 @@ Views
 -----
 
 ``make views`` writes the views from the final database of the last
-``make signoff`` into ``build/views``, and never rebuilds the layout. None of
-them is committed.
+``make signoff`` and never rebuilds the layout: release 1.1's into
+``build/views`` and release 1.2's into ``build/eco/link_b_error_mask/views``,
+with the same files. None of them is committed.
 
 .. list-table::
    :header-rows: 1

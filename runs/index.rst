@@ -124,3 +124,35 @@ Runs
      - as route_06
      - 0 (router, the kit's deck and its extra rules)
      - cell area 834,192 (sign-off)
+   * - eco_try_1
+     - release 1.1's database with the patch, incremental route in place; missed the Metal1 to Metal3 target
+     - +0.538 mode_a (router's own timer, nominal)
+     - 0
+     - 0.074 (router's own timer)
+     - not applicable (incremental)
+     - 0 (router); 69 nets changed, wires moved on Metal1 to Metal5
+     - 834,192 (unchanged cells)
+   * - eco_try_2
+     - as eco_try_1 with every other net dont_touch; the same layout
+     - as eco_try_1
+     - 0
+     - as eco_try_1
+     - not applicable
+     - as eco_try_1
+     - as eco_try_1
+   * - eco_01
+     - release 1.2's patch: four spares, ten nets routed against held wires and spliced back, GDS, full sign-off SIGNOFF PASS
+     - 0.430 / 0.261 / 1.184 at sign-off
+     - 0
+     - 0.022 (fast)
+     - not applicable (incremental)
+     - 0 (router and the kit's deck); only Metal1 to Metal3 and Via1 to Via2 changed
+     - cell area 834,192 (sign-off)
+   * - release_1_2
+     - eco_01's layout at commit 63869bf: make signoff gives SIGNOFF PASS for both releases and every own check passes (20 passed, 0 failed); the release run on d39c1f2 gives SIGNOFF PASS
+     - 0.430 / 0.261 / 1.184 at sign-off
+     - 0
+     - 0.022 (fast)
+     - as eco_01
+     - 0 (router and the kit's deck)
+     - cell area 834,192 (sign-off)

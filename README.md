@@ -20,19 +20,65 @@ integration, with the hand-off views, in
 
 ## Status
 
-**Release 1.1, signed off.** The figures below come from the release runs on
-commit 6685cff ([runs/release_1_1.rst](runs/release_1_1.rst)), whose
+**Release 1.2, signed off.** Release 1.2 is a metal-only change of
+release 1.1: link B's own events (its loss of lock, its lane range and a full
+deskew FIFO at its write) set no error flag in mode_b, where link B is idle.
+Four spare cells of release 1.1 carry the change, rewired on Metal1 to Metal3
+and Via1 to Via2 and renamed eco_* in place. No cell was added, removed,
+moved or resized, and every
+base layer and every layer from Via3 up is as in release 1.1
+([runs/eco_01.rst](runs/eco_01.rst)). The RTL, bench, constraints and flow of
+release 1.1 stay as they are. The change is a patch and a script in
+[eco/link_b_error_mask](eco/link_b_error_mask), which make applies to a copy
+and to release 1.1's routed database. The figures come from the runs named in
+[runs/release_1_2.rst](runs/release_1_2.rst):
+
+- `make signoff SIGNOFF_FLAGS=--record` on commit 63869bf, from an empty
+  build folder, built release 1.1 and release 1.2 and gave SIGNOFF PASS for
+  both (`hazelnut_ldb`: 29 checks, `hazelnut_ldb-1.2`: 30 checks, DRC, LVS
+  and the [frozen] comparison with release 1.1's layout included) and
+  `20 passed, 0 failed` with every own check of both releases, in 108
+  minutes. Release 1.1's layout came out byte for byte as route_06's.
+- `signoff run eco/link_b_error_mask/hazelnut_ldb.toml --release` on commit
+  d39c1f2 then gave SIGNOFF PASS with 31 checks, the recorded figures
+  included. Release 1.2 is signed off as `hazelnut_ldb-1.2`, a variant of
+  the block with the same locked limits, so that its recorded figures stand
+  beside release 1.1's in runs/signoff.csv.
+- Release 1.2's timing, clock, power and IR figures equal release 1.1's in
+  the table below (setup +0.430/+0.261/+1.184 ns, hold +0.022 ns, IR 0.171%,
+  65.1 mW). The patch's own paths have 5.4 ns of setup slack or more and
+  0.325 ns of hold slack or more ([runs/eco_01.rst](runs/eco_01.rst)).
+- The bench's clock_stop run holds the new checks, which fail on release
+  1.1's RTL. Mutants (29 of 30 and 19 of 20) and coverage (100%) are as in
+  release 1.1. A reviewer with no part in the change found nine items, one
+  serious (the first host order set sts_err[3]). Each is fixed or stated in
+  doc/design_review.rst (Review of release 1.2).
+- `signoff/pending` is empty.
+
+The specification (Status) gives the rule and the window at a switch, in
+clk_pll cycles from the mode_sel change, and the integration notes (Mode
+switch) give the host's order for both switches. A switch in that order sets
+no flag, which the bench's clock_stop run checks each way. Four other ways of
+switching or resetting still set a flag in release 1.2 (a link B that carries
+mode_a video before the switch, rst_core_n in mode_b with link B out of
+reset, a switch to mode_a inside an active line, or with clk_la stopped while
+link B sends video). They follow the release 1.2 rule and the order avoids
+them, so they are listed in the specification as known behaviour and not as
+open sign-off items.
+
+**Release 1.1, signed off**, stays buildable from this commit: `make signoff`
+builds and signs it off in `build/` before release 1.2. Its release runs were
+made on commit 6685cff ([runs/release_1_1.rst](runs/release_1_1.rst)), whose
 layout is the one of run route_06 ([runs/route_06.rst](runs/route_06.rst)):
 `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS (29 checks passed, DRC
 and LVS included) and `10 passed, 0 failed` with every own check, and
 `signoff run signoff/hazelnut_ldb.toml --release` then gave SIGNOFF PASS with
-30 checks passed.
-The README itself is from the commit that holds it. The own checks are clock
-skew and insertion in every mode at both corners, the floorplan, scan and
-spare-cell targets, scan shift through every chain (zero-delay and timed at
-slow and fast), the mode-switch test (RTL, routed netlist, and timed at slow
-and fast), the unknown-output check and the chip-level timing of the hand-off
-views. `signoff/pending` is empty.
+30 checks passed. The own checks are clock skew and insertion in every mode
+at both corners, the floorplan, scan and spare-cell targets, scan shift
+through every chain (zero-delay and timed at slow and fast), the mode-switch
+test (RTL, routed netlist, and timed at slow and fast), the unknown-output
+check and the chip-level timing of the hand-off views. `signoff/pending` is
+empty.
 
 A clean checkout of commit e28ef5e, built from nothing by `make signoff` in
 44 minutes, gave SIGNOFF PASS (29 checks; the lock is compared only beside
@@ -42,7 +88,9 @@ DEF and netlist as route_06 ([runs/release_1_1.rst](runs/release_1_1.rst)).
 Release 1.0 (commit c312c52, layout of route_04) stays buildable: check out
 that commit and run `make signoff` in a clean build folder.
 
-What changed since 1.0, and why:
+The README itself is from the commit that holds it.
+
+What changed from 1.0 to 1.1, and why:
 
 - clk_pll's pin sits on the keep-out's own south side, 10 um from its
   south-west corner, where the requirements put it. The PLL in the keep-out
@@ -97,8 +145,18 @@ Open items and known weaknesses:
 - Each spare flop's own leaf buffer hangs on the nearest buffer of the level
   above with room under the fanout limit. Few have room, so some of those nets
   reach up to 934 um to a spare, which makes their other leaves later.
-- No metal-only change has been rehearsed on the spares. The specification
-  (Spare cells) says how one is made and what it must pass.
+- Release 1.2's buffer comes from a clk_la cluster (spare_la_19), because
+  the nearest spare buffer's output lies under fixed wires of the SRAM
+  channel and the router can't reach it without moving them. That cluster has
+  no buffer left, and the floorplan check still counts it as a cluster.
+- The mode register is an unscanned hub flop that test_mode holds out of
+  reset, so pattern generation must take it as 0 after the test entry that
+  the integration notes give. With it at 0 the mode input of release 1.2's
+  NOR and MUX and the MUX's tied input are untestable.
+- Release 1.2's own routing session holds the other nets as special wires
+  drawn from the DEF. Where a regular wire's patch became a shape of its own
+  there, the router saw 24 violations between held wires; none touched a
+  changed net, and the router finds none in the spliced layout.
 - On route_01's layout the timed scan run still passed at both corners with
   the three lockup latches bypassed, so they were not needed at that skew.
   That test was not repeated on later layouts.
@@ -123,7 +181,7 @@ Open items and known weaknesses:
 | insertion 2.7 ns or less from each clock pin, inside the latency budget of 2.55 ns | 2.617 ns worst (clk_la, over the budget); clk_pll 2.460 ns and clk_core 2.431 ns (mode_a) inside it; fast 1.242 ns at most | route_06 clock check and breakdown |
 | clk_pll's pin on the keep-out edge | Metal4 pin on the keep-out's south side, 10.08 um from its south-west corner | route_06 floorplan check, sign-off |
 | no clk_core phase under 4.0 ns at the mux output; PLL duty range | chip must keep 48.7% to 51.7% (release 1.0: 48.4% to 50.7%); 47.9% to 51.7% at the switch cell's output | route_06 views and duty breakdown |
-| spare cells for metal-only changes, a cluster within about 150 um of every register (400 um between SRAMs) | 83 clusters, 830 spares and 249 ties; 137.8 um and 384.1 um worst after routing | route_06 floorplan check |
+| spare cells for metal-only changes, a cluster within about 150 um of every register (400 um between SRAMs) | 83 clusters, 830 spares and 249 ties; 137.8 um and 384.1 um worst after routing; release 1.2 uses 4 of them | route_06 floorplan check; release 1.2 floorplan check |
 | 4:3 rectangle at 53% starting utilization, die area goal | 2342.40 x 1757.70 um, 53.0% at the floorplan, die_area_um2 4,117,236 (goal 4,074,000 to 4,157,000) | route_06 sign-off, floorplan check |
 | PLL keep-out, a square of one sixth of the width, empty | 390.72 um square (one sixth of the width, rounded up to the placement site), no cells, routes or grid | route_06 floorplan check and layout |
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals on Metal2 to Metal5, grid on Metal1 rails, Metal5 over the SRAMs and TopMetal1 | route_06 floorplan check, sign-off routing |
@@ -134,7 +192,9 @@ Open items and known weaknesses:
 | vote-to-select loop of four link cycles or fewer | 3 link cycles over 144 coarse moves | bench wander |
 | about 30,000 cells and nine SRAMs; sign-off ceiling 60,000 | 27,958 cells at DESKEW_DEPTH 64, and 1,079 spare and tie cells | route_06 sign-off |
 | 16 scan chains | 16 chains of 469 to 470, all shift, capture and unload correctly, timed at slow and fast | route_06 scan shift simulations |
-| bench coverage 90%, mutants 85% and 70% | lines and branches 100%, mutants 29/30 and 19/20 | release 1.1 sign-off |
+| bench coverage 90%, mutants 85% and 70% | lines and branches 100%, mutants 29/30 and 19/20 | release 1.1 sign-off; release 1.2 the same |
+| release 1.2: link B's events set no flag in mode_b, and the same events in mode_a still do | bench run clock_stop: link B's source stopped, idle lanes, rst_lb_n and a filled FIFO in mode_b set nothing, the same events in mode_a set sts_err[1] and sts_err[2], and a switch each way in the host's order leaves every flag as it was; the run fails on release 1.1's RTL (`sts_err[1] is set with no cause`) | release 1.2 sign-off (bench 18 of 18) |
+| release 1.2: a metal-only change on spares, Metal1 to Metal3 and Via1 to Via2, base layers, placement, pins and clock tree unchanged | 4 spares used, 0 cells added, removed (besides the renames), moved or resized, 10 nets rerouted, Via3 to TopMetal2 unchanged | release 1.2 sign-off ([frozen], 16 of 16) |
 
 ## Building
 
@@ -148,9 +208,11 @@ project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make check` | the landing checks that CI runs (`.ci/run`): sign-off's lock, design, bench, mutant and coverage checks, synthesis and placement with per-mode timing, the floorplan and scan target check, equivalence of the placed netlist with the RTL, sign-off's early check on the placed layout, the mode-switch test and the unknown-output check; it ends with a line `N passed, N failed` |
-| `make signoff` | the whole flow from the RTL to GDS (synthesis, floorplan, scan, clock trees, routing, ECO), the pictures, the hand-off views, the full sign-off, and the project's own checks of the routed layout: clock skew and insertion, floorplan and scan targets, scan shift through every chain, the mode-switch test on the RTL and on the routed netlist, the timed mode-switch and scan runs at slow and fast, the unknown-output check and the chip-level timing; it ends with a line `N passed, N failed` |
-| `make views` | the hand-off views of the final layout in `build/views` (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC, pin table) |
+| `make check` | the landing checks that CI runs (`.ci/run`): sign-off's lock, design, bench, mutant and coverage checks, sign-off's lock, design and bench checks of release 1.2's patched copy, synthesis and placement with per-mode timing, the floorplan and scan target check, equivalence of the placed netlist with the RTL, sign-off's early check on the placed layout, the mode-switch test and the unknown-output check; it ends with a line `N passed, N failed` |
+| `make signoff` | release 1.1's whole flow from the RTL to GDS (synthesis, floorplan, scan, clock trees, routing, ECO) and release 1.2's patch on it, the pictures, the hand-off views, the full sign-off of each release (`signoff/hazelnut_ldb.toml`, then `eco/link_b_error_mask/hazelnut_ldb.toml`), and the project's own checks of each routed layout: clock skew and insertion, floorplan and scan targets, scan shift through every chain, the mode-switch test on the RTL and on the routed netlist, the timed mode-switch and scan runs at slow and fast, the unknown-output check and the chip-level timing; it ends with a line `N passed, N failed` |
+| `make views` | the hand-off views of both releases (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC, pin table): release 1.1's in `build/views`, release 1.2's in `build/eco/link_b_error_mask/views` |
+| `make eco-final eco-pictures` | release 1.2 alone: the patched RTL and its synthesis, the patch on release 1.1's routed database, the GDS, timing in every mode, the paths through the patch and the pictures, in `build/eco/link_b_error_mask` |
+| `make eco-check-clocks` (and every own check with `eco-` in front) | one own check of release 1.2 |
 | `make chip-timing` | the views joined to the neighbours' black boxes in `neighbours/`, timed in every mode at both corners |
 | `make check-clocks-cts clock-breakdown duty-breakdown` | the clock check on the tree stage's database, the split of insertion into trunk, hub and tree on the routed one, and the duty-cycle distortion of each clock stage with the PLL duty range |
 | `make drc-extra` | the kit's extra DRC rules on the final GDS, in a run of their own (over an hour) |
@@ -159,6 +221,11 @@ project's sign-off.
 
 Every stage restarts only when the content of its inputs changes. `build/` is
 created by the first command and is never committed.
+
+Releases: `make signoff` on this commit builds and signs off release 1.1
+(layout in `build/layout`) and release 1.2 (layout in
+`build/eco/link_b_error_mask/layout`). Release 1.0 is built by `make signoff`
+on commit c312c52 in a clean build folder.
 
 ## Repository
 
@@ -173,6 +240,7 @@ created by the first command and is never committed.
 | scripts/ | floorplan, scan and clock checks, clock breakdown, chip-level timing |
 | neighbours/ | black-box views of the LVDS front ends, the chip PLL and the D-PHY transmitter |
 | signoff/ | sign-off configuration, locked limits and pending items |
+| eco/ | metal-only changes of a released layout: release 1.2's RTL and bench patches, layout scripts, make rules and sign-off configuration |
 | tools/ | everything that names the team's tools |
 | runs/ | run records, report excerpts and layout pictures |
 | doc/ | specification, interface, design review and integration notes |
