@@ -795,7 +795,7 @@ fills. The read side leaves its hold one clk_la cycle after it takes mode_a,
 flushes once and hunts for a line's first word.
 
 A switch made in the order of the integration notes (section Mode switch) sets
-no flag. In that order the video of both links changes format at the
+no flag, which the bench's clock_stop run checks in each direction. In that order the video of both links changes format at the
 ``mode_sel`` change, in link A's vertical blanking. Four cases remain that
 release 1.2 does not change:
 
@@ -805,7 +805,6 @@ release 1.2 does not change:
   cycles, until the mode control has switched back. If link B is out of reset
   then, a link A line start in that window can find the FIFO empty, and the
   read side sets sts_err[2].
-
 * A switch to mode_a that lets the read side leave its hold between link B's
   line start and the delayed link A's line start (a window of about D/2 + 3
   link cycles plus link B's lead, in every active line) flushes that line's

@@ -56,9 +56,10 @@ a dont_touch mark does not stop it (eco_try_2). The touched nets are
 therefore routed in a session of their own (``route.tcl``) that reads a DEF in
 which each of the other 40,210 nets is a special net with its wires as
 special wires, on Metal2 and Metal3 for the nine nets routed anew. The router
-left 24 violations there, every one between held wires where a regular wire's
-patch became a shape of its own (off the grid or below the minimum width), and
-none on a changed net, which ``hold_nets.py violations`` checks. The routed
+left 24 violations there (15 below the minimum width, 9 spacing faults), all
+between held wires and none on a changed net, which ``hold_nets.py
+violations`` checks. The same wires are clean in release 1.1's layout, so we
+take them for traces of drawing the held wires as special wires. The routed
 nets are spliced into the patched DEF, and the last session reads it with the
 start database's firm placements and dont_touch marks. There the router's own
 check finds no violation in the whole layout, no antenna violation and no
