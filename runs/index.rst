@@ -154,5 +154,5 @@ Runs
      - 0
      - 0.022 (fast)
      - as eco_01
-     - 0 (router and the kit's deck)
+     - 0 (router, the kit's deck and its extra rules)
      - cell area 834,192 (sign-off)

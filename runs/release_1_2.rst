@@ -77,7 +77,9 @@ density run, clk_la's latest sinks 0.067 ns over the latency budget, two
 mutant survivors, the early bank select), and for the patch: no timed
 simulation of a switch that exercises the new gates, the four ways of
 switching or resetting that still set a flag (specification, Status), and the
-hub's mode register, which pattern generation must take as 0. The kit's
-extra DRC rules, which sign-off leaves out at this size, are running on
-release 1.2's GDS in a run of their own (``make eco-drc-extra``) as this
-record is written, and their result is not part of it.
+hub's mode register, which pattern generation must take as 0.
+
+The kit's extra DRC rules, which sign-off leaves out at this size, ran on
+release 1.2's GDS from the same build in a run of their own (``make
+eco-drc-extra``, sign-off's drc check with the extra rules on): 862 rules,
+``drc_violations`` 0, 3,961 s. The density rules were not run.

@@ -54,6 +54,9 @@ and to release 1.1's routed database. The figures come from the runs named in
   serious (the first host order set sts_err[3]). Each is fixed or stated in
   doc/design_review.rst (Review of release 1.2).
 - `signoff/pending` is empty.
+- The landing checks (`.ci/run`, now with release 1.2's lock, design and
+  bench checks) passed on a clean clone of commit 78f7d46 with an empty
+  HOME: `8 passed, 0 failed` in 9 min 14 s.
 
 The specification (Status) gives the rule and the window at a switch, in
 clk_pll cycles from the mode_sel change, and the integration notes (Mode
@@ -154,9 +157,16 @@ Open items and known weaknesses:
   the integration notes give. With it at 0 the mode input of release 1.2's
   NOR and MUX and the MUX's tied input are untestable.
 - Release 1.2's own routing session holds the other nets as special wires
-  drawn from the DEF. Where a regular wire's patch became a shape of its own
-  there, the router saw 24 violations between held wires; none touched a
-  changed net, and the router finds none in the spliced layout.
+  drawn from the DEF. The router saw 24 violations between held wires there,
+  none on a changed net, and finds none in the spliced layout. They are taken
+  for traces of that drawing, since the same wires are clean in release 1.1.
+- Release 1.2 keeps the wires of the mode register's branch and adds a stub,
+  instead of destroying and rerouting every touched net, because that net has
+  Metal4 wire. No timed simulation switches modes with the patched gates
+  watched (the timed mode-switch test does not look at sts_err).
+- The kit's extra DRC rules, which sign-off leaves out at this size, passed
+  on release 1.2's GDS in a run of their own (`make eco-drc-extra`: 862
+  rules, no violation, 3,961 s, [runs/release_1_2.rst](runs/release_1_2.rst)).
 - On route_01's layout the timed scan run still passed at both corners with
   the three lockup latches bypassed, so they were not needed at that skew.
   That test was not repeated on later layouts.
