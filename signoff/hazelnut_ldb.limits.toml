@@ -121,8 +121,10 @@ min = 3.95
 figure = "bench_ppi_bytes_per_cycle_b"
 min = 2.95
 
-# outline at RTL freeze: 4:3 at 53% starting utilization, 2341.44 x 1757.70 um
+# Outline: 4:3 at 53% starting utilization. Releases 1.1 and 1.2 have 2342.40 x
+# 1757.70 um. Release 2.0 derives it again from its own netlist, which clock
+# gating makes smaller, so the floor covers that outline until its freeze.
 [[goal]]
 figure = "die_area_um2"
-min = 4074000
+min = 3950000
 max = 4157000

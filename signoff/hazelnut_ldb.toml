@@ -92,3 +92,9 @@ scheme = "qualified"
 from = ["u_line_buffer.wr_start_vs"]
 to = ["u_line_buffer.pending_vs"]
 reason = "the VS level is held beside the line-start toggle and taken when the synchronized toggle changes"
+
+# Release 2.0 gates the clocks of the register banks that rarely load, for at
+# least 15% less power than release 1.2's 65.1 mW on the same workload.
+[[goal]]
+figure = "power_mw"
+max = 55.0

@@ -35,6 +35,10 @@ package ldb_tb_front_end_pkg;
     longint break_from;
     longint break_until;
 
+    // link cycles in which the source sends nothing and every lane stays low
+    longint idle_from;
+    longint idle_until;
+
     // clock lane history for the loop measurement, indexed by edge modulo 64
     int code_history [64];
     int hysteresis_history [64];
@@ -75,6 +79,8 @@ package ldb_tb_front_end_pkg;
       since_release = 0;
       break_from = -1;
       break_until = -1;
+      idle_from = -1;
+      idle_until = -1;
       current_cycle = 0;
       clock_lane = new();
       for (int l = 0; l < 4; l++)
@@ -143,6 +149,8 @@ package ldb_tb_front_end_pkg;
         cached_word[slot] = link_word(w.rgb, w.hs, w.vs, w.de, w.res);
         if (cycle >= break_from && cycle < break_until)
           cached_word[slot][34:28] = ~CLOCK_PATTERN;
+        if (cycle >= idle_from && cycle < idle_until)
+          cached_word[slot] = '0;
       end
       return cached_word[slot];
     endfunction
@@ -188,11 +196,18 @@ package ldb_tb_front_end_pkg;
       break_until = from + words;
     endfunction
 
+    // The source goes quiet for some words while the link clock keeps running.
+    function void idle_lanes(longint from, int words);
+      idle_from = from;
+      idle_until = from + words;
+    endfunction
+
     // Cycles in which the link delivers pixels. The aligner's valid flag trails the pins by a few
     // words, which is early enough at lock, and the cycles around a break are left out so that
     // the unlock is covered too.
     function bit delivering(longint cycle);
-      return aligner.valid && !(cycle >= break_from && cycle < break_until + 60);
+      return aligner.valid && !(cycle >= break_from && cycle < break_until + 60) &&
+             !(cycle >= idle_from && cycle < idle_until + 60);
     endfunction
 
     // Called 1 ns after each rising edge with the code now on the pins.

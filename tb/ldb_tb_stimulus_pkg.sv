@@ -99,6 +99,8 @@ package ldb_tb_stimulus_pkg;
     video_segment segments[$];
     int skew_b;
     int b_lead_words;
+    longint b_busy_from;
+    longint b_busy_until;
     bit [31:0] seed;
     bit cfg_bits[int][$];
     int packet_start;
@@ -107,6 +109,8 @@ package ldb_tb_stimulus_pkg;
       seed = run_seed;
       skew_b = 0;
       b_lead_words = 0;
+      b_busy_from = -1;
+      b_busy_until = -1;
       packet_start = 24;
     endfunction
 
@@ -202,6 +206,7 @@ package ldb_tb_stimulus_pkg;
       if (link == 1 && format.mode_b) begin
         w.rgb = '0;
         w.res = 0;
+        w.de = busy_b(link, cycle);
         return w;
       end
 
@@ -237,7 +242,15 @@ package ldb_tb_stimulus_pkg;
         if (bit_index >= 0 && cfg_bits.exists(w.frame) && bit_index < cfg_bits[w.frame].size())
           w.res = cfg_bits[w.frame][bit_index];
       end
+      if (busy_b(link, cycle))
+        w.de = 1;
       return w;
+    endfunction
+
+    // Link B's source keeps sending DE words in these link B cycles, outside its lines in mode_a and
+    // in place of idle words in mode_b.
+    function bit busy_b(int link, longint cycle);
+      return link == 1 && cycle >= b_busy_from && cycle < b_busy_until;
     endfunction
   endclass
 

@@ -20,6 +20,22 @@ integration, with the hand-off views, in
 
 ## Status
 
+**Release 2.0, in progress.** Release 2.0 is a new layout of release 1.2's
+function with clock gating, for 55.0 mW or less on the bench's workload
+(release 1.2: 65.1 mW). The head holds release 1.2's RTL and bench, with
+release 1.2's patches merged into rtl/ and tb/, and the locked limits of
+release 2.0. The sections below describe releases 1.2 and 1.1 as signed off
+until release 2.0's figures replace them.
+
+Older releases are built from their own commits in a clean clone, each with
+`make signoff` in an empty build folder:
+
+| release | commit | layout |
+|---|---|---|
+| 1.2 | 536b61a | `build/eco/link_b_error_mask/layout` (release 1.1's layout in `build/layout`) |
+| 1.1 | 536b61a (or 6685cff, its release commit) | `build/layout` |
+| 1.0 | c312c52 | `build/layout` |
+
 **Release 1.2, signed off.** Release 1.2 is a metal-only change of
 release 1.1: link B's own events (its loss of lock, its lane range and a full
 deskew FIFO at its write) set no error flag in mode_b, where link B is idle.
@@ -218,11 +234,9 @@ project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make check` | the landing checks that CI runs (`.ci/run`): sign-off's lock, design, bench, mutant and coverage checks, sign-off's lock, design and bench checks of release 1.2's patched copy, synthesis and placement with per-mode timing, the floorplan and scan target check, equivalence of the placed netlist with the RTL, sign-off's early check on the placed layout, the mode-switch test and the unknown-output check; it ends with a line `N passed, N failed` |
-| `make signoff` | release 1.1's whole flow from the RTL to GDS (synthesis, floorplan, scan, clock trees, routing, ECO) and release 1.2's patch on it, the pictures, the hand-off views, the full sign-off of each release (`signoff/hazelnut_ldb.toml`, then `eco/link_b_error_mask/hazelnut_ldb.toml`), and the project's own checks of each routed layout: clock skew and insertion, floorplan and scan targets, scan shift through every chain, the mode-switch test on the RTL and on the routed netlist, the timed mode-switch and scan runs at slow and fast, the unknown-output check and the chip-level timing; it ends with a line `N passed, N failed` |
-| `make views` | the hand-off views of both releases (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC, pin table): release 1.1's in `build/views`, release 1.2's in `build/eco/link_b_error_mask/views` |
-| `make eco-final eco-pictures` | release 1.2 alone: the patched RTL and its synthesis, the patch on release 1.1's routed database, the GDS, timing in every mode, the paths through the patch and the pictures, in `build/eco/link_b_error_mask` |
-| `make eco-check-clocks` (and every own check with `eco-` in front) | one own check of release 1.2 |
+| `make check` | the landing checks that CI runs (`.ci/run`): sign-off's lock, design, bench, mutant and coverage checks, synthesis and placement with per-mode timing, the floorplan and scan target check, equivalence of the placed netlist with the RTL, sign-off's early check on the placed layout, the mode-switch test and the unknown-output check; it ends with a line `N passed, N failed` |
+| `make signoff` | the whole flow from the RTL to GDS (synthesis, floorplan, scan, clock trees, routing, ECO), the pictures, the hand-off views, the full sign-off (`signoff/hazelnut_ldb.toml`), and the project's own checks of the routed layout: clock skew and insertion, floorplan and scan targets, scan shift through every chain, the mode-switch test on the RTL and on the routed netlist, the timed mode-switch and scan runs at slow and fast, the unknown-output check and the chip-level timing; it ends with a line `N passed, N failed` |
+| `make views` | the hand-off views (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC, pin table) in `build/views` |
 | `make chip-timing` | the views joined to the neighbours' black boxes in `neighbours/`, timed in every mode at both corners |
 | `make check-clocks-cts clock-breakdown duty-breakdown` | the clock check on the tree stage's database, the split of insertion into trunk, hub and tree on the routed one, and the duty-cycle distortion of each clock stage with the PLL duty range |
 | `make drc-extra` | the kit's extra DRC rules on the final GDS, in a run of their own (over an hour) |
@@ -232,10 +246,8 @@ project's sign-off.
 Every stage restarts only when the content of its inputs changes. `build/` is
 created by the first command and is never committed.
 
-Releases: `make signoff` on this commit builds and signs off release 1.1
-(layout in `build/layout`) and release 1.2 (layout in
-`build/eco/link_b_error_mask/layout`). Release 1.0 is built by `make signoff`
-on commit c312c52 in a clean build folder.
+Releases 1.0, 1.1 and 1.2 are built from their own commits, as the table in
+Status gives.
 
 ## Repository
 
@@ -250,7 +262,7 @@ on commit c312c52 in a clean build folder.
 | scripts/ | floorplan, scan and clock checks, clock breakdown, chip-level timing |
 | neighbours/ | black-box views of the LVDS front ends, the chip PLL and the D-PHY transmitter |
 | signoff/ | sign-off configuration, locked limits and pending items |
-| eco/ | metal-only changes of a released layout: release 1.2's RTL and bench patches, layout scripts, make rules and sign-off configuration |
+| eco/ | metal-only changes of a released layout (none at present; release 1.2's change is in commit 536b61a) |
 | tools/ | everything that names the team's tools |
 | runs/ | run records, report excerpts and layout pictures |
 | doc/ | specification, interface, design review and integration notes |
