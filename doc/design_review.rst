@@ -489,3 +489,284 @@ routed nets line by line.
      - none
      - bench run clock_stop; directed simulations
      - met
+
+Review of release 2.0
+---------------------
+
+Release 2.0 gates the clocks of the register file and of the deskew FIFO's
+entries, to bring the block from release 1.2's 65.1 mW on workload_a to 55.0
+mW or less. The plan, the draft RTL (the bank gate, the register file, the
+FIFO and the top level), the constraints, the tree builder and its settings
+and the sign-off configuration were read against the specification, and
+eight cases were worked through them: the enable's timing at a gate that sees
+its clock before its registers do, a mode switch under traffic, a reset of
+each domain alone with the gates closed, scan shift and capture, the SRAM
+clock pins in mode_b, insertion and skew across gated and ungated registers,
+the reset term in the register file's enables, and the crossings into the
+gates.
+
+The tree builder changed while the review ran, so each figure names its
+layout. The third tree hangs every gate on a third-level buffer, beside the
+second-level buffers. The current tree clusters the gates under an
+``sg13g2_buf_4`` on the second level and keeps seven registers to a leaf on
+average. Both were read at the tree stage (placement estimates) and routed
+(extracted). Release 1.2's tree stage, from its release build, is the
+reference for tree-stage figures, and route run 6 for routed ones. These
+runs were made, all on the draft's RTL:
+
+- The own clock check in the three modes at slow and fast on both trees at
+  both stages and on release 1.2's tree stage, the duty-cycle breakdown in
+  mode_a, and the floorplan check on the third tree's tree stage and the
+  current tree's routed database.
+- Timer queries of the review's own on the same databases (gate delay, load
+  and output slew, register clock-pin slew at slow, typical and fast, the
+  gating checks, hold into and out of gated registers, removal, and clk_core's
+  4.0 ns pulse-width check), kept outside the repository.
+- Sign-off with ``--only`` and an output folder of its own: the bench on the
+  RTL, crossings, equiv, rtl, structure and gatesim on the third tree's
+  tree-stage netlist (crossings once more with a scratch copy of the
+  configuration that carried G4's two entries), crossings, slack, electrical
+  and clocks on the third tree routed, and slack and clocks on the current
+  tree routed.
+- The mode-switch test on the RTL, on the third tree's tree-stage netlist and
+  on the current routed netlist without delays, and on the current routed
+  netlist with its delays at slow and fast.
+- The unknown-output check on the RTL, and scan shift and capture without
+  delays on the placed, tree-stage and routed netlists.
+- A directed simulation of the register file alone, kept outside the
+  repository: 40 rounds of settings, a commit and an asynchronous reset at a
+  random phase, the first write after each release and a request raised
+  across a reset, with a check of every high pulse of every gated clock. It
+  was run on the draft, on the draft without the reset term (four-state and
+  from a two-state random start) and on release 1.2's register file.
+
+Not run: the timed scan runs, power, IR drop, DRC, LVS, the views,
+chip-level timing and the equivalence job of CI. No layout was built for the
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - serious
+     - Each gate (``sg13g2_slgcp_1``, drive 1, the kit's only size) drives
+       its seven or eight registers itself. Placement pulls each register
+       towards the logic of its own bit (the FIFO's read mux, the register's
+       shadow), not towards the other registers of its gate, so the
+       registers of one gate lie 62 to 67 um by 34 to 37 um apart on average
+       and up to 317 by 136 um. Sign-off's clocks check fails in every mode
+       on both routed trees: 275.01 ps at typical against 150 ps
+       (``u_deskew.g_entry[61].word[12]``), with 1,847 of 7,631 clock pins
+       over on the current tree and 1,785 on the third. At the tree stage
+       the gated pins see 187 ps (register file) and 168 ps (FIFO) on
+       average at typical, against 33 ps behind a leaf buffer.
+     - Each gate drives one ``sg13g2_buf_8`` at the centre of its registers
+       and hangs on a third-level buffer in place of a second-level one, so
+       that a gated register sees a gate and a leaf buffer where an ungated
+       one sees a second-level and a leaf buffer. The gate then drives one
+       buffer input and a short wire. The own clock check also reads the
+       worst register clock-pin slew at typical, so that a miss shows at the
+       tree stage.
+     - sign-off clocks on the routed release; the own clock check's slew
+       line (to be added)
+   * - G2
+     - serious
+     - The gated branches change the trees' balance. The third tree's tree
+       stage needed 453 padding stages against 127 in release 1.2, and took
+       clk_la and clk_core past the 2.7 ns target (2.803 ns, and 2.816 ns in
+       mode_b). Routed, the own clock check failed. clk_tst's skew in shift
+       was 0.637 ns against 0.6 ns, and clk_la, clk_core and clk_lb reached
+       0.553, 0.527 and 0.467 ns against 0.394 ns at most in route run 6.
+     - The current tree needs 255 padding stages and passes the own check
+       routed, with a worst skew of 0.488 ns (clk_tst in shift) and a worst
+       insertion of 2.594 ns (clk_core in mode_b). clk_core, clk_la (2.567
+       ns) and clk_pll (2.562 ns) exceed the 2.55 ns budget and clk_la's
+       skew is 0.454 ns, so the budget table under Clock distribution is
+       restated from the release's routed run, with G1's change in it. The padding toggles at
+       every edge and counts against the power target too.
+     - own clock check and clock breakdown on the routed release, every mode
+       at slow and fast
+   * - G3
+     - serious
+     - The gate passes the falling edge earlier than the rising one, by
+       0.034 to 0.065 ns at slow on the current routed tree, against about
+       +0.006 ns for the leaf buffer it replaces, so the shortest high phase
+       of clk_core is now at a gated register. The timer's 4.0 ns check
+       leaves 0.078 ns there at slow, where route run 6 asked the pin for a
+       high phase of 4.060 ns (0.107 ns at 50%). The duty cycle that the chip
+       must deliver on clk_pll then starts at about 49.1% instead of the
+       48.7% in the integration notes (Clocks). The breakdown's range at the
+       register pins is 48.70% to 51.72%, against 48.3% to 51.8%.
+     - G1's change cuts the gate's share, which grows with its load. The
+       range is then taken again from the views' pulse-width check of the
+       routed release and given in the integration notes (Clocks) and the
+       specification (Duty cycle), and the PLL's duty cycle is checked
+       against it.
+     - duty breakdown and the views' ``min_pulse_width`` on the routed
+       release; the timed mode-switch test, which probes a register behind
+       every leaf, gated ones included
+   * - G4
+     - serious
+     - The configuration address now reaches the enable of every main
+       register's gate. On the third tree's tree-stage netlist sign-off's
+       crossings check failed in mode_a with 6,090 unlisted crossings. They
+       were ``u_cfg_rx.addr`` into the GATE pins of the 97 main gates, and
+       every FIFO word into the read side, because the words are now
+       registers named ``u_deskew.g_entry[*].word`` and the qualified entry
+       for ``u_deskew.fifo_rgb`` and ``fifo_first`` matched nothing.
+     - The qualified entry of the configuration names the main gates' GATE
+       pins beside ``main_bit``, and the FIFO's entry names
+       ``u_deskew.g_entry[*].word``. The address changes only while the
+       request and its acknowledge are low, when the write term holds every
+       enable low, so no gate's latch closes on a moving address. The
+       configuration in the working tree now carries both entries, and
+       crossings passes 9 of 9 on the third tree routed (1,344 and 5,508
+       qualified crossings).
+     - sign-off crossings; bench runs config and resets for the data behind
+       them
+   * - G5
+     - serious
+     - The timed mode-switch test fails at fast on the current routed
+       netlist, although all 96 cases pass. At one core reset during a switch
+       to mode_a the first stage of the core's reset synchronizer clears, and
+       its output falls 43 ps before the clear reaches the second stage and
+       0.136 ns before the second stage's clock edge, 5 ps inside its setup
+       limit. The second stage clears at once, so the function is not
+       touched, but the testbench opens its reset window at the second
+       stage's clear and counts the violation as unexpected (its note gives
+       3 ps ahead for route run 4).
+     - The testbench opens each reset window at the earlier of the two
+       stages' clears. The layout keeps the two synchronizer flops on one
+       branch of the reset net, so that their clears stay within a few
+       picoseconds.
+     - timed mode-switch test at fast on the routed release
+   * - G6
+     - minor
+     - On the third tree the eco step took nine inverter pairs off clk_pll's
+       hub chain, and sign-off's slack failed removal in mode_a at fast by
+       0.021 ns, from ``core_hold`` to the core's reset synchronizer. The
+       hub's delay chains are set against the trees' latencies, which the
+       gated branches move.
+     - Nothing beyond G1 and G2. The current tree passes slack (57 of 57
+       items), and its worst hold is 0.065 ns (shift, fast) against 0.022 ns
+       in release 1.2. The removal item is read again after G1's change.
+     - sign-off slack, removal in every mode at fast
+   * - G7
+     - minor
+     - Registers far from the rest of their tree share a leaf. On the
+       current tree clk_lb's reset synchronizer at the south edge and a
+       lockup latch about 1,200 um away share a leaf net of 1,702 um, and 13
+       leaf nets exceed 300 um against 9 at release 1.2's tree stage (on the
+       third tree 30, up to 2,031 um). The synchronizer's clock pins see 235
+       ps at typical at the tree stage. Routed and repaired, the review's
+       query finds only one ungated pin over 150 ps (``u_sram_2_2``'s A_CLK,
+       168 ps).
+     - A leaf whose sinks span more than about 300 um is split, and a lone
+       register gets a leaf buffer of its own, as a spare flop does. The
+       floorplan check holds the span.
+     - floorplan check (a leaf span line, to be added); sign-off clocks
+   * - G8
+     - minor
+     - The reset term is needed only by a simulation that starts with the
+       synchronized reset already low. Without it the gated registers saw no
+       edge and no falling reset, and kept X (four-state) or random values
+       (two-state, CTRL's shadow read 0x0043) after the release. In silicon
+       the asynchronous reset clears them anyway. The term costs three
+       things. The release edge becomes a real clock edge of every gated
+       register, whose D is now the raw configuration data, so a removal miss
+       would load the data word into every gated register of the file (a
+       release placed on the clock edge in the directed run did exactly
+       that). The reset tree becomes the worst gating path in mode_a, 2.286
+       ns at slow on the current tree stage, against 4.1 ns and more for the
+       write and load enables. And the reset inputs of the enables are
+       constant in test mode, so their stuck-at faults cannot be tested.
+     - Keep the term. It changes no function (sign-off's equiv and rtl pass
+       on the tree-stage netlist, and so do the bench and gatesim), and
+       removal on the gated registers holds 0.628 ns at fast on the current
+       tree stage. The removal and gating items of these registers are read
+       at each release, and the integration notes (Test and scan) list the
+       untestable faults.
+     - sign-off slack (removal, gating); sign-off bench and gatesim;
+       directed register file simulation with the release on the edge
+   * - G9
+     - minor
+     - ``scan_en`` is a case constant in every mode, so no mode times the
+       gates' SCE pin across the change between shift and capture. The
+       gate's latch takes GATE or SCE while clk_tst is low, and a scan_en
+       that settles late would let a gated register shift in a capture
+       cycle. The scan flops' SCE pins have had the same gap since release
+       1.0.
+     - The integration notes (Test and scan) ask the tester to settle
+       scan_en at least half a clk_tst period before the capture edge. A
+       capture view of the constraints is added if patterns run faster than
+       the shift clock.
+     - integration notes, Test and scan; scan shift test (capture with
+       scan_en low)
+   * - G10
+     - minor
+     - A request that rises in the first core cycle after the core leaves
+       reset is acknowledged without a write (40 of 40 rounds, and the same
+       on release 1.2's register file), because the synchronizer cannot tell
+       it from a request raised across the reset. The specification (Resets)
+       names only a request still raised when the core leaves reset.
+     - The specification and the interface description say that a request
+       raised within two core cycles of the release may be dropped, so the
+       host writes its set only after rst_core_n has ended.
+     - specification, Resets; directed register file simulation
+   * - G11
+     - minor
+     - The specification's Scan section still says that the switch's gates
+       are the only clock gates, Clock distribution gives route run 6's
+       budget table, and the integration notes say nothing of the bank gates
+       in Test and scan.
+     - Both documents are brought up to the routed release.
+     - the documents at the release
+
+The other cases raised no finding.
+
+- Enable timing. A gate's clock pin sees the clock about 0.3 to 0.6 ns
+  before the registers that launch its enable, which costs setup only. On
+  the current tree stage the gating setup at slow is 2.286 ns in mode_a
+  through the reset term and 4.116 ns through the write term, 5.130 ns in
+  mode_b and 30.866 ns in shift, and the gating hold at fast is 0.463 ns or
+  more in every mode, the address from clk_la into the main gates in mode_b
+  included. In mode_a the address path keeps its 8.333 ns bound with 5.110
+  ns to spare.
+- Mode switch. The gate's latch is transparent while clk_core is held low
+  between the two sources, and its output is clk_core ANDed with a value
+  that holds while clk_core is high, so it cannot shorten a phase of its
+  own. core_hold resets the core, which opens every register file gate
+  through the reset term, so the gated registers follow clk_core across the
+  switch while held in reset, and no write or load enable is high across
+  it. The FIFO's gates run on clk_lb, which never switches. The mode-switch
+  test passes its 96 cases without delays on the RTL, the third tree's
+  tree-stage netlist and the current routed netlist. With the current
+  routed delays it passes at slow, with the shortest phase 4.070 ns (high,
+  at a register clock pin) against 4.095 ns in route run 6. At fast the
+  shortest phase is 4.126 ns (high, behind a register file gate) against
+  4.146 ns, and the run fails only on the timing check of G5.
+- Resets alone. rst_core_n is the directed run above. rst_la_n leaves the
+  address and data held behind a raised request as before. The FIFO's
+  entries have no reset and take no clock in reset, because a push needs
+  ``wr_alive``, which rises one clk_lb edge after the release, so the first
+  write lands in the second clk_lb cycle through the same enable as before.
+  The bench's resets run passes, and so do all twelve bench runs and
+  gatesim.
+- Scan. Every gate is opened by scan_en, and shift and capture pass through
+  all 16 chains on the placed, tree-stage and routed netlists. The
+  floorplan check finds 466 gates on hub roots and scan_en and legal chains
+  with three lockup latches. A register behind a gate counts as its gate's
+  tree, and the 52 links from an ungated to a gated register hold 0.052 ns
+  or more at fast (third tree stage). Equivalence compares with scan_en at
+  0 only, so the test enable's wiring rests on the floorplan check and the
+  scan test.
+- SRAM clocks in mode_b. Both ports run from clk_la through two trees. The
+  SRAM's Liberty has no check between A_CLK and B_CLK, the reader never
+  reads the bank being written, and the SRAM pins are not gated, so the
+  gates add nothing to this case.
