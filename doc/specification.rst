@@ -108,19 +108,29 @@ hub. clk_pll sits where the PLL meets the block, on the keep-out's own south
 side, 10 um from its south-west corner (see Floorplan). From each pin a trunk of
 ``sg13g2_buf_16`` cells at most 1,300 um apart carries the clock to the hub on
 Metal4 and Metal5 with a double-width rule. Under each root a root buffer beside the
-test mux drives a tree of five levels. Each level splits its part of the
-sinks into even counts by bisecting the longer side of their area, and a
-split moves into a wide gap (such as the channel between two SRAM rows) where
-both sides still fit. Every sink therefore sees the same number of stages. The
-upper levels are routed on Metal4 and Metal5, and every driver keeps Liberty's
-fanout limit of 8. After the trees are built, roots and subtrees that end
-early are delayed with buffers until they fall within 0.2 ns of the latest
-sink, and the hub's own registers on the pin clocks sit behind a delay chain
-that brings them to the middle of their domain's latencies. The chains are set
-by placement estimates, so the first step on the routed layout measures them
-again with extracted parasitics and takes whole inverter pairs off any chain
-whose registers came out more than half a pair late (route run 6: one pair
-off clk_la's chain and three off clk_lb's).
+test mux drives a tree of five levels. The registers without a clock gate
+are grouped by place into leaf groups of seven on average and eight at most,
+each behind an ``sg13g2_buf_8``, and a group that still spans more than
+150 um is split at its widest gap, so that no leaf net crosses an SRAM row.
+The leaf groups are clustered the same way under second-level
+``sg13g2_buf_16`` cells. Each bank clock gate (see Power) stands in place of
+such a second-level buffer and drives a leaf buffer of its own, which takes
+the clock only while the gate is open. The second-level clusters and the
+gates are the units of the three upper levels, which split them into even
+counts by bisecting the longer side of their area, with a split moved into a
+wide gap (such as the channel between two SRAM rows) where both sides still
+fit. Every sink therefore sees the same number of stages. The upper levels
+fan out at most 2, 4 and 8 from the root down, are routed on Metal4 and
+Metal5, and every driver keeps Liberty's fanout limit of 8. After the trees
+are built, roots and subtrees that end early are delayed with buffers until
+they fall within 0.2 ns of the latest sink, and the hub's own registers on
+the pin clocks sit behind a delay chain that brings them to the middle of
+their domain's latencies. Padding and chains are set by placement estimates,
+so the first step on the routed layout measures them again with extracted
+parasitics. It takes padding stages off the head of the chain above a tree's
+latest sink while no sink of that chain falls below the tree's earliest, and
+whole inverter pairs off any hub chain whose registers came out more than
+half a pair late.
 
 The insertion delay is budgeted at the slow corner as follows, which leaves
 0.15 ns below the 2.7 ns target. The skew budget is 0.55 ns, 0.05 ns below the
@@ -847,9 +857,10 @@ test_mode holds their resets off. The mode register gates sts_lock[1] and,
 from release 1.2, link B's error terms, so test entry starts from a functional
 reset with mode_sel low (integration notes, section Test and scan), and
 pattern generation takes the mode register as 0.
-Clock gates use ``sg13g2_slgcp_1`` with ``scan_en`` on the test enable; the
-only clock gates in the design are the switch's and their matched copies,
-which use ``sg13g2_lgcp_1`` because the hub is not scanned.
+The register banks' clock gates (see Power) use ``sg13g2_slgcp_1`` with
+``scan_en`` on the test enable, so every gated flop takes each shift clock.
+The switch's clock gates and their matched copies use ``sg13g2_lgcp_1``,
+because the hub is not scanned.
 
 Spare cells
 -----------
@@ -993,6 +1004,108 @@ The requirements ask that every cell of the RTL serve the function. The
 spares are not part of the RTL. The layout flow adds them so that the
 function can be corrected in the metal layers, and they hold no state that
 the design reads.
+
+Power
+-----
+
+The block must take 55.0 mW or less on the bench's workload_a run in mode_a,
+as sign-off's power check computes it at the typical corner from the final
+netlist, its extracted parasitics and the activity of that run. Release 1.2
+took 65.1 mW, of which 25.9 mW went into register clock pins that load at no
+or few edges (run record power_01). Release 2.0 therefore gates the clocks
+of the two banks that cost most and load least.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - registers
+     - clock
+     - enable of its gates
+     - loads in workload_a
+   * - register file, each main register
+     - 756 in 64 registers
+     - clk_core
+     - the register's write (write and address match), or the domain in reset
+     - never
+   * - register file, shadow copy
+     - 755
+     - clk_core
+     - the shadow load (frame start with a commit pending), or the domain in
+       reset
+     - never
+   * - deskew FIFO, each entry
+     - 68 x 25
+     - clk_lb
+     - the entry's write (a push at its index)
+     - 0.8% of clk_lb edges
+
+Each gate is an ``sg13g2_slgcp_1`` behind ``ldb_bank_gate`` and drives at
+most eight registers, one byte of a register file entry or seven bits of a
+FIFO entry in the RTL. The enables are the banks' own load conditions, so
+the function is the same as with hold muxes. The register file's gates are
+also open while its reset is asserted, so that every register sees clock
+edges during reset as the ungated ones do (review of release 2.0). The
+commit flag and every other bank stay ungated: the packetizer's word slots
+and byte ring would save about 2.6 mW more (power_01), which the target does
+not need.
+
+In the layout each gate takes the place of a leaf buffer. The gates of one
+root are clustered by place, up to eight under an ``sg13g2_buf_4`` on the
+second level, while ungated registers keep their leaf buffers under
+``sg13g2_buf_16`` clusters, so every register still sees the tree's five
+levels. Before the tree is built, the registers of gates that share a clock,
+an enable and a test enable are pooled and split again by place, and each
+gate is moved to the centre of its registers.
+
+The gates' test enable is ``scan_en``, so every gated register takes each
+shift clock and the chains pass through the banks unchanged. In capture
+(``scan_en`` low) the banks load under their own enables. Pattern generation
+must treat the gates' latches like any other clock gate: the enable is
+sampled while the clock is low.
+
+The budgets below split the target by unit, from power_01's figures for
+release 1.2 less the savings that it estimates for the gated banks. The
+reserve covers the estimate's error and the tree's padding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.2 (mW)
+     - budget (mW)
+   * - clock tree and hub delay chains
+     - 19.1
+     - 16.5
+   * - deskew (FIFO, link A delay, pointers)
+     - 11.3
+     - 8.0
+   * - line buffer with its SRAMs
+     - 11.2
+     - 11.3
+   * - register file
+     - 7.9
+     - 1.0
+   * - packetizer
+     - 4.3
+     - 4.3
+   * - link A and link B receivers
+     - 8.5
+     - 8.6
+   * - merge, spares, hub, configuration, status and the rest
+     - 2.9
+     - 3.1
+   * - reserve
+     -
+     - 2.2
+   * - total
+     - 65.1
+     - 55.0
+
+In mode_b the same analysis on the bench's stream_b run gave 52.7 mW for
+release 1.2. It has no target. The bench's workload has DE high less often
+than a real frame, so both figures understate the SRAM and data power of a
+1080p60 or 720p60 stream.
 
 Size
 ----
