@@ -175,6 +175,7 @@ module hazelnut_ldb #(
   ) u_deskew (
     .clk_wr     (clk_lb_root),
     .rst_wr_n   (rst_lb_sync_n),
+    .scan_en    (scan_en),
     .wr_rgb     (b_rgb),
     .wr_de      (b_de),
     .wr_valid   (b_valid),
@@ -279,6 +280,7 @@ module hazelnut_ldb #(
   ldb_regfile u_regfile (
     .clk         (clk_core_root),
     .rst_n       (rst_core_sync_n),
+    .scan_en     (scan_en),
     .req         (cfg_req),
     .addr        (cfg_addr),
     .data        (cfg_data),

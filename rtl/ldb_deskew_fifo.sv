@@ -12,6 +12,7 @@ module ldb_deskew_fifo #(
 ) (
   input  logic        clk_wr,
   input  logic        rst_wr_n,
+  input  logic        scan_en,
   input  logic [23:0] wr_rgb,
   input  logic        wr_de,
   input  logic        wr_valid,
@@ -131,11 +132,36 @@ module ldb_deskew_fifo #(
     end
   end
 
-  always_ff @(posedge clk_wr) begin
-    if (wr_push) begin
-      fifo_rgb[wr_index] <= wr_rgb;
-      fifo_first[wr_index] <= wr_blank;
+  // Each entry takes the clock only when it is written, through four gates
+  // of at most seven bits each.
+  localparam int GROUPS = 4;
+  localparam int GROUP_BITS = 7;
+
+  logic [24:0] wr_word;
+
+  assign wr_word = {wr_blank, wr_rgb};
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic [24:0]       word;
+    logic [GROUPS-1:0] entry_clk;
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      ldb_bank_gate u_gate (
+        .clk       (clk_wr),
+        .enable    (wr_push & (wr_index == INDEX_BITS'(entry))),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk[group])
+      );
     end
+
+    for (genvar b = 0; b < 25; b++) begin : g_bit
+      always_ff @(posedge entry_clk[b / GROUP_BITS]) begin
+        word[b] <= wr_word[b];
+      end
+    end
+
+    assign fifo_rgb[entry] = word[23:0];
+    assign fifo_first[entry] = word[24];
   end
 
   // link A delay

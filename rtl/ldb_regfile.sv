@@ -3,10 +3,13 @@
 // register and is acknowledged until the request falls. The packetizer reads
 // only the shadow, which takes the whole main file at a frame start once the
 // host has committed it with CTRL bit 15. Bits that no field uses are not
-// stored and read as zero.
+// stored and read as zero. Each byte of a main register and of the shadow
+// has its own clock gate, opened by the register's write or by the shadow
+// load, so that the file takes no clock while it holds.
 module ldb_regfile (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              req,
   input  logic [5:0]        addr,
   input  logic [15:0]       data,
@@ -114,6 +117,38 @@ module ldb_regfile (
   for (genvar index = 0; index < 64; index++) begin : g_register
     localparam logic [15:0] BITS = bits_of(index);
     localparam logic [15:0] DEFAULT = default_of(index);
+    localparam logic [15:0] GATED = (index == 0) ? BITS & ~(16'd1 << COMMIT_BIT) : BITS;
+
+    logic       select;
+    logic [1:0] main_clk;
+    logic [1:0] shadow_clk;
+
+    assign select = write & (addr == 6'(index));
+
+    // Clock gates, one for each byte that holds gated bits. The gates stay
+    // open while the domain is in reset, so that each register sees clock
+    // edges with its reset asserted, as the ungated ones do. A simulator
+    // that starts with the reset already low sees no falling edge of it.
+    for (genvar byte_index = 0; byte_index < 2; byte_index++) begin : g_byte
+      if (GATED[8*byte_index +: 8] != 8'h00) begin : g_gated
+        ldb_bank_gate u_main_gate (
+          .clk       (clk),
+          .enable    (select | ~rst_n),
+          .scan_en   (scan_en),
+          .gated_clk (main_clk[byte_index])
+        );
+
+        ldb_bank_gate u_shadow_gate (
+          .clk       (clk),
+          .enable    (load | ~rst_n),
+          .scan_en   (scan_en),
+          .gated_clk (shadow_clk[byte_index])
+        );
+      end else begin : g_free
+        assign main_clk[byte_index] = 1'b0;
+        assign shadow_clk[byte_index] = 1'b0;
+      end
+    end
 
     for (genvar b = 0; b < 16; b++) begin : g_bit
       if (BITS[b]) begin : g_stored
@@ -126,7 +161,7 @@ module ldb_regfile (
           always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
               main_bit <= 1'b0;
-            end else if (write & (addr == 6'd0) & data[b]) begin
+            end else if (select & data[b]) begin
               main_bit <= 1'b1;
             end else if (shadow_load) begin
               main_bit <= 1'b0;
@@ -138,18 +173,18 @@ module ldb_regfile (
         end else begin : g_setting
           logic shadow_bit;
 
-          always_ff @(posedge clk or negedge rst_n) begin
+          always_ff @(posedge main_clk[b / 8] or negedge rst_n) begin
             if (!rst_n) begin
               main_bit <= DEFAULT[b];
-            end else if (write & (addr == 6'(index))) begin
+            end else begin
               main_bit <= data[b];
             end
           end
 
-          always_ff @(posedge clk or negedge rst_n) begin
+          always_ff @(posedge shadow_clk[b / 8] or negedge rst_n) begin
             if (!rst_n) begin
               shadow_bit <= DEFAULT[b];
-            end else if (load) begin
+            end else begin
               shadow_bit <= main_bit;
             end
           end

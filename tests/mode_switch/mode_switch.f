@@ -2,6 +2,7 @@
 rtl/ldb_sync.sv
 rtl/ldb_reset_sync.sv
 rtl/ldb_clock_gate.sv
+rtl/ldb_bank_gate.sv
 rtl/ldb_clock_switch.sv
 rtl/ldb_mode_ctrl.sv
 rtl/ldb_clock_match.sv
