@@ -89,63 +89,217 @@ proc split_nodes {nodes parts capacity} {
                  [split_nodes [lrange $nodes $cut end] $upper $capacity]]
 }
 
+# Splits a group at its widest gap along its longer side while it spans more
+# than a limit, so that no leaf net crosses an SRAM row.
+proc narrow_groups {groups limit} {
+  set result {}
+  foreach group $groups {
+    set xs [lmap node $group { lindex $node 1 }]
+    set ys [lmap node $group { lindex $node 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $group] < 2 || max($width, $height) <= $limit} {
+      lappend result $group
+      continue
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set group [lsort -integer -index $axis $group]
+    set widest 0
+    set cut 1
+    for {set index 1} {$index < [llength $group]} {incr index} {
+      set gap [expr {[lindex $group $index $axis] - [lindex $group $index-1 $axis]}]
+      if {$gap > $widest} { set widest $gap; set cut $index }
+    }
+    lappend result {*}[narrow_groups [list [lrange $group 0 $cut-1] [lrange $group $cut end]] $limit]
+  }
+  return $result
+}
+
 proc centroid {nodes} {
   set sum_x 0; set sum_y 0
   foreach node $nodes { incr sum_x [lindex $node 1]; incr sum_y [lindex $node 2] }
   return [list [expr {$sum_x / [llength $nodes]}] [expr {$sum_y / [llength $nodes]}]]
 }
 
-# Fanout of a node at a level (the root above the top level) with sinks
-# below it: an even split over the levels below, within the level's limit
-# and never less than the levels below can take.
-proc fanout_for {sinks level} {
-  set below [expr {$level - 1}]
-  set limit [lindex $::CLOCK_TREE_MAX_FANOUTS [expr {$::CLOCK_TREE_LEVELS - $level + 1}]]
-  if {$below <= 0} { return $sinks }
-  set capacity 1
-  for {set lower 1} {$lower < $level} {incr lower} {
-    set capacity [expr {$capacity * [lindex $::CLOCK_TREE_MAX_FANOUTS [expr {$::CLOCK_TREE_LEVELS - $lower + 1}]]}]
-  }
-  set even [expr {int(ceil(pow($sinks / 8.0, 1.0 / $below) - 1e-9))}]
-  set needed [expr {int(ceil(double($sinks) / $capacity))}]
-  return [expr {max(1, $needed, min($limit, $even))}]
+# Fanout limit of a tree level, the root above the top level
+proc level_limit {level} {
+  if {$level > $::CLOCK_TREE_LEVELS} { return [lindex $::CLOCK_TREE_MAX_FANOUTS 0] }
+  return [lindex $::CLOCK_TREE_MAX_FANOUTS [expr {$::CLOCK_TREE_LEVELS - $level + 1}]]
 }
 
-# A buffer at the centre of its sinks, driving either the sinks (level 1) or
-# the buffers of its parts. Returns the buffer.
-proc build_subtree {name nodes level} {
-  lassign [centroid $nodes] x y
+# Units that a buffer of a level can take: each second-level buffer with its
+# leaf buffers, and each bank gate with its leaf buffer, is one unit of the
+# third level.
+proc unit_capacity {level} {
+  set capacity 1
+  for {set lower $::CLOCK_GATE_LEVEL} {$lower <= $level} {incr lower} {
+    set capacity [expr {$capacity * [level_limit $lower]}]
+  }
+  return $capacity
+}
+
+proc unit_fanout {units level} {
+  set bottom $::CLOCK_GATE_LEVEL
+  if {$level <= $bottom} { return $units }
+  set even [expr {int(ceil(pow($units / double([level_limit $bottom]), 1.0 / ($level - $bottom)) - 1e-9))}]
+  set needed [expr {int(ceil(double($units) / [unit_capacity [expr {$level - 1}]]))}]
+  return [expr {max(1, $needed, min([level_limit $level], $even))}]
+}
+
+# A leaf buffer beside a group of registers, or beside one spare flop.
+proc build_leaf {name group parent_net} {
+  lassign [lindex $group 0] kind payload
+  if {$kind eq "spare"} {
+    lassign [centre $payload] x y
+    set index [incr ::clock_tree_count($name,spare)]
+    set suffix spare_$index
+    set sinks [list $payload]
+  } else {
+    lassign [centroid $payload] x y
+    set suffix [incr ::clock_tree_count($name,1)]
+    set sinks [lmap node $payload { lindex $node 0 }]
+  }
+  set leaf [new_buffer clkbuf_${name}_1_$suffix [lindex $::CLOCK_TREE_CELLS 0] $x $y]
+  set net [new_net clknet_${name}_1_$suffix]
+  [pin_of $leaf X] connect $net
+  [pin_of $leaf A] connect $parent_net
+  foreach sink $sinks { move_load $sink $net }
+}
+
+# A buffer at the centre of its units. At the third level it drives the
+# gates, and a new second-level buffer with its leaf buffers for each
+# cluster. Returns the buffer.
+proc build_unit_subtree {name units level} {
+  lassign [centroid $units] x y
   set cell [lindex $::CLOCK_TREE_CELLS [expr {min($level, [llength $::CLOCK_TREE_CELLS]) - 1}]]
   set index [incr ::clock_tree_count($name,$level)]
   set buffer [new_buffer clkbuf_${name}_${level}_$index $cell $x $y]
   set net [new_net clknet_${name}_${level}_$index]
   [pin_of $buffer X] connect $net
-  if {$level == 1} {
-    foreach node $nodes { move_load [lindex $node 0] $net }
-  } else {
-    set capacity 1
-    for {set lower 1} {$lower < $level} {incr lower} {
-      set capacity [expr {$capacity * [lindex $::CLOCK_TREE_MAX_FANOUTS [expr {$::CLOCK_TREE_LEVELS - $lower + 1}]]}]
+  if {$level == $::CLOCK_GATE_LEVEL} {
+    foreach unit $units {
+      lassign [lindex $unit 0] kind payload
+      if {$kind eq "gate"} {
+        $payload connect $net
+        continue
+      }
+      lassign [centroid $payload] cluster_x cluster_y
+      set cluster_index [incr ::clock_tree_count($name,2)]
+      set cluster [new_buffer clkbuf_${name}_2_$cluster_index [lindex $::CLOCK_TREE_CELLS 1] $cluster_x $cluster_y]
+      set cluster_net [new_net clknet_${name}_2_$cluster_index]
+      [pin_of $cluster X] connect $cluster_net
+      [pin_of $cluster A] connect $net
+      foreach group $payload { build_leaf $name $group $cluster_net }
     }
-    foreach part [split_nodes $nodes [fanout_for [llength $nodes] $level] $capacity] {
-      [pin_of [build_subtree $name $part [expr {$level - 1}]] A] connect $net
+  } else {
+    foreach part [split_nodes $units [unit_fanout [llength $units] $level] \
+                    [unit_capacity [expr {$level - 1}]]] {
+      [pin_of [build_unit_subtree $name $part [expr {$level - 1}]] A] connect $net
     }
   }
   return $buffer
 }
 
+proc is_gate {inst} {
+  return [string match $::CLOCK_GATE_CELL [[$inst getMaster] getName]]
+}
+
+# Moves a bank's clock gate to the centre of the registers that it drives.
+proc place_gate {gate} {
+  set sinks [loads_of [[$gate findITerm GCLK] getNet]]
+  if {![llength $sinks]} { error "clock tree: gate [$gate getName] drives nothing" }
+  set nodes [lmap iterm $sinks { list $iterm {*}[centre $iterm] }]
+  lassign [centroid $nodes] x y
+  set width [[$gate getMaster] getWidth]
+  set x [expr {max(0, round(($x - $width / 2) / double($::site_width)) * $::site_width)}]
+  set y [expr {max(0, round($y / double($::row_height)) * $::row_height)}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
+
+# A leaf buffer between a gate and its registers, beside the gate. It takes
+# the clock only while the gate is open.
+proc gate_leaf {name gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  lassign [$gate getLocation] x y
+  set index [incr ::clock_tree_count($name,gate)]
+  set leaf [new_buffer clkbuf_${name}_1_gate_$index [lindex $::CLOCK_TREE_CELLS 0] $x $y]
+  set leaf_net [new_net clknet_${name}_1_gate_$index]
+  [pin_of $leaf X] connect $leaf_net
+  foreach sink [loads_of $net] { move_load $sink $leaf_net }
+  [pin_of $leaf A] connect $net
+}
+
+# Gates with the same clock, enable and test enable give the same gated
+# clock, so their registers are pooled and split again by place, one group
+# for each gate. A register byte's flops are often spread over a few hundred
+# microns, and the gate's single drive strength made such groups the latest
+# sinks of the tree. Repairs buffer the enables, so they are compared at
+# their source (release 2.0's first tree: 196 of 466 groups over 100 um
+# across, sinks up to 0.26 ns behind the gate's clock pin).
+proc unbuffered {net} {
+  while {[set driver [driver_of $net]] ne ""} {
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
+
+proc regroup_gates {root_net} {
+  set banks [dict create]
+  foreach iterm [loads_of $root_net] {
+    set gate [$iterm getInst]
+    if {![is_gate $gate]} continue
+    set key [list [unbuffered [[$gate findITerm GATE] getNet]] [unbuffered [[$gate findITerm SCE] getNet]]]
+    dict lappend banks $key $gate
+  }
+  set moved 0
+  dict for {key gates} $banks {
+    if {[llength $gates] < 2} continue
+    set nodes {}
+    foreach gate $gates {
+      foreach sink [loads_of [[$gate findITerm GCLK] getNet]] {
+        lappend nodes [list $sink {*}[centre $sink]]
+      }
+    }
+    set size [level_limit 1]
+    set parts [split_nodes $nodes [llength $gates] $size]
+    if {[llength $parts] != [llength $gates]} {
+      error "clock tree: [llength $nodes] registers of [llength $gates] gates split into [llength $parts] groups"
+    }
+    foreach gate $gates part $parts {
+      set net [[$gate findITerm GCLK] getNet]
+      foreach node $part {
+        set sink [lindex $node 0]
+        if {[$sink getNet] eq $net} continue
+        move_load $sink $net
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
 # Tree under a root net: a root buffer beside the hub's test mux, then the
-# same number of levels to every sink, each level splitting its region into
-# parts of even counts.
+# same number of levels to every register. Registers without a gate are
+# grouped by place into leaf groups of up to eight. Each bank's clock gate
+# takes the place of a leaf buffer, beside its own registers.
 proc build_tree {name root_net} {
   set nodes {}
+  set gates {}
   set spares {}
+  set moved [regroup_gates $root_net]
+  puts "clock tree: $name, $moved registers moved between gates of one enable"
   foreach iterm [loads_of $root_net] {
-    lassign [centre $iterm] x y
-    if {[string match spare_* [[$iterm getInst] getName]]} {
-      lappend spares [list $iterm $x $y]
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} {
+      place_gate $inst
+      lappend gates [list $iterm {*}[centre $iterm]]
+    } elseif {[string match spare_* [$inst getName]]} {
+      lappend spares [list $iterm {*}[centre $iterm]]
     } else {
-      lappend nodes [list $iterm $x $y]
+      lappend nodes [list $iterm {*}[centre $iterm]]
     }
     $iterm disconnect
   }
@@ -154,47 +308,46 @@ proc build_tree {name root_net} {
   set net [new_net clknet_${name}_root]
   [pin_of $root X] connect $net
   [pin_of $root A] connect $root_net
-  set levels $::CLOCK_TREE_LEVELS
-  set capacity 1
-  for {set lower 1} {$lower <= $levels} {incr lower} {
-    set capacity [expr {$capacity * [lindex $::CLOCK_TREE_MAX_FANOUTS [expr {$levels - $lower + 1}]]}]
-  }
-  set parts [split_nodes $nodes [fanout_for [llength $nodes] [expr {$levels + 1}]] $capacity]
-  foreach part $parts {
-    [pin_of [build_subtree $name $part $levels] A] connect $net
-  }
 
-  # Spare flops lie apart from the registers, so the splits leave them out.
-  # Each gets a leaf buffer of its own beside it, on the nearest buffer of the
-  # level above with room under the fanout limit, so it sees the same number
-  # of stages as every register and a short leaf wire. Joining an existing
-  # leaf net instead stretched some by 400 to 500 um, and their clock slew
-  # broke sign-off's limit (route_05).
-  set parents [lmap parent [$::block getNets] {
-    if {![string match clknet_${name}_2_* [$parent getName]]} continue
-    set parent
-  }]
-  set room [lindex $::CLOCK_TREE_MAX_FANOUTS [expr {$levels - 1}]]
-  set index 0
+  # Leaf groups of registers, then second-level clusters of them. Each bank
+  # gate stands in place of a second-level buffer and drives a leaf buffer of
+  # its own.
+  set leaf_size [level_limit 1]
+  set groups {}
+  if {[llength $nodes]} {
+    set leaf_groups [split_nodes $nodes [expr {int(ceil([llength $nodes] / double($::CLOCK_GROUP_MEAN)))}] $leaf_size]
+    foreach group [narrow_groups $leaf_groups [expr {round($::CLOCK_GROUP_SPAN * $::dbu)}]] {
+      lappend groups [list [list group $group] {*}[centroid $group]]
+    }
+  }
+  # Each spare flop gets a leaf buffer of its own beside it, so it sees the
+  # same number of stages as every register and a short leaf wire. Joining
+  # an existing leaf net instead stretched some by 400 to 500 um, and their
+  # clock slew broke sign-off's limit (route_05).
   foreach spare $spares {
     lassign $spare iterm x y
-    set best ""
-    foreach parent $parents {
-      if {[llength [loads_of $parent]] >= $room} continue
-      lassign [centre [driver_of $parent]] parent_x parent_y
-      set distance [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $parent] }
-    }
-    if {$best eq ""} { error "clock tree: no buffer of $name has room for [[$iterm getInst] getName]" }
-    set leaf [new_buffer clkbuf_${name}_1_spare_$index [lindex $::CLOCK_TREE_CELLS 0] $x $y]
-    set leaf_net [new_net clknet_${name}_1_spare_$index]
-    [pin_of $leaf X] connect $leaf_net
-    [pin_of $leaf A] connect [lindex $best 1]
-    $iterm connect $leaf_net
-    incr index
+    lappend groups [list [list spare $iterm] $x $y]
   }
-  puts [format "clock tree: %s, %d sinks and %d spare flops, %d levels, %d under the root" $name [llength $nodes] \
-    [llength $spares] $levels [llength $parts]]
+  set units {}
+  set cluster_size [level_limit 2]
+  if {[llength $groups]} {
+    foreach cluster [split_nodes $groups [expr {int(ceil([llength $groups] / double($::CLOCK_GROUP_MEAN)))}] $cluster_size] {
+      lappend units [list [list cluster $cluster] {*}[centroid $cluster]]
+    }
+  }
+  foreach gate $gates {
+    lassign $gate iterm x y
+    gate_leaf $name [$iterm getInst]
+    lappend units [list [list gate $iterm] $x $y]
+  }
+  set levels $::CLOCK_TREE_LEVELS
+  set parts [split_nodes $units [unit_fanout [llength $units] [expr {$levels + 1}]] [unit_capacity $levels]]
+  foreach part $parts {
+    [pin_of [build_unit_subtree $name $part $levels] A] connect $net
+  }
+
+  puts [format "clock tree: %s, %d sinks, %d gates and %d spare flops, %d levels, %d under the root" $name \
+    [llength $nodes] [llength $gates] [llength $spares] $levels [llength $parts]]
   return $root
 }
 
@@ -340,16 +493,23 @@ proc arrival_spread {pins} {
   return [list [tcl::mathfunc::min {*}$times] [expr {$sum / [llength $times]}] [tcl::mathfunc::max {*}$times]]
 }
 
-# leaf nets below a clock net, walking down through the tree's buffers
+# Leaf nets below a clock net, walking down through the tree's buffers and
+# the banks' gates. A leaf net drives registers, latches or macros.
 proc leaf_nets_below {net} {
-  if {[string match clknet_*_1_* [$net getName]]} { return [list [$net getName]] }
   set leaves {}
+  set sinks 0
   foreach iterm [loads_of $net] {
     set inst [$iterm getInst]
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set below [[$inst findITerm X] getNet]
-    if {$below ne "NULL"} { lappend leaves {*}[leaf_nets_below $below] }
+    if {[is_gate $inst]} {
+      lappend leaves {*}[leaf_nets_below [[$inst findITerm GCLK] getNet]]
+    } elseif {[string match clkbuf_* [$inst getName]]} {
+      set below [[$inst findITerm X] getNet]
+      if {$below ne "NULL"} { lappend leaves {*}[leaf_nets_below $below] }
+    } else {
+      incr sinks
+    }
   }
+  if {$sinks} { lappend leaves [$net getName] }
   return $leaves
 }
 

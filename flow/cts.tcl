@@ -52,7 +52,11 @@ estimate_parasitics -placement
 # in two rounds: the first with a high guess of the stage delay, the second
 # with the delay measured in the first.
 proc root_sinks {root} {
-  get_pins -of_objects [get_nets clknet_${root}_1_*] -filter "direction==input"
+  set pins {}
+  foreach leaf [leaf_nets_below [$::block findNet clknet_${root}_root]] {
+    lappend pins {*}[get_pins -of_objects [get_nets $leaf] -filter "direction==input"]
+  }
+  return $pins
 }
 proc tree_means {} {
   set means {}

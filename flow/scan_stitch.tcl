@@ -10,13 +10,18 @@ proc output_iterm {inst} {
   return NULL
 }
 
-# Follow a clock pin back to its root: returns {root_instance falling}.
+# Follow a clock pin back to its root, through buffers, inverters and the
+# banks' clock gates: returns {root_instance falling}.
 proc clock_root {iterm} {
   set falling 0
   set net [$iterm getNet]
   while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    if {$master eq $::CLOCK_GATE_CELL} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
     if {[string match sg13g2_inv_* $master]} {
       set falling [expr {!$falling}]
     } elseif {![string match sg13g2_buf_* $master]} {

@@ -76,11 +76,33 @@ set CLOCK_NDR_SPACING {Metal4 0.42 Metal5 0.42}
 set CLOCK_TRUNK_CELL sg13g2_buf_16
 set CLOCK_TRUNK_SPACING 1300.0
 set CLOCK_TREE_LEVELS 5
-set CLOCK_TREE_MAX_FANOUTS {2 2 4 8 8 8}
+set CLOCK_TREE_MAX_FANOUTS {2 4 8 8 8 8}
+# Units of the tree's third level: second-level buffers, each with up to
+# eight leaf buffers, and the banks' gates, each with a leaf buffer of its
+# own. The gate has drive strength 1 only. Driving its registers itself it
+# gave them clock slews of up to 275 ps at the typical corner against
+# sign-off's 150 ps (release 2.0's fourth tree, run try2), and hung on the
+# third level without a buffer it clocked them up to 0.4 ns early (third
+# tree). With a leaf buffer it stands in place of a second-level buffer. The
+# upper levels fan out wider to take the gates.
+set CLOCK_GATE_LEVEL 3
+# Leaf groups and second-level clusters hold seven on average, one under the
+# limit, so that a cut can move into a gap. Full groups of eight left one
+# leaf net across two SRAM rows, 470 um long and 0.3 ns slow (release 2.0's
+# second tree).
+set CLOCK_GROUP_MEAN 7
+# A leaf group that still spans more than this is split at its widest gap.
+# One group of seven joined the clock pins of two SRAMs 460 um apart, and
+# its far register had a clock slew of 196 ps at the typical corner against
+# sign-off's 150 ps (run try3).
+set CLOCK_GROUP_SPAN 150.0
 set CLOCK_TREE_CELLS {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16}
 set CLOCK_LAYERS Metal4-Metal5
 set CLOCK_ROOT_CELL sg13g2_buf_16
 set CLOCK_BRANCH_CELL sg13g2_buf_4
+# The register banks' clock gates come from the RTL, one for each group of
+# up to eight registers.
+set CLOCK_GATE_CELL sg13g2_slgcp_1
 set CLOCK_PAD_CELL sg13g2_buf_4
 # The hub registers' delay chains are inverter pairs. A chain of a dozen
 # buffers gave the falling edge 0.34 ns less delay than the rising one.

@@ -18,12 +18,18 @@ set spare_domains {la lb pll core}
 
 # registers by domain
 # A register's clock is traced back through buffers and inverters, such as the
-# synthesized inverters of falling-edge flops, to a root in the clock hub.
+# synthesized inverters of falling-edge flops, and through the banks' clock
+# gates, to a root in the clock hub.
 proc domain_root {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
     set inst [$driver getInst]
-    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} { return [$inst getName] }
+    set master [[$inst getMaster] getName]
+    if {$master eq $::CLOCK_GATE_CELL} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} { return [$inst getName] }
     set net [[$inst findITerm A] getNet]
   }
   return ""
@@ -53,6 +59,7 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   if {[string match u_clock_hub.* $name] || [string match spare_* $name]} continue
+  if {[[$inst getMaster] getName] eq $CLOCK_GATE_CELL} continue
   set pin [clock_pin $inst]
   if {$pin eq ""} continue
   set root [domain_root $pin]

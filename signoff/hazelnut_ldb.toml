@@ -79,12 +79,13 @@ reason = "domain resets from the pins, the core hold across a mode switch and th
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_rx.addr", "u_cfg_rx.data"]
-to = ["u_regfile.g_register[*].g_bit[*].g_stored.main_bit"]
-reason = "the write address and data are held while the request is raised, and the register file takes them only behind its synchronized request"
+to = ["u_regfile.g_register[*].g_bit[*].g_stored.main_bit",
+      "u_regfile.g_register[*].g_byte[*].g_gated.u_main_gate.u_cell.GATE"]
+reason = "the write address and data are held while the request is raised, and the register file takes them only behind its synchronized request, which also qualifies the address at each main register's clock gate"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_deskew.fifo_rgb", "u_deskew.fifo_first"]
+from = ["u_deskew.g_entry[*].word"]
 reason = "FIFO words are read only once the synchronized Gray write pointer shows them written"
 
 [[crossing]]
