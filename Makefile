@@ -25,6 +25,8 @@ export LIB_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SRAM_LIB_SLOW := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 export LIB_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export SRAM_LIB_FAST := $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_TYP := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export SRAM_LIB_TYP := $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 export RC_FILE := $(PLATFORM)/setRC.tcl
 export RCX_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
 KIT_FILES := $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(LIB_SLOW) $(SRAM_LIB_SLOW)
@@ -220,10 +222,11 @@ check-layout: $(ECO)
 	DB=$(ECO) STAGE=route $(call run_pnr,scripts/check_floorplan.tcl,$(REPORT_DIR)/check_floorplan_6.log); \
 	  status=$$?; grep -h "^floorplan" $(REPORT_DIR)/check_floorplan_6.log; test $$status = 0
 
-# skew and insertion delay of the trees in every mode at both corners, on the
-# routed database, and on the tree stage's database with placement estimates
+# skew and insertion delay of the trees in every mode at the slow, typical and
+# fast corners, and clock-pin slew, on the routed database, and on the tree
+# stage's database with placement estimates
 define check_clocks
-	@for mode in $(MODES); do for corner in slow fast; do \
+	@for mode in $(MODES); do for corner in slow typ fast; do \
 	  DB=$(1) MODE=$$mode CORNER=$$corner PARASITICS=$(2) \
 	    $(call run_pnr,scripts/check_clocks.tcl,$(REPORT_DIR)/check_clocks_$(3)_$${mode}_$$corner.log); \
 	  status=$$?; grep -h "^clocks" $(REPORT_DIR)/check_clocks_$(3)_$${mode}_$$corner.log; \

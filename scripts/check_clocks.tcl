@@ -1,5 +1,6 @@
 # Holds the clock trees of hazelnut_ldb to the specification's skew and
-# insertion targets in one mode at one corner. Exits 1 on any miss, and on a
+# insertion targets in one mode at one corner, and the clock pins to the slew
+# limit at the typical corner. Exits 1 on any miss, and on a
 # clock whose latency report can't be read.
 
 set mode $::env(MODE)
@@ -10,6 +11,9 @@ if {$corner eq "slow"} {
 } elseif {$corner eq "fast"} {
   read_liberty $::env(LIB_FAST)
   read_liberty $::env(SRAM_LIB_FAST)
+} elseif {$corner eq "typ"} {
+  read_liberty $::env(LIB_TYP)
+  read_liberty $::env(SRAM_LIB_TYP)
 } else {
   error "clocks: unknown corner $corner"
 }
@@ -29,9 +33,11 @@ if {$parasitics eq "placement"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 }
 
-# targets from the specification
+# targets from the specification, and sign-off's clock-pin slew limit at the
+# typical corner
 set max_insertion 2.7
 set max_skew 0.6
+set max_clock_slew 0.150
 
 # The timer's latency report has a table for each pair of source and pin
 # edges, so falling-edge registers are read on the edge that clocks them.
@@ -60,6 +66,30 @@ foreach clock [all_clocks] {
   }
   puts [format "clocks %-4s %-6s %-5s %-8s insertion %.3f ns  skew %.3f ns  (%s)" $verdict $mode $corner $name \
     $latest $skew $parasitics]
+}
+# Worst slew at a register or macro clock pin. The bank gates have drive
+# strength 1, so this is where a gate that drives its registers itself shows.
+set worst_slew -1
+set worst_pin ""
+foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {[string is double -strict $value] && $value > $worst_slew} {
+      set worst_slew $value
+      set worst_pin [get_full_name $pin]
+    }
+  }
+}
+if {$worst_pin eq ""} {
+  puts "clocks ERROR $mode $corner: no clock pin slew could be read"
+  incr misses
+} else {
+  set verdict ok
+  if {$corner eq "typ" && $worst_slew > $max_clock_slew} {
+    set verdict MISS
+    incr misses
+  }
+  puts [format "clocks %-4s %-6s %-5s clock pin slew %.3f ns at %s (%s)" $verdict $mode $corner $worst_slew $worst_pin $parasitics]
 }
 if {$misses} {
   puts "clocks FAIL $misses misses"

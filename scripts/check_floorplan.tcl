@@ -359,13 +359,18 @@ if {[llength $plain]} {
 # Each chain is followed from scan_in through the scan pins (and any buffers
 # that repair put on them) to scan_out. Falling-edge flops may only follow the
 # chain's head flop or each other, and a lockup latch on the launching tree
-# must sit at every change of tree.
+# must sit at every change of tree. A register behind a bank's clock gate is
+# on the tree that clocks the gate.
 proc clock_root {iterm} {
   set falling 0
   set net [$iterm getNet]
   while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    if {$master eq $::CLOCK_GATE_CELL} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
     if {[string match sg13g2_inv_* $master]} {
       set falling [expr {!$falling}]
     } elseif {![string match sg13g2_buf_* $master]} {
@@ -466,6 +471,107 @@ if {$stage ne "floorplan"} {
   } else {
     pass "$SCAN_CHAINS chains of [tcl::mathfunc::min {*}$chain_sizes] to [tcl::mathfunc::max {*}$chain_sizes] flops, $heads head flops, $latches lockup latches"
   }
+}
+
+# leaf nets
+# A leaf net that joins the clock pins of two SRAM rows, about 460 um apart,
+# gave its far clock pin a slew over sign-off's limit (release 2.0, run
+# try3), so on the routed layout no net that drives register or macro clock
+# pins spans more than the limit across. The registers of one FIFO entry's
+# gates can lie about 320 um apart.
+set leaf_span_limit 400.0
+if {$stage eq "route"} {
+  set widest 0.0
+  set widest_net ""
+  set over 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set clocks 0
+    set x0 ""; set y0 ""; set x1 ""; set y1 ""
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match sg13g2_buf_* $master]
+          && $master ne $CLOCK_GATE_CELL} {
+        incr clocks
+      }
+      set box [$iterm getBBox]
+      set x0 [expr {$x0 eq "" ? [$box xMin] : min($x0, [$box xMin])}]
+      set y0 [expr {$y0 eq "" ? [$box yMin] : min($y0, [$box yMin])}]
+      set x1 [expr {$x1 eq "" ? [$box xMax] : max($x1, [$box xMax])}]
+      set y1 [expr {$y1 eq "" ? [$box yMax] : max($y1, [$box yMax])}]
+    }
+    if {!$clocks || [$net getITerms] eq "" || [llength [$net getBTerms]]} continue
+    set span [expr {max([um [expr {$x1 - $x0}]], [um [expr {$y1 - $y0}]])}]
+    if {$span > $leaf_span_limit} { incr over }
+    if {$span > $widest} { set widest $span; set widest_net [$net getName] }
+  }
+  if {$over} {
+    miss [format "leaf nets: %d span more than %.0f um, the widest %.1f um (%s)" $over $leaf_span_limit $widest $widest_net]
+  } else {
+    pass [format "leaf nets: the widest clock leaf net spans %.1f um (%s), at most %.0f um" $widest $widest_net $leaf_span_limit]
+  }
+}
+
+# clock gates
+# Each bank's gate takes its clock from a hub root without inversion, is
+# opened by scan_en in shift, and clocks register pins alone, no more than a
+# leaf buffer does. From the tree stage on, its registers sit behind a leaf
+# buffer of its own, so the walk passes through buffers.
+proc gated_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set below [[$inst findITerm X] getNet]
+      if {$below eq "NULL"} { lappend loads $iterm; continue }
+      lappend loads {*}[gated_loads $below]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+set gate_limit [lindex $CLOCK_TREE_MAX_FANOUTS end]
+set faults {}
+set gate_roots [dict create]
+set gates 0
+set gated 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $CLOCK_GATE_CELL} continue
+  set name [$inst getName]
+  incr gates
+  lassign [clock_root [$inst findITerm CLK]] root falling
+  if {![regexp {^u_clock_hub\.u_tmux_([a-z]+)$} $root -> domain] || $falling} {
+    lappend faults "$name is clocked from $root[expr {$falling ? " inverted" : ""}]"
+  } else {
+    dict incr gate_roots $domain
+  }
+  if {[[$inst findITerm GATE] getNet] eq "NULL"} { lappend faults "$name has no enable" }
+  set enable [[$inst findITerm SCE] getNet]
+  if {$enable eq "NULL" || [tree_source $enable] ne $scan_en} { lappend faults "$name/SCE is not on scan_en" }
+  set output [[$inst findITerm GCLK] getNet]
+  set loads [expr {$output eq "NULL" ? {} : [gated_loads $output]}]
+  if {![llength $loads] || [llength $loads] > $gate_limit} {
+    lappend faults "$name drives [llength $loads] pins"
+  }
+  foreach load $loads {
+    set cell [[[$load getInst] getMaster] getName]
+    if {[[$load getMTerm] getSigType] ne "CLOCK" || $cell eq $CLOCK_GATE_CELL} {
+      lappend faults "$name drives [[$load getInst] getName]/[[$load getMTerm] getName]"
+    } else {
+      incr gated
+    }
+  }
+}
+if {[llength $faults]} {
+  miss "clock gates: [llength $faults] faults, such as [lindex $faults 0]"
+} elseif {!$gates} {
+  pass "no clock gates"
+} else {
+  set counts [lmap domain [lsort [dict keys $gate_roots]] { format "%s %d" $domain [dict get $gate_roots $domain] }]
+  pass [format "%d clock gates (%s) on hub roots and scan_en, with %d registers behind them" \
+    $gates [join $counts {, }] $gated]
 }
 
 # spare cells
@@ -637,7 +743,7 @@ if {$stage eq "floorplan"} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst isBlock] || [string match u_clock_hub.* $name] || [string match spare_* $name]
-        || [string match eco_* $name]} continue
+        || [string match eco_* $name] || [[$inst getMaster] getName] eq $CLOCK_GATE_CELL} continue
     set clock ""
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "CLOCK"} { set clock $iterm }

@@ -1,6 +1,7 @@
-# Splits the insertion delay of each clock in one mode into trunk, hub and
-# tree, at the earliest and the latest sink, at one corner. Exits 1 when a
-# path can't be traced back to its clock pin.
+# Splits the insertion delay of each clock in one mode into trunk, hub, tree
+# and bank clock gate, at the earliest and the latest sink and at the earliest
+# and latest sink behind a gate, at one corner. Exits 1 when a path can't be
+# traced back to its clock pin.
 
 set mode $::env(MODE)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
@@ -11,6 +12,7 @@ if {$corner eq "slow"} {
   read_liberty $::env(LIB_FAST)
   read_liberty $::env(SRAM_LIB_FAST)
 }
+source flow/settings.tcl
 read_db $::env(DB)
 set ::clock_tree_built 1
 read_sdc constraints/$::env(TOP)_$mode.sdc
@@ -21,7 +23,6 @@ source $::env(RC_FILE)
 if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"} {
   estimate_parasitics -placement
 } elseif {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global_route"} {
-  source flow/settings.tcl
   source flow/global_route_settings.tcl
   global_route
   estimate_parasitics -global_routing
@@ -41,9 +42,12 @@ proc arrival {pin} {
   return [tcl::mathfunc::min {*}$times]
 }
 
-# The input that passes the clock: a mux's selected input, else the one
-# clock input that case analysis leaves free.
+# The input that passes the clock: a bank gate's clock pin, a mux's selected
+# input, else the one clock input that case analysis leaves free.
 proc clock_input {cell} {
+  if {[get_property $cell ref_name] eq $::CLOCK_GATE_CELL} {
+    return [get_pins [get_full_name $cell]/CLK]
+  }
   if {[string match sg13g2_mux2_* [get_property $cell ref_name]]} {
     set select [sta::pin_sim_logic_value [get_pins [get_full_name $cell]/S]]
     if {$select eq "0"} { return [get_pins [get_full_name $cell]/A0] }
@@ -95,12 +99,57 @@ proc extreme_sinks {clock} {
   return [list $earliest $earliest_time $latest $latest_time]
 }
 
+# Register clock pins behind a net, through the buffers of a gate's leaf
+proc gated_pins {net} {
+  set pins {}
+  foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set cell [get_cells -of_objects $load]
+    if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+      set below [get_nets -quiet -of_objects [get_pins [get_full_name $cell]/X]]
+      if {$below ne ""} { lappend pins {*}[gated_pins $below] }
+    } else {
+      lappend pins $load
+    }
+  }
+  return $pins
+}
+
+# Earliest and latest register clock pin of a clock behind the bank gates,
+# as {kind pin ""} pairs. A gate that takes the clock and passes it to no
+# register is an error.
+proc gated_extremes {clock} {
+  set earliest ""; set earliest_time 1e9
+  set latest ""; set latest_time -1e9
+  foreach gate [get_cells -quiet -filter "ref_name==$::CLOCK_GATE_CELL" *] {
+    set name [get_full_name $gate]
+    if {$clock ni [lmap found [get_property [get_pins $name/CLK] clocks] { get_name $found }]} continue
+    set passed 0
+    set output [get_nets -quiet -of_objects [get_pins $name/GCLK]]
+    foreach load [expr {$output eq "" ? {} : [gated_pins $output]}] {
+      if {![get_property $load is_register_clock]} continue
+      if {$clock ni [lmap found [get_property $load clocks] { get_name $found }]} continue
+      set time [arrival $load]
+      if {$time eq ""} continue
+      incr passed
+      if {$time < $earliest_time} { set earliest_time $time; set earliest [get_full_name $load] }
+      if {$time > $latest_time} { set latest_time $time; set latest [get_full_name $load] }
+    }
+    if {!$passed} {
+      puts "breakdown ERROR $::mode $clock: clock gate $name passes the clock to no register"
+      incr ::failures
+    }
+  }
+  if {$earliest eq ""} { return {} }
+  return [list earliest_gated $earliest "" latest_gated $latest ""]
+}
+
 set failures 0
-puts [format "breakdown %-6s %-4s %-8s %-8s %7s %7s %7s %7s  %s" mode corner clock sink trunk hub tree total stages]
+puts [format "breakdown %-6s %-4s %-8s %-14s %7s %7s %7s %7s %7s  %s" mode corner clock sink trunk hub tree gate total stages]
 foreach clock_object [all_clocks] {
   set clock [get_name $clock_object]
   lassign [extreme_sinks $clock] earliest earliest_time latest latest_time
-  foreach {kind sink reported} [list earliest $earliest $earliest_time latest $latest $latest_time] {
+  set sinks [concat [list earliest $earliest $earliest_time latest $latest $latest_time] [gated_extremes $clock]]
+  foreach {kind sink reported} $sinks {
     set traced [trace_sink $sink]
     if {$traced eq ""} {
       puts "breakdown ERROR $mode $clock: can't trace $sink to a clock pin"
@@ -117,10 +166,17 @@ foreach clock_object [all_clocks] {
     set sink_time [arrival [get_pins $sink]]
 
     # The hub's cells split the path; a hub register's path is all trunk.
-    set trunk_end 0.0; set hub_end ""; set counts [dict create trunk 0 hub 0 tree 0]
+    # A bank gate counts its own cell delay, and its wires stay in the tree.
+    set trunk_end 0.0; set hub_end ""; set counts [dict create trunk 0 hub 0 tree 0 gate 0]
     set part trunk
+    set gate_time 0.0
     foreach stage $stages {
       lassign $stage name master time
+      if {$master eq $CLOCK_GATE_CELL} {
+        dict incr counts gate
+        set gate_time [expr {$gate_time + $time - [arrival [clock_input [get_cells $name]]]}]
+        continue
+      }
       if {[string match u_clock_hub.* $name] && $part ne "tree"} {
         set part hub
       } elseif {$part eq "hub"} {
@@ -135,15 +191,16 @@ foreach clock_object [all_clocks] {
     if {$first_hub >= 0} {
       set trunk_end [arrival [clock_input [get_cells [lindex $stages $first_hub 0]]]]
       set hub_time [expr {$hub_end - $trunk_end}]
-      set tree_time [expr {$sink_time - $hub_end}]
+      set tree_time [expr {$sink_time - $hub_end - $gate_time}]
     } else {
-      set trunk_end $sink_time
+      set trunk_end [expr {$sink_time - $gate_time}]
       set hub_time 0.0
       set tree_time 0.0
     }
-    puts [format "breakdown %-6s %-4s %-8s %-8s %7.3f %7.3f %7.3f %7.3f  %d+%d+%d  %s (%s, timer %.3f)" \
-      $mode $corner $clock $kind $trunk_end $hub_time $tree_time $sink_time \
-      [dict get $counts trunk] [dict get $counts hub] [dict get $counts tree] $sink $port $reported]
+    set timer [expr {$reported eq "" ? "" : [format ", timer %.3f" $reported]}]
+    puts [format "breakdown %-6s %-4s %-8s %-14s %7.3f %7.3f %7.3f %7.3f %7.3f  %d+%d+%d+%d  %s (%s%s)" \
+      $mode $corner $clock $kind $trunk_end $hub_time $tree_time $gate_time $sink_time \
+      [dict get $counts trunk] [dict get $counts hub] [dict get $counts tree] [dict get $counts gate] $sink $port $timer]
   }
 }
 exit [expr {$failures ? 1 : 0}]

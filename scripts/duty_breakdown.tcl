@@ -12,6 +12,7 @@ if {$corner eq "slow"} {
   puts "duty ERROR unknown corner $corner"
   exit 1
 }
+source flow/settings.tcl
 read_db $::env(DB)
 set ::clock_tree_built 1
 read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$::env(TOP)_$mode.sdc"}]
@@ -92,22 +93,26 @@ proc point {clock object} {
   return [list [expr {$rise - $half}] $fall [expr {$half - $high}] $high [expr {$period - $high}] 1]
 }
 
-# Register and macro clock pins below a pin, through every cell that passes the clock
+# Register and macro clock pins below a pin, through every cell that passes
+# the clock, as {pin gate} with the bank clock gate that the pin is behind
 proc sinks_below {pin} {
   set sinks {}
-  set front [list $pin]
+  set front [list [list $pin ""]]
   while {[llength $front]} {
     set next {}
-    foreach driver $front {
+    foreach item $front {
+      lassign $item driver gate
       foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
         if {[get_property $load is_register_clock]} {
-          lappend sinks $load
+          lappend sinks [list $load $gate]
           continue
         }
         if {[sta::pin_sim_logic_value $load] in {0 1}} continue
+        set cell [get_cells -of_objects $load]
+        set behind [expr {[get_property $cell ref_name] eq $::CLOCK_GATE_CELL ? [get_full_name $cell] : $gate}]
         set outputs {}
-        foreach output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction==output"] {
-          if {[llength [get_property $output clocks]]} { lappend outputs $output }
+        foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+          if {[llength [get_property $output clocks]]} { lappend outputs [list $output $behind] }
         }
         if {![llength $outputs]} {
           puts "duty ERROR $::mode $::corner: clock ends at [get_full_name $load], not a register clock pin"
@@ -126,6 +131,7 @@ foreach clock [all_clocks] {
 }
 
 set bound 4.0
+set reached [dict create]
 puts [format "duty %-6s %-4s %s bound %.3f ns, derates off, %s parasitics, database %s" \
   $mode $corner begin $bound $parasitics $::env(DB)]
 foreach branch $branches {
@@ -177,12 +183,17 @@ foreach branch $branches {
     exit 1
   }
   set inverted 0
+  set gated 0
   set rise_min 1e9; set rise_max -1e9; set fall_min 1e9; set fall_max -1e9
   set stretch_min 1e9; set stretch_max -1e9
   set high_min 1e9; set low_min 1e9
-  foreach sink $sinks {
+  set sink_stretch {}
+  foreach item $sinks {
+    lassign $item sink bank
     lassign [point $clock $sink] rise fall stretch_here high low flipped
     incr inverted $flipped
+    if {$bank ne ""} { incr gated }
+    lappend sink_stretch [list $stretch_here $bank]
     set rise_min [expr {min($rise_min, $rise)}]
     set rise_max [expr {max($rise_max, $rise)}]
     set fall_min [expr {min($fall_min, $fall)}]
@@ -192,28 +203,69 @@ foreach branch $branches {
     if {$high < $high_min} { set high_min $high; set high_sink $sink }
     if {$low < $low_min} { set low_min $low; set low_sink $sink }
   }
-  puts [format "duty %-6s %-4s %-8s %-8s %-9s rise %6.3f to %6.3f  fall %6.3f to %6.3f  dcd %+6.3f to %+6.3f  %d pins, %d inverted, least at %s, most at %s" \
+  puts [format "duty %-6s %-4s %-8s %-8s %-9s rise %6.3f to %6.3f  fall %6.3f to %6.3f  dcd %+6.3f to %+6.3f  %d pins, %d inverted, %d behind clock gates, least at %s, most at %s" \
     $mode $corner $name $clock sinks $rise_min $rise_max $fall_min $fall_max $stretch_min $stretch_max \
-    [llength $sinks] $inverted [get_full_name $stretch_min_sink] [get_full_name $stretch_max_sink]]
+    [llength $sinks] $inverted $gated [get_full_name $stretch_min_sink] [get_full_name $stretch_max_sink]]
+
+  # bank clock gates
+  # Each gate's own share is the stretch at its output less that at its
+  # clock pin. The kit's gate passes the rising edge later than the falling
+  # one, so it shortens the high phase.
+  set gate_share [dict create]
+  set gate_stretch_min 1e9; set gate_stretch_max -1e9
+  set share_min 1e9; set share_max -1e9
+  set gate_high_min 1e9; set gate_low_min 1e9
+  set gate_rise_min 1e9; set gate_rise_max -1e9; set gate_fall_min 1e9; set gate_fall_max -1e9
+  foreach bank [lsort -unique [lmap item $sinks { lindex $item 1 }]] {
+    if {$bank eq ""} continue
+    dict set reached $bank 1
+    set input_stretch [lindex [point $clock [find_pin $bank/CLK]] 2]
+    lassign [point $clock [find_pin $bank/GCLK]] rise fall stretch_here high low
+    set share [expr {$stretch_here - $input_stretch}]
+    dict set gate_share $bank $share
+    set gate_rise_min [expr {min($gate_rise_min, $rise)}]
+    set gate_rise_max [expr {max($gate_rise_max, $rise)}]
+    set gate_fall_min [expr {min($gate_fall_min, $fall)}]
+    set gate_fall_max [expr {max($gate_fall_max, $fall)}]
+    if {$stretch_here < $gate_stretch_min} { set gate_stretch_min $stretch_here }
+    if {$stretch_here > $gate_stretch_max} { set gate_stretch_max $stretch_here }
+    if {$share < $share_min} { set share_min $share; set share_min_gate $bank }
+    if {$share > $share_max} { set share_max $share; set share_max_gate $bank }
+    if {$high < $gate_high_min} { set gate_high_min $high; set gate_high_at $bank }
+    if {$low < $gate_low_min} { set gate_low_min $low; set gate_low_at $bank }
+  }
+  if {[dict size $gate_share]} {
+    puts [format "duty %-6s %-4s %-8s %-8s %-9s rise %6.3f to %6.3f  fall %6.3f to %6.3f  dcd %+6.3f to %+6.3f  %d gates, own share %+6.3f at %s to %+6.3f at %s" \
+      $mode $corner $name $clock gates $gate_rise_min $gate_rise_max $gate_fall_min $gate_fall_max \
+      $gate_stretch_min $gate_stretch_max [dict size $gate_share] $share_min $share_min_gate $share_max $share_max_gate]
+  }
+
+  # The tree's share leaves out the gates' own.
+  set reference [dict get $stretch [expr {$head ne "" ? "trunk_end" : "test_mux"}]]
+  set tree_min 1e9; set tree_max -1e9
+  foreach item $sink_stretch {
+    lassign $item stretch_here bank
+    set tree [expr {$stretch_here - $reference - ($bank eq "" ? 0.0 : [dict get $gate_share $bank])}]
+    set tree_min [expr {min($tree_min, $tree)}]
+    set tree_max [expr {max($tree_max, $tree)}]
+  }
+  set tree_split [format "tree %+6.3f to %+6.3f" $tree_min $tree_max]
+  if {[dict size $gate_share]} { append tree_split [format "  gates %+6.3f to %+6.3f" $share_min $share_max] }
 
   # distortion by stage
   if {$head ne ""} {
-    set split [format "trunk %+6.3f  tree %+6.3f to %+6.3f" \
-      [expr {[dict get $stretch trunk_end] - $pin_stretch}] \
-      [expr {$stretch_min - [dict get $stretch trunk_end]}] [expr {$stretch_max - [dict get $stretch trunk_end]}]]
+    set split [format "trunk %+6.3f  %s" [expr {[dict get $stretch trunk_end] - $pin_stretch}] $tree_split]
   } elseif {$gate ne ""} {
-    set split [format "trunk %+6.3f  switch cell %+6.3f (gate %+6.3f, and-or %+6.3f)  test mux %+6.3f  tree %+6.3f to %+6.3f" \
+    set split [format "trunk %+6.3f  switch cell %+6.3f (gate %+6.3f, and-or %+6.3f)  test mux %+6.3f  %s" \
       [expr {[dict get $stretch trunk_end] - $pin_stretch}] \
       [expr {[dict get $stretch switch] - [dict get $stretch trunk_end]}] \
       [expr {[dict get $stretch gate] - [dict get $stretch trunk_end]}] \
       [expr {[dict get $stretch switch] - [dict get $stretch gate]}] \
-      [expr {[dict get $stretch test_mux] - [dict get $stretch switch]}] \
-      [expr {$stretch_min - [dict get $stretch test_mux]}] [expr {$stretch_max - [dict get $stretch test_mux]}]]
+      [expr {[dict get $stretch test_mux] - [dict get $stretch switch]}] $tree_split]
   } else {
-    set split [format "trunk %+6.3f  test mux %+6.3f  tree %+6.3f to %+6.3f" \
+    set split [format "trunk %+6.3f  test mux %+6.3f  %s" \
       [expr {[dict get $stretch trunk_end] - $pin_stretch}] \
-      [expr {[dict get $stretch test_mux] - [dict get $stretch trunk_end]}] \
-      [expr {$stretch_min - [dict get $stretch test_mux]}] [expr {$stretch_max - [dict get $stretch test_mux]}]]
+      [expr {[dict get $stretch test_mux] - [dict get $stretch trunk_end]}] $tree_split]
   }
   puts [format "duty %-6s %-4s %-8s %-8s %-9s %s" $mode $corner $name $clock split $split]
 
@@ -225,11 +277,15 @@ foreach branch $branches {
   foreach label {switch test_mux} {
     if {[dict exists $stretch $label]} { lappend points $label [dict get $stretch $label] [dict get $stretch $label] }
   }
+  if {[dict size $gate_share]} { lappend points gates $gate_stretch_min $gate_stretch_max }
   lappend points sinks $stretch_min $stretch_max
   foreach {label lowest highest} $points {
     if {$label eq "sinks"} {
       set high $high_min; set low $low_min
       set where [format "  high at %s, low at %s" [get_full_name $high_sink] [get_full_name $low_sink]]
+    } elseif {$label eq "gates"} {
+      set high $gate_high_min; set low $gate_low_min
+      set where [format "  high at %s, low at %s" $gate_high_at $gate_low_at]
     } else {
       lassign [dict get $phases $label] high low
       set where ""
@@ -243,5 +299,16 @@ foreach branch $branches {
     puts [format "duty %-6s %-4s %-8s %-8s %-9s high %6.3f  low %6.3f%s%s" \
       $mode $corner $name $clock $label $high $low $range $where]
   }
+}
+
+# Every bank gate sits on one of the trees, so a gate that no branch reached
+# has lost its clock.
+set missed [lmap bank [get_cells -quiet -filter "ref_name==$CLOCK_GATE_CELL" *] {
+  if {[dict exists $reached [get_full_name $bank]]} continue
+  get_full_name $bank
+}]
+if {[llength $missed]} {
+  puts "duty ERROR $mode $corner: [llength $missed] clock gates on no branch, such as [lindex $missed 0]"
+  exit 1
 }
 puts "duty $mode $corner done"

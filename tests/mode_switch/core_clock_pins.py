@@ -7,6 +7,7 @@ import sys
 
 ROOT = r"\u_clock_hub.u_tmux_core"
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK"}
+CLOCK_GATE = "sg13g2_slgcp_"
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
@@ -45,14 +46,18 @@ def is_tree_cell(cell):
 
 
 def leaves(root_net, cells, pins, loads):
-    """Walk the tree: (net, inverted, register clock pins) for every net with
-    registers, and every cell that the tree clocks."""
+    """Walk the tree, through the banks' clock gates: (net, inverted, register
+    clock pins) for every net with registers, every cell that the tree clocks,
+    the gates among them, and the nets behind a gate."""
     found = []
     sinks = set()
-    stack = [(root_net, False)]
+    gated = set()
+    stack = [(root_net, False, False)]
     seen = set()
     while stack:
-        net, inverted = stack.pop()
+        net, inverted, behind_gate = stack.pop()
+        if behind_gate:
+            gated.add(net)
         if net in seen:
             continue
         seen.add(net)
@@ -61,14 +66,17 @@ def leaves(root_net, cells, pins, loads):
             cell = cells[name]
             if is_tree_cell(cell):
                 output = "Y" if cell.startswith("sg13g2_inv_") else "X"
-                stack.append((pins[name][output], inverted ^ (output == "Y")))
+                stack.append((pins[name][output], inverted ^ (output == "Y"), behind_gate))
                 continue
             sinks.add(name)
+            if cell.startswith(CLOCK_GATE) and pin == "CLK":
+                stack.append((pins[name]["GCLK"], inverted, True))
+                continue
             if pin == "CLK" and "Q" in pins[name]:
                 registers.append(name)
         if registers:
             found.append((net, inverted, sorted(registers)))
-    return sorted(found), sorted(sinks)
+    return sorted(found), sorted(sinks), gated
 
 
 def reference(name):
@@ -88,11 +96,13 @@ def main():
     cells, pins, loads = read_netlist(args.netlist)
     if ROOT not in pins or "X" not in pins[ROOT]:
         sys.exit(f"core_clock_pins: no {ROOT} in {args.netlist}")
-    found, sinks = leaves(pins[ROOT]["X"], cells, pins, loads)
+    found, sinks, gated = leaves(pins[ROOT]["X"], cells, pins, loads)
     upright = [index for index, (_net, inverted, _registers) in enumerate(found) if not inverted]
-    if not upright:
-        sys.exit(f"core_clock_pins: no register on an upright leaf of the clk_core tree in {args.netlist}")
-    main_pin = upright[0]
+    # The switch checks need every edge, so their pin is on a leaf without a gate.
+    free = [index for index in upright if found[index][0] not in gated]
+    if not free:
+        sys.exit(f"core_clock_pins: no register on an upright, ungated leaf of the clk_core tree in {args.netlist}")
+    main_pin = free[0]
 
     # report
     clocked = {name for _net, _inverted, names in found for name in names}
@@ -102,7 +112,8 @@ def main():
             others[cells[name]] = others.get(cells[name], 0) + 1
     lines = [f"netlist {args.netlist}",
              f"clk_core tree from {ROOT}/X: {len(found)} leaf nets "
-             f"({len(found) - len(upright)} inverted), {len(clocked)} register clock pins",
+             f"({len(found) - len(upright)} inverted, {sum(net in gated for net, _inverted, _names in found)} behind clock gates), "
+             f"{len(clocked)} register clock pins",
              "other cells on the tree: " + (", ".join(f"{count} {cell}" for cell, count in sorted(others.items())) or "none"),
              f"switch probe {found[main_pin][2][0]}/CLK on {found[main_pin][0]}"]
     lines += [f"{net} {'inverted' if inverted else 'upright'} {len(registers)} {registers[0]}"

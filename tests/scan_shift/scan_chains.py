@@ -7,6 +7,7 @@ import sys
 
 CHAINS = 16
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "L_HI", "L_LO", "GCLK"}
+CLOCK_GATE = "sg13g2_slgcp_"
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
@@ -56,13 +57,17 @@ def is_head(name, pins):
 
 
 def clock_edge(net, cells, pins, drivers):
-    """Walk a clock pin back through buffers and inverters: True for falling."""
+    """Walk a clock pin back through buffers, inverters and the banks' clock
+    gates: True for falling."""
     falling = False
     for _ in range(100):
         if net not in drivers:
             break
         name, _pin = drivers[net]
         cell = cells[name]
+        if cell.startswith(CLOCK_GATE):
+            net = pins[name]["CLK"]
+            continue
         if cell.startswith("sg13g2_inv_"):
             falling = not falling
         elif not cell.startswith("sg13g2_buf_"):
