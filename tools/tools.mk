@@ -39,3 +39,38 @@ endef
 
 # $(call run_equiv,folder,job)
 run_equiv = cd $(1) && eqcheck --config $(2)
+
+# proof of a unit of this release against an earlier release's RTL
+# $(call run_unit_reference,top,out,log,files)
+run_unit_reference = gatesyn ref --top $(1) --lib $(LIB_SLOW) -o $(2) $(4) > $(3) 2>&1
+
+# $(call run_unit_synth,top,netlist,stages,log,files)
+run_unit_synth = UNIT_TOP=$(1) UNIT_NETLIST=$(2) UNIT_STAGES=$(3) UNIT_FILES="$(5)" gatesyn tools/unit_synth.tcl > $(4) 2>&1
+
+# The register file's gates are open in reset, so the release edge clocks its
+# registers. The proof takes that edge as settled before the clear ends, which
+# sign-off's removal check holds.
+# $(call write_unit_equiv_job,job,top,reference,netlist,clocks,resets)
+define write_unit_equiv_job
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['$(3)', '$(3).boxes']" \
+	  "  - ['$(4)', '$(3).boxes']" \
+	  "verilog_design1_top: '$(2)'" \
+	  "verilog_design2_top: '$(2)'" \
+	  "liberty_files: ['$(LIB_SLOW)']" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [$(5)]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "clock_gates: as_enables" \
+	  "race: hold" \
+	  "reset: {$(6)}" \
+	  "reset_cycles: 3" \
+	  "report_json: report_$(2).json" \
+	  "log_file: equiv_$(2).log" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: $(EQUIV_BUDGET_S)" > $(1)
+endef
