@@ -35,7 +35,7 @@ global_route -start_incremental
 set_max_transition $REPAIR_MAX_SLEW [current_design]
 repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_CAP_MARGIN
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_last_gasp -skip_buffer_removal -skip_size_down
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -29,6 +29,7 @@ PASS = [
     (re.compile(r"sg13g2_buf_"), "A", "X"),
     (re.compile(r"sg13g2_inv_"), "A", "Y"),
     (re.compile(r"sg13g2_lgcp_"), "CLK", "GCLK"),
+    (re.compile(r"sg13g2_slgcp_"), "CLK", "GCLK"),
 ]
 CLOCK_PINS = re.compile(r"(CLK|GATE|GATE_N|[A-Z]+_CLK)$")
 

@@ -151,6 +151,11 @@ set ECO_CAP_MARGIN 15
 # the flow read 0.424 ns of slack where sign-off read -0.112 ns (route_02).
 set ECO_SETUP_MARGIN 0.6
 
+# Sign-off read the scan path between two SRAM address flops 0.05 ns tighter
+# for hold at the fast corner than this stage (release 2.0, run try4: 0.0199
+# ns against 0.068 ns), so the last hold repair works to a wider margin.
+set ECO_HOLD_MARGIN 0.08
+
 # detailed routing and fill
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set DETAILED_ROUTE_TIME_LIMIT 3600

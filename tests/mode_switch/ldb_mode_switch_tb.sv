@@ -292,25 +292,32 @@ module ldb_mode_switch_tb;
   // Core reset windows, for the timing-check table of a timed run. While the
   // core is in reset its registers see their inputs change at any time, as
   // the reset reaches them with the tree's skew. A window opens when the
-  // reset reaches the core's reset synchronizer, whose first stage clears
-  // ahead of its own output (route_04: 3 ps ahead at the fast corner).
+  // reset reaches either stage of the core's reset synchronizer, since the
+  // first stage can clear ahead of the second and change its input (route_04:
+  // 3 ps ahead at the fast corner, release 2.0's review: 43 ps).
 `ifdef LDB_CORE_PINS
   wire core_reset_n = dut.\u_rst_core.stage2 ;
   wire core_reset_in_n = dut.\u_rst_core.stage2$_DFF_PP0_ .RESET_B;
+  wire core_reset_first_n = dut.\u_rst_core.stage1$_DFF_PP0_ .RESET_B;
   int  window_file = 0;
   real reset_start = 0.0;
+  bit  window_open = 1'b0;
 
   initial begin
     string path;
     if ($value$plusargs("reset_windows=%s", path)) window_file = $fopen(path, "w");
   end
 
-  always @(negedge core_reset_in_n) begin
-    if (core_reset_n !== 1'b0) reset_start = $realtime;
+  always @(negedge core_reset_in_n or negedge core_reset_first_n) begin
+    if (core_reset_n !== 1'b0 && !window_open) begin
+      reset_start = $realtime;
+      window_open = 1'b1;
+    end
   end
 
   always @(posedge core_reset_n) begin
     if (window_file != 0) $fdisplay(window_file, "%0.3f %0.3f", reset_start, $realtime);
+    window_open = 1'b0;
   end
 
   final begin
