@@ -300,8 +300,12 @@ Frame n+1 is still built from the old set and frame n+2 from the new one.
 
 After rst_core_n or a mode switch every register holds its default and no
 commit is pending, so the first frame uses the defaults until the host writes
-and commits its set again. A link A reset can drop the write in flight, so the
-host repeats a group that was in flight during rst_la_n.
+and commits its set again. A configuration request raised within two core
+cycles after the core leaves reset may be acknowledged without a write, so the
+host sends its first packet only after rst_core_n has ended, in release 1.2 as
+in release 2.0 (the specification, section Resets). A link A reset can drop
+the write in flight, so the host repeats a group that was in flight during
+rst_la_n.
 
 Requests that meet
 ------------------

@@ -248,9 +248,14 @@ Route run 6, extracted, slow corner, clk_core in mode_a:
 The clk_pll duty-cycle range that keeps every clk_core phase at 4.0 ns or
 more is then 47.9% to 51.7% at the switch cell's output and 48.3% to 51.8% at
 the register clock pins (both corners). The block's own pulse-width check,
-which adds the derates and which the timing views carry, asks for 48.7% to
-51.7% at the pin, against 48.4% to 50.7% in release 1.0. The integration notes
-give that range to the chip.
+which adds the derates and which the timing views carry, asked for 48.7% to
+51.7% at the pin in release 1.1, against 48.4% to 50.7% in release 1.0.
+
+In release 2.0 the bank gates (see Power) pass the falling edge 0.03 to 0.07
+ns earlier than the rising one at the slow corner, which shortens the high
+phase at a gated register, so the range is measured again on the routed
+release. The integration notes (section Clocks) give the chip the range of
+the current release.
 
 Clock activity detectors
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,6 +323,14 @@ shift mode ``test_mode`` holds every synchronized reset inactive.
        configuration write whose request is still raised when the core leaves
        reset is acknowledged without being written, so a write already made
        before the reset is not repeated, and one not yet made is dropped.
+
+A configuration request raised within two core cycles after the core leaves
+reset (which is two core cycles after rst_core_n rises) may also be
+acknowledged without a write, because the request's synchronizer cannot tell
+it from a request raised across the reset. The host therefore writes its
+settings only after rst_core_n has ended. A packet takes 40 link cycles, so a
+packet started after the release raises its request well outside that window.
+Releases 1.2 and 2.0 behave alike here.
 
 No port accepts a transfer while the logic behind it is in reset. The samples
 of a link in reset are ignored, and ``ppi_ready`` is ignored while the core is
@@ -1066,7 +1079,14 @@ sampled while the clock is low.
 
 The budgets below split the target by unit, from power_01's figures for
 release 1.2 less the savings that it estimates for the gated banks. The
-reserve covers the estimate's error and the tree's padding.
+first split gave the deskew 8.0 mW and the clock tree 16.5 mW. The first
+routed layout that passed every other check (run try4 in run record
+gating_01) took 10.3 mW in the deskew and 14.2 mW in the clock tree, because
+the FIFO's registers now take the write bus on their D pins directly and
+their master latches follow it while the gate holds the clock low (1.52 uW
+for each register, against 2.17 uW with its hold mux and clock in release
+1.2), which power_01 left out. The deskew and the clock tree were split
+again from that run, and the total stays at 55.0 mW.
 
 .. list-table::
    :header-rows: 1
@@ -1076,10 +1096,10 @@ reserve covers the estimate's error and the tree's padding.
      - budget (mW)
    * - clock tree and hub delay chains
      - 19.1
-     - 16.5
+     - 14.5
    * - deskew (FIFO, link A delay, pointers)
      - 11.3
-     - 8.0
+     - 10.5
    * - line buffer with its SRAMs
      - 11.2
      - 11.3
@@ -1097,7 +1117,7 @@ reserve covers the estimate's error and the tree's padding.
      - 3.1
    * - reserve
      -
-     - 2.2
+     - 1.7
    * - total
      - 65.1
      - 55.0

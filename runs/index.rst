@@ -156,3 +156,19 @@ Runs
      - as eco_01
      - 0 (router, the kit's deck and its extra rules)
      - cell area 834,192 (sign-off)
+   * - power_01
+     - release 1.2's sign-off power run split by unit, class and bank; mode_b on stream_b
+     - as release_1_2
+     - 0
+     - as release_1_2
+     - not applicable
+     - not applicable
+     - 65.1 mW (workload_a), 52.7 mW (stream_b)
+   * - gating_01
+     - five clock trees with release 2.0's bank gates on one placement; four routed, with sign-off runs try1 to try4
+     - tree 5: +0.216 (mode_b, slow) at sign-off
+     - 0
+     - tree 5: 0.0199 (fast), then 0.045 with the last hold repair at 0.08 ns
+     - tree 5: 6,188 gcell edges over the adjusted capacity (release 1.2: 6,787)
+     - 0 (router and the kit's deck)
+     - cell area 781,977 (tree 5, sign-off); 51.8 mW
