@@ -135,11 +135,11 @@ half a pair late.
 The insertion delay is budgeted at the slow corner as follows, which leaves
 0.15 ns below the 2.7 ns target. The skew budget is 0.55 ns, 0.05 ns below the
 0.6 ns target: 0.2 ns inside each tree after padding, 0.15 ns between trees in
-shift mode and 0.2 ns for the hub registers' delay chains. Release 1.1 moved
-0.10 ns of the budget from the trunks, which all run from pins next to the hub
-and took at most 0.348 ns, to the trees, which now carry the spare flops and
-the SRAM channels' crowded leaves. The last column is the worst of each part
-over the domains, from ``make clock-breakdown`` on route run 6.
+shift mode and 0.2 ns for the hub registers' delay chains. From release 2.0
+the tree's part includes the bank gate of a gated register, which stands in
+place of a second-level buffer. The last column is the worst of each part
+over the domains and modes, from ``make clock-breakdown`` on release 2.0's
+layout (make signoff on commit e016569).
 
 .. list-table::
    :header-rows: 1
@@ -147,31 +147,35 @@ over the domains, from ``make clock-breakdown`` on route run 6.
    * - part
      - from, to
      - budget (ns)
-     - route run 6 (ns)
+     - release 2.0 (ns)
    * - trunk
      - clock pin to the first hub cell
      - 0.35
-     - 0.348 (clk_lb)
+     - 0.341 (clk_tst)
    * - hub
      - clock gate and AND-OR cell (clk_la, clk_pll, core), test mux
      - 0.55
-     - 0.507 (clk_core from clk_la)
+     - 0.562 (clk_core from clk_la, mode_b)
    * - tree
-     - root buffer, five levels, padding and the inverter of a falling-edge
+     - root buffer, five levels with a bank gate in place of a second-level
+       buffer where there is one, padding and the inverter of a falling-edge
        register
      - 1.65
-     - 1.778 (clk_la)
+     - 1.789 (clk_la); 1.601 behind a gate (clk_core, 1.403 and 0.198 in the
+       gate)
    * - total
-     -
+     - 
      - 2.55
-     - 2.617 (clk_la)
+     - 2.628 (clk_la)
 
-clk_pll's sinks end at 2.460 ns (the hub's registers) and clk_core's at 2.431
-ns in mode_a and 2.480 ns in mode_b, inside the budget. clk_la's latest
-sinks, the SRAM input flops in the middle channel, take 1.778 ns in the tree
-and 2.617 ns in all, 0.067 ns over the budget's total and 0.083 ns under the
-target. The channel is the block's most crowded routing, and its leaf wires
-are the longest of the tree.
+clk_lb's sinks end at 2.125 ns and clk_core's at 2.490 ns in mode_a, inside
+the budget. clk_core ends at 2.571 ns in mode_b, where the hub passes clk_la,
+and the hub registers on clk_pll at 2.593 ns behind their delay chain, both
+over the budget's total. clk_la's latest sinks, the SRAM input flops in a
+channel, take 1.789 ns in the tree and 2.628 ns in all, 0.078 ns over the
+budget's total and 0.072 ns under the target. The channels are the block's
+most crowded routing, and their leaf wires are the longest of the tree.
+Release 1.1 had clk_la at 2.617 ns, over the same budget.
 
 Skew and insertion delay are measured on the routed layout as the tree's own
 delay, without the on-chip variation derates, from each clock pin to every
