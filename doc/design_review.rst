@@ -574,7 +574,8 @@ review.
        worst register clock-pin slew at typical, so that a miss shows at the
        tree stage.
      - sign-off clocks on the routed release; the own clock check's slew
-       line (to be added)
+       line at typical, which failed at 0.281 ns on the current tree and
+       passes on the release (74 ps at sign-off)
    * - G2
      - serious
      - The gated branches change the trees' balance. The third tree's tree
@@ -670,7 +671,9 @@ review.
      - A leaf whose sinks span more than about 300 um is split, and a lone
        register gets a leaf buffer of its own, as a spare flop does. The
        floorplan check holds the span.
-     - floorplan check (a leaf span line, to be added); sign-off clocks
+     - floorplan check's leaf-span line (400 um, the widest leaf of
+       release 2.0 is 317.9 um; it failed on the fourth tree's 983 um);
+       sign-off clocks
    * - G8
      - minor
      - The reset term is needed only by a simulation that starts with the

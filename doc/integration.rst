@@ -5,37 +5,69 @@ Hazelnut-LDB is delivered as a hard block for the bridge chip's top level. It
 sits between the two LVDS receive front ends on its west edge, the D-PHY
 transmitter on its east edge and the chip's control and test logic on its south
 edge. The chip PLL sits in the north-east corner, inside the block's keep-out.
-The block is a 4:3 rectangle of 2342.40 x 1757.70 um, with its origin at the
+The block is a 4:3 rectangle of 2313.12 x 1735.02 um, with its origin at the
 south-west corner.
 
-Every figure below comes from route run 6 (route_06), the signed-off layout
-of release 1.1, which ``make signoff`` built with the flow of commit
-ba1d603. The views and the chip-level timing were written from that layout by
-the same run, and the pin table and the neighbours' outlines were generated
-from it again. Release 1.2 changes only the wiring described next, and its
-pins, outline, abstract and timing figures are those of release 1.1.
+These notes describe release 2.0, a new layout of release 1.2's function with
+clock gates on the register banks that rarely load. Every mask layer is new.
+The figures below come from release 2.0's layout (``make signoff`` on commit
+e016569), and the views, the pin table and the chip-level timing are written
+from the final layout of that run.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 is release 1.1 with one change in the metal layers: link B's own
-events set no error flag in mode_b (the specification, section Status, and
-the host's order under Mode switch below). Four spare cells of release 1.1
-carry it. A buffer of cluster spare_la_19 takes the mode register's branch
-near the SRAM channel, an inverter, a NOR2 and a MUX2 of cluster spare_pll_0
-mask the two change terms in front of sts_err[1] and sts_err[2], and the
-used cells are renamed eco_* in the same place (run record eco_01). No cell
-was added, removed, moved or resized, and ten nets were rerouted.
+Release 2.0 has release 1.2's ports and function. It was synthesized and laid
+out again from its own netlist, so the chip takes a new set of masks and new
+views. These things change for the chip:
 
-The masks to cut again from release 1.1's set are Metal1, Via1, Metal2, Via2
-and Metal3. Every base layer, Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1,
-TopVia2 and TopMetal2 are unchanged, which sign-off's comparison with
-release 1.1's layout confirms.
+* The outline is smaller, 2313.12 x 1735.02 um against 2342.40 x 1757.70 um
+  in release 1.1, because the gated banks need no hold muxes and the outline
+  is derived from the netlist's area at the same starting utilization.
+* Every pin keeps its edge and its place in the order along that edge, and
+  the positions move with the shorter edges (see Pins).
+* clk_pll keeps its place on the keep-out's south side, 10.08 um east of the
+  keep-out's south-west corner.
+* The keep-out is 385.92 um square, one sixth of the block width rounded up to
+  the placement site (390.72 um in release 1.1).
+* The supply straps keep their pitch of 50 um.
 
-The views of release 1.2 differ from release 1.1's only where the patch
-reaches. The pin table and the constraints are the same, the abstract has
-the same pins and obstructions (the supply pins come first in the file), and
-the timing views differ by a few tenths of a picosecond on clk_pll's arcs.
+The clock gates are ``sg13g2_slgcp_1`` cells, each in the place of a buffer of
+the clock tree, on these banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - clock
+     - gates
+     - a gate is open on
+   * - register file, main registers
+     - clk_core
+     - 97, one for each byte that holds settings
+     - the register's write, or the core domain in reset
+   * - register file, shadow copy
+     - clk_core
+     - 97, as the main registers
+     - the shadow load, or the core domain in reset
+   * - deskew FIFO, 68 entries of 25 bits
+     - clk_lb
+     - 272, four for each entry
+     - the entry's write
+
+A gated register loads in the same cycles as it did through release 1.2's
+hold mux, so nothing changes at the ports. Equivalence proves release 2.0's
+register file and deskew FIFO equal to release 1.2's RTL (``make
+equiv-release``). Every gate takes scan_en on its test enable, so scan_en high
+opens all of them. For the chip the gates matter in three places: the
+duty-cycle range of clk_pll (see Clocks), the timing of scan_en ahead of a
+capture edge (see Test and scan) and the power (see Power).
+
+Release 1.2's change, by which link B's own events set no error flag in mode_b
+(the specification, section Status), was made in the metal layers of release
+1.1 with four spare cells. In release 2.0 it is part of the RTL and is
+synthesized with the rest of the block. Release 1.2 and release 1.1 are built
+from commit 536b61a.
 
 Pins
 ----
@@ -44,10 +76,10 @@ The samples and codes of each link are on the west edge, link A in the north
 half and link B in the south half, lane by lane (28 samples, then 5 codes).
 Each link clock is the pin of its link nearest the middle of the edge, which
 is the end of its run nearest the clock hub, so clk_la is the lowest pin of
-link A and clk_lb the highest of link B, 39.90 um apart. The PPI pins run down
-the east edge from 20 um below the keep-out. Resets, the mode strap, status and
-the test ports are on the south edge, with clk_tst under the hub. The north
-edge has no pins. Pins on the west and east edges are Metal3 rectangles of
+link A and clk_lb the highest of link B, 39.90 um apart.
+The PPI pins run down the east edge from 20 um below the keep-out. Resets, the
+mode strap, status and the test ports are on the south edge, with clk_tst
+under the hub. The north edge has no pins. Pins on the west and east edges are Metal3 rectangles of
 0.72 x 0.20 um at the outline, and pins on the south edge are Metal2
 rectangles of 0.20 x 0.72 um.
 
@@ -56,7 +88,7 @@ clk_pll is the one pin inside the outline. It is a Metal4 rectangle of 0.40 x
 the keep-out's south-west corner, so the PLL in the keep-out reaches it
 straight down on Metal4 (see PLL keep-out).
 
-The table is generated from route_06's DEF by ``scripts/chip_pin_map.py``
+The table is generated from the release's DEF by ``scripts/chip_pin_map.py``
 (``make views`` writes the same table beside the views). Positions are the
 pin centres along the edge, north to south on the west and east edges and
 west to east on the south edge and the keep-out's south side, and a range
@@ -73,183 +105,183 @@ such as ``la_smp[0:27]`` lists the bits in that order.
    * - west
      - Metal3
      - la_smp[0:27]
-     - 1737.54
-     - 1600.62
+     - 1714.86
+     - 1579.62
    * - west
      - Metal3
      - la_code[0:4]
-     - 1595.16
-     - 1575.00
+     - 1574.58
+     - 1554.42
    * - west
      - Metal3
      - la_smp[28:55]
-     - 1569.96
-     - 1432.62
+     - 1549.38
+     - 1414.14
    * - west
      - Metal3
      - la_code[5:9]
-     - 1427.58
-     - 1407.42
+     - 1409.10
+     - 1388.94
    * - west
      - Metal3
      - la_smp[56:83]
-     - 1401.96
-     - 1265.04
+     - 1383.90
+     - 1248.66
    * - west
      - Metal3
      - la_code[10:14]
-     - 1260.00
-     - 1239.42
+     - 1243.62
+     - 1223.46
    * - west
      - Metal3
      - la_smp[84:111]
-     - 1234.38
-     - 1097.04
+     - 1218.42
+     - 1083.18
    * - west
      - Metal3
      - la_code[15:19]
-     - 1092.00
-     - 1071.84
+     - 1078.14
+     - 1057.98
    * - west
      - Metal3
      - la_smp[112:139]
-     - 1066.80
-     - 929.46
+     - 1052.94
+     - 917.70
    * - west
      - Metal3
      - la_code[20:24]
-     - 924.42
-     - 903.84
+     - 912.66
+     - 892.50
    * - west
      - Metal3
      - clk_la
-     - 898.80
-     - 898.80
+     - 887.46
+     - 887.46
    * - west
      - Metal3
      - clk_lb
-     - 858.90
-     - 858.90
+     - 847.56
+     - 847.56
    * - west
      - Metal3
      - lb_smp[0:27]
-     - 853.86
-     - 716.52
+     - 842.52
+     - 707.28
    * - west
      - Metal3
      - lb_code[0:4]
-     - 711.48
-     - 690.90
+     - 702.24
+     - 682.08
    * - west
      - Metal3
      - lb_smp[28:55]
-     - 685.86
-     - 548.52
+     - 677.04
+     - 541.38
    * - west
      - Metal3
      - lb_code[5:9]
-     - 543.48
-     - 523.32
+     - 536.76
+     - 516.60
    * - west
      - Metal3
      - lb_smp[56:83]
-     - 518.28
-     - 380.94
+     - 511.56
+     - 375.90
    * - west
      - Metal3
      - lb_code[10:14]
-     - 375.90
-     - 355.74
+     - 370.86
+     - 351.12
    * - west
      - Metal3
      - lb_smp[84:111]
-     - 350.28
-     - 213.36
+     - 346.08
+     - 210.42
    * - west
      - Metal3
      - lb_code[15:19]
-     - 207.90
-     - 187.74
+     - 205.38
+     - 185.64
    * - west
      - Metal3
      - lb_smp[112:139]
-     - 182.70
-     - 45.36
+     - 180.60
+     - 44.94
    * - west
      - Metal3
      - lb_code[20:24]
-     - 40.32
+     - 39.90
      - 20.16
    * - east
      - Metal3
      - ppi_lane_en[3]
-     - 1346.94
-     - 1346.94
+     - 1329.30
+     - 1329.30
    * - east
      - Metal3
      - ppi_req[3]
-     - 1341.90
-     - 1341.90
+     - 1324.26
+     - 1324.26
    * - east
      - Metal3
      - ppi_data[31:24]
-     - 1336.86
-     - 1302.00
+     - 1319.22
+     - 1283.94
    * - east
      - Metal3
      - ppi_lane_en[2]
-     - 1296.96
-     - 1296.96
+     - 1278.90
+     - 1278.90
    * - east
      - Metal3
      - ppi_req[2]
-     - 1291.92
-     - 1291.92
+     - 1274.28
+     - 1274.28
    * - east
      - Metal3
      - ppi_data[23:16]
-     - 1286.88
-     - 1252.02
+     - 1269.24
+     - 1233.96
    * - east
      - Metal3
      - ppi_lane_en[1]
-     - 1246.98
-     - 1246.98
+     - 1228.92
+     - 1228.92
    * - east
      - Metal3
      - ppi_req[1]
-     - 1241.94
-     - 1241.94
+     - 1224.30
+     - 1224.30
    * - east
      - Metal3
      - ppi_data[15:8]
-     - 1236.90
-     - 1202.04
+     - 1219.26
+     - 1183.98
    * - east
      - Metal3
      - ppi_lane_en[0]
-     - 1197.00
-     - 1197.00
+     - 1178.94
+     - 1178.94
    * - east
      - Metal3
      - ppi_req[0]
-     - 1191.96
-     - 1191.96
+     - 1173.90
+     - 1173.90
    * - east
      - Metal3
      - ppi_data[7:0]
-     - 1186.92
-     - 1152.06
+     - 1169.28
+     - 1134.00
    * - east
      - Metal3
      - ppi_clk_req
-     - 1147.02
-     - 1147.02
+     - 1128.96
+     - 1128.96
    * - east
      - Metal3
      - ppi_ready
-     - 1141.98
-     - 1141.98
+     - 1123.92
+     - 1123.92
    * - south
      - Metal2
      - rst_la_n
@@ -258,63 +290,63 @@ such as ``la_smp[0:27]`` lists the bits in that order.
    * - south
      - Metal2
      - rst_lb_n
-     - 72.48
-     - 72.48
+     - 71.52
+     - 71.52
    * - south
      - Metal2
      - scan_in[0:15]
-     - 124.80
-     - 909.60
+     - 123.36
+     - 898.08
    * - south
      - Metal2
      - test_mode
-     - 961.92
-     - 961.92
+     - 949.92
+     - 949.92
    * - south
      - Metal2
      - scan_en
-     - 1014.24
-     - 1014.24
+     - 1001.76
+     - 1001.76
    * - south
      - Metal2
      - mode_sel
-     - 1066.56
-     - 1066.56
+     - 1053.12
+     - 1053.12
    * - south
      - Metal2
      - rst_core_n
-     - 1118.88
-     - 1118.88
+     - 1104.96
+     - 1104.96
    * - south
      - Metal2
      - clk_tst
-     - 1171.20
-     - 1171.20
+     - 1156.32
+     - 1156.32
    * - south
      - Metal2
      - scan_out[0:15]
-     - 1223.52
-     - 2008.32
+     - 1208.16
+     - 1983.36
    * - south
      - Metal2
      - sts_lock[0:1]
-     - 2060.64
-     - 2112.96
+     - 2034.72
+     - 2086.56
    * - south
      - Metal2
      - sts_err[0:3]
-     - 2165.28
-     - 2322.24
+     - 2137.92
+     - 2292.96
    * - keep-out south
      - Metal4
      - clk_pll
-     - 1961.76
-     - 1961.76
+     - 1937.28
+     - 1937.28
    * - top
      - TopMetal1
-     - VDD, 46 straps at 50.0 um
+     - VDD, 45 straps at 50.0 um
      - 60.08
-     - 2310.08
+     - 2260.08
    * - top
      - TopMetal1
      - VSS, 46 straps at 50.0 um
@@ -324,12 +356,12 @@ such as ``la_smp[0:27]`` lists the bits in that order.
 Link B's pins do not repeat link A's. The two clocks sit at the facing ends of
 their runs, so clk_la is the southmost pin of link A's front end and clk_lb
 must be the northmost of link B's. Most of link B's samples and codes sit
-884.10 um below their link A counterparts (half the edge and 5.25 um more), so
-link B's front end reaches 5.25 um below the block's south edge. Each pin is
-snapped to the Metal3 track on its own, so the other 66 of those 165 pins lie
-one track (0.42 um) further north. A front end built for link A's pins
+872.34 um below their link A counterparts (half the edge and 4.83 um more), so
+link B's front end reaches 4.83 um below the block's south edge. Each pin is
+snapped to the Metal3 track on its own, so the other 78 of those 165 pins lie
+one track (0.42 um) further south. A front end built for link A's pins
 therefore needs its clock output at its north end, and a jog of one track on
-those 66 pins, when it is placed against link B. The outline in
+those 78 pins, when it is placed against link B. The outline in
 ``neighbours/`` is link A's, and ``make chip-outlines`` reports the offset and
 the pins that lie off it.
 
@@ -373,26 +405,57 @@ budgets.
 clk_pll must arrive with a duty cycle close to 50%, because clk_core, which is
 clk_pll in mode_a, may have no phase under 4.0 ns. The range that binds the
 chip is the one of the block's own pulse-width check, which the timing views
-carry as the clk_pll pin's ``min_pulse_width``: the pin needs a high phase of
-at least 4.060 ns and a low phase of at least 4.019 ns at the slow corner
-(4.012 ns and 4.022 ns at the fast corner), so the duty cycle at the pin, with
-the PLL's own error, must lie between 48.7% and 51.7%. Release 1.0 needed
-48.4% to 50.7%.
+carry as the clk_pll pin's ``min_pulse_width``. It is measured again for
+release 2.0, because the bank gates pass the falling edge earlier than the
+rising one and shorten the high phase at a gated register by 0.03 to 0.07 ns
+at the slow corner. The pin needs a high phase of at least 4.069 ns and a
+low phase of at least 4.078 ns at the slow corner (4.023 ns and 4.037 ns at
+the fast corner), so the duty cycle at the pin, with the PLL's own error, must
+lie between 48.83% and 51.06%. Release 1.1 needed 48.7% to 51.7%, and release
+1.0 48.4% to 50.7%. Release 2.0's range is narrower than release 1.1's at
+both ends, 2.2 points wide against 3.0, and its upper end is now set by the
+low phase at the slow corner. The narrower range is an open item of release
+2.0, to be settled against the PLL's own duty-cycle figure.
 
 The breakdown by stage (``make duty-breakdown``, later edge arrivals without
-derates) explains the range. At the switch cell's output, the point where the
-requirements set the 4.0 ns bound, clk_pll could lie between 47.9% and 51.7%.
-The test mux, the tree and the leaf's own edges shift that to 48.3% to 51.8%
-at the register clock pins. The timed mode-switch test, run with an exact 50%,
-saw no clk_core phase under 4.095 ns at a register clock pin at the slow
-corner (4.146 ns at the fast corner).
+derates) explains the range. It gives the range of clk_pll at the switch
+cell's output, the point where the requirements set the 4.0 ns bound, and at
+the register clock pins, where the test mux, the tree, the bank gates and the
+leaf's own edges have shifted it. On release 2.0's layout it gives these
+ranges of clk_pll's duty cycle in mode_a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - slow
+     - fast
+   * - switch cell's output
+     - 47.69% to 51.69%
+     - 47.88% to 51.87%
+   * - test mux output
+     - 47.10% to 51.10%
+     - 47.64% to 51.63%
+   * - register clock pins
+     - 48.57% to 51.25%
+     - 48.18% to 51.66%
+
+Both corners together allow 47.88% to 51.69% at the switch cell's output and
+48.57% to 51.25% at the register clock pins, against 47.9% to 51.7% and 48.3%
+to 51.8% on release 1.1's layout.
+
+The timed mode-switch test, run with an exact 50% and with a probe on a
+register behind every leaf, gated ones included, saw no clk_core high phase
+under 4.081 ns and no low phase under 4.105 ns at a register clock pin at the
+slow corner (4.138 ns and 4.132 ns at the fast corner).
 
 The D-PHY's byte clock is not an output of the block. In mode_a it must be a
 copy of clk_pll, and in mode_b a copy of link A's clock, so that it has the
 same source as clk_core. The PPI budgets count from the block's mean clk_core
-arrival, so the chip's tree must deliver the byte clock at that arrival: 2.23
-ns at the slow corner and 0.92 ns at the fast corner in mode_a, and 2.29 ns
-and 0.95 ns in mode_b, measured from clk_pll or clk_la at the block's pin.
+arrival, so the chip's tree must deliver the byte clock at that arrival, which
+is 2.33 ns at the slow corner and 0.96 ns at the fast corner in mode_a, and
+2.42 ns and 1.00 ns in mode_b, measured from clk_pll or clk_la at the block's
+pin.
 Like clk_core, the byte clock must switch without a short pulse. The block
 holds its core in reset and keeps ``ppi_req`` low during a switch.
 
@@ -458,9 +521,8 @@ restarts at the next frame start in the new mode, from the register defaults
 until the host commits its set again. A switch to mode_b while clk_la is dead
 waits, with the core held, until clk_la runs.
 
-The timed mode-switch test on route_06's routed netlist (with the testbench of
-commit 69cb999, run by the same ``make signoff``) passed at both corners with
-these figures:
+The timed mode-switch test on release 2.0's routed netlist passed at both
+corners with these figures:
 
 .. list-table::
    :header-rows: 1
@@ -470,19 +532,19 @@ these figures:
      - longest at fast (ns)
      - limit (ns)
    * - to mode_a, both clocks running
-     - 108.6
+     - 108.5
      - 107.8
      - 215.5
    * - to mode_b, both clocks running
-     - 105.9
-     - 100.8
+     - 101.9
+     - 108.3
      - 215.5
    * - to mode_a with clk_la stopped
-     - 49.4
+     - 49.3
      - 49.3
      - 133.3
 
-In release 1.2 link B's own events set no error flag in mode_b, so link B
+From release 1.2 link B's own events set no error flag in mode_b, so link B
 may stop, reset or start there without a flag (the specification, section
 Status). The status register takes the new mode 13 to 15 clk_pll cycles after
 mode_sel changes, 7 on a switch to mode_a with clk_la stopped, and by the 16th
@@ -523,7 +585,7 @@ cycles until the mode control has switched back, and if link B is out of reset
 then, a link A line start in that window can find the deskew FIFO empty and
 set sts_err[2]. Clear the flags in mode_a, or in mode_b with rst_lb_n held low.
 
-Cases that still set a flag in release 1.2:
+Cases that still set a flag:
 
 * A switch to mode_a inside an active line can flush the first pixel of a
   link B line before the delayed link A has started that line, which then
@@ -547,9 +609,10 @@ they had when test_mode rose, since test_mode holds their resets off. Enter
 test from a functional reset: rst_core_n low with test_mode low and mode_sel
 low, then test_mode high with mode_sel held low. The mode register then reads
 0, which pattern generation must assume, and sts_err[1] and sts_err[2] capture
-link B's change terms as in mode_a. In route_06, 7,508 flops sit on scan_en (7,504 scan
-flops and four head flops), and the 39 flops of the hub and the 83 spare flops
-are not scanned.
+link B's change terms as in mode_a. In release 2.0's netlist 7,508 flops sit
+on scan_en (7,504 scan flops and four head flops), besides the test enables
+of the 466 bank gates, and the 39 flops of the hub and the 81 spare flops are
+not scanned.
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. A rising-edge flop
 ahead of a falling-edge flop would pass its bit on before it is shifted out,
@@ -559,8 +622,8 @@ scan_in. The head flop holds its own value outside shift and adds no shift
 cycle, because the falling-edge flop behind it takes the same bit half a cycle
 later. The chains then fill tree by tree (clk_la, clk_lb, clk_core, clk_pll),
 with a lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_*``) wherever a
-chain passes from one tree to the next. The chain report of route_06's netlist
-reads:
+chain passes from one tree to the next. A register behind a bank gate counts
+as part of its gate's tree. The chain report of release 2.0's netlist reads:
 
 .. list-table::
    :header-rows: 1
@@ -591,11 +654,36 @@ reads:
      - none
      - one each in chains 7, 11 and 15
 
-Every chain shifts in 469 clk_tst cycles (the head flop adds none), and the 16
-chains hold the 7,504 scan flops. route_06's scan shift test passed on every
-chain, without delays and with the routed delays at the slow and fast
-corners. In a capture cycle the SRAMs are disabled, so the 288 read data flops
-capture an unknown value and must be masked by pattern generation.
+Every chain shifts in 469 clk_tst cycles, as many as it has scan flops,
+because the head flop adds none, and the 16 chains hold the 7,504 scan flops.
+Release 2.0's scan shift test passed on every chain, without delays and with
+the routed delays at the slow and fast corners. In a capture cycle the SRAMs
+are disabled, so the 288 read data flops capture an unknown value and must be
+masked by pattern generation.
+
+The bank gates take scan_en on their test enable (SCE). In shift every gate is
+open, so every gated register takes each shift clock and the chains pass
+through the banks as through ungated registers. In capture, with scan_en low,
+the banks load under their own enables (the register's write, the shadow load
+and the FIFO entry's write). Each gate's latch takes its enable and scan_en
+while the clock is low, and pattern generation must model it like any other
+clock gate.
+
+The register file's gates are also open while the core domain's reset is
+asserted, so that every gated register sees clock edges in reset. test_mode
+holds the synchronized reset inactive, so the inputs of that reset term are
+constant in test mode and their stuck-at faults at the constant value cannot
+be tested. They are the reset term of the 194 register-file gate enables, 97
+on the main registers and 97 on the shadow copy, and pattern generation
+should class those faults as untestable.
+
+scan_en is a constant in the constraints of every mode, so no mode times the
+gates' SCE pin across the change between shift and capture. The tester must
+settle scan_en at least half a clk_tst period (20 ns) before the capture
+edge, because each gate's latch takes scan_en while clk_tst is low. A scan_en
+still high in that low phase keeps the gates open, and a gated register that
+should hold then takes the capture edge. The scan flops' SCE pins are covered
+by the same rule.
 
 In shift the block captures nothing from the front ends or the D-PHY, because
 scan_en selects every flop's scan input, and its codes and PPI outputs toggle
@@ -608,24 +696,38 @@ front ends run on their own link clocks.
 Power
 -----
 
-The block's grid ends on TopMetal1, and TopMetal2 is left to the chip. VDD and
-VSS each have 46 TopMetal1 straps, 3 um wide at a pitch of 50 um, running
-north-south across the block. The straps under the keep-out stop short of it.
-They are the supply pins of the LEF abstract. The chip connects to them from a
-TopMetal2 grid by TopVia2 on every strap.
+On release 2.0's layout sign-off's power check gives 51.8 mW in mode_a. The
+same check in mode_b (``signoff/hazelnut_ldb_power_b.toml``, run with
+``--only power``) gives 39.1 mW, against 52.7 mW for release 1.2. The mode_a
+figure is computed on the bench's workload_a run at the typical
+corner, from the final netlist, its extracted parasitics and the activity of
+that run, and it is held to the target of 55.0 mW (release 1.2 took 65.1 mW).
+The mode_b figure is the same analysis on the bench's stream_b run, an
+estimate with no target. The bench's workload has DE high about 59% of the
+time, against about 84% in a real 1080p60 frame, so both figures understate
+the SRAM and data power of real video (the specification, section Power).
+The chip's power budget should allow for that.
+
+The block's grid ends on TopMetal1, and TopMetal2 is left to the chip. VDD has
+45 TopMetal1 straps and VSS 46, each 3 um wide at a pitch of 50 um, running
+north-south across the block. Their centres lie from x = 60.08 um to 2260.08
+um on VDD and from 35.08 um to 2285.08 um on VSS. The straps under the
+keep-out stop short of it. They are the supply pins of the LEF abstract. The
+chip connects to them from a TopMetal2 grid by TopVia2 on every strap.
 
 The block's share of the drop budget is 3% on each rail, counted from its
-TopMetal1 straps. route_06's sign-off found a static drop of 0.171% (2.05 mV)
-on VDD and 0.155% (1.86 mV) on VSS, fed at every one of the 46 pin shapes of
-each rail, so the chip must feed every strap to keep that figure. The rest of
-the chip's budget is left to the chip's grid above the straps.
+TopMetal1 straps. Release 2.0's sign-off found a static drop of 0.119% (1.43
+mV) on VDD and 0.133% (1.59 mV) on VSS, fed at every one of the 45 and 46 pin
+shapes of the two rails, so the chip must feed every strap to keep that
+figure. The rest of the chip's budget is left to the chip's grid above the
+straps.
 
 PLL keep-out
 ------------
 
 The keep-out is a square of one sixth of the block width, rounded up to the
-placement site, 390.72 um, in the north-east corner (x from 1951.68 to
-2342.40 um, y from 1366.98 to 1757.70 um). It holds no cells, no signal
+placement site, 385.92 um, in the north-east corner (x from 1927.20 to
+2313.12 um, y from 1349.10 to 1735.02 um). It holds no cells, no signal
 routes and no block grid, on any layer up to TopMetal1. The LEF abstract
 leaves it free of obstructions and gives the block's L-shaped outline on the
 OVERLAP layer, so the chip's placer can put the PLL inside the block's
@@ -643,7 +745,7 @@ inside it on Metal4, or from Metal5 by a via inside the keep-out.
 
 In mode_a the D-PHY's byte clock must branch from the PLL's output at that
 pin, so that the PLL's own delay is common to both. The branch still needs a
-wire of the chip's from there to the D-PHY, about 380 um east along the
+wire of the chip's from there to the D-PHY, about 375 um east along the
 keep-out's south side, and it cannot run in the block's layers outside the
 keep-out. The PLL outline in ``neighbours/`` leaves TopMetal1 free over the
 keep-out for it (or TopMetal2 between the chip's straps). That wire is part of
@@ -658,42 +760,65 @@ Fill, DRC and antenna
 
 The block is delivered without metal fill, and the chip's fill step covers
 it. Standard-cell fill is in place, and decap cells are not used. The block's
-own density was not checked. route_06 passed sign-off's DRC (590 rules of the
-kit's KLayout deck, 0 markers) and LVS. The sign-off configuration leaves
-out the kit's extra rules, which take over two hours on one core on this die,
-so they run on their own with ``make drc-extra``.
+own density was not checked. Release 2.0's layout passed sign-off's DRC (590
+rules of the kit's KLayout deck, 0 markers) and LVS.
+The sign-off configuration leaves out the kit's extra rules, which take over
+an hour on this die, so they run on their own with ``make drc-extra``.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - the kit's extra DRC rules on route_01's layout
-     - passed: 862 rules, 0 markers, 8,060 s
-   * - the kit's extra DRC rules on route_04's layout (release 1.0)
-     - passed: 862 rules, 0 markers, 8,329 s
-   * - the kit's extra DRC rules on route_06's layout
-     - passed: 862 rules, 0 markers, 8,179 s
+   * - the kit's extra DRC rules on release 2.0's layout
+     - 862 rules, no marker, 3,823 s (``make drc-extra`` on a byte-identical copy of the release layout)
    * - metal density over the block after the chip's fill
      - not run yet; to be taken from the chip's fill and density run
 
-route_06 passed sign-off's antenna check (0 nets break an antenna rule). Its
-layout has no antenna diode, so nothing inside the block protects a port net,
-and the chip's wires to the block's pins are the chip's to protect. The LEF
-abstract gives each signal pin the gate area that it feeds (0.1807 um2 on most
-inputs, the input of an ``sg13g2_buf_1``, and 1.4508 um2 on the clock pins),
-the diffusion area that drives it (0.7086 um2 on most outputs, again an
-``sg13g2_buf_1``), and the block's own metal and cut areas on the net.
+Release 2.0's layout passed sign-off's antenna check (0 nets break an antenna
+rule). The layout has no antenna diode (``sg13g2_antennanp``), so nothing
+inside the block protects a port net, and the chip's wires to the block's pins
+are the chip's to protect. The LEF abstract gives each signal pin the gate
+area that it feeds, the diffusion area that drives it, and the block's own
+metal and cut areas on the net. In release 2.0 most inputs feed an
+``sg13g2_buf_4``, where release 1.1 had an ``sg13g2_buf_1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - cell on the pin's net
+     - area (um2)
+   * - the 280 samples, rst_la_n, rst_lb_n, mode_sel, test_mode, scan_en,
+       ppi_ready and four scan inputs
+     - ``sg13g2_buf_4`` input
+     - gate 0.3146
+   * - rst_core_n and four scan inputs
+     - ``sg13g2_buf_2`` input
+     - gate 0.2132
+   * - eight scan inputs
+     - ``sg13g2_buf_1`` input
+     - gate 0.1807
+   * - clk_la, clk_lb, clk_pll, clk_tst
+     - ``sg13g2_buf_16`` input
+     - gate 1.4508
+   * - the 41 PPI outputs and 16 of link A's codes
+     - ``sg13g2_buf_1`` output
+     - diffusion 0.7086
+   * - link B's codes, the other 9 of link A's codes, scan_out, sts_lock and
+       sts_err
+     - ``sg13g2_buf_4`` output
+     - diffusion 1.4136
+
 ``make views`` compares the gate and diffusion areas with the layout and
 stops on a difference, so the chip's antenna check can take them as they are.
 
 Views
 -----
 
-``make views`` writes the views from the final database of the last
-``make signoff`` and never rebuilds the layout: release 1.1's into
-``build/views`` and release 1.2's into ``build/eco/link_b_error_mask/views``,
-with the same files. None of them is committed.
+``make views`` writes release 2.0's views into ``build/views`` from the final
+database of the last ``make signoff`` and never rebuilds the layout. None of
+them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -737,28 +862,89 @@ with the same files. None of them is committed.
      - ``hazelnut_ldb_pins.rst``
      - the pin table above, from the final DEF
 
-Each timing view is written in a session that loads only its own corner,
-because with both corners loaded the fast view takes the slow corner's
-clock-to-output times and hides hold misses at the top. The session reads the
-mode's constraints without their ``set_driving_cell`` line, since the writer
-would otherwise count the port driver into every arc. The views' arcs carry
+Each timing view is written in a session of its own for each mode and corner
+(``mk/views.mk``). With several corners loaded, a fast view would take the
+slow corner's delays and hide hold misses at the chip level. The session reads
+the mode's constraints without their ``set_driving_cell`` line, since the
+writer would otherwise count the port driver into every arc. The views' arcs carry
 the block's 5% derates, so the chip should add no derate on the block's cell.
 They include the block's clock tree delays, which also stand in the view as
 clock tree paths on each clock pin.
 
 The writer adds the tree's spread of rising and falling edges to the pulse
 width that a clock pin needs, without the reconvergence credit that the
-block's own check takes. On clk_pll in mode_a that asked for a 4.31 ns high
-phase and a 4.25 ns low phase at the slow corner, both more than the half
-period. ``make views`` therefore measures each clock pin's shortest high and
-low phase with the block's own check and writes them into the view's
-pulse-width tables.
+block's own check takes. On release 1.1's layout (route_06) that asked for a
+4.31 ns high phase and a 4.25 ns low phase on clk_pll in mode_a at the slow
+corner, both more than the half period. ``make views`` therefore measures each
+clock pin's shortest high and low phase with the block's own check and writes
+them into the view's pulse-width tables. On release 2.0's layout the two differ
+as follows on the pin that feeds clk_core (in ns, as written / as measured):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - mode
+     - corner
+     - high phase
+     - low phase
+   * - clk_pll
+     - mode_a
+     - slow
+     - 4.318 / 4.069
+     - 4.326 / 4.078
+   * - clk_pll
+     - mode_a
+     - fast
+     - 4.124 / 4.023
+     - 4.147 / 4.037
+   * - clk_la
+     - mode_b
+     - slow
+     - 4.335 / 4.093
+     - 4.275 / 4.024
+   * - clk_la
+     - mode_b
+     - fast
+     - 4.131 / 4.032
+     - 4.126 / 4.015
+
+Every other clock pin needs less than 0.75 ns as written and 0.49 ns as
+measured, in every mode and at both corners.
 
 The writer also leaves the block's 5% derates out of the clock-to-output arcs,
 whose early and late times then differ by a few ps. Against the block's own
-paths, route_06's written views gave the earliest output up to 0.18 ns late
+paths, release 1.1's written views gave the earliest output up to 0.18 ns late
 and the latest up to 0.19 ns early at the slow corner (up to 0.08 ns at the
-fast corner), which hides that much at the chip on both hold and setup.
+fast corner), which would hide that much at the chip on both hold and setup.
+Release 2.0's written views are off by as much (in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - earliest output late by up to
+     - latest output early by up to
+   * - mode_a, mode_b
+     - slow
+     - 0.180
+     - 0.188, and 0.261 on scan_out
+   * - mode_a, mode_b
+     - fast
+     - 0.073
+     - 0.075, and 0.102 on scan_out
+   * - shift
+     - slow
+     - 0.242
+     - 0.246
+   * - shift
+     - fast
+     - 0.093
+     - 0.095
+
+scan_out gives the largest figures in shift. In mode_a and mode_b it has a
+latest time only, since it is bounded there without a hold check.
 ``make views`` moves each output's early and late tables to the block's own
 earliest and latest arrival at the constraints' load of 20 fF. They are read
 where a chip's timer reads them, with the view's own pin capacitance added to
@@ -788,9 +974,10 @@ Chip-level timing
 and the D-PHY transmitter, each as a Verilog module, a Liberty view with the
 specification's budgets and a LEF outline. The LEF outlines are generated
 from the block's abstract by ``neighbours/make_lef.py`` (``make
-chip-outlines``), and were generated again from route_06's abstract. The chip
-netlist (``scripts/chip_top.v``) joins them with the block's LEF and Liberty
-views, and each mode is timed at each corner in a session of its own. The run
+chip-outlines``), and were generated again from release 2.0's abstract,
+because the pins moved with the outline. The chip netlist
+(``scripts/chip_top.v``) joins them with the block's LEF and Liberty views,
+and each mode is timed at each corner in a session of its own. The run
 fails on any negative slack and on any endpoint that no constraint reaches,
 other than those a mode leaves untimed for a stated reason.
 
@@ -808,7 +995,7 @@ The run assumes:
 * In shift the block captures nothing from its neighbours, so the link and
   PPI ports are not timed there.
 
-On route_06's views every mode passed at both corners with no miss and no
+On release 2.0's views every mode passed at both corners with no miss and no
 unconstrained endpoint. Worst slack in ns, given as setup / hold:
 
 .. list-table::
@@ -822,90 +1009,90 @@ unconstrained endpoint. Worst slack in ns, given as setup / hold:
      - shift slow
      - shift fast
    * - link A samples
-     - 2.636 / 5.112
-     - 1.655 / 6.384
-     - 2.636 / 5.112
-     - 1.655 / 6.384
+     - 2.769 / 4.963
+     - 1.683 / 6.350
+     - 2.769 / 4.963
+     - 1.683 / 6.350
      - not timed
      - not timed
    * - link A codes
-     - 3.374 / 3.013
-     - 5.486 / 1.220
-     - 3.374 / 3.013
-     - 5.486 / 1.220
+     - 3.253 / 2.977
+     - 5.460 / 1.199
+     - 3.253 / 2.977
+     - 5.460 / 1.199
      - not timed
      - not timed
    * - link B samples
-     - 2.375 / 5.500
-     - 1.572 / 6.521
-     - 2.375 / 5.500
-     - 1.572 / 6.521
+     - 2.416 / 5.409
+     - 1.583 / 6.485
+     - 2.416 / 5.409
+     - 1.583 / 6.485
      - not timed
      - not timed
    * - link B codes
-     - 3.701 / 2.624
-     - 5.609 / 1.087
-     - 3.701 / 2.624
-     - 5.609 / 1.087
+     - 3.894 / 2.399
+     - 5.653 / 1.007
+     - 3.894 / 2.399
+     - 5.653 / 1.007
      - not timed
      - not timed
    * - PPI outputs
-     - 2.843 / 0.606
-     - 3.736 / 0.226
-     - 5.454 / 0.662
-     - 6.366 / 0.264
+     - 3.104 / 0.338
+     - 3.852 / 0.107
+     - 5.711 / 0.391
+     - 6.481 / 0.144
      - not timed
      - not timed
    * - ppi_ready
-     - 1.492 / 0.527
-     - 2.915 / 0.180
-     - 3.938 / 0.465
-     - 5.344 / 0.138
+     - 1.242 / 0.523
+     - 2.823 / 0.195
+     - 3.685 / 0.457
+     - 5.250 / 0.152
      - not timed
      - not timed
    * - status
-     - 2.181 / 0.710
-     - 3.264 / 0.225
-     - 2.181 / 0.710
-     - 3.264 / 0.225
-     - 17.043 / 0.800
-     - 18.125 / 0.276
+     - 2.327 / 0.596
+     - 3.315 / 0.178
+     - 2.327 / 0.596
+     - 3.315 / 0.178
+     - 17.144 / 0.730
+     - 18.162 / 0.243
    * - resets
-     - 7.957 / no hold
-     - 8.241 / no hold
-     - 8.039 / no hold
-     - 8.301 / no hold
-     - 8.308 / no hold
-     - 8.324 / no hold
+     - 7.643 / no hold
+     - 8.167 / no hold
+     - 7.784 / no hold
+     - 8.242 / no hold
+     - 8.313 / no hold
+     - 8.326 / no hold
    * - scan inputs
-     - 8.393 / no hold
-     - 8.286 / no hold
-     - 13.528 / no hold
-     - 13.345 / no hold
-     - 16.818 / 0.225
-     - 18.038 / 0.056
+     - 8.115 / no hold
+     - 8.207 / no hold
+     - 13.236 / no hold
+     - 13.263 / no hold
+     - 16.402 / 0.415
+     - 17.914 / 0.116
    * - scan outputs
-     - 4.107 / no hold
-     - 6.567 / no hold
-     - 9.242 / no hold
-     - 11.702 / no hold
-     - 16.855 / 0.706
-     - 18.008 / 0.250
+     - 2.685 / no hold
+     - 6.148 / no hold
+     - 7.820 / no hold
+     - 11.283 / no hold
+     - 15.514 / 0.324
+     - 17.618 / 0.079
    * - mode strap
      - constant
      - constant
      - constant
      - constant
-     - 9.463 / no hold
-     - 8.806 / no hold
+     - 9.733 / no hold
+     - 8.980 / no hold
 
-The link samples are tightest at the fast corner, because their budget counts
-from the clock pin and the block's shorter tree there brings the capturing
-edge earlier. The tightest hold is on the scan inputs in shift at the fast
-corner. Resets, and outside shift the scan ports, are bounded by one period
-with no hold check, and in shift the block's view has no check on the reset
-pins, so that row only bounds the wire to the block's pin. The mode strap is
-constant in mode_a and mode_b.
+The tightest setup is on ppi_ready in mode_a at the slow corner, and the
+tightest hold on the scan outputs in shift at the fast corner.
+
+Resets, and outside shift the scan ports, are bounded by one period with no
+hold check, and in shift the block's view has no check on the reset pins, so
+that row only bounds the wire to the block's pin. The mode strap is constant
+in mode_a and mode_b.
 
 At each clock pin, the run also checks the pulse width and period that the
 view asks for against the clock that its neighbour delivers (slack in ns,
@@ -922,34 +1109,34 @@ given as pulse width / period):
      - shift slow
      - shift fast
    * - clk_la
-     - 6.276 / 3.162
-     - 6.584 / 8.768
-     - 2.649 / 3.162
-     - 2.711 / 8.768
-     - 6.333 / 7.378
-     - 6.584 / 10.412
+     - 6.237 / 2.975
+     - 6.586 / 9.009
+     - 2.632 / 2.975
+     - 2.698 / 9.009
+     - 6.351 / 7.055
+     - 6.586 / 10.297
    * - clk_lb
-     - 6.474 / 5.083
-     - 6.644 / 9.958
-     - 6.474 / 5.083
-     - 6.644 / 9.958
-     - 6.474 / 12.508
-     - 6.646 / 12.843
+     - 6.286 / 4.809
+     - 6.557 / 9.858
+     - 6.286 / 4.809
+     - 6.557 / 9.858
+     - 6.494 / 12.416
+     - 6.650 / 12.811
    * - clk_pll
-     - 0.107 / 2.281
-     - 0.144 / 5.504
-     - 3.793 / 2.281
-     - 4.023 / 5.504
-     - 3.793 / 2.281
-     - 4.023 / 5.504
+     - 0.088 / 1.911
+     - 0.129 / 5.400
+     - 3.732 / 1.911
+     - 4.010 / 5.400
+     - 3.732 / 1.911
+     - 4.010 / 5.400
    * - clk_tst
      - held low
      - held low
      - held low
      - held low
-     - 19.551 / 30.509
-     - 19.865 / 34.823
+     - 19.526 / 27.953
+     - 19.813 / 33.967
 
-clk_pll's pulse width in mode_a is the tight one. Its slack is the margin of
-the high phase at the slow corner and of the low phase at the fast corner at a
-50% duty cycle, which is where the duty-cycle range under Clocks comes from.
+clk_pll's pulse width in mode_a is the tight one. Its slack at a 50% duty
+cycle is the margin of the tighter phase at each corner, which is where the
+duty-cycle range under Clocks comes from.
