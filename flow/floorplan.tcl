@@ -99,8 +99,8 @@ source flow/hub.tcl
 # rows
 # Rows stop at the macros and at the keep-out. The grid has no rail inside the
 # keep-out, so a row whose top rail would reach into it stops there too
-# (release 2.0's first floorplan: the rail at 1349.46 um ran 0.10 um into it,
-# and the cells under the keep-out had no VSS).
+# (release 2.0's first floorplan: a row that ended on the keep-out's south
+# side ran on under it, and its cells there had no VSS).
 cut_rows -halo_width_x $MACRO_ROW_HALO -halo_width_y $MACRO_ROW_HALO
 set rail_reach [expr {round($PDN_RAIL_WIDTH / 2 * $dbu)}]
 foreach row [$block getRows] {

@@ -2,7 +2,7 @@
 
 include tools/sim.mk
 
-OWNTESTS_BUILD ?= build/owntests
+OWNTESTS_BUILD ?= $(or $(BUILD),build)/owntests
 OWNTESTS_TIMEOUT = 600
 SEED ?= 1
 
