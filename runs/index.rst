@@ -172,3 +172,11 @@ Runs
      - tree 5: 6,188 gcell edges over the adjusted capacity (release 1.2: 6,787)
      - 0 (router and the kit's deck)
      - cell area 781,977 (tree 5, sign-off); 51.8 mW
+   * - release_2_0
+     - tree 5 of gating_01 with the last hold repair at 0.08 ns, at commit e016569: make signoff gives SIGNOFF PASS (29 checks) and every own check passes (10 passed, 0 failed); 51.77 mW
+     - 0.404 / 0.217 / 1.004 at sign-off
+     - 0
+     - 0.045 (fast)
+     - as gating_01's tree 5
+     - 0 (router and the kit's deck)
+     - cell area 784,378 (sign-off)

@@ -8,219 +8,178 @@ PPI. It runs 1920 x 1080p60 over two links and four DSI lanes (mode_a), or
 1280 x 720p60 over one link and three lanes (mode_b), and both modes and scan
 shift are closed on one flat layout in IHP SG13G2.
 
-![placement after the clock trees, cells coloured by clock domain, spare-cell clusters in black, clk_pll entering at the keep-out's south-west corner (route_06, drawn by flow/picture_clocks.py)](runs/route_06_clocks_small.png)
+![placement after the clock trees, cells coloured by clock domain, spare-cell clusters in black, clk_pll entering at the keep-out's south-west corner (release 2.0, drawn by flow/picture_clocks.py)](runs/release_2_0_clocks_small.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers and packet formats in [doc/interface.rst](doc/interface.rst),
-the reviews of the plan and of release 1.1's floorplan in
-[doc/design_review.rst](doc/design_review.rst) and the notes for chip
+the reviews of the plan, of release 1.1's floorplan and of releases 1.2 and
+2.0 in [doc/design_review.rst](doc/design_review.rst) and the notes for chip
 integration, with the hand-off views, in
 [doc/integration.rst](doc/integration.rst). Run records are in
 [runs/](runs/index.rst).
 
 ## Status
 
-**Release 2.0, in progress.** Release 2.0 is a new layout of release 1.2's
-function with clock gating, for 55.0 mW or less on the bench's workload
-(release 1.2: 65.1 mW). The head holds release 1.2's RTL and bench, with
-release 1.2's patches merged into rtl/ and tb/, and the locked limits of
-release 2.0. The sections below describe releases 1.2 and 1.1 as signed off
-until release 2.0's figures replace them.
+**Release 2.0, signed off.** Release 2.0 is a new layout, all layers, of
+release 1.2's function, with clock gates on the register file and on the
+deskew FIFO's entries. It takes 51.77 mW on the bench's workload_a
+against release 1.2's 65.1 mW (20.5% less), under the 55.0 mW goal. The
+figures come from the runs named in
+[runs/release_2_0.rst](runs/release_2_0.rst):
+
+- `make signoff SIGNOFF_FLAGS=--record` on commit e016569, from an empty
+  build folder, built release 2.0 from the RTL to GDS and gave SIGNOFF PASS
+  (29 checks, DRC and LVS included, the power goal among them) and
+  `10 passed, 0 failed` with every own check, in 51 minutes. runs/signoff.csv
+  holds the recorded figures.
+- `signoff run signoff/hazelnut_ldb.toml --release` on commit 640a51b,
+  which adds the recorded figures, then gave SIGNOFF PASS with 30 checks,
+  the record of 17 figures included.
+- The landing checks (`.ci/run`) passed on a clean clone of commit
+  640a51b with an empty HOME: `7 passed, 0 failed` in 12 min 18 s, beside
+  the release run.
+- `signoff/pending` is empty.
+- The commits after e016569 change documents, run records, the neighbours'
+  outlines (generated from the release's LEF by `make chip-outlines`), one
+  comment in flow/floorplan.tcl and the own tests' build folder, not the
+  layout.
+
+What changed from release 1.2, and why:
+
+- 466 clock gates (`sg13g2_slgcp_1` behind `ldb_bank_gate`, test enable on
+  `scan_en`) stop the clock of the register file's main registers and shadow
+  copy, byte by byte, and of the deskew FIFO's entries, in four groups each,
+  unless the bank loads (specification, Power). The enables are the banks'
+  own load conditions, and the register file's gates are also open in reset.
+  Release 1.2's breakdown put 16.4 mW in those banks and their leaf buffers
+  ([runs/power_01.rst](runs/power_01.rst)). The packetizer's word slots and
+  byte ring (about 2.6 mW more) stay ungated, because the goal doesn't need
+  them.
+- Each gate stands in place of a second-level clock buffer and drives a leaf
+  buffer of its own, so every register still sees the tree's five levels and
+  the gated registers' clock slew stays under sign-off's 150 ps at typical.
+  Four other trees were tried first and each failed a target
+  ([runs/gating_01.rst](runs/gating_01.rst)). Leaf groups hold seven
+  registers on average and never span more than 150 um, and the first step
+  on the routed layout takes padding stages off the chain above each tree's
+  latest sink (14 stages off).
+- The outline follows the 53% starting-utilization rule with release 2.0's
+  smaller netlist (20,458 cells after synthesis against 27,983): 2313.12 x
+  1735.02 um, die_area_um2 4,013,309. Pin sides and order, the keep-out rule,
+  clk_pll's place at the keep-out's south-west corner and the strap pitch
+  are as before. Rows stop where their top rail would reach into the
+  keep-out.
+- Release 1.2's RTL and bench patches are merged into rtl/ and tb/, which
+  equal the locked bench and model. A reviewer with no part in the plan
+  found eleven items, five serious (design review, Review of release 2.0),
+  and each is fixed or stated.
+- Equivalence: the placed netlist equals the RTL (CI), and `make
+  equiv-release` proves release 2.0's register file (behind its reset
+  synchronizer) and deskew FIFO equal to release 1.2's RTL. The whole block
+  against release 1.2's RTL gave no answer in 1,156 s, so that proof was not
+  made.
+
+Open items and known weaknesses:
+
+- The specification's latency budget of 2.55 ns (under the 2.7 ns target)
+  is missed by clk_la's SRAM input flops (2.628 ns, as release 1.1's 2.617
+  ns), by clk_core in mode_b (2.571 ns) and by the hub's registers on
+  clk_pll behind their delay chain (2.593 ns). The hub's part reaches
+  0.562 ns in mode_b against 0.55 ns. Every clock is inside the 2.7 ns
+  target (specification, Clock distribution).
+- The PLL duty range that the chip must keep is narrower than release
+  1.1's: 48.83% to 51.06% against 48.7% to 51.7%. The gates pass the
+  falling edge earlier than the rising one, which shortens the high phase at
+  gated registers, and the low phase at the slow corner sets the upper end
+  (integration notes, Clocks). The PLL's own duty-cycle figure must be held
+  against it.
+- The power budgets were split again after the first routed layout that
+  passed every other check: the deskew took 10.3 mW against its first
+  budget of 8.0 mW, because the FIFO registers' D pins now follow the write
+  bus while their clocks are held (1.52 uW a register). The deskew's budget
+  is now 10.5 mW and the clock tree's 14.5 mW, for the same 55.0 mW total
+  (specification, Power; runs/power_02.rst). Holding those D pins still
+  would save about 2.6 mW more, and is not done.
+- The register file's gates are open in reset, so the edge at which its reset
+  ends also clocks its registers; removal timing (0.628 ns at fast on the
+  tree stage) keeps that edge from loading data, and the stuck-at faults of
+  the reset term in the 194 gates' enables can't be tested (integration
+  notes, Test and scan). The equivalence proof against release 1.2 takes
+  that edge as settled.
+- No mode times the gates' test enable across the change between shift and
+  capture, since scan_en is a case constant in every mode. The tester must
+  settle scan_en half a clk_tst period ahead of a capture edge (integration
+  notes, Test and scan).
+- The whole block was not proved against release 1.2's RTL (no answer in
+  1,156 s); only its two changed units were.
+- The timed mode-switch test accepts any timing-check violation on the
+  status block's clk_pll copies of the error toggles, not only the recovery
+  checks that leave reset asynchronously by design.
+- The registers of one FIFO entry's gates can lie about 320 um apart, so
+  their leaf nets are the widest (the floorplan check allows 400 um).
+- The block is delivered without metal fill, and the density rules were not
+  run; the chip's fill step covers the block. The kit's extra DRC rules,
+  which sign-off leaves out at this size, passed on release 2.0's layout in
+  a run of their own (`make drc-extra`: 862 rules, no marker, 3,823 s).
+- Two mutants survive the default draw (29 of 30 and 19 of 20 caught), as in
+  release 1.1 ([runs/bench_01.rst](runs/bench_01.rst),
+  [runs/bench_02.rst](runs/bench_02.rst)).
+- A copy of the line buffer that takes the bank select one cycle early
+  passes the bench, because no port can tell ([runs/bench_02.rst](runs/bench_02.rst)).
+- The mode register is an unscanned hub flop that test_mode holds out of
+  reset, so pattern generation must take it as 0 after the test entry that
+  the integration notes give.
+- A configuration request raised within two core cycles after the core
+  leaves reset may be acknowledged without a write, as in release 1.2. The
+  host writes its settings after rst_core_n has ended (specification,
+  Resets).
+- The register rewrite across a frame start is checked inside the bench run
+  `config`, not in a run of its own, because sign-off takes at most twelve
+  runs.
+- The D-PHY's byte clock in mode_a must branch from the PLL's output at the
+  clk_pll pin and reach the D-PHY by a chip wire over the keep-out.
+- The cell and technology views are read from the flow's copy of the IHP
+  SG13G2 kit, because sign-off reads that copy.
 
 Older releases are built from their own commits in a clean clone, each with
 `make signoff` in an empty build folder:
 
-| release | commit | layout |
-|---|---|---|
-| 1.2 | 536b61a | `build/eco/link_b_error_mask/layout` (release 1.1's layout in `build/layout`) |
-| 1.1 | 536b61a (or 6685cff, its release commit) | `build/layout` |
-| 1.0 | c312c52 | `build/layout` |
-
-**Release 1.2, signed off.** Release 1.2 is a metal-only change of
-release 1.1: link B's own events (its loss of lock, its lane range and a full
-deskew FIFO at its write) set no error flag in mode_b, where link B is idle.
-Four spare cells of release 1.1 carry the change, rewired on Metal1 to Metal3
-and Via1 to Via2 and renamed eco_* in place. No cell was added, removed,
-moved or resized, and every
-base layer and every layer from Via3 up is as in release 1.1
-([runs/eco_01.rst](runs/eco_01.rst)). The RTL, bench, constraints and flow of
-release 1.1 stay as they are. The change is a patch and a script in
-[eco/link_b_error_mask](eco/link_b_error_mask), which make applies to a copy
-and to release 1.1's routed database. The figures come from the runs named in
-[runs/release_1_2.rst](runs/release_1_2.rst):
-
-- `make signoff SIGNOFF_FLAGS=--record` on commit 63869bf, from an empty
-  build folder, built release 1.1 and release 1.2 and gave SIGNOFF PASS for
-  both (`hazelnut_ldb`: 29 checks, `hazelnut_ldb-1.2`: 30 checks, DRC, LVS
-  and the [frozen] comparison with release 1.1's layout included) and
-  `20 passed, 0 failed` with every own check of both releases, in 108
-  minutes. Release 1.1's layout came out byte for byte as route_06's.
-- `signoff run eco/link_b_error_mask/hazelnut_ldb.toml --release` on commit
-  d39c1f2 then gave SIGNOFF PASS with 31 checks, the recorded figures
-  included. Release 1.2 is signed off as `hazelnut_ldb-1.2`, a variant of
-  the block with the same locked limits, so that its recorded figures stand
-  beside release 1.1's in runs/signoff.csv.
-- Release 1.2's timing, clock, power and IR figures equal release 1.1's in
-  the table below (setup +0.430/+0.261/+1.184 ns, hold +0.022 ns, IR 0.171%,
-  65.1 mW). The patch's own paths have 5.4 ns of setup slack or more and
-  0.325 ns of hold slack or more ([runs/eco_01.rst](runs/eco_01.rst)).
-- The bench's clock_stop run holds the new checks, which fail on release
-  1.1's RTL. Mutants (29 of 30 and 19 of 20) and coverage (100%) are as in
-  release 1.1. A reviewer with no part in the change found nine items, one
-  serious (the first host order set sts_err[3]). Each is fixed or stated in
-  doc/design_review.rst (Review of release 1.2).
-- `signoff/pending` is empty.
-- The landing checks (`.ci/run`, now with release 1.2's lock, design and
-  bench checks) passed on a clean clone of commit 78f7d46 with an empty
-  HOME: `8 passed, 0 failed` in 9 min 14 s.
-
-The specification (Status) gives the rule and the window at a switch, in
-clk_pll cycles from the mode_sel change, and the integration notes (Mode
-switch) give the host's order for both switches. A switch in that order sets
-no flag, which the bench's clock_stop run checks each way. Four other ways of
-switching or resetting still set a flag in release 1.2 (a link B that carries
-mode_a video before the switch, rst_core_n in mode_b with link B out of
-reset, a switch to mode_a inside an active line, or with clk_la stopped while
-link B sends video). They follow the release 1.2 rule and the order avoids
-them, so they are listed in the specification as known behaviour and not as
-open sign-off items.
-
-**Release 1.1, signed off**, stays buildable from this commit: `make signoff`
-builds and signs it off in `build/` before release 1.2. Its release runs were
-made on commit 6685cff ([runs/release_1_1.rst](runs/release_1_1.rst)), whose
-layout is the one of run route_06 ([runs/route_06.rst](runs/route_06.rst)):
-`make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS (29 checks passed, DRC
-and LVS included) and `10 passed, 0 failed` with every own check, and
-`signoff run signoff/hazelnut_ldb.toml --release` then gave SIGNOFF PASS with
-30 checks passed. The own checks are clock skew and insertion in every mode
-at both corners, the floorplan, scan and spare-cell targets, scan shift
-through every chain (zero-delay and timed at slow and fast), the mode-switch
-test (RTL, routed netlist, and timed at slow and fast), the unknown-output
-check and the chip-level timing of the hand-off views. `signoff/pending` is
-empty.
-
-A clean checkout of commit e28ef5e, built from nothing by `make signoff` in
-44 minutes, gave SIGNOFF PASS (29 checks; the lock is compared only beside
-the project's own folder) and `10 passed, 0 failed`, with the same figures,
-DEF and netlist as route_06 ([runs/release_1_1.rst](runs/release_1_1.rst)).
-
-Release 1.0 (commit c312c52, layout of route_04) stays buildable: check out
-that commit and run `make signoff` in a clean build folder.
-
-The README itself is from the commit that holds it.
-
-What changed from 1.0 to 1.1, and why:
-
-- clk_pll's pin sits on the keep-out's own south side, 10 um from its
-  south-west corner, where the requirements put it. The PLL in the keep-out
-  meets it straight down, and the chip no longer carries the clock 235 um down
-  the block's edge. The keep-out's Metal4 obstruction leaves a 0.21 um notch
-  round the pin, because the router reads a pin that touches an obstruction as
-  a short ([runs/pin_01.rst](runs/pin_01.rst)).
-- 83 clusters of spare cells (830 spares and 249 tie cells, 3.0% of the
-  synthesized cells without the ties) allow metal-only changes. Every register
-  outside the SRAM array has a cluster of its own clock domain within 150 um,
-  and every register between two SRAMs one within 400 um. Spare flops are
-  leaves of their domain's tree (specification, Spare cells).
-- The clock switch's AND-OR cell and its matched copies are `sg13g2_a21o_1`
-  instead of `sg13g2_a21o_2`, which cut the cell's duty-cycle distortion from
-  0.084 to 0.050 ns at slow. In the timed mode-switch test at slow the
-  shortest clk_core low phase rose from 4.077 to 4.151 ns and the shortest
-  phase of either kind from 4.077 to 4.095 ns, and the PLL duty range that the
-  chip must keep widened from 48.4-50.7% to 48.7-51.7% (integration notes,
-  Clocks).
-- The gap between the SRAM columns is 50 um instead of 40 um, and global
-  routing goes on past a few gcell edges that its estimate leaves short next
-  to the hub. The first layout with the new netlist stopped in global routing
-  there, with or without the spares and the new pin
-  ([runs/route_05.rst](runs/route_05.rst)).
-- The ECO stage first measures the hub registers' delay chains on the routed
-  database and takes whole inverter pairs off, because the chains are set
-  from placement estimates.
-
-The outline is 2342.40 x 1757.70 um (die_area_um2 4,117,236), with 27,958 cells
-after synthesis (25,675 without buffers and ties), 1,079 spare and tie cells
-added in placement, 834,192 um2 of cells after routing and nine macros.
-
-Open items and known weaknesses:
-
-- clk_la's latest sinks, the SRAM input flops in the middle channel, reach
-  2.617 ns at slow: under the 2.7 ns target but 0.067 ns over the latency
-  budget of 2.55 ns that the specification keeps below it. clk_pll's sinks
-  (2.460 ns) and clk_core's (2.431 ns in mode_a) are inside the budget.
-- The block is delivered without metal fill, and the density rules were not
-  run; the chip's fill step covers the block. The kit's extra DRC rules, which
-  sign-off leaves out at this size, passed on route_06's GDS in a run of their
-  own (862 rules, no marker, 8,179 s).
-- Two mutants survive the default draw (29 of 30 and 19 of 20 caught). Both
-  are explained in [runs/bench_01.rst](runs/bench_01.rst) and
-  [runs/bench_02.rst](runs/bench_02.rst).
-- A copy of the line buffer that takes the bank select one cycle early passes
-  the bench, because the bank never changes in the cycle after a read request,
-  so no port can tell (argued in [runs/bench_02.rst](runs/bench_02.rst)). Only
-  an assertion inside the line buffer would catch such a slip.
-- Hold margin is thin at +0.022 ns (shift, fast), as in release 1.0
-  (+0.028 ns).
-- Each spare flop's own leaf buffer hangs on the nearest buffer of the level
-  above with room under the fanout limit. Few have room, so some of those nets
-  reach up to 934 um to a spare, which makes their other leaves later.
-- Release 1.2's buffer comes from a clk_la cluster (spare_la_19), because
-  the nearest spare buffer's output lies under fixed wires of the SRAM
-  channel and the router can't reach it without moving them. That cluster has
-  no buffer left, and the floorplan check still counts it as a cluster.
-- The mode register is an unscanned hub flop that test_mode holds out of
-  reset, so pattern generation must take it as 0 after the test entry that
-  the integration notes give. With it at 0 the mode input of release 1.2's
-  NOR and MUX and the MUX's tied input are untestable.
-- Release 1.2's own routing session holds the other nets as special wires
-  drawn from the DEF. The router saw 24 violations between held wires there,
-  none on a changed net, and finds none in the spliced layout. They are taken
-  for traces of that drawing, since the same wires are clean in release 1.1.
-- Release 1.2 keeps the wires of the mode register's branch and adds a stub,
-  instead of destroying and rerouting every touched net, because that net has
-  Metal4 wire. No timed simulation switches modes with the patched gates
-  watched (the timed mode-switch test does not look at sts_err).
-- The kit's extra DRC rules, which sign-off leaves out at this size, passed
-  on release 1.2's GDS in a run of their own (`make eco-drc-extra`: 862
-  rules, no violation, 3,961 s, [runs/release_1_2.rst](runs/release_1_2.rst)).
-- On route_01's layout the timed scan run still passed at both corners with
-  the three lockup latches bypassed, so they were not needed at that skew.
-  That test was not repeated on later layouts.
-- The register rewrite across a frame start (review case S6) is checked inside
-  the bench run `config`, not in a run of its own, because sign-off takes at
-  most twelve runs and the bench has twelve.
-- The D-PHY's byte clock in mode_a must branch from the PLL's output at the
-  clk_pll pin and reach the D-PHY by a chip wire over the keep-out, which the
-  chip builds as part of the byte clock's tree (integration notes, PLL
-  keep-out).
-- The cell and technology views are read from the flow's copy of the IHP
-  SG13G2 kit, because sign-off reads that copy and the kit's own LEF names a
-  TopMetal1 via rule differently.
+| release | commit | layout | record |
+|---|---|---|---|
+| 1.2 | 536b61a | `build/eco/link_b_error_mask/layout` (release 1.1's layout in `build/layout`) | runs/release_1_2.rst |
+| 1.1 | 536b61a (or 6685cff, its release commit) | `build/layout` | runs/release_1_1.rst |
+| 1.0 | c312c52 | `build/layout` | runs/release_1_0.rst |
 
 ## Targets and results
 
+Figures are release 2.0's, from `make signoff` on commit e016569 (sign-off
+and the own checks), unless the last column says otherwise. Release 1.2's
+figures are in [runs/release_1_2.rst](runs/release_1_2.rst).
+
 | target (specification) | result | from |
 |---|---|---|
-| setup at slow with 5% OCV, all modes: clk_core 8.333 ns (mode_a), 13.468 ns (mode_b), links 13.468 ns, clk_tst 40 ns | slack +0.430 ns (mode_a), +0.261 ns (mode_b), +1.184 ns (shift) | release 1.1 sign-off |
-| hold at slow and fast, all modes | slack +0.022 ns worst (shift, fast) | release 1.1 sign-off |
-| skew 0.6 ns or less per domain and mode | 0.394 ns worst (clk_la in mode_a and mode_b, clk_tst in shift); fast 0.259 ns at most | route_06 clock check, no derates (sign-off's clock_skew figure with its 5% derates: 0.545 ns) |
-| insertion 2.7 ns or less from each clock pin, inside the latency budget of 2.55 ns | 2.617 ns worst (clk_la, over the budget); clk_pll 2.460 ns and clk_core 2.431 ns (mode_a) inside it; fast 1.242 ns at most | route_06 clock check and breakdown |
-| clk_pll's pin on the keep-out edge | Metal4 pin on the keep-out's south side, 10.08 um from its south-west corner | route_06 floorplan check, sign-off |
-| no clk_core phase under 4.0 ns at the mux output; PLL duty range | chip must keep 48.7% to 51.7% (release 1.0: 48.4% to 50.7%); 47.9% to 51.7% at the switch cell's output | route_06 views and duty breakdown |
-| spare cells for metal-only changes, a cluster within about 150 um of every register (400 um between SRAMs) | 83 clusters, 830 spares and 249 ties; 137.8 um and 384.1 um worst after routing; release 1.2 uses 4 of them | route_06 floorplan check; release 1.2 floorplan check |
-| 4:3 rectangle at 53% starting utilization, die area goal | 2342.40 x 1757.70 um, 53.0% at the floorplan, die_area_um2 4,117,236 (goal 4,074,000 to 4,157,000) | route_06 sign-off, floorplan check |
-| PLL keep-out, a square of one sixth of the width, empty | 390.72 um square (one sixth of the width, rounded up to the placement site), no cells, routes or grid | route_06 floorplan check and layout |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals on Metal2 to Metal5, grid on Metal1 rails, Metal5 over the SRAMs and TopMetal1 | route_06 floorplan check, sign-off routing |
-| static IR drop 3% or less per rail | 0.171% (VDD), 0.155% (VSS) | route_06 sign-off |
-| DRC and LVS clean | 0 router violations, kit DRC and LVS pass; the kit's extra rules pass too (862 rules, no marker) | route_06 sign-off, `make drc-extra` |
-| mode switch: 20 each way at random phase, no phase under 4.0 ns, done within 16 cycles of the slower clock (clk_pll when clk_la stopped) | timed at slow: shortest phases 4.095 ns high and 4.151 ns low at a register clock pin (release 1.0: 4.120 and 4.077), longest switch 108.6 ns of 215.5, 49.4 ns of 133.3 with clk_la stopped | route_06 timed mode-switch test |
-| throughput 4 bytes a core cycle in mode_a, 3 in mode_b (goals 3.95, 2.95) | 3.9986 and 2.999 | release 1.1 sign-off (bench workload_a and stream_b) |
-| vote-to-select loop of four link cycles or fewer | 3 link cycles over 144 coarse moves | bench wander |
-| about 30,000 cells and nine SRAMs; sign-off ceiling 60,000 | 27,958 cells at DESKEW_DEPTH 64, and 1,079 spare and tie cells | route_06 sign-off |
-| 16 scan chains | 16 chains of 469 to 470, all shift, capture and unload correctly, timed at slow and fast | route_06 scan shift simulations |
-| bench coverage 90%, mutants 85% and 70% | lines and branches 100%, mutants 29/30 and 19/20 | release 1.1 sign-off; release 1.2 the same |
-| release 1.2: link B's events set no flag in mode_b, and the same events in mode_a still do | bench run clock_stop: link B's source stopped, idle lanes, rst_lb_n and a filled FIFO in mode_b set nothing, the same events in mode_a set sts_err[1] and sts_err[2], and a switch each way in the host's order leaves every flag as it was; the run fails on release 1.1's RTL (`sts_err[1] is set with no cause`) | release 1.2 sign-off (bench 18 of 18) |
-| release 1.2: a metal-only change on spares, Metal1 to Metal3 and Via1 to Via2, base layers, placement, pins and clock tree unchanged | 4 spares used, 0 cells added, removed (besides the renames), moved or resized, 10 nets rerouted, Via3 to TopMetal2 unchanged | release 1.2 sign-off ([frozen], 16 of 16) |
+| power 55.0 mW or less on the bench's workload_a, mode_a, typical corner | 51.77 mW (release 1.2: 65.12 mW), 20.5% less; every unit inside its budget ([runs/power_02.rst](runs/power_02.rst)) | sign-off power |
+| power in mode_b on the bench's stream_b, no target | 39.05 mW (release 1.2: 52.68 mW), an estimate on the bench's workload, whose DE is high less often than in a real frame | sign-off power, signoff/hazelnut_ldb_power_b.toml |
+| setup at slow with 5% OCV, all modes: clk_core 8.333 ns (mode_a), 13.468 ns (mode_b), links 13.468 ns, clk_tst 40 ns | slack +0.404 ns (mode_a), +0.217 ns (mode_b), +1.004 ns (shift) | sign-off |
+| hold at slow and fast, all modes, +0.022 ns or better (release 1.2) | slack +0.045 ns worst (shift, fast), +0.064 ns in mode_a and mode_b | sign-off |
+| skew 0.6 ns or less per domain and mode | 0.307 ns worst (clk_tst in shift), 0.249 ns in mode_a and mode_b (clk_la); fast 0.199 ns at most (release 1.2: 0.394 ns) | own clock check, no derates (sign-off's clock_skew figure with its 5% derates: 0.441 ns) |
+| insertion 2.7 ns or less from each clock pin, inside the latency budget of 2.55 ns | 2.628 ns worst (clk_la) and 2.593 ns (clk_pll's hub registers), 2.571 ns (clk_core in mode_b), all three over the budget; clk_core 2.499 ns in mode_a and clk_lb 2.125 ns inside it; fast 1.205 ns at most | own clock check and clock breakdown |
+| clock-pin slew 150 ps or less at typical (sign-off) | 74.0 ps worst | sign-off clocks, own clock check |
+| clk_pll's pin on the keep-out edge | Metal4 pin on the keep-out's south side, 10.08 um from its south-west corner | floorplan check, sign-off |
+| no clk_core phase under 4.0 ns at the mux output; PLL duty range | the chip must keep clk_pll at 48.83% to 51.06% duty (release 1.1: 48.7% to 51.7%); 47.88% to 51.69% at the switch cell's output and 48.57% to 51.25% at the register pins | views and duty breakdown |
+| spare cells for metal-only changes, a cluster within about 150 um of every register (400 um between SRAMs) | 81 clusters, 1,053 spare and tie cells, with every register within 139.0 um of a cluster of its domain and 386.1 um between SRAMs | floorplan check on the routed layout |
+| 4:3 rectangle at 53% starting utilization, die area goal | 2313.12 x 1735.02 um, die_area_um2 4,013,309 (goal 3,950,000 to 4,157,000) | sign-off, floorplan check |
+| PLL keep-out, a square of one sixth of the width, empty | 385.92 um square (one sixth of the width, rounded up to the placement site), no cells, routes or grid | floorplan check and layout |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals on Metal2 to Metal5, grid on Metal1 rails, Metal5 over the SRAMs and TopMetal1 | floorplan check, sign-off routing |
+| static IR drop 3% or less per rail | 0.133% worst | sign-off |
+| DRC and LVS clean | 0 router violations, kit DRC and LVS pass; the kit's extra rules pass too (862 rules, no marker) | sign-off, `make drc-extra` |
+| mode switch: 20 each way at random phase, no phase under 4.0 ns, done within 16 cycles of the slower clock (clk_pll when clk_la stopped) | timed: shortest phases 4.081 ns high (at a gated register) and 4.105 ns low at slow, 4.138 and 4.132 ns at fast; longest switch 108.5 ns of 215.5, 49.3 ns of 133.3 with clk_la stopped | timed mode-switch test |
+| throughput 4 bytes a core cycle in mode_a, 3 in mode_b (goals 3.95, 2.95) | 3.9986 and 2.999 | sign-off (bench workload_a and stream_b) |
+| about 30,000 cells and nine SRAMs; sign-off ceiling 60,000 | 20,458 cells after synthesis (27,983 in release 1.2) with 466 clock gates, 33,151 placed cells with spares, ties, tree and repairs | sign-off |
+| 16 scan chains | 16 chains of 469 to 470 flops with 4 head flops and 3 lockup latches; all shift, capture and unload correctly, zero-delay and timed at slow and fast | scan shift simulations |
+| bench coverage 90%, mutants 85% and 70% | lines and branches 100%, mutants 29/30 and 19/20 | sign-off |
+| release 1.2's function: link B's events set no flag in mode_b | bench run clock_stop (18 of 18 runs pass on release 2.0's RTL, netlists and gate-level) | sign-off bench and gatesim |
+| release 2.0's gated units equal release 1.2's RTL | register file and deskew FIFO proved (`make equiv-release`); whole block not proved | equivalence, commit e13019d |
 
 ## Building
 
@@ -238,8 +197,9 @@ project's sign-off.
 | `make signoff` | the whole flow from the RTL to GDS (synthesis, floorplan, scan, clock trees, routing, ECO), the pictures, the hand-off views, the full sign-off (`signoff/hazelnut_ldb.toml`), and the project's own checks of the routed layout: clock skew and insertion, floorplan and scan targets, scan shift through every chain, the mode-switch test on the RTL and on the routed netlist, the timed mode-switch and scan runs at slow and fast, the unknown-output check and the chip-level timing; it ends with a line `N passed, N failed` |
 | `make views` | the hand-off views (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC, pin table) in `build/views` |
 | `make chip-timing` | the views joined to the neighbours' black boxes in `neighbours/`, timed in every mode at both corners |
-| `make check-clocks-cts clock-breakdown duty-breakdown` | the clock check on the tree stage's database, the split of insertion into trunk, hub and tree on the routed one, and the duty-cycle distortion of each clock stage with the PLL duty range |
+| `make check-clocks-cts clock-breakdown duty-breakdown` | the clock check on the tree stage's database, the split of insertion into trunk, hub, tree and bank gate on the routed one, and the duty-cycle distortion of each clock stage with the PLL duty range |
 | `make drc-extra` | the kit's extra DRC rules on the final GDS, in a run of their own (over an hour) |
+| `make equiv-release` | release 2.0's register file and deskew FIFO proved equal to release 1.2's RTL (commit 3f6835a), unit by unit |
 | `make synth` | synthesis, with the cell count |
 | `make place timing pictures clock-picture` | floorplan and placement, per-mode timing and the layout pictures |
 
@@ -256,13 +216,12 @@ Status gives.
 | rtl/ | SystemVerilog RTL, one module per file, top `hazelnut_ldb` |
 | model/ | reference model used by the testbench |
 | tb/ | self-checking top-level testbench (twelve runs) |
-| tests/ | the project's own tests: mode switch, unknown outputs, scan shift |
+| tests/ | the project's own tests: mode switch, unknown outputs, scan shift, and the register file's harness for the proof against release 1.2 |
 | constraints/ | SDC for mode_a, mode_b and shift |
 | flow/ | floorplan, pins, SRAM array, grid, scan, placement, clock distribution, routing, ECO, GDS, views and pictures |
-| scripts/ | floorplan, scan and clock checks, clock breakdown, chip-level timing |
+| scripts/ | floorplan, scan and clock checks, clock and duty-cycle breakdowns, power breakdown, chip-level timing |
 | neighbours/ | black-box views of the LVDS front ends, the chip PLL and the D-PHY transmitter |
 | signoff/ | sign-off configuration, locked limits and pending items |
-| eco/ | metal-only changes of a released layout (none at present; release 1.2's change is in commit 536b61a) |
 | tools/ | everything that names the team's tools |
 | runs/ | run records, report excerpts and layout pictures |
 | doc/ | specification, interface, design review and integration notes |
