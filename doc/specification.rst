@@ -1145,7 +1145,10 @@ replaces the planned 30,000 as the block's size. With the changes since the
 RTL freeze the block has 27,958 cells after synthesis (25,675 without buffers
 and ties, route run 6), and the layout adds 1,079 spare and tie cells (see
 Spare cells). Nothing was added to reach a size. Sign-off holds the block under a ceiling of 60,000 cells, twice the planned
-size, because synthesis settings alone can move the count by half.
+size, because synthesis settings alone can move the count by half. Release 2.0's
+clock gates replace about 3,200 hold muxes, so its netlist has 20,458 cells after
+synthesis (19,511 logic cells) with 466 gates, and its outline is derived again
+from that netlist: 2313.12 x 1735.02 um.
 
 Floorplan
 ---------
@@ -1211,6 +1214,13 @@ Changes since the freeze, each with its reason:
    * - release 1.2: link B's lock, lane range and write-side FIFO events gated
        by the mode register in the status (see Status)
      - a switch to mode_b set sts_err[1] and sts_err[2] until rst_core_n; the
-       bench's clock_stop run fails on release 1.1's RTL. The change is a patch
-       applied to a copy (eco/link_b_error_mask) and made in the metal layers,
-       and rtl/ keeps release 1.1
+       bench's clock_stop run fails on release 1.1's RTL. Release 1.2 made
+       the change as a patch in the metal layers (commit 536b61a), and
+       release 2.0 merged it into the RTL
+   * - release 2.0: release 1.2's patch merged into the RTL, and clock gates
+       on the register file's main registers and shadow copy and on the
+       deskew FIFO's entries (see Power)
+     - release 1.2's power breakdown (run record power_01): 16.4 mW in those
+       banks and their leaf buffers, which load at no or few edges, against
+       a goal of 55.0 mW from 65.1 mW. Release 1.2 was built as a metal-only
+       patch (commit 536b61a)
