@@ -37,7 +37,7 @@ figures come from the runs named in
   the record of 17 figures included.
 - The landing checks (`.ci/run`) passed on a clean clone of commit
   640a51b with an empty HOME: `7 passed, 0 failed` in 12 min 18 s, beside
-  the release run.
+  the release run, and again on commit 2d8d16d in 9 min 11 s.
 - `signoff/pending` is empty.
 - The commits after e016569 change documents, run records, the neighbours'
   outlines (generated from the release's LEF by `make chip-outlines`), one
