@@ -38,9 +38,9 @@ LAYER_MAP := $(PLATFORM)/sg13g2.map
 # design
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
-MODES := mode_a mode_b shift
+MODES := mode_a mode_b shift capture
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_SDC_FILES := $(filter-out %_mode_b.sdc %_shift.sdc,$(SDC_FILES))
+FLOW_SDC_FILES := $(filter-out %_mode_b.sdc %_shift.sdc %_capture.sdc,$(SDC_FILES))
 export SIGNOFF_SDC_DIR := /opt/signoff
 export SYNTH_SDC := constraints/$(TOP)_mode_a.sdc
 export FLOW_SDC := constraints/$(TOP)_mode_a.sdc

@@ -29,9 +29,10 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_pll] -to [get_cl
 set_false_path -hold -from [get_clocks clk_pll] -to [get_clocks {clk_la clk_lb}]
 
 # asynchronous inputs
-# The mode strap and the resets are synchronized in the design. test_mode holds
-# the synchronized resets inactive, but the raw resets still clear the
-# synchronizers.
+# The mode strap reaches the hub's unscanned mode synchronizer on clk_pll.
+# test_mode holds every reset synchronizer's clear and output inactive, so the
+# raw resets reach no register in test; they keep the bound that every
+# asynchronous input has in every mode.
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports {mode_sel rst_core_n}]
 set_false_path -hold -from [get_ports {mode_sel rst_core_n}]
 set_max_delay 13.468 -ignore_clock_latency -from [get_ports {rst_la_n rst_lb_n}]

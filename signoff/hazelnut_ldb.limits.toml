@@ -13,7 +13,7 @@ top_supply_layer = "TopMetal1"
 # clocks by mode
 [[timing.clock]]
 name = ["clk_pll"]
-modes = ["mode_a", "mode_b", "shift"]
+modes = ["mode_a", "mode_b", "shift", "capture"]
 period_ns = 8.333
 uncertainty_ns = [0.05, 0.25]
 
@@ -31,20 +31,20 @@ uncertainty_ns = [0.05, 0.404]
 
 [[timing.clock]]
 name = ["clk_core"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 optional = true
 
 [[timing.clock]]
 name = ["clk_la", "clk_lb"]
-modes = ["mode_a", "mode_b", "shift"]
+modes = ["mode_a", "mode_b", "shift", "capture"]
 period_ns = 13.468
 uncertainty_ns = [0.05, 0.404]
 
 [[timing.clock]]
 name = ["clk_tst"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
@@ -101,9 +101,17 @@ name = ["sts_*"]
 modes = ["mode_a", "mode_b"]
 output_pct = [0.0, 50.0]
 
+# In capture, scan_en must change after a rising edge of clk_tst and settle
+# before the falling edge at which the falling-edge scan flops capture, so it
+# has a quarter of the test period. Every other port keeps shift's half period.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
@@ -121,10 +129,10 @@ min = 3.95
 figure = "bench_ppi_bytes_per_cycle_b"
 min = 2.95
 
-# Outline: 4:3 at 53% starting utilization. Releases 1.1 and 1.2 have 2342.40 x
-# 1757.70 um. Release 2.0 derives it again from its own netlist, which clock
-# gating makes smaller, so the floor covers that outline until its freeze.
+# Outline: 4:3 at 53% starting utilization, derived from the netlist. Release
+# 2.0's clock-gated netlist gives 2313.12 x 1735.02 um (4,013,309 um2), and the
+# goal holds it to about 1%. Releases 1.1 and 1.2 had 2342.40 x 1757.70 um.
 [[goal]]
 figure = "die_area_um2"
-min = 3950000
-max = 4157000
+min = 3973000
+max = 4054000

@@ -27,6 +27,10 @@ sdc = ["constraints/hazelnut_ldb_mode_b.sdc"]
 name = "shift"
 sdc = ["constraints/hazelnut_ldb_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/hazelnut_ldb_capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -57,17 +61,24 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another, transparent while the launching clock is low"
 
-# Crossings in the functional modes. Shift moves data along the scan chains
-# only, on one clock.
+# Crossings in the functional modes and in capture. Shift moves data along the
+# scan chains only, on one clock.
+[[crossing]]
+scheme = "static"
+modes = ["capture"]
+from = ["u_clock_hub.la_dead", "u_clock_hub.lb_dead", "u_clock_hub.u_mode_ctrl.mode_b"]
+to = ["u_status.sts_lock[0]", "u_status.sts_lock[1]", "u_status.sts_err[1]", "u_status.sts_err[2]"]
+reason = "in capture the status flops take the unscanned hub's dead flags and mode register on clk_tst; test is entered from a functional reset with mode_sel low, so the mode register reads 0, and the tester holds clk_la, clk_lb and clk_pll still while test_mode is high, so none of the three changes during a pattern"
+
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_rx.req", "u_regfile.ack", "u_clock_hub.la_toggle", "u_clock_hub.lb_toggle",
+from = ["u_cfg_rx.req", "u_regfile.ack", "u_clock_hub.la_toggle", "u_clock_hub.lb_toggle", "mode_sel",
         "u_clock_hub.u_mode_ctrl.mode_b", "u_clock_hub.u_mode_ctrl.select_la",
         "u_clock_hub.u_switch.la_enable", "u_clock_hub.u_switch.pll_enable",
         "u_deskew.rd_gray", "u_deskew.wr_gray", "u_line_buffer.rd_armed", "u_line_buffer.rd_line",
         "u_line_buffer.wr_line", "u_line_buffer.wr_toggle", "u_link_a.u_aligner.locked",
         "u_link_b.u_aligner.locked", "u_status.core_toggle", "u_status.la_toggle", "u_status.lb_toggle"]
-reason = "single bits into two-stage synchronizers: the configuration request and acknowledge, clock activity toggles, the mode and the switch enables, Gray FIFO pointers, Johnson line counters and their arming, line-start toggles and lock flags"
+reason = "single bits into two-stage synchronizers: the configuration request and acknowledge, clock activity toggles, the mode strap, the mode and the switch enables, Gray FIFO pointers, Johnson line counters and their arming, line-start toggles and lock flags"
 
 [[crossing]]
 scheme = "reset"
