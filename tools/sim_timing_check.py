@@ -109,6 +109,9 @@ def check_violations(args, scope, problems):
             early += 1
             continue
         pattern = next((glob for glob in args.expect if fnmatch.fnmatchcase(row[1], glob)), None)
+        if pattern is None:
+            pattern = next((f"{glob} ({' '.join(kinds)})" for glob, kinds in args.expect_check
+                            if fnmatch.fnmatchcase(row[1], glob) and row[3] in kinds), None)
         if pattern:
             expected[pattern] = expected.get(pattern, 0) + 1
         elif row[1].removeprefix(scope + ".") in window_cells and any(low <= time < high for low, high in windows):
@@ -119,6 +122,9 @@ def check_violations(args, scope, problems):
     print(f"timing: {len(rows) - 1} timing-check violations, {early} before {args.after:g} ns")
     for glob in args.expect:
         print(f"timing: {expected.get(glob, 0)} violations expected on {glob}")
+    for glob, kinds in args.expect_check:
+        label = f"{glob} ({' '.join(kinds)})"
+        print(f"timing: {expected.get(label, 0)} violations expected on {label}")
     if args.windows:
         print(f"timing: {in_windows} violations on the {len(window_cells)} listed cells inside "
               f"{len(windows)} windows of {args.windows}")
@@ -170,12 +176,20 @@ def main():
     parser.add_argument("--violations", required=True)
     parser.add_argument("--after", type=float, default=0.0, help="ns; earlier violations are start-up")
     parser.add_argument("--expect", action="append", default=[], help="instance glob with violations by design")
+    parser.add_argument("--expect-check", action="append", nargs=2, type=str, default=[],
+                        metavar=("GLOB", "CHECKS"),
+                        help="instance glob and comma-separated check kinds ($recovery,$removal) expected there")
     parser.add_argument("--macro", action="append", type=macro, default=[],
                         help="CELL:ROWS, a macro that may keep ROWS model paths at default")
     parser.add_argument("--windows", help="file of start and end times in ns, one window a line")
     parser.add_argument("--window-cells", help="cells, one a line, whose violations inside a window are expected")
     parser.add_argument("--show", type=int, default=20)
     args = parser.parse_args()
+
+    args.expect_check = [(glob, [kind for kind in kinds.split(",") if kind]) for glob, kinds in args.expect_check]
+    for glob, kinds in args.expect_check:
+        if not kinds or any(not kind.startswith("$") for kind in kinds):
+            sys.exit(f"timing: FAIL, check kinds not understood for {glob}: {','.join(kinds)}")
 
     problems = []
     for path in (args.log, args.sdf, args.violations):
