@@ -254,13 +254,27 @@ clock-breakdown: $(ECO)
 clock-breakdown-cts: $(CTS)
 	$(call clock_breakdown,$(CTS),placement,cts)
 
+# slack by endpoint class in the test modes, and the scan_en network, on the
+# routed database with a sign-off run's parasitics
+CLASSES_RUN ?= $(BUILD)/signoff/$(TOP)
+CLASSES_MODES ?= capture
+.PHONY: timing-classes
+timing-classes:
+	@mkdir -p $(REPORT_DIR)
+	@for mode in $(CLASSES_MODES); do for corner in slow fast; do \
+	  DB=$(abspath $(ECO)) MODE=$$mode CORNER=$$corner SIGNOFF_RUN=$(CLASSES_RUN) OUT=$(REPORT_DIR) \
+	    $(call run_pnr,scripts/timing_classes.tcl,$(REPORT_DIR)/timing_classes_$${mode}_$$corner.log) \
+	    || { tail -5 $(REPORT_DIR)/timing_classes_$${mode}_$$corner.log; exit 1; }; \
+	  cat $(REPORT_DIR)/timing_classes_$${mode}_$$corner.txt; \
+	done; done
+
 # Full sign-off of the final layout, then the project's own checks of it. Every
 # step runs even after another has failed, and the last line counts them.
 # Each release that make builds adds its configuration to SIGNOFF_RUNS
 # (configuration:out folder) and its own checks to RELEASE_CHECKS.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-clocks check-layout scan-shift mode-switch-netlist mode-switch xcheck chip-timing \
-  mode-switch-timed scan-shift-timed
+  mode-switch-timed scan-shift-timed scan-capture-timed timing-classes
 SIGNOFF_RUNS := signoff/$(TOP).toml:$(TOP)
 RELEASE_CHECKS := $(OWN_CHECKS)
 signoff: final pictures clock-picture views

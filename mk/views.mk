@@ -3,7 +3,7 @@
 
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_SDC_DIR ?= constraints
-VIEWS_MODES := mode_a mode_b shift
+VIEWS_MODES := mode_a mode_b shift capture
 VIEWS_CORNERS := slow fast
 
 # The views read the final layout as it stands and never rebuild it. The

@@ -46,17 +46,20 @@ set interfaces {
   west  "link B codes"         {u_link_b/code*}                                     {mode_a mode_b} hold
   east  "PPI outputs"          {u_dphy/data* u_dphy/req* u_dphy/lane_en* u_dphy/clk_req} {mode_a mode_b} hold
   east  "ppi_ready"            {u_ldb/ppi_ready}                                    {mode_a mode_b} hold
-  south "status"               {sts_*}                                              {mode_a mode_b shift} hold
-  south "resets"               {u_ldb/rst_la_n u_ldb/rst_lb_n u_ldb/rst_core_n}     {mode_a mode_b shift} setup
-  south "mode strap"           {u_ldb/mode_sel}                                     {shift} setup
+  south "status"               {sts_*}                                              {mode_a mode_b shift capture} hold
+  south "resets"               {u_ldb/rst_la_n u_ldb/rst_lb_n u_ldb/rst_core_n}     {mode_a mode_b shift capture} setup
+  south "mode strap"           {u_ldb/mode_sel}                                     {shift capture} setup
+  south "scan enable"          {u_ldb/scan_en}                                      {capture} hold
   south "scan inputs"          {u_ldb/scan_in*}                                     {mode_a mode_b} setup
-  south "scan inputs"          {u_ldb/scan_in*}                                     {shift} hold
+  south "scan inputs"          {u_ldb/scan_in*}                                     {shift capture} hold
   south "scan outputs"         {scan_out*}                                          {mode_a mode_b} setup
-  south "scan outputs"         {scan_out*}                                          {shift} hold
+  south "scan outputs"         {scan_out*}                                          {shift capture} hold
 }
 set not_timed {
   shift {u_ldb/la_smp* u_ldb/lb_smp* u_ldb/ppi_ready u_link_a/code* u_link_b/code* u_dphy/data* u_dphy/req* u_dphy/lane_en* u_dphy/clk_req}
     "scan_en selects every flop's scan input, so no sample or ppi_ready is captured, and the neighbours ignore the codes and the PPI while test_mode is high"
+  capture {u_ldb/la_smp* u_ldb/lb_smp* u_ldb/ppi_ready u_link_a/code* u_link_b/code* u_dphy/data* u_dphy/req* u_dphy/lane_en* u_dphy/clk_req}
+    "the front ends and the D-PHY launch on their own clocks, not in step with clk_tst, so the chip masks the flops behind the samples and ppi_ready in its capture patterns, and the neighbours ignore the codes and the PPI while test_mode is high"
 }
 
 proc endpoint_pins {patterns} {

@@ -76,6 +76,23 @@ def clock_edge(net, cells, pins, drivers):
     return falling
 
 
+def clock_gate(net, cells, pins, drivers):
+    """The bank gate that a clock pin sits behind, through buffers and
+    inverters, or None."""
+    for _ in range(100):
+        if net not in drivers:
+            return None
+        name, _pin = drivers[net]
+        cell = cells[name]
+        if cell.startswith(CLOCK_GATE):
+            return name
+        if cell.startswith("sg13g2_inv_") or cell.startswith("sg13g2_buf_"):
+            net = pins[name]["A"]
+            continue
+        return None
+    return None
+
+
 def next_element(net, cells, pins, loads, inverted=False, depth=0):
     """Next chain element on a net: a flop's SCD, a latch's D or scan_out."""
     if depth > 50:
@@ -134,10 +151,47 @@ def trace(chain, cells, pins, drivers, loads):
     return elements, notes
 
 
-def reference(name):
+def reference(name, scope="ldb_scan_shift_tb.dut", pin="Q"):
     if name.startswith("\\"):
-        return f"ldb_scan_shift_tb.dut.{name} .Q"
-    return f"ldb_scan_shift_tb.dut.{name}.Q"
+        return f"{scope}.{name} .{pin}"
+    return f"{scope}.{name}.{pin}"
+
+
+def quoted(name):
+    return name.lstrip("\\").replace("\\", "\\\\").replace('"', '\\"')
+
+
+def gate_tables(stages, gates, gate_of, scope):
+    """Map lines that tie each stage to its bank gate and read the gates'
+    enables."""
+    index = {name: number for number, name in enumerate(gates)}
+    out = ["",
+           f"  localparam int GATES = {max(len(gates), 1)};",
+           "",
+           "  logic [GATES-1:0] enables;",
+           f"  int    gate [{CHAINS}][LONGEST];",
+           f"  string names [{CHAINS}][LONGEST];",
+           "  string gate_names [GATES];",
+           "",
+           "  function automatic int gates();",
+           f"    return {len(gates)};",
+           "  endfunction",
+           "",
+           "  initial begin",
+           "    foreach (gate[chain, position]) gate[chain][position] = -1;"]
+    for chain, members in enumerate(stages):
+        for position, item in enumerate(members):
+            out.append(f'    names[{chain}][{position}] = "{quoted(item["name"])}";')
+            if gate_of.get(item["name"]) is not None:
+                out.append(f"    gate[{chain}][{position}] = {index[gate_of[item['name']]]};")
+    for number, name in enumerate(gates):
+        out.append(f'    gate_names[{number}] = "{quoted(name)}";')
+    out += ["  end",
+            "",
+            "  task automatic read_enables();"]
+    out += [f"    enables[{number}] = {reference(name, scope, 'GATE')};" for number, name in enumerate(gates)]
+    out += ["  endtask"]
+    return out
 
 
 def main():
@@ -145,6 +199,10 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--report", required=True)
     parser.add_argument("--map", required=True)
+    parser.add_argument("--scope", default="ldb_scan_shift_tb.dut",
+                        help="hierarchical name of the netlist's instance in the testbench")
+    parser.add_argument("--gates", action="store_true",
+                        help="add the bank gates, their enables and the stage names to the map")
     args = parser.parse_args()
 
     cells, pins, drivers, loads = read_netlist(args.netlist)
@@ -171,6 +229,22 @@ def main():
             len(elements) - len(chain_flops),
             sum(not item["head"] for item in chain_flops)))
         lines.extend(f"       chain {chain} {note}" for note in notes)
+
+    # bank gates
+    if args.gates:
+        gates = [name for name, cell in cells.items() if cell.startswith(CLOCK_GATE)]
+        gate_of = {name: clock_gate(pins[name]["CLK"], cells, pins, drivers) for name in flops}
+        behind = {}
+        for name, gate in gate_of.items():
+            if gate is not None:
+                behind[gate] = behind.get(gate, 0) + 1
+        if not gates:
+            sys.exit(f"scan_chains: no bank gates in {args.netlist}")
+        for gate in gates:
+            if "GATE" not in pins[gate]:
+                sys.exit(f"scan_chains: bank gate {gate} has no GATE net in {args.netlist}")
+        lines.append(f"bank gates {len(gates)}, {sum(behind.values())} scan flops behind them, "
+                     f"{len(gates) - len(behind)} gates with no scan flop")
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
@@ -210,10 +284,12 @@ def main():
             "",
             "  task automatic read_captured();"]
     for chain, members in enumerate(stages):
-        out += [f"    captured[{chain}][{position}] = {reference(item['name'])};"
+        out += [f"    captured[{chain}][{position}] = {reference(item['name'], args.scope)};"
                 for position, item in enumerate(members)]
-    out += ["  endtask",
-            "",
+    out += ["  endtask"]
+    if args.gates:
+        out += gate_tables(stages, gates, gate_of, args.scope)
+    out += ["",
             "endmodule",
             ""]
     with open(args.map, "w") as handle:
