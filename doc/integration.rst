@@ -8,11 +8,32 @@ edge. The chip PLL sits in the north-east corner, inside the block's keep-out.
 The block is a 4:3 rectangle of 2313.12 x 1735.02 um, with its origin at the
 south-west corner.
 
-These notes describe release 2.0, a new layout of release 1.2's function with
-clock gates on the register banks that rarely load. Every mask layer is new.
-The figures below come from release 2.0's layout (``make signoff`` on commit
-e016569), and the views, the pin table and the chip-level timing are written
-from the final layout of that run.
+These notes describe release 2.1. It is release 2.0's layout, a new layout
+of release 1.2's function with clock gates on the register banks that rarely
+load, with the scan capture mode timed as a fourth mode. The layout figures
+below come from release 2.0's layout (``make signoff`` on commit e016569),
+which release 2.1's run rebuilt unchanged. The capture figures, the views and
+the chip-level timing come from release 2.1's run (see the README for its
+commit).
+
+Release 2.1
+-----------
+
+Release 2.1 has release 2.0's netlist, DEF and GDS, so the masks, the abstract
+and the pin table do not change. It adds the capture mode, which times
+scan_en from its pin to the SE pins of the 7,508 scan and head flops and to
+the test enables of the 466 bank gates, and the gates' enables with scan_en
+low while every tree runs on clk_tst. For the chip this changes three things:
+
+* The tester follows the capture protocol in Test and scan, in place of
+  release 2.0's rule of settling scan_en half a period ahead of the capture
+  edge.
+* The timing views and the hand-off constraints have a capture set (see
+  Views).
+* The chip-level timing times scan_en in capture (see Chip-level timing).
+
+Release 2.0's layout met the capture mode at the slow and fast corners as it
+stood (run record test_01), so no repair was made for it.
 
 Release 2.0
 -----------
@@ -392,7 +413,7 @@ ports). The mean arrivals are given with the timing views.
    * - clk_tst
      - test pad
      - 40.0
-     - south pin under the hub, held low outside shift
+     - south pin under the hub, held low outside shift and capture
 
 Each front end forwards its link clock with the samples, so the sample budget
 (valid from 5.4 ns to 14.1 ns after the rising edge at the clock pin) and the
@@ -459,8 +480,14 @@ pin.
 Like clk_core, the byte clock must switch without a short pulse. The block
 holds its core in reset and keeps ``ppi_req`` low during a switch.
 
-clk_tst is used only in shift. The chip holds it low in the functional modes,
-as the block's constraints assume.
+clk_tst is used only in shift and capture. The chip holds it low in the
+functional modes, as the block's constraints assume. In both test modes every
+tree root takes clk_tst, so its trees are the same: 2.339 ns of insertion and
+0.307 ns of skew at the slow corner, 1.082 ns and 0.182 ns at the fast corner
+(own clock check, release 2.1's run), and a mean arrival of 2.108 ns and
+0.878 ns, from which the scan ports' budgets count. In capture, clk_la,
+clk_lb and clk_pll must be held still, because the hub's unscanned flops run
+on them and reach the status flops there (see Test and scan).
 
 Resets and mode strap
 ---------------------
@@ -656,8 +683,8 @@ as part of its gate's tree. The chain report of release 2.0's netlist reads:
 
 Every chain shifts in 469 clk_tst cycles, as many as it has scan flops,
 because the head flop adds none, and the 16 chains hold the 7,504 scan flops.
-Release 2.0's scan shift test passed on every chain, without delays and with
-the routed delays at the slow and fast corners. In a capture cycle the SRAMs
+The scan shift test passes on every chain, without delays and with the
+routed delays at the slow and fast corners (release 2.1's run). In a capture cycle the SRAMs
 are disabled, so the 288 read data flops capture an unknown value and must be
 masked by pattern generation.
 
@@ -677,13 +704,55 @@ be tested. They are the reset term of the 194 register-file gate enables, 97
 on the main registers and 97 on the shadow copy, and pattern generation
 should class those faults as untestable.
 
-scan_en is a constant in the constraints of every mode, so no mode times the
-gates' SCE pin across the change between shift and capture. The tester must
-settle scan_en at least half a clk_tst period (20 ns) before the capture
-edge, because each gate's latch takes scan_en while clk_tst is low. A scan_en
-still high in that low phase keeps the gates open, and a gated register that
-should hold then takes the capture edge. The scan flops' SCE pins are covered
-by the same rule.
+The capture mode (test_mode high, scan_en low) times the change between
+shift and capture. The tester must keep to this protocol, which is what the
+constraints time:
+
+* scan_en changes within 10 ns after a rising edge of clk_tst, counted from
+  the block's mean clk_tst arrival (2.11 ns at the slow corner, see Views);
+* the 748 falling-edge scan flops capture at the next falling edge;
+* the rising-edge flops and the bank gates capture at the next rising edge.
+
+The falling-edge flops set the 10 ns, because they capture only half a period
+after scan_en may change. Each gate's latch takes scan_en while clk_tst is
+low, so a scan_en that is still high then keeps the gate open and a gated
+register that should hold takes the capture edge. On release 2.0's layout
+(run record test_01) the capture mode gives these worst slacks in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - setup slow
+     - hold fast
+   * - scan flops' SE pins, 7,508
+     - +2.951
+     - +0.069
+   * - bank gates' test enables, 466
+     - +21.269
+     - +0.441
+   * - bank gates' enables, 466
+     - +30.608
+     - +0.465
+
+scan_en reaches its 7,974 sinks through up to 21 levels of buffers and
+inverters, 0.38 to 6.56 ns from the pin at the slow corner and 0.11 to
+2.41 ns at the fast corner. The timed capture test drops scan_en at the
+latest point of the budget, shifts out and compares every scan flop, every
+gate's enable and the unloaded chains with a run of the same netlist without
+delays, and passes at both corners (``make scan-capture-timed``). With scan_en
+dropped after the falling edge instead, the falling-edge flops shift rather
+than capture, and the test fails.
+
+In capture the hub's flops keep clk_la, clk_lb and clk_pll, and the status
+flops take ``la_dead``, ``lb_dead`` and the mode register on clk_tst
+(``sts_lock[1:0]``, ``sts_err[1]`` and ``sts_err[2]``). That crossing is
+listed for the capture mode alone, with the test entry above and functional
+clocks held still as its reason, so the mode register reads 0 and the dead
+flags stay as they were when test_mode rose. Pattern generation need not mask
+those four flops, but it must model the dead flags and the mode register as
+constants with those values. No reset crosses in capture, because every reset
+synchronizer takes test_mode into its clear and its output.
 
 In shift the block captures nothing from the front ends or the D-PHY, because
 scan_en selects every flop's scan input, and its codes and PPI outputs toggle
@@ -816,7 +885,7 @@ stops on a difference, so the chip's antenna check can take them as they are.
 Views
 -----
 
-``make views`` writes release 2.0's views into ``build/views`` from the final
+``make views`` writes release 2.1's views into ``build/views`` from the final
 database of the last ``make signoff`` and never rebuilds the layout. None of
 them is committed.
 
@@ -837,8 +906,8 @@ them is committed.
        every signal pin
    * - timing
      - ``lib/hazelnut_ldb_MODE_CORNER.lib``
-     - one cell for each of mode_a, mode_b and shift at the slow and fast
-       corners; read the file of the chip's mode and corner
+     - one cell for each of mode_a, mode_b, shift and capture at the slow and
+       fast corners; read the file of the chip's mode and corner
    * - clock arrivals
      - ``lib/hazelnut_ldb_MODE_CORNER.arrival``
      - the mean arrival of each clock at the block's rising-edge registers,
@@ -934,16 +1003,16 @@ Release 2.0's written views are off by as much (in ns):
      - fast
      - 0.073
      - 0.075, and 0.102 on scan_out
-   * - shift
+   * - shift, capture
      - slow
      - 0.242
      - 0.246
-   * - shift
+   * - shift, capture
      - fast
      - 0.093
      - 0.095
 
-scan_out gives the largest figures in shift. In mode_a and mode_b it has a
+scan_out gives the largest figures in shift and capture. In mode_a and mode_b it has a
 latest time only, since it is bounded there without a hold check.
 ``make views`` moves each output's early and late tables to the block's own
 earliest and latest arrival at the constraints' load of 20 fF. They are read
@@ -993,9 +1062,12 @@ The run assumes:
   corner, and the specification gives no hold figure for the codes or the PPI
   inputs, nor an earliest ``ppi_ready``, so these are 0.
 * In shift the block captures nothing from its neighbours, so the link and
-  PPI ports are not timed there.
+  PPI ports are not timed there. In capture the flops behind the samples and
+  ppi_ready do capture, but the front ends and the D-PHY launch on their own
+  clocks, not in step with clk_tst, so the chip masks those flops in its
+  capture patterns and these ports are not timed there either.
 
-On release 2.0's views every mode passed at both corners with no miss and no
+On release 2.1's views every mode passed at both corners with no miss and no
 unconstrained endpoint. Worst slack in ns, given as setup / hold:
 
 .. list-table::
@@ -1088,6 +1160,29 @@ unconstrained endpoint. Worst slack in ns, given as setup / hold:
 
 The tightest setup is on ppi_ready in mode_a at the slow corner, and the
 tightest hold on the scan outputs in shift at the fast corner.
+
+In capture every row and every clock pin's figure equals shift's, and
+scan_en is timed in addition. The chip-level constraints give it the block's
+budget of 0 to 10 ns after the rising edge of clk_tst, moved by the block's
+mean clk_tst arrival with its 5% derate, as for the other south-edge ports
+(worst slack in ns, given as setup / hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - capture slow
+     - capture fast
+   * - scan enable
+     - 3.056 / 0.435
+     - 6.643 / 0.096
+
+The block's own worst scan_en slacks in capture, on sign-off's parasitics,
+are +2.951 ns for setup at the slow corner and +0.069 ns for hold at the fast
+corner (run record test_01). The view reads up to 0.105 ns more. It is
+written from the flow's own extraction rather than sign-off's, and the
+difference was not split further, so a chip that takes the block's scan_en
+timing from the view should keep that much in hand.
 
 Resets, and outside shift the scan ports, are bounded by one period with no
 hold check, and in shift the block's view has no check on the reset pins, so

@@ -38,9 +38,18 @@ Operating modes
      - none
      - none
      - clk_tst, 25 MHz
+   * - capture
+     - none
+     - none
+     - none
+     - clk_tst, 25 MHz
 
 The functional mode is chosen by ``mode_sel`` (0 for mode_a, 1 for mode_b).
-Scan shift is entered with ``test_mode`` and ``scan_en`` both high. In mode_a
+Scan shift is entered with ``test_mode`` and ``scan_en`` both high, and scan
+capture with ``test_mode`` high and ``scan_en`` low. From release 2.1 the
+capture mode is timed: ``scan_en`` changes within 10 ns after a rising edge of
+clk_tst, the falling-edge scan flops capture at the next falling edge, and the
+rising-edge flops and the bank gates at the next rising edge. In mode_a
 link A carries the even pixels of each line (0, 2, 4 and so on) and link B the
 odd pixels, so each link cycle brings one pixel pair. In mode_b link A carries
 every pixel.
@@ -74,7 +83,7 @@ Clocks
    * - clk_tst
      - south pin, test pad
      - 40.0
-     - shift
+     - shift, capture
 
 clk_la, clk_lb and clk_pll are asynchronous to each other. clk_core is a copy
 of clk_pll in mode_a and of clk_la in mode_b, so in mode_b the link A to core
@@ -876,6 +885,18 @@ reset with mode_sel low (integration notes, section Test and scan), and
 pattern generation takes the mode register as 0.
 The register banks' clock gates (see Power) use ``sg13g2_slgcp_1`` with
 ``scan_en`` on the test enable, so every gated flop takes each shift clock.
+
+In the capture mode ``scan_en`` is an input timed against clk_tst, with an
+input delay of 0 to 10 ns from the mean clock arrival. The 748 falling-edge
+scan flops capture half a period after the rising edge at which ``scan_en``
+may change, so their SE setup binds. The rising-edge flops and the bank gates
+take the next rising edge, and their SE and SCE hold is checked against the
+edge at which ``scan_en`` changes. The hub's flops keep the free-running
+clocks with shift's bounds, and in capture they reach the status flops
+(``sts_lock`` and ``sts_err[2:1]``) on clk_tst. That crossing carries nothing
+during a pattern, because the tester holds the functional clocks still in test
+and the mode register reads 0. No reset crosses in capture, since the reset
+synchronizers take ``test_mode`` into their clear and their output.
 The switch's clock gates and their matched copies use ``sg13g2_lgcp_1``,
 because the hub is not scanned.
 
@@ -1079,7 +1100,9 @@ The gates' test enable is ``scan_en``, so every gated register takes each
 shift clock and the chains pass through the banks unchanged. In capture
 (``scan_en`` low) the banks load under their own enables. Pattern generation
 must treat the gates' latches like any other clock gate: the enable is
-sampled while the clock is low.
+sampled while the clock is low. The capture mode times ``scan_en`` into the
+gates' test enables and the flops' SE pins, and the enables with ``scan_en``
+low (see Scan).
 
 The budgets below split the target by unit, from power_01's figures for
 release 1.2 less the savings that it estimates for the gated banks. The
