@@ -773,3 +773,98 @@ The other cases raised no finding.
   SRAM's Liberty has no check between A_CLK and B_CLK, the reader never
   reads the bank being written, and the SRAM pins are not gated, so the
   gates add nothing to this case.
+
+Review of release 2.1
+---------------------
+
+Release 2.1 adds the scan capture mode to release 2.0's RTL, netlist and
+outline. Its plan was reviewed by reading alone, before any run: the
+constraints, the sign-off configuration, the integration notes, the
+specification, the RTL of the clock hub, the reset synchronizer, the bank
+gate and the SRAM wrapper, the flow's repair and scan scripts, the kit's
+Liberty for ``sg13g2_sdfrbp_1`` and ``sg13g2_slgcp_1``, and the draft
+limits. Five cases were found, and the plan and the draft limits were changed
+as the fix column says. No requirement was eased. The last column gives the
+result on release 2.1's run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 18 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - C1
+     - serious
+     - The draft held scan_en in capture to the test modes' half period (an
+       input delay of at least 20 ns from the mean clock arrival). The 748
+       falling-edge scan flops (518 on clk_la, 140 on clk_lb, 90 on
+       clk_core) capture at the falling edge at 20 ns, so their SE setup
+       would miss by about 0.86 ns plus the scan_en network's delay at slow
+       on any layout, and a locked budget cannot be won back by repair.
+     - scan_en gets its own capture budget in the limits, an input delay of
+       0 to 10 ns, ahead of the half-period entry. The integration notes
+       (Test and scan) give the tester's protocol: scan_en changes within
+       10 ns after a rising edge.
+     - sign-off slack and sdc in capture; the timed scan capture test at
+       slow and fast, with scan_en falling 10 ns after the rising edge
+     - slack and sdc pass; SE setup +2.951 ns at slow, SE hold +0.069 ns at
+       fast; the timed test passes at both corners and fails with scan_en
+       dropped after the falling edge
+   * - C2
+     - serious
+     - With scan_en free in capture, the crossings search reaches the D pins.
+       The unscanned hub flops ``la_dead``, ``lb_dead`` and the mode register
+       (on clk_pll) feed four status flops on clk_tst (``sts_lock[0]``,
+       ``sts_lock[1]``, ``sts_err[1]``, ``sts_err[2]``). No entry covered
+       them in that mode, and the mode register's synchronizer entry fails
+       its structure there, so sign-off's crossings check fails. Seen on
+       release 2.0's layout (run record test_01).
+     - A static crossing entry for the capture mode alone, with its reason:
+       test is entered from a functional reset with mode_sel low, so the
+       mode register reads 0, and the tester holds the functional clocks
+       still. The integration notes say that this entry was taken rather
+       than masking the flops, and what pattern generation must assume. The
+       mode strap's synchronizer, held by case analysis in mode_a and
+       mode_b, joins the synchronizer entry.
+     - sign-off crossings in capture
+     - crossings 12 of 12; sign-off prints the static entry as not
+       verified
+   * - C3
+     - minor
+     - The plan claimed that capture times crossings that shift does not.
+       The scan flop's D checks carry no SCE condition, so shift already
+       times every D path between trees on clk_tst (+0.045 ns at fast).
+     - The plan says that capture adds scan_en's SE and SCE paths and the
+       gates' enables with scan_en low, and that few hold pads and no power
+       change are expected.
+     - capture timing of release 2.0's routed layout (run record test_01)
+     - capture's worst setup and hold are shift's paths (+1.004 ns slow,
+       +0.045 ns fast); the new classes hold +0.069 ns or more; no pad was
+       needed
+   * - C4
+     - minor
+     - The flow repairs shift after the tree and after global route, and the
+       routed ECO repairs mode_a only, at a margin of 0.08 ns against
+       0.03 ns before it. "Tree stage and routed ECO, with the same margin"
+       matched neither.
+     - Capture is repaired wherever shift is, the routed ECO's hold pass
+       covers every timed mode, and the record names each stage and its
+       margin. This applies to a new layout. Release 2.0's layout met
+       capture as it stood, so release 2.1 keeps its repair passes and the
+       layout is not rebuilt with other ones.
+     - run records test_01 and release_2_1; sign-off hold in every mode
+     - not exercised, since no new layout was made; listed as open
+   * - C5
+     - minor
+     - ``ldb_reset_sync`` ORs test_mode into its clear and its output, so no
+       reset reaches a register in test. The shift constraints said that the
+       raw resets still clear the synchronizers, and a test-mode reset entry
+       listing ``la_dead`` would bring C2 back.
+     - The capture mode has no reset crossing, and the shift constraints'
+       comment is corrected.
+     - sign-off crossings and exceptions in capture
+     - crossings and exceptions pass; no reset entry names capture
