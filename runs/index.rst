@@ -180,3 +180,19 @@ Runs
      - as gating_01's tree 5
      - 0 (router and the kit's deck)
      - cell area 784,378 (sign-off)
+   * - test_01
+     - release 2.0's routed layout timed in capture with sign-off's timing and crossings checks (--only), slack by class, timed capture test; no new layout
+     - capture +1.004 at sign-off (other modes as release_2_0)
+     - 0
+     - 0.045 (capture and shift, fast); SE pins +0.069 (fast)
+     - as release_2_0
+     - as release_2_0
+     - as release_2_0
+   * - release_2_1
+     - release 2.0's layout rebuilt unchanged with the capture mode: make signoff on ff7fc30 gives SIGNOFF PASS (29 checks) in four modes and every own check passes; an earlier run of the same changes failed only the timed capture test's make rule
+     - 0.404 / 0.217 / 1.004, capture 1.004, at sign-off
+     - 0
+     - 0.045 (fast)
+     - as release_2_0
+     - 0 (router and the kit's deck)
+     - cell area 784,378 (sign-off)
