@@ -3,6 +3,7 @@
 set views $::env(VIEWS_DIR)
 set top $::env(TOP)
 read_db $::env(VIEWS_DB)
+source flow/cut_resistance.tcl
 
 set nominal $views/logs/${top}_nominal.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)

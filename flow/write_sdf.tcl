@@ -29,6 +29,7 @@ set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
 source $::env(RC_FILE)
+source flow/cut_resistance.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
 # The timer leaves out the reset-to-output arcs and arcs from constant

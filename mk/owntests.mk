@@ -93,7 +93,7 @@ TIMED_CHECK = $(sim_timed_check) --macro RM_IHPSG13_2P_512x32_c2_bm_bist:2
 $(TIMED_BUILD)/%/inputs.sha: FORCE
 	test -f $(TIMED_DB)
 	mkdir -p $(@D)
-	sha256sum $(TIMED_DB) flow/write_sdf.tcl > $@.new
+	sha256sum $(TIMED_DB) flow/write_sdf.tcl flow/cut_resistance.tcl > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(TIMED_BUILD)/%/$(TOP).sdf: $(TIMED_BUILD)/%/inputs.sha

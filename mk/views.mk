@@ -42,7 +42,7 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DB) flow/views_lef.tcl
 	$(VIEWS_ENV) $(call run_pnr,flow/views_lef.tcl,$(VIEWS_LOGS)/lef.log) || (tail -20 $(VIEWS_LOGS)/lef.log; exit 1)
 	@grep -h "^views_lef" $(VIEWS_LOGS)/lef.log
 
-$(VIEWS_SPEFS) &: $(VIEWS_DB) flow/views_spef.tcl
+$(VIEWS_SPEFS) &: $(VIEWS_DB) flow/views_spef.tcl flow/cut_resistance.tcl
 	@mkdir -p $(VIEWS_LOGS)
 	$(VIEWS_ENV) $(call run_pnr,flow/views_spef.tcl,$(VIEWS_LOGS)/spef.log) || (tail -20 $(VIEWS_LOGS)/spef.log; exit 1)
 	@grep -h "^views_spef" $(VIEWS_LOGS)/spef.log

@@ -30,6 +30,8 @@ set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "ex
 if {$parasitics eq "placement"} {
   estimate_parasitics -placement
 } else {
+  # the kit's via resistance, as sign-off extracts (flow/cut_resistance.tcl)
+  source flow/cut_resistance.tcl
   extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 }
 

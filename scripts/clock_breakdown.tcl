@@ -27,6 +27,8 @@ if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"} {
   global_route
   estimate_parasitics -global_routing
 } else {
+  # the kit's via resistance, as sign-off extracts (flow/cut_resistance.tcl)
+  source flow/cut_resistance.tcl
   extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 }
 

@@ -24,6 +24,8 @@ set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "ex
 if {$parasitics eq "placement"} {
   estimate_parasitics -placement
 } elseif {$parasitics eq "extracted"} {
+  # the kit's via resistance, as sign-off extracts (flow/cut_resistance.tcl)
+  source flow/cut_resistance.tcl
   extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 } else {
   puts "duty ERROR unknown parasitics $parasitics"
