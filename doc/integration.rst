@@ -12,9 +12,12 @@ These notes describe release 2.1. It is release 2.0's layout, a new layout
 of release 1.2's function with clock gates on the register banks that rarely
 load, with the scan capture mode timed as a fourth mode. The layout figures
 below come from release 2.0's layout (``make signoff`` on commit e016569),
-which release 2.1's run rebuilt unchanged. The capture figures, the views and
-the chip-level timing come from release 2.1's run (see the README for its
-commit).
+which release 2.1's run rebuilt unchanged. The capture figures come from
+release 2.1's run (``make signoff`` on commit ff7fc30). The views, the
+chip-level timing and the clock figures of the own checks come from
+``make signoff`` on commit cbbc32f, the same layout again, whose own
+extractions take the kit's via resistance as sign-off does; before that
+commit they read a tenth of it (run record extract_01).
 
 Release 2.1
 -----------
@@ -429,21 +432,25 @@ chip is the one of the block's own pulse-width check, which the timing views
 carry as the clk_pll pin's ``min_pulse_width``. It is measured again for
 release 2.0, because the bank gates pass the falling edge earlier than the
 rising one and shorten the high phase at a gated register by 0.03 to 0.07 ns
-at the slow corner. The pin needs a high phase of at least 4.069 ns and a
-low phase of at least 4.078 ns at the slow corner (4.023 ns and 4.037 ns at
-the fast corner), so the duty cycle at the pin, with the PLL's own error, must
-lie between 48.83% and 51.06%. Release 1.1 needed 48.7% to 51.7%, and release
-1.0 48.4% to 50.7%. Release 2.0's range is narrower than release 1.1's at
-both ends, 2.2 points wide against 3.0, and its upper end is now set by the
-low phase at the slow corner. The narrower range is an open item of release
-2.0, to be settled against the PLL's own duty-cycle figure.
+at the slow corner. On the layout of releases 2.0 and 2.1, with the kit's via
+resistance in the extraction (views of the build of commit cbbc32f), the pin
+needs a high phase of at least 4.060 ns and a low phase of at least 4.094 ns
+at the slow corner (4.021 ns and 4.035 ns at the fast corner), so the duty
+cycle at the pin, with the PLL's own error, must lie between 48.72% and
+50.87%. Release 2.0's views, extracted with a tenth of the kit's via
+resistance (run record extract_01), gave 48.83% to 51.06%. Release 1.1 needed
+48.7% to 51.7%, and release 1.0 48.4% to 50.7%. The range is narrower than
+release 1.1's at both ends, 2.15 points wide against 3.0, and both ends are
+set at the slow corner. The narrower range is an open item, to be settled
+against the PLL's own duty-cycle figure.
 
 The breakdown by stage (``make duty-breakdown``, later edge arrivals without
 derates) explains the range. It gives the range of clk_pll at the switch
 cell's output, the point where the requirements set the 4.0 ns bound, and at
 the register clock pins, where the test mux, the tree, the bank gates and the
-leaf's own edges have shifted it. On release 2.0's layout it gives these
-ranges of clk_pll's duty cycle in mode_a:
+leaf's own edges have shifted it. On the layout of releases 2.0 and 2.1,
+with the kit's via resistance (``make duty-breakdown`` on the build of commit
+cbbc32f), it gives these ranges of clk_pll's duty cycle in mode_a:
 
 .. list-table::
    :header-rows: 1
@@ -452,40 +459,49 @@ ranges of clk_pll's duty cycle in mode_a:
      - slow
      - fast
    * - switch cell's output
-     - 47.69% to 51.69%
-     - 47.88% to 51.87%
+     - 47.68% to 51.67%
+     - 47.87% to 51.87%
    * - test mux output
-     - 47.10% to 51.10%
+     - 47.09% to 51.09%
      - 47.64% to 51.63%
    * - register clock pins
-     - 48.57% to 51.25%
-     - 48.18% to 51.66%
+     - 48.45% to 51.09%
+     - 48.16% to 51.68%
 
-Both corners together allow 47.88% to 51.69% at the switch cell's output and
-48.57% to 51.25% at the register clock pins, against 47.9% to 51.7% and 48.3%
+Both corners together allow 47.87% to 51.67% at the switch cell's output and
+48.45% to 51.09% at the register clock pins, against 47.9% to 51.7% and 48.3%
 to 51.8% on release 1.1's layout.
 
 The timed mode-switch test, run with an exact 50% and with a probe on a
 register behind every leaf, gated ones included, saw no clk_core high phase
-under 4.081 ns and no low phase under 4.105 ns at a register clock pin at the
-slow corner (4.138 ns and 4.132 ns at the fast corner).
+under 4.090 ns and no low phase under 4.091 ns at a register clock pin at the
+slow corner (4.135 ns and 4.139 ns at the fast corner), with the SDF of the
+build of commit cbbc32f.
 
 The D-PHY's byte clock is not an output of the block. In mode_a it must be a
 copy of clk_pll, and in mode_b a copy of link A's clock, so that it has the
 same source as clk_core. The PPI budgets count from the block's mean clk_core
 arrival, so the chip's tree must deliver the byte clock at that arrival, which
-is 2.33 ns at the slow corner and 0.96 ns at the fast corner in mode_a, and
-2.42 ns and 1.00 ns in mode_b, measured from clk_pll or clk_la at the block's
-pin.
+is 2.43 ns at the slow corner and 1.07 ns at the fast corner in mode_a, and
+2.52 ns and 1.11 ns in mode_b, measured from clk_pll or clk_la at the block's
+pin (views of the build of commit cbbc32f; release 2.0's views gave 2.33,
+0.96, 2.42 and 1.00 ns with a tenth of the kit's via resistance).
 Like clk_core, the byte clock must switch without a short pulse. The block
 holds its core in reset and keeps ``ppi_req`` low during a switch.
 
+The trees' insertion from each clock pin to its registers reaches 2.735 ns
+on clk_la and 2.785 ns on clk_core in mode_b (where the hub passes clk_la) at
+the slow corner, 1.311 ns and 1.461 ns at the fast corner (own clock check,
+``make signoff`` on commit cbbc32f). Both are over the specification's
+2.7 ns target at the slow corner; the mean arrivals with the timing views are
+what the port budgets count from.
+
 clk_tst is used only in shift and capture. The chip holds it low in the
 functional modes, as the block's constraints assume. In both test modes every
-tree root takes clk_tst, so its trees are the same: 2.339 ns of insertion and
-0.307 ns of skew at the slow corner, 1.082 ns and 0.182 ns at the fast corner
-(own clock check, release 2.1's run), and a mean arrival of 2.108 ns and
-0.878 ns, from which the scan ports' budgets count. In capture, clk_la,
+tree root takes clk_tst, so its trees are the same: 2.492 ns of insertion and
+0.404 ns of skew at the slow corner, 1.357 ns and 0.340 ns at the fast corner
+(own clock check, make signoff on commit cbbc32f), and a mean arrival of
+2.225 ns and 1.004 ns, from which the scan ports' budgets count. In capture, clk_la,
 clk_lb and clk_pll must be held still, because the hub's unscanned flops run
 on them and reach the status flops there (see Test and scan).
 
@@ -709,7 +725,7 @@ shift and capture. The tester must keep to this protocol, which is what the
 constraints time:
 
 * scan_en changes within 10 ns after a rising edge of clk_tst, counted from
-  the block's mean clk_tst arrival (2.11 ns at the slow corner, see Views);
+  the block's mean clk_tst arrival (2.22 ns at the slow corner, see Views);
 * the 748 falling-edge scan flops capture at the next falling edge;
 * the rising-edge flops and the bank gates capture at the next rising edge.
 
@@ -947,7 +963,8 @@ block's own check takes. On release 1.1's layout (route_06) that asked for a
 corner, both more than the half period. ``make views`` therefore measures each
 clock pin's shortest high and low phase with the block's own check and writes
 them into the view's pulse-width tables. On release 2.0's layout the two differ
-as follows on the pin that feeds clk_core (in ns, as written / as measured):
+as follows on the pin that feeds clk_core (in ns, as written / as measured,
+views of the build of commit cbbc32f):
 
 .. list-table::
    :header-rows: 1
@@ -960,23 +977,23 @@ as follows on the pin that feeds clk_core (in ns, as written / as measured):
    * - clk_pll
      - mode_a
      - slow
-     - 4.318 / 4.069
-     - 4.326 / 4.078
+     - 4.316 / 4.060
+     - 4.369 / 4.094
    * - clk_pll
      - mode_a
      - fast
-     - 4.124 / 4.023
-     - 4.147 / 4.037
+     - 4.133 / 4.021
+     - 4.169 / 4.035
    * - clk_la
      - mode_b
      - slow
-     - 4.335 / 4.093
-     - 4.275 / 4.024
+     - 4.333 / 4.082
+     - 4.318 / 4.041
    * - clk_la
      - mode_b
      - fast
-     - 4.131 / 4.032
-     - 4.126 / 4.015
+     - 4.141 / 4.031
+     - 4.148 / 4.013
 
 Every other clock pin needs less than 0.75 ns as written and 0.49 ns as
 measured, in every mode and at both corners.
@@ -986,7 +1003,7 @@ whose early and late times then differ by a few ps. Against the block's own
 paths, release 1.1's written views gave the earliest output up to 0.18 ns late
 and the latest up to 0.19 ns early at the slow corner (up to 0.08 ns at the
 fast corner), which would hide that much at the chip on both hold and setup.
-Release 2.0's written views are off by as much (in ns):
+The views of the build of commit cbbc32f are off by as much (in ns):
 
 .. list-table::
    :header-rows: 1
@@ -997,20 +1014,20 @@ Release 2.0's written views are off by as much (in ns):
      - latest output early by up to
    * - mode_a, mode_b
      - slow
-     - 0.180
-     - 0.188, and 0.261 on scan_out
+     - 0.183
+     - 0.191, and 0.267 on scan_out
    * - mode_a, mode_b
      - fast
-     - 0.073
-     - 0.075, and 0.102 on scan_out
+     - 0.077
+     - 0.079, and 0.110 on scan_out
    * - shift, capture
      - slow
-     - 0.242
-     - 0.246
+     - 0.250
+     - 0.254
    * - shift, capture
      - fast
-     - 0.093
-     - 0.095
+     - 0.102
+     - 0.105
 
 scan_out gives the largest figures in shift and capture. In mode_a and mode_b it has a
 latest time only, since it is bounded there without a hold check.
@@ -1027,7 +1044,10 @@ set them again. The rest lie between the block's own clocks, inside the view.
 
 The kit's extraction rules hold one nominal model. As sign-off does, the slow
 SPEF has 12% more capacitance and the fast SPEF 12% less, set through the
-SPEF's capacitance unit, and resistance stays as extracted. The kit also
+SPEF's capacitance unit, and resistance stays as extracted. As in sign-off,
+each via layer takes its resistance from the kit's technology LEF (20 ohm a
+cut on Via1 to Via4), not the tenth of it that the platform's RC settings
+write into the database (``flow/cut_resistance.tcl``). The kit also
 carries min and max rule files in its LibreLane set-up, which that set-up
 leaves commented out, and they are not used here either.
 
@@ -1067,7 +1087,8 @@ The run assumes:
   clocks, not in step with clk_tst, so the chip masks those flops in its
   capture patterns and these ports are not timed there either.
 
-On release 2.1's views every mode passed at both corners with no miss and no
+On the views of the build of commit cbbc32f (``make chip-timing`` in that
+build's own checks) every mode passed at both corners with no miss and no
 unconstrained endpoint. Worst slack in ns, given as setup / hold:
 
 .. list-table::
@@ -1081,85 +1102,85 @@ unconstrained endpoint. Worst slack in ns, given as setup / hold:
      - shift slow
      - shift fast
    * - link A samples
-     - 2.769 / 4.963
-     - 1.683 / 6.350
-     - 2.769 / 4.963
-     - 1.683 / 6.350
+     - 2.843 / 4.881
+     - 1.786 / 6.235
+     - 2.843 / 4.881
+     - 1.786 / 6.235
      - not timed
      - not timed
    * - link A codes
-     - 3.253 / 2.977
-     - 5.460 / 1.199
-     - 3.253 / 2.977
-     - 5.460 / 1.199
+     - 3.177 / 3.042
+     - 5.345 / 1.300
+     - 3.177 / 3.042
+     - 5.345 / 1.300
      - not timed
      - not timed
    * - link B samples
-     - 2.416 / 5.409
-     - 1.583 / 6.485
-     - 2.416 / 5.409
-     - 1.583 / 6.485
+     - 2.526 / 5.279
+     - 1.681 / 6.367
+     - 2.526 / 5.279
+     - 1.681 / 6.367
      - not timed
      - not timed
    * - link B codes
-     - 3.894 / 2.399
-     - 5.653 / 1.007
-     - 3.894 / 2.399
-     - 5.653 / 1.007
+     - 3.771 / 2.508
+     - 5.539 / 1.110
+     - 3.771 / 2.508
+     - 5.539 / 1.110
      - not timed
      - not timed
    * - PPI outputs
-     - 3.104 / 0.338
-     - 3.852 / 0.107
-     - 5.711 / 0.391
-     - 6.481 / 0.144
+     - 3.088 / 0.333
+     - 3.839 / 0.099
+     - 5.696 / 0.385
+     - 6.469 / 0.135
      - not timed
      - not timed
    * - ppi_ready
-     - 1.242 / 0.523
-     - 2.823 / 0.195
-     - 3.685 / 0.457
-     - 5.250 / 0.152
+     - 1.234 / 0.508
+     - 2.811 / 0.183
+     - 3.676 / 0.443
+     - 5.238 / 0.141
      - not timed
      - not timed
    * - status
-     - 2.327 / 0.596
-     - 3.315 / 0.178
-     - 2.327 / 0.596
-     - 3.315 / 0.178
-     - 17.144 / 0.730
-     - 18.162 / 0.243
+     - 2.299 / 0.612
+     - 3.284 / 0.192
+     - 2.299 / 0.612
+     - 3.284 / 0.192
+     - 17.145 / 0.708
+     - 18.171 / 0.208
    * - resets
-     - 7.643 / no hold
-     - 8.167 / no hold
-     - 7.784 / no hold
-     - 8.242 / no hold
+     - 7.740 / no hold
+     - 8.286 / no hold
+     - 7.839 / no hold
+     - 8.286 / no hold
      - 8.313 / no hold
      - 8.326 / no hold
    * - scan inputs
-     - 8.115 / no hold
-     - 8.207 / no hold
-     - 13.236 / no hold
-     - 13.263 / no hold
-     - 16.402 / 0.415
-     - 17.914 / 0.116
+     - 8.093 / no hold
+     - 8.191 / no hold
+     - 13.216 / no hold
+     - 13.246 / no hold
+     - 16.279 / 0.437
+     - 17.785 / 0.054
    * - scan outputs
-     - 2.685 / no hold
-     - 6.148 / no hold
-     - 7.820 / no hold
-     - 11.283 / no hold
-     - 15.514 / 0.324
-     - 17.618 / 0.079
+     - 2.552 / no hold
+     - 5.967 / no hold
+     - 7.687 / no hold
+     - 11.102 / no hold
+     - 15.470 / 0.311
+     - 17.536 / 0.079
    * - mode strap
      - constant
      - constant
      - constant
      - constant
-     - 9.733 / no hold
-     - 8.980 / no hold
+     - 9.688 / no hold
+     - 8.947 / no hold
 
 The tightest setup is on ppi_ready in mode_a at the slow corner, and the
-tightest hold on the scan outputs in shift at the fast corner.
+tightest hold on the scan inputs in shift and capture at the fast corner.
 
 In capture every row and every clock pin's figure equals shift's, and
 scan_en is timed in addition. The chip-level constraints give it the block's
@@ -1174,15 +1195,18 @@ mean clk_tst arrival with its 5% derate, as for the other south-edge ports
      - capture slow
      - capture fast
    * - scan enable
-     - 3.056 / 0.435
-     - 6.643 / 0.096
+     - 2.896 / 0.434
+     - 6.239 / 0.075
 
 The block's own worst scan_en slacks in capture, on sign-off's parasitics,
 are +2.951 ns for setup at the slow corner and +0.069 ns for hold at the fast
-corner (run record test_01). The view reads up to 0.105 ns more. It is
-written from the flow's own extraction rather than sign-off's, and the
-difference was not split further, so a chip that takes the block's scan_en
-timing from the view should keep that much in hand.
+corner (run record test_01). The view reads 0.055 ns less for setup and
+0.006 ns more for hold. Release 2.1's first views, extracted with a tenth of
+the kit's via resistance, read up to 0.105 ns more; with sign-off's own SPEF
+in their place they read within 0.016 ns, which placed the difference in the
+extraction (run record extract_01). The remaining difference lies between
+the two extractions, which differ in their build; a chip that takes the
+block's scan_en hold from the view should keep 0.006 ns in hand.
 
 Resets, and outside shift the scan ports, are bounded by one period with no
 hold check, and in shift the block's view has no check on the reset pins, so
@@ -1204,33 +1228,33 @@ given as pulse width / period):
      - shift slow
      - shift fast
    * - clk_la
-     - 6.237 / 2.975
-     - 6.586 / 9.009
-     - 2.632 / 2.975
-     - 2.698 / 9.009
-     - 6.351 / 7.055
-     - 6.586 / 10.297
+     - 6.253 / 2.892
+     - 6.584 / 8.908
+     - 2.643 / 2.892
+     - 2.699 / 8.908
+     - 6.352 / 7.021
+     - 6.584 / 10.266
    * - clk_lb
-     - 6.286 / 4.809
-     - 6.557 / 9.858
-     - 6.286 / 4.809
-     - 6.557 / 9.858
-     - 6.494 / 12.416
+     - 6.285 / 4.763
+     - 6.536 / 9.804
+     - 6.285 / 4.763
+     - 6.536 / 9.804
+     - 6.496 / 12.415
      - 6.650 / 12.811
    * - clk_pll
-     - 0.088 / 1.911
-     - 0.129 / 5.400
-     - 3.732 / 1.911
-     - 4.010 / 5.400
-     - 3.732 / 1.911
-     - 4.010 / 5.400
+     - 0.072 / 1.878
+     - 0.131 / 5.368
+     - 3.733 / 1.878
+     - 4.009 / 5.368
+     - 3.733 / 1.878
+     - 4.009 / 5.368
    * - clk_tst
      - held low
      - held low
      - held low
      - held low
-     - 19.526 / 27.953
-     - 19.813 / 33.967
+     - 19.525 / 27.869
+     - 19.791 / 33.865
 
 clk_pll's pulse width in mode_a is the tight one. Its slack at a 50% duty
 cycle is the margin of the tighter phase at each corner, which is where the

@@ -147,8 +147,11 @@ The insertion delay is budgeted at the slow corner as follows, which leaves
 shift mode and 0.2 ns for the hub registers' delay chains. From release 2.0
 the tree's part includes the bank gate of a gated register, which stands in
 place of a second-level buffer. The last column is the worst of each part
-over the domains and modes, from ``make clock-breakdown`` on release 2.0's
-layout (make signoff on commit e016569).
+over the domains and modes at the slow corner, from ``make clock-breakdown``
+on the layout of releases 2.0 and 2.1 (the build of commit cbbc32f), whose
+extraction takes the kit's via resistance as sign-off does. Release 2.0's
+own figures, from an extraction with a tenth of that resistance (make
+signoff on commit e016569; run record extract_01), are in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -160,31 +163,34 @@ layout (make signoff on commit e016569).
    * - trunk
      - clock pin to the first hub cell
      - 0.35
-     - 0.341 (clk_tst)
+     - 0.382 (clk_tst) [0.341]
    * - hub
      - clock gate and AND-OR cell (clk_la, clk_pll, core), test mux
      - 0.55
-     - 0.562 (clk_core from clk_la, mode_b)
+     - 0.559 (clk_core from clk_la, mode_b) [0.562]
    * - tree
      - root buffer, five levels with a bank gate in place of a second-level
        buffer where there is one, padding and the inverter of a falling-edge
        register
      - 1.65
-     - 1.789 (clk_la); 1.601 behind a gate (clk_core, 1.403 and 0.198 in the
-       gate)
+     - 1.874 (clk_la) [1.789]; 1.661 behind a gate (clk_core, 1.460 and
+       0.201 in the gate) [1.601]
    * - total
      - 
      - 2.55
-     - 2.628 (clk_la)
+     - 2.785 (clk_core from clk_la, mode_b) [2.628, clk_la]
 
-clk_lb's sinks end at 2.125 ns and clk_core's at 2.490 ns in mode_a, inside
-the budget. clk_core ends at 2.571 ns in mode_b, where the hub passes clk_la,
-and the hub registers on clk_pll at 2.593 ns behind their delay chain, both
-over the budget's total. clk_la's latest sinks, the SRAM input flops in a
-channel, take 1.789 ns in the tree and 2.628 ns in all, 0.078 ns over the
-budget's total and 0.072 ns under the target. The channels are the block's
-most crowded routing, and their leaf wires are the longest of the tree.
-Release 1.1 had clk_la at 2.617 ns, over the same budget.
+clk_lb's sinks end at 2.226 ns, inside the budget. The hub registers on
+clk_pll end at 2.628 ns behind their delay chain, over the budget's total.
+clk_la's latest sinks, the SRAM input flops in a channel, take 1.874 ns in
+the tree and 2.735 ns in all, and clk_core's, the same flops of the next
+SRAM row, 2.704 ns in mode_a and 2.785 ns in mode_b, where the hub passes
+clk_la (the own clock check reads 2.724 ns for clk_core in mode_a). Those
+three are over the 2.7 ns target, by up to 0.085 ns. The channels are the
+block's most crowded routing, and their leaf wires are the longest of the
+tree. Release 2.0's record gave clk_la 2.628 ns, 0.072 ns under the target,
+from an extraction that took the vias at a tenth of their resistance; the
+miss is release 2.0's as much as release 2.1's, and is open.
 
 Skew and insertion delay are measured on the routed layout as the tree's own
 delay, without the on-chip variation derates, from each clock pin to every

@@ -189,10 +189,18 @@ Runs
      - as release_2_0
      - as release_2_0
    * - release_2_1
-     - release 2.0's layout rebuilt unchanged with the capture mode: make signoff on ff7fc30 gives SIGNOFF PASS (29 checks) in four modes and every own check passes; an earlier run of the same changes failed only the timed capture test's make rule
+     - release 2.0's layout rebuilt unchanged with the capture mode: make signoff on ff7fc30 gives SIGNOFF PASS (29 checks) in four modes and every own check of that commit passes (see extract_01 for the clock check with the kit's via resistance); an earlier run of the same changes failed only the timed capture test's make rule
      - 0.404 / 0.217 / 1.004, capture 1.004, at sign-off
      - 0
      - 0.045 (fast)
      - as release_2_0
      - 0 (router and the kit's deck)
      - cell area 784,378 (sign-off)
+   * - extract_01
+     - own extractions take the kit's via resistance (views, timed SDF, clock, breakdown and duty checks); make signoff on cbbc32f rebuilds the same layout, SIGNOFF PASS, own clock check fails on insertion 2.785 ns (clk_core, mode_b) and 2.735 ns (clk_la) over 2.7; ECO trim trial with the kit's values stopped
+     - as release_2_1 at sign-off
+     - 0
+     - as release_2_1
+     - as release_2_0
+     - as release_2_0
+     - as release_2_0

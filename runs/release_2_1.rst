@@ -23,6 +23,17 @@ Runs
   17 figures included, in 22 min 31 s.
 - ``.ci/run`` on a clean clone of commit 117da1f with an empty HOME:
   ``7 passed, 0 failed`` in 11 min 5 s, beside the release run.
+- ``make signoff SIGNOFF_FLAGS=--record`` on commit cbbc32f, whose own
+  extractions take the kit's via resistance (run record extract_01), in a
+  clean checkout from an empty build folder, in 52 minutes: the same final
+  DEF and netlist, SIGNOFF PASS with 28 checks (the checkout had no locked
+  copy beside it, so the lock check had nothing to compare) and the same
+  recorded figures, and ``11 passed, 1 failed``: the own clock check fails
+  on insertion over the specification's 2.7 ns target (clk_la 2.735 ns,
+  clk_core 2.724 ns in mode_a and 2.785 ns in mode_b, at slow). Release 2.1
+  is therefore not closed against the specification, and neither was
+  release 2.0's layout, whose record read the vias at a tenth of their
+  resistance.
 
 An earlier sign-off run of the same changes, before the timed capture test's
 make file set the views folder itself, passed sign-off and failed only that
@@ -81,11 +92,12 @@ e016569); release 2.1's from the run on ff7fc30.
      - 51.773
      - 51.773
    * - insertion, slow, own check (ns)
-     - 2.628 (clk_la)
-     - 2.628 (clk_la)
+     - 2.628 (clk_la), vias at a tenth
+     - 2.628 (clk_la) on ff7fc30; 2.785 (clk_core, mode_b) and 2.735
+       (clk_la) on cbbc32f with the kit's vias, over the 2.7 ns target
    * - skew, own check (ns)
-     - 0.307 (clk_tst in shift)
-     - 0.307 (clk_tst in shift and capture)
+     - 0.307 (clk_tst in shift), vias at a tenth
+     - 0.307 on ff7fc30; 0.405 (clk_core, mode_a) on cbbc32f
    * - clock-pin slew at typical (ps)
      - 74.0
      - 74.0
