@@ -20,29 +20,54 @@ integration, with the hand-off views, in
 
 ## Status
 
-**Release 2.1, signed off.** Release 2.1 is release 2.0's layout (the same
-netlist and DEF, and the same GDS apart from its dates) with the scan capture mode timed as a fourth mode.
-Capture holds test_mode high and times scan_en from its pin, changing within
-10 ns after a rising edge of clk_tst, to the SE pins of the 7,508 scan and
-head flops and the test enables of the 466 bank gates, and the gates'
-enables with scan_en low. The figures come from the runs named in
+**Release 2.1: SIGNOFF PASS; one own check fails, so the release is not
+closed against the specification.** Release 2.1 is release 2.0's layout (the
+same netlist and DEF, and the same GDS apart from its dates) with the scan
+capture mode timed as a fourth mode. Capture holds test_mode high and times
+scan_en from its pin, changing within 10 ns after a rising edge of clk_tst,
+to the SE pins of the 7,508 scan and head flops and the test enables of the
+466 bank gates, and the gates' enables with scan_en low.
+
+The own checks' extractions read the vias at a tenth of the kit's
+resistance until commit cbbc32f: the platform's RC settings write 2 ohm a
+cut into the database where the technology LEF, and sign-off, give 20
+([runs/extract_01.rst](runs/extract_01.rst)). With the kit's values the own
+clock check finds the trees' insertion at the slow corner over the
+specification's 2.7 ns target: clk_la 2.735 ns, and clk_core 2.724 ns in
+mode_a and 2.785 ns in mode_b. Release 2.0's record gave 2.628 ns. The miss
+is the layout's, release 2.0's as much as release 2.1's; sign-off has no
+insertion check, so it passes. Closing it needs a new clock tree, which was
+not built here; the failing check stays in as a listed miss.
+
+The figures come from the runs named in
 [runs/release_2_1.rst](runs/release_2_1.rst):
 
 - `make signoff SIGNOFF_FLAGS=--record` on commit ff7fc30, from an empty
   build folder, rebuilt the layout from the RTL and gave SIGNOFF PASS (29
   checks, in mode_a, mode_b, shift and capture, DRC and LVS included) and
-  `12 passed, 0 failed` over sign-off and every own check, in 44 minutes.
-  The final DEF and netlist are byte for byte release 2.0's, and the GDS
-  differs only in its stream dates (`scripts/gds_compare.py` against a rebuild of release 2.0 by `make final` on commit 640a51b).
-  runs/signoff.csv holds the recorded figures (commit 117da1f).
+  `12 passed, 0 failed` over sign-off and the own checks, in 44 minutes,
+  with the own checks' old extraction. The final DEF and netlist are byte
+  for byte release 2.0's, and the GDS differs only in its stream dates
+  (`scripts/gds_compare.py` against a rebuild of release 2.0 by `make final`
+  on commit 640a51b). runs/signoff.csv holds the recorded figures (commit
+  117da1f).
 - `signoff run signoff/hazelnut_ldb.toml --release` on commit 117da1f,
-  which adds the recorded figures, then gave SIGNOFF PASS with 30 checks, the record of
-  17 figures included, in 22 min 31 s.
+  which adds the recorded figures, then gave SIGNOFF PASS with 30 checks,
+  the record of 17 figures included, in 22 min 31 s.
+- `make signoff SIGNOFF_FLAGS=--record` on commit cbbc32f, in a clean
+  checkout from an empty build folder, rebuilt the same DEF and netlist
+  again and gave SIGNOFF PASS (28 checks; that checkout had no locked copy
+  beside it, so the lock check had nothing to compare) and `11 passed,
+  1 failed` in 52 minutes: the clock check fails on the insertion above,
+  and every other own check passes with the kit's via resistance. The
+  recorded figures did not change.
 - The landing checks (`.ci/run`) passed on a clean clone of commit 117da1f
-  with an empty HOME: `7 passed, 0 failed` in 11 min 5 s, beside the release run.
-- `signoff/pending` is empty.
-- The commits after ff7fc30 change documents, run records and
-  runs/signoff.csv, not the flow, the tests or the layout.
+  with an empty HOME: `7 passed, 0 failed` in 11 min 5 s, and on a clean
+  clone of CI_FINAL_COMMIT in CI_FINAL_TIME.
+- `signoff/pending` is empty: the insertion target is the specification's,
+  not a sign-off limit.
+- The commits after cbbc32f change documents and run records, not the
+  flow, the tests or the layout.
 
 What changed from release 2.0, and why:
 
@@ -71,6 +96,10 @@ What changed from release 2.0, and why:
 - The views, the hand-off SDC and the chip-level timing gain the capture
   mode, and the review of the plan (design review, Review of release 2.1)
   is covered in the review table.
+- The own clock, breakdown and duty checks, the timed runs' SDF and the
+  hand-off views now extract with the kit's via resistance
+  (`flow/cut_resistance.tcl`, commit cbbc32f). This moved the views' clock
+  arrivals by up to 0.13 ns, and it is what shows the insertion miss above.
 
 Release 2.0 (commit e016569, record [runs/release_2_0.rst](runs/release_2_0.rst))
 was a new layout of release 1.2's function with 466 clock gates
@@ -84,18 +113,25 @@ equal to release 1.2's RTL (`make equiv-release`).
 
 Open items and known weaknesses:
 
-- The specification's latency budget of 2.55 ns (under the 2.7 ns target)
-  is missed by clk_la's SRAM input flops (2.628 ns, as release 1.1's 2.617
-  ns), by clk_core in mode_b (2.571 ns) and by the hub's registers on
-  clk_pll behind their delay chain (2.593 ns). The hub's part reaches
-  0.562 ns in mode_b against 0.55 ns. Every clock is inside the 2.7 ns
-  target (specification, Clock distribution).
+- Insertion is over the specification's 2.7 ns target at the slow corner
+  (own clock check on commit cbbc32f, with the kit's via resistance): clk_la
+  2.735 ns at its SRAM input flops in a channel, clk_core 2.724 ns in mode_a
+  and 2.785 ns in mode_b, where the hub passes clk_la. The hub's registers on
+  clk_pll reach 2.628 ns behind their delay chain, over the 2.55 ns latency
+  budget. An ECO round whose padding trim and hub chains read the kit's
+  values took no padding off clk_la's tree, because the subtree with the
+  latest sinks also holds sinks near the tree's earliest
+  ([runs/extract_01.rst](runs/extract_01.rst)); it was stopped. The flow's
+  own stages (tree, repair, ECO and their reports) still read the
+  platform's tenth, so the next layout should take the kit's values from
+  the tree stage on and rebuild the channel leaves (specification, Clock
+  distribution).
 - The PLL duty range that the chip must keep is narrower than release
-  1.1's: 48.83% to 51.06% against 48.7% to 51.7%. The gates pass the
-  falling edge earlier than the rising one, which shortens the high phase at
-  gated registers, and the low phase at the slow corner sets the upper end
-  (integration notes, Clocks). The PLL's own duty-cycle figure must be held
-  against it.
+  1.1's: 48.72% to 50.87% with the kit's via resistance (48.83% to 51.06% in
+  release 2.0's record) against 48.7% to 51.7%. The gates pass the falling
+  edge earlier than the rising one, which shortens the high phase at gated
+  registers, and both ends are set at the slow corner (integration notes,
+  Clocks). The PLL's own duty-cycle figure must be held against it.
 - The power budgets were split again after release 2.0's first routed
   layout that passed every other check: the deskew's budget is 10.5 mW and
   the clock tree's 14.5 mW, for the same 55.0 mW total (specification,
@@ -110,9 +146,10 @@ Open items and known weaknesses:
   its written reason and prints it as not verified. Nothing in the block
   holds the functional clocks still in test; the chip's test logic must.
 - scan_en reaches its sinks through up to 21 levels of repair buffers, not a
-  designed tree. The capture view reads up to 0.105 ns more scan_en slack
-  than the block's own timing on sign-off's parasitics (integration notes,
-  Chip-level timing).
+  designed tree. The capture view reads 0.006 ns more scan_en hold slack
+  than the block's own timing on sign-off's parasitics, and 0.055 ns less
+  setup (integration notes, Chip-level timing); the two extractions differ
+  in their build.
 - The timed capture test runs one pattern of one seed with delays. Its open
   gates are two main gates of the register file; the shadow and FIFO gates
   were seen open only in zero-delay runs of other seeds.
@@ -162,7 +199,9 @@ Older releases are built from their own commits in a clean clone, each with
 ## Targets and results
 
 Figures are release 2.1's, from `make signoff` on commit ff7fc30 (sign-off
-and the own checks), unless the last column says otherwise. The layout is
+and the own checks) and, for skew, insertion, the duty range and the timed
+tests, from `make signoff` on commit cbbc32f, whose own extractions take
+the kit's via resistance, unless the last column says otherwise. The layout is
 release 2.0's, so every figure outside the capture mode equals release 2.0's
 from commit e016569. Release 1.2's figures are in
 [runs/release_1_2.rst](runs/release_1_2.rst).
@@ -175,18 +214,18 @@ from commit e016569. Release 1.2's figures are in
 | hold at slow and fast, all modes, no worse than release 2.0 (+0.045 ns) | slack +0.045 ns worst (shift and capture, fast), +0.064 ns in mode_a and mode_b | sign-off |
 | capture: scan_en 0 to 10 ns after the rising edge of clk_tst, into the scan flops' SE pins and the bank gates' test enables; the gates' enables with scan_en low | SE pins +2.951 ns setup (slow), +0.069 ns hold (fast); gates' test enables +21.269 / +0.441 ns; enables +30.608 / +0.465 ns | sign-off, `make timing-classes` |
 | capture crossings | the hub's dead flags and mode register into four status flops, listed for capture alone; no reset crossing | sign-off crossings |
-| skew 0.6 ns or less per domain and mode | 0.307 ns worst (clk_tst in shift and capture), 0.249 ns in mode_a and mode_b (clk_la); fast 0.199 ns at most (release 1.2: 0.394 ns) | own clock check, no derates (sign-off's clock_skew figure with its 5% derates: 0.441 ns) |
-| insertion 2.7 ns or less from each clock pin, inside the latency budget of 2.55 ns | 2.628 ns worst (clk_la) and 2.593 ns (clk_pll's hub registers), 2.571 ns (clk_core in mode_b), all three over the budget; clk_core 2.499 ns in mode_a and clk_lb 2.125 ns inside it; fast 1.205 ns at most | own clock check and clock breakdown |
-| clock-pin slew 150 ps or less at typical (sign-off) | 74.0 ps worst | sign-off clocks, own clock check |
+| skew 0.6 ns or less per domain and mode | 0.405 ns worst (clk_core in mode_a), 0.404 ns (clk_tst in shift and capture), 0.264 ns on clk_la; fast 0.354 ns at most (release 2.0's record, with a tenth of the via resistance: 0.307 ns) | own clock check, no derates (sign-off's clock_skew figure with its 5% derates: 0.441 ns) |
+| insertion 2.7 ns or less from each clock pin, inside the latency budget of 2.55 ns | **missed**: 2.785 ns worst (clk_core in mode_b), 2.735 ns (clk_la), 2.724 ns (clk_core in mode_a), over the target; clk_pll's hub registers 2.628 ns, over the budget; clk_lb 2.226 ns inside it; fast 1.461 ns at most (release 2.0's record, with a tenth of the via resistance: 2.628 ns worst) | own clock check (fails) and clock breakdown |
+| clock-pin slew 150 ps or less at typical (sign-off) | 74.0 ps worst (own check: 76 ps) | sign-off clocks, own clock check |
 | clk_pll's pin on the keep-out edge | Metal4 pin on the keep-out's south side, 10.08 um from its south-west corner | floorplan check, sign-off |
-| no clk_core phase under 4.0 ns at the mux output; PLL duty range | the chip must keep clk_pll at 48.83% to 51.06% duty (release 1.1: 48.7% to 51.7%); 47.88% to 51.69% at the switch cell's output and 48.57% to 51.25% at the register pins | views and duty breakdown |
+| no clk_core phase under 4.0 ns at the mux output; PLL duty range | the chip must keep clk_pll at 48.72% to 50.87% duty (release 2.0's record: 48.83% to 51.06%; release 1.1: 48.7% to 51.7%); 47.87% to 51.67% at the switch cell's output and 48.45% to 51.09% at the register pins | views and duty breakdown |
 | spare cells for metal-only changes, a cluster within about 150 um of every register (400 um between SRAMs) | 81 clusters, 1,053 spare and tie cells, with every register within 139.0 um of a cluster of its domain and 386.1 um between SRAMs | floorplan check on the routed layout |
 | 4:3 rectangle at 53% starting utilization, die area goal | 2313.12 x 1735.02 um, die_area_um2 4,013,309 (goal 3,973,000 to 4,054,000) | sign-off, floorplan check |
 | PLL keep-out, a square of one sixth of the width, empty | 385.92 um square (one sixth of the width, rounded up to the placement site), no cells, routes or grid | floorplan check and layout |
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals on Metal2 to Metal5, grid on Metal1 rails, Metal5 over the SRAMs and TopMetal1 | floorplan check, sign-off routing |
 | static IR drop 3% or less per rail | 0.133% worst | sign-off |
 | DRC and LVS clean | 0 router violations, kit DRC and LVS pass; the kit's extra rules pass too (862 rules, no marker) | sign-off, `make drc-extra` |
-| mode switch: 20 each way at random phase, no phase under 4.0 ns, done within 16 cycles of the slower clock (clk_pll when clk_la stopped) | timed: shortest phases 4.081 ns high (at a gated register) and 4.105 ns low at slow, 4.138 and 4.132 ns at fast; longest switch 108.5 ns of 215.5, 49.3 ns of 133.3 with clk_la stopped | timed mode-switch test |
+| mode switch: 20 each way at random phase, no phase under 4.0 ns, done within 16 cycles of the slower clock (clk_pll when clk_la stopped) | timed: shortest phases 4.090 ns high (at a gated register) and 4.091 ns low at slow, 4.135 and 4.139 ns at fast; longest switch 108.5 ns at slow and 108.9 ns at fast of 215.5, 49.3 ns of 133.3 with clk_la stopped | timed mode-switch test |
 | throughput 4 bytes a core cycle in mode_a, 3 in mode_b (goals 3.95, 2.95) | 3.9986 and 2.999 | sign-off (bench workload_a and stream_b) |
 | about 30,000 cells and nine SRAMs; sign-off ceiling 60,000 | 20,458 cells after synthesis (27,983 in release 1.2) with 466 clock gates, 33,151 placed cells with spares, ties, tree and repairs | sign-off |
 | 16 scan chains | 16 chains of 469 to 470 flops with 4 head flops and 3 lockup latches; all shift, capture and unload correctly, zero-delay and timed at slow and fast | scan shift simulations |
