@@ -63,7 +63,7 @@ The figures come from the runs named in
   recorded figures did not change.
 - The landing checks (`.ci/run`) passed on a clean clone of commit 117da1f
   with an empty HOME: `7 passed, 0 failed` in 11 min 5 s, and on a clean
-  clone of CI_FINAL_COMMIT in CI_FINAL_TIME.
+  clone of commit ce086ca in 6 min 41 s.
 - `signoff/pending` is empty: the insertion target is the specification's,
   not a sign-off limit.
 - The commits after cbbc32f change documents and run records, not the
