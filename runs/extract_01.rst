@@ -144,14 +144,41 @@ sinks within a stage of the tree's earliest (reasoned from the rule, not
 listed sink by sink). The trial was stopped during its repair rounds and not
 judged further; nothing of it was kept.
 
+Flow trial
+----------
+
+In a second copy of the build, every stage of the flow took the kit's via
+resistance: RC_FILE pointed at a wrapper that sources the platform's RC
+settings and then ``flow/cut_resistance.tcl``, so the tree, the repairs,
+the ECO and the stage reports read it. The wrapper changed the placement
+stage's inputs, so the flow ran from placement to the ECO's end (about 20
+minutes at 8 threads). The trial's commit was never made; what it did is
+written here.
+
+- The ECO trim took 10 padding stages off the core tree and none off
+  clk_la's, and took nine inverter pairs off clk_pll's hub chain, whose
+  registers had come out at 3.412 ns against 2.642.
+- The flow's own timing after the ECO (its stage report, now on the kit's
+  vias): setup +0.494 / +0.217 / +0.995 ns in mode_a / mode_b / shift at
+  slow, and hold -0.010 ns in shift and capture at fast, which the ECO's
+  mode_a hold rounds do not repair.
+- Own clock check at slow: clk_la 2.783 ns, clk_pll 2.748 ns, clk_core
+  2.699 ns in mode_a and 2.748 ns in mode_b, against 2.735, 2.628, 2.724 and
+  2.785 ns on the released layout.
+
+So the kit's values in the tree stage alone do not bring insertion under
+2.7 ns: clk_la came out later, and the hub chain of clk_pll overshot. The
+trial was not signed off and nothing of it was kept.
+
 Open
 ----
 
 - Insertion at the slow corner is over the specification's 2.7 ns target on
   clk_la and clk_core, on the layout of releases 2.0 and 2.1. Closing it
-  needs a new clock tree: the flow's stages should take the kit's via
-  resistance from the tree stage on, and the channel leaves of clk_la and
-  clk_core need shorter paths.
+  needs a new clock tree: taking the kit's via resistance in every stage is
+  needed for the flow to see it, but was not enough (Flow trial), so the
+  channel leaves of clk_la and clk_core need shorter paths, and the ECO's
+  hold rounds must cover shift and capture (review C4).
 - The flow's stage reports still read the platform's values, so their
   timing is not sign-off's; sign-off, the views and the own checks now
   agree on the vias.

@@ -197,7 +197,7 @@ Runs
      - 0 (router and the kit's deck)
      - cell area 784,378 (sign-off)
    * - extract_01
-     - own extractions take the kit's via resistance (views, timed SDF, clock, breakdown and duty checks); make signoff on cbbc32f rebuilds the same layout, SIGNOFF PASS, own clock check fails on insertion 2.785 ns (clk_core, mode_b) and 2.735 ns (clk_la) over 2.7; ECO trim trial with the kit's values stopped
+     - own extractions take the kit's via resistance (views, timed SDF, clock, breakdown and duty checks); make signoff on cbbc32f rebuilds the same layout, SIGNOFF PASS, own clock check fails on insertion 2.785 ns (clk_core, mode_b) and 2.735 ns (clk_la) over 2.7; ECO trim trial and a flow trial with the kit's values, neither kept (flow trial: clk_la 2.783 ns)
      - as release_2_1 at sign-off
      - 0
      - as release_2_1
