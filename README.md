@@ -123,9 +123,12 @@ Open items and known weaknesses:
   latest sinks also holds sinks near the tree's earliest
   ([runs/extract_01.rst](runs/extract_01.rst)); it was stopped. The flow's
   own stages (tree, repair, ECO and their reports) still read the
-  platform's tenth, so the next layout should take the kit's values from
-  the tree stage on and rebuild the channel leaves (specification, Clock
-  distribution).
+  platform's tenth. A trial of the flow with the kit's values in every
+  stage came out worse (clk_la 2.783 ns, clk_pll's hub registers 2.748 ns,
+  and a shift hold miss of 0.010 ns that the mode_a hold rounds leave), and
+  was not kept: the next layout needs the kit's values in every stage, the
+  channel leaves rebuilt, and hold rounds in shift and capture
+  (specification, Clock distribution).
 - The PLL duty range that the chip must keep is narrower than release
   1.1's: 48.72% to 50.87% with the kit's via resistance (48.83% to 51.06% in
   release 2.0's record) against 48.7% to 51.7%. The gates pass the falling
