@@ -27,10 +27,12 @@ export LIB_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export SRAM_LIB_FAST := $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 export LIB_TYP := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export SRAM_LIB_TYP := $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
-export RC_FILE := $(PLATFORM)/setRC.tcl
+# The platform's RC settings, with the cut layers set from the technology LEF
+export PLATFORM_RC := $(PLATFORM)/setRC.tcl
+export RC_FILE := flow/rc.tcl
 export RCX_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
 KIT_FILES := $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(LIB_SLOW) $(SRAM_LIB_SLOW)
-LAYOUT_KIT_FILES := $(KIT_FILES) $(LIB_FAST) $(SRAM_LIB_FAST) $(RC_FILE)
+LAYOUT_KIT_FILES := $(KIT_FILES) $(LIB_FAST) $(SRAM_LIB_FAST) $(PLATFORM_RC) $(RC_FILE) flow/cut_resistance.tcl
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 SRAM_GDS := $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 LAYER_MAP := $(PLATFORM)/sg13g2.map
