@@ -20,6 +20,13 @@ proc new_net {name} {
   return $net
 }
 
+# A net of the tree at a level that takes the double-width rule
+proc new_wide_net {name level} {
+  set net [new_net $name]
+  if {$level >= $::CLOCK_NDR_LEVEL} { assign_ndr -ndr $::CLOCK_NDR -net $name }
+  return $net
+}
+
 # A buffer placed with its centre at (x, y) in database units, snapped to the
 # rows. Detailed placement legalizes it later.
 proc new_buffer {name cell x y} {
@@ -174,7 +181,7 @@ proc build_unit_subtree {name units level} {
   set cell [lindex $::CLOCK_TREE_CELLS [expr {min($level, [llength $::CLOCK_TREE_CELLS]) - 1}]]
   set index [incr ::clock_tree_count($name,$level)]
   set buffer [new_buffer clkbuf_${name}_${level}_$index $cell $x $y]
-  set net [new_net clknet_${name}_${level}_$index]
+  set net [new_wide_net clknet_${name}_${level}_$index $level]
   [pin_of $buffer X] connect $net
   if {$level == $::CLOCK_GATE_LEVEL} {
     foreach unit $units {
@@ -186,7 +193,7 @@ proc build_unit_subtree {name units level} {
       lassign [centroid $payload] cluster_x cluster_y
       set cluster_index [incr ::clock_tree_count($name,2)]
       set cluster [new_buffer clkbuf_${name}_2_$cluster_index [lindex $::CLOCK_TREE_CELLS 1] $cluster_x $cluster_y]
-      set cluster_net [new_net clknet_${name}_2_$cluster_index]
+      set cluster_net [new_wide_net clknet_${name}_2_$cluster_index 2]
       [pin_of $cluster X] connect $cluster_net
       [pin_of $cluster A] connect $net
       foreach group $payload { build_leaf $name $group $cluster_net }
@@ -305,7 +312,7 @@ proc build_tree {name root_net} {
   }
   lassign [centre [driver_of $root_net]] x y
   set root [new_buffer clkbuf_${name}_root $::CLOCK_ROOT_CELL $x $y]
-  set net [new_net clknet_${name}_root]
+  set net [new_wide_net clknet_${name}_root [expr {$::CLOCK_TREE_LEVELS + 1}]]
   [pin_of $root X] connect $net
   [pin_of $root A] connect $root_net
 

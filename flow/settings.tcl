@@ -96,6 +96,12 @@ set CLOCK_GROUP_MEAN 7
 # its far register had a clock slew of 196 ps at the typical corner against
 # sign-off's 150 ps (run try3).
 set CLOCK_GROUP_SPAN 150.0
+# The tree's nets from the second level up run 500 to 1,900 um, across the
+# SRAM array's channels, and on the default width their wire took up to
+# 0.18 ns at slow (release 2.1: clknet_core_4_2, 1,339 um across, against
+# 0.08 ns by placement estimates). The roots' nets and these levels take the
+# trunks' double-width rule, which halves their resistance.
+set CLOCK_NDR_LEVEL 2
 set CLOCK_TREE_CELLS {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16}
 set CLOCK_LAYERS Metal4-Metal5
 set CLOCK_ROOT_CELL sg13g2_buf_16
