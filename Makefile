@@ -64,10 +64,11 @@ FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 
-# The ECO rounds run in these modes, in order, on the routed database. The
-# second round sees the first round's buffers on their routed wires (route_03:
-# one of them drove 324.5 fF at sign-off against the 300 fF limit).
-ECO_MODES ?= mode_a mode_a
+# The ECO rounds run in these modes, in order, on the routed database, so
+# that the last hold repair covers every timed mode. The last round sees the
+# earlier rounds' buffers on their routed wires (route_03: one of them drove
+# 324.5 fF at sign-off against the 300 fF limit).
+ECO_MODES ?= mode_a shift capture mode_b mode_a
 
 .PHONY: all synth floorplan place cts groute route eco final timing pictures \
   check-floorplan check-clocks check-layout signoff equiv early ci clean
@@ -132,12 +133,12 @@ $(PLACED): $(STAMPS)/place.sha
 $(PLACED_DEF): $(PLACED)
 
 # Repair passes after a stage: everything in the flow's mode first, then only
-# added and larger cells in shift, mode_b and mode_a again.
+# added and larger cells in shift, capture, mode_b and mode_a again.
 # $(call repair_passes,first database,stage,extra settings)
 define repair_passes
-	@in=$(1); for pass in first:mode_a:2 again:shift:3 again:mode_b:4 again:mode_a:5; do \
+	@in=$(1); for pass in first:mode_a:2 again:shift:3 again:capture:4 again:mode_b:5 again:mode_a:6; do \
 	  kind=$${pass%%:*}; rest=$${pass#*:}; mode=$${rest%%:*}; step=$${rest#*:}; \
-	  out=$(2)_$${step}_$$mode; test $$step = 5 && out=$(2); \
+	  out=$(2)_$${step}_$$mode; test $$step = 6 && out=$(2); \
 	  echo "repair $(2): $$kind pass in $$mode"; \
 	  $(3) PASS=$$kind MODE=$$mode STAGE=$(2) STAGE_IN=$$in STAGE_OUT=$$out \
 	    $(call run_pnr,flow/repair.tcl,$(LAYOUT_DIR)/$$out.log) || { tail -20 $(LAYOUT_DIR)/$$out.log; exit 1; }; \
