@@ -101,7 +101,7 @@ source flow/hub.tcl
 # keep-out, so a row whose top rail would reach into it stops there too
 # (release 2.0's first floorplan: a row that ended on the keep-out's south
 # side ran on under it, and its cells there had no VSS).
-cut_rows -halo_width_x $MACRO_ROW_HALO -halo_width_y $MACRO_ROW_HALO
+cut_rows -halo_width_x $MACRO_ROW_HALO_X -halo_width_y $MACRO_ROW_HALO
 set rail_reach [expr {round($PDN_RAIL_WIDTH / 2 * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -30,6 +30,11 @@ set MACRO_BACK_GAP 10.0
 # whole length (route_04 and the first placements for route_05).
 set MACRO_COLUMN_GAP 50.0
 set MACRO_ROW_HALO 2.0
+# A cell's n-well reaches 0.29 um past its side, and the SRAM's own n-well
+# lies at its side, so the rows stop 2.4 um short of an SRAM's side to keep
+# the 1.8 um p-well between them (NW.b1). At 2.0 um a cell at a row's end
+# left 1.76 um (release 2.1's first layout, beside u_sram_1_2).
+set MACRO_ROW_HALO_X 2.4
 
 # clock hub
 set HUB_REGION_WIDTH 120.0
