@@ -97,11 +97,12 @@ $(STAMPS)/place.sha: $(FLOORPLAN) FORCE
 
 $(STAMPS)/cts.sha: $(PLACED) FORCE
 	$(call stamp,$(PLACED) flow/settings.tcl flow/checks.tcl flow/libraries.tcl flow/cts.tcl flow/clock_tree.tcl flow/spares.tcl \
-	  flow/repair.tcl $(REPAIR_TCL) $(REPORT_FILES) $(LAYOUT_KIT_FILES))
+	  flow/repair.tcl flow/scan_enable_hold.tcl $(REPAIR_TCL) $(REPORT_FILES) $(LAYOUT_KIT_FILES))
 
 $(STAMPS)/groute.sha: $(CTS) FORCE
 	$(call stamp,$(CTS) flow/settings.tcl flow/checks.tcl flow/libraries.tcl flow/global_route.tcl \
-	  flow/global_route_settings.tcl flow/repair.tcl $(REPAIR_TCL) $(REPORT_FILES) $(LAYOUT_KIT_FILES))
+	  flow/global_route_settings.tcl flow/repair.tcl flow/scan_enable_hold.tcl $(REPAIR_TCL) $(REPORT_FILES) \
+	  $(LAYOUT_KIT_FILES))
 
 $(STAMPS)/route.sha: $(GROUTE) FORCE
 	$(call stamp,$(GROUTE) flow/settings.tcl flow/checks.tcl flow/libraries.tcl flow/route.tcl \
@@ -110,7 +111,8 @@ $(STAMPS)/route.sha: $(GROUTE) FORCE
 $(STAMPS)/eco.sha: $(ROUTED) FORCE
 	@echo "$(ECO_MODES)" > $(STAMPS)/eco_modes.txt
 	$(call stamp,$(ROUTED) $(STAMPS)/eco_modes.txt flow/settings.tcl flow/checks.tcl flow/libraries.tcl \
-	  flow/eco.tcl flow/eco_clock.tcl flow/clock_tree.tcl flow/global_route_settings.tcl $(REPAIR_TCL) \
+	  flow/eco.tcl flow/eco_clock.tcl flow/clock_tree.tcl flow/scan_enable_hold.tcl flow/global_route_settings.tcl \
+	  $(REPAIR_TCL) \
 	  $(REPORT_FILES) $(LAYOUT_KIT_FILES) $(RCX_RULES))
 
 # synthesis

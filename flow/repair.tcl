@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/checks.tcl
+source flow/scan_enable_hold.tcl
 set mode $::env(MODE)
 set out $::env(LAYOUT_DIR)
 set reports $::env(REPORT_DIR)
@@ -42,7 +43,14 @@ if {$::env(PASS) eq "first"} {
   repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_last_gasp -skip_buffer_removal -skip_size_down
 }
 set_dont_use $HOLD_DONT_USE
+if {$mode eq "capture"} {
+  pad_scan_enable_hold $HOLD_SLACK_MARGIN $SCAN_ENABLE_HOLD_CELL
+  hold_scan_enable_network 1
+}
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+if {$mode eq "capture"} {
+  hold_scan_enable_network 0
+}
 unset_dont_use $HOLD_DONT_USE
 detailed_placement
 check_placement -verbose

@@ -141,6 +141,7 @@ set SETUP_SLACK_MARGIN 0.0
 # Hold is padded with the smallest buffer only, in steps fine enough to fit
 # the narrow window of the link B samples.
 set HOLD_DONT_USE {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set SCAN_ENABLE_HOLD_CELL sg13g2_buf_1
 
 # global routing
 # Lower adjustments on Metal2 and Metal3 (0.5 and 0.4) cut the global
