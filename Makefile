@@ -111,7 +111,7 @@ $(STAMPS)/route.sha: $(GROUTE) FORCE
 $(STAMPS)/eco.sha: $(ROUTED) FORCE
 	@echo "$(ECO_MODES)" > $(STAMPS)/eco_modes.txt
 	$(call stamp,$(ROUTED) $(STAMPS)/eco_modes.txt flow/settings.tcl flow/checks.tcl flow/libraries.tcl \
-	  flow/eco.tcl flow/eco_clock.tcl flow/clock_tree.tcl flow/scan_enable_hold.tcl flow/global_route_settings.tcl \
+	  flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/clock_tree.tcl flow/scan_enable_hold.tcl flow/global_route_settings.tcl \
 	  $(REPAIR_TCL) \
 	  $(REPORT_FILES) $(LAYOUT_KIT_FILES) $(RCX_RULES))
 

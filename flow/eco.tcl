@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/checks.tcl
+source flow/eco_route.tcl
 source flow/scan_enable_hold.tcl
 set mode $::env(MODE)
 set out $::env(LAYOUT_DIR)
@@ -51,8 +52,7 @@ global_route -end_incremental
 # routing of the changes
 filler_placement $FILL_CELLS
 global_connect
-detailed_route -output_drc $reports/${name}_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
-  -top_routing_layer $MAX_ROUTING_LAYER -droute_time_limit $DETAILED_ROUTE_TIME_LIMIT
+route_changes $reports/${name}_drc.rpt
 check_antennas -report_file $reports/${name}_antenna.rpt
 
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing

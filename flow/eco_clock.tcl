@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/checks.tcl
+source flow/eco_route.tcl
 set out $::env(LAYOUT_DIR)
 set reports $::env(REPORT_DIR)
 set name $::env(STAGE_OUT)
@@ -185,8 +186,7 @@ global_route -end_incremental
 
 filler_placement $FILL_CELLS
 global_connect
-detailed_route -output_drc $reports/${name}_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
-  -top_routing_layer $MAX_ROUTING_LAYER -droute_time_limit $DETAILED_ROUTE_TIME_LIMIT
+route_changes $reports/${name}_drc.rpt
 check_antennas -report_file $reports/${name}_antenna.rpt
 
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
