@@ -1,4 +1,4 @@
-# Tree padding and hub register delay chains trimmed on the routed database
+# Hub register delay chains trimmed on the routed database
 
 source flow/settings.tcl
 source flow/checks.tcl
@@ -46,101 +46,16 @@ proc chain_cells {port} {
   return $cells
 }
 
-# The tree stage pads subtrees that end early by placement estimates.
-# Routed, some of them end latest: in release 2.0's fifth tree a clk_la
-# subtree with two padding stages at its fourth level reached 2.734 ns in
-# mode_a against the 2.7 ns target. Padding stages come off the head of the
-# chain above the latest sink, one at a time by the chain's measured stage
-# delay, while no sink of that chain falls below the tree's earliest.
-proc pad_chains {root} {
-  set chains [dict create]
-  foreach inst [$::block getInsts] {
-    if {![regexp "^clkbuf_pad_(clknet_${root}_\\d+_\\w+)_(\\d+)\$" [$inst getName] -> net stage]} continue
-    dict set chains $net $stage $inst
-  }
-  set result {}
-  dict for {net stages} $chains {
-    set cells [lmap stage [lsort -integer [dict keys $stages]] { dict get $stages $stage }]
-    set last [lindex $cells end]
-    set driver ""
-    foreach iterm [loads_of [[$last findITerm X] getNet]] { set driver [$iterm getInst] }
-    if {$driver eq ""} continue
-    set pins {}
-    foreach leaf [leaf_nets_below [[$driver findITerm X] getNet]] {
-      lappend pins {*}[get_pins -of_objects [get_nets $leaf] -filter "direction==input"]
-    }
-    set delay [expr {([mean_arrival [get_pins [$last getName]/X]] \
-      - [mean_arrival [get_pins [[lindex $cells 0] getName]/A]]) / [llength $cells]}]
-    lappend result [list $net $cells [lmap pin $pins { get_full_name $pin }] $delay $driver]
-  }
-  return $result
-}
-
-proc pin_arrival {pin} {
-  set times {}
-  foreach property {arrival_max_rise arrival_max_fall} {
-    set value [get_property [get_pins $pin] $property]
-    if {[string is double -strict $value] && abs($value) < 1e6} { lappend times $value }
-  }
-  return [tcl::mathfunc::min {*}$times]
-}
-
-proc trim_padding {root} {
-  set arrival [dict create]
-  foreach pin [root_sinks $root] { dict set arrival [get_full_name $pin] [pin_arrival [get_full_name $pin]] }
-  set earliest [tcl::mathfunc::min {*}[dict values $arrival]]
-  set chains [pad_chains $root]
-  set cut [dict create]
-  while {1} {
-    set latest ""
-    dict for {pin time} $arrival {
-      if {$latest eq "" || $time > [dict get $arrival $latest]} { set latest $pin }
-    }
-    set taken 0
-    foreach chain $chains {
-      lassign $chain net cells pins delay
-      set left [expr {[llength $cells] - ([dict exists $cut $net] ? [dict get $cut $net] : 0)}]
-      if {$left <= 0 || $latest ni $pins} continue
-      set lowest [tcl::mathfunc::min {*}[lmap pin $pins { dict get $arrival $pin }]]
-      if {$lowest - $delay < $earliest} continue
-      foreach pin $pins { dict set arrival $pin [expr {[dict get $arrival $pin] - $delay}] }
-      dict incr cut $net
-      set taken 1
-      break
-    }
-    if {!$taken} break
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $arrival]]
-  set stages 0
-  dict for {net count} $cut {
-    foreach chain $chains {
-      lassign $chain chain_net cells - - driver
-      if {$chain_net ne $net} continue
-      cut_chain [concat $cells [list $driver]] $count
-      incr stages $count
-    }
-  }
-  puts [format "eco_clock: %s tree, %d padding stages off, latest sink %.3f ns by estimate" $root $stages $latest]
+# The trees' padding stays as the tree stage set it. Taking padding stages off
+# here reroutes the parent net of each cut chain, which moves every sibling
+# branch: on release 2.1's layout eight stages came off clk_la's tree for a
+# latest sink of 2.137 ns by estimate in shift, and the rerouted parents took
+# clk_la from 2.463 to 2.703 ns in mode_a. Each tree's earliest and latest
+# sink are measured for the hub chains below.
+proc tree_spread {root} {
+  lassign [arrival_spread [root_sinks $root]] earliest - latest
+  puts [format "eco_clock: %s tree, sinks from %.3f to %.3f ns" $root $earliest $latest]
   return [list $earliest $latest]
-}
-
-# Takes the first cells of a buffer chain out: the parent net drives the
-# first cell that stays, which is the subtree's own buffer where every
-# padding stage goes.
-proc cut_chain {cells count} {
-  set parent [[[lindex $cells 0] findITerm A] getNet]
-  set keep [lindex $cells $count]
-  set old_net [[$keep findITerm A] getNet]
-  [$keep findITerm A] disconnect
-  [$keep findITerm A] connect $parent
-  foreach inst [lrange $cells 0 [expr {$count - 1}]] {
-    set output [[$inst findITerm X] getNet]
-    odb::dbInst_destroy $inst
-    if {$output ne "NULL" && $output ne $old_net} { odb::dbNet_destroy $output }
-  }
-  if {[$old_net getWire] ne "NULL"} { odb::dbWire_destroy [$old_net getWire] }
-  odb::dbNet_destroy $old_net
-  if {[$parent getWire] ne "NULL"} { odb::dbWire_destroy [$parent getWire] }
 }
 
 set port_root {clk_la la clk_lb lb clk_pll pll}
@@ -149,7 +64,7 @@ remove_fillers
 global_route -start_incremental
 set spreads [dict create]
 foreach root {la lb pll core} {
-  dict set spreads $root [trim_padding $root]
+  dict set spreads $root [tree_spread $root]
 }
 foreach port {clk_la clk_lb clk_pll} {
   set cells [chain_cells $port]
