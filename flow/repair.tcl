@@ -22,8 +22,14 @@ if {[info exists ::env(REPAIR_TCL)]} {
   source $::env(REPAIR_TCL)
 }
 
+# An incremental start on a database without global routes left some nets
+# with a routing of its own, and their estimates were far off: 0.258 pF on
+# a 0.031 pF net of the mode control, which read -0.749 ns where a full
+# global route reads +1.788 ns, and the repair's buffers for it cost the
+# switch's clock gate 0.26 ns in every mode (release 2.1's layout trials).
 if {[info exists ::env(ROUTED)]} {
   source flow/global_route_settings.tcl
+  global_route -allow_congestion
   global_route -start_incremental
   estimate_parasitics -global_routing
 } else {
