@@ -184,3 +184,12 @@ Open
   agree on the vias.
 - Between the views' extraction and sign-off's, 0.055 ns of scan_en setup
   and 0.006 ns of hold remain; the two extractors differ in their build.
+
+Outcome
+-------
+
+Route run 7 found the cause in the core tree's long upper-level nets and
+built new trees with the kit's via resistance in every stage and those nets
+on the double-width rule. Release 2.1's layout (``make signoff`` on commit
+4e52c34) reads 2.542 ns at most (clk_core in mode_a), and the flow's stage
+reports now take the kit's via resistance too (run record release_2_1).

@@ -188,7 +188,7 @@ Runs
      - as release_2_0
      - as release_2_0
      - as release_2_0
-   * - release_2_1
+   * - release_2_1 (first)
      - release 2.0's layout rebuilt unchanged with the capture mode: make signoff on ff7fc30 gives SIGNOFF PASS (29 checks) in four modes and every own check of that commit passes (see extract_01 for the clock check with the kit's via resistance); an earlier run of the same changes failed only the timed capture test's make rule
      - 0.404 / 0.217 / 1.004, capture 1.004, at sign-off
      - 0
@@ -204,3 +204,20 @@ Runs
      - as release_2_0
      - as release_2_0
      - as release_2_0
+   * - route_07
+     - new clock trees: wide rule on the trees' upper nets and the kit's vias in every stage; attempt 1 (fd6dfe6) SIGNOFF FAIL on one NW.b1 marker, attempts 2 and 3 stopped, attempt 4 (e494a1e) SIGNOFF PASS with shift setup 0.085 ns under release 2.0's
+     - attempt 1: 0.502 / 0.247 / 1.229; attempt 4: 0.650 / 0.262 / 0.919, at sign-off
+     - 0
+     - attempt 1: 0.105; attempt 4: 0.088 (fast)
+     - attempt 4: 3,543 gcell edges over the adjusted capacity
+     - attempt 1: 1 marker (NW.b1); attempt 4: 0
+     - attempt 4: cell area 791,100 (sign-off)
+   * - release_2_1
+     - new layout by the flow of 4e52c34: make signoff gives SIGNOFF PASS (29 checks) in four modes and 12 passed, 0 failed; insertion 2.542 ns at most; 52.10 mW
+     - 0.624 / 0.272 / 1.089, capture 1.089, at sign-off
+     - 0
+     - 0.043 (shift and capture, fast); 0.103 in mode_a and mode_b
+     - 3,543 gcell edges over the adjusted capacity (release 2.0: 6,188)
+     - 0 (router and the kit's deck)
+     - cell area 793,272 (sign-off)
+
