@@ -811,9 +811,10 @@ result on release 2.1's run.
        10 ns after a rising edge.
      - sign-off slack and sdc in capture; the timed scan capture test at
        slow and fast, with scan_en falling 10 ns after the rising edge
-     - slack and sdc pass; SE setup +2.951 ns at slow, SE hold +0.069 ns at
-       fast; the timed test passes at both corners and fails with scan_en
-       dropped after the falling edge
+     - slack and sdc pass; on release 2.1's layout SE setup +1.558 ns at
+       slow and SE hold +0.085 ns at fast (release 2.0's layout: +2.951 and
+       +0.069 ns); the timed test passes at both corners, and failed with
+       scan_en dropped after the falling edge
    * - C2
      - serious
      - With scan_en free in capture, the crossings search reaches the D pins.
@@ -842,9 +843,12 @@ result on release 2.1's run.
        gates' enables with scan_en low, and that few hold pads and no power
        change are expected.
      - capture timing of release 2.0's routed layout (run record test_01)
-     - capture's worst setup and hold are shift's paths (+1.004 ns slow,
-       +0.045 ns fast); the new classes hold +0.069 ns or more; no pad was
-       needed
+     - on release 2.0's layout capture's worst setup and hold were shift's
+       paths (+1.004 ns slow, +0.045 ns fast), the new classes held
+       +0.069 ns or more and no pad was needed. On release 2.1's layout the
+       capture passes padded four test enables in front of their pins (two
+       head flops and two FIFO flops), and capture's worst setup and hold
+       are again shift's (+1.089 ns, +0.043 ns)
    * - C4
      - minor
      - The flow repairs shift after the tree and after global route, and the
@@ -853,11 +857,17 @@ result on release 2.1's run.
        matched neither.
      - Capture is repaired wherever shift is, the routed ECO's hold pass
        covers every timed mode, and the record names each stage and its
-       margin. This applies to a new layout. Release 2.0's layout met
-       capture as it stood, so release 2.1 keeps its repair passes and the
-       layout is not rebuilt with other ones.
-     - run records test_01 and release_2_1; sign-off hold in every mode
-     - not exercised, since no new layout was made; listed as open
+       margin. Release 2.0's layout met capture as it stood, but release 2.1
+       became a new layout for its clock insertion (run records extract_01
+       and route_07), so the flow got both: the repair passes after the tree
+       and after global routing run mode_a, shift, capture, mode_b and
+       mode_a at a hold margin of 0.03 ns, and the ECO runs rounds in the
+       same order at 0.08 ns.
+     - run record release_2_1; sign-off hold in every mode
+     - exercised on release 2.1's layout: the ECO's shift round mended
+       hold misses of up to 0.135 ns (the flow's estimate) that the earlier
+       passes left; sign-off's hold is +0.103 ns in mode_a and mode_b and
+       +0.043 ns in shift and capture, at fast
    * - C5
      - minor
      - ``ldb_reset_sync`` ORs test_mode into its clear and its output, so no

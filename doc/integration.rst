@@ -8,26 +8,65 @@ edge. The chip PLL sits in the north-east corner, inside the block's keep-out.
 The block is a 4:3 rectangle of 2313.12 x 1735.02 um, with its origin at the
 south-west corner.
 
-These notes describe release 2.1. It is release 2.0's layout, a new layout
-of release 1.2's function with clock gates on the register banks that rarely
-load, with the scan capture mode timed as a fourth mode. The layout figures
-below come from release 2.0's layout (``make signoff`` on commit e016569),
-which release 2.1's run rebuilt unchanged. The capture figures come from
-release 2.1's run (``make signoff`` on commit ff7fc30). The views, the
-chip-level timing and the clock figures of the own checks come from
-``make signoff`` on commit cbbc32f, the same layout again, whose own
-extractions take the kit's via resistance as sign-off does; before that
-commit they read a tenth of it (run record extract_01).
+These notes describe release 2.1. Its RTL and synthesized netlist are release
+2.0's, which is release 1.2's function with clock gates on the register banks
+that rarely load, and it times the scan capture mode as a fourth mode. The
+layout is new. The flow laid the block out again in the same outline with the
+same pins, because release 2.0's clock trees came out over the
+specification's 2.7 ns insertion target once the extraction took the kit's
+via resistance (see Release 2.1). The chip therefore takes new masks and new
+views. The figures below come from the release build, ``make signoff`` on
+commit 4e52c34 from an empty build folder, unless they are named as another
+release's.
 
 Release 2.1
 -----------
 
-Release 2.1 has release 2.0's netlist, DEF and GDS, so the masks, the abstract
-and the pin table do not change. It adds the capture mode, which times
-scan_en from its pin to the SE pins of the 7,508 scan and head flops and to
-the test enables of the 466 bank gates, and the gates' enables with scan_en
-low while every tree runs on clk_tst. For the chip this changes three things:
+Release 2.1 was at first release 2.0's layout, rebuilt unchanged, with the
+capture mode added. When the own checks' extraction was given the kit's via
+resistance (20 ohm a cut on Via1 to Via4, as sign-off takes it, where the
+flow had written a tenth of that into the database), the own clock check
+found the trees' insertion on that layout over the 2.7 ns target at the slow
+corner, with 2.735 ns on clk_la and 2.785 ns on clk_core in mode_b (own
+clock check, ``make signoff`` on commit cbbc32f, run record extract_01). The
+trees had been balanced against the lighter vias, so a new extraction alone
+could not close it.
 
+Release 2.1 is therefore a new layout of the same RTL and the same synthesized
+netlist, in the same outline of 2313.12 x 1735.02 um, with the same pins,
+clock-tree plan, spare-cell rule and bank gates. The flow that made it
+differs from release 2.0's in these points:
+
+* Every stage takes the kit's via resistance, so the tree's balancing, the
+  repairs and the ECO read the vias as sign-off does.
+* The clock trees' root nets and levels two to five take the trunks'
+  double-width routing rule, which halves the resistance of the long nets
+  across the SRAM channels.
+* Capture is repaired wherever shift is. The repair passes after the tree and
+  after global routing run in mode_a, shift, capture, mode_b and mode_a, and
+  the routed ECO runs its rounds in the same order.
+* A hold miss on scan_en in capture is padded in front of its own test
+  enable, not at the scan_en pin, because padding at the pin would slow every
+  test enable behind it.
+* Rows stop 2.4 um short of an SRAM's side, to keep the p-well between a
+  cell's n-well and the SRAM's at least 1.8 um wide (NW.b1).
+* An ECO round's detailed route is cut after 15 minutes, and the nets left in
+  its markers are routed again.
+* The ECO keeps the trees' padding and trims only the hub registers' delay
+  chains, and the repair after global routing starts from a full global
+  route.
+
+The cells' places, the trees, the repairs' buffers and the wires are new, so
+the final netlist, DEF and GDS differ from release 2.0's. On the new layout
+the own clock check reads at most 2.542 ns of insertion at the slow corner
+(clk_core in mode_a, ``make signoff`` on commit 4e52c34), under the target.
+For the chip this changes these things:
+
+* The chip takes new masks, a new abstract and new timing views (see Views).
+* The pins keep their layers and positions (see Pins), so the neighbours'
+  outlines stand.
+* Some port nets have other buffers, so the antenna areas on those pins
+  change (see Fill, DRC and antenna).
 * The tester follows the capture protocol in Test and scan, in place of
   release 2.0's rule of settling scan_en half a period ahead of the capture
   edge.
@@ -35,8 +74,12 @@ low while every tree runs on clk_tst. For the chip this changes three things:
   Views).
 * The chip-level timing times scan_en in capture (see Chip-level timing).
 
-Release 2.0's layout met the capture mode at the slow and fast corners as it
-stood (run record test_01), so no repair was made for it.
+The capture mode times scan_en from its pin to the SE pins of the 7,508 scan
+and head flops and to the test enables of the 466 bank gates, and the gates'
+enables with scan_en low, while every tree runs on clk_tst. Release 2.0's
+layout met it at the slow and fast corners as it stood (run record test_01).
+In release 2.1 the flow repairs it like the other modes, and its slacks are
+given under Test and scan.
 
 Release 2.0
 -----------
@@ -116,7 +159,9 @@ The table is generated from the release's DEF by ``scripts/chip_pin_map.py``
 (``make views`` writes the same table beside the views). Positions are the
 pin centres along the edge, north to south on the west and east edges and
 west to east on the south edge and the keep-out's south side, and a range
-such as ``la_smp[0:27]`` lists the bits in that order.
+such as ``la_smp[0:27]`` lists the bits in that order. The table that
+``make views`` wrote from release 2.1's final DEF (``make signoff`` on commit
+4e52c34) equals release 2.0's line for line, so no pin moved.
 
 .. list-table::
    :header-rows: 1
@@ -432,25 +477,26 @@ chip is the one of the block's own pulse-width check, which the timing views
 carry as the clk_pll pin's ``min_pulse_width``. It is measured again for
 release 2.0, because the bank gates pass the falling edge earlier than the
 rising one and shorten the high phase at a gated register by 0.03 to 0.07 ns
-at the slow corner. On the layout of releases 2.0 and 2.1, with the kit's via
-resistance in the extraction (views of the build of commit cbbc32f), the pin
-needs a high phase of at least 4.060 ns and a low phase of at least 4.094 ns
-at the slow corner (4.021 ns and 4.035 ns at the fast corner), so the duty
-cycle at the pin, with the PLL's own error, must lie between 48.72% and
-50.87%. Release 2.0's views, extracted with a tenth of the kit's via
-resistance (run record extract_01), gave 48.83% to 51.06%. Release 1.1 needed
-48.7% to 51.7%, and release 1.0 48.4% to 50.7%. The range is narrower than
-release 1.1's at both ends, 2.15 points wide against 3.0, and both ends are
-set at the slow corner. The narrower range is an open item, to be settled
-against the PLL's own duty-cycle figure.
+at the slow corner. On release 2.1's layout (views of ``make signoff`` on
+commit 4e52c34) the pin needs a high phase of at least 4.038 ns and a low
+phase of at least 4.085 ns at the slow corner (4.016 ns and 4.040 ns at the
+fast corner), so the duty cycle at the pin, with the PLL's own error, must lie
+between 48.46% and 50.98%. Release 2.0's layout gave 48.72% to 50.87% with
+the kit's via resistance (views of ``make signoff`` on commit cbbc32f), and
+48.83% to 51.06% in release 2.0's own views, extracted with a tenth of it
+(run record extract_01). Release 1.1 needed 48.7% to 51.7%, and release 1.0
+48.4% to 50.7%. The range is about 2.5 points wide against release 1.1's 3.0.
+Its low end lies 0.24 points below release 1.1's and its high end 0.72 points
+under it, and both ends are set at the slow corner. The narrower range is an
+open item, to be settled against the PLL's own duty-cycle figure.
 
 The breakdown by stage (``make duty-breakdown``, later edge arrivals without
 derates) explains the range. It gives the range of clk_pll at the switch
 cell's output, the point where the requirements set the 4.0 ns bound, and at
 the register clock pins, where the test mux, the tree, the bank gates and the
-leaf's own edges have shifted it. On the layout of releases 2.0 and 2.1,
-with the kit's via resistance (``make duty-breakdown`` on the build of commit
-cbbc32f), it gives these ranges of clk_pll's duty cycle in mode_a:
+leaf's own edges have shifted it. On release 2.1's layout (``make
+duty-breakdown`` on the build of ``make signoff`` on commit 4e52c34) it gives
+these ranges of clk_pll's duty cycle in mode_a:
 
 .. list-table::
    :header-rows: 1
@@ -459,49 +505,56 @@ cbbc32f), it gives these ranges of clk_pll's duty cycle in mode_a:
      - slow
      - fast
    * - switch cell's output
-     - 47.68% to 51.67%
+     - 47.68% to 51.68%
      - 47.87% to 51.87%
    * - test mux output
-     - 47.09% to 51.09%
+     - 47.10% to 51.10%
      - 47.64% to 51.63%
    * - register clock pins
-     - 48.45% to 51.09%
-     - 48.16% to 51.68%
+     - 48.14% to 51.13%
+     - 48.09% to 51.62%
 
-Both corners together allow 47.87% to 51.67% at the switch cell's output and
-48.45% to 51.09% at the register clock pins, against 47.9% to 51.7% and 48.3%
+Both corners together allow 47.87% to 51.68% at the switch cell's output and
+48.14% to 51.13% at the register clock pins, against 47.9% to 51.7% and 48.3%
 to 51.8% on release 1.1's layout.
 
 The timed mode-switch test, run with an exact 50% and with a probe on a
 register behind every leaf, gated ones included, saw no clk_core high phase
-under 4.090 ns and no low phase under 4.091 ns at a register clock pin at the
-slow corner (4.135 ns and 4.139 ns at the fast corner), with the SDF of the
-build of commit cbbc32f.
+under 4.115 ns and no low phase under 4.095 ns at a register clock pin at the
+slow corner (4.141 ns and 4.137 ns at the fast corner), with the SDF of
+``make signoff`` on commit 4e52c34.
 
 The D-PHY's byte clock is not an output of the block. In mode_a it must be a
 copy of clk_pll, and in mode_b a copy of link A's clock, so that it has the
 same source as clk_core. The PPI budgets count from the block's mean clk_core
 arrival, so the chip's tree must deliver the byte clock at that arrival, which
-is 2.43 ns at the slow corner and 1.07 ns at the fast corner in mode_a, and
-2.52 ns and 1.11 ns in mode_b, measured from clk_pll or clk_la at the block's
-pin (views of the build of commit cbbc32f; release 2.0's views gave 2.33,
-0.96, 2.42 and 1.00 ns with a tenth of the kit's via resistance).
+is 2.32 ns at the slow corner and 1.04 ns at the fast corner in mode_a, and
+2.37 ns and 1.05 ns in mode_b, measured from clk_pll or clk_la at the block's
+pin (views of ``make signoff`` on commit 4e52c34). Release 2.0's layout gave
+2.43, 1.07, 2.52 and 1.11 ns with the kit's via resistance (views of ``make
+signoff`` on commit cbbc32f), and 2.33, 0.96, 2.42 and 1.00 ns in its own
+views with a tenth of it, so the byte clock's tree must be balanced to
+release 2.1's figures.
 Like clk_core, the byte clock must switch without a short pulse. The block
 holds its core in reset and keeps ``ppi_req`` low during a switch.
 
-The trees' insertion from each clock pin to its registers reaches 2.735 ns
-on clk_la and 2.785 ns on clk_core in mode_b (where the hub passes clk_la) at
-the slow corner, 1.311 ns and 1.461 ns at the fast corner (own clock check,
-``make signoff`` on commit cbbc32f). Both are over the specification's
-2.7 ns target at the slow corner; the mean arrivals with the timing views are
-what the port budgets count from.
+The trees' insertion from each clock pin to its registers reaches 2.532 ns
+on clk_la and 2.542 ns on clk_core in mode_a at the slow corner, and 1.242 ns
+and 1.317 ns at the fast corner (own clock check, ``make signoff`` on commit
+4e52c34). In mode_b, where the hub passes clk_la, clk_core reaches 2.538 ns
+and 1.308 ns. All are under the specification's 2.7 ns target, where release
+2.0's layout reached 2.735 ns on clk_la and 2.785 ns on clk_core in mode_b
+at the slow corner (own clock check, ``make signoff`` on commit cbbc32f). The
+port budgets count from the mean arrivals given with the timing views, not
+from the insertion.
 
 clk_tst is used only in shift and capture. The chip holds it low in the
 functional modes, as the block's constraints assume. In both test modes every
-tree root takes clk_tst, so its trees are the same: 2.492 ns of insertion and
-0.404 ns of skew at the slow corner, 1.357 ns and 0.340 ns at the fast corner
-(own clock check, make signoff on commit cbbc32f), and a mean arrival of
-2.225 ns and 1.004 ns, from which the scan ports' budgets count. In capture, clk_la,
+tree root takes clk_tst, so the two modes have the same trees, with 2.258 ns
+of insertion and 0.415 ns of skew at the slow corner and 1.199 ns and
+0.320 ns at the fast corner (own clock check, ``make signoff`` on commit
+4e52c34). The mean arrival of clk_tst is 1.966 ns and 0.887 ns (views of the
+same run), and the scan ports' budgets count from it. In capture, clk_la,
 clk_lb and clk_pll must be held still, because the hub's unscanned flops run
 on them and reach the status flops there (see Test and scan).
 
@@ -564,8 +617,8 @@ restarts at the next frame start in the new mode, from the register defaults
 until the host commits its set again. A switch to mode_b while clk_la is dead
 waits, with the core held, until clk_la runs.
 
-The timed mode-switch test on release 2.0's routed netlist passed at both
-corners with these figures:
+The timed mode-switch test on release 2.1's routed netlist passed at both
+corners with these figures (``make signoff`` on commit 4e52c34):
 
 .. list-table::
    :header-rows: 1
@@ -575,15 +628,15 @@ corners with these figures:
      - longest at fast (ns)
      - limit (ns)
    * - to mode_a, both clocks running
-     - 108.5
+     - 110.0
      - 107.8
      - 215.5
    * - to mode_b, both clocks running
-     - 101.9
-     - 108.3
+     - 100.6
+     - 99.1
      - 215.5
    * - to mode_a with clk_la stopped
-     - 49.3
+     - 50.7
      - 49.3
      - 133.3
 
@@ -652,10 +705,12 @@ they had when test_mode rose, since test_mode holds their resets off. Enter
 test from a functional reset: rst_core_n low with test_mode low and mode_sel
 low, then test_mode high with mode_sel held low. The mode register then reads
 0, which pattern generation must assume, and sts_err[1] and sts_err[2] capture
-link B's change terms as in mode_a. In release 2.0's netlist 7,508 flops sit
+link B's change terms as in mode_a. In release 2.1's netlist 7,508 flops sit
 on scan_en (7,504 scan flops and four head flops), besides the test enables
-of the 466 bank gates, and the 39 flops of the hub and the 81 spare flops are
-not scanned.
+of the 466 bank gates, and the 39 flops of the hub and the 86 spare flops are
+not scanned (floorplan check, ``make signoff`` on commit 4e52c34). The spare
+rule is release 2.0's, but on the new placement it gives 86 clusters of one
+flop each where release 2.0's layout had 81.
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. A rising-edge flop
 ahead of a falling-edge flop would pass its bit on before it is shifted out,
@@ -666,7 +721,8 @@ cycle, because the falling-edge flop behind it takes the same bit half a cycle
 later. The chains then fill tree by tree (clk_la, clk_lb, clk_core, clk_pll),
 with a lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_*``) wherever a
 chain passes from one tree to the next. A register behind a bank gate counts
-as part of its gate's tree. The chain report of release 2.0's netlist reads:
+as part of its gate's tree. The chain report of release 2.1's netlist
+(``make signoff`` on commit 4e52c34) reads:
 
 .. list-table::
    :header-rows: 1
@@ -700,9 +756,9 @@ as part of its gate's tree. The chain report of release 2.0's netlist reads:
 Every chain shifts in 469 clk_tst cycles, as many as it has scan flops,
 because the head flop adds none, and the 16 chains hold the 7,504 scan flops.
 The scan shift test passes on every chain, without delays and with the
-routed delays at the slow and fast corners (release 2.1's run). In a capture cycle the SRAMs
-are disabled, so the 288 read data flops capture an unknown value and must be
-masked by pattern generation.
+routed delays at the slow and fast corners (``make signoff`` on commit
+4e52c34). In a capture cycle the SRAMs are disabled, so the 288 read data
+flops capture an unknown value and must be masked by pattern generation.
 
 The bank gates take scan_en on their test enable (SCE). In shift every gate is
 open, so every gated register takes each shift clock and the chains pass
@@ -725,15 +781,16 @@ shift and capture. The tester must keep to this protocol, which is what the
 constraints time:
 
 * scan_en changes within 10 ns after a rising edge of clk_tst, counted from
-  the block's mean clk_tst arrival (2.22 ns at the slow corner, see Views);
+  the block's mean clk_tst arrival (1.97 ns at the slow corner, see Views);
 * the 748 falling-edge scan flops capture at the next falling edge;
 * the rising-edge flops and the bank gates capture at the next rising edge.
 
 The falling-edge flops set the 10 ns, because they capture only half a period
 after scan_en may change. Each gate's latch takes scan_en while clk_tst is
 low, so a scan_en that is still high then keeps the gate open and a gated
-register that should hold takes the capture edge. On release 2.0's layout
-(run record test_01) the capture mode gives these worst slacks in ns:
+register that should hold takes the capture edge. On release 2.1's layout,
+with sign-off's parasitics, the capture mode gives these worst slacks in ns
+(``make timing-classes`` in ``make signoff`` on commit 4e52c34):
 
 .. list-table::
    :header-rows: 1
@@ -742,21 +799,24 @@ register that should hold takes the capture edge. On release 2.0's layout
      - setup slow
      - hold fast
    * - scan flops' SE pins, 7,508
-     - +2.951
-     - +0.069
+     - +1.558
+     - +0.085
    * - bank gates' test enables, 466
-     - +21.269
-     - +0.441
+     - +21.258
+     - +0.555
    * - bank gates' enables, 466
-     - +30.608
-     - +0.465
+     - +31.231
+     - +0.268
 
-scan_en reaches its 7,974 sinks through up to 21 levels of buffers and
-inverters, 0.38 to 6.56 ns from the pin at the slow corner and 0.11 to
-2.41 ns at the fast corner. The timed capture test drops scan_en at the
-latest point of the budget, shifts out and compares every scan flop, every
-gate's enable and the unloaded chains with a run of the same netlist without
-delays, and passes at both corners (``make scan-capture-timed``). With scan_en
+SE setup at the falling-edge flops has less margin than on release 2.0's
+layout, which gave +2.951 ns (run record test_01), but the tester's budget
+does not change. scan_en reaches its 7,974 sinks through up to 20 levels of
+buffers and inverters, 0.74 to 6.88 ns from the pin at the slow corner and
+0.22 to 2.38 ns at the fast corner (same run). The timed capture test drops
+scan_en at the latest point of the budget, shifts out and compares every scan
+flop, every gate's enable and the unloaded chains with a run of the same
+netlist without delays, and passes at both corners (``make
+scan-capture-timed`` in ``make signoff`` on commit 4e52c34). With scan_en
 dropped after the falling edge instead, the falling-edge flops shift rather
 than capture, and the test fails.
 
@@ -781,12 +841,14 @@ front ends run on their own link clocks.
 Power
 -----
 
-On release 2.0's layout sign-off's power check gives 51.8 mW in mode_a. The
-same check in mode_b (``signoff/hazelnut_ldb_power_b.toml``, run with
-``--only power``) gives 39.1 mW, against 52.7 mW for release 1.2. The mode_a
-figure is computed on the bench's workload_a run at the typical
-corner, from the final netlist, its extracted parasitics and the activity of
-that run, and it is held to the target of 55.0 mW (release 1.2 took 65.1 mW).
+On release 2.1's layout sign-off's power check gives 52.1 mW in mode_a
+(sign-off in ``make signoff`` on commit 4e52c34). The same check in mode_b
+(``signoff/hazelnut_ldb_power_b.toml``, run with ``--only power`` on the
+build of that run) gives 39.4 mW, against 52.7 mW for release 1.2. Release
+2.0's layout gave 51.8 mW and 39.1 mW. The mode_a figure is computed on the
+bench's workload_a run at the typical corner, from the final netlist, its
+extracted parasitics and the activity of that run, and it is held to the
+target of 55.0 mW (release 1.2 took 65.1 mW).
 The mode_b figure is the same analysis on the bench's stream_b run, an
 estimate with no target. The bench's workload has DE high about 59% of the
 time, against about 84% in a real 1080p60 frame, so both figures understate
@@ -801,11 +863,11 @@ keep-out stop short of it. They are the supply pins of the LEF abstract. The
 chip connects to them from a TopMetal2 grid by TopVia2 on every strap.
 
 The block's share of the drop budget is 3% on each rail, counted from its
-TopMetal1 straps. Release 2.0's sign-off found a static drop of 0.119% (1.43
-mV) on VDD and 0.133% (1.59 mV) on VSS, fed at every one of the 45 and 46 pin
-shapes of the two rails, so the chip must feed every strap to keep that
-figure. The rest of the chip's budget is left to the chip's grid above the
-straps.
+TopMetal1 straps. Release 2.1's sign-off found a static drop of 0.0975%
+(1.17 mV) on VDD and 0.0959% (1.15 mV) on VSS, fed at every one of the 45 and
+46 pin shapes of the two rails (sign-off in ``make signoff`` on commit
+4e52c34), so the chip must feed every strap to keep that figure. The rest of
+the chip's budget is left to the chip's grid above the straps.
 
 PLL keep-out
 ------------
@@ -845,10 +907,11 @@ Fill, DRC and antenna
 
 The block is delivered without metal fill, and the chip's fill step covers
 it. Standard-cell fill is in place, and decap cells are not used. The block's
-own density was not checked. Release 2.0's layout passed sign-off's DRC (590
-rules of the kit's KLayout deck, 0 markers) and LVS.
-The sign-off configuration leaves out the kit's extra rules, which take over
-an hour on this die, so they run on their own with ``make drc-extra``.
+own density was not checked. Release 2.1's layout passed sign-off's DRC (590
+rules of the kit's KLayout deck, 0 markers) and LVS (sign-off in ``make
+signoff`` on commit 4e52c34). The sign-off configuration leaves out the kit's
+extra rules, which take over an hour on this die, so they run on their own
+with ``make drc-extra``.
 
 .. list-table::
    :header-rows: 1
@@ -857,16 +920,27 @@ an hour on this die, so they run on their own with ``make drc-extra``.
      - result
    * - the kit's extra DRC rules on release 2.0's layout
      - 862 rules, no marker, 3,823 s (``make drc-extra`` on a byte-identical copy of the release layout)
+   * - the kit's extra DRC rules on release 2.1's layout
+     - not finished yet (``make drc-extra`` on the build of ``make signoff``
+       on commit 4e52c34)
    * - metal density over the block after the chip's fill
      - not run yet; to be taken from the chip's fill and density run
 
-Release 2.0's layout passed sign-off's antenna check (0 nets break an antenna
-rule). The layout has no antenna diode (``sg13g2_antennanp``), so nothing
-inside the block protects a port net, and the chip's wires to the block's pins
-are the chip's to protect. The LEF abstract gives each signal pin the gate
-area that it feeds, the diffusion area that drives it, and the block's own
-metal and cut areas on the net. In release 2.0 most inputs feed an
-``sg13g2_buf_4``, where release 1.1 had an ``sg13g2_buf_1``:
+Release 2.1's layout passed sign-off's antenna check (0 nets break an
+antenna rule, sign-off in ``make signoff`` on commit 4e52c34). The layout has
+no antenna diode (``sg13g2_antennanp``), so nothing inside the block protects
+a port net, and the chip's wires to the block's pins are the chip's to
+protect. The LEF abstract gives each signal pin the gate area that it feeds,
+the diffusion area that drives it, and the block's own metal and cut areas on
+the net. As in release 2.0, most inputs feed an ``sg13g2_buf_4``, where
+release 1.1 had an ``sg13g2_buf_1``, but ppi_ready now feeds an
+``sg13g2_buf_1``, rst_core_n an ``sg13g2_buf_8``, and six scan inputs a buffer
+of another size than in release 2.0. Link B's codes, the other nine of link
+A's codes, sts_lock, sts_err and five of the scan outputs are now driven by an
+``sg13g2_buf_1``, with half the diffusion area of release 2.0's
+``sg13g2_buf_4``, so the chip's antenna check must take the new abstract.
+The cells and areas below come from the final DEF and the views' LEF of
+``make signoff`` on commit 4e52c34:
 
 .. list-table::
    :header-rows: 1
@@ -874,24 +948,27 @@ metal and cut areas on the net. In release 2.0 most inputs feed an
    * - pins
      - cell on the pin's net
      - area (um2)
-   * - the 280 samples, rst_la_n, rst_lb_n, mode_sel, test_mode, scan_en,
-       ppi_ready and four scan inputs
+   * - the 280 samples, rst_la_n, rst_lb_n, mode_sel, test_mode, scan_en
+       and one scan input
      - ``sg13g2_buf_4`` input
      - gate 0.3146
-   * - rst_core_n and four scan inputs
+   * - rst_core_n
+     - ``sg13g2_buf_8`` input
+     - gate 0.7254
+   * - eight scan inputs
      - ``sg13g2_buf_2`` input
      - gate 0.2132
-   * - eight scan inputs
+   * - ppi_ready and seven scan inputs
      - ``sg13g2_buf_1`` input
      - gate 0.1807
    * - clk_la, clk_lb, clk_pll, clk_tst
      - ``sg13g2_buf_16`` input
      - gate 1.4508
-   * - the 41 PPI outputs and 16 of link A's codes
+   * - the 41 PPI outputs, the 50 codes of both links, sts_lock, sts_err and
+       five scan outputs
      - ``sg13g2_buf_1`` output
      - diffusion 0.7086
-   * - link B's codes, the other 9 of link A's codes, scan_out, sts_lock and
-       sts_err
+   * - the other 11 scan outputs
      - ``sg13g2_buf_4`` output
      - diffusion 1.4136
 
@@ -962,9 +1039,9 @@ block's own check takes. On release 1.1's layout (route_06) that asked for a
 4.31 ns high phase and a 4.25 ns low phase on clk_pll in mode_a at the slow
 corner, both more than the half period. ``make views`` therefore measures each
 clock pin's shortest high and low phase with the block's own check and writes
-them into the view's pulse-width tables. On release 2.0's layout the two differ
+them into the view's pulse-width tables. On release 2.1's layout the two differ
 as follows on the pin that feeds clk_core (in ns, as written / as measured,
-views of the build of commit cbbc32f):
+views of ``make signoff`` on commit 4e52c34):
 
 .. list-table::
    :header-rows: 1
@@ -977,25 +1054,25 @@ views of the build of commit cbbc32f):
    * - clk_pll
      - mode_a
      - slow
-     - 4.316 / 4.060
-     - 4.369 / 4.094
+     - 4.286 / 4.038
+     - 4.342 / 4.085
    * - clk_pll
      - mode_a
      - fast
-     - 4.133 / 4.021
-     - 4.169 / 4.035
+     - 4.127 / 4.016
+     - 4.159 / 4.040
    * - clk_la
      - mode_b
      - slow
-     - 4.333 / 4.082
-     - 4.318 / 4.041
+     - 4.300 / 4.059
+     - 4.287 / 4.032
    * - clk_la
      - mode_b
      - fast
-     - 4.141 / 4.031
-     - 4.148 / 4.013
+     - 4.132 / 4.024
+     - 4.136 / 4.018
 
-Every other clock pin needs less than 0.75 ns as written and 0.49 ns as
+Every other clock pin needs less than 0.69 ns as written and 0.45 ns as
 measured, in every mode and at both corners.
 
 The writer also leaves the block's 5% derates out of the clock-to-output arcs,
@@ -1003,7 +1080,8 @@ whose early and late times then differ by a few ps. Against the block's own
 paths, release 1.1's written views gave the earliest output up to 0.18 ns late
 and the latest up to 0.19 ns early at the slow corner (up to 0.08 ns at the
 fast corner), which would hide that much at the chip on both hold and setup.
-The views of the build of commit cbbc32f are off by as much (in ns):
+The views of ``make signoff`` on commit 4e52c34 are off by about as much (in
+ns):
 
 .. list-table::
    :header-rows: 1
@@ -1014,23 +1092,23 @@ The views of the build of commit cbbc32f are off by as much (in ns):
      - latest output early by up to
    * - mode_a, mode_b
      - slow
-     - 0.183
-     - 0.191, and 0.267 on scan_out
+     - 0.184
+     - 0.193, and 0.244 on scan_out
    * - mode_a, mode_b
      - fast
-     - 0.077
-     - 0.079, and 0.110 on scan_out
+     - 0.076
+     - 0.079, and 0.097 on scan_out
    * - shift, capture
      - slow
-     - 0.250
-     - 0.254
+     - 0.225
+     - 0.235
    * - shift, capture
      - fast
-     - 0.102
-     - 0.105
+     - 0.088
+     - 0.092
 
-scan_out gives the largest figures in shift and capture. In mode_a and mode_b it has a
-latest time only, since it is bounded there without a hold check.
+scan_out gives the largest figures in shift and capture. In mode_a and mode_b
+it has a latest time only, since it is bounded there without a hold check.
 ``make views`` moves each output's early and late tables to the block's own
 earliest and latest arrival at the constraints' load of 20 fF. They are read
 where a chip's timer reads them, with the view's own pin capacitance added to
@@ -1044,12 +1122,13 @@ set them again. The rest lie between the block's own clocks, inside the view.
 
 The kit's extraction rules hold one nominal model. As sign-off does, the slow
 SPEF has 12% more capacitance and the fast SPEF 12% less, set through the
-SPEF's capacitance unit, and resistance stays as extracted. As in sign-off,
-each via layer takes its resistance from the kit's technology LEF (20 ohm a
-cut on Via1 to Via4), not the tenth of it that the platform's RC settings
-write into the database (``flow/cut_resistance.tcl``). The kit also
-carries min and max rule files in its LibreLane set-up, which that set-up
-leaves commented out, and they are not used here either.
+SPEF's capacitance unit, and resistance stays as extracted. As in sign-off
+and in every stage of the flow (``flow/rc.tcl``), each via layer takes its
+resistance from the kit's technology LEF (20 ohm a cut on Via1 to Via4), not
+the tenth of it that the platform's RC settings write into the database
+(``flow/cut_resistance.tcl``). The kit also carries min and max rule files in
+its LibreLane set-up, which that set-up leaves commented out, and they are
+not used here either.
 
 The constraints keep ``source /opt/signoff/sdc.tcl``, sign-off's procedure
 that finds the register nearest each clock's mean arrival. A chip team without
@@ -1064,7 +1143,8 @@ and the D-PHY transmitter, each as a Verilog module, a Liberty view with the
 specification's budgets and a LEF outline. The LEF outlines are generated
 from the block's abstract by ``neighbours/make_lef.py`` (``make
 chip-outlines``), and were generated again from release 2.0's abstract,
-because the pins moved with the outline. The chip netlist
+because the pins moved with the outline. Release 2.1's pins are release
+2.0's, so the outlines stand. The chip netlist
 (``scripts/chip_top.v``) joins them with the block's LEF and Liberty views,
 and each mode is timed at each corner in a session of its own. The run
 fails on any negative slack and on any endpoint that no constraint reaches,
@@ -1087,9 +1167,9 @@ The run assumes:
   clocks, not in step with clk_tst, so the chip masks those flops in its
   capture patterns and these ports are not timed there either.
 
-On the views of the build of commit cbbc32f (``make chip-timing`` in that
-build's own checks) every mode passed at both corners with no miss and no
-unconstrained endpoint. Worst slack in ns, given as setup / hold:
+On release 2.1's views (``make chip-timing`` in ``make signoff`` on commit
+4e52c34) every mode passed at both corners with no miss and no unconstrained
+endpoint. Worst slack in ns, given as setup / hold:
 
 .. list-table::
    :header-rows: 1
@@ -1102,82 +1182,82 @@ unconstrained endpoint. Worst slack in ns, given as setup / hold:
      - shift slow
      - shift fast
    * - link A samples
-     - 2.843 / 4.881
-     - 1.786 / 6.235
-     - 2.843 / 4.881
-     - 1.786 / 6.235
+     - 2.559 / 5.260
+     - 1.653 / 6.408
+     - 2.559 / 5.260
+     - 1.653 / 6.408
      - not timed
      - not timed
    * - link A codes
-     - 3.177 / 3.042
-     - 5.345 / 1.300
-     - 3.177 / 3.042
-     - 5.345 / 1.300
+     - 3.063 / 3.318
+     - 5.301 / 1.391
+     - 3.063 / 3.318
+     - 5.301 / 1.391
      - not timed
      - not timed
    * - link B samples
-     - 2.526 / 5.279
-     - 1.681 / 6.367
-     - 2.526 / 5.279
-     - 1.681 / 6.367
+     - 2.281 / 5.519
+     - 1.572 / 6.481
+     - 2.281 / 5.519
+     - 1.572 / 6.481
      - not timed
      - not timed
    * - link B codes
-     - 3.771 / 2.508
-     - 5.539 / 1.110
-     - 3.771 / 2.508
-     - 5.539 / 1.110
+     - 3.400 / 2.997
+     - 5.397 / 1.295
+     - 3.400 / 2.997
+     - 5.397 / 1.295
      - not timed
      - not timed
    * - PPI outputs
-     - 3.088 / 0.333
-     - 3.839 / 0.099
-     - 5.696 / 0.385
-     - 6.469 / 0.135
+     - 2.845 / 0.650
+     - 3.731 / 0.221
+     - 5.457 / 0.706
+     - 6.363 / 0.260
      - not timed
      - not timed
    * - ppi_ready
-     - 1.234 / 0.508
-     - 2.811 / 0.183
-     - 3.676 / 0.443
-     - 5.238 / 0.141
+     - 1.060 / 0.673
+     - 2.719 / 0.248
+     - 3.506 / 0.612
+     - 5.148 / 0.208
      - not timed
      - not timed
    * - status
-     - 2.299 / 0.612
-     - 3.284 / 0.192
-     - 2.299 / 0.612
-     - 3.284 / 0.192
-     - 17.145 / 0.708
-     - 18.171 / 0.208
+     - 2.052 / 0.980
+     - 3.193 / 0.337
+     - 2.052 / 0.980
+     - 3.193 / 0.337
+     - 16.919 / 1.061
+     - 18.112 / 0.323
    * - resets
-     - 7.740 / no hold
-     - 8.286 / no hold
-     - 7.839 / no hold
-     - 8.286 / no hold
-     - 8.313 / no hold
-     - 8.326 / no hold
+     - 6.223 / no hold
+     - 7.613 / no hold
+     - 6.328 / no hold
+     - 7.663 / no hold
+     - 8.296 / no hold
+     - 8.319 / no hold
    * - scan inputs
-     - 8.093 / no hold
-     - 8.191 / no hold
-     - 13.216 / no hold
-     - 13.246 / no hold
-     - 16.279 / 0.437
-     - 17.785 / 0.054
+     - 7.429 / no hold
+     - 7.925 / no hold
+     - 12.515 / no hold
+     - 13.011 / no hold
+     - 15.841 / 0.431
+     - 17.668 / 0.055
    * - scan outputs
-     - 2.552 / no hold
-     - 5.967 / no hold
-     - 7.687 / no hold
-     - 11.102 / no hold
-     - 15.470 / 0.311
-     - 17.536 / 0.079
+     - 3.044 / no hold
+     - 6.243 / no hold
+     - 8.179 / no hold
+     - 11.378 / no hold
+     - 15.732 / 0.807
+     - 17.707 / 0.285
    * - mode strap
      - constant
      - constant
      - constant
      - constant
-     - 9.688 / no hold
-     - 8.947 / no hold
+     - 9.460 / no hold
+     - 8.763 / no hold
 
 The tightest setup is on ppi_ready in mode_a at the slow corner, and the
 tightest hold on the scan inputs in shift and capture at the fast corner.
@@ -1195,18 +1275,19 @@ mean clk_tst arrival with its 5% derate, as for the other south-edge ports
      - capture slow
      - capture fast
    * - scan enable
-     - 2.896 / 0.434
-     - 6.239 / 0.075
+     - 1.485 / 0.381
+     - 5.903 / 0.103
 
 The block's own worst scan_en slacks in capture, on sign-off's parasitics,
-are +2.951 ns for setup at the slow corner and +0.069 ns for hold at the fast
-corner (run record test_01). The view reads 0.055 ns less for setup and
-0.006 ns more for hold. Release 2.1's first views, extracted with a tenth of
-the kit's via resistance, read up to 0.105 ns more; with sign-off's own SPEF
-in their place they read within 0.016 ns, which placed the difference in the
-extraction (run record extract_01). The remaining difference lies between
-the two extractions, which differ in their build; a chip that takes the
-block's scan_en hold from the view should keep 0.006 ns in hand.
+are +1.558 ns for setup at the slow corner and +0.085 ns for hold at the fast
+corner (``make timing-classes`` in ``make signoff`` on commit 4e52c34). The
+view reads 0.073 ns less for setup and 0.018 ns more for hold. Release 2.1's
+first views, on release 2.0's layout and extracted with a tenth of the kit's
+via resistance, read up to 0.105 ns more. With sign-off's own SPEF in their
+place they read within 0.016 ns, which placed the difference in the
+extraction (run record extract_01). What remains lies between the view's
+extraction and sign-off's, which differ in their build, so a chip that takes
+the block's scan_en hold from the view should keep 0.018 ns in hand.
 
 Resets, and outside shift the scan ports, are bounded by one period with no
 hold check, and in shift the block's view has no check on the reset pins, so
@@ -1228,33 +1309,33 @@ given as pulse width / period):
      - shift slow
      - shift fast
    * - clk_la
-     - 6.253 / 2.892
-     - 6.584 / 8.908
-     - 2.643 / 2.892
-     - 2.699 / 8.908
-     - 6.352 / 7.021
-     - 6.584 / 10.266
+     - 6.282 / 2.655
+     - 6.583 / 8.602
+     - 2.666 / 2.655
+     - 2.706 / 8.602
+     - 6.350 / 7.222
+     - 6.583 / 10.414
    * - clk_lb
-     - 6.285 / 4.763
-     - 6.536 / 9.804
-     - 6.285 / 4.763
-     - 6.536 / 9.804
-     - 6.496 / 12.415
-     - 6.650 / 12.811
+     - 6.324 / 5.138
+     - 6.562 / 10.035
+     - 6.324 / 5.138
+     - 6.562 / 10.035
+     - 6.495 / 12.462
+     - 6.649 / 12.824
    * - clk_pll
-     - 0.072 / 1.878
-     - 0.131 / 5.368
-     - 3.733 / 1.878
-     - 4.009 / 5.368
-     - 3.733 / 1.878
-     - 4.009 / 5.368
+     - 0.081 / 2.017
+     - 0.127 / 5.587
+     - 3.770 / 2.017
+     - 4.016 / 5.587
+     - 3.770 / 2.017
+     - 4.016 / 5.587
    * - clk_tst
      - held low
      - held low
      - held low
      - held low
-     - 19.525 / 27.869
-     - 19.791 / 33.865
+     - 19.578 / 27.630
+     - 19.831 / 33.560
 
 clk_pll's pulse width in mode_a is the tight one. Its slack at a 50% duty
 cycle is the margin of the tighter phase at each corner, which is where the

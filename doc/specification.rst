@@ -130,28 +130,33 @@ counts by bisecting the longer side of their area, with a split moved into a
 wide gap (such as the channel between two SRAM rows) where both sides still
 fit. Every sink therefore sees the same number of stages. The upper levels
 fan out at most 2, 4 and 8 from the root down, are routed on Metal4 and
-Metal5, and every driver keeps Liberty's fanout limit of 8. After the trees
+Metal5, and every driver keeps Liberty's fanout limit of 8. The root nets
+and the nets of levels two to five run 500 to 1,900 um across the SRAM
+array's channels, so they take the trunks' double-width rule, which halves
+their resistance. On the default width their routed wire was up to 0.18 ns
+at the slow corner, more than twice the placement estimate. After the trees
 are built, roots and subtrees that end early are delayed with buffers until
 they fall within 0.2 ns of the latest sink, and the hub's own registers on
 the pin clocks sit behind a delay chain that brings them to the middle of
 their domain's latencies. Padding and chains are set by placement estimates,
-so the first step on the routed layout measures them again with extracted
-parasitics. It takes padding stages off the head of the chain above a tree's
-latest sink while no sink of that chain falls below the tree's earliest, and
-whole inverter pairs off any hub chain whose registers came out more than
-half a pair late.
+so the first step on the routed layout measures the trees again with
+extracted parasitics and takes whole inverter pairs off any hub chain whose
+registers came out more than half a pair late. It leaves the trees' padding
+as it is, because taking a padding stage off reroutes the chain's parent net
+and moves that net's other branches as well (run record route_07). Every
+step of the flow takes the vias at the technology LEF's resistance, as
+sign-off does.
 
 The insertion delay is budgeted at the slow corner as follows, which leaves
 0.15 ns below the 2.7 ns target. The skew budget is 0.55 ns, 0.05 ns below the
 0.6 ns target: 0.2 ns inside each tree after padding, 0.15 ns between trees in
 shift mode and 0.2 ns for the hub registers' delay chains. From release 2.0
 the tree's part includes the bank gate of a gated register, which stands in
-place of a second-level buffer. The last column is the worst of each part
-over the domains and modes at the slow corner, from ``make clock-breakdown``
-on the layout of releases 2.0 and 2.1 (the build of commit cbbc32f), whose
-extraction takes the kit's via resistance as sign-off does. Release 2.0's
-own figures, from an extraction with a tenth of that resistance (make
-signoff on commit e016569; run record extract_01), are in brackets.
+place of a second-level buffer. The last two columns give the worst of each
+part over the domains and modes at the slow corner, from ``make
+clock-breakdown`` with the kit's via resistance: release 2.1's layout (the
+build of ``make signoff`` on commit 4e52c34) and release 2.0's layout (the
+build of commit cbbc32f, which rebuilt release 2.0's layout unchanged).
 
 .. list-table::
    :header-rows: 1
@@ -159,38 +164,45 @@ signoff on commit e016569; run record extract_01), are in brackets.
    * - part
      - from, to
      - budget (ns)
+     - release 2.1 (ns)
      - release 2.0 (ns)
    * - trunk
      - clock pin to the first hub cell
      - 0.35
-     - 0.382 (clk_tst) [0.341]
+     - 0.377 (clk_tst)
+     - 0.382 (clk_tst)
    * - hub
      - clock gate and AND-OR cell (clk_la, clk_pll, core), test mux
      - 0.55
-     - 0.559 (clk_core from clk_la, mode_b) [0.562]
+     - 0.563 (clk_core from clk_la, mode_b)
+     - 0.559 (clk_core from clk_la, mode_b)
    * - tree
      - root buffer, five levels with a bank gate in place of a second-level
        buffer where there is one, padding and the inverter of a falling-edge
        register
      - 1.65
-     - 1.874 (clk_la) [1.789]; 1.661 behind a gate (clk_core, 1.460 and
-       0.201 in the gate) [1.601]
+     - 1.669 (clk_la); 1.514 behind a gate (clk_core, 1.337 and 0.177 in
+       the gate)
+     - 1.874 (clk_la); 1.661 behind a gate (clk_core)
    * - total
      - 
      - 2.55
-     - 2.785 (clk_core from clk_la, mode_b) [2.628, clk_la]
+     - 2.532 (clk_la)
+     - 2.785 (clk_core from clk_la, mode_b)
 
-clk_lb's sinks end at 2.226 ns, inside the budget. The hub registers on
-clk_pll end at 2.628 ns behind their delay chain, over the budget's total.
-clk_la's latest sinks, the SRAM input flops in a channel, take 1.874 ns in
-the tree and 2.735 ns in all, and clk_core's, the same flops of the next
-SRAM row, 2.704 ns in mode_a and 2.785 ns in mode_b, where the hub passes
-clk_la (the own clock check reads 2.724 ns for clk_core in mode_a). Those
-three are over the 2.7 ns target, by up to 0.085 ns. The channels are the
-block's most crowded routing, and their leaf wires are the longest of the
-tree. Release 2.0's record gave clk_la 2.628 ns, 0.072 ns under the target,
-from an extraction that took the vias at a tenth of their resistance; the
-miss is release 2.0's as much as release 2.1's, and is open.
+On release 2.1's layout every domain ends inside the 2.55 ns total. The
+trunk, the hub and the tree each run over their own share by up to 0.027 ns,
+and the total holds because the trees are balanced to their latest subtree
+rather than to the sum of the shares. clk_la's latest sinks, the SRAM input
+flops in a channel, end at 2.532 ns, clk_core's at 2.472 ns in mode_a and
+2.518 ns in mode_b, the hub registers on clk_pll at 2.466 ns behind their
+delay chain, and clk_lb's sinks at 1.977 ns. The own clock check, which takes the
+later of each pin's two edges from the timer's latency report, reads
+clk_core at 2.542 ns in mode_a at most, 0.158 ns under the 2.7 ns target. On release 2.0's layout clk_la
+and clk_core reached 2.735 and 2.785 ns, over the target, because the long
+upper-level nets of the core tree were slower routed than estimated and set
+the latency that every tree was padded to (run records extract_01 and
+route_07).
 
 Skew and insertion delay are measured on the routed layout as the tree's own
 delay, without the on-chip variation derates, from each clock pin to every
@@ -1194,7 +1206,11 @@ the east edge. The PLL keep-out is a square of one sixth of the block width in
 the north-east corner, with no cells, no signal routes and no block grid.
 The PPI pins run down the east edge from just below it. Resets, mode, status
 and test ports are on the south edge, with clk_tst under the hub. Each link
-clock is the pin of its link nearest the middle of the west edge.
+clock is the pin of its link nearest the middle of the west edge. The rows
+stop 2.4 um short of an SRAM's sides and 2.0 um short of its top and bottom.
+A cell's n-well reaches up to 0.29 um past its side and the SRAM's n-well
+lies at its own side, so the wider gap keeps the kit's 1.8 um of p-well
+between them (rule NW.b1).
 
 clk_pll is the one pin off the outline. The requirements put it on the
 keep-out edge, and the PLL inside the keep-out drives the block's core tree
