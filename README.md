@@ -51,8 +51,9 @@ The figures come from the runs named in
   runs/signoff.csv holds its recorded figures (commit 029e15a).
 - `signoff run signoff/hazelnut_ldb.toml --release` on commit 029e15a gave
   SIGNOFF PASS with 30 checks, the record of 17 figures included, in 22 minutes.
-- The landing checks (`.ci/run`) passed on a clean clone of commit 029e15a
-  with an empty HOME: `7 passed, 0 failed` in 12 min 17 s.
+- The landing checks (`.ci/run`) passed on clean clones with an empty HOME:
+  `7 passed, 0 failed` on commit 029e15a in 12 min 17 s, and on commit
+  882e492 in 9 min 31 s.
 - `signoff/pending` is empty.
 - The commits after 029e15a change documents, run records and the script
   that writes the report excerpts, not the flow, the tests or the layout.
