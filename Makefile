@@ -93,11 +93,13 @@ $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
 
 $(STAMPS)/place.sha: $(FLOORPLAN) FORCE
 	$(call stamp,$(FLOORPLAN) flow/settings.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
+	  flow/scan_enable_hold.tcl \
 	  $(PRE_GLOBAL_PLACE_TCL) $(REPORT_FILES) $(LAYOUT_KIT_FILES))
 
 $(STAMPS)/cts.sha: $(PLACED) FORCE
 	$(call stamp,$(PLACED) flow/settings.tcl flow/checks.tcl flow/libraries.tcl flow/cts.tcl flow/clock_tree.tcl flow/spares.tcl \
-	  flow/repair.tcl flow/scan_enable_hold.tcl $(REPAIR_TCL) $(REPORT_FILES) $(LAYOUT_KIT_FILES))
+	  flow/scan_enable.tcl flow/repair.tcl flow/scan_enable_hold.tcl $(REPAIR_TCL) $(REPORT_FILES) $(LAYOUT_KIT_FILES) \
+	  $(LIB_TYP) $(SRAM_LIB_TYP))
 
 $(STAMPS)/groute.sha: $(CTS) FORCE
 	$(call stamp,$(CTS) flow/settings.tcl flow/checks.tcl flow/libraries.tcl flow/global_route.tcl \
@@ -160,10 +162,13 @@ define report_modes
 	@cat $(REPORT_DIR)/timing_$(1).txt
 endef
 
+# The clock trees, then the scan_en network, then the repairs
 cts: $(CTS)
 $(CTS): $(STAMPS)/cts.sha
 	$(call run_pnr,flow/cts.tcl,$(LAYOUT_DIR)/3_1_cts.log) || (tail -20 $(LAYOUT_DIR)/3_1_cts.log; exit 1)
-	$(call repair_passes,3_1_cts,3_cts)
+	$(call run_pnr,flow/scan_enable.tcl,$(LAYOUT_DIR)/3_2_scan_enable.log) || (tail -20 $(LAYOUT_DIR)/3_2_scan_enable.log; exit 1)
+	@grep -h "^scan_enable:" $(LAYOUT_DIR)/3_2_scan_enable.log | tail -3
+	$(call repair_passes,3_2_scan_enable,3_cts)
 	$(call report_modes,3_cts,placement,built)
 
 groute: $(GROUTE)

@@ -34,17 +34,17 @@ global_route -start_incremental
 # the line buffer's bank select, read as +0.424 ns here and -0.112 ns there).
 # The slew bound of the earlier stages holds here too, so this repair only
 # mends what routing changed.
+hold_scan_enable_network 1
 set_max_transition $REPAIR_MAX_SLEW [current_design]
 repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_CAP_MARGIN
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_last_gasp -skip_buffer_removal -skip_size_down
 if {$mode eq "capture"} {
+  hold_scan_enable_network 0
   pad_scan_enable_hold $ECO_HOLD_MARGIN $SCAN_ENABLE_HOLD_CELL
   hold_scan_enable_network 1
 }
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
-if {$mode eq "capture"} {
-  hold_scan_enable_network 0
-}
+hold_scan_enable_network 0
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

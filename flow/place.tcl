@@ -16,7 +16,12 @@ if {[info exists ::env(PRE_GLOBAL_PLACE_TCL)]} {
   source $::env(PRE_GLOBAL_PLACE_TCL)
 }
 
+# The placer's own repairs would buffer scan_en, which is left unbuffered
+# for its own stage after the clock trees.
+source flow/scan_enable_hold.tcl
+hold_scan_enable_network 1
 global_placement -timing_driven -density $PLACE_DENSITY -pad_left 1 -pad_right 1
+hold_scan_enable_network 0
 source flow/scan_stitch.tcl
 
 # port buffers
@@ -45,7 +50,9 @@ source flow/spares.tcl
 # slew, load and fanout repair
 estimate_parasitics -placement
 set_max_transition $REPAIR_MAX_SLEW [current_design]
+hold_scan_enable_network 1
 repair_design -slew_margin $REPAIR_SLEW_MARGIN -cap_margin $REPAIR_CAP_MARGIN
+hold_scan_enable_network 0
 detailed_placement
 check_placement -verbose
 

@@ -41,6 +41,7 @@ check_constrained $reports/${stage}_${mode}_setup.log
 # other modes and back in the first, may only add and enlarge cells, so that
 # none undoes what an earlier mode needed. No pass may move clock arrivals,
 # which would spend the skew and insertion delay that the trees were built to.
+hold_scan_enable_network 1
 if {$::env(PASS) eq "first"} {
   set_max_transition $REPAIR_MAX_SLEW [current_design]
   repair_design -slew_margin $REPAIR_SLEW_MARGIN -cap_margin $REPAIR_CAP_MARGIN
@@ -50,13 +51,12 @@ if {$::env(PASS) eq "first"} {
 }
 set_dont_use $HOLD_DONT_USE
 if {$mode eq "capture"} {
+  hold_scan_enable_network 0
   pad_scan_enable_hold $HOLD_SLACK_MARGIN $SCAN_ENABLE_HOLD_CELL
   hold_scan_enable_network 1
 }
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
-if {$mode eq "capture"} {
-  hold_scan_enable_network 0
-}
+hold_scan_enable_network 0
 unset_dont_use $HOLD_DONT_USE
 detailed_placement
 check_placement -verbose

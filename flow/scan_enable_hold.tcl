@@ -1,14 +1,14 @@
-# Hold on scan_en in capture
+# The scan_en network in the repairs
 #
-# scan_en may change at the rising edge of clk_tst, so a test enable whose
-# branch is short can miss hold at the fast corner. The repair pads such a miss
+# The network is built in a stage of its own after the clock trees, and every
+# repair holds it untouched. scan_en may change at the rising edge of clk_tst,
+# so a test enable whose branch is short can miss hold at the fast corner.
+# Such a miss is padded in front of its own pin. A repair left to itself pads
 # where one buffer covers every failing pin, which is at the scan_en pin: on
 # release 2.1's first capture repair it put nine buffers there, and the
-# falling-edge flops lost about 1.9 ns of their SE setup. A miss is padded here
-# in front of its own pin instead, and the scan_en network is then held
-# untouched while the repair pads the rest of the design.
+# falling-edge flops lost about 1.9 ns of their SE setup.
 
-# buffers, inverters and nets from the scan_en pin to the test enables
+# buffers, inverters, delay cells and nets from the scan_en pin to the test enables
 proc scan_enable_network {} {
   set nets {}
   set insts {}
@@ -21,9 +21,9 @@ proc scan_enable_network {} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set cell [[$inst getMaster] getName]
-      if {[string match sg13g2_buf_* $cell] || [string match sg13g2_inv_* $cell]} {
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} $cell]} {
         lappend insts $inst
-        set output [$inst findITerm [expr {[string match sg13g2_buf_* $cell] ? "X" : "Y"}]]
+        set output [$inst findITerm [expr {[string match sg13g2_inv_* $cell] ? "Y" : "X"}]]
         lappend queue [$output getNet]
       } else {
         lappend sinks $iterm
@@ -70,15 +70,17 @@ proc pad_scan_enable_hold {margin cell} {
   puts "scan_en hold: $padded pins padded with $stages stages, [llength $sinks] test enables"
 }
 
+# The port buffer keeps the dont_touch that placement gave it.
 proc hold_scan_enable_network {keep} {
   lassign [scan_enable_network] nets insts -
-  set names [lmap net $nets { $net getName }]
-  set cells [lmap inst $insts { $inst getName }]
   if {$keep} {
-    set_dont_touch [get_nets $names]
-    if {[llength $cells]} { set_dont_touch [get_cells $cells] }
+    set ::scan_enable_held [lmap object [concat $nets $insts] {
+      if {[$object isDoNotTouch]} continue
+      $object setDoNotTouch 1
+      set object
+    }]
   } else {
-    unset_dont_touch [get_nets $names]
-    if {[llength $cells]} { unset_dont_touch [get_cells $cells] }
+    foreach object $::scan_enable_held { $object setDoNotTouch 0 }
+    set ::scan_enable_held {}
   }
 }

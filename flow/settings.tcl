@@ -123,6 +123,31 @@ set CLOCK_CLUSTER_GAP 20.0
 set CLOCK_STAGE_DELAY_GUESS 0.14
 set CLOCK_PAD_WINDOW 0.2
 
+# scan_en distribution
+# Leaf buffers take at most eight test enables, Liberty's fanout limit, and
+# each level above takes eight of the level below. A group that spans more
+# than its level's limit (um) is split at its widest gap. On the default
+# rule a millimetre of wire is about 2 kohm and 0.17 pF.
+set SCAN_EN_FANOUT 8
+set SCAN_EN_SPANS {150 400 700 900}
+set SCAN_EN_CELLS {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16}
+set SCAN_EN_SIZES {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Slew aims at typical on placement estimates: at the test enables, under
+# the 0.15 ns clock-pin target by what routing added to the trees' slews,
+# and on the upper levels about the flow's 0.8 ns bound at slow.
+set SCAN_EN_SLEW_AIMS {0.12 0.7}
+# Shortest delay from the pin at fast: the latest clk_tst sink 0.31 ns after
+# the mean (release 2.1, routed), the SE hold time of -0.11 ns, 0.05 ns of
+# uncertainty, 0.05 ns between flow and sign-off and the 0.085 ns target.
+# Delay cells go in front of a third-level buffer, at most two.
+set SCAN_EN_MIN_DELAY 0.39
+set SCAN_EN_DELAY_LEVEL 3
+set SCAN_EN_DELAY_CELLS {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# Longest delay at slow: the falling edge comes 10 ns after the latest
+# change, and setup, 1.2 ns of uncertainty and the 2.951 ns target leave
+# about 5.3 ns of that.
+set SCAN_EN_MAX_DELAY 5.3
+
 # timing repair
 # Slews are held to 0.8 ns and loads get 15% in hand from placement on.
 # Sign-off reads the slow corner with about 12% more capacitance than the

@@ -91,7 +91,7 @@ while {[llength $nets] > 0} {
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
-      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
         incr buffers
         lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
       } else {
