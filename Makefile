@@ -93,7 +93,7 @@ $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
 
 $(STAMPS)/place.sha: $(FLOORPLAN) FORCE
 	$(call stamp,$(FLOORPLAN) flow/settings.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
-	  flow/scan_enable_hold.tcl \
+	  flow/scan_enable_hold.tcl flow/tie_groups.tcl flow/clock_tree.tcl \
 	  $(PRE_GLOBAL_PLACE_TCL) $(REPORT_FILES) $(LAYOUT_KIT_FILES))
 
 $(STAMPS)/cts.sha: $(PLACED) FORCE

@@ -47,6 +47,9 @@ foreach bterm [$block getBTerms] {
 # spare cells
 source flow/spares.tcl
 
+# tie cells
+source flow/tie_groups.tcl
+
 # slew, load and fanout repair
 estimate_parasitics -placement
 set_max_transition $REPAIR_MAX_SLEW [current_design]

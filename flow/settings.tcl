@@ -59,6 +59,10 @@ set PDN_SRAM_M5_PITCH 20.0
 set PLACE_DENSITY 0.60
 set PORT_BUFFER sg13g2_buf_4
 set CLOCK_PORTS {clk_la clk_lb clk_pll clk_tst}
+# Constant pins share tie cells, up to Liberty's fanout limit each, within a
+# span that keeps the tie's wires short.
+set TIE_FANOUT 8
+set TIE_GROUP_SPAN 60.0
 
 # scan
 # The roots are listed in the order in which the rising-edge flops fill the
