@@ -2,7 +2,9 @@
 
 TOP := hazelnut_ldb
 BUILD ?= build
-THREADS ?= 8
+# Every layout stage runs on this many threads. The placer and router give
+# their results for a thread count, so a rebuild repeats only at the same one.
+THREADS := 8
 EQUIV_BUDGET_S ?= 1800
 export TOP THREADS
 

@@ -1,10 +1,9 @@
 # Detailed routing of an ECO round's changes
 #
-# On the layouts of release 2.1 the router sometimes circled for 8 to over
-# 15 minutes on one or two Metal5 spacing markers over an SRAM, where Metal5 is
-# the only routing layer, and a round could take the whole hour of the stage's
-# limit. A round's route therefore stops after ECO_ROUTE_TIME_LIMIT, and the
-# nets named in the markers left are routed again from scratch.
+# On release 2.1's layouts the router sometimes circled for 8 to over 15
+# minutes on one or two Metal5 spacing markers over an SRAM, where Metal5 is
+# the only routing layer. A round's route stops after ECO_ROUTE_ITERATIONS,
+# and the nets named in the markers left are routed again from scratch.
 
 proc marker_nets {report} {
   set nets {}
@@ -20,7 +19,7 @@ proc marker_nets {report} {
 proc route_changes {report} {
   set block [ord::get_db_block]
   detailed_route -output_drc $report -bottom_routing_layer $::MIN_ROUTING_LAYER \
-    -top_routing_layer $::MAX_ROUTING_LAYER -droute_time_limit $::ECO_ROUTE_TIME_LIMIT
+    -top_routing_layer $::MAX_ROUTING_LAYER -droute_end_iter $::ECO_ROUTE_ITERATIONS
   for {set mend 1} {$mend <= $::ECO_ROUTE_MENDS} {incr mend} {
     set names [marker_nets $report]
     if {![llength $names]} return
@@ -36,7 +35,7 @@ proc route_changes {report} {
     }
     global_route -end_incremental
     detailed_route -output_drc $report -bottom_routing_layer $::MIN_ROUTING_LAYER \
-      -top_routing_layer $::MAX_ROUTING_LAYER -droute_time_limit $::ECO_ROUTE_TIME_LIMIT
+      -top_routing_layer $::MAX_ROUTING_LAYER -droute_end_iter $::ECO_ROUTE_ITERATIONS
   }
   set names [marker_nets $report]
   if {[llength $names]} {

@@ -21,7 +21,7 @@ global_connect
 check_placement -verbose
 
 detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
-  -top_routing_layer $MAX_ROUTING_LAYER -droute_time_limit $DETAILED_ROUTE_TIME_LIMIT
+  -top_routing_layer $MAX_ROUTING_LAYER -droute_end_iter $DETAILED_ROUTE_ITERATIONS
 check_antennas -report_file $reports/5_route_antenna.rpt
 
 check_supplies

@@ -199,9 +199,10 @@ set ECO_HOLD_MARGIN 0.08
 
 # detailed routing and fill
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set DETAILED_ROUTE_TIME_LIMIT 3600
-# An ECO round's route and each mend of the markers it leaves
-set ECO_ROUTE_TIME_LIMIT 900
+# Routes stop on iteration counts, never on time, so that a build repeats
+# on a slower or busier machine.
+set DETAILED_ROUTE_ITERATIONS 64
+set ECO_ROUTE_ITERATIONS 24
 set ECO_ROUTE_MENDS 2
 
 # spare cells
