@@ -918,6 +918,64 @@ synchronizers take ``test_mode`` into their clear and their output.
 The switch's clock gates and their matched copies use ``sg13g2_lgcp_1``,
 because the hub is not scanned.
 
+scan_en distribution
+~~~~~~~~~~~~~~~~~~~~
+
+scan_en drives 7,974 test enables: the SE pins of the 7,504 scan flops and
+four head flops, and the SCE pins of the 466 bank gates. From release 2.2 it
+reaches them through a buffer tree that the flow builds in a stage of its own,
+after the clock trees and before the repairs that follow them. Until then the
+net behind the port buffer stays unbuffered, and every repair leaves the built
+tree alone. A repair may only pad a hold miss in front of a single test
+enable, and the stage record counts such pads.
+
+The window at a test enable follows from the capture constraints. scan_en may
+change from 0 to 10 ns after the mean clk_tst arrival, so at the fast corner
+the shortest path from the pin must outlast the sink's clock arrival less the
+mean, plus the SE hold time and 0.05 ns of uncertainty. On release 2.1's
+routed layout the latest clk_tst sink is 0.31 ns after the mean at fast, the
+SE hold time is about -0.11 ns, and the flow's estimates fall about 0.05 ns
+short of sign-off. For +0.085 ns of hold slack the shortest path must
+therefore take 0.39 ns or more at fast. At slow the falling-edge flops capture
+10 ns after the latest change, and setup with 1.2 ns of uncertainty leaves
+about 8.3 ns, so the longest path may take up to 5.3 ns for +2.951 ns of
+setup slack.
+
+The tree is built bottom-up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rule
+   * - leaves
+     - test enables grouped by place, at most eight to a ``sg13g2_buf_4``
+       (Liberty's fanout limit), a group spanning more than 150 um split at
+       its widest gap
+   * - upper levels
+     - the buffers of the level below grouped again by place, at most eight
+       to a buffer, with spans of at most 400, 700 and 900 um from the second
+       level up, until one root buffer is left
+   * - trunk
+     - the port buffer at the south pin drives the root alone, since eight
+       top buffers spread over the die would give its net a slew of about
+       1.5 ns at typical
+   * - delay
+     - where the shortest path at fast is under 0.39 ns, one or two delay
+       cells in front of the third-level buffer of that region, never in front
+       of single pins
+   * - sizes
+     - a driver whose net is slower than 0.12 ns at typical at a test enable,
+       or 0.7 ns at an upper level, takes the next size
+
+7,974 sinks at eight a leaf need at least 997 leaves, and the span limit adds
+a few more. Five levels of buffers then end in one root, so a test enable
+sits six cells from the pin with the port buffer, and at most eight with delay
+cells. The 0.15 ns clock-pin target at typical holds at every test enable. It
+cannot hold on the upper levels, whose nets run up to about a millimetre on
+the default rule, at about 2 kohm and 0.17 pF a millimetre. Their aim is the
+flow's 0.8 ns slew bound at slow. The tree's routes take the default rule.
+
 Spare cells
 -----------
 
