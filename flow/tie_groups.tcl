@@ -96,9 +96,11 @@ foreach value {1 0} cell {sg13g2_tiehi sg13g2_tielo} name {tie_hi tie_lo} {
   set groups [narrow_groups [split_nodes $nodes $parts $TIE_FANOUT] [expr {$TIE_GROUP_SPAN * $dbu}]]
   set index 0
   foreach group $groups {
-    while {[$block findInst ${name}_$index] ne "NULL" || [$block findNet ${name}_$index] ne "NULL"} { incr index }
+    # A net must not take its tie cell's name, since instances and nets
+    # share one name space in the netlist.
+    while {[$block findInst ${name}_$index] ne "NULL" || [$block findNet ${name}_net_$index] ne "NULL"} { incr index }
     set tie [odb::dbInst_create $block [master $cell] ${name}_$index]
-    set net [odb::dbNet_create $block ${name}_$index]
+    set net [odb::dbNet_create $block ${name}_net_$index]
     lassign [centroid $group] x y
     set width [[$tie getMaster] getWidth]
     $tie setLocation [expr {max(0, round(($x - $width / 2) / double($site_width)) * $site_width)}] \
