@@ -221,3 +221,35 @@ Runs
      - 0 (router and the kit's deck)
      - cell area 793,272 (sign-off)
 
+   * - census_01
+     - release 2.1's routed layout counted by role with ``make census`` (no new layout)
+     - as release_2_1
+     - as release_2_1
+     - as release_2_1
+     - as release_2_1
+     - as release_2_1
+     - 34,093 placed cells in nine roles
+   * - release_2_2
+     - new layout by the flow of 1ba7d95 with a designed scan_en tree (1,168 cells, 6 levels), shared tie cells and routes that stop on counts: make signoff gives SIGNOFF PASS (29 checks) and 12 passed, 0 failed; 51.42 mW; clk_pll's duty range 0.11 points short of release 2.1's at the low end (pending, three layouts tried); the first build on 1ab5420 failed sign-off on tie nets named like their cells
+     - 0.586 / 0.333 / 1.443, capture 1.443, at sign-off
+     - 0
+     - 0.091 (fast, every mode)
+     - 2,467 gcell edges over the adjusted capacity
+     - 0 (router, the kit's deck and its extra rules)
+     - cell area 802,451 (sign-off)
+   * - repeat_01
+     - release 2.2 built again from an empty folder on 4 of 15 cores at 8 threads (make repeat-build): final DEF, netlist and GDS equal to the release build's
+     - as release_2_2
+     - as release_2_2
+     - as release_2_2
+     - as release_2_2
+     - as release_2_2
+     - as release_2_2
+   * - power_03
+     - power split by unit of release 2.2's layout beside releases 2.1 and 2.0 (no new layout)
+     - as release_2_2
+     - as release_2_2
+     - as release_2_2
+     - as release_2_2
+     - as release_2_2
+     - as release_2_2
