@@ -878,3 +878,90 @@ result on release 2.1's run.
        comment is corrected.
      - sign-off crossings and exceptions in capture
      - crossings and exceptions pass; no reset entry names capture
+
+Review of release 2.2
+---------------------
+
+Release 2.2 is a new layout of release 2.1's RTL, netlist, outline, pins,
+tree plan, spare rule and bank gates, with a designed scan_en tree, shared
+tie cells and a flow that stops on counts rather than time. Its plan was
+reviewed by reading alone, before any run: the requirements, the whole plan,
+release 2.1's capture and shift constraints, its release and test records,
+the README, the integration notes' Test and scan and Clocks sections, the
+kit's Liberty header and sign-off's electrical and timing notes. Four cases
+were found, and the plan was changed as the fix column says. No requirement
+was eased. The last column gives the result on release 2.2's release run
+(``make signoff`` on commit 1ba7d95).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 18 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - E1
+     - serious
+     - The draft's leaf buffers drove up to 32 test enables. Liberty's
+       default fanout limit is 8 at every corner, and sign-off's electrical
+       check holds every net to it, so about 250 leaf nets would fail, and
+       the draft froze the built cells against the repair that would split
+       them. At eight a driver, 7,974 sinks need five levels of buffers (8^4
+       = 4,096 is too few) and about 1,150 cells.
+     - Leaves and upper levels drive at most eight. The level cap counts
+       every cell from the pin, the port buffer and delay cells included, and
+       is 7. The record compares the network's cell count with release
+       2.1's 1,464.
+     - sign-off electrical; ``make timing-classes`` (levels, cells, SE and
+       SCE slack)
+     - electrical passes in every mode and corner (fanout at most 8); the
+       tree has 1,168 cells with the port buffer, against 1,464, and every
+       test enable sits six cells from the pin
+   * - E2
+     - minor
+     - The draft took the latest sink's clock at half the skew (0.2 ns)
+       after the mean. At fast the latest clk_tst sink is 0.312 ns after the
+       mean (1.199 against 0.887 ns), and with the SE hold time of -0.110 ns
+       and 0.05 ns of uncertainty a path needs 0.337 ns to keep +0.085 ns. A
+       branch between 0.225 and 0.337 ns would meet the draft's rule and miss
+       the target.
+     - The hold window is taken from the routed figure (0.31 ns) plus the
+       flow-to-sign-off gap of about 0.05 ns, so the stage requires 0.39 ns
+       from the pin to every test enable at fast.
+     - sign-off hold in capture at fast; ``make timing-classes``
+     - the shortest path took 1.075 ns at fast on the stage's estimates, so
+       no delay cell went in; at sign-off SE hold is +1.021 ns and SCE hold
+       +1.229 ns at fast
+   * - E3
+     - minor
+     - The draft's floors were release 2.1's setup slacks. Route run 7's
+       signed-off attempts 1 and 4 of the same netlist and tree plan read
+       +0.502 / +0.247 / +1.229 and +0.650 / +0.262 / +0.919 ns, each
+       missing one floor by 10 to 170 ps, so a new layout could fail the
+       floors by placement noise alone.
+     - The floors are release 2.0's slacks (+0.404 / +0.217 / +1.004 ns,
+       hold +0.064 ns in the functional modes), release 2.1's are the aim,
+       and shift and capture hold keeps 2.1's +0.043 ns.
+     - sign-off slack in every mode
+     - setup +0.586 / +0.333 / +1.443 ns and hold +0.091 ns in every mode,
+       above every floor; the aim was missed in mode_a (+0.624 ns in
+       release 2.1), and clk_pll's duty range missed release 2.1's low end
+       by 0.11 points (signoff/pending)
+   * - E4
+     - minor
+     - Two builds side by side on the release machine each closed the ECO
+       route rounds in about 11 of the 15 minutes allowed, and the main
+       route also had a 3,600 s limit. Both builds would match with both
+       limits still in the flow, so the draft's repeat test could not catch
+       them.
+     - Every time limit is replaced by a count or a figure, and the second
+       build runs on a quarter of the cores at the same thread count, so a
+       limit left anywhere would bite.
+     - repeat run: two layouts from empty build folders, DEF, netlist and
+       GDS compared (run record repeat_01)
+     - the release build on 11 cores and the repeat build on 4, both at 8
+       threads, gave equal final DEF, netlist and GDS (383 s and 445 s to
+       the GDS)

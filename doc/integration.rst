@@ -8,16 +8,109 @@ edge. The chip PLL sits in the north-east corner, inside the block's keep-out.
 The block is a 4:3 rectangle of 2313.12 x 1735.02 um, with its origin at the
 south-west corner.
 
-These notes describe release 2.1. Its RTL and synthesized netlist are release
-2.0's, which is release 1.2's function with clock gates on the register banks
-that rarely load, and it times the scan capture mode as a fourth mode. The
-layout is new. The flow laid the block out again in the same outline with the
-same pins, because release 2.0's clock trees came out over the
-specification's 2.7 ns insertion target once the extraction took the kit's
-via resistance (see Release 2.1). The chip therefore takes new masks and new
-views. The figures below come from the release build, ``make signoff`` on
-commit 4e52c34 from an empty build folder, unless they are named as another
-release's.
+These notes describe release 2.2. Its RTL and synthesized netlist are those
+of releases 2.0 and 2.1, which is release 1.2's function with clock gates on
+the register banks that rarely load, and like release 2.1 it times the scan
+capture mode as a fourth mode. The layout is new. The flow laid the block out
+again in the same outline with the same pins, clock-tree plan, spare-cell rule
+and bank gates, this time with a buffer tree of its own design on scan_en,
+shared tie cells, and routes that stop on iteration counts (see Release 2.2).
+The chip therefore takes new masks and new views. The figures below come from
+the release build, ``make signoff`` on commit 1ba7d95 from an empty build
+folder, unless they are named as another release's.
+
+Release 2.2
+-----------
+
+In release 2.1 the flow left scan_en to the repairs, which grew a network of
+1,464 buffers and inverters in up to 20 levels behind the pin. Its longest
+branch took 6.88 ns at the slow corner, and the falling-edge flops kept
++1.558 ns of SE setup, against +2.951 ns on release 2.0's layout (run record
+test_01). The synthesis tie cells carried 932 repair buffers of their own
+(run record power_03), and the routes stopped on wall-clock limits, so a
+slower or busier machine could build another layout.
+
+Release 2.2 is therefore a new layout of release 2.1's RTL and synthesized
+netlist, in the same outline of 2313.12 x 1735.02 um, with the same pins,
+clock-tree plan, spare-cell rule and bank gates. The flow that made it
+differs from release 2.1's in these points:
+
+* scan_en gets a buffer tree in a stage of its own after the clock trees
+  (the specification, section Scan, scan_en distribution). Test enables are
+  grouped by place into leaves of at most eight, the upper levels group at
+  most eight buffers each within span limits, and the port buffer drives the
+  one root. Later repairs leave the tree alone and may pad a hold miss only in
+  front of a single test enable.
+* Constant pins share tie cells, one for each group of up to eight nearby
+  pins. The tied SRAM pins still get one tie cell each from the placement
+  repair.
+* The main route stops after 64 iterations a start and each ECO round's route
+  after 24, where release 2.1 cut them after an hour and after 15 minutes.
+  Every layout stage runs at 8 threads. Two builds of commit 1ba7d95 from
+  empty build folders, on 11 cores and on 4, gave equal final DEF, netlist
+  and GDS (run record repeat_01).
+
+The release was made by ``make signoff SIGNOFF_FLAGS=--record`` on commit
+1ba7d95 from an empty build folder. Sign-off passed with 29 checks in mode_a,
+mode_b, shift and capture, and the run ended with ``12 passed, 0 failed`` over
+sign-off and the own checks. The scan_en tree has 1,168 cells with the port
+buffer, every test enable sits six cells from the pin, and no delay cell was
+needed. The repairs after the tree padded no test enable. The cells' places,
+the trees, the repairs' buffers and the wires are new, so the final netlist,
+DEF and GDS differ from release 2.1's. The main figures compare as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1 (``make signoff`` on commit 4e52c34)
+     - release 2.2 (``make signoff`` on commit 1ba7d95)
+   * - setup slack at slow, mode_a / mode_b / shift and capture (ns)
+     - +0.624 / +0.272 / +1.089
+     - +0.586 / +0.333 / +1.443
+   * - hold slack at fast, mode_a and mode_b / shift and capture (ns)
+     - +0.103 / +0.043
+     - +0.091 / +0.091
+   * - scan_en network, cells with the port buffer
+     - 1,464 in up to 20 levels
+     - 1,168 in 6 levels
+   * - scan_en delay from the pin at slow (ns)
+     - 0.744 to 6.877
+     - 2.542 to 4.009
+   * - SE pins in capture, setup at slow / hold at fast (ns)
+     - +1.558 / +0.085
+     - +4.509 / +1.021
+   * - worst insertion at slow, own clock check (ns)
+     - 2.542 (clk_core, mode_a)
+     - 2.369 (clk_core, mode_a)
+   * - PLL duty range at the pin
+     - 48.46% to 50.98%
+     - 48.57% to 51.21%
+   * - power on workload_a (mW)
+     - 52.10
+     - 51.42
+   * - placed cells, cell area (um2)
+     - 34,084, 793,272
+     - 32,911, 802,451
+   * - wire length (m)
+     - 2.82
+     - 2.54
+
+For the chip this changes these things:
+
+* The chip takes new masks, a new abstract and new timing views (see Views).
+* The pins keep their layers and positions (see Pins), so the neighbours'
+  outlines stand.
+* Most port nets have other buffers, so the antenna areas on those pins
+  change. The 280 samples now feed an ``sg13g2_buf_1`` with 0.1807 um2 of
+  gate, against 0.3146 um2 in release 2.1 (see Fill, DRC and antenna).
+* The mean clock arrivals are earlier, clk_core's by about 0.2 ns at the
+  slow corner, so the byte clock's tree must be balanced to the new figures
+  (see Clocks).
+* The PLL's duty range moves to 48.57% to 51.21%, so its low end is
+  0.11 points higher than release 2.1's 48.46% (see Clocks).
+* The tester's capture protocol does not change, and scan_en meets it with
+  more margin (see Test and scan).
 
 Release 2.1
 -----------
@@ -78,8 +171,9 @@ The capture mode times scan_en from its pin to the SE pins of the 7,508 scan
 and head flops and to the test enables of the 466 bank gates, and the gates'
 enables with scan_en low, while every tree runs on clk_tst. Release 2.0's
 layout met it at the slow and fast corners as it stood (run record test_01).
-In release 2.1 the flow repairs it like the other modes, and its slacks are
-given under Test and scan.
+In release 2.1 the flow repaired it like the other modes, which left the SE
+pins +1.558 ns of setup at the slow corner and +0.085 ns of hold at the fast
+corner (``make timing-classes`` in ``make signoff`` on commit 4e52c34).
 
 Release 2.0
 -----------
@@ -160,8 +254,9 @@ The table is generated from the release's DEF by ``scripts/chip_pin_map.py``
 pin centres along the edge, north to south on the west and east edges and
 west to east on the south edge and the keep-out's south side, and a range
 such as ``la_smp[0:27]`` lists the bits in that order. The table that
-``make views`` wrote from release 2.1's final DEF (``make signoff`` on commit
-4e52c34) equals release 2.0's line for line, so no pin moved.
+``make views`` wrote from release 2.2's final DEF (``make signoff`` on commit
+1ba7d95) equals release 2.1's and release 2.0's line for line, so no pin
+moved.
 
 .. list-table::
    :header-rows: 1
@@ -477,25 +572,27 @@ chip is the one of the block's own pulse-width check, which the timing views
 carry as the clk_pll pin's ``min_pulse_width``. It is measured again for
 release 2.0, because the bank gates pass the falling edge earlier than the
 rising one and shorten the high phase at a gated register by 0.03 to 0.07 ns
-at the slow corner. On release 2.1's layout (views of ``make signoff`` on
-commit 4e52c34) the pin needs a high phase of at least 4.038 ns and a low
-phase of at least 4.085 ns at the slow corner (4.016 ns and 4.040 ns at the
+at the slow corner. On release 2.2's layout (views of ``make signoff`` on
+commit 1ba7d95) the pin needs a high phase of at least 4.047 ns and a low
+phase of at least 4.065 ns at the slow corner (4.013 ns and 4.041 ns at the
 fast corner), so the duty cycle at the pin, with the PLL's own error, must lie
-between 48.46% and 50.98%. Release 2.0's layout gave 48.72% to 50.87% with
-the kit's via resistance (views of ``make signoff`` on commit cbbc32f), and
-48.83% to 51.06% in release 2.0's own views, extracted with a tenth of it
-(run record extract_01). Release 1.1 needed 48.7% to 51.7%, and release 1.0
-48.4% to 50.7%. The range is about 2.5 points wide against release 1.1's 3.0.
-Its low end lies 0.24 points below release 1.1's and its high end 0.72 points
-under it, and both ends are set at the slow corner. The narrower range is an
-open item, to be settled against the PLL's own duty-cycle figure.
+between 48.57% and 51.21%. Release 2.1's layout gave 48.46% to 50.98% (views
+of ``make signoff`` on commit 4e52c34). Release 1.1 needed 48.7% to 51.7%, and
+release 1.0 48.4% to 50.7%. The range is about 2.6 points wide against
+release 1.1's 3.0. Its low end lies 0.13 points below release 1.1's and its
+high end 0.49 points under it, and both ends are set at the slow corner.
+Against release 2.1 the low end is 0.11 points higher, because the register
+file's gated registers lose 9 ps more of their high phase, and the high end
+0.23 points higher. The low end is an open item of release 2.2 (signoff
+pending list, and run record release_2_2 for the three layouts tried), to be
+settled against the PLL's own duty-cycle figure.
 
 The breakdown by stage (``make duty-breakdown``, later edge arrivals without
 derates) explains the range. It gives the range of clk_pll at the switch
 cell's output, the point where the requirements set the 4.0 ns bound, and at
 the register clock pins, where the test mux, the tree, the bank gates and the
-leaf's own edges have shifted it. On release 2.1's layout (``make
-duty-breakdown`` on the build of ``make signoff`` on commit 4e52c34) it gives
+leaf's own edges have shifted it. On release 2.2's layout (``make
+duty-breakdown`` on the build of ``make signoff`` on commit 1ba7d95) it gives
 these ranges of clk_pll's duty cycle in mode_a:
 
 .. list-table::
@@ -505,55 +602,53 @@ these ranges of clk_pll's duty cycle in mode_a:
      - slow
      - fast
    * - switch cell's output
-     - 47.68% to 51.68%
-     - 47.87% to 51.87%
+     - 47.70% to 51.69%
+     - 47.88% to 51.87%
    * - test mux output
-     - 47.10% to 51.10%
-     - 47.64% to 51.63%
+     - 47.24% to 51.24%
+     - 47.65% to 51.65%
    * - register clock pins
-     - 48.14% to 51.13%
-     - 48.09% to 51.62%
+     - 48.24% to 51.33%
+     - 48.04% to 51.60%
 
-Both corners together allow 47.87% to 51.68% at the switch cell's output and
-48.14% to 51.13% at the register clock pins, against 47.9% to 51.7% and 48.3%
-to 51.8% on release 1.1's layout.
+Both corners together allow 47.88% to 51.69% at the switch cell's output and
+48.24% to 51.33% at the register clock pins, against 47.87% to 51.68% and
+48.14% to 51.13% on release 2.1's layout, and 47.9% to 51.7% and 48.3% to
+51.8% on release 1.1's.
 
 The timed mode-switch test, run with an exact 50% and with a probe on a
 register behind every leaf, gated ones included, saw no clk_core high phase
-under 4.115 ns and no low phase under 4.095 ns at a register clock pin at the
-slow corner (4.141 ns and 4.137 ns at the fast corner), with the SDF of
-``make signoff`` on commit 4e52c34.
+under 4.108 ns and no low phase under 4.109 ns at a register clock pin at the
+slow corner (4.147 ns and 4.134 ns at the fast corner), with the SDF of
+``make signoff`` on commit 1ba7d95.
 
 The D-PHY's byte clock is not an output of the block. In mode_a it must be a
 copy of clk_pll, and in mode_b a copy of link A's clock, so that it has the
 same source as clk_core. The PPI budgets count from the block's mean clk_core
 arrival, so the chip's tree must deliver the byte clock at that arrival, which
-is 2.32 ns at the slow corner and 1.04 ns at the fast corner in mode_a, and
-2.37 ns and 1.05 ns in mode_b, measured from clk_pll or clk_la at the block's
-pin (views of ``make signoff`` on commit 4e52c34). Release 2.0's layout gave
-2.43, 1.07, 2.52 and 1.11 ns with the kit's via resistance (views of ``make
-signoff`` on commit cbbc32f), and 2.33, 0.96, 2.42 and 1.00 ns in its own
-views with a tenth of it, so the byte clock's tree must be balanced to
-release 2.1's figures.
+is 2.15 ns at the slow corner and 0.95 ns at the fast corner in mode_a, and
+2.16 ns and 0.94 ns in mode_b, measured from clk_pll or clk_la at the block's
+pin (views of ``make signoff`` on commit 1ba7d95). Release 2.1's layout gave
+2.32, 1.04, 2.37 and 1.05 ns (views of ``make signoff`` on commit 4e52c34), so
+the byte clock's tree must be balanced to release 2.2's figures.
 Like clk_core, the byte clock must switch without a short pulse. The block
 holds its core in reset and keeps ``ppi_req`` low during a switch.
 
-The trees' insertion from each clock pin to its registers reaches 2.532 ns
-on clk_la and 2.542 ns on clk_core in mode_a at the slow corner, and 1.242 ns
-and 1.317 ns at the fast corner (own clock check, ``make signoff`` on commit
-4e52c34). In mode_b, where the hub passes clk_la, clk_core reaches 2.538 ns
-and 1.308 ns. All are under the specification's 2.7 ns target, where release
-2.0's layout reached 2.735 ns on clk_la and 2.785 ns on clk_core in mode_b
-at the slow corner (own clock check, ``make signoff`` on commit cbbc32f). The
-port budgets count from the mean arrivals given with the timing views, not
-from the insertion.
+The trees' insertion from each clock pin to its registers reaches 2.306 ns
+on clk_la and 2.369 ns on clk_core in mode_a at the slow corner, and 1.093 ns
+and 1.167 ns at the fast corner (own clock check, ``make signoff`` on commit
+1ba7d95). In mode_b, where the hub passes clk_la, clk_core reaches 2.338 ns
+and 1.137 ns. All are under the specification's 2.7 ns target. Release 2.1's
+layout reached 2.532 ns on clk_la and 2.542 ns on clk_core at the slow corner
+(own clock check, ``make signoff`` on commit 4e52c34). The port budgets count
+from the mean arrivals given with the timing views, not from the insertion.
 
 clk_tst is used only in shift and capture. The chip holds it low in the
 functional modes, as the block's constraints assume. In both test modes every
-tree root takes clk_tst, so the two modes have the same trees, with 2.258 ns
-of insertion and 0.415 ns of skew at the slow corner and 1.199 ns and
-0.320 ns at the fast corner (own clock check, ``make signoff`` on commit
-4e52c34). The mean arrival of clk_tst is 1.966 ns and 0.887 ns (views of the
+tree root takes clk_tst, so the two modes have the same trees, with 2.038 ns
+of insertion and 0.285 ns of skew at the slow corner and 1.016 ns and
+0.207 ns at the fast corner (own clock check, ``make signoff`` on commit
+1ba7d95). The mean arrival of clk_tst is 1.831 ns and 0.807 ns (views of the
 same run), and the scan ports' budgets count from it. In capture, clk_la,
 clk_lb and clk_pll must be held still, because the hub's unscanned flops run
 on them and reach the status flops there (see Test and scan).
@@ -617,8 +712,8 @@ restarts at the next frame start in the new mode, from the register defaults
 until the host commits its set again. A switch to mode_b while clk_la is dead
 waits, with the core held, until clk_la runs.
 
-The timed mode-switch test on release 2.1's routed netlist passed at both
-corners with these figures (``make signoff`` on commit 4e52c34):
+The timed mode-switch test on release 2.2's routed netlist passed at both
+corners with these figures (``make signoff`` on commit 1ba7d95):
 
 .. list-table::
    :header-rows: 1
@@ -628,15 +723,15 @@ corners with these figures (``make signoff`` on commit 4e52c34):
      - longest at fast (ns)
      - limit (ns)
    * - to mode_a, both clocks running
-     - 110.0
+     - 108.6
      - 107.8
      - 215.5
    * - to mode_b, both clocks running
-     - 100.6
-     - 99.1
+     - 105.8
+     - 100.7
      - 215.5
    * - to mode_a with clk_la stopped
-     - 50.7
+     - 49.4
      - 49.3
      - 133.3
 
@@ -705,12 +800,12 @@ they had when test_mode rose, since test_mode holds their resets off. Enter
 test from a functional reset: rst_core_n low with test_mode low and mode_sel
 low, then test_mode high with mode_sel held low. The mode register then reads
 0, which pattern generation must assume, and sts_err[1] and sts_err[2] capture
-link B's change terms as in mode_a. In release 2.1's netlist 7,508 flops sit
+link B's change terms as in mode_a. In release 2.2's netlist 7,508 flops sit
 on scan_en (7,504 scan flops and four head flops), besides the test enables
-of the 466 bank gates, and the 39 flops of the hub and the 86 spare flops are
-not scanned (floorplan check, ``make signoff`` on commit 4e52c34). The spare
-rule is release 2.0's, but on the new placement it gives 86 clusters of one
-flop each where release 2.0's layout had 81.
+of the 466 bank gates, and the 39 flops of the hub and the 81 spare flops are
+not scanned (floorplan check, ``make signoff`` on commit 1ba7d95). The spare
+rule is release 2.0's. On release 2.2's placement it gives 81 clusters of one
+flop each, as on release 2.0's layout, where release 2.1's had 86.
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. A rising-edge flop
 ahead of a falling-edge flop would pass its bit on before it is shifted out,
@@ -721,8 +816,8 @@ cycle, because the falling-edge flop behind it takes the same bit half a cycle
 later. The chains then fill tree by tree (clk_la, clk_lb, clk_core, clk_pll),
 with a lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_*``) wherever a
 chain passes from one tree to the next. A register behind a bank gate counts
-as part of its gate's tree. The chain report of release 2.1's netlist
-(``make signoff`` on commit 4e52c34) reads:
+as part of its gate's tree. The chain report of release 2.2's netlist
+(``make signoff`` on commit 1ba7d95) reads:
 
 .. list-table::
    :header-rows: 1
@@ -757,7 +852,7 @@ Every chain shifts in 469 clk_tst cycles, as many as it has scan flops,
 because the head flop adds none, and the 16 chains hold the 7,504 scan flops.
 The scan shift test passes on every chain, without delays and with the
 routed delays at the slow and fast corners (``make signoff`` on commit
-4e52c34). In a capture cycle the SRAMs are disabled, so the 288 read data
+1ba7d95). In a capture cycle the SRAMs are disabled, so the 288 read data
 flops capture an unknown value and must be masked by pattern generation.
 
 The bank gates take scan_en on their test enable (SCE). In shift every gate is
@@ -781,16 +876,16 @@ shift and capture. The tester must keep to this protocol, which is what the
 constraints time:
 
 * scan_en changes within 10 ns after a rising edge of clk_tst, counted from
-  the block's mean clk_tst arrival (1.97 ns at the slow corner, see Views);
+  the block's mean clk_tst arrival (1.83 ns at the slow corner, see Views);
 * the 748 falling-edge scan flops capture at the next falling edge;
 * the rising-edge flops and the bank gates capture at the next rising edge.
 
 The falling-edge flops set the 10 ns, because they capture only half a period
 after scan_en may change. Each gate's latch takes scan_en while clk_tst is
 low, so a scan_en that is still high then keeps the gate open and a gated
-register that should hold takes the capture edge. On release 2.1's layout,
+register that should hold takes the capture edge. On release 2.2's layout,
 with sign-off's parasitics, the capture mode gives these worst slacks in ns
-(``make timing-classes`` in ``make signoff`` on commit 4e52c34):
+(``make timing-classes`` in ``make signoff`` on commit 1ba7d95):
 
 .. list-table::
    :header-rows: 1
@@ -799,24 +894,78 @@ with sign-off's parasitics, the capture mode gives these worst slacks in ns
      - setup slow
      - hold fast
    * - scan flops' SE pins, 7,508
-     - +1.558
-     - +0.085
+     - +4.509
+     - +1.021
    * - bank gates' test enables, 466
-     - +21.258
-     - +0.555
+     - +24.624
+     - +1.229
    * - bank gates' enables, 466
-     - +31.231
-     - +0.268
+     - +31.467
+     - +0.438
 
-SE setup at the falling-edge flops has less margin than on release 2.0's
-layout, which gave +2.951 ns (run record test_01), but the tester's budget
-does not change. scan_en reaches its 7,974 sinks through up to 20 levels of
-buffers and inverters, 0.74 to 6.88 ns from the pin at the slow corner and
-0.22 to 2.38 ns at the fast corner (same run). The timed capture test drops
-scan_en at the latest point of the budget, shifts out and compares every scan
-flop, every gate's enable and the unloaded chains with a run of the same
-netlist without delays, and passes at both corners (``make
-scan-capture-timed`` in ``make signoff`` on commit 4e52c34). With scan_en
+SE setup at the falling-edge flops is +4.509 ns, against +1.558 ns on
+release 2.1's layout and +2.951 ns on release 2.0's (run record test_01),
+and the tester's budget does not change.
+
+scan_en reaches its 7,974 test enables through a buffer tree that the flow
+builds in a stage of its own after the clock trees (the specification,
+section Scan, scan_en distribution). The port buffer at the pin drives the
+root, and every level below it takes loads grouped by place, at most eight to
+a buffer. The tree stage's log of ``make signoff`` on commit 1ba7d95 gives
+these levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - loads
+   * - port buffer
+     - 1 ``sg13g2_buf_4``
+     - the root
+   * - 5, the root
+     - 1 ``sg13g2_buf_16``
+     - the 4 buffers of level 4
+   * - 4
+     - 4 ``sg13g2_buf_16``
+     - the 18 buffers of level 3
+   * - 3
+     - 18 ``sg13g2_buf_16``
+     - the 131 buffers of level 2
+   * - 2
+     - 131 ``sg13g2_buf_8``
+     - the 1,013 leaves
+   * - 1, the leaves
+     - 1,013 ``sg13g2_buf_4``
+     - the 7,974 test enables
+
+Every test enable therefore sits six cells from the pin, port buffer
+included, where release 2.1's repair network took up to 20. The tree needed
+no delay cell, and the repairs after it padded no test enable (the capture
+passes after the tree, after global routing and in the ECO each report 0
+pins padded). With sign-off's parasitics the tree gives these delays from the
+pin to the test enables (``make timing-classes`` in the same run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - analysis
+     - release 2.2 (ns)
+     - release 2.1 (ns)
+   * - slow corner, setup
+     - 2.542 to 4.009
+     - 0.744 to 6.877
+   * - fast corner, hold
+     - 1.098 to 1.876
+     - 0.216 to 2.376
+
+The shortest path at the fast corner is well over the 0.39 ns that the
+specification asks for hold, and the longest at the slow corner well under
+its 5.3 ns. The timed capture test drops scan_en at the latest point of the
+budget, shifts out and compares every scan flop, every gate's enable and the
+unloaded chains with a run of the same netlist without delays, and passes at
+both corners (``make scan-capture-timed`` in ``make signoff`` on commit
+1ba7d95). With scan_en
 dropped after the falling edge instead, the falling-edge flops shift rather
 than capture, and the test fails.
 
@@ -841,14 +990,18 @@ front ends run on their own link clocks.
 Power
 -----
 
-On release 2.1's layout sign-off's power check gives 52.1 mW in mode_a
-(sign-off in ``make signoff`` on commit 4e52c34). The same check in mode_b
-(``signoff/hazelnut_ldb_power_b.toml``, run with ``--only power`` on the
-build of that run) gives 39.4 mW, against 52.7 mW for release 1.2. Release
-2.0's layout gave 51.8 mW and 39.1 mW. The mode_a figure is computed on the
-bench's workload_a run at the typical corner, from the final netlist, its
-extracted parasitics and the activity of that run, and it is held to the
-target of 55.0 mW (release 1.2 took 65.1 mW).
+On release 2.2's layout sign-off's power check gives 51.4 mW in mode_a
+(sign-off in ``make signoff`` on commit 1ba7d95), against 52.1 mW on release
+2.1's layout. Every unit lies inside its budget in the specification
+(Power), the group of merge, spares, hub, configuration and status by only
+0.005 mW (run record power_03). The same check in mode_b
+(``signoff/hazelnut_ldb_power_b.toml``, run with ``--only power`` on a
+release build) was not run on release 2.2. On release 2.1's layout it gave
+39.4 mW (on the build of ``make signoff`` on commit 4e52c34), against 52.7 mW
+for release 1.2. The mode_a figure is computed on the bench's workload_a run
+at the typical corner, from the final netlist, its extracted parasitics and
+the activity of that run, and it is held to the target of 55.0 mW (release
+1.2 took 65.1 mW).
 The mode_b figure is the same analysis on the bench's stream_b run, an
 estimate with no target. The bench's workload has DE high about 59% of the
 time, against about 84% in a real 1080p60 frame, so both figures understate
@@ -863,10 +1016,10 @@ keep-out stop short of it. They are the supply pins of the LEF abstract. The
 chip connects to them from a TopMetal2 grid by TopVia2 on every strap.
 
 The block's share of the drop budget is 3% on each rail, counted from its
-TopMetal1 straps. Release 2.1's sign-off found a static drop of 0.0975%
-(1.17 mV) on VDD and 0.0959% (1.15 mV) on VSS, fed at every one of the 45 and
+TopMetal1 straps. Release 2.2's sign-off found a static drop of 0.0996%
+(1.20 mV) on VDD and 0.1202% (1.44 mV) on VSS, fed at every one of the 45 and
 46 pin shapes of the two rails (sign-off in ``make signoff`` on commit
-4e52c34), so the chip must feed every strap to keep that figure. The rest of
+1ba7d95), so the chip must feed every strap to keep that figure. The rest of
 the chip's budget is left to the chip's grid above the straps.
 
 PLL keep-out
@@ -907,11 +1060,11 @@ Fill, DRC and antenna
 
 The block is delivered without metal fill, and the chip's fill step covers
 it. Standard-cell fill is in place, and decap cells are not used. The block's
-own density was not checked. Release 2.1's layout passed sign-off's DRC (590
+own density was not checked. Release 2.2's layout passed sign-off's DRC (590
 rules of the kit's KLayout deck, 0 markers) and LVS (sign-off in ``make
-signoff`` on commit 4e52c34). The sign-off configuration leaves out the kit's
+signoff`` on commit 1ba7d95). The sign-off configuration leaves out the kit's
 extra rules, which take over an hour on this die, so they run on their own
-with ``make drc-extra``.
+with ``make drc-extra``. On release 2.2's GDS that run ran 862 rules and found no marker, in 2,730 s (``make drc-extra`` on the release build).
 
 .. list-table::
    :header-rows: 1
@@ -921,26 +1074,33 @@ with ``make drc-extra``.
    * - the kit's extra DRC rules on release 2.0's layout
      - 862 rules, no marker, 3,823 s (``make drc-extra`` on a byte-identical copy of the release layout)
    * - the kit's extra DRC rules on release 2.1's layout
-     - not finished yet (``make drc-extra`` on the build of ``make signoff``
-       on commit 4e52c34)
+     - no result recorded (``make drc-extra`` on the build of ``make
+       signoff`` on commit 4e52c34 had not finished when release 2.1 was
+       recorded)
+   * - the kit's extra DRC rules on release 2.2's layout
+     - 862 rules, no marker, 2,730 s (``make drc-extra`` on the build of
+       ``make signoff`` on commit 1ba7d95)
    * - metal density over the block after the chip's fill
      - not run yet; to be taken from the chip's fill and density run
 
-Release 2.1's layout passed sign-off's antenna check (0 nets break an
-antenna rule, sign-off in ``make signoff`` on commit 4e52c34). The layout has
+Release 2.2's layout passed sign-off's antenna check (0 nets break an
+antenna rule, sign-off in ``make signoff`` on commit 1ba7d95). The layout has
 no antenna diode (``sg13g2_antennanp``), so nothing inside the block protects
 a port net, and the chip's wires to the block's pins are the chip's to
 protect. The LEF abstract gives each signal pin the gate area that it feeds,
 the diffusion area that drives it, and the block's own metal and cut areas on
-the net. As in release 2.0, most inputs feed an ``sg13g2_buf_4``, where
-release 1.1 had an ``sg13g2_buf_1``, but ppi_ready now feeds an
-``sg13g2_buf_1``, rst_core_n an ``sg13g2_buf_8``, and six scan inputs a buffer
-of another size than in release 2.0. Link B's codes, the other nine of link
-A's codes, sts_lock, sts_err and five of the scan outputs are now driven by an
-``sg13g2_buf_1``, with half the diffusion area of release 2.0's
-``sg13g2_buf_4``, so the chip's antenna check must take the new abstract.
-The cells and areas below come from the final DEF and the views' LEF of
-``make signoff`` on commit 4e52c34:
+the net. On release 2.2's layout most port nets have another buffer than in
+release 2.1. The 280 samples, which fed an ``sg13g2_buf_4`` in releases 2.0
+and 2.1, now feed an ``sg13g2_buf_1`` with 0.1807 um2 of gate against
+0.3146 um2, so a chip wire on a sample pin has 1.74 times the antenna ratio
+that it had on release 2.1's abstract. rst_la_n now feeds an
+``sg13g2_buf_8``, rst_core_n and ppi_ready an ``sg13g2_buf_2``, and most scan
+inputs a buffer of another size. On the outputs, 22 of link B's codes are now
+driven by an ``sg13g2_buf_2``, and the 11 scan outputs that had an
+``sg13g2_buf_4`` now have an ``sg13g2_buf_1`` with half its diffusion area.
+The chip's antenna check must therefore take the new abstract. The cells and
+areas below come from the final DEF and the views' LEF of ``make signoff`` on
+commit 1ba7d95:
 
 .. list-table::
    :header-rows: 1
@@ -948,29 +1108,31 @@ The cells and areas below come from the final DEF and the views' LEF of
    * - pins
      - cell on the pin's net
      - area (um2)
-   * - the 280 samples, rst_la_n, rst_lb_n, mode_sel, test_mode, scan_en
-       and one scan input
-     - ``sg13g2_buf_4`` input
-     - gate 0.3146
-   * - rst_core_n
-     - ``sg13g2_buf_8`` input
-     - gate 0.7254
-   * - eight scan inputs
-     - ``sg13g2_buf_2`` input
-     - gate 0.2132
-   * - ppi_ready and seven scan inputs
+   * - the 280 samples, scan_in[0], scan_in[2], scan_in[8] and scan_in[9]
      - ``sg13g2_buf_1`` input
      - gate 0.1807
-   * - clk_la, clk_lb, clk_pll, clk_tst
+   * - ppi_ready, rst_core_n, scan_in[3], scan_in[10], scan_in[12] and
+       scan_in[14]
+     - ``sg13g2_buf_2`` input
+     - gate 0.2132
+   * - rst_lb_n, mode_sel, test_mode, scan_en, scan_in[4] to scan_in[6],
+       scan_in[11] and scan_in[13]
+     - ``sg13g2_buf_4`` input
+     - gate 0.3146
+   * - rst_la_n
+     - ``sg13g2_buf_8`` input
+     - gate 0.7254
+   * - clk_la, clk_lb, clk_pll, clk_tst, scan_in[1], scan_in[7] and
+       scan_in[15]
      - ``sg13g2_buf_16`` input
      - gate 1.4508
-   * - the 41 PPI outputs, the 50 codes of both links, sts_lock, sts_err and
-       five scan outputs
+   * - the 41 PPI outputs, link A's 25 codes, lb_code[8], lb_code[13],
+       lb_code[15], sts_lock, sts_err and the 16 scan outputs
      - ``sg13g2_buf_1`` output
      - diffusion 0.7086
-   * - the other 11 scan outputs
-     - ``sg13g2_buf_4`` output
-     - diffusion 1.4136
+   * - the other 22 codes of link B
+     - ``sg13g2_buf_2`` output
+     - diffusion 0.7068
 
 ``make views`` compares the gate and diffusion areas with the layout and
 stops on a difference, so the chip's antenna check can take them as they are.
@@ -978,7 +1140,7 @@ stops on a difference, so the chip's antenna check can take them as they are.
 Views
 -----
 
-``make views`` writes release 2.1's views into ``build/views`` from the final
+``make views`` writes release 2.2's views into ``build/views`` from the final
 database of the last ``make signoff`` and never rebuilds the layout. None of
 them is committed.
 
@@ -1039,9 +1201,9 @@ block's own check takes. On release 1.1's layout (route_06) that asked for a
 4.31 ns high phase and a 4.25 ns low phase on clk_pll in mode_a at the slow
 corner, both more than the half period. ``make views`` therefore measures each
 clock pin's shortest high and low phase with the block's own check and writes
-them into the view's pulse-width tables. On release 2.1's layout the two differ
+them into the view's pulse-width tables. On release 2.2's layout the two differ
 as follows on the pin that feeds clk_core (in ns, as written / as measured,
-views of ``make signoff`` on commit 4e52c34):
+views of ``make signoff`` on commit 1ba7d95):
 
 .. list-table::
    :header-rows: 1
@@ -1054,25 +1216,25 @@ views of ``make signoff`` on commit 4e52c34):
    * - clk_pll
      - mode_a
      - slow
-     - 4.286 / 4.038
-     - 4.342 / 4.085
+     - 4.276 / 4.047
+     - 4.308 / 4.065
    * - clk_pll
      - mode_a
      - fast
-     - 4.127 / 4.016
-     - 4.159 / 4.040
+     - 4.113 / 4.013
+     - 4.147 / 4.041
    * - clk_la
      - mode_b
      - slow
-     - 4.300 / 4.059
-     - 4.287 / 4.032
+     - 4.283 / 4.065
+     - 4.251 / 4.014
    * - clk_la
      - mode_b
      - fast
-     - 4.132 / 4.024
-     - 4.136 / 4.018
+     - 4.115 / 4.020
+     - 4.122 / 4.019
 
-Every other clock pin needs less than 0.69 ns as written and 0.45 ns as
+Every other clock pin needs at most 0.637 ns as written and 0.420 ns as
 measured, in every mode and at both corners.
 
 The writer also leaves the block's 5% derates out of the clock-to-output arcs,
@@ -1080,7 +1242,7 @@ whose early and late times then differ by a few ps. Against the block's own
 paths, release 1.1's written views gave the earliest output up to 0.18 ns late
 and the latest up to 0.19 ns early at the slow corner (up to 0.08 ns at the
 fast corner), which would hide that much at the chip on both hold and setup.
-The views of ``make signoff`` on commit 4e52c34 are off by about as much (in
+The views of ``make signoff`` on commit 1ba7d95 are off by about as much (in
 ns):
 
 .. list-table::
@@ -1092,20 +1254,20 @@ ns):
      - latest output early by up to
    * - mode_a, mode_b
      - slow
-     - 0.184
-     - 0.193, and 0.244 on scan_out
+     - 0.191
+     - 0.198, and 0.209 on scan_out
    * - mode_a, mode_b
      - fast
-     - 0.076
-     - 0.079, and 0.097 on scan_out
+     - 0.080
+     - 0.082, and 0.084 on scan_out
    * - shift, capture
      - slow
-     - 0.225
-     - 0.235
+     - 0.185
+     - 0.195
    * - shift, capture
      - fast
-     - 0.088
-     - 0.092
+     - 0.075
+     - 0.078
 
 scan_out gives the largest figures in shift and capture. In mode_a and mode_b
 it has a latest time only, since it is bounded there without a hold check.
@@ -1143,8 +1305,8 @@ and the D-PHY transmitter, each as a Verilog module, a Liberty view with the
 specification's budgets and a LEF outline. The LEF outlines are generated
 from the block's abstract by ``neighbours/make_lef.py`` (``make
 chip-outlines``), and were generated again from release 2.0's abstract,
-because the pins moved with the outline. Release 2.1's pins are release
-2.0's, so the outlines stand. The chip netlist
+because the pins moved with the outline. Release 2.2's pins are release
+2.1's and release 2.0's, so the outlines stand. The chip netlist
 (``scripts/chip_top.v``) joins them with the block's LEF and Liberty views,
 and each mode is timed at each corner in a session of its own. The run
 fails on any negative slack and on any endpoint that no constraint reaches,
@@ -1167,8 +1329,8 @@ The run assumes:
   clocks, not in step with clk_tst, so the chip masks those flops in its
   capture patterns and these ports are not timed there either.
 
-On release 2.1's views (``make chip-timing`` in ``make signoff`` on commit
-4e52c34) every mode passed at both corners with no miss and no unconstrained
+On release 2.2's views (``make chip-timing`` in ``make signoff`` on commit
+1ba7d95) every mode passed at both corners with no miss and no unconstrained
 endpoint. Worst slack in ns, given as setup / hold:
 
 .. list-table::
@@ -1182,85 +1344,87 @@ endpoint. Worst slack in ns, given as setup / hold:
      - shift slow
      - shift fast
    * - link A samples
-     - 2.559 / 5.260
-     - 1.653 / 6.408
-     - 2.559 / 5.260
-     - 1.653 / 6.408
+     - 2.483 / 5.300
+     - 1.604 / 6.451
+     - 2.483 / 5.300
+     - 1.604 / 6.451
      - not timed
      - not timed
    * - link A codes
-     - 3.063 / 3.318
-     - 5.301 / 1.391
-     - 3.063 / 3.318
-     - 5.301 / 1.391
+     - 2.746 / 3.577
+     - 5.211 / 1.462
+     - 2.746 / 3.577
+     - 5.211 / 1.462
      - not timed
      - not timed
    * - link B samples
-     - 2.281 / 5.519
-     - 1.572 / 6.481
-     - 2.281 / 5.519
-     - 1.572 / 6.481
+     - 2.306 / 5.528
+     - 1.591 / 6.473
+     - 2.306 / 5.528
+     - 1.591 / 6.473
      - not timed
      - not timed
    * - link B codes
-     - 3.400 / 2.997
-     - 5.397 / 1.295
-     - 3.400 / 2.997
-     - 5.397 / 1.295
+     - 4.057 / 2.350
+     - 5.669 / 1.031
+     - 4.057 / 2.350
+     - 5.669 / 1.031
      - not timed
      - not timed
    * - PPI outputs
-     - 2.845 / 0.650
-     - 3.731 / 0.221
-     - 5.457 / 0.706
-     - 6.363 / 0.260
+     - 2.246 / 1.060
+     - 3.503 / 0.404
+     - 4.861 / 1.120
+     - 6.137 / 0.445
      - not timed
      - not timed
    * - ppi_ready
-     - 1.060 / 0.673
-     - 2.719 / 0.248
-     - 3.506 / 0.612
-     - 5.148 / 0.208
+     - 1.627 / 0.477
+     - 2.969 / 0.162
+     - 4.077 / 0.418
+     - 5.400 / 0.124
      - not timed
      - not timed
    * - status
-     - 2.052 / 0.980
-     - 3.193 / 0.337
-     - 2.052 / 0.980
-     - 3.193 / 0.337
-     - 16.919 / 1.061
-     - 18.112 / 0.323
+     - 1.971 / 0.961
+     - 3.203 / 0.327
+     - 1.971 / 0.961
+     - 3.203 / 0.327
+     - 16.876 / 1.010
+     - 18.104 / 0.339
    * - resets
-     - 6.223 / no hold
-     - 7.613 / no hold
-     - 6.328 / no hold
-     - 7.663 / no hold
-     - 8.296 / no hold
-     - 8.319 / no hold
+     - 7.328 / no hold
+     - 8.047 / no hold
+     - 7.402 / no hold
+     - 8.080 / no hold
+     - 8.307 / no hold
+     - 8.324 / no hold
    * - scan inputs
-     - 7.429 / no hold
-     - 7.925 / no hold
-     - 12.515 / no hold
-     - 13.011 / no hold
-     - 15.841 / 0.431
-     - 17.668 / 0.055
+     - 8.735 / no hold
+     - 8.320 / no hold
+     - 13.790 / no hold
+     - 13.368 / no hold
+     - 17.234 / 0.325
+     - 18.097 / 0.122
    * - scan outputs
-     - 3.044 / no hold
-     - 6.243 / no hold
-     - 8.179 / no hold
-     - 11.378 / no hold
-     - 15.732 / 0.807
-     - 17.707 / 0.285
+     - 3.869 / no hold
+     - 6.531 / no hold
+     - 9.004 / no hold
+     - 11.666 / no hold
+     - 16.430 / 0.650
+     - 17.924 / 0.244
    * - mode strap
      - constant
      - constant
      - constant
      - constant
-     - 9.460 / no hold
-     - 8.763 / no hold
+     - 9.600 / no hold
+     - 8.922 / no hold
 
-The tightest setup is on ppi_ready in mode_a at the slow corner, and the
-tightest hold on the scan inputs in shift and capture at the fast corner.
+The tightest setup is on link B's samples at the fast corner, with ppi_ready
+in mode_a at the slow corner close behind, and the tightest hold on the scan
+inputs in shift and capture at the fast corner, with ppi_ready in mode_b at
+the fast corner close behind.
 
 In capture every row and every clock pin's figure equals shift's, and
 scan_en is timed in addition. The chip-level constraints give it the block's
@@ -1275,19 +1439,21 @@ mean clk_tst arrival with its 5% derate, as for the other south-edge ports
      - capture slow
      - capture fast
    * - scan enable
-     - 1.485 / 0.381
-     - 5.903 / 0.103
+     - 4.498 / 2.102
+     - 6.579 / 1.016
 
 The block's own worst scan_en slacks in capture, on sign-off's parasitics,
-are +1.558 ns for setup at the slow corner and +0.085 ns for hold at the fast
-corner (``make timing-classes`` in ``make signoff`` on commit 4e52c34). The
-view reads 0.073 ns less for setup and 0.018 ns more for hold. Release 2.1's
-first views, on release 2.0's layout and extracted with a tenth of the kit's
-via resistance, read up to 0.105 ns more. With sign-off's own SPEF in their
-place they read within 0.016 ns, which placed the difference in the
-extraction (run record extract_01). What remains lies between the view's
-extraction and sign-off's, which differ in their build, so a chip that takes
-the block's scan_en hold from the view should keep 0.018 ns in hand.
+are +4.509 ns for setup at the slow corner and +1.021 ns for hold at the fast
+corner (``make timing-classes`` in ``make signoff`` on commit 1ba7d95). The
+view reads 0.011 ns less for setup and 0.005 ns less for hold. On release
+2.1's layout it read 0.073 ns less for setup but 0.018 ns more for hold.
+Release 2.1's first views, on release 2.0's layout and extracted with a tenth
+of the kit's via resistance, read up to 0.105 ns more. With sign-off's own
+SPEF in their place they read within 0.016 ns, which placed the difference in
+the extraction (run record extract_01). What remains lies between the view's
+extraction and sign-off's, which differ in their build, and its sign has
+changed between layouts, so a chip that takes the block's scan_en hold from
+the view should still keep 0.02 ns in hand.
 
 Resets, and outside shift the scan ports, are bounded by one period with no
 hold check, and in shift the block's view has no check on the reset pins, so
@@ -1309,33 +1475,33 @@ given as pulse width / period):
      - shift slow
      - shift fast
    * - clk_la
-     - 6.282 / 2.655
-     - 6.583 / 8.602
-     - 2.666 / 2.655
-     - 2.706 / 8.602
-     - 6.350 / 7.222
-     - 6.583 / 10.414
+     - 6.305 / 5.360
+     - 6.585 / 9.715
+     - 2.659 / 5.360
+     - 2.710 / 9.715
+     - 6.353 / 7.703
+     - 6.585 / 10.573
    * - clk_lb
-     - 6.324 / 5.138
-     - 6.562 / 10.035
-     - 6.324 / 5.138
-     - 6.562 / 10.035
-     - 6.495 / 12.462
-     - 6.649 / 12.824
+     - 6.354 / 5.627
+     - 6.581 / 10.111
+     - 6.354 / 5.627
+     - 6.581 / 10.111
+     - 6.487 / 12.367
+     - 6.647 / 12.804
    * - clk_pll
-     - 0.081 / 2.017
-     - 0.127 / 5.587
-     - 3.770 / 2.017
-     - 4.016 / 5.587
-     - 3.770 / 2.017
-     - 4.016 / 5.587
+     - 0.101 / 2.770
+     - 0.125 / 5.700
+     - 3.791 / 2.770
+     - 4.017 / 5.700
+     - 3.791 / 2.770
+     - 4.017 / 5.700
    * - clk_tst
      - held low
      - held low
      - held low
      - held low
-     - 19.578 / 27.630
-     - 19.831 / 33.560
+     - 19.580 / 30.335
+     - 19.827 / 34.674
 
 clk_pll's pulse width in mode_a is the tight one. Its slack at a 50% duty
 cycle is the margin of the tighter phase at each corner, which is where the
