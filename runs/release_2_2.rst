@@ -422,4 +422,7 @@ These roles stay above what their cause needs, with their reasons:
   scan neighbours on one clock leaf would cut the rest; it was not tried.
 
 Report excerpts of the release runs are in ``release_2_2_reports.txt``,
-written by ``scripts/release_excerpts.sh`` from the two runs' output.
+written by ``scripts/release_excerpts.sh`` from the two runs' output. The
+pictures are the release build's ``final.png`` and ``clocks.png``, and
+``release_2_2_clocks_small.png`` is the latter scaled to 1,000 pixels wide
+(``convert -resize 1000x -colors 256``).
