@@ -520,6 +520,18 @@ proc leaf_nets_below {net} {
   return $leaves
 }
 
+proc gated_below {net} {
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} { return 1 }
+    if {[string match clkbuf_* [$inst getName]]} {
+      set below [[$inst findITerm X] getNet]
+      if {$below ne "NULL" && [gated_below $below]} { return 1 }
+    }
+  }
+  return 0
+}
+
 proc latest_below {net} {
   set pins {}
   foreach leaf [leaf_nets_below $net] {

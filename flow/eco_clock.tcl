@@ -1,4 +1,4 @@
-# Hub register delay chains trimmed on the routed database
+# Hub register delay chains and gated subtrees' pads on the routed database
 
 source flow/settings.tcl
 source flow/checks.tcl
@@ -97,6 +97,24 @@ foreach port {clk_la clk_lb clk_pll} {
   odb::dbNet_destroy $old_net
   if {[$head_net getWire] ne "NULL"} { odb::dbWire_destroy [$head_net getWire] }
 }
+
+# pads ahead of gated subtrees
+# The cells keep their places, since the new cell is narrower, and the nets
+# on both sides are routed again.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_pad_(clknet_.+)_[0-9]+$} [$inst getName] -> subtree]} continue
+  if {[[$inst getMaster] getName] ne $CLOCK_PAD_CELL} continue
+  set net [$block findNet $subtree]
+  if {$net eq "NULL" || ![gated_below $net]} continue
+  $inst swapMaster [master $CLOCK_GATED_PAD_CELL]
+  foreach pin {A X} {
+    set pin_net [[$inst findITerm $pin] getNet]
+    if {[$pin_net getWire] ne "NULL"} { odb::dbWire_destroy [$pin_net getWire] }
+  }
+  incr swapped
+}
+puts "eco_clock: $swapped pad stages ahead of gated subtrees swapped for $CLOCK_GATED_PAD_CELL"
 global_route -end_incremental
 
 filler_placement $FILL_CELLS

@@ -119,6 +119,14 @@ set CLOCK_BRANCH_CELL sg13g2_buf_4
 # up to eight registers.
 set CLOCK_GATE_CELL sg13g2_slgcp_1
 set CLOCK_PAD_CELL sg13g2_buf_4
+# The routed ECO swaps the pads ahead of a subtree with bank gates for
+# sg13g2_buf_2. sg13g2_buf_4 gives the falling edge 22 ps less delay than the
+# rising one at slow, which offsets the late fall of the clock switch and the
+# test mux, but the gates pass the fall early as well. Two such pads ahead of
+# the register file's gates set clk_pll's duty range at 48.57% at its low end
+# (release 2.2's layout). sg13g2_buf_2's edges match within 1 ps, and as pads
+# everywhere the SRAMs' clock pins set the range's high end at 50.94%.
+set CLOCK_GATED_PAD_CELL sg13g2_buf_2
 # The hub registers' delay chains are inverter pairs. A chain of a dozen
 # buffers gave the falling edge 0.34 ns less delay than the rising one.
 set CLOCK_DELAY_CELL sg13g2_inv_2
