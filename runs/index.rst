@@ -230,15 +230,15 @@ Runs
      - as release_2_1
      - 34,093 placed cells in nine roles
    * - release_2_2
-     - new layout by the flow of 1ba7d95 with a designed scan_en tree (1,168 cells, 6 levels), shared tie cells and routes that stop on counts: make signoff gives SIGNOFF PASS (29 checks) and 12 passed, 0 failed; 51.42 mW; clk_pll's duty range 0.11 points short of release 2.1's at the low end (pending, three layouts tried); the first build on 1ab5420 failed sign-off on tie nets named like their cells
-     - 0.586 / 0.333 / 1.443, capture 1.443, at sign-off
+     - new layout with a designed scan_en tree (1,168 cells, 6 levels), shared tie cells and routes that stop on counts; the first build (1ab5420) failed sign-off on tie nets named like their cells, the second (1ba7d95) passed but left clk_pll's duty range 0.11 points short at its low end; the release (be92266) adds the ECO's pad swap ahead of gated subtrees: make signoff gives SIGNOFF PASS (29 checks) and 12 passed, 0 failed; 51.40 mW; duty range 48.40% to 51.03%
+     - 0.572 / 0.336 / 1.419, capture 1.419, at sign-off
      - 0
-     - 0.091 (fast, every mode)
+     - 0.093 (fast, every mode)
      - 2,467 gcell edges over the adjusted capacity
      - 0 (router, the kit's deck and its extra rules)
-     - cell area 802,451 (sign-off)
+     - cell area 802,313 (sign-off)
    * - repeat_01
-     - release 2.2 built again from an empty folder on 4 of 15 cores at 8 threads (make repeat-build): final DEF, netlist and GDS equal to the release build's
+     - release 2.2 built again from an empty folder on 4 of 15 cores at 8 threads (make repeat-build): final DEF, netlist and GDS equal to the release build's, on be92266 and on the two builds before it
      - as release_2_2
      - as release_2_2
      - as release_2_2

@@ -42,29 +42,41 @@ Flow changes
      - 1ba7d95
      - the first release build's tie cells and nets shared names, which the
        netlist reader of sign-off's netlist checks refused (945 names)
+   * - the routed ECO swaps the 18 pads ahead of subtrees with bank gates
+       for ``sg13g2_buf_2``
+     - 902046f
+     - clk_pll's duty range at the pin came out 0.11 points short of
+       release 2.1's at its low end (clk_pll's duty range, below)
 
 The first release build, on commit 1ab5420, gave SIGNOFF FAIL: the netlist
 reader stopped on ``tie_lo_33``, a net and an instance of one name, and nine
 checks that read the netlist failed with it, while the extraction left the
 764 loaded tie nets without parasitics. Commit 1ba7d95 renames the nets, and
-the layout was built again from an empty folder.
+the layout was built again from an empty folder. That second build gave
+SIGNOFF PASS and ``12 passed, 0 failed``, the release run passed on it, its
+repeat build matched and the kit's extra DRC rules passed on its GDS (862
+rules, no marker, 2,730 s), but clk_pll's duty range missed release 2.1's low
+end by 0.11 points. The released layout is the third build, on commit
+be92266, which adds the ECO's pad swap. Its stages up to detailed routing are
+the second build's, byte for byte.
 
 Runs
 ----
 
-- ``make signoff SIGNOFF_FLAGS=--record`` on commit 1ba7d95, from an empty
-  build folder, in 36.5 minutes on cores 4 to 14: SIGNOFF PASS with 29 checks
-  in mode_a, mode_b, shift and capture, DRC, LVS and antenna included, and
-  ``12 passed, 0 failed`` over sign-off and the eleven own checks. It wrote
-  release 2.2's figures to runs/signoff.csv (commit 613c0ae).
-- ``signoff run signoff/hazelnut_ldb.toml --release`` on commit 613c0ae,
+- ``make signoff SIGNOFF_FLAGS=--record`` on commit be92266, from an empty
+  build folder, in 48 minutes on cores 4 to 14 beside the other runs below:
+  SIGNOFF PASS with 29 checks in mode_a, mode_b, shift and capture, DRC, LVS
+  and antenna included, and ``12 passed, 0 failed`` over sign-off and the
+  eleven own checks. It wrote release 2.2's figures to runs/signoff.csv
+  (commit b14e5fc).
+- ``signoff run signoff/hazelnut_ldb.toml --release`` on commit b14e5fc,
   with ``--out`` a folder of its own: SIGNOFF PASS with 30 checks, the record
   of 17 figures included.
 - ``make repeat-build`` beside the release build, on cores 0 to 3, and
   ``make repeat-compare``: equal final DEF, netlist and GDS (run record
   repeat_01).
 - ``make drc-extra`` on the release build: the kit's extra rules, 862 rules,
-  no marker, in 2,730 s.
+  no marker, in 3,373 s beside the other runs.
 - ``make census``, ``make clock-breakdown duty-breakdown`` and the power
   split by unit (run record power_03) on the release build.
 - Trial layouts of the same flow, and the three layouts for clk_pll's duty
@@ -75,8 +87,9 @@ Stages and margins
 
 The flow's own timing after each stage (worst setup at slow and worst hold
 at fast, in ns), on the estimates of each stage as in release 2.1's record.
-Every stage ran in 47 s or less on the release build, and the layout from
-synthesis to GDS took 383 s.
+Every stage ran in 47 s or less on the second build but the main route,
+which took about 5 minutes on the third, and the layout from synthesis to GDS
+took 426 s.
 
 .. list-table::
    :header-rows: 1
@@ -105,16 +118,17 @@ synthesis to GDS took 383 s.
      - +0.581 / +0.303 / +1.367 / +1.367
      - +0.069
    * - ECO
-     - hub chains trimmed in shift; rounds in mode_a, shift, capture, mode_b
-       and mode_a with slew and load 15% in hand, setup margin 0.6, hold
-       margin 0.08; routes of 24 iterations at most
-     - +0.583 / +0.303 / +1.453 / +1.453
-     - +0.095
+     - hub chains trimmed and 18 gated subtrees' pads swapped in shift;
+       rounds in mode_a, shift, capture, mode_b and mode_a with slew and load
+       15% in hand, setup margin 0.6, hold margin 0.08; routes of 24
+       iterations at most
+     - +0.567 / +0.339 / +1.434 / +1.434
+     - +0.098
 
 Capture's -90.5 ns at placement is the unbuffered scan_en net, which reaches
 its far test enables through 7,974 pins of wire. Every ECO round's route
 closed without markers, so no net was routed again, and the first round took
-22 s, against about 11 minutes in release 2.1. No capture pass padded a test
+30 s, against about 11 minutes in release 2.1. No capture pass padded a test
 enable (``scan_en hold: 0 pins padded`` in each).
 
 scan_en tree
@@ -169,15 +183,15 @@ With sign-off's parasitics (``make timing-classes``):
    * - SE setup at slow (ns)
      - +2.951
      - +1.558
-     - +4.509
+     - +4.552
    * - SE hold at fast (ns)
      - +0.085
      - +0.085
-     - +1.021
+     - +1.007
    * - SCE setup at slow / hold at fast (ns)
      - as SE
      - +21.258 / +0.555
-     - +24.624 / +1.229
+     - +24.627 / +1.215
    * - cells from the pin to a test enable
      - 7 at most
      - 20
@@ -189,14 +203,14 @@ With sign-off's parasitics (``make timing-classes``):
    * - delay from the pin, slow (ns)
      -
      - 0.744 to 6.877
-     - 2.542 to 4.009
+     - 2.518 to 3.985
    * - delay from the pin, fast (ns)
      -
      - 0.216 to 2.376
-     - 1.098 to 1.876
+     - 1.085 to 1.863
 
 The stage's estimate at slow (3.026 ns to the farthest pin) fell about 1 ns
-short of the routed tree's 4.009 ns, since its upper nets run up to a
+short of the routed tree's 3.985 ns, since its upper nets run up to a
 millimetre on the default rule. The setup window allows 5.3 ns. At fast the
 estimate was within 0.03 ns. The tree takes 18,837 um2 against the repair
 network's 10,021 um2, because its upper levels use larger buffers. It leaks
@@ -207,7 +221,7 @@ Figures
 -------
 
 Release 2.1's figures are from ``make signoff`` on 4e52c34 and release
-2.2's from ``make signoff`` on 1ba7d95.
+2.2's from ``make signoff`` on be92266.
 
 .. list-table::
    :header-rows: 1
@@ -219,32 +233,32 @@ Release 2.1's figures are from ``make signoff`` on 4e52c34 and release
    * - setup slack mode_a / mode_b / shift and capture, slow (ns)
      - +0.404 / +0.217 / +1.004
      - +0.624 / +0.272 / +1.089
-     - +0.586 / +0.333 / +1.443
+     - +0.572 / +0.336 / +1.419
    * - hold slack, mode_a and mode_b / shift and capture, fast (ns)
      - +0.064 / +0.043
      - +0.103 / +0.043
-     - +0.091 / +0.091
+     - +0.093 / +0.093
    * - power_mw, workload_a (goal 55.0)
      - 52.10
      - 52.096
-     - 51.423
+     - 51.395
    * - insertion at slow, own check (ns), budget 2.55
      - 2.55
      - 2.542 (clk_core, mode_a)
-     - 2.369 (clk_core, mode_a), 2.306 (clk_la), 2.293 (clk_pll's hub
-       registers), 2.045 (clk_lb)
+     - 2.392 (clk_core, mode_a), 2.314 (clk_pll's hub registers), 2.306
+       (clk_la), 2.045 (clk_lb)
    * - skew, own check (ns)
      - 0.6
      - 0.415 (clk_tst)
-     - 0.285 (clk_tst and clk_lb) at slow, 0.207 at fast
+     - 0.296 (clk_tst) at slow, 0.207 at fast
    * - clk_pll duty range at the pin, views
+     - 48.46% to 50.98%, or wider
      - 48.46% to 50.98%
-     - 48.46% to 50.98%
-     - 48.57% to 51.21%
+     - 48.40% to 51.03%
    * - clock-pin slew at typical, sign-off (ps)
      - 150
      - 61.2
-     - 97.4
+     - 96.9
    * - IR drop (%)
      - 3
      - 0.097
@@ -252,7 +266,7 @@ Release 2.1's figures are from ``make signoff`` on 4e52c34 and release
    * - placed cells, cell area (um2)
      -
      - 34,084, 793,272
-     - 32,911, 802,451
+     - 32,905, 802,313
    * - wire length (m)
      -
      - 2.82
@@ -260,13 +274,11 @@ Release 2.1's figures are from ``make signoff`` on 4e52c34 and release
    * - timed mode switch, shortest high / low phase at slow (ns)
      - 4.0
      - 4.115 / 4.095
-     - 4.108 / 4.109
+     - 4.111 / 4.094
 
-Every floor holds but one: the low end of clk_pll's duty range, which is
-0.11 points (9 ps of high phase) narrower than release 2.1's. The range is
-wider at the other end, 2.64 points against 2.51, and it stands in
-signoff/pending (below). The hold in shift and capture is now set by the
-same path as in mode_a, the clk_la toggle synchronizer in the hub.
+Every floor holds. The hold in shift and capture is now set by the same path
+as in mode_a, the clk_la toggle synchronizer in the hub, and setup in mode_a
+is 0.052 ns under release 2.1's aim, on an SRAM read into its output flop.
 
 The own checks passed: the clock check at slow, typical and fast in every
 mode, the floorplan and spare check (81 clusters, every register within
@@ -290,47 +302,49 @@ than the rising one at slow, and ``sg13g2_buf_2`` about 1 ps more (Liberty,
 at 0.08 ns input slew and 15 fF). The register file's subtree sits behind two
 pad stages and its gates, which pass the fall early as well, while the SRAMs'
 subtrees sit behind pads that offset the late fall of the clock switch and
-the test mux. Three layouts were tried, each built and measured like the
-release:
+the test mux. Four layouts were built and measured:
 
 .. list-table::
    :header-rows: 1
 
    * - layout
-     - pad cells
+     - pads
      - duty range at the pin
      - outcome
-   * - release 2.2 (commit 1ba7d95)
+   * - second build (commit 1ba7d95)
      - ``sg13g2_buf_4``
      - 48.57% to 51.21%
-     - low end 0.11 points narrower (high phase 4.0474 ns against
-       4.0384 ns at slow, bound at ``u_regfile.g_register[24]``'s gated
-       registers)
-   * - every pad and root pad ``sg13g2_buf_2``
+     - low end 0.11 points short (high phase 4.0474 ns against 4.0384 ns at
+       slow, bound at ``u_regfile.g_register[24]``'s gated registers)
+   * - trial, every pad and root pad ``sg13g2_buf_2`` at the tree stage
      - ``sg13g2_buf_2``
      - 48.15% to 50.94%
-     - high end 0.04 points narrower (low phase 4.0883 ns against
-       4.0851 ns, bound at ``u_sram_2_2``'s B_CLK); one ECO round's route
-       took 57 starts and about 20 minutes
-   * - ``sg13g2_buf_2`` ahead of subtrees with bank gates, ``sg13g2_buf_4``
-       elsewhere
+     - high end 0.04 points short (low phase 4.0883 ns against 4.0851 ns,
+       bound at ``u_sram_2_2``'s B_CLK); one ECO round's route took 57
+       starts and about 20 minutes
+   * - trial, the tree stage pads gated subtrees with ``sg13g2_buf_2``
      - both
      - 48.46% to 51.03%
-     - both ends kept (the low end by 0.5 ps), but the new placement's reset
-       recovery from ``u_rst_core`` into the line buffer read +0.162 ns at
-       slow in mode_a at sign-off, under the mode_a setup floor, so it was
-       not released
+     - both ends kept, but on its new placement the core reset's recovery
+       into the line buffer read +0.162 ns at slow in mode_a at sign-off,
+       under the mode_a floor
+   * - release (commit be92266), the routed ECO swaps the 18 pads ahead of
+       gated subtrees
+     - both
+     - 48.40% to 51.03%
+     - both ends kept (high phase 4.0333 ns, low phase 4.0810 ns at slow),
+       and the placement and routes of the second build stay
 
 The third layout's recovery path is a chain of 30 repair buffers across the
 die that the placement repair built for the core reset, and the tree change
-only moved it. We release the first layout and keep the duty range's low end
-in signoff/pending with its cause. The chip's PLL must hold clk_pll between
-48.57% and 51.21%.
+only moved it. The released swap changes no placement, so that path keeps its
++1.610 ns. The chip's PLL must hold clk_pll between 48.40% and 51.03%, a
+range that holds release 2.1's.
 
 Census
 ------
 
-``make census`` on both layouts (run record census_01 for release 2.1):
+``make census`` on both released layouts (run record census_01 for release 2.1):
 
 .. list-table::
    :header-rows: 1
@@ -351,8 +365,8 @@ Census
      - 2,418
      - 2,485
      - 45,534
-     - 46,354
-     - 1,273.2
+     - 46,256
+     - 1,270.4
    * - bank gates
      - 470
      - 470
@@ -367,22 +381,22 @@ Census
      - 464.3
    * - hold padding
      - 1,459
-     - 1,233
+     - 1,227
      - 10,734
-     - 8,952
-     - 136.2
+     - 8,916
+     - 135.7
    * - slew, load and setup repair
      - 5,361
      - 4,046
      - 44,065
-     - 42,918
-     - 915.7
+     - 42,916
+     - 915.6
    * - port buffers
      - 415
      - 415
      - 5,654
-     - 3,386
-     - 58.9
+     - 3,384
+     - 58.8
    * - spares and ties
      - 3,445
      - 4,026
@@ -397,10 +411,10 @@ Census
      - 4.5
    * - placed cells
      - 34,093
-     - 32,920
+     - 32,914
      - 2,149,123
-     - 2,158,302
-     - 13,888.1
+     - 2,158,164
+     - 13,884.7
 
 The scan_en network's count excludes its port buffer, which counts under
 port buffers. The repair role fell by 1,315 cells, most of them the
