@@ -891,7 +891,7 @@ the README, the integration notes' Test and scan and Clocks sections, the
 kit's Liberty header and sign-off's electrical and timing notes. Four cases
 were found, and the plan was changed as the fix column says. No requirement
 was eased. The last column gives the result on release 2.2's release run
-(``make signoff`` on commit 1ba7d95).
+(``make signoff`` on commit be92266).
 
 .. list-table::
    :header-rows: 1
@@ -933,8 +933,8 @@ was eased. The last column gives the result on release 2.2's release run
        from the pin to every test enable at fast.
      - sign-off hold in capture at fast; ``make timing-classes``
      - the shortest path took 1.075 ns at fast on the stage's estimates, so
-       no delay cell went in; at sign-off SE hold is +1.021 ns and SCE hold
-       +1.229 ns at fast
+       no delay cell went in; at sign-off SE hold is +1.007 ns and SCE hold
+       +1.215 ns at fast
    * - E3
      - minor
      - The draft's floors were release 2.1's setup slacks. Route run 7's
@@ -946,10 +946,12 @@ was eased. The last column gives the result on release 2.2's release run
        hold +0.064 ns in the functional modes), release 2.1's are the aim,
        and shift and capture hold keeps 2.1's +0.043 ns.
      - sign-off slack in every mode
-     - setup +0.586 / +0.333 / +1.443 ns and hold +0.091 ns in every mode,
+     - setup +0.572 / +0.336 / +1.419 ns and hold +0.093 ns in every mode,
        above every floor; the aim was missed in mode_a (+0.624 ns in
-       release 2.1), and clk_pll's duty range missed release 2.1's low end
-       by 0.11 points (signoff/pending)
+       release 2.1). clk_pll's duty range, whose floor is release 2.1's,
+       came out 0.11 points short at its low end on the first signed-off
+       layout (commit 1ba7d95), and the ECO's pad swap brought it to 48.40%
+       to 51.03% (run record release_2_2)
    * - E4
      - minor
      - Two builds side by side on the release machine each closed the ECO
@@ -963,5 +965,5 @@ was eased. The last column gives the result on release 2.2's release run
      - repeat run: two layouts from empty build folders, DEF, netlist and
        GDS compared (run record repeat_01)
      - the release build on 11 cores and the repeat build on 4, both at 8
-       threads, gave equal final DEF, netlist and GDS (383 s and 445 s to
-       the GDS)
+       threads, gave equal final DEF, netlist and GDS (426 s and 506 s to
+       the GDS), as had the pairs on commits 1ab5420 and 1ba7d95

@@ -16,7 +16,7 @@ again in the same outline with the same pins, clock-tree plan, spare-cell rule
 and bank gates, this time with a buffer tree of its own design on scan_en,
 shared tie cells, and routes that stop on iteration counts (see Release 2.2).
 The chip therefore takes new masks and new views. The figures below come from
-the release build, ``make signoff`` on commit 1ba7d95 from an empty build
+the release build, ``make signoff`` on commit be92266 from an empty build
 folder, unless they are named as another release's.
 
 Release 2.2
@@ -46,52 +46,64 @@ differs from release 2.1's in these points:
   repair.
 * The main route stops after 64 iterations a start and each ECO round's route
   after 24, where release 2.1 cut them after an hour and after 15 minutes.
-  Every layout stage runs at 8 threads. Two builds of commit 1ba7d95 from
+  Every layout stage runs at 8 threads. Two builds of commit be92266 from
   empty build folders, on 11 cores and on 4, gave equal final DEF, netlist
   and GDS (run record repeat_01).
 
-The release was made by ``make signoff SIGNOFF_FLAGS=--record`` on commit
-1ba7d95 from an empty build folder. Sign-off passed with 29 checks in mode_a,
-mode_b, shift and capture, and the run ended with ``12 passed, 0 failed`` over
-sign-off and the own checks. The scan_en tree has 1,168 cells with the port
-buffer, every test enable sits six cells from the pin, and no delay cell was
-needed. The repairs after the tree padded no test enable. The cells' places,
-the trees, the repairs' buffers and the wires are new, so the final netlist,
-DEF and GDS differ from release 2.1's. The main figures compare as follows:
+The first layout of release 2.2 to pass sign-off, from ``make signoff`` on
+commit 1ba7d95, was not released. Its views gave clk_pll a duty range of
+48.57% to 51.21% at the pin, 0.11 points short of release 2.1's 48.46% at
+the low end. The 18 padding stages that the clock tree puts ahead of subtrees
+with bank gates were ``sg13g2_buf_4``, which gives the falling edge 22 ps less
+delay than the rising one at the slow corner. The routed ECO's clock stage now
+swaps them for ``sg13g2_buf_2``, whose edges match within 1 ps, and the range
+then covers release 2.1's at both ends (see Clocks).
+
+Release 2.2's layout is therefore the one of commit be92266. Up to the
+detailed route it is commit 1ba7d95's layout, and the ECO rounds and the final
+layout differ. It was made by ``make signoff SIGNOFF_FLAGS=--record`` on
+commit be92266 from an empty build folder. Sign-off passed with 29 checks in
+mode_a, mode_b, shift and capture, and the run ended with
+``12 passed, 0 failed`` over sign-off and the own checks. The scan_en tree has 1,168 cells
+with the port buffer, every test enable sits six cells from the pin, and no
+delay cell was needed. The repairs after the tree padded no test enable. The
+cells' places, the trees, the repairs' buffers and the wires are new, so the
+final netlist, DEF and GDS differ from release 2.1's. The main figures compare
+as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 2.1 (``make signoff`` on commit 4e52c34)
-     - release 2.2 (``make signoff`` on commit 1ba7d95)
+     - release 2.2 (``make signoff`` on commit be92266)
    * - setup slack at slow, mode_a / mode_b / shift and capture (ns)
      - +0.624 / +0.272 / +1.089
-     - +0.586 / +0.333 / +1.443
+     - +0.572 / +0.336 / +1.419
    * - hold slack at fast, mode_a and mode_b / shift and capture (ns)
      - +0.103 / +0.043
-     - +0.091 / +0.091
+     - +0.093 / +0.093
    * - scan_en network, cells with the port buffer
      - 1,464 in up to 20 levels
      - 1,168 in 6 levels
    * - scan_en delay from the pin at slow (ns)
      - 0.744 to 6.877
-     - 2.542 to 4.009
+     - 2.518 to 3.985
    * - SE pins in capture, setup at slow / hold at fast (ns)
      - +1.558 / +0.085
-     - +4.509 / +1.021
+     - +4.552 / +1.007
    * - worst insertion at slow, own clock check (ns)
      - 2.542 (clk_core, mode_a)
-     - 2.369 (clk_core, mode_a)
+     - 2.392 (clk_core, mode_a)
    * - PLL duty range at the pin
      - 48.46% to 50.98%
-     - 48.57% to 51.21%
+     - 48.40% to 51.03%
    * - power on workload_a (mW)
      - 52.10
-     - 51.42
+     - 51.40
    * - placed cells, cell area (um2)
      - 34,084, 793,272
-     - 32,911, 802,451
+     - 32,905, 802,313
    * - wire length (m)
      - 2.82
      - 2.54
@@ -107,8 +119,8 @@ For the chip this changes these things:
 * The mean clock arrivals are earlier, clk_core's by about 0.2 ns at the
   slow corner, so the byte clock's tree must be balanced to the new figures
   (see Clocks).
-* The PLL's duty range moves to 48.57% to 51.21%, so its low end is
-  0.11 points higher than release 2.1's 48.46% (see Clocks).
+* The PLL's duty range is 48.40% to 51.03%, which contains release 2.1's
+  48.46% to 50.98% (see Clocks).
 * The tester's capture protocol does not change, and scan_en meets it with
   more margin (see Test and scan).
 
@@ -255,7 +267,7 @@ pin centres along the edge, north to south on the west and east edges and
 west to east on the south edge and the keep-out's south side, and a range
 such as ``la_smp[0:27]`` lists the bits in that order. The table that
 ``make views`` wrote from release 2.2's final DEF (``make signoff`` on commit
-1ba7d95) equals release 2.1's and release 2.0's line for line, so no pin
+be92266) equals release 2.1's and release 2.0's line for line, so no pin
 moved.
 
 .. list-table::
@@ -573,26 +585,25 @@ carry as the clk_pll pin's ``min_pulse_width``. It is measured again for
 release 2.0, because the bank gates pass the falling edge earlier than the
 rising one and shorten the high phase at a gated register by 0.03 to 0.07 ns
 at the slow corner. On release 2.2's layout (views of ``make signoff`` on
-commit 1ba7d95) the pin needs a high phase of at least 4.047 ns and a low
-phase of at least 4.065 ns at the slow corner (4.013 ns and 4.041 ns at the
+commit be92266) the pin needs a high phase of at least 4.033 ns and a low
+phase of at least 4.081 ns at the slow corner (4.002 ns and 4.043 ns at the
 fast corner), so the duty cycle at the pin, with the PLL's own error, must lie
-between 48.57% and 51.21%. Release 2.1's layout gave 48.46% to 50.98% (views
+between 48.40% and 51.03%. Release 2.1's layout gave 48.46% to 50.98% (views
 of ``make signoff`` on commit 4e52c34). Release 1.1 needed 48.7% to 51.7%, and
 release 1.0 48.4% to 50.7%. The range is about 2.6 points wide against
-release 1.1's 3.0. Its low end lies 0.13 points below release 1.1's and its
-high end 0.49 points under it, and both ends are set at the slow corner.
-Against release 2.1 the low end is 0.11 points higher, because the register
-file's gated registers lose 9 ps more of their high phase, and the high end
-0.23 points higher. The low end is an open item of release 2.2 (signoff
-pending list, and run record release_2_2 for the three layouts tried), to be
-settled against the PLL's own duty-cycle figure.
+release 1.1's 3.0. Its low end lies 0.30 points below release 1.1's and its
+high end 0.67 points under it, and both ends are set at the slow corner.
+Against release 2.1 the low end is 0.06 points lower and the high end 0.05
+points higher, so a PLL that meets release 2.1's range meets this one too.
+The low end came down from 48.57% with the pad swap described under Release
+2.2.
 
 The breakdown by stage (``make duty-breakdown``, later edge arrivals without
 derates) explains the range. It gives the range of clk_pll at the switch
 cell's output, the point where the requirements set the 4.0 ns bound, and at
 the register clock pins, where the test mux, the tree, the bank gates and the
 leaf's own edges have shifted it. On release 2.2's layout (``make
-duty-breakdown`` on the build of ``make signoff`` on commit 1ba7d95) it gives
+duty-breakdown`` on the build of ``make signoff`` on commit be92266) it gives
 these ranges of clk_pll's duty cycle in mode_a:
 
 .. list-table::
@@ -608,47 +619,47 @@ these ranges of clk_pll's duty cycle in mode_a:
      - 47.24% to 51.24%
      - 47.65% to 51.65%
    * - register clock pins
-     - 48.24% to 51.33%
-     - 48.04% to 51.60%
+     - 48.02% to 51.17%
+     - 47.92% to 51.57%
 
 Both corners together allow 47.88% to 51.69% at the switch cell's output and
-48.24% to 51.33% at the register clock pins, against 47.87% to 51.68% and
+48.02% to 51.17% at the register clock pins, against 47.87% to 51.68% and
 48.14% to 51.13% on release 2.1's layout, and 47.9% to 51.7% and 48.3% to
 51.8% on release 1.1's.
 
 The timed mode-switch test, run with an exact 50% and with a probe on a
 register behind every leaf, gated ones included, saw no clk_core high phase
-under 4.108 ns and no low phase under 4.109 ns at a register clock pin at the
-slow corner (4.147 ns and 4.134 ns at the fast corner), with the SDF of
-``make signoff`` on commit 1ba7d95.
+under 4.111 ns and no low phase under 4.094 ns at a register clock pin at the
+slow corner (4.150 ns and 4.130 ns at the fast corner), with the SDF of
+``make signoff`` on commit be92266.
 
 The D-PHY's byte clock is not an output of the block. In mode_a it must be a
 copy of clk_pll, and in mode_b a copy of link A's clock, so that it has the
 same source as clk_core. The PPI budgets count from the block's mean clk_core
 arrival, so the chip's tree must deliver the byte clock at that arrival, which
 is 2.15 ns at the slow corner and 0.95 ns at the fast corner in mode_a, and
-2.16 ns and 0.94 ns in mode_b, measured from clk_pll or clk_la at the block's
-pin (views of ``make signoff`` on commit 1ba7d95). Release 2.1's layout gave
+2.17 ns and 0.94 ns in mode_b, measured from clk_pll or clk_la at the block's
+pin (views of ``make signoff`` on commit be92266). Release 2.1's layout gave
 2.32, 1.04, 2.37 and 1.05 ns (views of ``make signoff`` on commit 4e52c34), so
 the byte clock's tree must be balanced to release 2.2's figures.
 Like clk_core, the byte clock must switch without a short pulse. The block
 holds its core in reset and keeps ``ppi_req`` low during a switch.
 
 The trees' insertion from each clock pin to its registers reaches 2.306 ns
-on clk_la and 2.369 ns on clk_core in mode_a at the slow corner, and 1.093 ns
-and 1.167 ns at the fast corner (own clock check, ``make signoff`` on commit
-1ba7d95). In mode_b, where the hub passes clk_la, clk_core reaches 2.338 ns
-and 1.137 ns. All are under the specification's 2.7 ns target. Release 2.1's
+on clk_la and 2.392 ns on clk_core in mode_a at the slow corner, and 1.093 ns
+and 1.186 ns at the fast corner (own clock check, ``make signoff`` on commit
+be92266). In mode_b, where the hub passes clk_la, clk_core reaches 2.360 ns
+and 1.156 ns. All are under the specification's 2.7 ns target. Release 2.1's
 layout reached 2.532 ns on clk_la and 2.542 ns on clk_core at the slow corner
 (own clock check, ``make signoff`` on commit 4e52c34). The port budgets count
 from the mean arrivals given with the timing views, not from the insertion.
 
 clk_tst is used only in shift and capture. The chip holds it low in the
 functional modes, as the block's constraints assume. In both test modes every
-tree root takes clk_tst, so the two modes have the same trees, with 2.038 ns
-of insertion and 0.285 ns of skew at the slow corner and 1.016 ns and
+tree root takes clk_tst, so the two modes have the same trees, with 2.060 ns
+of insertion and 0.296 ns of skew at the slow corner and 1.035 ns and
 0.207 ns at the fast corner (own clock check, ``make signoff`` on commit
-1ba7d95). The mean arrival of clk_tst is 1.831 ns and 0.807 ns (views of the
+be92266). The mean arrival of clk_tst is 1.831 ns and 0.807 ns (views of the
 same run), and the scan ports' budgets count from it. In capture, clk_la,
 clk_lb and clk_pll must be held still, because the hub's unscanned flops run
 on them and reach the status flops there (see Test and scan).
@@ -713,7 +724,7 @@ until the host commits its set again. A switch to mode_b while clk_la is dead
 waits, with the core held, until clk_la runs.
 
 The timed mode-switch test on release 2.2's routed netlist passed at both
-corners with these figures (``make signoff`` on commit 1ba7d95):
+corners with these figures (``make signoff`` on commit be92266):
 
 .. list-table::
    :header-rows: 1
@@ -803,7 +814,7 @@ low, then test_mode high with mode_sel held low. The mode register then reads
 link B's change terms as in mode_a. In release 2.2's netlist 7,508 flops sit
 on scan_en (7,504 scan flops and four head flops), besides the test enables
 of the 466 bank gates, and the 39 flops of the hub and the 81 spare flops are
-not scanned (floorplan check, ``make signoff`` on commit 1ba7d95). The spare
+not scanned (floorplan check, ``make signoff`` on commit be92266). The spare
 rule is release 2.0's. On release 2.2's placement it gives 81 clusters of one
 flop each, as on release 2.0's layout, where release 2.1's had 86.
 
@@ -817,7 +828,7 @@ later. The chains then fill tree by tree (clk_la, clk_lb, clk_core, clk_pll),
 with a lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_*``) wherever a
 chain passes from one tree to the next. A register behind a bank gate counts
 as part of its gate's tree. The chain report of release 2.2's netlist
-(``make signoff`` on commit 1ba7d95) reads:
+(``make signoff`` on commit be92266) reads:
 
 .. list-table::
    :header-rows: 1
@@ -852,7 +863,7 @@ Every chain shifts in 469 clk_tst cycles, as many as it has scan flops,
 because the head flop adds none, and the 16 chains hold the 7,504 scan flops.
 The scan shift test passes on every chain, without delays and with the
 routed delays at the slow and fast corners (``make signoff`` on commit
-1ba7d95). In a capture cycle the SRAMs are disabled, so the 288 read data
+be92266). In a capture cycle the SRAMs are disabled, so the 288 read data
 flops capture an unknown value and must be masked by pattern generation.
 
 The bank gates take scan_en on their test enable (SCE). In shift every gate is
@@ -885,7 +896,7 @@ after scan_en may change. Each gate's latch takes scan_en while clk_tst is
 low, so a scan_en that is still high then keeps the gate open and a gated
 register that should hold takes the capture edge. On release 2.2's layout,
 with sign-off's parasitics, the capture mode gives these worst slacks in ns
-(``make timing-classes`` in ``make signoff`` on commit 1ba7d95):
+(``make timing-classes`` in ``make signoff`` on commit be92266):
 
 .. list-table::
    :header-rows: 1
@@ -894,16 +905,16 @@ with sign-off's parasitics, the capture mode gives these worst slacks in ns
      - setup slow
      - hold fast
    * - scan flops' SE pins, 7,508
-     - +4.509
-     - +1.021
+     - +4.552
+     - +1.007
    * - bank gates' test enables, 466
-     - +24.624
-     - +1.229
+     - +24.627
+     - +1.215
    * - bank gates' enables, 466
-     - +31.467
-     - +0.438
+     - +31.461
+     - +0.450
 
-SE setup at the falling-edge flops is +4.509 ns, against +1.558 ns on
+SE setup at the falling-edge flops is +4.552 ns, against +1.558 ns on
 release 2.1's layout and +2.951 ns on release 2.0's (run record test_01),
 and the tester's budget does not change.
 
@@ -911,7 +922,7 @@ scan_en reaches its 7,974 test enables through a buffer tree that the flow
 builds in a stage of its own after the clock trees (the specification,
 section Scan, scan_en distribution). The port buffer at the pin drives the
 root, and every level below it takes loads grouped by place, at most eight to
-a buffer. The tree stage's log of ``make signoff`` on commit 1ba7d95 gives
+a buffer. The tree stage's log of ``make signoff`` on commit be92266 gives
 these levels:
 
 .. list-table::
@@ -953,10 +964,10 @@ pin to the test enables (``make timing-classes`` in the same run):
      - release 2.2 (ns)
      - release 2.1 (ns)
    * - slow corner, setup
-     - 2.542 to 4.009
+     - 2.518 to 3.985
      - 0.744 to 6.877
    * - fast corner, hold
-     - 1.098 to 1.876
+     - 1.085 to 1.863
      - 0.216 to 2.376
 
 The shortest path at the fast corner is well over the 0.39 ns that the
@@ -965,7 +976,7 @@ its 5.3 ns. The timed capture test drops scan_en at the latest point of the
 budget, shifts out and compares every scan flop, every gate's enable and the
 unloaded chains with a run of the same netlist without delays, and passes at
 both corners (``make scan-capture-timed`` in ``make signoff`` on commit
-1ba7d95). With scan_en
+be92266). With scan_en
 dropped after the falling edge instead, the falling-edge flops shift rather
 than capture, and the test fails.
 
@@ -991,14 +1002,13 @@ Power
 -----
 
 On release 2.2's layout sign-off's power check gives 51.4 mW in mode_a
-(sign-off in ``make signoff`` on commit 1ba7d95), against 52.1 mW on release
+(sign-off in ``make signoff`` on commit be92266), against 52.1 mW on release
 2.1's layout. Every unit lies inside its budget in the specification
 (Power), the group of merge, spares, hub, configuration and status by only
 0.005 mW (run record power_03). The same check in mode_b
-(``signoff/hazelnut_ldb_power_b.toml``, run with ``--only power`` on a
-release build) was not run on release 2.2. On release 2.1's layout it gave
-39.4 mW (on the build of ``make signoff`` on commit 4e52c34), against 52.7 mW
-for release 1.2. The mode_a figure is computed on the bench's workload_a run
+(``signoff/hazelnut_ldb_power_b.toml``, run with ``--only power`` on the
+release build of commit be92266) gives 38.8 mW, against 39.4 mW on release
+2.1's layout and 52.7 mW for release 1.2. The mode_a figure is computed on the bench's workload_a run
 at the typical corner, from the final netlist, its extracted parasitics and
 the activity of that run, and it is held to the target of 55.0 mW (release
 1.2 took 65.1 mW).
@@ -1016,10 +1026,10 @@ keep-out stop short of it. They are the supply pins of the LEF abstract. The
 chip connects to them from a TopMetal2 grid by TopVia2 on every strap.
 
 The block's share of the drop budget is 3% on each rail, counted from its
-TopMetal1 straps. Release 2.2's sign-off found a static drop of 0.0996%
-(1.20 mV) on VDD and 0.1202% (1.44 mV) on VSS, fed at every one of the 45 and
+TopMetal1 straps. Release 2.2's sign-off found a static drop of 0.1006%
+(1.21 mV) on VDD and 0.1201% (1.44 mV) on VSS, fed at every one of the 45 and
 46 pin shapes of the two rails (sign-off in ``make signoff`` on commit
-1ba7d95), so the chip must feed every strap to keep that figure. The rest of
+be92266), so the chip must feed every strap to keep that figure. The rest of
 the chip's budget is left to the chip's grid above the straps.
 
 PLL keep-out
@@ -1062,9 +1072,11 @@ The block is delivered without metal fill, and the chip's fill step covers
 it. Standard-cell fill is in place, and decap cells are not used. The block's
 own density was not checked. Release 2.2's layout passed sign-off's DRC (590
 rules of the kit's KLayout deck, 0 markers) and LVS (sign-off in ``make
-signoff`` on commit 1ba7d95). The sign-off configuration leaves out the kit's
-extra rules, which take over an hour on this die, so they run on their own
-with ``make drc-extra``. On release 2.2's GDS that run ran 862 rules and found no marker, in 2,730 s (``make drc-extra`` on the release build).
+signoff`` on commit be92266). The sign-off configuration leaves out the kit's
+extra rules, which take about an hour on this die, so they run on their own
+with ``make drc-extra``. On release 2.2's GDS that run found no marker in
+862 rules (``make drc-extra`` on the build of ``make signoff`` on commit
+be92266).
 
 .. list-table::
    :header-rows: 1
@@ -1078,13 +1090,13 @@ with ``make drc-extra``. On release 2.2's GDS that run ran 862 rules and found n
        signoff`` on commit 4e52c34 had not finished when release 2.1 was
        recorded)
    * - the kit's extra DRC rules on release 2.2's layout
-     - 862 rules, no marker, 2,730 s (``make drc-extra`` on the build of
-       ``make signoff`` on commit 1ba7d95)
+     - 862 rules, no marker, 3,373 s (``make drc-extra`` on the build of
+       ``make signoff`` on commit be92266)
    * - metal density over the block after the chip's fill
      - not run yet; to be taken from the chip's fill and density run
 
 Release 2.2's layout passed sign-off's antenna check (0 nets break an
-antenna rule, sign-off in ``make signoff`` on commit 1ba7d95). The layout has
+antenna rule, sign-off in ``make signoff`` on commit be92266). The layout has
 no antenna diode (``sg13g2_antennanp``), so nothing inside the block protects
 a port net, and the chip's wires to the block's pins are the chip's to
 protect. The LEF abstract gives each signal pin the gate area that it feeds,
@@ -1094,13 +1106,13 @@ release 2.1. The 280 samples, which fed an ``sg13g2_buf_4`` in releases 2.0
 and 2.1, now feed an ``sg13g2_buf_1`` with 0.1807 um2 of gate against
 0.3146 um2, so a chip wire on a sample pin has 1.74 times the antenna ratio
 that it had on release 2.1's abstract. rst_la_n now feeds an
-``sg13g2_buf_8``, rst_core_n and ppi_ready an ``sg13g2_buf_2``, and most scan
-inputs a buffer of another size. On the outputs, 22 of link B's codes are now
-driven by an ``sg13g2_buf_2``, and the 11 scan outputs that had an
+``sg13g2_buf_8``, rst_core_n an ``sg13g2_buf_2``, and most scan inputs a
+buffer of another size. On the outputs, 24 of link B's codes are now driven
+by an ``sg13g2_buf_2``, and the 11 scan outputs that had an
 ``sg13g2_buf_4`` now have an ``sg13g2_buf_1`` with half its diffusion area.
 The chip's antenna check must therefore take the new abstract. The cells and
 areas below come from the final DEF and the views' LEF of ``make signoff`` on
-commit 1ba7d95:
+commit be92266:
 
 .. list-table::
    :header-rows: 1
@@ -1108,11 +1120,11 @@ commit 1ba7d95:
    * - pins
      - cell on the pin's net
      - area (um2)
-   * - the 280 samples, scan_in[0], scan_in[2], scan_in[8] and scan_in[9]
+   * - the 280 samples, ppi_ready, scan_in[0], scan_in[2], scan_in[3],
+       scan_in[8] and scan_in[9]
      - ``sg13g2_buf_1`` input
      - gate 0.1807
-   * - ppi_ready, rst_core_n, scan_in[3], scan_in[10], scan_in[12] and
-       scan_in[14]
+   * - rst_core_n, scan_in[10], scan_in[12] and scan_in[14]
      - ``sg13g2_buf_2`` input
      - gate 0.2132
    * - rst_lb_n, mode_sel, test_mode, scan_en, scan_in[4] to scan_in[6],
@@ -1126,11 +1138,11 @@ commit 1ba7d95:
        scan_in[15]
      - ``sg13g2_buf_16`` input
      - gate 1.4508
-   * - the 41 PPI outputs, link A's 25 codes, lb_code[8], lb_code[13],
-       lb_code[15], sts_lock, sts_err and the 16 scan outputs
+   * - the 41 PPI outputs, link A's 25 codes, lb_code[8], sts_lock, sts_err
+       and the 16 scan outputs
      - ``sg13g2_buf_1`` output
      - diffusion 0.7086
-   * - the other 22 codes of link B
+   * - the other 24 codes of link B
      - ``sg13g2_buf_2`` output
      - diffusion 0.7068
 
@@ -1203,7 +1215,7 @@ corner, both more than the half period. ``make views`` therefore measures each
 clock pin's shortest high and low phase with the block's own check and writes
 them into the view's pulse-width tables. On release 2.2's layout the two differ
 as follows on the pin that feeds clk_core (in ns, as written / as measured,
-views of ``make signoff`` on commit 1ba7d95):
+views of ``make signoff`` on commit be92266):
 
 .. list-table::
    :header-rows: 1
@@ -1216,23 +1228,23 @@ views of ``make signoff`` on commit 1ba7d95):
    * - clk_pll
      - mode_a
      - slow
-     - 4.276 / 4.047
-     - 4.308 / 4.065
+     - 4.266 / 4.033
+     - 4.313 / 4.081
    * - clk_pll
      - mode_a
      - fast
-     - 4.113 / 4.013
-     - 4.147 / 4.041
+     - 4.103 / 4.002
+     - 4.149 / 4.043
    * - clk_la
      - mode_b
      - slow
-     - 4.283 / 4.065
-     - 4.251 / 4.014
+     - 4.273 / 4.050
+     - 4.256 / 4.029
    * - clk_la
      - mode_b
      - fast
-     - 4.115 / 4.020
-     - 4.122 / 4.019
+     - 4.105 / 4.008
+     - 4.123 / 4.022
 
 Every other clock pin needs at most 0.637 ns as written and 0.420 ns as
 measured, in every mode and at both corners.
@@ -1242,7 +1254,7 @@ whose early and late times then differ by a few ps. Against the block's own
 paths, release 1.1's written views gave the earliest output up to 0.18 ns late
 and the latest up to 0.19 ns early at the slow corner (up to 0.08 ns at the
 fast corner), which would hide that much at the chip on both hold and setup.
-The views of ``make signoff`` on commit 1ba7d95 are off by about as much (in
+The views of ``make signoff`` on commit be92266 are off by about as much (in
 ns):
 
 .. list-table::
@@ -1255,7 +1267,7 @@ ns):
    * - mode_a, mode_b
      - slow
      - 0.191
-     - 0.198, and 0.209 on scan_out
+     - 0.198, and 0.210 on scan_out
    * - mode_a, mode_b
      - fast
      - 0.080
@@ -1263,7 +1275,7 @@ ns):
    * - shift, capture
      - slow
      - 0.185
-     - 0.195
+     - 0.196
    * - shift, capture
      - fast
      - 0.075
@@ -1330,7 +1342,7 @@ The run assumes:
   capture patterns and these ports are not timed there either.
 
 On release 2.2's views (``make chip-timing`` in ``make signoff`` on commit
-1ba7d95) every mode passed at both corners with no miss and no unconstrained
+be92266) every mode passed at both corners with no miss and no unconstrained
 endpoint. Worst slack in ns, given as setup / hold:
 
 .. list-table::
@@ -1358,73 +1370,73 @@ endpoint. Worst slack in ns, given as setup / hold:
      - not timed
      - not timed
    * - link B samples
-     - 2.306 / 5.528
-     - 1.591 / 6.473
-     - 2.306 / 5.528
-     - 1.591 / 6.473
+     - 2.308 / 5.525
+     - 1.591 / 6.472
+     - 2.308 / 5.525
+     - 1.591 / 6.472
      - not timed
      - not timed
    * - link B codes
-     - 4.057 / 2.350
-     - 5.669 / 1.031
-     - 4.057 / 2.350
-     - 5.669 / 1.031
+     - 4.055 / 2.279
+     - 5.668 / 1.005
+     - 4.055 / 2.279
+     - 5.668 / 1.005
      - not timed
      - not timed
    * - PPI outputs
-     - 2.246 / 1.060
-     - 3.503 / 0.404
-     - 4.861 / 1.120
-     - 6.137 / 0.445
+     - 2.242 / 1.063
+     - 3.502 / 0.405
+     - 4.857 / 1.123
+     - 6.136 / 0.445
      - not timed
      - not timed
    * - ppi_ready
-     - 1.627 / 0.477
-     - 2.969 / 0.162
-     - 4.077 / 0.418
-     - 5.400 / 0.124
+     - 1.591 / 0.560
+     - 2.964 / 0.186
+     - 4.041 / 0.502
+     - 5.396 / 0.148
      - not timed
      - not timed
    * - status
-     - 1.971 / 0.961
-     - 3.203 / 0.327
-     - 1.971 / 0.961
-     - 3.203 / 0.327
-     - 16.876 / 1.010
+     - 1.976 / 0.954
+     - 3.205 / 0.325
+     - 1.976 / 0.954
+     - 3.205 / 0.325
+     - 16.873 / 1.013
      - 18.104 / 0.339
    * - resets
-     - 7.328 / no hold
-     - 8.047 / no hold
-     - 7.402 / no hold
-     - 8.080 / no hold
+     - 7.320 / no hold
+     - 8.043 / no hold
+     - 7.394 / no hold
+     - 8.076 / no hold
      - 8.307 / no hold
      - 8.324 / no hold
    * - scan inputs
-     - 8.735 / no hold
+     - 8.509 / no hold
      - 8.320 / no hold
-     - 13.790 / no hold
-     - 13.368 / no hold
-     - 17.234 / 0.325
-     - 18.097 / 0.122
+     - 13.644 / no hold
+     - 13.367 / no hold
+     - 17.235 / 0.327
+     - 18.096 / 0.129
    * - scan outputs
-     - 3.869 / no hold
+     - 3.861 / no hold
      - 6.531 / no hold
-     - 9.004 / no hold
+     - 8.996 / no hold
      - 11.666 / no hold
-     - 16.430 / 0.650
-     - 17.924 / 0.244
+     - 16.422 / 0.651
+     - 17.924 / 0.245
    * - mode strap
      - constant
      - constant
      - constant
      - constant
-     - 9.600 / no hold
-     - 8.922 / no hold
+     - 9.657 / no hold
+     - 8.949 / no hold
 
-The tightest setup is on link B's samples at the fast corner, with ppi_ready
-in mode_a at the slow corner close behind, and the tightest hold on the scan
-inputs in shift and capture at the fast corner, with ppi_ready in mode_b at
-the fast corner close behind.
+The tightest setup, 1.591 ns, is reached both on link B's samples at the fast
+corner and on ppi_ready in mode_a at the slow corner. The tightest hold is on
+the scan inputs in shift and capture at the fast corner, with ppi_ready in
+mode_b at the fast corner next.
 
 In capture every row and every clock pin's figure equals shift's, and
 scan_en is timed in addition. The chip-level constraints give it the block's
@@ -1439,13 +1451,13 @@ mean clk_tst arrival with its 5% derate, as for the other south-edge ports
      - capture slow
      - capture fast
    * - scan enable
-     - 4.498 / 2.102
-     - 6.579 / 1.016
+     - 4.521 / 2.082
+     - 6.594 / 1.003
 
 The block's own worst scan_en slacks in capture, on sign-off's parasitics,
-are +4.509 ns for setup at the slow corner and +1.021 ns for hold at the fast
-corner (``make timing-classes`` in ``make signoff`` on commit 1ba7d95). The
-view reads 0.011 ns less for setup and 0.005 ns less for hold. On release
+are +4.552 ns for setup at the slow corner and +1.007 ns for hold at the fast
+corner (``make timing-classes`` in ``make signoff`` on commit be92266). The
+view reads 0.031 ns less for setup and 0.004 ns less for hold. On release
 2.1's layout it read 0.073 ns less for setup but 0.018 ns more for hold.
 Release 2.1's first views, on release 2.0's layout and extracted with a tenth
 of the kit's via resistance, read up to 0.105 ns more. With sign-off's own
@@ -1475,33 +1487,33 @@ given as pulse width / period):
      - shift slow
      - shift fast
    * - clk_la
-     - 6.305 / 5.360
-     - 6.585 / 9.715
-     - 2.659 / 5.360
-     - 2.710 / 9.715
-     - 6.353 / 7.703
-     - 6.585 / 10.573
+     - 6.305 / 5.484
+     - 6.585 / 9.761
+     - 2.675 / 5.484
+     - 2.709 / 9.761
+     - 6.353 / 7.697
+     - 6.585 / 10.572
    * - clk_lb
-     - 6.354 / 5.627
-     - 6.581 / 10.111
-     - 6.354 / 5.627
-     - 6.581 / 10.111
-     - 6.487 / 12.367
-     - 6.647 / 12.804
+     - 6.354 / 5.622
+     - 6.581 / 10.101
+     - 6.354 / 5.622
+     - 6.581 / 10.101
+     - 6.487 / 12.366
+     - 6.647 / 12.803
    * - clk_pll
-     - 0.101 / 2.770
-     - 0.125 / 5.700
-     - 3.791 / 2.770
-     - 4.017 / 5.700
-     - 3.791 / 2.770
-     - 4.017 / 5.700
+     - 0.086 / 2.731
+     - 0.123 / 5.686
+     - 3.791 / 2.731
+     - 4.016 / 5.686
+     - 3.791 / 2.731
+     - 4.016 / 5.686
    * - clk_tst
      - held low
      - held low
      - held low
      - held low
-     - 19.580 / 30.335
-     - 19.827 / 34.674
+     - 19.580 / 30.458
+     - 19.837 / 34.719
 
 clk_pll's pulse width in mode_a is the tight one. Its slack at a 50% duty
 cycle is the margin of the tighter phase at each corner, which is where the

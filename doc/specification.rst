@@ -143,7 +143,13 @@ so the first step on the routed layout measures the trees again with
 extracted parasitics and takes whole inverter pairs off any hub chain whose
 registers came out more than half a pair late. It leaves the trees' padding
 as it is, because taking a padding stage off reroutes the chain's parent net
-and moves that net's other branches as well (run record route_07). Every
+and moves that net's other branches as well (run record route_07). The
+padding stages are ``sg13g2_buf_4``, which gives the falling edge 22 ps less
+delay than the rising one at slow and so offsets the late fall of the clock
+switch and the test mux. Ahead of a subtree with bank gates, which pass the
+fall early as well, the same step swaps them in place for ``sg13g2_buf_2``,
+whose edges match, to keep clk_pll's duty range wide at its low end (run
+record release_2_2). Every
 step of the flow takes the vias at the technology LEF's resistance, as
 sign-off does.
 
