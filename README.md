@@ -54,12 +54,13 @@ The figures come from the runs named in
   GDS equal ([runs/repeat_01.rst](runs/repeat_01.rst)).
 - `make drc-extra` on the release build: the kit's extra DRC rules, 862
   rules, no marker, 3,373 s.
-- The landing checks (`.ci/run`) passed on a clean clone of commit ac62ec5
-  with an empty HOME: `7 passed, 0 failed` in 11 min 15 s. The commits since
-  change the ECO's clock stage and documents, not what CI runs.
+- The landing checks (`.ci/run`) passed on a clean clone of commit 43e6cf2
+  with an empty HOME: `7 passed, 0 failed` in 7 min 19 s (and on commit
+  ac62ec5, before the ECO's pad swap, in 11 min 15 s).
 - `signoff/pending` is empty.
 - The commits after b14e5fc change documents and run records, not the flow,
-  the tests or the layout.
+  the tests or the layout. This README's figures are those of commit
+  be92266's build.
 
 What changed from release 2.1, and why:
 
