@@ -1,0 +1,29 @@
+# Bench runs beyond the twelve that sign-off takes, on the RTL
+
+include tools/sim.mk
+
+BENCH_BUILD ?= $(or $(BUILD),build)/bench
+BENCH_TIMEOUT = 900
+
+# Each run is a test of the bench, with the defines that it needs.
+BENCH_RUNS ?=
+
+# $(call bench_list,FILE): the design's and the bench's files, in design.json's order
+bench_list = python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(1)
+
+.PHONY: bench-runs bench-test $(addprefix bench-,$(BENCH_RUNS))
+
+bench-runs: $(addprefix bench-,$(BENCH_RUNS))
+
+# One test by name: make bench-test TEST=NAME [BENCH_DEFINES="NAME=VALUE ..."]
+bench-test:
+	test -n "$(TEST)"
+	mkdir -p $(BENCH_BUILD)
+	$(call bench_list,$(BENCH_BUILD)/bench.f)
+	timeout $(BENCH_TIMEOUT) $(call sim_run,$(BENCH_BUILD)/bench.f,hazelnut_ldb_tb,$(SEED),$(foreach name,$(BENCH_DEFINES),$(call sim_define,$(name))) +test=$(TEST)) \
+	  > $(BENCH_BUILD)/$(or $(BENCH_LOG),$(TEST)).log 2>&1 || { tail -n 40 $(BENCH_BUILD)/$(or $(BENCH_LOG),$(TEST)).log; exit 1; }
+	grep -e '^bench:' -e '^BENCH' $(BENCH_BUILD)/$(or $(BENCH_LOG),$(TEST)).log
+	grep -q '^BENCH PASS' $(BENCH_BUILD)/$(or $(BENCH_LOG),$(TEST)).log
+
+$(addprefix bench-,$(BENCH_RUNS)): bench-%:
+	$(MAKE) --no-print-directory bench-test TEST=$(bench_test_$*) BENCH_DEFINES="$(bench_defines_$*)" BENCH_LOG=$*
