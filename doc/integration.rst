@@ -223,14 +223,15 @@ the clock tree, on these banks:
      - clk_core
      - 97, as the main registers
      - the shadow load, or the core domain in reset
-   * - deskew FIFO, 68 entries of 25 bits
+   * - deskew FIFO, 70 entries of 25 bits
      - clk_lb
-     - 272, four for each entry
+     - 280, four for each entry
      - the entry's write
 
 A gated register loads in the same cycles as it did through release 1.2's
-hold mux, so nothing changes at the ports. Equivalence proves release 2.0's
-register file and deskew FIFO equal to release 1.2's RTL (``make
+hold mux, so nothing changes at the ports. Equivalence proves the register file
+equal to release 1.2's RTL, and the deskew FIFO equal to release 1.2's FIFO at
+a depth two larger, which has the same entries and link A delay (``make
 equiv-release``). Every gate takes scan_en on its test enable, so scan_en high
 opens all of them. For the chip the gates matter in three places: the
 duty-cycle range of clk_pll (see Clocks), the timing of scan_en ahead of a

@@ -568,13 +568,14 @@ Deskew FIFO
 
 The deskew FIFO (``ldb_deskew_fifo``) moves link B pixels into the clk_la
 domain. ``DESKEW_DEPTH`` (D) is even, from 16 to 64. L is 3, the bound in
-clk_la cycles on the synchronization of the write pointer.
+link cycles on a pointer's synchronization. A pointer step is made one edge
+after the pixel that causes it, and the other side's two synchronizer stages
+pass it on, the first of them up to one cycle after the step.
 
-* Link A passes a fixed delay of D/2 + L link cycles.
+* Link A passes a fixed delay of D/2 + L + 1 link cycles.
 * Link B writes every valid pixel with DE high, marked as a line's first when
   DE was low in the cycle before.
-* The FIFO has N = D + L + 1 entries, so with link B leading by D/2 or lagging
-  by D/2 it holds between L and D + L words at the delayed link A's line start.
+* The FIFO has N = D + L + 3 entries. Both sizes are derived below.
 * Its pointers count through the 2N central states of a reflected Gray code
   (from ``2^(k-1) - N`` to ``2^(k-1) + N - 1``, with ``2^k`` the smallest power
   of two of at least 2N). The two end states differ in one bit, so every step,
@@ -594,8 +595,7 @@ valid pixel with DE low, on either link.
   That pixel and the rest of the line are zero, sts_err[2] is set, and the
   word waits for its own line start.
 * A first word that waits at the head outside a line for more than N cycles
-  is stale. sts_err[2] is set and the FIFO is flushed. Inside the skew window
-  a first word waits at most D + 1 cycles.
+  is stale. sts_err[2] is set and the FIFO is flushed.
 * A read that finds the FIFO empty inside a line gives zero, sets sts_err[2]
   and flushes.
 * A write that finds the FIFO full is dropped and sets sts_err[2] (in mode_a
@@ -611,6 +611,54 @@ the write side can see a mixed pointer and may drop one write as full, which
 sets sts_err[2]. A flush always follows an error that is already flagged, and
 the next line start realigns the links. Every other pointer step changes one
 bit, which assertions in the FIFO check in every simulation.
+
+Sizes
+~~~~~
+
+The front-end interface bounds the skew between the words as each clock lane
+frames them, that is the link clock edge plus the place of the word boundary
+in the samples. A receiver hands its pixels on at its own clock edges, so a
+word leaves it up to one cycle later than its framing alone would place it,
+depending on where the boundary lies in the samples, and the two links need
+not be delayed alike. Let link B's first pixel of a line leave its receiver
+s link cycles after link A's first pixel, with s negative when link B leads.
+Then -(D/2 + 1) < s < D/2 + 1. Counted in clk_la edges from link A's pixel
+leaving its receiver, the pixel enters the delay at edge 1, and the read side
+decides on it one stage before the delay's end, in the cycle after edge
+DELAY - 1, where DELAY is the delay in link cycles.
+
+With link B lagging, its first word is written at the clk_lb edge after it
+leaves the receiver, and the read side sees the write pointer's step after a
+clk_la edge at most s + L cycles after link A's pixel. That edge is a whole
+number of cycles after link A's pixel and s + L < D/2 + L + 1, so it is edge
+D/2 + L at the latest. The decision after edge DELAY - 1 sees the word when
+DELAY = D/2 + L + 1.
+
+With link B leading, the read side starts at edge DELAY, and the write side
+sees each read through its own two synchronizer stages, up to L cycles late.
+Until the first read shows, the write side counts every word written as held,
+which is at most DELAY - s + 1 words, rounded down. After that both sides move
+one word a cycle and the count stays. A write is dropped when the count
+reaches N. The count is less than DELAY + D/2 + 2, so N = DELAY + D/2 + 2
+entries, which is D + L + 3, hold every word. Inside the skew window a first
+word then waits at the head for at most D + 1 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - D
+     - link A delay (link cycles)
+     - entries N
+   * - 16
+     - 12
+     - 22
+   * - 64
+     - 36
+     - 70
+
+The bench's runs deskew_window_64 and deskew_window_16 take link B to both
+ends of the window and to points inside it, at every quarter-word place of
+each link's word boundary.
 
 Pixel merge
 -----------
@@ -866,7 +914,7 @@ release 1.2 does not change:
   then, a link A line start in that window can find the FIFO empty, and the
   read side sets sts_err[2].
 * A switch to mode_a that lets the read side leave its hold between link B's
-  line start and the delayed link A's line start (a window of about D/2 + 3
+  line start and the delayed link A's line start (a window of about D/2 + 4
   link cycles plus link B's lead, in every active line) flushes that line's
   first word. The line's link B pixels are zero and sts_err[2] is set by the
   read side. A switch in the vertical blanking never meets the window.
@@ -1155,7 +1203,7 @@ of the two banks that cost most and load least.
        reset
      - never
    * - deskew FIFO, each entry
-     - 68 x 25
+     - 70 x 25
      - clk_lb
      - the entry's write (a push at its index)
      - 0.8% of clk_lb edges
@@ -1333,3 +1381,9 @@ Changes since the freeze, each with its reason:
        banks and their leaf buffers, which load at no or few edges, against
        a goal of 55.0 mW from 65.1 mW. Release 1.2 was built as a metal-only
        patch (commit 536b61a)
+   * - deskew FIFO of D + L + 3 entries and a link A delay of D/2 + L + 1
+       link cycles (see Deskew FIFO, Sizes)
+     - link B skewed by D/2 either way, counted with each link's word
+       framing, lost the odd pixels of every line and set sts_err[2]. The
+       bench's runs deskew_window_64 and deskew_window_16 fail on the RTL
+       with D + L + 1 entries and a delay of D/2 + L

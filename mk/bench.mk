@@ -6,7 +6,13 @@ BENCH_BUILD ?= $(or $(BUILD),build)/bench
 BENCH_TIMEOUT = 900
 
 # Each run is a test of the bench, with the defines that it needs.
-BENCH_RUNS ?=
+BENCH_RUNS ?= deskew_window_64 deskew_window_16
+
+# link B's skew over the whole deskew window, at the largest and the smallest depth
+bench_test_deskew_window_64 = deskew_window
+bench_defines_deskew_window_64 =
+bench_test_deskew_window_16 = deskew_window
+bench_defines_deskew_window_16 = LDB_DESKEW_DEPTH=16
 
 # $(call bench_list,FILE): the design's and the bench's files, in design.json's order
 bench_list = python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(1)

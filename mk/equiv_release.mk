@@ -6,7 +6,9 @@ EQUIV_RELEASE_COMMIT = 3f6835a
 EQUIV_RELEASE_UNITS = regfile_unit ldb_deskew_fifo
 
 # Release 1.2's units had no scan_en port. The reference copy gets one,
-# unread, so that both designs have the same ports.
+# unread, so that both designs have the same ports. Release 1.2's FIFO at a
+# depth two larger has the entries and link A delay of this one, so the
+# reference copy's default depth is raised by two.
 .PHONY: equiv-release
 equiv-release:
 	rm -rf $(EQUIV_RELEASE_DIR) && mkdir -p $(EQUIV_RELEASE_DIR)/old $(EQUIV_RELEASE_DIR)/job/in
@@ -15,6 +17,9 @@ equiv-release:
 	sed -i 's/^\(  input  logic *\)rst_wr_n,$$/&\n\1scan_en,/' $(EQUIV_RELEASE_DIR)/old/rtl/ldb_deskew_fifo.sv
 	grep -q scan_en $(EQUIV_RELEASE_DIR)/old/rtl/ldb_regfile.sv
 	grep -q scan_en $(EQUIV_RELEASE_DIR)/old/rtl/ldb_deskew_fifo.sv
+	sed -i 's/^\(  parameter int DESKEW_DEPTH = \)32$$/\134/' $(EQUIV_RELEASE_DIR)/old/rtl/ldb_deskew_fifo.sv
+	grep -q '^  parameter int DESKEW_DEPTH = 34$$' $(EQUIV_RELEASE_DIR)/old/rtl/ldb_deskew_fifo.sv
+	grep -q '^  parameter int DESKEW_DEPTH = 32$$' rtl/ldb_deskew_fifo.sv
 	$(call run_unit_reference,regfile_unit,$(EQUIV_RELEASE_DIR)/job/in/regfile_unit_old.v,$(EQUIV_RELEASE_DIR)/regfile_unit_reference.log,\
 	  $(addprefix $(EQUIV_RELEASE_DIR)/old/rtl/,ldb_sync.sv ldb_reset_sync.sv ldb_regfile.sv) tests/equiv_release/regfile_unit.sv)
 	$(call run_unit_reference,ldb_deskew_fifo,$(EQUIV_RELEASE_DIR)/job/in/ldb_deskew_fifo_old.v,$(EQUIV_RELEASE_DIR)/ldb_deskew_fifo_reference.log,\

@@ -1,9 +1,9 @@
 // Moves link B pixels into clk_la and pairs them with a fixed-delay copy of link A.
 //
-// Link B writes every valid DE pixel into a flop FIFO of DESKEW_DEPTH + 4
+// Link B writes every valid DE pixel into a flop FIFO of DESKEW_DEPTH + 6
 // entries, marking the first of each line. Both pointers run through the 2N
 // central states of a reflected Gray code, so every step, the wrap included,
-// changes one bit. Link A is delayed by DESKEW_DEPTH/2 + 3 cycles, and at its
+// changes one bit. Link A is delayed by DESKEW_DEPTH/2 + 4 cycles, and at its
 // DE rising edge we read a line from the FIFO if a first word is at the head.
 // Otherwise the line's link B pixels are zero, err pulses and we drop words
 // until the next first word.
@@ -34,9 +34,14 @@ module ldb_deskew_fifo #(
   output logic        err_wr
 );
 
+  // Each link's word framing can move its pixels by up to a cycle, so link B
+  // reaches this module less than DESKEW_DEPTH/2 + 1 cycles either way from
+  // link A. The delay covers that lag, the write, both synchronizer stages and
+  // the decision one stage before its end. The entries cover the delay, the
+  // lead and the write side seeing the read pointer late.
   localparam int SYNC_CYCLES = 3;
-  localparam int ENTRIES = DESKEW_DEPTH + SYNC_CYCLES + 1;
-  localparam int DELAY = DESKEW_DEPTH / 2 + SYNC_CYCLES;
+  localparam int DELAY = DESKEW_DEPTH / 2 + SYNC_CYCLES + 1;
+  localparam int ENTRIES = DELAY + DESKEW_DEPTH / 2 + 2;
   localparam int PTR_BITS = $clog2(2 * ENTRIES);
   localparam int INDEX_BITS = $clog2(ENTRIES);
   localparam logic [PTR_BITS-1:0] FIRST_STATE = PTR_BITS'(2 ** (PTR_BITS - 1) - ENTRIES);

@@ -60,7 +60,9 @@ module hazelnut_ldb_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  hazelnut_ldb dut (
+  hazelnut_ldb #(
+    .DESKEW_DEPTH (DESKEW_DEPTH)
+  ) dut (
     .clk_la      (clk_la),
     .la_smp      (la_smp),
     .la_code     (la_code),
@@ -110,6 +112,7 @@ module hazelnut_ldb_tb;
   realtime link_start [2] = '{5.0, 9.0};
   realtime last_rise [2] = '{0.0, 0.0};
   realtime last_transition [2] = '{0.0, 0.0};
+  realtime low_stretch [2] = '{0.0, 0.0};
   real drift_depth [2] = '{0.002, 0.002};
   int drift_cycles [2] = '{200, 260};
   bit test_clock_on = 0;
@@ -157,7 +160,18 @@ module hazelnut_ldb_tb;
   bit keep_flags = 0;
   bit [3:0] kept_flags = '0;
 
+  // the deskew window's point under test
+  string window_point = "";
+
+  // HS rising at link A's pins to the burst's first ppi_req, for line starts that find the core idle
+  realtime hs_rise_at = -1.0;
+  realtime latency_least [2] = '{0.0, 0.0};
+  realtime latency_most [2] = '{0.0, 0.0};
+  int latency_count [2] = '{0, 0};
+
   function automatic void fail(string message);
+    if (window_point != "")
+      $display("bench: deskew window point: %s", window_point);
     $display("BENCH FAIL at %0.3f ns (%s): %s", $realtime, test_name, message);
     $finish;
   endfunction
@@ -187,6 +201,7 @@ module hazelnut_ldb_tb;
     real low;
     video_word w;
     bit valid;
+    bit last_hs;
     string message;
     #(link_start[link]);
     forever begin
@@ -206,6 +221,10 @@ module hazelnut_ldb_tb;
         w = source.word(link, link_cycle[link]);
         valid = !link_in_reset(link) && fronts[link].delivering(link_cycle[link]);
         if (link == 0) begin
+          if (valid && w.hs && !last_hs)
+            hs_rise_at = (ppi_req == 0 && !board.burst_pending() && output_state == OUT_RUNNING &&
+                          core_clock != CORE_NONE) ? last_rise[0] : -1.0;
+          last_hs = valid && w.hs;
           board.link_a_word(w, valid);
           board.link_a_edge_done();
         end else begin
@@ -224,6 +243,10 @@ module hazelnut_ldb_tb;
         link_state[link] = (stop_request[link] == STOP_LOW) ? LINK_HELD_LOW : LINK_RUNNING;
       end
       #(low);
+      if (low_stretch[link] > 0.0) begin
+        #(low_stretch[link]);
+        low_stretch[link] = 0.0;
+      end
       if (link_state[link] == LINK_HELD_LOW && stop_request[link] == STOP_NONE)
         link_state[link] = LINK_RUNNING;
     end
@@ -418,6 +441,16 @@ module hazelnut_ldb_tb;
   always @(posedge ppi_clk_req)
     clk_req_rise = $realtime;
 
+  always @(ppi_req)
+    if (checking && ppi_req != 0 && hs_rise_at >= 0.0) begin
+      if (latency_count[mode_b] == 0 || $realtime - hs_rise_at < latency_least[mode_b])
+        latency_least[mode_b] = $realtime - hs_rise_at;
+      if ($realtime - hs_rise_at > latency_most[mode_b])
+        latency_most[mode_b] = $realtime - hs_rise_at;
+      latency_count[mode_b]++;
+      hs_rise_at = -1.0;
+    end
+
   // Outputs are registered, so they change only on their clock's rising edge or at a reset.
   always @(sts_lock or sts_err)
     if (checking && rst_core_n && $realtime != pll_rise)
@@ -507,6 +540,7 @@ module hazelnut_ldb_tb;
     string message;
     rst_core_n = 0;
     core_reset_seen = $realtime;
+    hs_rise_at = -1.0;
     message = board.abandon_burst();
     if (message != "")
       fail(message);
@@ -604,7 +638,7 @@ module hazelnut_ldb_tb;
       fail("bench: sts_err[2] is not clear before the FIFO fills");
 
     // twice the FIFO's entries, so that about half the writes find it full
-    hold = 2 * (DESKEW_DEPTH + 4) * LINK_PERIOD;
+    hold = 2 * DESKEW_ENTRIES * LINK_PERIOD;
     source.b_busy_from = link_cycle[1] + 8;
     source.b_busy_until = source.b_busy_from + longint'(hold / LINK_PERIOD) - 8;
     if (!mode_b)
@@ -648,6 +682,7 @@ module hazelnut_ldb_tb;
     format = to_mode_b ? format_b : format_a;
     phase = -160 - rng.below(140);
     changed = $realtime;
+    hs_rise_at = -1.0;
     mode_sel = to_mode_b;
     source.switch_format(link_cycle[0] + 1, format, phase);
 
@@ -754,6 +789,11 @@ module hazelnut_ldb_tb;
                switches[1], slowest_switch_note);
     if (fronts[0].longest_loop > 4 || fronts[1].longest_loop > 4)
       fail("the vote-to-select loop is longer than four link cycles");
+    for (int m = 0; m < 2; m++)
+      if (latency_count[m] > 0)
+        $display("bench: %s HS rising at link A's pins to the first ppi_req, core idle: %0.1f to %0.1f ns (%0.2f to %0.2f link cycles) over %0d bursts",
+                 m ? "mode_b" : "mode_a", latency_least[m], latency_most[m], latency_least[m] / LINK_PERIOD,
+                 latency_most[m] / LINK_PERIOD, latency_count[m]);
     if (board.cycles[0] > 0)
       $display("bench: mode_a %0d bytes in %0d cycles", board.bytes[0], board.cycles[0]);
     if (board.cycles[1] > 0)
@@ -1312,8 +1352,8 @@ module hazelnut_ldb_tb;
   endtask
 
   // Many short lines, so that a line's first link B word lands on every deskew FIFO entry. A
-  // line of 38 link cycles moves the write pointer by 38 of the 68 entries, which reaches every
-  // entry of one parity in 34 lines, and the odd count of stray link B words in each lead-in
+  // line of 38 link cycles moves the write pointer by 38 of the 70 entries, which reaches every
+  // entry of one parity in 35 lines, and the odd count of stray link B words in each lead-in
   // changes the parity. Frame 0 has no active lines and only carries the settings, and the two
   // VS lines of the short frames have room for two packets.
   task automatic test_short_lines();
@@ -1328,7 +1368,7 @@ module hazelnut_ldb_tb;
     write_register(1, REG_HSA, 16'd0);
     write_register(1, REG_CTRL, CTRL_COMMIT | 16'h0003);
 
-    short_format = new(0, 100, 34);
+    short_format = new(0, 100, DESKEW_ENTRIES / 2);
     short_format.active_cycles = 38;
     short_format.vs_lines = 2;
     frame_one = LEAD_IN + format_a.frame_cycles() + 200;
@@ -1344,6 +1384,136 @@ module hazelnut_ldb_tb;
     ready_low_from = $realtime;
     ready_low_until = $realtime + 160 * LINK_PERIOD;
     wait_position(3, 0, 100);
+  endtask
+
+  // Link B's skew over the whole deskew window
+
+  localparam longint PERIOD_PS = 13468;
+  localparam longint QUARTER_PS = PERIOD_PS / 4;
+
+  // Rising edge n of clk_lb less rising edge n of clk_la, in ps. Called with both clocks running.
+  function automatic longint edge_offset_ps();
+    longint apart;
+    apart = longint'((last_rise[1] - last_rise[0]) * 1000.0);
+    return apart - (link_cycle[1] - link_cycle[0]) * PERIOD_PS;
+  endfunction
+
+  // The clock lane's word boundary the given number of quarter words into the samples, and the
+  // data lanes around it as set_lanes places them.
+  function automatic void set_word_phase(int link, int quarter);
+    set_lanes(link, -224 * quarter, 0);
+  endfunction
+
+  // One point of the window, set up in the first VFP line of the frame. Link B is reset, and link A
+  // too when its phase changes. clk_lb is moved against clk_la and the video against link A, so
+  // that link B's words as its clock lane frames them lag link A's by lag_quarters / 4 link
+  // cycles. Once both links deliver again rst_core_n clears the flags, and output restarts at the
+  // frame start of the next frame.
+  task automatic set_window_point(int frame, int phase_a, int phase_b, int lag_quarters, bit move_a);
+    longint total;
+    longint stretch;
+    longint offset;
+    wait_position(frame, format_a.vs_lines + format_a.active_lines, 100);
+    err_rule[2] = ERR_FREE;
+    assert_link_reset(1);
+    if (move_a)
+      assert_link_reset(0);
+    set_word_phase(1, phase_b);
+    if (move_a)
+      set_word_phase(0, phase_a);
+
+    // clk_lb edges to the quarter that the lag leaves after the bit phases, then the video
+    total = lag_quarters - phase_b + phase_a;
+    @(posedge clk_lb);
+    #0.5;
+    stretch = (((total % 4) + 4) % 4 * QUARTER_PS - edge_offset_ps()) % PERIOD_PS;
+    low_stretch[1] = real'((stretch + PERIOD_PS) % PERIOD_PS) / 1000.0;
+    repeat (2)
+      @(posedge clk_lb);
+    #0.5;
+    offset = edge_offset_ps();
+    if ((total * QUARTER_PS - offset) % PERIOD_PS != 0)
+      fail($sformatf("bench: clk_lb lies %0d ps from clk_la, not on the quarter of %0d", offset, total));
+    source.skew_b = int'((total * QUARTER_PS - offset) / PERIOD_PS);
+    wait_link_edges(1, 20);
+
+    release_link_reset(1);
+    if (move_a)
+      release_link_reset(0);
+    while (!fronts[0].aligner.valid || !fronts[1].aligner.valid)
+      @(posedge clk_pll);
+    while (board.burst_pending())
+      @(posedge clk_pll);
+    reset_core(800.0);
+    if (reached(frame, format_a.frame_lines() - 1, 0))
+      fail("bench timing: rst_core_n ended after the last VFP line started");
+  endtask
+
+  // The frame after a point must bring every active line whole from both links, and each line's
+  // pixel packet was checked with its odd pixels exact.
+  task automatic check_window_frame(int frame, int lines_before, string point);
+    while (board.burst_pending())
+      @(posedge clk_pll);
+    for (int line = 0; line < format_a.active_lines; line++)
+      if (!board.b_line.exists(longint'(frame) * 4096 + line) || board.b_line[longint'(frame) * 4096 + line] != 2)
+        fail($sformatf("bench: link B did not deliver line %0d of frame %0d whole at %s", line, frame, point));
+    if (board.lines_checked - lines_before != format_a.active_lines)
+      fail($sformatf("%0d pixel packets checked in frame %0d at %s, expected %0d",
+                     board.lines_checked - lines_before, frame, point, format_a.active_lines));
+  endtask
+
+  // Every quarter-word bit phase of each link's clock pattern, and at each pair of phases link B
+  // lagging and leading by exactly DESKEW_DEPTH/2 link cycles, by three quarters of a cycle less,
+  // and by a random lag and lead inside the window. The lag is taken between the words as each
+  // clock lane frames them, which is the link clock edge plus the boundary's place in the samples.
+  // Every frame after a point must arrive with its odd pixels exact and no flag set.
+  task automatic test_deskew_window();
+    int lags [6];
+    int frame;
+    int lines_before;
+    int points;
+    int phase_a_now;
+    string point;
+    string last_point;
+    format_a.line_cycles = 1100;
+    format_a.active_lines = 2;
+    format_a.vfp_lines = 3;
+    prepare(0);
+    start_up();
+
+    frame = 0;
+    points = 0;
+    phase_a_now = -1;
+    last_point = "";
+    for (int phase_a = 0; phase_a < 4; phase_a++)
+      for (int phase_b = 0; phase_b < 4; phase_b++) begin
+        lags[0] = 2 * DESKEW_DEPTH;
+        lags[1] = -2 * DESKEW_DEPTH;
+        lags[2] = 2 * DESKEW_DEPTH - 3;
+        lags[3] = -2 * DESKEW_DEPTH + 3;
+        lags[4] = 1 + rng.below(2 * DESKEW_DEPTH - 1);
+        lags[5] = -1 - rng.below(2 * DESKEW_DEPTH - 1);
+        foreach (lags[i]) begin
+          point = $sformatf("link B %s by %0.2f link cycles, bit phases %0d/4 (link A) and %0d/4 (link B)",
+                            lags[i] > 0 ? "lagging" : "leading", real'(lags[i] < 0 ? -lags[i] : lags[i]) / 4.0,
+                            phase_a, phase_b);
+          set_window_point(frame, phase_a, phase_b, lags[i], phase_a != phase_a_now);
+          if (last_point != "")
+            check_window_frame(frame, lines_before, last_point);
+          window_point = point;
+          phase_a_now = phase_a;
+          frame++;
+          lines_before = board.lines_checked;
+          last_point = point;
+          points++;
+          if (verbose)
+            $display("%0.1f ns: frame %0d, %s", $realtime, frame, point);
+        end
+      end
+    wait_position(frame, format_a.vs_lines + format_a.active_lines, 100);
+    check_window_frame(frame, lines_before, last_point);
+    $display("bench: deskew window of %0d link cycles either way at depth %0d, %0d points, every quarter-word bit phase of both links",
+             DESKEW_DEPTH / 2, DESKEW_DEPTH, points);
   endtask
 
   initial begin
@@ -1406,6 +1576,10 @@ module hazelnut_ldb_tb;
       "short_lines": begin
         watchdog_ns = 300000.0;
         test_short_lines();
+      end
+      "deskew_window": begin
+        watchdog_ns = 9.0e6;
+        test_deskew_window();
       end
       default:
         fail($sformatf("unknown test %s", test_name));

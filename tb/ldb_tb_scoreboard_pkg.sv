@@ -3,15 +3,23 @@ package ldb_tb_scoreboard_pkg;
   import ldb_model_pkg::*;
   import ldb_tb_stimulus_pkg::*;
 
-  // The block's default deskew depth, which the bench assumes.
+  // deskew depth of the block under test
+`ifdef LDB_DESKEW_DEPTH
+  localparam int DESKEW_DEPTH = `LDB_DESKEW_DEPTH;
+`else
   localparam int DESKEW_DEPTH = 64;
+`endif
+
+  // FIFO entries and link A delay, from the specification's Deskew FIFO
+  localparam int DESKEW_ENTRIES = DESKEW_DEPTH + 6;
+  localparam int LINK_A_DELAY = DESKEW_DEPTH / 2 + 4;
 
   // Link A cycles from a word at the pins to the point where the bench hands its event to the model.
-  // A line start must reach the model before the core starts its burst, and the link A delay alone
-  // is DESKEW_DEPTH/2 + 3 cycles. A line end waits until link B, lagging by up to DESKEW_DEPTH/2, has
-  // finished the line, yet comes before the next line start, ten cycles later at the pins. A write
-  // is made well within 20 cycles.
-  localparam int LINE_START_DELAY = DESKEW_DEPTH / 2 + 2;
+  // A line start must reach the model before the core starts its burst, which the link A delay
+  // alone holds back. A line end waits until link B, lagging by up to DESKEW_DEPTH/2, has finished
+  // the line, yet comes before the next line start, ten cycles later at the pins. A write is made
+  // well within 20 cycles.
+  localparam int LINE_START_DELAY = LINK_A_DELAY - 1;
   localparam int LINE_END_DELAY = DESKEW_DEPTH / 2 + 8;
   localparam int WRITE_DELAY = 20;
 
