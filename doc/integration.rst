@@ -689,8 +689,9 @@ For bring-up we use this order:
 
 #. Hold all three resets low, start clk_pll and the link clocks, and set
    mode_sel (0 for mode_a, 1 for mode_b).
-#. Release rst_core_n, then the link resets. The block starts in mode_a and
-   switches to mode_b at once if mode_sel is high.
+#. Release rst_core_n, then the link resets. The block takes the mode from
+   mode_sel before its core leaves reset, so with mode_sel high the core
+   starts on clk_la and never runs in mode_a.
 #. Wait for sts_lock. Output starts at the next frame start, built from the
    register defaults.
 #. If the defaults do not suit the panel, send configuration packets on link
@@ -760,9 +761,7 @@ To mode_b:
 #. In link A's vertical blanking, at least one line before the first active
    line, set mode_sel to 1 and change link A's video to the mode_b format.
 #. Wait until sts_lock[1] falls, or for 18 clk_pll cycles (150 ns).
-#. Hold rst_lb_n low, or stop link B's source, as the chip needs. Holding
-   rst_lb_n low is the safer choice, because the flags can then be cleared in
-   mode_b (see below).
+#. Hold rst_lb_n low, or stop link B's source, as the chip needs.
 
 To mode_a:
 
@@ -781,11 +780,14 @@ the video must not change before the mode_sel change.
 
 sts_err clears only with rst_core_n, which also restarts the mode control and
 the registers. The host therefore reads sts_err before it changes mode_sel and
-again after the last step, and takes a bit that is newly set as an event. An
-rst_core_n pulse in mode_b runs the block in mode_a for about 15 clk_pll
-cycles until the mode control has switched back, and if link B is out of reset
-then, a link A line start in that window can find the deskew FIFO empty and
-set sts_err[2]. Clear the flags in mode_a, or in mode_b with rst_lb_n held low.
+again after the last step, and takes a bit that is newly set as an event. The
+flags can be cleared in either mode. In mode_b an rst_core_n pulse of any
+length sets no flag, with link B held in reset or running, because link A's
+side and the status keep mode_b across it (specification, Mode switch). The
+core then leaves reset once clk_core runs from clk_la, and its first cycle
+came 175 to 182 ns after rst_core_n rose in the bench run core_reset_b.
+sts_lock and sts_err stay in reset until the mode control is ready, 150 to
+165 ns after the rise.
 
 Cases that still set a flag:
 
@@ -988,7 +990,8 @@ clocks held still as its reason, so the mode register reads 0 and the dead
 flags stay as they were when test_mode rose. Pattern generation need not mask
 those four flops, but it must model the dead flags and the mode register as
 constants with those values. No reset crosses in capture, because every reset
-synchronizer takes test_mode into its clear and its output.
+synchronizer takes test_mode into its clear and its output, and the status
+register's reset (the mode control's ready flag) is ORed with it.
 
 In shift the block captures nothing from the front ends or the D-PHY, because
 scan_en selects every flop's scan input, and its codes and PPI outputs toggle

@@ -322,8 +322,21 @@ flight is lost, ``ppi_req`` drops with the core reset, and output restarts at
 the next frame start in the new mode. A switch to mode_b while clk_la is dead
 waits, with the core held, until clk_la runs.
 
-After rst_core_n the block runs in mode_a and switches to mode_b at once if
-``mode_sel`` is high.
+rst_core_n clears the mode register to mode_a and raises ``core_hold``. The
+``mode_sel`` synchronizer has no reset, so it already holds the strap on the
+first clk_pll cycle after the reset. In mode_a the mode control then releases
+``core_hold`` and the core starts on clk_pll as it would without the hold. In
+mode_b it makes a switch to clk_la first, with the core held, so the core never
+runs on clk_pll. In the bench run core_reset_b its first cycle, on clk_la,
+comes 175 to 182 ns after rst_core_n rises.
+
+The mode control is ready once it finds the mode equal to ``mode_sel`` with
+the core released, and its ready flag stays high until the next rst_core_n.
+That takes one clk_pll cycle after the reset in mode_a and 150 to 165 ns in
+mode_b. Until then the link A side takes its mode from ``mode_sel`` through a
+synchronizer of its own, and the status register is held in reset, so neither
+of them sees the reset value of the mode register. After the ready flag rises
+the link A side follows the mode register again, two clk_la edges behind it.
 
 Resets
 ------
@@ -359,12 +372,15 @@ shift mode ``test_mode`` holds every synchronized reset inactive.
        ``ppi_clk_req`` fall, and output restarts at the next frame start. A
        configuration write whose request is still raised when the core leaves
        reset is acknowledged without being written, so a write already made
-       before the reset is not repeated, and one not yet made is dropped.
+       before the reset is not repeated, and one not yet made is dropped. In
+       mode_b the link A side keeps mode_b throughout (see Mode switch), so a
+       pulse of any length, released at any point of the video, sets no
+       flag, with link B held in reset or running.
 
 A configuration request raised within two core cycles after the core leaves
-reset (which is two core cycles after rst_core_n rises) may also be
-acknowledged without a write, because the request's synchronizer cannot tell
-it from a request raised across the reset. The host therefore writes its
+reset (two core cycles after rst_core_n rises in mode_a, and after the switch
+to clk_la in mode_b) may also be acknowledged without a write, because the
+request's synchronizer cannot tell it from a request raised across the reset. The host therefore writes its
 settings only after rst_core_n has ended. A packet takes 40 link cycles, so a
 packet started after the release raises its request well outside that window.
 Releases 1.2 and 2.0 behave alike here.
@@ -772,7 +788,10 @@ mode_a. A lock bit falls within ten clk_pll cycles of its link clock stopping.
 sts_err bits are set by the events named in the interface description and
 stay set until rst_core_n. Each event crosses into clk_pll as a toggle, and the
 clk_pll copies of a toggle are cleared by the same domain reset as the toggle,
-so a reset of a domain never reads as an error of that domain.
+so a reset of a domain never reads as an error of that domain. The status
+register itself leaves reset with the mode control's ready flag (see Mode
+switch), so after rst_core_n every event is judged by the mode that the block
+is in, and in mode_b sts_lock[1] stays low.
 
 Link B is idle in mode_b, so from release 1.2 its own events set no flag
 there. These are the aligner's loss of lock and lane range events (sts_err[1])
@@ -856,15 +875,14 @@ flushes once and hunts for a line's first word.
 
 A switch made in the order of the integration notes (section Mode switch) sets
 no flag, which the bench's clock_stop run checks in each direction. In that order the video of both links changes format at the
-``mode_sel`` change, in link A's vertical blanking. Four cases remain that
-release 1.2 does not change:
+``mode_sel`` change, in link A's vertical blanking. An rst_core_n pulse in
+mode_b is no switch, because the link A side and the status keep mode_b across
+it (see Mode switch), and the bench runs core_reset_b and core_reset_b_link_b
+check that it sets no flag. Three cases remain that release 1.2 does not
+change:
 
 * A link B that carries the mode_a video while the block is still in mode_b
   makes line events that a mode_b line cannot take, and sts_err[3] is set.
-* An rst_core_n pulse in mode_b runs the block in mode_a for about 15 clk_pll
-  cycles, until the mode control has switched back. If link B is out of reset
-  then, a link A line start in that window can find the FIFO empty, and the
-  read side sets sts_err[2].
 * A switch to mode_a that lets the read side leave its hold between link B's
   line start and the delayed link A's line start (a window of about D/2 + 3
   link cycles plus link B's lead, in every active line) flushes that line's
@@ -920,7 +938,8 @@ clocks with shift's bounds, and in capture they reach the status flops
 (``sts_lock`` and ``sts_err[2:1]``) on clk_tst. That crossing carries nothing
 during a pattern, because the tester holds the functional clocks still in test
 and the mode register reads 0. No reset crosses in capture, since the reset
-synchronizers take ``test_mode`` into their clear and their output.
+synchronizers take ``test_mode`` into their clear and their output, and the
+status register's reset, the mode control's ready flag, is ORed with it.
 The switch's clock gates and their matched copies use ``sg13g2_lgcp_1``,
 because the hub is not scanned.
 

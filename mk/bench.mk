@@ -8,6 +8,13 @@ BENCH_TIMEOUT = 900
 # Each run is a test of the bench, with the defines that it needs.
 BENCH_RUNS ?=
 
+# rst_core_n in mode_b, with link B held in reset and with link B running
+BENCH_RUNS += core_reset_b core_reset_b_link_b
+bench_test_core_reset_b = core_reset_b
+bench_defines_core_reset_b =
+bench_test_core_reset_b_link_b = core_reset_b
+bench_defines_core_reset_b_link_b = CORE_RESET_LINK_B=1
+
 # $(call bench_list,FILE): the design's and the bench's files, in design.json's order
 bench_list = python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(1)
 

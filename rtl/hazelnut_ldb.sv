@@ -43,15 +43,19 @@ module hazelnut_ldb #(
   logic clk_lb_root;
   logic clk_pll_root;
   logic clk_core_root;
-  logic rst_pll_sync_n;
   logic core_hold;
   logic mode_b_pll;
+  logic mode_ready;
   logic la_dead;
   logic lb_dead;
   logic rst_la_sync_n;
   logic rst_lb_sync_n;
   logic rst_core_sync_n;
   logic core_arst_n;
+  logic rst_status_n;
+  logic mode_ready_la;
+  logic mode_b_la_seen;
+  logic mode_sel_la;
   logic mode_b_la;
   logic mode_b_core;
 
@@ -68,9 +72,9 @@ module hazelnut_ldb #(
     .clk_lb_root    (clk_lb_root),
     .clk_pll_root   (clk_pll_root),
     .clk_core_root  (clk_core_root),
-    .rst_pll_sync_n (rst_pll_sync_n),
     .core_hold      (core_hold),
     .mode_b         (mode_b_pll),
+    .mode_ready     (mode_ready),
     .la_dead        (la_dead),
     .lb_dead        (lb_dead)
   );
@@ -98,12 +102,36 @@ module hazelnut_ldb #(
     .rst_n     (rst_core_sync_n)
   );
 
+  // The status stays in reset until the mode control is ready, so that in
+  // mode_b it never judges link B's events by the mode register's reset value.
+  // mode_ready is a clk_pll flop, so its release needs no synchronizer.
+  assign rst_status_n = mode_ready | test_mode;
+
+  // link A's mode
+  // Until the mode control is ready after rst_core_n, the link A side takes
+  // the mode from the strap, because the mode register reads mode_a in reset.
   ldb_sync u_sync_mode_la (
     .clk   (clk_la_root),
     .rst_n (rst_la_sync_n),
     .d     (mode_b_pll),
-    .q     (mode_b_la)
+    .q     (mode_b_la_seen)
   );
+
+  ldb_sync u_sync_strap_la (
+    .clk   (clk_la_root),
+    .rst_n (rst_la_sync_n),
+    .d     (mode_sel),
+    .q     (mode_sel_la)
+  );
+
+  ldb_reset_sync u_rst_mode_la (
+    .clk       (clk_la_root),
+    .arst_n    (mode_ready),
+    .test_mode (test_mode),
+    .rst_n     (mode_ready_la)
+  );
+
+  assign mode_b_la = mode_ready_la ? mode_b_la_seen : mode_sel_la;
 
   ldb_sync u_sync_mode_core (
     .clk   (clk_core_root),
@@ -317,7 +345,7 @@ module hazelnut_ldb #(
   // status
   ldb_status u_status (
     .clk_pll      (clk_pll_root),
-    .rst_pll_n    (rst_pll_sync_n),
+    .rst_pll_n    (rst_status_n),
     .clk_la       (clk_la_root),
     .rst_la_n     (rst_la_sync_n),
     .clk_lb       (clk_lb_root),

@@ -2,8 +2,8 @@
 // control. The core root passes the switch's two cells, the clk_la and clk_pll
 // roots a matched copy of them, and every root then a test mux that takes
 // clk_tst in test mode.
-// The flops in here run on the pin clocks, are reset from rst_core_n and are
-// not scanned.
+// The flops in here run on the pin clocks, are reset from rst_core_n (the mode
+// strap's synchronizer aside) and are not scanned.
 module ldb_clock_hub (
   input  logic clk_la,
   input  logic clk_lb,
@@ -17,14 +17,15 @@ module ldb_clock_hub (
   output logic clk_lb_root,
   output logic clk_pll_root,
   output logic clk_core_root,
-  output logic rst_pll_sync_n,
   output logic core_hold,
   output logic mode_b,
+  output logic mode_ready,
   output logic la_dead,
   output logic lb_dead
 );
 
   // hub resets
+  logic rst_pll_sync_n;
   logic la_toggle_rst_n;
   logic lb_toggle_rst_n;
   logic la_chain_arst_n;
@@ -147,14 +148,15 @@ module ldb_clock_hub (
   logic la_on;
 
   ldb_mode_ctrl u_mode_ctrl (
-    .clk       (clk_pll),
-    .rst_n     (rst_pll_sync_n),
-    .mode_sel  (mode_sel),
-    .pll_on    (pll_on),
-    .la_on     (la_on),
-    .select_la (select_la),
-    .mode_b    (mode_b),
-    .core_hold (core_hold)
+    .clk        (clk_pll),
+    .rst_n      (rst_pll_sync_n),
+    .mode_sel   (mode_sel),
+    .pll_on     (pll_on),
+    .la_on      (la_on),
+    .select_la  (select_la),
+    .mode_b     (mode_b),
+    .core_hold  (core_hold),
+    .mode_ready (mode_ready)
   );
 
   // core clock switch

@@ -28,6 +28,8 @@ UNIT_NAMES = {
     "u_rst_lb": "reset and mode synchronizers",
     "u_rst_core": "reset and mode synchronizers",
     "u_sync_mode_la": "reset and mode synchronizers",
+    "u_sync_strap_la": "reset and mode synchronizers",
+    "u_rst_mode_la": "reset and mode synchronizers",
     "u_sync_mode_core": "reset and mode synchronizers",
 }
 

@@ -84,8 +84,9 @@ reason = "single bits into two-stage synchronizers: the configuration request an
 scheme = "reset"
 modes = ["mode_a", "mode_b"]
 from = ["rst_la_n", "rst_lb_n", "rst_core_n", "u_clock_hub.la_dead", "u_clock_hub.u_mode_ctrl.core_hold",
+        "u_clock_hub.u_mode_ctrl.mode_ready",
         "u_deskew.wr_alive", "u_line_buffer.wr_alive", "u_rst_core.stage2", "u_rst_la.stage2", "u_rst_lb.stage2"]
-reason = "domain resets from the pins, the core hold across a mode switch and the dead-clock clear, each asserted at once and released through a reset synchronizer in the receiving domain"
+reason = "domain resets from the pins, the core hold across a mode switch, the mode control's ready flag after rst_core_n and the dead-clock clear, each asserted at once and released through a reset synchronizer in the receiving domain"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,4 +1,10 @@
 // Self-checking top-level testbench of Hazelnut-LDB
+
+// link B runs rather than staying in reset in the core_reset_b test
+`ifndef CORE_RESET_LINK_B
+`define CORE_RESET_LINK_B 0
+`endif
+
 module hazelnut_ldb_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -504,6 +510,12 @@ module hazelnut_ldb_tb;
 
   // rst_core_n alone. The burst in flight is cut, and output restarts at the next frame start.
   task automatic reset_core(realtime hold);
+    assert_core_reset();
+    #(hold);
+    release_core_reset();
+  endtask
+
+  task automatic assert_core_reset();
     string message;
     rst_core_n = 0;
     core_reset_seen = $realtime;
@@ -520,16 +532,54 @@ module hazelnut_ldb_tb;
     #1;
     if (ppi_req != 0 || ppi_lane_en != 0 || ppi_clk_req)
       fail("PPI outputs did not fall at once with rst_core_n");
-    #(hold);
+  endtask
+
+  // In mode_b the core stays held after the release until clk_core runs from clk_la, as after a
+  // switch to mode_b, so the outputs stay idle until then and ppi_clk_req rises on a clk_la edge.
+  // sts_lock[1] stays low throughout, and sts_lock[0] is free until the core runs.
+  task automatic release_core_reset();
+    realtime released;
+    realtime bound;
     @(posedge clk_pll);
     #(pll_period / 2.0);
     rst_core_n = 1;
     core_reset_seen = $realtime;
+    if (!mode_b) begin
+      board.core_held = 0;
+      output_state = OUT_SETTLING;
+      settle_until = $realtime + 6.0 * pll_period;
+      expect_lock(0, 1, 12.0 * pll_period);
+      expect_lock(1, 1, 12.0 * pll_period);
+      return;
+    end
+
+    released = $realtime;
+    core_clock = CORE_NONE;
+    lock_from[0] = released + 1.0e9;
+    clk_req_rise = -1.0;
+    bound = 16.0 * LINK_PERIOD + 5.0 * pll_period + 4.0 * LINK_PERIOD;
+    fork
+      begin
+        fork
+          wait (clk_req_rise >= 0.0);
+          #(bound + 200.0);
+        join_any
+        disable fork;
+      end
+    join
+    if (clk_req_rise < 0.0)
+      fail($sformatf("ppi_clk_req did not return within %0.1f ns of rst_core_n in mode_b", bound + 200.0));
+    if (clk_req_rise - released > bound)
+      fail($sformatf("ppi_clk_req took %0.1f ns after rst_core_n in mode_b, more than %0.1f ns",
+                     clk_req_rise - released, bound));
+    if (clk_req_rise != last_rise[0])
+      fail("ppi_clk_req rose off a clk_la edge after rst_core_n in mode_b");
     board.core_held = 0;
+    core_clock = CORE_LA;
+    board.last_req = '0;
     output_state = OUT_SETTLING;
-    settle_until = $realtime + 6.0 * pll_period;
-    expect_lock(0, 1, 12.0 * pll_period);
-    expect_lock(1, 1, 12.0 * pll_period);
+    settle_until = $realtime + 4.0 * LINK_PERIOD;
+    expect_lock(0, 1, 10.0 * pll_period);
   endtask
 
   // Stop a link clock high or low, and start it again. sts_lock falls within ten clk_pll cycles.
@@ -786,7 +836,7 @@ module hazelnut_ldb_tb;
   endfunction
 
   // start-up: every domain in reset, then the core, then the links
-  task automatic start_up();
+  task automatic start_up(bit release_b = 1);
     bit start_in_mode_b;
     start_in_mode_b = mode_b;
     fork
@@ -807,9 +857,10 @@ module hazelnut_ldb_tb;
     output_state = OUT_SETTLING;
     settle_until = $realtime + 1.0e6;
     release_link_reset(0);
-    release_link_reset(1);
+    if (release_b)
+      release_link_reset(1);
 
-    // after rst_core_n the block runs in mode_a, and switches to mode_b at once if mode_sel is high
+    // in mode_b the core is held after rst_core_n until clk_core runs from clk_la
     #(start_in_mode_b ? 1000.0 : 200.0);
     core_clock = start_in_mode_b ? CORE_LA : CORE_PLL;
     board.core_held = 0;
@@ -1346,6 +1397,74 @@ module hazelnut_ldb_tb;
     wait_position(3, 0, 100);
   endtask
 
+  // One rst_core_n in mode_b, from a point of the next frame to a point of the same or a later
+  // frame (frames_on), or for hold ns. A few link cycles of the seed's choice move both points.
+  // No flag may be set, and the first frame after the release must be sent whole.
+  task automatic core_reset_case(int line, int x, int frames_on, int release_line, int release_x,
+                                 realtime hold = 0.0);
+    int frame;
+    int resume;
+    int lines_before;
+    frame = now_at().frame + 1;
+    wait_position(frame, line, x + rng.below(8));
+    assert_core_reset();
+    if (release_line < 0) begin
+      #(hold);
+    end else begin
+      frame += frames_on;
+      wait_position(frame, release_line, release_x + rng.below(8));
+    end
+    frame = now_at().frame;
+    release_core_reset();
+    if (verbose)
+      $display("%0.1f ns: rst_core_n released at frame %0d line %0d cycle %0d", core_reset_seen,
+               frame, now_at().line, now_at().x);
+    lines_before = board.lines_checked;
+    resume = frame + 1;
+    wait_position(resume, format_b.frame_lines() - 1, format_b.line_cycles - 50);
+    while (board.burst_pending())
+      @(posedge clk_pll);
+    if (board.lines_checked - lines_before != format_b.active_lines)
+      fail($sformatf("%0d pixel packets of frame %0d after rst_core_n, expected %0d",
+                     board.lines_checked - lines_before, resume, format_b.active_lines));
+  endtask
+
+  // rst_core_n in mode_b with link A's video at 1280 pixels, DE high in cycles 260 to 1539 of each
+  // 1650-cycle line. The releases fall in the blanking, just before and after DE rises and falls
+  // and inside DE, after pulses from a few nanoseconds to over two frames. rst_lb_n is held low
+  // throughout, or with CORE_RESET_LINK_B link B runs on its idle words.
+  task automatic test_core_reset_b();
+    ready_startup = 4;
+    format_b.active_start = 260;
+    prepare(1);
+    start_up(`CORE_RESET_LINK_B);
+    wait_position(0, 1, 300);
+
+    // from the line before an active line to cycle 1174 of that line, about 28 us
+    core_reset_case(0, 717, 0, 1, 1174);
+
+    // near DE's rise, before and after it, and where the deskew FIFO's delayed link A starts the
+    // line, D/2 + 3 cycles after DE rises at the pins
+    core_reset_case(1, 100, 0, 1, 248);
+    core_reset_case(1, 150, 0, 1, 262);
+    core_reset_case(1, 200, 0, 1, 280);
+
+    // inside DE, a short pulse and one of a few nanoseconds
+    core_reset_case(2, 700, 0, 2, 716);
+    core_reset_case(2, 900, 0, -1, 0, 0.0);
+
+    // near DE's fall, before and after it
+    core_reset_case(2, 300, 0, 2, 1528);
+    core_reset_case(3, 1000, 0, 3, 1542);
+
+    // in the blanking, across a frame start, and a pulse of a few nanoseconds
+    core_reset_case(4, 200, 1, 0, 900);
+    core_reset_case(3, 1580, 0, -1, 0, 0.0);
+
+    // over two frames, released inside DE
+    core_reset_case(1, 300, 2, 2, 1174);
+  endtask
+
   initial begin
     string name;
     if ($value$plusargs("test=%s", name))
@@ -1406,6 +1525,10 @@ module hazelnut_ldb_tb;
       "short_lines": begin
         watchdog_ns = 300000.0;
         test_short_lines();
+      end
+      "core_reset_b": begin
+        watchdog_ns = 4000000.0;
+        test_core_reset_b();
       end
       default:
         fail($sformatf("unknown test %s", test_name));
