@@ -14,6 +14,13 @@ bench_defines_deskew_window_64 =
 bench_test_deskew_window_16 = deskew_window
 bench_defines_deskew_window_16 = LDB_DESKEW_DEPTH=16
 
+# rst_core_n in mode_b, with link B held in reset and with link B running
+BENCH_RUNS += core_reset_b core_reset_b_link_b
+bench_test_core_reset_b = core_reset_b
+bench_defines_core_reset_b =
+bench_test_core_reset_b_link_b = core_reset_b
+bench_defines_core_reset_b_link_b = CORE_RESET_LINK_B=1
+
 # $(call bench_list,FILE): the design's and the bench's files, in design.json's order
 bench_list = python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(1)
 
@@ -26,7 +33,7 @@ bench-test:
 	test -n "$(TEST)"
 	mkdir -p $(BENCH_BUILD)
 	$(call bench_list,$(BENCH_BUILD)/bench.f)
-	timeout $(BENCH_TIMEOUT) $(call sim_run,$(BENCH_BUILD)/bench.f,hazelnut_ldb_tb,$(SEED),$(foreach name,$(BENCH_DEFINES),$(call sim_define,$(name))) +test=$(TEST)) \
+	timeout $(BENCH_TIMEOUT) $(call sim_run,$(BENCH_BUILD)/bench.f,hazelnut_ldb_tb,$(SEED),$(foreach name,$(BENCH_DEFINES),$(call sim_define,$(name))) +test=$(TEST) +seed=$(SEED)) \
 	  > $(BENCH_BUILD)/$(or $(BENCH_LOG),$(TEST)).log 2>&1 || { tail -n 40 $(BENCH_BUILD)/$(or $(BENCH_LOG),$(TEST)).log; exit 1; }
 	grep -e '^bench:' -e '^BENCH' $(BENCH_BUILD)/$(or $(BENCH_LOG),$(TEST)).log
 	grep -q '^BENCH PASS' $(BENCH_BUILD)/$(or $(BENCH_LOG),$(TEST)).log
