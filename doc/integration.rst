@@ -669,7 +669,9 @@ Resets and mode strap
 
 Each domain has its own asynchronous active-low reset, asserted at once and
 released through a two-stage synchronizer in its domain, so each domain's
-clock must run for its reset to end.
+clock must run for its reset to end. Each reset pin also has a synchronizer
+on clk_pll for the status flops that watch that domain's errors, so a link
+reset never sets a flag.
 
 .. list-table::
    :header-rows: 1
@@ -681,9 +683,11 @@ clock must run for its reset to end.
        mode control, the clock switch, the activity detectors and status
    * - rst_la_n
      - link A's receiver and delay, the deskew read side, the merge, the
-       configuration receiver and the line buffer's write side
+       configuration receiver and the line buffer's write side, and on
+       clk_pll the status flops of their error toggles
    * - rst_lb_n
-     - link B's receiver and the deskew write side
+     - link B's receiver and the deskew write side, and on clk_pll the status
+       flops of their error toggles
 
 For bring-up we use this order:
 
@@ -810,8 +814,9 @@ in the functional modes. The hub's flops are not scanned and keep the values
 they had when test_mode rose, since test_mode holds their resets off. Enter
 test from a functional reset: rst_core_n low with test_mode low and mode_sel
 low, then test_mode high with mode_sel held low. The mode register then reads
-0, which pattern generation must assume, and sts_err[1] and sts_err[2] capture
-link B's change terms as in mode_a. In release 2.2's netlist 7,508 flops sit
+0, which pattern generation must assume, and the edge detectors of link B's
+error toggles (behind sts_err[1] and sts_err[2]) capture their changes as in
+mode_a. In release 2.2's netlist 7,508 flops sit
 on scan_en (7,504 scan flops and four head flops), besides the test enables
 of the 466 bank gates, and the 39 flops of the hub and the 81 spare flops are
 not scanned (floorplan check, ``make signoff`` on commit be92266). The spare
@@ -982,7 +987,8 @@ than capture, and the test fails.
 
 In capture the hub's flops keep clk_la, clk_lb and clk_pll, and the status
 flops take ``la_dead``, ``lb_dead`` and the mode register on clk_tst
-(``sts_lock[1:0]``, ``sts_err[1]`` and ``sts_err[2]``). That crossing is
+(``sts_lock[1:0]`` and the edge detector flops of link B's two error toggles,
+``g_toggle[3].hit`` and ``g_toggle[4].hit``). That crossing is
 listed for the capture mode alone, with the test entry above and functional
 clocks held still as its reason, so the mode register reads 0 and the dead
 flags stay as they were when test_mode rose. Pattern generation need not mask

@@ -329,8 +329,13 @@ Resets
 ------
 
 Each domain has its own asynchronous active-low reset, asserted at once and
-released by a two-stage synchronizer in its domain (``ldb_reset_sync``). In
-shift mode ``test_mode`` holds every synchronized reset inactive.
+released by a two-stage synchronizer in its domain (``ldb_reset_sync``). The
+status block's clk_pll copies of a domain's error toggles (see Status) are
+cleared with that domain, so the reset pin of each domain also has a
+synchronizer on clk_pll for them. The core domain's one takes rst_core_n
+together with ``core_hold``, as the core's own does. Every flop therefore
+leaves reset on an edge of its own clock. In shift mode ``test_mode`` holds
+every synchronized reset inactive.
 
 .. list-table::
    :header-rows: 1
@@ -770,14 +775,31 @@ functional mode. sts_lock[0] is high while link A is locked and clk_lb or
 clk_la (as the bit's link) is not dead, sts_lock[1] likewise for link B in
 mode_a. A lock bit falls within ten clk_pll cycles of its link clock stopping.
 sts_err bits are set by the events named in the interface description and
-stay set until rst_core_n. Each event crosses into clk_pll as a toggle, and the
-clk_pll copies of a toggle are cleared by the same domain reset as the toggle,
-so a reset of a domain never reads as an error of that domain.
+stay set until rst_core_n. Each event flips a toggle in its own domain, which
+passes a two-stage synchronizer into clk_pll. An edge detector compares the
+synchronized toggle with its value one cycle earlier and registers the result
+in a flop of its own, and that flop sets the sts_err bit on the next edge.
+
+A domain reset clears the toggle and its clk_pll copies (the synchronizer, the
+earlier value and the edge detector's flop), so a reset of a domain never
+reads as an error. The copies take the domain's reset pin through their own
+synchronizer on clk_pll (see Resets). The reset reaches the copies over
+separate nets, so while it is asserted the comparison can differ for a moment,
+but the edge detector's flop is cleared by the same reset and sts_err never
+samples the comparison itself.
+
+No event after a reset is lost. The copies leave reset on the second clk_pll
+edge after the reset pin rises and sample the toggle from the third, at most
+25 ns after the pin. The domain leaves reset on the second edge of its own
+clock, an error flop can pulse on the third and the toggle flip on the fourth.
+A flip back needs a fifth edge, at least four cycles of the domain's clock
+after the pin (33 ns for the core in mode_a, 54 ns for a link), so the copies
+always see the first flip.
 
 Link B is idle in mode_b, so from release 1.2 its own events set no flag
 there. These are the aligner's loss of lock and lane range events (sts_err[1])
 and a write that finds the deskew FIFO full (the write-side part of
-sts_err[2]). The status register masks them with the clk_pll mode register of
+sts_err[2]). Their edge detectors mask them with the clk_pll mode register of
 the mode control, the same bit that holds sts_lock[1] low in mode_b. Link A,
 the deskew read side, configuration, line buffer and packet events are
 counted in both modes. Release 1.1 recorded link B's events in mode_b too.
@@ -786,7 +808,8 @@ Window at a switch
 ~~~~~~~~~~~~~~~~~~
 
 The mode register changes 12 to 14 clk_pll cycles after the ``mode_sel``
-pin, and the status register uses its new value from the next edge on. The
+pin, and the status block uses its new value (in sts_lock[1] and in link B's
+edge detectors) from the next edge on. The
 spread comes from the phase of clk_la against clk_pll, because
 both switches wait for the clk_la enable chain (it turns on for mode_b and off
 for mode_a). Counted in rising clk_pll edges after the pin change:
@@ -797,7 +820,7 @@ for mode_a). Counted in rising clk_pll edges after the pin change:
    * - switch
      - core_hold rises
      - mode register changes
-     - status register uses the new mode
+     - status uses the new mode
    * - to mode_b
      - 3
      - 12 to 14
@@ -818,14 +841,15 @@ direction. A synchronizer whose input changes close to its clock edge can
 resolve a cycle late. At the clk_la crossings that looks like a nearby clk_la
 phase, which the spread already covers, so only the ``mode_sel`` synchronizer
 adds a cycle: the mode register changes by the 15th edge and the status
-register uses the new mode by the 16th. The host allows 18 clk_pll cycles
+block uses the new mode by the 16th. The host allows 18 clk_pll cycles
 (150 ns) to keep a margin.
 
 A link B event flips its toggle one clk_lb edge after the aligner or the FIFO
-write side sees it. The toggle passes two synchronizer stages and an edge
-detector, so the status register takes it two clk_pll edges after the edge
-that first captures it, and judges it by the mode that it uses at that edge.
-With M the edge on which the mode register changes:
+write side sees it. The toggle passes two synchronizer stages to the edge
+detector, whose flop takes it two clk_pll edges after the edge that first
+captures it and judges it by the mode that the status block uses at that
+edge. The flag is set one edge later. With M the edge on which the mode
+register changes:
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,11 @@ BENCH_BUILD ?= $(or $(BUILD),build)/bench
 BENCH_TIMEOUT = 900
 
 # Each run is a test of the bench, with the defines that it needs.
-BENCH_RUNS ?=
+BENCH_RUNS ?= link_reset_flags
+
+# lone link resets after a flag was set and cleared
+bench_test_link_reset_flags = link_reset_flags
+bench_defines_link_reset_flags =
 
 # $(call bench_list,FILE): the design's and the bench's files, in design.json's order
 bench_list = python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(1)

@@ -124,12 +124,7 @@ scan-shift-timed: $(SCAN_SHIFT_TIMED_RUNS)
 # pins, one behind every leaf of the tree. Violations before 10 ns come from
 # the trees leaving X, and those on the first stage of a synchronizer are
 # expected. So are those on the cells of the clk_core tree while the core is
-# in reset, because the reset reaches them with the reset tree's skew, and the
-# recovery and removal checks of the status block's clk_pll copies of the
-# error toggles. Those copies leave reset with their domain, asynchronously to
-# clk_pll, and read 0 until the domain's first error a cycle later (release
-# 2.0: a recovery check 9 ps short at slow on two of them as rst_la_n ended).
-# Any other check on those copies fails the run.
+# in reset, because the reset reaches them with the reset tree's skew.
 $(MODE_SWITCH_TIMED_RUNS): mode-switch-timed-%: $(TIMED_BUILD)/%/$(TOP)_functional.sdf
 	mkdir -p $(TIMED_BUILD)/$*/mode_switch
 	rm -f $(TIMED_BUILD)/$*/mode_switch/violations.tsv $(TIMED_BUILD)/$*/mode_switch/reset_windows.txt
@@ -145,8 +140,6 @@ $(MODE_SWITCH_TIMED_RUNS): mode-switch-timed-%: $(TIMED_BUILD)/%/$(TOP)_function
 	grep -q '^mode_switch PASSED' $(TIMED_BUILD)/$*/mode_switch/mode_switch.log
 	$(TIMED_CHECK) --log $(TIMED_BUILD)/$*/mode_switch/mode_switch.log --sdf $< \
 	  --violations $(TIMED_BUILD)/$*/mode_switch/violations.tsv --after 10 --expect '*.stage1$$*' \
-	  --expect-check '*.u_status.g_toggle*.u_sync.stage2$$*' '$$recovery,$$removal' \
-	  --expect-check '*.u_status.g_toggle*.last$$*' '$$recovery,$$removal' \
 	  --windows $(TIMED_BUILD)/$*/mode_switch/reset_windows.txt --window-cells $(TIMED_BUILD)/$*/mode_switch/core_cells.txt
 
 # Scan shift and unload on the timed netlist, with every violation after the

@@ -51,6 +51,9 @@ module hazelnut_ldb #(
   logic rst_la_sync_n;
   logic rst_lb_sync_n;
   logic rst_core_sync_n;
+  logic rst_la_pll_n;
+  logic rst_lb_pll_n;
+  logic rst_core_pll_n;
   logic core_arst_n;
   logic mode_b_la;
   logic mode_b_core;
@@ -96,6 +99,29 @@ module hazelnut_ldb #(
     .arst_n    (core_arst_n),
     .test_mode (test_mode),
     .rst_n     (rst_core_sync_n)
+  );
+
+  // The status block's clk_pll copies of each domain's error toggles take that
+  // domain's reset through a synchronizer of their own on clk_pll.
+  ldb_reset_sync u_rst_la_pll (
+    .clk       (clk_pll_root),
+    .arst_n    (rst_la_n),
+    .test_mode (test_mode),
+    .rst_n     (rst_la_pll_n)
+  );
+
+  ldb_reset_sync u_rst_lb_pll (
+    .clk       (clk_pll_root),
+    .arst_n    (rst_lb_n),
+    .test_mode (test_mode),
+    .rst_n     (rst_lb_pll_n)
+  );
+
+  ldb_reset_sync u_rst_core_pll (
+    .clk       (clk_pll_root),
+    .arst_n    (core_arst_n),
+    .test_mode (test_mode),
+    .rst_n     (rst_core_pll_n)
   );
 
   ldb_sync u_sync_mode_la (
@@ -324,6 +350,9 @@ module hazelnut_ldb #(
     .rst_lb_n     (rst_lb_sync_n),
     .clk_core     (clk_core_root),
     .rst_core_n   (rst_core_sync_n),
+    .rst_la_pll_n (rst_la_pll_n),
+    .rst_lb_pll_n (rst_lb_pll_n),
+    .rst_core_pll_n (rst_core_pll_n),
     .lock_a       (a_locked),
     .lock_b       (b_locked),
     .la_dead      (la_dead),

@@ -67,7 +67,7 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 scheme = "static"
 modes = ["capture"]
 from = ["u_clock_hub.la_dead", "u_clock_hub.lb_dead", "u_clock_hub.u_mode_ctrl.mode_b"]
-to = ["u_status.sts_lock[0]", "u_status.sts_lock[1]", "u_status.sts_err[1]", "u_status.sts_err[2]"]
+to = ["u_status.sts_lock[0]", "u_status.sts_lock[1]", "u_status.g_toggle[3].hit", "u_status.g_toggle[4].hit"]
 reason = "in capture the status flops take the unscanned hub's dead flags and mode register on clk_tst; test is entered from a functional reset with mode_sel low, so the mode register reads 0, and the tester holds clk_la, clk_lb and clk_pll still while test_mode is high, so none of the three changes during a pattern"
 
 [[crossing]]
@@ -84,8 +84,8 @@ reason = "single bits into two-stage synchronizers: the configuration request an
 scheme = "reset"
 modes = ["mode_a", "mode_b"]
 from = ["rst_la_n", "rst_lb_n", "rst_core_n", "u_clock_hub.la_dead", "u_clock_hub.u_mode_ctrl.core_hold",
-        "u_deskew.wr_alive", "u_line_buffer.wr_alive", "u_rst_core.stage2", "u_rst_la.stage2", "u_rst_lb.stage2"]
-reason = "domain resets from the pins, the core hold across a mode switch and the dead-clock clear, each asserted at once and released through a reset synchronizer in the receiving domain"
+        "u_deskew.wr_alive", "u_line_buffer.wr_alive"]
+reason = "domain resets from the pins, the core hold across a mode switch, the dead-clock clear and the write sides' alive flags, each asserted at once and released through a two-stage synchronizer in the receiving domain; a domain's own synchronized reset stays in its domain, and the status block's clk_pll copies of the error toggles take the reset pins through synchronizers on clk_pll"
 
 [[crossing]]
 scheme = "qualified"

@@ -1346,6 +1346,66 @@ module hazelnut_ldb_tb;
     wait_position(3, 0, 100);
   endtask
 
+  // Lone link resets after a flag was set and cleared, in mode_a. In the VS line of each round's
+  // frame the link's clock lane breaks for six words, so that it unlocks, relocks and sets its
+  // flag (link A also gets a bad configuration packet, which sets sts_err[3]). rst_core_n clears
+  // the flags, and the link's reset is then pulsed alone, at a phase against clk_pll that steps
+  // through the period from round to round. The link relocks within the VS line. The reset may
+  // set no flag but sts_err[2], which a link reset in mode_a sets by itself.
+  localparam int RESET_ROUNDS = 12;
+
+  task automatic link_reset_round(int link, int round, int frame);
+    int flag;
+    realtime phase;
+    realtime deadline;
+    flag = (link == 0) ? 0 : 1;
+    wait_position(frame, 0, 100);
+    if (!sts_lock[link])
+      fail($sformatf("bench: %s is not locked at the start of round %0d", fronts[link].name, round));
+    break_lock(link, 6, 1);
+    deadline = $realtime + 2000.0;
+    while (!(sts_err[flag] && (link == 1 || sts_err[3])) && $realtime < deadline)
+      @(posedge clk_pll);
+    if (!sts_err[flag] || (link == 0 && !sts_err[3]))
+      fail($sformatf("bench: round %0d left sts_err at %b before the clear", round, sts_err));
+    reset_core(400.0);
+    #(200.0);
+
+    phase = (real'(round) + 0.5) * pll_period / real'(RESET_ROUNDS);
+    @(posedge clk_pll);
+    #(phase);
+    err_rule[2] = ERR_FREE;
+    assert_link_reset(link);
+    #(100.0 + rng.below(200));
+    release_link_reset(link);
+    deadline = $realtime + (SEARCH_WAIT + 200) * LINK_PERIOD;
+    while (!sts_lock[link] && $realtime < deadline)
+      @(posedge clk_pll);
+    if (!sts_lock[link])
+      fail($sformatf("bench: %s did not lock again after its reset in round %0d", fronts[link].name, round));
+    repeat (4)
+      @(posedge clk_pll);
+    if (sts_err[flag] || (link == 0 && sts_err[3] && err_rule[3] == ERR_CLEAR))
+      fail($sformatf("sts_err is %b after %s alone in round %0d", sts_err, link == 0 ? "rst_la_n" : "rst_lb_n",
+                     round));
+    if (verbose)
+      $display("%0.1f ns: round %0d of %s, reset asserted %0.3f ns after a clk_pll edge, sts_err %b", $realtime,
+               round, link == 0 ? "rst_la_n" : "rst_lb_n", phase, sts_err);
+  endtask
+
+  task automatic test_link_reset_flags();
+    ready_startup = 4;
+    prepare(0);
+    for (int frame = 1; frame <= RESET_ROUNDS; frame++)
+      source.add_packet(frame, REG_CTRL, 16'h00C7, 1);
+    start_up();
+    for (int round = 0; round < RESET_ROUNDS; round++)
+      link_reset_round(0, round, round + 1);
+    for (int round = 0; round < RESET_ROUNDS; round++)
+      link_reset_round(1, round, RESET_ROUNDS + round + 1);
+    wait_position(2 * RESET_ROUNDS + 2, 1, 200);
+  endtask
+
   initial begin
     string name;
     if ($value$plusargs("test=%s", name))
@@ -1406,6 +1466,10 @@ module hazelnut_ldb_tb;
       "short_lines": begin
         watchdog_ns = 300000.0;
         test_short_lines();
+      end
+      "link_reset_flags": begin
+        watchdog_ns = 1800000.0;
+        test_link_reset_flags();
       end
       default:
         fail($sformatf("unknown test %s", test_name));

@@ -32,6 +32,9 @@ module ldb_link_source #(
   logic [6:0] current [5];
   logic [24:0] pending [3];
 
+  // words left with an inverted clock lane, set by the test
+  int bad_clock_words = 0;
+
   initial begin
     smp = '0;
     hs = 1'b0;
@@ -82,6 +85,10 @@ module ldb_link_source #(
     vs = line < VS_LINES;
     de = !vs && column >= ACTIVE_START && column < ACTIVE_START + ACTIVE_CYCLES;
     map_pixel(24'($urandom), hs, vs, de, 1'b0);
+    if (bad_clock_words > 0) begin
+      current[4] = ~current[4];
+      bad_clock_words--;
+    end
 
     // samples with the code driven three words ago
     for (int lane = 0; lane < 5; lane++) begin

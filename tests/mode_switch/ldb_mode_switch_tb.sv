@@ -36,6 +36,7 @@ module ldb_mode_switch_tb;
 
   parameter int SWITCHES = 20;
   parameter int STOP_ROUNDS = 4;
+  parameter int FLAG_ROUNDS = 8;
 
   // A frame takes 5.4 us and a mode_a burst at least 12 us, so gaps up to
   // 12 us let most switches find a burst under way.
@@ -126,9 +127,21 @@ module ldb_mode_switch_tb;
     end
   end
 
+  real lb_rise = -1.0e6;
+  real lb_fall = -1.0e6;
+  bit  lb_running = 1'b1;
+
   initial begin
     #(CLOCK_START + random_ns(0.0, LINK_PERIOD));
     forever begin
+      if (!lb_running) begin
+        wait (lb_running);
+      end
+      if (clk_lb) begin
+        lb_fall = $realtime;
+      end else begin
+        lb_rise = $realtime;
+      end
       clk_lb = ~clk_lb;
       #(LINK_PERIOD / 2);
     end
@@ -552,6 +565,177 @@ module ldb_mode_switch_tb;
     else cases_failed++;
   endtask
 
+  // Lone link resets after a flag was set and cleared, in mode_a. The link's
+  // clock lane breaks, so that the link unlocks, relocks and sets its flag
+  // (sts_err[0] for link A, sts_err[1] for link B). An rst_core_n pulse clears
+  // the flags, and the link's reset is then pulsed alone, at a phase against
+  // clk_pll that steps from round to round. Until the link has locked again,
+  // neither flag may be set.
+  //
+  // The pulses are placed so that a timed run sees only the checks that the
+  // resets' own crossings make. A link reset is asserted 3 ns after a rising
+  // edge of its clock, which then holds high until 7 ns after the assertion,
+  // so the link's flops see no edge until the reset's effects have settled
+  // (the stop is far shorter than the four clk_pll cycles that mark a clock
+  // dead). The reset is asserted 2 to 6 ns after a rising edge of clk_pll and
+  // released 2.5 to 7.5 ns after one, which keeps the clk_pll flops that it
+  // reaches clear of their edges. rst_core_n changes 5.0 to 5.6 ns after a
+  // clk_pll rising edge and 1.5 to 10 ns after each link clock's, because
+  // its effects reach the hub and status flops 2 to 5 ns after the pin.
+  int  flag_rounds_passed = 0;
+  bit  watch_link_flags = 1'b0;
+
+  always @(posedge clk_pll) begin
+    if (watch_link_flags && sts_err[1:0] !== 2'b00) begin
+      fail($sformatf("sts_err is %b after a lone link reset", sts_err));
+      watch_link_flags = 1'b0;
+    end
+  end
+
+  function automatic real distance(real a, real b);
+    return a > b ? a - b : b - a;
+  endfunction
+
+  // time since the last clk_pll rising edge before a point in time
+  function automatic real pll_offset(real at);
+    real since;
+    since = at - pll_rise;
+    return since - PLL_PERIOD * $floor(since / PLL_PERIOD);
+  endfunction
+
+  function automatic real link_offset(real last_rise, real at);
+    real since;
+    since = at - last_rise;
+    return since - LINK_PERIOD * $floor(since / LINK_PERIOD);
+  endfunction
+
+  function automatic bit core_reset_slot();
+    return distance(pll_offset($realtime), 5.3) <= 0.3 &&
+           link_offset(la_rise, $realtime) >= 1.5 && link_offset(la_rise, $realtime) <= 10.0 &&
+           link_offset(lb_rise, $realtime) >= 1.5 && link_offset(lb_rise, $realtime) <= 10.0;
+  endfunction
+
+  task automatic wait_core_reset_slot();
+    real deadline;
+    deadline = $realtime + 20000.0;
+    while (!core_reset_slot() && $realtime < deadline) begin
+      #0.05;
+    end
+    if (!core_reset_slot()) fail("no time found for an rst_core_n edge");
+  endtask
+
+  task automatic wait_lock(int link, bit value, real limit, string what);
+    real deadline;
+    deadline = $realtime + limit;
+    while (sts_lock[link] !== value && $realtime < deadline) begin
+      @(posedge clk_pll);
+    end
+    if (sts_lock[link] !== value) begin
+      fail($sformatf("sts_lock[%0d] not %b %0.1f ns after %s", link, value, limit, what));
+    end
+  endtask
+
+  task automatic clear_flags();
+    wait_core_reset_slot();
+    rst_core_n = 1'b0;
+    #(random_ns(80.0, 160.0));
+    wait_core_reset_slot();
+    rst_core_n = 1'b1;
+    repeat (4) @(posedge clk_pll);
+    if (sts_err !== 4'b0000) fail($sformatf("sts_err is %b after the rst_core_n pulse", sts_err));
+    wait_lock(0, 1'b1, LOCK_LIMIT, "the rst_core_n pulse");
+    wait_lock(1, 1'b1, LOCK_LIMIT, "the rst_core_n pulse");
+  endtask
+
+  // A reset of one link alone, asserted assert_offset after a clk_pll rising
+  // edge (2 to 6 ns).
+  task automatic lone_link_reset(int link, real assert_offset);
+    real asserted;
+    int  edges;
+    edges = 0;
+    do begin
+      if (link == 0) begin
+        @(posedge clk_la);
+      end else begin
+        @(posedge clk_lb);
+      end
+      edges++;
+    end while (distance(pll_offset($realtime + 3.0), assert_offset) > 0.2 && edges < 2000);
+    if (edges == 2000) fail($sformatf("no link %s edge found %0.3f ns ahead of the reset", link == 0 ? "A" : "B",
+                                      assert_offset));
+    if (link == 0) begin
+      la_running = 1'b0;
+    end else begin
+      lb_running = 1'b0;
+    end
+    #3.0;
+    asserted = $realtime;
+    if (link == 0) begin
+      rst_la_n = 1'b0;
+    end else begin
+      rst_lb_n = 1'b0;
+    end
+    #1.0;
+    while (pll_offset($realtime) < 2.5 || pll_offset($realtime) > 7.5) begin
+      #0.05;
+    end
+    if (link == 0) begin
+      rst_la_n = 1'b1;
+    end else begin
+      rst_lb_n = 1'b1;
+    end
+    if ($realtime < asserted + 7.0) begin
+      #(asserted + 7.0 - $realtime);
+    end
+    if (link == 0) begin
+      la_running = 1'b1;
+    end else begin
+      lb_running = 1'b1;
+    end
+  endtask
+
+  task automatic flag_round(int link, int round);
+    int  errors_before;
+    int  flag;
+    real deadline;
+    errors_before = errors;
+    flag = link == 0 ? 0 : 1;
+    wait_lock(link, 1'b1, LOCK_LIMIT, "the previous step");
+
+    // unlock, relock and set the link's flag
+    if (link == 0) begin
+      @(posedge clk_la);
+      u_source_a.bad_clock_words = 6;
+    end else begin
+      @(posedge clk_lb);
+      u_source_b.bad_clock_words = 6;
+    end
+    deadline = $realtime + 300 * LINK_PERIOD;
+    while (!sts_err[flag] && $realtime < deadline) begin
+      @(posedge clk_pll);
+    end
+    if (!sts_err[flag]) fail($sformatf("sts_err[%0d] not set after link %s lost lock", flag, link == 0 ? "A" : "B"));
+    repeat (20) @(posedge clk_pll);
+    wait_lock(link, 1'b1, LOCK_LIMIT, "the broken clock lane");
+
+    // clear, then the link's reset alone, watched until the link has locked again
+    clear_flags();
+    watch_link_flags = 1'b1;
+    lone_link_reset(link, 2.0 + 4.0 * (real'(round) + 0.5) / real'(FLAG_ROUNDS));
+    wait_lock(link, 1'b0, 40 * PLL_PERIOD, "its reset");
+    wait_lock(link, 1'b1, LOCK_LIMIT, "its reset");
+    repeat (8) @(posedge clk_pll);
+    watch_link_flags = 1'b0;
+    $display("%0.3f ns: link %s locked again after its reset alone, sts_err %b", $realtime, link == 0 ? "A" : "B",
+             sts_err);
+    if (errors == errors_before) begin
+      cases_passed++;
+      flag_rounds_passed++;
+    end else begin
+      cases_failed++;
+    end
+  endtask
+
   initial begin
     scan_in = $urandom;
 
@@ -617,6 +801,12 @@ module ldb_mode_switch_tb;
       random_gap();
     end
 
+    // lone link resets in mode_a
+    for (int round = 0; round < FLAG_ROUNDS; round++) begin
+      flag_round(0, round);
+      flag_round(1, round);
+    end
+
     // results
     if (busy_to_a == 0 || busy_to_b == 0) begin
       fail("no switch each way met a PPI burst");
@@ -634,6 +824,8 @@ module ldb_mode_switch_tb;
     $display("mode_switch: longest switch to mode_a with clk_la stopped %0.3f ns (limit %0.3f)", longest_to_a_stopped, STOPPED_LIMIT);
     $display("mode_switch: longest switch to mode_b after the clk_la restart %0.3f ns, longest resume in mode_b %0.3f ns (limit %0.3f)",
              longest_to_b_restart, longest_resume, SWITCH_LIMIT);
+    $display("mode_switch: %0d of %0d lone link resets after a cleared flag set no flag",
+             flag_rounds_passed, 2 * FLAG_ROUNDS);
     $display("mode_switch: %0d errors", errors);
     $display("cases: %0d passed, %0d failed", cases_passed, cases_failed);
     if (errors != 0) begin
