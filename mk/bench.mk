@@ -21,6 +21,11 @@ bench_defines_core_reset_b =
 bench_test_core_reset_b_link_b = core_reset_b
 bench_defines_core_reset_b_link_b = CORE_RESET_LINK_B=1
 
+# lone link resets after a flag was set and cleared
+BENCH_RUNS += link_reset_flags
+bench_test_link_reset_flags = link_reset_flags
+bench_defines_link_reset_flags =
+
 # $(call bench_list,FILE): the design's and the bench's files, in design.json's order
 bench_list = python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(1)
 
