@@ -700,7 +700,8 @@ For bring-up we use this order:
 #. Wait for sts_lock. Output starts at the next frame start, built from the
    register defaults.
 #. If the defaults do not suit the panel, send configuration packets on link
-   A's reserved bit during VS. The writes may come in any order, and the group
+   A's reserved bit during VS, the first at least ten link cycles after
+   sts_lock[0] rises. The writes may come in any order, and the group
    must end with a CTRL write that has bit 15 (COMMIT) set and carries CTRL's
    new value. The next frame start loads the whole set, and until then every
    frame keeps the set before it.
@@ -802,8 +803,8 @@ Cases that still set a flag:
 * A switch to mode_a made while clk_la has stopped and link B sends video
   sets sts_err[2], because the deskew FIFO has filled.
 * A link B that is stopped or reset before the switch to mode_b, or started
-  only after the switch to mode_a, sets sts_err[1] or sts_err[2] as in
-  release 1.1.
+  only after the switch to mode_a, sets sts_err[2]. Its stopped clock sets no
+  sts_err[1], because its lock bit falls instead.
 
 The order above avoids all three.
 

@@ -55,12 +55,14 @@ Ports
      - 4
      - clk_core
      - lanes in use: 1111 in mode_a, 0111 in mode_b, 0000 in reset and until
-       the first frame start after it
+       the first frame start after it; the mode's lanes are driven from that
+       frame start whether video is enabled or not
    * - ppi_clk_req
      - out
      - 1
      - clk_core
-     - clock lane HS request, high while video is enabled
+     - clock lane HS request, high while video is enabled, from the first
+       core cycle after reset (see PPI)
    * - ppi_ready
      - in
      - 1
@@ -131,6 +133,9 @@ Error flags
      - configuration packet with a bad CRC or address byte, configuration
        write dropped, line buffer overrun or overlong line, line event lost
 
+A stopped link clock sets no sts_err[0] or sts_err[1], because its aligner no
+longer runs. Its lock bit falls instead. In mode_a a stopped or reset link B
+sets sts_err[2], because the deskew read side finds no link B line.
 Every flag stays set until rst_core_n. From release 1.2, link B's own events
 (its loss of lock, its lane range and a full FIFO at its write) set no flag
 while the block is in mode_b, in which link B is idle. Release 1.1 set
@@ -152,7 +157,16 @@ A burst's bytes are spread as byte ``i`` on lane ``i mod N`` in burst cycle
 the lanes without a last byte drop their request first. Between bursts every
 request is low for at least one cycle. The transmitter may hold ``ppi_ready``
 low for any number of cycles. The block drives ``ppi_clk_req`` high from the
-first core cycle after reset while video is enabled.
+first core cycle after reset while video is enabled. That cycle comes within 7
+clk_pll cycles after rst_core_n rises in mode_a, and within 28 in mode_b, where
+the core is held until clk_core runs from clk_la (5.5 and 21.0 to 22.6 cycles
+in the bench's runs resets, core_reset_b, clock_stop and stream_b).
+
+In mode_b the D-PHY's byte clock is a copy of clk_la. When clk_la stops and
+starts again, clk_core runs only once the clock switch's enable chain is on,
+six to eight clk_la edges after the restart, and a transmitter with
+``ppi_ready`` high takes the held bytes again on each of those edges. A burst
+in which clk_la stops is therefore lost.
 
 Packets
 -------
@@ -178,9 +192,10 @@ The block sends DSI packets with these data types:
      - from the command table
      - short
 
-Every packet's first byte is the data identifier, the virtual channel from
-CTRL in bits 7 and 6 and the data type in bits 5 to 0. A short packet is the
-identifier, two data bytes and the ECC. A long packet is the identifier, the
+Every packet's first byte is the data identifier. The sync, blanking and pixel
+packets carry the virtual channel from CTRL in bits 7 and 6 and their data type
+in bits 5 to 0. A command packet sends bits 7 to 0 of its CMD_e_HEAD unchanged.
+A short packet is the identifier, two data bytes and the ECC. A long packet is the identifier, the
 word count low byte and high byte, the ECC, the payload and the checksum low
 byte and high byte. The ECC is the DSI 6-bit Hamming code over the first three
 bytes, in bits 5 to 0 of the fourth. The checksum is the CRC-16 with the
@@ -215,7 +230,9 @@ most significant bit first, no final inversion. The receiver hunts for the
 start byte in the bit stream, then takes the next 32 bits. A packet is dropped
 if VS falls, DE rises or link A unlocks before its last bit. A packet with a
 bad CRC or a nonzero address bit 7 or 6 is dropped and sets sts_err[3]. A good
-packet is written once. A good packet that completes while the previous write
+packet is written once. The receiver takes RES bits from the tenth link A cycle
+after the lock, up to nine link cycles after sts_lock[0] rises, so the host
+starts its first packet at least ten link cycles after sts_lock[0] rises. A good packet that completes while the previous write
 is still in its handshake is dropped and sets sts_err[3]. Packets may follow
 each other with no idle bits.
 
@@ -246,11 +263,14 @@ next commit.
    * - 0x01
      - HACT_A
      - 1920
-     - pixels per line in mode_a, a multiple of 4, at most 1920
+     - pixels per line in mode_a, a multiple of 4, at most 1920; the pixel
+       packet carries the first HACT pixels of the line, and with HACT above
+       the source's line the pixels past its end are undefined
    * - 0x02
      - HACT_B
      - 1280
-     - pixels per line in mode_b, a multiple of 4, at most 1920
+     - pixels per line in mode_b, a multiple of 4, at most 1920, taken as
+       HACT_A is
    * - 0x03
      - HBP_B
      - 772
@@ -328,6 +348,10 @@ Requests that meet
      - The commit stays pending, and CTRL's new value is loaded with it.
    * - Two configuration packets closer than the handshake
      - The first is written, the second is dropped and sets sts_err[3].
+   * - A configuration packet that completes while the previous request waits
+       for a core held in reset or in a mode switch
+     - The packet is dropped and sets sts_err[3], unless the status is still
+       held in reset.
    * - Deskew FIFO full at a write and empty at a read at once
      - The write is dropped, the read gives zero, sts_err[2] is set.
    * - A line handed over while it is read

@@ -681,6 +681,11 @@ The bench's runs deskew_window_64 and deskew_window_16 take link B to both
 ends of the window and to points inside it, at every quarter-word place of
 each link's word boundary.
 
+A link that loses lock without a reset leaves the pixels of that line
+undefined from that point. In mode_a the odd pixels then stay undefined, and
+sts_err[2] may be set, until the second line start after both links are
+locked again.
+
 Pixel merge
 -----------
 
@@ -738,6 +743,9 @@ side and synchronized into the other, so each step changes one bit.
 * A frame start that arrives while a line is being read (between its first
   read request and its line done) is applied when that line is done, so the
   reader never changes bank inside a line.
+
+The horizontal blanking may be as short as one link cycle: DE may fall one
+link cycle before the next HS rises.
 
 A frame must have at least one line with VS low between its last active line
 and the next VS line, because that line's event carries the last active line
@@ -838,6 +846,10 @@ Status
 functional mode. sts_lock[0] is high while link A is locked and clk_lb or
 clk_la (as the bit's link) is not dead, sts_lock[1] likewise for link B in
 mode_a. A lock bit falls within ten clk_pll cycles of its link clock stopping.
+After rst_core_n rises, sts_lock shows each locked link again within 12 clk_pll
+cycles in mode_a and within 28 in mode_b, where the status waits for the mode
+control (7.5 to 8.5 and 22.5 to 23.5 cycles in the bench's runs resets,
+core_reset_b, clock_stop and stream_b).
 sts_err bits are set by the events named in the interface description and
 stay set until rst_core_n. Each event flips a toggle in its own domain, which
 passes a two-stage synchronizer into clk_pll. An edge detector compares the
@@ -967,8 +979,9 @@ change:
   runs again and the read side has flushed the FIFO.
 
 A link B that is stopped or reset in mode_a, or started only after the switch
-to mode_a, sets sts_err[1] or sts_err[2] in both releases, as described under
-Resets and Deskew FIFO.
+to mode_a, sets sts_err[2], as described under Resets and Deskew FIFO. A
+stopped link clock sets no sts_err[0] or sts_err[1], because its aligner no
+longer runs, and its lock bit falls instead.
 
 Scan
 ----
