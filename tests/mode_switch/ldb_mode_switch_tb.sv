@@ -577,9 +577,12 @@ module ldb_mode_switch_tb;
   // edge of its clock, which then holds high until 7 ns after the assertion,
   // so the link's flops see no edge until the reset's effects have settled
   // (the stop is far shorter than the four clk_pll cycles that mark a clock
-  // dead). The reset is asserted 2 to 6 ns after a rising edge of clk_pll and
+  // dead). The reset is asserted 1.5 to 4.5 ns after a rising edge of clk_pll and
   // released 2.5 to 7.5 ns after one, which keeps the clk_pll flops that it
-  // reaches clear of their edges. rst_core_n changes 5.0 to 5.6 ns after a
+  // reaches clear of their edges: it clears the status copies 2.3 ns after the
+  // pin at slow, and a clear 0.3 ns ahead of an edge reads as a setup miss on
+  // the flops that it clears. The case therefore checks the crossings at the
+  // release, not a clear that meets a clk_pll edge. rst_core_n changes 5.0 to 5.6 ns after a
   // clk_pll rising edge and 1.5 to 10 ns after each link clock's, because
   // its effects reach the hub and status flops 2 to 5 ns after the pin.
   int  flag_rounds_passed = 0;
@@ -648,7 +651,7 @@ module ldb_mode_switch_tb;
   endtask
 
   // A reset of one link alone, asserted assert_offset after a clk_pll rising
-  // edge (2 to 6 ns).
+  // edge (1.5 to 4.5 ns).
   task automatic lone_link_reset(int link, real assert_offset);
     real asserted;
     int  edges;
@@ -721,7 +724,7 @@ module ldb_mode_switch_tb;
     // clear, then the link's reset alone, watched until the link has locked again
     clear_flags();
     watch_link_flags = 1'b1;
-    lone_link_reset(link, 2.0 + 4.0 * (real'(round) + 0.5) / real'(FLAG_ROUNDS));
+    lone_link_reset(link, 1.5 + 3.0 * (real'(round) + 0.5) / real'(FLAG_ROUNDS));
     wait_lock(link, 1'b0, 40 * PLL_PERIOD, "its reset");
     wait_lock(link, 1'b1, LOCK_LIMIT, "its reset");
     repeat (8) @(posedge clk_pll);
