@@ -769,7 +769,8 @@ To mode_a:
 #. With the block still in mode_b and link A carrying the mode_b video,
    release rst_lb_n and start link B's source with idle words (clock running,
    DE low). The host cannot see link B's lock in mode_b, so it waits at least
-   10 us (link B locks about 7 us after its reset ends).
+   10 us (link B locks 7.0 to 8.2 us after its reset ends, from any phase of
+   its clock lane and with up to 1/8 bit of edge jitter).
 #. In link A's vertical blanking, at least one line before the first active
    line, set mode_sel to 0 and change both links to the mode_a video.
 #. Wait until sts_lock[1] rises, within 18 clk_pll cycles of the change when

@@ -394,8 +394,12 @@ is the set of samples that are valid at the pins from 5.4 ns to 14.1 ns after
 rising edge ``m`` at the clock pin.
 
 The lanes of a link may be skewed against each other by less than half a bit
-(two samples). Link B may be skewed against link A by up to
-``DESKEW_DEPTH/2`` pixels either way.
+(two samples). Every bit edge may also move from its place by up to 1/8 bit
+either way (edge jitter, peak on each edge). With jitter, a data lane's skew
+from its clock lane plus twice the peak jitter must stay within 7/16 bit, so
+5/16 bit of skew is allowed at 1/16 bit of jitter and 3/16 bit at 1/8 bit (see
+Aligner). Link B may be skewed against link A by up to ``DESKEW_DEPTH/2``
+pixels either way.
 
 Bit order and mapping
 ~~~~~~~~~~~~~~~~~~~~~
@@ -515,6 +519,9 @@ counter to 5. At every rising edge exactly one of these applies, in this order:
    becomes 0.
 #. The vote is *earlier*: the same, downwards, with code 0 and ``h`` of -3.
 
+During an escape from an edge (next section) a word may vote *later* in place
+of its own vote.
+
 Because every fine step clears ``h``, a coarse move needs four saturated votes
 in the same direction with no fine step between them. A lane whose eye centre
 lies on a sample boundary then dithers between code 0 and 1 (or 30 and 31)
@@ -530,6 +537,44 @@ word. A coarse move takes about half a sample net, since the code returns from
 
 Tracking never stops, so the picker follows slow phase wander after lock.
 
+Edges at the picked sample
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The vote has two points of balance. At the eye centre the edges fall into
+classes 2 and 3, and jitter makes the picker dither there, which is what we
+want. With the picked sample on a bit edge, the edges fall into classes 0 and 1,
+which vote later and earlier as often as each other, so jitter alone would walk
+the code about the edge for hundreds of words, and the bits picked there are
+random. The picker therefore takes three facts from every word besides its
+vote: whether it has transitions in both class 0 and class 1 (it *straddles*
+the sample), whether it has any in class 0 or 1 (*near*), and whether it has
+transitions only in classes 2 and 3 (*clear*).
+
+A straddling word starts an *escape*. While the escape lasts, or when the word
+straddles, a near word votes *later* whatever its counts. The escape ends with
+the first clear word. So a sample on an edge always leaves it towards later
+samples, and keeps going until the edges lie more than a sample behind it,
+from where the ordinary vote carries it to the eye centre. Only words whose
+votes the loop takes (outside the hold-off) change the escape, and a load or a
+reset clears it.
+
+The picker is *settled* once a word has had transitions in both class 2 and
+class 3, or a fine step has gone the other way from the one before it, since
+the last coarse move, load or reset. Either shows the sample within the peak
+jitter plus one code step (1/128 bit) of its eye centre. A coarse move clears
+it, because the recentre to code 16 can leave the sample up to 17/128 bit off
+the centre for a while.
+
+The class boundaries lie a sample (1/4 bit) from the picked sample, so the
+escape and the settled flag need edge jitter under 1/4 bit. Tracking needs less.
+With dual-Dirac jitter the dither at the eye centre spans the peak jitter, and
+a coarse move can add 17/128 bit to it, so an edge stays clear of the picked
+sample only while the peak jitter is under 23/128 bit. The pickers are
+specified for 1/8 bit. In the bench's picker runs, with every edge 1/16 or 1/8
+bit early or late at random and clock edges at 32 phases 1/32 bit apart, the
+clock picker lay within the jitter plus 1/16 bit of an edge for at most 160
+link cycles after a reset at 1/16 bit of jitter and 154 at 1/8 bit.
+
 Aligner
 -------
 
@@ -538,8 +583,11 @@ its last three picked words in time order, and a rotation ``r`` from 0 to 14
 that selects window bits ``r`` to ``r+6`` as the lane's aligned word.
 
 The search starts 512 link cycles after the link's reset, so that the clock
-picker has settled on its eye before its select is copied into the data
-pickers. A relock after a loss of lock searches at once. While unlocked the
+picker has left any edge and reached its eye before its select is copied into
+the data pickers. Up to 600 link cycles after the reset a lock also waits until
+the clock picker is settled (see Phase picker), and from then on it no longer
+waits. A relock after a loss of lock searches at once, and waits for the
+settled flag only before that point. While unlocked the
 aligner compares window bits ``r`` to ``r+6`` of the clock lane, for ``r``
 from 7 to 13, with the clock pattern. When the same rotation (moved
 by the clock lane's slips) matches on four consecutive words, the link locks.
@@ -552,6 +600,24 @@ pickers are loaded with the clock picker's select and code, so that every data
 lane restarts its tracking at the clock lane's sample. Because the lane skew
 is under half a bit, each data lane then settles on the bit that belongs to
 the same word as the clock lane.
+
+A link therefore locks at the 518th rising edge of its clock after its reset
+ends (two edges of reset synchronizer, 512 words of wait and four matching
+words), which is 6.98 us at 74.25 MHz, when its clock picker has settled by
+then, and by the 603rd edge (8.12 us) in every case. sts_lock follows within
+three clk_pll cycles. In the bench's picker runs sts_lock rose within 586 link
+cycles of the reset at 1/16 bit of jitter. A clock lane without jitter whose eye centre
+lies on a sample boundary never settles, because its picker moves between the
+two selects by coarse moves, and so locks at the 603rd edge.
+
+At a settled lock the clock lane's sample lies within the peak jitter plus
+1/128 bit of its eye centre. A data lane starts at that sample and needs its
+own peak jitter to spare inside its eye, which gives the rule of the front-end
+interface: skew plus twice the peak jitter within 7/16 bit, which leaves
+7/128 bit. A lock at the 603rd edge can leave the clock lane's sample up to
+17/128 bit off its centre, and the skew must then stay under 47/128 bit less
+the peak jitter. Without jitter this is the only case in which a skew under
+half a bit is not enough.
 
 While locked, a slip of one bit later raises that lane's rotation by one, and
 a slip of one bit earlier lowers it. The link unlocks, and reports an error,
@@ -1333,3 +1399,9 @@ Changes since the freeze, each with its reason:
        banks and their leaf buffers, which load at no or few edges, against
        a goal of 55.0 mW from 65.1 mW. Release 1.2 was built as a metal-only
        patch (commit 536b61a)
+   * - the pickers' escape from an edge and settled flag, and the first lock's
+       wait for the clock picker to settle (see Phase picker and Aligner)
+     - a report of a link whose clock edges lay on the pickers' reset
+       sampling point with jitter: it locked late or falsely, unlocked and
+       sent spurious packets. The bench run picker_edge fails on release 2.2's
+       RTL

@@ -6,7 +6,21 @@ BENCH_BUILD ?= $(or $(BUILD),build)/bench
 BENCH_TIMEOUT = 900
 
 # Each run is a test of the bench, with the defines that it needs.
-BENCH_RUNS ?=
+BENCH_RUNS ?= picker_edge picker_sweep picker_lead picker_jitter
+
+# Clock edges on the pickers' reset sampling point, 1/16 bit of jitter, data lanes 40/128 bit later
+bench_test_picker_edge = picker_edge
+bench_defines_picker_edge =
+
+# the same at 32 clock phases 1/32 bit apart, with data lanes 40/128 bit later or earlier
+bench_test_picker_sweep = picker_edge
+bench_defines_picker_sweep = PICKER_RESETS=32 PICKER_PHASE_STEP=4
+bench_test_picker_lead = picker_edge
+bench_defines_picker_lead = PICKER_RESETS=32 PICKER_PHASE_STEP=4 PICKER_DATA_LAG=-40
+
+# 1/8 bit of jitter at 32 phases, with the data lanes 24/128 bit later
+bench_test_picker_jitter = picker_edge
+bench_defines_picker_jitter = PICKER_RESETS=32 PICKER_PHASE_STEP=4 PICKER_JITTER=16 PICKER_DATA_LAG=24
 
 # $(call bench_list,FILE): the design's and the bench's files, in design.json's order
 bench_list = python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(1)
@@ -20,7 +34,7 @@ bench-test:
 	test -n "$(TEST)"
 	mkdir -p $(BENCH_BUILD)
 	$(call bench_list,$(BENCH_BUILD)/bench.f)
-	timeout $(BENCH_TIMEOUT) $(call sim_run,$(BENCH_BUILD)/bench.f,hazelnut_ldb_tb,$(SEED),$(foreach name,$(BENCH_DEFINES),$(call sim_define,$(name))) +test=$(TEST)) \
+	timeout $(BENCH_TIMEOUT) $(call sim_run,$(BENCH_BUILD)/bench.f,hazelnut_ldb_tb,$(SEED),$(foreach name,$(BENCH_DEFINES),$(call sim_define,$(name))) +test=$(TEST) +seed=$(or $(SEED),1)) \
 	  > $(BENCH_BUILD)/$(or $(BENCH_LOG),$(TEST)).log 2>&1 || { tail -n 40 $(BENCH_BUILD)/$(or $(BENCH_LOG),$(TEST)).log; exit 1; }
 	grep -e '^bench:' -e '^BENCH' $(BENCH_BUILD)/$(or $(BENCH_LOG),$(TEST)).log
 	grep -q '^BENCH PASS' $(BENCH_BUILD)/$(or $(BENCH_LOG),$(TEST)).log

@@ -28,8 +28,9 @@ package ldb_model_pkg;
   localparam bit [6:0] CLOCK_PATTERN = 7'b1100011;
 
   // words from the first clocked edge after a link reset to the first word that the aligner
-  // searches
+  // searches, and to the word from which a lock no longer waits for the clock lane to settle
   localparam int SEARCH_WAIT = 512;
+  localparam int SETTLE_WAIT = 600;
 
   function automatic bit [15:0] register_default(int address);
     case (address)
@@ -466,6 +467,13 @@ package ldb_model_pkg;
     int hysteresis;
     int hold_off;
     int vote_q;
+    bit straddle_q;
+    bit near_q;
+    bit clear_q;
+    bit centred_q;
+    bit escape;
+    int last_step;
+    bit settled;
     bit [27:0] current;
     bit [27:0] previous;
     bit coarse_moved;
@@ -487,6 +495,13 @@ package ldb_model_pkg;
       hysteresis = 0;
       hold_off = 5;
       vote_q = 0;
+      straddle_q = 0;
+      near_q = 0;
+      clear_q = 0;
+      centred_q = 0;
+      escape = 0;
+      last_step = 0;
+      settled = 0;
       current = '0;
       previous = '0;
       coarse_moved = 0;
@@ -526,6 +541,20 @@ package ldb_model_pkg;
       return 0;
     endfunction
 
+    // Which gap classes of the word hold a transition: class 0 (just before a picked sample) in
+    // bit 0, class 1 (just after it) in bit 1 and so on.
+    static function bit [3:0] classes_seen(bit [27:0] word, bit [27:0] prior, int select);
+      bit [3:0] seen;
+      bit left;
+      seen = '0;
+      for (int i = 0; i < 28; i++) begin
+        left = (i == 0) ? prior[27] : word[i - 1];
+        if (left != word[i])
+          seen[(i - select % 4 + 4) % 4] = 1;
+      end
+      return seen;
+    endfunction
+
     // bit k of the picked word is sample sp + 4k of the previous word followed by the current one
     static function bit [6:0] pick(bit [27:0] word, bit [27:0] prior, int select);
       bit [55:0] samples;
@@ -540,7 +569,10 @@ package ldb_model_pkg;
     // aligner loads the select and code of the clock lane instead of the vote.
     function void step(bit [27:0] captured, bit load, int load_sp, int load_code);
       int next_vote;
+      int step_vote;
+      bit [3:0] seen;
       next_vote = vote(current, previous, sp);
+      seen = classes_seen(current, previous, sp);
       bits = pick(current, previous, sp);
       slip_later = wrapped_later;
       slip_earlier = wrapped_earlier;
@@ -549,18 +581,39 @@ package ldb_model_pkg;
       wrapped_later = 0;
       wrapped_earlier = 0;
 
+      // A word with transitions on both sides of the picked sample starts an escape, in which
+      // every word with a transition next to the sample votes later, until a word has its
+      // transitions only half a bit away. Only votes that the loop takes move the escape.
+      // The sample is settled near its eye centre after a word with transitions in both
+      // half-bit classes, or a fine step against the one before, since the last coarse move
+      // or load.
+      step_vote = vote_q;
+      if ((escape || straddle_q) && near_q)
+        step_vote = 1;
+      if (!load && hold_off == 0) begin
+        escape = straddle_q || (escape && !clear_q);
+        if (centred_q)
+          settled = 1;
+      end
+
       if (load) begin
         sp = load_sp;
         code = load_code;
         hysteresis = 0;
         hold_off = 5;
+        escape = 0;
+        last_step = 0;
+        settled = 0;
       end else if (hold_off > 0) begin
         hold_off--;
-      end else if (vote_q > 0) begin
+      end else if (step_vote > 0) begin
         if (code < 31) begin
           code++;
           hysteresis = 0;
           hold_off = 5;
+          if (last_step < 0)
+            settled = 1;
+          last_step = 1;
         end else if (hysteresis < 3) begin
           hysteresis++;
         end else begin
@@ -570,12 +623,17 @@ package ldb_model_pkg;
           hysteresis = 0;
           hold_off = 5;
           coarse_moved = 1;
+          last_step = 0;
+          settled = 0;
         end
-      end else if (vote_q < 0) begin
+      end else if (step_vote < 0) begin
         if (code > 0) begin
           code--;
           hysteresis = 0;
           hold_off = 5;
+          if (last_step > 0)
+            settled = 1;
+          last_step = -1;
         end else if (hysteresis > -3) begin
           hysteresis--;
         end else begin
@@ -585,11 +643,18 @@ package ldb_model_pkg;
           hysteresis = 0;
           hold_off = 5;
           coarse_moved = 1;
+          last_step = 0;
+          settled = 0;
         end
       end
 
+      // the vote as the loop takes it at the next edge
       vote_q = next_vote;
-      last_vote = next_vote;
+      straddle_q = seen[0] && seen[1];
+      near_q = seen[0] || seen[1];
+      clear_q = !(seen[0] || seen[1]) && (seen[2] || seen[3]);
+      centred_q = seen[2] && seen[3];
+      last_vote = ((escape || straddle_q) && near_q) ? 1 : next_vote;
       previous = current;
       current = captured;
     endfunction
@@ -675,8 +740,10 @@ package ldb_model_pkg;
       else if (lane[4].slip_earlier)
         expected = (candidate + 6) % 7;
       expected_match = match[expected];
-      // no lock while the clock lane's select wrap is still on its way as a slip
-      load = !locked && streak == 3 && expected_match && !(lane[4].wrapped_later || lane[4].wrapped_earlier);
+      // no lock while the clock lane's select wrap is still on its way as a slip, nor before
+      // SETTLE_WAIT while the clock lane has not settled
+      load = !locked && streak == 3 && expected_match && !(lane[4].wrapped_later || lane[4].wrapped_earlier) &&
+             (lane[4].settled || startup >= SETTLE_WAIT);
 
       // loss of lock
       clock_miss = !(rotation_now[4] >= 0 && rotation_now[4] <= 14 && clock_hit[rotation_now[4]]);
@@ -706,7 +773,7 @@ package ldb_model_pkg;
         candidate = lowest;
         streak = (match != 0) ? 1 : 0;
       end
-      if (startup < SEARCH_WAIT)
+      if (startup < SETTLE_WAIT)
         startup++;
       for (int l = 0; l < 5; l++) begin
         history[l] = window[l][20:7];

@@ -2,8 +2,10 @@
 // Each lane keeps a 21-bit window of its newest picked bits, and a rotation selects the
 // aligned word from it. After the clock pattern has shown at the same rotation on four
 // consecutive words, every lane takes that rotation and the data pickers restart from
-// the clock picker's phase. A slip steps the lane's rotation while its window drops the
-// repeated bit or takes in the skipped one, so the pixel stream runs on without a gap.
+// the clock picker's phase. The first lock after reset also waits for the clock picker
+// to report its sample settled near the eye centre. A slip steps the lane's rotation
+// while its window drops the repeated bit or takes in the skipped one, so the pixel
+// stream runs on without a gap.
 module ldb_link_aligner (
   input  logic            clk,
   input  logic            rst_n,
@@ -12,6 +14,7 @@ module ldb_link_aligner (
   input  logic [4:0]      slip_earlier,
   input  logic [4:0]      lost_bit,
   input  logic            clock_wrap,
+  input  logic            clock_settled,
   output logic            load,
   output logic [23:0]     pix_rgb,
   output logic            pix_hs,
@@ -81,17 +84,23 @@ module ldb_link_aligner (
   logic       expected_match;
 
   // search start
-  // The search waits 512 words after reset, so that the clock picker has settled on
-  // its eye before its select is loaded into the data pickers.
+  // The search waits 512 words after reset, so that the clock picker has left any edge
+  // and reached its eye. Up to word 600 a lock also needs the clock picker settled, so
+  // that the data pickers never take a sample that a coarse move has left half a sample
+  // off. A clock lane without jitter whose eye centre lies on a sample boundary never
+  // settles, and locks once word 600 is reached.
   logic [9:0] startup;
+  logic       patient;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       startup <= '0;
-    end else if (!startup[9]) begin
+    end else if (startup != 10'd600) begin
       startup <= startup + 10'd1;
     end
   end
+
+  assign patient = startup != 10'd600;
 
   assign match = startup[9] ? clock_hit[13:7] : 7'd0;
 
@@ -120,7 +129,8 @@ module ldb_link_aligner (
   // A lock waits while the clock lane's select has wrapped and its slip is not
   // here yet, because the data pickers would take the new select with the old
   // rotation and land one bit off.
-  assign load = !locked && streak == 2'd3 && expected_match && !clock_wrap;
+  assign load = !locked && streak == 2'd3 && expected_match && !clock_wrap &&
+                (clock_settled || !patient);
 
   // lock rotation between 4 and 10
   logic [3:0] lock_rotation;

@@ -20,6 +20,7 @@ module ldb_link_rx (
   logic [4:0]      lost_bit;
   logic [4:0]      wrap_pending;
   logic [4:0]      lane_sp [5];
+  logic            clock_settled;
   logic            load;
 
   // data lanes
@@ -36,7 +37,8 @@ module ldb_link_rx (
     .slip_later   (slip_later[0]),
     .slip_earlier (slip_earlier[0]),
     .lost_bit     (lost_bit[0]),
-    .wrap_pending (wrap_pending[0])
+    .wrap_pending (wrap_pending[0]),
+    .settled      ()
   );
 
   ldb_phase_picker u_picker_1 (
@@ -52,7 +54,8 @@ module ldb_link_rx (
     .slip_later   (slip_later[1]),
     .slip_earlier (slip_earlier[1]),
     .lost_bit     (lost_bit[1]),
-    .wrap_pending (wrap_pending[1])
+    .wrap_pending (wrap_pending[1]),
+    .settled      ()
   );
 
   ldb_phase_picker u_picker_2 (
@@ -68,7 +71,8 @@ module ldb_link_rx (
     .slip_later   (slip_later[2]),
     .slip_earlier (slip_earlier[2]),
     .lost_bit     (lost_bit[2]),
-    .wrap_pending (wrap_pending[2])
+    .wrap_pending (wrap_pending[2]),
+    .settled      ()
   );
 
   ldb_phase_picker u_picker_3 (
@@ -84,7 +88,8 @@ module ldb_link_rx (
     .slip_later   (slip_later[3]),
     .slip_earlier (slip_earlier[3]),
     .lost_bit     (lost_bit[3]),
-    .wrap_pending (wrap_pending[3])
+    .wrap_pending (wrap_pending[3]),
+    .settled      ()
   );
 
   // clock lane, never loaded
@@ -101,26 +106,28 @@ module ldb_link_rx (
     .slip_later   (slip_later[4]),
     .slip_earlier (slip_earlier[4]),
     .lost_bit     (lost_bit[4]),
-    .wrap_pending (wrap_pending[4])
+    .wrap_pending (wrap_pending[4]),
+    .settled      (clock_settled)
   );
 
   ldb_link_aligner u_aligner (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .bits         (bits),
-    .slip_later   (slip_later),
-    .slip_earlier (slip_earlier),
-    .lost_bit     (lost_bit),
-    .clock_wrap   (wrap_pending[4]),
-    .load         (load),
-    .pix_rgb      (pix_rgb),
-    .pix_hs       (pix_hs),
-    .pix_vs       (pix_vs),
-    .pix_de       (pix_de),
-    .pix_res      (pix_res),
-    .pix_valid    (pix_valid),
-    .locked       (locked),
-    .err          (err)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .bits          (bits),
+    .slip_later    (slip_later),
+    .slip_earlier  (slip_earlier),
+    .lost_bit      (lost_bit),
+    .clock_wrap    (wrap_pending[4]),
+    .clock_settled (clock_settled),
+    .load          (load),
+    .pix_rgb       (pix_rgb),
+    .pix_hs        (pix_hs),
+    .pix_vs        (pix_vs),
+    .pix_de        (pix_de),
+    .pix_res       (pix_res),
+    .pix_valid     (pix_valid),
+    .locked        (locked),
+    .err           (err)
   );
 
 endmodule

@@ -3,6 +3,8 @@
 // the transitions around the picked phase. Votes step the lane's fine delay code, and a
 // saturated code moves sp by one sample through the hysteresis counter. Every code
 // change starts a hold-off, so that only words sampled with the new code vote again.
+// A picked sample that sits on a bit edge is walked off it towards later samples, and
+// settled tells when the sample has shown itself near its eye centre.
 module ldb_phase_picker (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,7 +18,8 @@ module ldb_phase_picker (
   output logic        slip_later,
   output logic        slip_earlier,
   output logic        lost_bit,
-  output logic        wrap_pending
+  output logic        wrap_pending,
+  output logic        settled
 );
 
   // sample capture
@@ -108,9 +111,38 @@ module ldb_phase_picker (
     endcase
   end
 
+  // edge at the picked sample
+  // Transitions just before and just after the picked sample cast equal later and
+  // earlier votes, so jitter alone would walk the code about the edge. We register
+  // which of the two classes saw a transition, and whether the half-bit classes did.
+  // Transitions in both half-bit classes put the sample within the jitter of its eye
+  // centre.
+  logic [3:0] residue_seen;
+  logic [3:0] class_seen;
+  logic       straddle_now;
+  logic       near_now;
+  logic       clear_now;
+  logic       centred_now;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      residue_seen[j] = residue_count[j] != 3'd0;
+    end
+  end
+
+  assign class_seen = 4'({residue_seen, residue_seen} >> sp[1:0]);
+  assign straddle_now = class_seen[0] && class_seen[1];
+  assign near_now = class_seen[0] || class_seen[1];
+  assign clear_now = !near_now && (class_seen[2] || class_seen[3]);
+  assign centred_now = class_seen[2] && class_seen[3];
+
   // picked word and vote
   logic vote_later;
   logic vote_earlier;
+  logic straddle;
+  logic near_edge;
+  logic clear_of_edge;
+  logic centred;
   logic wrapped_later;
   logic wrapped_earlier;
 
@@ -122,6 +154,10 @@ module ldb_phase_picker (
       bits <= '0;
       vote_later <= 1'b0;
       vote_earlier <= 1'b0;
+      straddle <= 1'b0;
+      near_edge <= 1'b0;
+      clear_of_edge <= 1'b0;
+      centred <= 1'b0;
       slip_later <= 1'b0;
       slip_earlier <= 1'b0;
       lost_bit <= 1'b0;
@@ -129,12 +165,41 @@ module ldb_phase_picker (
       bits <= picked;
       vote_later <= vote_later_now;
       vote_earlier <= vote_earlier_now;
+      straddle <= straddle_now;
+      near_edge <= near_now;
+      clear_of_edge <= clear_now;
+      centred <= centred_now;
       slip_later <= wrapped_later;
       slip_earlier <= wrapped_earlier;
       lost_bit <= samples[0];
     end
   end
 
+  // escape from an edge
+  // A straddling word sets the escape, and while it is set every word with a
+  // transition next to the picked sample votes later. The first word whose
+  // transitions all lie half a bit from the sample clears it. Only votes that the
+  // loop takes move the escape, so words sampled before a code change or a load
+  // never set it.
+  logic escape;
+  logic escaping;
+  logic step_later;
+  logic step_earlier;
+  logic escape_next;
+
+  assign escaping = (escape || straddle) && near_edge;
+  assign step_later = vote_later || escaping;
+  assign step_earlier = vote_earlier && !escaping;
+
+  // settled
+  // A centred word, or a fine step against the one before it, shows the sample within
+  // the jitter of its eye centre. A coarse move or a load starts over, because its
+  // recentre can leave the sample half a sample off.
+  logic last_step_later;
+  logic last_step_earlier;
+  logic last_step_later_next;
+  logic last_step_earlier_next;
+  logic settled_next;
   // fine code, hysteresis and select
   logic signed [2:0] hysteresis;
   logic [2:0]        holdoff;
@@ -152,19 +217,35 @@ module ldb_phase_picker (
     holdoff_next = holdoff;
     wrapped_later_next = 1'b0;
     wrapped_earlier_next = 1'b0;
+    escape_next = escape;
+    last_step_later_next = last_step_later;
+    last_step_earlier_next = last_step_earlier;
+    settled_next = settled;
+
+    if (!load && holdoff == 3'd0) begin
+      escape_next = straddle || (escape && !clear_of_edge);
+      settled_next = settled || centred;
+    end
 
     if (load) begin
       sp_next = load_sp;
       code_next = load_code;
       hysteresis_next = 3'sd0;
       holdoff_next = 3'd5;
+      escape_next = 1'b0;
+      last_step_later_next = 1'b0;
+      last_step_earlier_next = 1'b0;
+      settled_next = 1'b0;
     end else if (holdoff != 3'd0) begin
       holdoff_next = holdoff - 3'd1;
-    end else if (vote_later) begin
+    end else if (step_later) begin
       if (code != 5'd31) begin
         code_next = code + 5'd1;
         hysteresis_next = 3'sd0;
         holdoff_next = 3'd5;
+        last_step_later_next = 1'b1;
+        last_step_earlier_next = 1'b0;
+        settled_next = settled || centred || last_step_earlier;
       end else if (hysteresis != 3'sd3) begin
         hysteresis_next = hysteresis + 3'sd1;
       end else begin
@@ -173,12 +254,18 @@ module ldb_phase_picker (
         code_next = 5'd16;
         hysteresis_next = 3'sd0;
         holdoff_next = 3'd5;
+        last_step_later_next = 1'b0;
+        last_step_earlier_next = 1'b0;
+        settled_next = 1'b0;
       end
-    end else if (vote_earlier) begin
+    end else if (step_earlier) begin
       if (code != 5'd0) begin
         code_next = code - 5'd1;
         hysteresis_next = 3'sd0;
         holdoff_next = 3'd5;
+        last_step_later_next = 1'b0;
+        last_step_earlier_next = 1'b1;
+        settled_next = settled || centred || last_step_later;
       end else if (hysteresis != -3'sd3) begin
         hysteresis_next = hysteresis - 3'sd1;
       end else begin
@@ -187,6 +274,9 @@ module ldb_phase_picker (
         code_next = 5'd16;
         hysteresis_next = 3'sd0;
         holdoff_next = 3'd5;
+        last_step_later_next = 1'b0;
+        last_step_earlier_next = 1'b0;
+        settled_next = 1'b0;
       end
     end
   end
@@ -197,6 +287,10 @@ module ldb_phase_picker (
       code <= 5'd16;
       hysteresis <= 3'sd0;
       holdoff <= 3'd5;
+      escape <= 1'b0;
+      last_step_later <= 1'b0;
+      last_step_earlier <= 1'b0;
+      settled <= 1'b0;
       wrapped_later <= 1'b0;
       wrapped_earlier <= 1'b0;
     end else begin
@@ -204,6 +298,10 @@ module ldb_phase_picker (
       code <= code_next;
       hysteresis <= hysteresis_next;
       holdoff <= holdoff_next;
+      escape <= escape_next;
+      last_step_later <= last_step_later_next;
+      last_step_earlier <= last_step_earlier_next;
+      settled <= settled_next;
       wrapped_later <= wrapped_later_next;
       wrapped_earlier <= wrapped_earlier_next;
     end
@@ -230,5 +328,12 @@ module ldb_phase_picker (
 
   quiet_during_holdoff: assert property (@(posedge clk) disable iff (in_reset)
     !load && holdoff != 3'd0 |=> $stable(code) && $stable(sp));
+
+  no_earlier_step_in_escape: assert property (@(posedge clk) disable iff (in_reset)
+    !load && holdoff == 3'd0 && escaping |=>
+      6'(code) + 6'd1 != 6'($past(code)) && !($past(code) == 5'd0 && code == 5'd16));
+
+  escape_only_with_vote: assert property (@(posedge clk) disable iff (in_reset)
+    !load && holdoff != 3'd0 |=> $stable(escape));
 
 endmodule

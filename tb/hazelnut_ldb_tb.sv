@@ -12,7 +12,7 @@ module hazelnut_ldb_tb;
   localparam real TEST_PERIOD = 40.0;
 
   // Link cycles before the first frame. The lead-in line start must come after both links have
-  // locked, 512 words after their reset, and after link B's stray words.
+  // locked, 518 to 603 words after their reset, and after link B's stray words.
   localparam longint LEAD_IN = 760;
 
   localparam int LINK_RUNNING = 0;
@@ -1015,6 +1015,118 @@ module hazelnut_ldb_tb;
     wait_position(2, 0, 200);
   endtask
 
+  // Clock and data lane edges set by hand for the picker runs. The defaults put the clock lanes'
+  // bit edges on the sampling point that the pickers leave reset with (select 14, code 16), the
+  // data lanes 40/128 bit later, and move every edge 1/16 bit early or late at random.
+`ifndef PICKER_PHASE
+  `define PICKER_PHASE 80
+`endif
+`ifndef PICKER_DATA_LAG
+  `define PICKER_DATA_LAG 40
+`endif
+`ifndef PICKER_JITTER
+  `define PICKER_JITTER 8
+`endif
+`ifndef PICKER_RESETS
+  `define PICKER_RESETS 6
+`endif
+`ifndef PICKER_PHASE_STEP
+  `define PICKER_PHASE_STEP 0
+`endif
+`ifndef PICKER_UNIFORM
+  `define PICKER_UNIFORM 0
+`endif
+
+  // A link locks by this rising edge of its clock after its reset ends, and sts_lock follows
+  // within three clk_pll cycles (specification, Aligner).
+  localparam int LOCK_EDGE = SETTLE_WAIT + 3;
+
+  int lock_shortest [2] = '{1000000, 1000000};
+  int lock_longest [2] = '{0, 0};
+  int latest_on_edge [2] = '{0, 0};
+
+  // Clock lane edges at edge/128 bit after the word start, moved by whole bits, and the data lanes
+  // lag/128 bit later. Link phases are in 1/32 sample steps, the same unit.
+  function automatic void place_edges(int link, int edge_position, int lag, int bit_shift);
+    fronts[link].lane_offset[4] = -edge_position + 128 * bit_shift;
+    fronts[link].wobble_amplitude[4] = 0;
+    for (int l = 0; l < 4; l++) begin
+      fronts[link].lane_offset[l] = fronts[link].lane_offset[4] - lag;
+      fronts[link].wobble_amplitude[l] = 0;
+    end
+  endfunction
+
+  // One reset of width link cycles, in which the clock edges move to edge_position. sts_lock must
+  // fall, rise again by LOCK_EDGE and then stay high, with no error flag of the link.
+  task automatic reset_and_relock(int link, int width, int edge_position);
+    realtime released;
+    realtime limit;
+    int cycles;
+    assert_link_reset(link);
+    place_edges(link, edge_position, `PICKER_DATA_LAG, rng.below(7) - 3);
+    wait_link_edges(link, width - 1);
+    release_link_reset(link);
+    released = $realtime;
+    limit = released + 12.0 * pll_period;
+    while (sts_lock[link] && $realtime < limit)
+      @(posedge clk_pll);
+    if (sts_lock[link])
+      fail($sformatf("sts_lock[%0d] did not fall after the link reset", link));
+    limit = released + LOCK_EDGE * LINK_PERIOD + 3.0 * pll_period + 1.0;
+    while (!sts_lock[link] && $realtime < limit)
+      @(posedge clk_pll);
+    if (!sts_lock[link])
+      fail($sformatf("link %s did not lock by the edge %0d after its reset", link == 0 ? "A" : "B",
+                     LOCK_EDGE));
+    cycles = int'(($realtime - released) / LINK_PERIOD);
+    if (cycles < SEARCH_WAIT)
+      fail($sformatf("link %s locked %0d link cycles after its reset, before the search start",
+                     link == 0 ? "A" : "B", cycles));
+    lock_shortest[link] = (cycles < lock_shortest[link]) ? cycles : lock_shortest[link];
+    lock_longest[link] = (cycles > lock_longest[link]) ? cycles : lock_longest[link];
+    if (fronts[link].last_near_edge > latest_on_edge[link])
+      latest_on_edge[link] = fronts[link].last_near_edge;
+    expect_lock(link, 1, 0.0);
+  endtask
+
+  // Edges on the pickers' reset sampling point with jitter. Each link is reset in turn, about
+  // 1,100 link cycles apart, and its clock phase steps between resets. Link resets in mode_a let
+  // sts_err[2] be set, but no lock may be lost and every burst must be the scoreboard's.
+  task automatic test_picker_edge();
+    int edge_position [2];
+    ready_startup = 4;
+    prepare(0);
+    for (int link = 0; link < 2; link++) begin
+      edge_position[link] = `PICKER_PHASE;
+      place_edges(link, edge_position[link], `PICKER_DATA_LAG, rng.below(7) - 3);
+      fronts[link].edge_jitter = `PICKER_JITTER;
+      fronts[link].jitter_uniform = `PICKER_UNIFORM;
+      fronts[link].jitter_seed = rng.next();
+    end
+    start_up();
+    wait_position(0, 0, 100);
+    err_rule[2] = ERR_FREE;
+
+    for (int link = 0; link < 2; link++)
+      for (int n = 0; n < `PICKER_RESETS; n++) begin
+        wait_link_edges(link, 1050 + rng.below(100) - LOCK_EDGE);
+        if (n > 0)
+          edge_position[link] = (edge_position[link] + `PICKER_PHASE_STEP) % 128;
+
+        // The model takes a line start a cycle before the core does, and sees a link's words as
+        // valid a few words after its pins, so a reset keeps clear of the line starts and its
+        // relock, 518 to 603 cycles later, comes inside an active line.
+        while (!(now_at().x >= 100 && now_at().x < 190) && !(now_at().x >= 600 && now_at().x < 900))
+          @(posedge clk_la);
+        reset_and_relock(link, 2 + rng.below(9), edge_position[link]);
+      end
+    for (int link = 0; link < 2; link++)
+      $display("bench: %s locked %0d to %0d link cycles after %0d resets, edge jitter %0d/128 bit, clock lane near an edge up to cycle %0d",
+               fronts[link].name, lock_shortest[link], lock_longest[link], `PICKER_RESETS,
+               `PICKER_JITTER, latest_on_edge[link]);
+    wait_position(now_at().frame + 1, 1, 200);
+  endtask
+
   // bits that the register file stores
   function automatic bit [15:0] stored_bits(int address);
     case (address)
@@ -1231,7 +1343,7 @@ module hazelnut_ldb_tb;
     // link B writing into a stopped reader in mode_b
     fill_deskew_fifo();
 
-    // rst_lb_n with clk_lb stopped, then idle words. Link B locks about 7 us after its reset.
+    // rst_lb_n with clk_lb stopped, then idle words. Link B locks 7.0 to 8.2 us after its reset.
     wait_position(frame, 2, 100);
     assert_link_reset(1);
     stop_link_clock(1, STOP_LOW, 1000.0);
@@ -1406,6 +1518,10 @@ module hazelnut_ldb_tb;
       "short_lines": begin
         watchdog_ns = 300000.0;
         test_short_lines();
+      end
+      "picker_edge": begin
+        watchdog_ns = 40000.0 + 2.0 * `PICKER_RESETS * 1200 * LINK_PERIOD;
+        test_picker_edge();
       end
       default:
         fail($sformatf("unknown test %s", test_name));

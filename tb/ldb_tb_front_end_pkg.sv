@@ -19,6 +19,12 @@ package ldb_tb_front_end_pkg;
     longint spread_cycle[$];
     int spread_value[$];
 
+    // Every bit edge moves edge_jitter (in 1/128 bit) early or late at random, or with
+    // jitter_uniform by any amount up to edge_jitter either way.
+    int edge_jitter;
+    bit jitter_uniform;
+    bit [31:0] jitter_seed;
+
     // codes after the last four rising edges, newest first, and the word driven after the last one
     bit [24:0] code_seen [4];
     bit [27:0] last_word [5];
@@ -51,6 +57,10 @@ package ldb_tb_front_end_pkg;
     int longest_loop;
     int shortest_loop;
 
+    // last link cycle after the reset at which the clock lane's picked sample lay within
+    // edge_jitter + 8 of a nominal bit edge, before the lock
+    int last_near_edge;
+
     longint cached_cycle [8];
     bit [34:0] cached_word [8];
 
@@ -64,6 +74,9 @@ package ldb_tb_front_end_pkg;
         last_word[l] = '0;
       end
       wobble_period = 1000;
+      edge_jitter = 0;
+      jitter_uniform = 0;
+      jitter_seed = 0;
       for (int i = 0; i < 4; i++)
         code_seen[i] = {5{5'd16}};
       for (int i = 0; i < 8; i++) begin
@@ -93,6 +106,7 @@ package ldb_tb_front_end_pkg;
       loops_measured = 0;
       longest_loop = 0;
       shortest_loop = 1000;
+      last_near_edge = 0;
     endfunction
 
     function void add_spread_point(longint cycle, int value);
@@ -139,6 +153,16 @@ package ldb_tb_front_end_pkg;
       return lane_offset[lane] + wobble + spread(cycle);
     endfunction
 
+    // Shift of the edge ahead of a lane's bit, by the bit's number from the link's first word. It
+    // depends on nothing else, so every word that samples near the edge sees it in one place.
+    function int edge_shift(int lane, longint bit_number);
+      bit [31:0] h;
+      h = mix(jitter_seed, 8 * link + lane, bit_number[31:0], bit_number[63:32]);
+      if (jitter_uniform)
+        return int'(h % (2 * edge_jitter + 1)) - edge_jitter;
+      return h[16] ? edge_jitter : -edge_jitter;
+    endfunction
+
     function bit [34:0] transmitted(longint cycle);
       int slot;
       video_word w;
@@ -157,13 +181,16 @@ package ldb_tb_front_end_pkg;
 
     // Samples of the word at this cycle, taken with the code driven after the edge three back.
     // A word is 896 steps of 1/32 sample, so the lane's bits of the words two either side are
-    // enough for any phase the bench uses.
+    // enough for any phase the bench uses. Bit k of lane_bits starts at step 128 * (k - 14) of the
+    // word, moved by its edge's jitter.
     function bit [139:0] samples(longint cycle);
       bit [139:0] all;
       bit [34:0] around [5];
       bit [34:0] lane_bits;
       int base;
       int k;
+      int position;
+      longint first_bit;
       current_cycle = cycle;
       for (int w = 0; w < 5; w++)
         around[w] = transmitted(cycle - 2 + w);
@@ -171,8 +198,16 @@ package ldb_tb_front_end_pkg;
         for (int w = 0; w < 5; w++)
           lane_bits[7 * w +: 7] = around[w][7 * l +: 7];
         base = int'(code_seen[3][5 * l +: 5]) + lane_phase(l, cycle);
+        first_bit = 7 * (cycle - 2);
         for (int s = 0; s < 28; s++) begin
-          k = ((32 * s + base) >>> 7) + 14;
+          position = 32 * s + base;
+          k = (position >>> 7) + 14;
+          if (edge_jitter != 0) begin
+            if (position < 128 * (k - 14) + edge_shift(l, first_bit + k))
+              k--;
+            else if (position >= 128 * (k - 13) + edge_shift(l, first_bit + k + 1))
+              k++;
+          end
           if (k < 0 || k > 34)
             $fatal(1, "lane phase out of the bench's range");
           all[28 * l + s] = lane_bits[k];
@@ -218,6 +253,7 @@ package ldb_tb_front_end_pkg;
       edge_count++;
       if (in_reset) begin
         since_release = 0;
+        last_near_edge = 0;
         reset_models();
       end else if (since_release < 2) begin
         since_release++;
@@ -258,10 +294,21 @@ package ldb_tb_front_end_pkg;
       end
       vote_history[ring(edge_count - 2)] = clock_lane.last_vote;
       hysteresis_history[ring(edge_count)] = clock_lane.hysteresis;
+      if (!aligner.locked && edge_distance() <= edge_jitter + 8)
+        last_near_edge = since_release;
 
       // data lanes, loaded with the clock lane's select and code at lock
       for (int l = 0; l < 4; l++)
         data_lane[l].step(last_word[l], load, clock_sp, clock_code);
+    endfunction
+
+    // Distance in 1/128 bit from the clock lane's picked sample to the nearest bit edge without
+    // jitter. Bit edges lie where the sample position plus the lane phase is a whole bit.
+    function int edge_distance();
+      int position;
+      position = 32 * clock_lane.sp + clock_lane.code + lane_phase(4, current_cycle);
+      position = ((position % 128) + 128) % 128;
+      return (position < 64) ? position : 128 - position;
     endfunction
 
     function string compare(bit [24:0] code);
