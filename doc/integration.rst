@@ -700,9 +700,11 @@ For bring-up we use this order:
    frame keeps the set before it.
 
 A write takes effect only from the first frame start after the next commit.
-The host starts its next group only after the frame start that loaded the last
-one (Hazelnut-LDB interface, Programming sequence), and repeats a group that
-was in flight during rst_la_n, which can drop a write. rst_core_n and every
+The frame start loads the set at its commit point, a fixed time after VS rises
+at link A's pins, whatever the D-PHY does with ``ppi_ready``. The host may
+start its next group 2 link cycles after VS rises at link A, or later
+(Hazelnut-LDB interface, Programming sequence), and repeats a group that was
+in flight during rst_la_n, which can drop a write. rst_core_n and every
 mode switch return the registers to their defaults and clear a pending commit,
 so the host writes and commits its whole set again after either.
 
@@ -869,18 +871,18 @@ flops capture an unknown value and must be masked by pattern generation.
 The bank gates take scan_en on their test enable (SCE). In shift every gate is
 open, so every gated register takes each shift clock and the chains pass
 through the banks as through ungated registers. In capture, with scan_en low,
-the banks load under their own enables (the register's write, the shadow load
-and the FIFO entry's write). Each gate's latch takes its enable and scan_en
-while the clock is low, and pattern generation must model it like any other
-clock gate.
+the banks load under their own enables (the register's write, the shadow load,
+the burst copy's load and the FIFO entry's write). Each gate's latch takes its
+enable and scan_en while the clock is low, and pattern generation must model
+it like any other clock gate.
 
 The register file's gates are also open while the core domain's reset is
 asserted, so that every gated register sees clock edges in reset. test_mode
 holds the synchronized reset inactive, so the inputs of that reset term are
 constant in test mode and their stuck-at faults at the constant value cannot
-be tested. They are the reset term of the 194 register-file gate enables, 97
-on the main registers and 97 on the shadow copy, and pattern generation
-should class those faults as untestable.
+be tested. They are the reset term of the 207 register-file gate enables, 97
+on the main registers, 97 on the shadow copy and 13 on the burst copy, and
+pattern generation should class those faults as untestable.
 
 The capture mode (test_mode high, scan_en low) times the change between
 shift and capture. The tester must keep to this protocol, which is what the

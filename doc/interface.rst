@@ -225,9 +225,9 @@ Registers
 The register file holds 64 registers of 16 bits, all written by configuration
 packets, and every address is in use. None can be read back over a port; their
 effect is seen in the DSI stream. The packetizer uses a shadow copy of the
-whole file, which is loaded at a frame start only when a commit (CTRL bit 15)
-is pending. A write therefore takes effect from the first frame start after the
-next commit.
+whole file, which takes the file at a frame start only when a commit (CTRL bit
+15) is pending. A write therefore takes effect from the first frame start after
+the next commit.
 
 .. list-table::
    :header-rows: 1
@@ -241,8 +241,8 @@ next commit.
      - 0x0001
      - bit 0 video enable, bit 1 sync pulses (0 sends sync events only), bit
        2 command table enable, bits 7 and 6 virtual channel, bit 15 commit
-       (1 loads the shadow copy at the next frame start, 0 has no effect,
-       cleared by that load), bits 14 to 8 and 5 to 3 unused
+       (1 loads the shadow copy at the next frame start's commit point, 0 has
+       no effect, cleared by that load), bits 14 to 8 and 5 to 3 unused
    * - 0x01
      - HACT_A
      - 1920
@@ -290,8 +290,46 @@ The host sends a group of writes in the VS lines, in any order and over as
 many VS lines and frames as it needs, and ends the group with a CTRL write
 that has bit 15 set and carries CTRL's new value. The next frame start loads
 the whole group, and every frame is built either from the set committed before
-or from the whole new one. The next group must wait for that frame start,
-because the load takes every register as it stands at that moment.
+or from the whole new one.
+
+The load comes at the frame start's commit point, a fixed number of link cycles
+after VS rises at link A's pins, whatever ``ppi_ready`` does. It takes every
+register as it stands at that point, so the next group must start after it.
+The host may start the next group 2 link cycles after VS rises at link A, in
+the third link cycle with VS high, or later. VS is taken to rise with HS at a
+line start, as in the usual video timing. A VS that rises later in a line
+starts its frame at the next line start, and the count then runs from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - mode_a
+     - mode_b
+   * - commit point after VS rises at link A, in link cycles
+     - 44.1 to 45.7
+     - 47 to 48
+   * - first write of a group that starts 2 link cycles after VS rises, in
+       core cycles after the commit point
+     - 6 to 7
+     - 3
+
+A write in the commit point's own cycle is already left out of the load, so a
+group that starts 2 link cycles after VS rises has 6 core cycles to spare in
+mode_a and 3 in mode_b. The frame start reaches the core through the link A
+delay of the deskew FIFO (35 link cycles at a ``DESKEW_DEPTH`` of 64), the merge
+and the line buffer, while a write waits for the 40 bits of its packet and its
+own crossing. The word alignment of link A moves both by one link cycle
+together, and in mode_a the phase of clk_pll against clk_la moves each by up to
+a core cycle. A smaller ``DESKEW_DEPTH`` brings the commit point earlier. The
+figures were measured in the simulator on the RTL, at 44 frame starts in each
+of seven runs in each mode.
+
+A burst that the transmitter holds over a frame start keeps the settings it
+started with, and the frame's own bursts are built from the new set. This holds
+as long as the packetizer loses no line event. Once it does (sts_err[3]), the
+burst of an event that waited over the frame start, and the command packets of
+a frame start burst that is a whole frame late, are built from the new set.
 
 For example, a host that rewrites all 64 registers needs 2,560 link cycles. If
 it starts in the last VS line of frame n, it ends in the VS lines of frame
@@ -322,8 +360,11 @@ Requests that meet
    * - A configuration write and the shadow load in the same core cycle
      - The shadow gets the value from before the write. A commit written in
        that cycle stays pending for the next frame start.
-   * - A write after a commit and before the frame start that loads it
+   * - A write after a commit and before the commit point that loads it
      - The write is loaded with the committed set.
+   * - A frame start while ``ppi_ready`` holds a burst
+     - The commit point does not wait for the burst, which keeps its settings.
+       The frame's bursts use the new set.
    * - A CTRL write with bit 15 low while a commit is pending
      - The commit stays pending, and CTRL's new value is loaded with it.
    * - Two configuration packets closer than the handshake

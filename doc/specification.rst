@@ -662,7 +662,9 @@ side and synchronized into the other, so each step changes one bit.
   and whenever it sees the link A side in reset. A line is available while
   the reader is armed and the two counters have differed for two cycles
   running, which hides the one cycle of a mixed synchronized count during a
-  link A reset. The reader never reads the bank being written.
+  link A reset. The reader never reads the bank being written. The frame
+  start also goes to the register file, a cycle ahead of its line event, for
+  the commit point (see Configuration).
 * A read request is served even when no line is available, so the core can
   finish a line that it started before link A went into reset, and every
   line done steps the read counter.
@@ -681,8 +683,8 @@ DSI packetizer
 --------------
 
 The packetizer (``ldb_dsi_packetizer``) sends one HS burst for each line
-event, working from the shadow copy of the register file. The burst holds, in
-order:
+event, working from the register file's burst copy and, for the command table,
+from its shadow copy. The burst holds, in order:
 
 #. The start packet: VSS on a frame start, VSE on the first line with VS low
    after a VS line when sync pulses are enabled, and HSS otherwise.
@@ -696,15 +698,16 @@ order:
 
 No burst is sent after a reset until the first frame start, which is found by
 the same rule as the line buffer's (the last VS level resets to high). When a
-frame start's line event is taken, the shadow copy is loaded from the register
-file if a commit is pending (see Configuration), before that burst is built, and
-the line buffer's line available flag is read once for each burst, after that
-load. The first byte reaches the PPI six to ten core cycles after the line
-event. With video disabled (CTRL bit 0 low) no burst is sent, an available line
-is released without being read, and a pending commit is still taken at each
-frame start, so a committed write can enable video again. HACT is taken as a
-multiple of four (bits 10 to 2), and a CMD_COUNT above 28 sends 28 entries. A line event that arrives during a
-burst is kept and taken when the burst ends; a second one that arrives then is
+line event is taken, the burst copy takes registers 0 to 7 from the shadow
+(see Configuration) before that burst is built, and the line buffer's line
+available flag is read once for each burst, after that load. The first byte
+reaches the PPI six to ten core cycles after the line event. With video
+disabled (CTRL bit 0 low) no burst is sent, an available line is released
+without being read, and a pending commit is still loaded at each frame start,
+so a committed write can enable video again. ``ppi_clk_req`` follows the
+video enable of the burst copy, so it changes only between bursts. HACT is
+taken as a multiple of four (bits 10 to 2), and a CMD_COUNT above 28 sends 28
+entries. A line event that arrives during a burst is kept and taken when the burst ends; a second one that arrives then is
 lost and sets sts_err[3].
 
 The bytes of a burst are spread over four lanes in mode_a and three in mode_b,
@@ -732,14 +735,15 @@ running core completes the handshake in about ten link cycles, inside one
 rst_la_n clears within about one link cycle of raising it is dropped, and any
 later one has already been taken by the core and is written once.
 
-The register file (``ldb_regfile``) holds 64 16-bit registers and a shadow
-copy of them. Writes go to the main registers, and the packetizer reads only
-the shadow. The shadow takes the whole main file at a frame start, and only
-when a commit is pending. A write to CTRL with bit 15 (COMMIT) high sets the
-commit flag, a CTRL write with the bit low leaves the flag as it is, and the
-load clears it. The host writes its settings in any order and CTRL last, with
-COMMIT high, so every frame is built either from the set committed before or
-from the whole new one.
+The register file (``ldb_regfile``) holds 64 16-bit registers, a shadow copy
+of them and a burst copy of registers 0 to 7. Writes go to the main
+registers, and the packetizer reads only the two copies. The shadow takes the
+whole main file at a frame start's commit point, and only when a commit is
+pending. A write to CTRL with bit 15 (COMMIT) high sets the commit flag, a CTRL
+write with the bit low leaves the flag as it is, and the load clears it. The
+host writes its settings in any order and CTRL last, with COMMIT high, so every
+frame is built either from the set committed before or from the whole new
+one.
 
 The commit is needed because a group of writes can span a frame start. Each
 packet takes 40 link cycles, so a rewrite of all 64 registers takes 2,560 link
@@ -748,15 +752,35 @@ such a group in the last VS line of a frame ends it in the VS lines of the
 next, and without the commit that frame would be built from a mix of old and
 new values.
 
-The load takes the main file as it is at the frame start, so a write that lands
-after a commit but before the frame start that takes it is loaded with the
-committed set. The host therefore starts its next group only after that frame
-start. A write in the same core cycle as a load is not seen by that load. If
-that write is a commit, it stays pending for the next frame start.
+The commit point is the cycle of the frame start's line event, a cycle after
+the line buffer signals it. It does not wait for the packetizer, whose burst
+in progress ``ppi_ready`` can hold for any time, so it comes a fixed number of
+link cycles after VS rises at link A: 44.1 to 45.7 in mode_a and 47 to 48 in
+mode_b, of which 35 are link A's delay in the deskew FIFO. The load takes the
+main file as it is then, so a write that lands after a commit but before the
+commit point is loaded with the committed set. A write in the same core cycle
+as a load is not seen by that load. If that write is a commit, it stays
+pending for the next frame start. A packet takes 40 link cycles, so a group
+that starts 2 link cycles after VS rises lands its first write at least 6 core
+cycles after the commit point in mode_a and 3 in mode_b, and the interface
+description (Programming sequence) lets the host start its next group there.
+
+The packetizer reads the settings of registers 0 to 7 from the burst copy,
+which takes them from the shadow at each line event that the packetizer
+takes, so a burst in progress keeps them across a commit point. An event that
+waited behind a burst takes them at once, and an arriving event a cycle later,
+after the load of its own frame start. Only a frame start burst reads the
+command table, and it reads it from the shadow as it sends it. Without a lost
+line event every burst of a frame has started before the next commit point,
+because a burst that is still waiting when the next frame start arrives makes
+the packetizer lose that frame start, and a frame start burst still running at
+the next one means that an event in between was lost. A lost event sets
+sts_err[3], and only then can the waiting burst or a late frame start burst's
+command packets take the next set.
 
 rst_core_n and the core hold of a mode switch return the main registers and
-the shadow to their defaults and clear the commit flag. The first frame after a
-reset is therefore built from the defaults, or from a set committed before its
+both copies to their defaults and clear the commit flag. The first frame after
+a reset is therefore built from the defaults, or from a set committed before its
 frame start, and the host must write and commit its whole set again. A write
 that rst_la_n drops is missing from the next committed set, and a dropped
 commit leaves its group waiting in the main registers for the next commit, so
@@ -1151,9 +1175,14 @@ of the two banks that cost most and load least.
    * - register file, shadow copy
      - 755
      - clk_core
-     - the shadow load (frame start with a commit pending), or the domain in
+     - the shadow load (commit point with a commit pending), or the domain in
        reset
      - never
+   * - register file, burst copy
+     - 83
+     - clk_core
+     - the packetizer's take of a line event, or the domain in reset
+     - once a line
    * - deskew FIFO, each entry
      - 68 x 25
      - clk_lb
@@ -1333,3 +1362,9 @@ Changes since the freeze, each with its reason:
        banks and their leaf buffers, which load at no or few edges, against
        a goal of 55.0 mW from 65.1 mW. Release 1.2 was built as a metal-only
        patch (commit 536b61a)
+   * - commit point at the frame start's line event, and a burst copy of
+       registers 0 to 7 in the register file (see Configuration)
+     - a configuration group started right after VS rose was loaded half-way
+       when ``ppi_ready`` held a burst over the frame start. The bench runs
+       commit_ready_a, commit_ready_b, commit_ready_gap_b, commit_ready_held_a
+       and commit_ready_held_b fail on release 2.2's RTL

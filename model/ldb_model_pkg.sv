@@ -157,10 +157,12 @@ package ldb_model_pkg;
   // Model of the line buffer hand-over, the register file with its shadow and the packetizer,
   // one event at a time. The bench calls it in the order the core sees the events. The reader
   // and the packetizer each keep their own last VS level, because an event lost by the
-  // packetizer still reaches the reader.
+  // packetizer still reaches the reader. The shadow follows the reader's frame starts, and each
+  // burst is built from the shadow as it stands when the packetizer takes the burst's event.
   class dsi_stream_model;
     bit [15:0] registers [64];
     bit [15:0] shadow [64];
+    bit [15:0] burst_ctrl;
     bit commit_pending;
     bit mode_b;
     bit started;
@@ -192,6 +194,7 @@ package ldb_model_pkg;
       dsi_stream_model other = new(mode_b);
       other.registers = registers;
       other.shadow = shadow;
+      other.burst_ctrl = burst_ctrl;
       other.commit_pending = commit_pending;
       other.started = started;
       other.frame = frame;
@@ -218,6 +221,7 @@ package ldb_model_pkg;
         registers[a] = register_default(a);
         shadow[a] = register_default(a);
       end
+      burst_ctrl = register_default(REG_CTRL);
       commit_pending = 0;
       mode_b = new_mode_b;
       started = 0;
@@ -258,13 +262,17 @@ package ldb_model_pkg;
       end
     endfunction
 
-    // The reader takes the writer's count at a frame start, or after the line it is reading.
+    // The reader takes the writer's count at a frame start, or after the line it is reading. The
+    // frame start is also the commit point, whether the packetizer is busy or not.
     local function void reader_event(bit vs);
       bit frame_start;
       frame_start = vs && !reader_last_vs;
       reader_last_vs = vs;
       if (!frame_start)
         return;
+      if (commit_pending)
+        shadow = registers;
+      commit_pending = 0;
       if (reading)
         reload_pending = 1;
       else
@@ -309,10 +317,8 @@ package ldb_model_pkg;
       frame_start = vs && !last_vs;
       after_vs = !vs && last_vs;
       last_vs = vs;
+      burst_ctrl = shadow[REG_CTRL];
       if (frame_start) begin
-        if (commit_pending)
-          shadow = registers;
-        commit_pending = 0;
         started = 1;
         frame++;
       end

@@ -223,6 +223,7 @@ module hazelnut_ldb #(
   // line buffer
   logic        lb_line_event;
   logic        lb_line_vs;
+  logic        lb_frame_start;
   logic        lb_line_avail;
   logic        lb_rd_en;
   logic [8:0]  lb_rd_index;
@@ -244,6 +245,7 @@ module hazelnut_ldb #(
     .test_mode     (test_mode),
     .line_event    (lb_line_event),
     .line_vs       (lb_line_vs),
+    .frame_start   (lb_frame_start),
     .line_avail    (lb_line_avail),
     .rd_en         (lb_rd_en),
     .rd_index      (lb_rd_index),
@@ -275,7 +277,8 @@ module hazelnut_ldb #(
   );
 
   logic [63:0][15:0] shadow;
-  logic              shadow_load;
+  logic [7:0][15:0]  burst;
+  logic              burst_load;
 
   ldb_regfile u_regfile (
     .clk         (clk_core_root),
@@ -285,8 +288,10 @@ module hazelnut_ldb #(
     .addr        (cfg_addr),
     .data        (cfg_data),
     .ack         (cfg_ack),
-    .shadow_load (shadow_load),
-    .shadow      (shadow)
+    .frame_start (lb_frame_start),
+    .burst_load  (burst_load),
+    .shadow      (shadow),
+    .burst       (burst)
   );
 
   // DSI packetizer
@@ -305,7 +310,8 @@ module hazelnut_ldb #(
     .rd_data     (lb_rd_data),
     .rd_valid    (lb_rd_valid),
     .shadow      (shadow),
-    .shadow_load (shadow_load),
+    .burst       (burst),
+    .burst_load  (burst_load),
     .ppi_data    (ppi_data),
     .ppi_req     (ppi_req),
     .ppi_lane_en (ppi_lane_en),

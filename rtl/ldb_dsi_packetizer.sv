@@ -17,7 +17,8 @@ module ldb_dsi_packetizer (
   input  logic [95:0]       rd_data,
   input  logic              rd_valid,
   input  logic [63:0][15:0] shadow,
-  output logic              shadow_load,
+  input  logic [7:0][15:0]  burst,
+  output logic              burst_load,
   output logic [31:0]       ppi_data,
   output logic [3:0]        ppi_req,
   output logic [3:0]        ppi_lane_en,
@@ -98,14 +99,17 @@ module ldb_dsi_packetizer (
   logic [15:0] line_bytes;
   logic [23:0] cmd_table [32];
 
-  assign video_enable = shadow[0][0];
-  assign sync_pulses = shadow[0][1];
-  assign cmd_enable = shadow[0][2];
-  assign virtual_channel = shadow[0][7:6];
-  assign pixel_dt = shadow[5][5:0];
-  assign blank_dt = shadow[7][5:0];
-  assign cmd_count = (shadow[6] > 16'(CMD_MAX)) ? CMD_MAX : shadow[6][4:0];
-  assign line_words = mode_b ? shadow[2][10:2] : shadow[1][10:2];
+  // The burst copy holds registers 0 to 7 as they stood when the burst's line
+  // event was taken, so a commit point during the burst leaves it alone. Only
+  // a frame start burst reads the command table, straight from the shadow.
+  assign video_enable = burst[0][0];
+  assign sync_pulses = burst[0][1];
+  assign cmd_enable = burst[0][2];
+  assign virtual_channel = burst[0][7:6];
+  assign pixel_dt = burst[5][5:0];
+  assign blank_dt = burst[7][5:0];
+  assign cmd_count = (burst[6] > 16'(CMD_MAX)) ? CMD_MAX : burst[6][4:0];
+  assign line_words = mode_b ? burst[2][10:2] : burst[1][10:2];
   assign line_bytes = 16'({line_words, 3'b000}) + 16'({line_words, 2'b00});
 
   // Entries past the table read as zero, so every value of cmd_index is
@@ -155,6 +159,13 @@ module ldb_dsi_packetizer (
     end
   end
 
+  // A waiting event takes the burst copy at once, before a frame start that
+  // arrives in the same cycle reaches the shadow. An arriving event takes it a
+  // cycle later, after the shadow load of its own frame start.
+  logic burst_late;
+
+  assign burst_load = (take & pending) | burst_late;
+
   // Before the first frame start after reset, events only track VS. prev_vs
   // starts high so that a reset in mid sync does not make a frame start.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -163,9 +174,9 @@ module ldb_dsi_packetizer (
       started <= 1'b0;
       frame_start <= 1'b0;
       vse_line <= 1'b0;
-      shadow_load <= 1'b0;
+      burst_late <= 1'b0;
     end else begin
-      shadow_load <= take & frame_start_now;
+      burst_late <= take & ~pending;
       if (take) begin
         prev_vs <= take_vs;
         started <= started | frame_start_now;
@@ -326,12 +337,12 @@ module ldb_dsi_packetizer (
   always_comb begin
     case (step)
       STEP_HSA: begin
-        long_length = shadow[4];
+        long_length = burst[4];
         long_dt = blank_dt;
         long_after = STEP_HSE;
       end
       STEP_HBP: begin
-        long_length = shadow[3];
+        long_length = burst[3];
         long_dt = blank_dt;
         long_after = after_hbp;
       end

@@ -5,7 +5,8 @@
 // and see the other's through synchronizers, so every step crosses as one bit.
 // Line starts cross as a toggle with the VS level held beside it. At each frame
 // start the reader takes the writer's count and is armed, and a line is
-// available while the reader is armed and the two counters differ.
+// available while the reader is armed and the two counters differ. The frame
+// start is also sent out, a cycle ahead of its line event.
 module ldb_line_buffer (
   input  logic        clk_wr,
   input  logic        rst_wr_n,
@@ -19,6 +20,7 @@ module ldb_line_buffer (
   input  logic        test_mode,
   output logic        line_event,
   output logic        line_vs,
+  output logic        frame_start,
   output logic        line_avail,
   input  logic        rd_en,
   input  logic [8:0]  rd_index,
@@ -122,7 +124,6 @@ module ldb_line_buffer (
   logic       pending_vs;
   logic       last_vs;
   logic       event_take;
-  logic       frame_start;
 
   for (genvar i = 0; i < 3; i++) begin : g_sync_wr_line
     ldb_sync u_sync (

@@ -1,11 +1,13 @@
-// Configuration register file with the frame shadow copy.
+// Configuration register file with the frame shadow and the burst copy.
 // A synchronized request from the configuration receiver writes one main
-// register and is acknowledged until the request falls. The packetizer reads
-// only the shadow, which takes the whole main file at a frame start once the
-// host has committed it with CTRL bit 15. Bits that no field uses are not
-// stored and read as zero. Each byte of a main register and of the shadow
-// has its own clock gate, opened by the register's write or by the shadow
-// load, so that the file takes no clock while it holds.
+// register and is acknowledged until the request falls. The shadow takes the
+// whole main file at a frame start's commit point once the host has committed
+// it with CTRL bit 15. The packetizer reads the command table from the shadow
+// and registers 0 to 7 from the burst copy, which takes them from the shadow
+// when a line event is taken. Bits that no field uses are not stored and read
+// as zero. Each byte of every copy has its own clock gate, opened by the
+// register's write or by the copy's load, so that the file takes no clock
+// while it holds.
 module ldb_regfile (
   input  logic              clk,
   input  logic              rst_n,
@@ -14,8 +16,10 @@ module ldb_regfile (
   input  logic [5:0]        addr,
   input  logic [15:0]       data,
   output logic              ack,
-  input  logic              shadow_load,
-  output logic [63:0][15:0] shadow
+  input  logic              frame_start,
+  input  logic              burst_load,
+  output logic [63:0][15:0] shadow,
+  output logic [7:0][15:0]  burst
 );
 
   // register defaults
@@ -31,6 +35,7 @@ module ldb_regfile (
   // of four-pixel words and at most 1920 pixels wide. CTRL bit 15 is the
   // commit flag.
   localparam int COMMIT_BIT = 15;
+  localparam int BURST_REGISTERS = 8;
   localparam logic [15:0] CTRL_BITS = 16'h80C7;
   localparam logic [15:0] HACT_BITS = 16'h07FC;
   localparam logic [15:0] COUNT_BITS = 16'hFFFF;
@@ -71,6 +76,7 @@ module ldb_regfile (
   logic       stale;
   logic       write;
   logic       commit;
+  logic       commit_point;
   logic       load;
 
   ldb_sync u_sync_req (
@@ -110,10 +116,21 @@ module ldb_regfile (
   // A host that rewrites the file needs more than a line for it, so a group
   // of writes can span a frame start. The shadow therefore takes the main
   // file only at a frame start with a commit pending, and that load clears
-  // the commit, so every frame sees either the old or the whole new set.
-  assign load = shadow_load & commit;
+  // the commit, so every frame sees either the old or the whole new set. The
+  // load comes in the cycle of the frame start's line event, whether or not
+  // the packetizer is free to take it, so that its time after VS rises at
+  // link A is fixed and the host knows when it may start its next group.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_point <= 1'b0;
+    end else begin
+      commit_point <= frame_start;
+    end
+  end
 
-  // main and shadow registers
+  assign load = commit_point & commit;
+
+  // main, shadow and burst registers
   for (genvar index = 0; index < 64; index++) begin : g_register
     localparam logic [15:0] BITS = bits_of(index);
     localparam logic [15:0] DEFAULT = default_of(index);
@@ -122,6 +139,7 @@ module ldb_regfile (
     logic       select;
     logic [1:0] main_clk;
     logic [1:0] shadow_clk;
+    logic [1:0] burst_clk;
 
     assign select = write & (addr == 6'(index));
 
@@ -144,9 +162,21 @@ module ldb_regfile (
           .scan_en   (scan_en),
           .gated_clk (shadow_clk[byte_index])
         );
+
+        if (index < BURST_REGISTERS) begin : g_burst_gate
+          ldb_bank_gate u_burst_gate (
+            .clk       (clk),
+            .enable    (burst_load | ~rst_n),
+            .scan_en   (scan_en),
+            .gated_clk (burst_clk[byte_index])
+          );
+        end else begin : g_none
+          assign burst_clk[byte_index] = 1'b0;
+        end
       end else begin : g_free
         assign main_clk[byte_index] = 1'b0;
         assign shadow_clk[byte_index] = 1'b0;
+        assign burst_clk[byte_index] = 1'b0;
       end
     end
 
@@ -163,13 +193,14 @@ module ldb_regfile (
               main_bit <= 1'b0;
             end else if (select & data[b]) begin
               main_bit <= 1'b1;
-            end else if (shadow_load) begin
+            end else if (commit_point) begin
               main_bit <= 1'b0;
             end
           end
 
           assign commit = main_bit;
           assign shadow[index][b] = 1'b0;
+          assign burst[index][b] = 1'b0;
         end else begin : g_setting
           logic shadow_bit;
 
@@ -190,9 +221,27 @@ module ldb_regfile (
           end
 
           assign shadow[index][b] = shadow_bit;
+
+          if (index < BURST_REGISTERS) begin : g_burst
+            logic burst_bit;
+
+            always_ff @(posedge burst_clk[b / 8] or negedge rst_n) begin
+              if (!rst_n) begin
+                burst_bit <= DEFAULT[b];
+              end else begin
+                burst_bit <= shadow_bit;
+              end
+            end
+
+            assign burst[index][b] = burst_bit;
+          end
         end
       end else begin : g_unused
         assign shadow[index][b] = 1'b0;
+
+        if (index < BURST_REGISTERS) begin : g_no_burst
+          assign burst[index][b] = 1'b0;
+        end
       end
     end
   end

@@ -15,6 +15,10 @@ module hazelnut_ldb_tb;
   // locked, 512 words after their reset, and after link B's stray words.
   localparam longint LEAD_IN = 760;
 
+  // The earliest start of a configuration group after VS rises at link A, in link cycles, as the
+  // interface gives it.
+  localparam int GROUP_START = 2;
+
   localparam int LINK_RUNNING = 0;
   localparam int LINK_HELD_HIGH = 1;
   localparam int LINK_HELD_LOW = 2;
@@ -131,6 +135,7 @@ module hazelnut_ldb_tb;
   realtime ready_low_until = -1.0;
   bit ready_held = 0;
   bit ready_toggles = 0;
+  int ready_gap = 0;
   int output_state = OUT_IDLE;
   realtime settle_until = 0;
   bit video_on = 1;
@@ -250,9 +255,9 @@ module hazelnut_ldb_tb;
     end
   endtask
 
-  // PPI ready for the next edge: a start-up delay after the first request of a burst, then
-  // optional short stalls, often on the last cycle of a burst, a stretch of every other cycle and a
-  // forced window (mode_a only).
+  // PPI ready for the next edge: a start-up delay after the first request of a burst, then a
+  // forced window, one low cycle in every ready_gap cycles of a burst, and in mode_a optional short
+  // stalls, often on the last cycle of a burst, and a stretch of every other cycle.
   task automatic drive_ready();
     if (ppi_req == 0) begin
       ready_count = 0;
@@ -265,7 +270,9 @@ module hazelnut_ldb_tb;
       ppi_ready = 0;
     else if (ready_count <= ready_startup && !ready_idle)
       ppi_ready = 0;
-    else if (!mode_b && $realtime >= ready_low_from && $realtime < ready_low_until)
+    else if ($realtime >= ready_low_from && $realtime < ready_low_until)
+      ppi_ready = 0;
+    else if (ready_gap > 0 && ready_count % ready_gap == 0)
       ppi_ready = 0;
     else if (stall_left > 0) begin
       stall_left--;
@@ -316,8 +323,8 @@ module hazelnut_ldb_tb;
       end
       default: begin
         check_lane_enable(lanes);
-        if (board.models[0].shadow[REG_CTRL][0] != video_on) begin
-          video_on = board.models[0].shadow[REG_CTRL][0];
+        if (board.models[0].burst_ctrl[0] != video_on) begin
+          video_on = board.models[0].burst_ctrl[0];
           video_settle_until = $realtime + 1000.0;
         end
         if (ppi_clk_req != video_on && $realtime > video_settle_until)
@@ -1346,6 +1353,125 @@ module hazelnut_ldb_tb;
     wait_position(3, 0, 100);
   endtask
 
+  // The host commits a first set in frame 1's VS lines and starts its next group in frame 2 at
+  // the earliest point that the interface allows after VS rises at link A, while ppi_ready holds
+  // the burst of frame 1's last line from cycle COMMIT_READY_FROM of that line (200 by default)
+  // to cycle 400 of frame 2's first line. The group's commit comes in frame 2's last VS line.
+  // Frame 2 must be built from the first set alone and frame 3 from the second, and the held
+  // burst from frame 1's own set, which frame 0 commits. With COMMIT_READY_GAP=N, ppi_ready is
+  // low in one burst cycle of every N from frame 1 to frame 3 instead, so that bursts outlast
+  // lines.
+  task automatic test_commit_ready();
+    register_set defaults;
+    register_set earlier;
+    register_set first;
+    register_set second;
+    int gap;
+    int from;
+    int last_line;
+    int expected;
+    bit start_in_mode_b;
+    video_format format;
+    start_in_mode_b = 0;
+    gap = 0;
+    from = 200;
+`ifdef COMMIT_READY_B
+    start_in_mode_b = 1;
+`endif
+`ifdef COMMIT_READY_GAP
+    gap = `COMMIT_READY_GAP;
+`endif
+`ifdef COMMIT_READY_FROM
+    from = `COMMIT_READY_FROM;
+`endif
+    format_a.vs_lines = 3;
+    format_b.vs_lines = 3;
+    format = start_in_mode_b ? format_b : format_a;
+    last_line = format.frame_lines() - 1;
+    prepare(start_in_mode_b);
+    source.packet_start = 0;
+
+    defaults = new();
+    defaults.name = "the defaults";
+    foreach (defaults.value[a])
+      defaults.value[a] = register_default(a);
+    earlier = new();
+    earlier.name = "frame 1's set";
+    earlier.value = defaults.value;
+    earlier.value[REG_HSA] = 16'd40;
+    earlier.value[REG_DT_PIXEL] = 16'h0024;
+    earlier.value[REG_BLANK_DT] = 16'h000A;
+    earlier.value[REG_CTRL] = 16'h0083;
+    first = new();
+    first.name = "the first set";
+    first.value = earlier.value;
+    first.value[REG_HSA] = 16'd10;
+    first.value[REG_CTRL] = 16'h0003;
+    second = new();
+    second.name = "the second set";
+    second.value = first.value;
+    second.value[REG_HSA] = 16'd77;
+    second.value[REG_CMD_COUNT] = 16'd3;
+    second.value[REG_CTRL] = 16'h0007;
+    board.sets.push_back(defaults);
+    board.sets.push_back(earlier);
+    board.sets.push_back(first);
+    board.sets.push_back(second);
+
+    source.add_idle_until(0, 24);
+    write_register(0, REG_HSA, 16'd40);
+    write_register(0, REG_DT_PIXEL, 16'h0024);
+    write_register(0, REG_BLANK_DT, 16'h000A);
+    write_register(0, REG_CTRL, CTRL_COMMIT | 16'h0083);
+    source.add_idle_until(1, 24);
+    write_register(1, REG_HSA, 16'd10);
+    write_register(1, REG_CTRL, CTRL_COMMIT | 16'h0003);
+    source.add_idle_until(2, GROUP_START);
+    write_register(2, REG_HSA, 16'd77);
+    write_register(2, REG_CMD_COUNT, 16'd3);
+    source.add_idle_until(2, (format.vs_lines - 1) * format.line_cycles + 100);
+    write_register(2, REG_CTRL, CTRL_COMMIT | 16'h0007);
+    start_up();
+
+    if (gap > 0) begin
+      wait_position(1, 0, 0);
+      ready_gap = gap;
+    end else begin
+      wait_position(1, last_line, from);
+      ready_low_from = $realtime;
+      ready_low_until = 1.0e12;
+    end
+
+    // One burst must run without a break from VS rising to past the commit point, before which
+    // the frame's own burst cannot start.
+    wait_position(2, 0, 0);
+    while (!reached(2, 0, 60)) begin
+      if (ppi_req == 0)
+        fail("bench: no burst is held over frame 2's start");
+      @(posedge clk_pll);
+    end
+    if (gap > 0) begin
+      wait_position(3, 1, 0);
+      ready_gap = 0;
+    end else begin
+      wait_position(2, 0, 400);
+      ready_low_until = $realtime;
+    end
+
+    wait_position(4, 1, 200);
+    while (board.burst_pending())
+      @(posedge clk_pll);
+    for (int frame = 0; frame <= 4; frame++) begin
+      expected = frame < 2 ? 1 << frame : frame == 2 ? 4 : 8;
+      if (!board.frame_sets.exists(frame))
+        fail($sformatf("no burst of frame %0d was checked against the register sets", frame));
+      if (board.frame_sets[frame] != expected)
+        fail($sformatf("frame %0d was built from %s, expected %s", frame,
+                       board.set_names(board.frame_sets[frame]), board.set_names(expected)));
+      $display("bench: frame %0d was built from %s", frame, board.set_names(expected));
+    end
+  endtask
+
   initial begin
     string name;
     if ($value$plusargs("test=%s", name))
@@ -1406,6 +1532,10 @@ module hazelnut_ldb_tb;
       "short_lines": begin
         watchdog_ns = 300000.0;
         test_short_lines();
+      end
+      "commit_ready": begin
+        watchdog_ns = 1400000.0;
+        test_commit_ready();
       end
       default:
         fail($sformatf("unknown test %s", test_name));
