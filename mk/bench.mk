@@ -43,6 +43,23 @@ bench_defines_picker_lead = PICKER_RESETS=32 PICKER_PHASE_STEP=4 PICKER_DATA_LAG
 bench_test_picker_jitter = picker_edge
 bench_defines_picker_jitter = PICKER_RESETS=32 PICKER_PHASE_STEP=4 PICKER_JITTER=16 PICKER_DATA_LAG=24
 
+# a configuration group started right after VS rises, with bursts held over the frame start
+BENCH_RUNS += commit_ready_a commit_ready_b commit_ready_gap_b commit_ready_held_a commit_ready_held_b
+
+# A configuration group started right after VS rises, with a burst held over
+# the frame start from the middle of its line, or from the line's start, or
+# with bursts that outlast their lines.
+bench_test_commit_ready_a = commit_ready
+bench_defines_commit_ready_a =
+bench_test_commit_ready_b = commit_ready
+bench_defines_commit_ready_b = COMMIT_READY_B=1
+bench_test_commit_ready_gap_b = commit_ready
+bench_defines_commit_ready_gap_b = COMMIT_READY_B=1 COMMIT_READY_GAP=10
+bench_test_commit_ready_held_a = commit_ready
+bench_defines_commit_ready_held_a = COMMIT_READY_FROM=0
+bench_test_commit_ready_held_b = commit_ready
+bench_defines_commit_ready_held_b = COMMIT_READY_B=1 COMMIT_READY_FROM=0
+
 # $(call bench_list,FILE): the design's and the bench's files, in design.json's order
 bench_list = python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(1)
 
