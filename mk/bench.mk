@@ -68,14 +68,17 @@ bench_list = python3 -c 'import json; d = json.load(open("design.json")); print(
 bench-runs: $(addprefix bench-,$(BENCH_RUNS))
 
 # One test by name: make bench-test TEST=NAME [BENCH_DEFINES="NAME=VALUE ..."]
+# Each run has a file list of its own, so that runs can go side by side.
+bench_name = $(or $(BENCH_LOG),$(TEST))
+
 bench-test:
 	test -n "$(TEST)"
 	mkdir -p $(BENCH_BUILD)
-	$(call bench_list,$(BENCH_BUILD)/bench.f)
-	timeout $(BENCH_TIMEOUT) $(call sim_run,$(BENCH_BUILD)/bench.f,hazelnut_ldb_tb,$(SEED),$(foreach name,$(BENCH_DEFINES),$(call sim_define,$(name))) +test=$(TEST) +seed=$(or $(SEED),1)) \
-	  > $(BENCH_BUILD)/$(or $(BENCH_LOG),$(TEST)).log 2>&1 || { tail -n 40 $(BENCH_BUILD)/$(or $(BENCH_LOG),$(TEST)).log; exit 1; }
-	grep -e '^bench:' -e '^BENCH' $(BENCH_BUILD)/$(or $(BENCH_LOG),$(TEST)).log
-	grep -q '^BENCH PASS' $(BENCH_BUILD)/$(or $(BENCH_LOG),$(TEST)).log
+	$(call bench_list,$(BENCH_BUILD)/$(bench_name).f)
+	timeout $(BENCH_TIMEOUT) $(call sim_run,$(BENCH_BUILD)/$(bench_name).f,hazelnut_ldb_tb,$(SEED),$(foreach name,$(BENCH_DEFINES),$(call sim_define,$(name))) +test=$(TEST) +seed=$(or $(SEED),1)) \
+	  > $(BENCH_BUILD)/$(bench_name).log 2>&1 || { tail -n 40 $(BENCH_BUILD)/$(bench_name).log; exit 1; }
+	grep -e '^bench:' -e '^BENCH' $(BENCH_BUILD)/$(bench_name).log
+	grep -q '^BENCH PASS' $(BENCH_BUILD)/$(bench_name).log
 
 $(addprefix bench-,$(BENCH_RUNS)): bench-%:
 	$(MAKE) --no-print-directory bench-test TEST=$(bench_test_$*) BENCH_DEFINES="$(bench_defines_$*)" BENCH_LOG=$*

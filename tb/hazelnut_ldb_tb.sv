@@ -70,9 +70,14 @@ module hazelnut_ldb_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
+  // The block keeps its default depth, except in the bench runs at another depth.
+`ifdef LDB_DESKEW_DEPTH
   hazelnut_ldb #(
-    .DESKEW_DEPTH (DESKEW_DEPTH)
+    .DESKEW_DEPTH (`LDB_DESKEW_DEPTH)
   ) dut (
+`else
+  hazelnut_ldb dut (
+`endif
     .clk_la      (clk_la),
     .la_smp      (la_smp),
     .la_code     (la_code),
