@@ -285,7 +285,7 @@ timing-classes:
 # Each release that make builds adds its configuration to SIGNOFF_RUNS
 # (configuration:out folder) and its own checks to RELEASE_CHECKS.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-clocks check-layout scan-shift mode-switch-netlist mode-switch xcheck chip-timing \
+OWN_CHECKS := check-clocks check-layout scan-shift mode-switch-netlist mode-switch xcheck bench-runs chip-timing \
   mode-switch-timed scan-shift-timed scan-capture-timed timing-classes
 SIGNOFF_RUNS := signoff/$(TOP).toml:$(TOP)
 RELEASE_CHECKS := $(OWN_CHECKS)

@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_DIR := $(BUILD)/ci
-CI_CHECKS := signoff-function flow-placed floorplan-targets equivalence signoff-early mode-switch xcheck
+CI_CHECKS := signoff-function flow-placed floorplan-targets equivalence signoff-early mode-switch xcheck bench-runs
 
 .PHONY: check signoff-function flow-placed floorplan-targets equivalence signoff-early
 
