@@ -415,7 +415,7 @@ is the set of samples that are valid at the pins from 5.4 ns to 14.1 ns after
 rising edge ``m`` at the clock pin.
 
 The lanes of a link may be skewed against each other by less than half a bit
-(two samples). Every bit edge may also move from its place by up to 1/8 bit
+(two samples), and each lane's edge jitter counts inside that half bit. Every bit edge may also move from its place by up to 1/8 bit
 either way (edge jitter, peak on each edge). With jitter, a data lane's skew
 from its clock lane plus twice the peak jitter must stay within 7/16 bit, so
 5/16 bit of skew is allowed at 1/16 bit of jitter and 3/16 bit at 1/8 bit (see
@@ -611,7 +611,9 @@ waits. A relock after a loss of lock searches at once, and waits for the
 settled flag only before that point. While unlocked the
 aligner compares window bits ``r`` to ``r+6`` of the clock lane, for ``r``
 from 7 to 13, with the clock pattern. When the same rotation (moved
-by the clock lane's slips) matches on four consecutive words, the link locks.
+by the clock lane's slips, modulo seven) matches on four consecutive words, the
+link locks. A slip that moves the candidate from 7 to 6 or from 13 to 14
+continues the count at 13 or 7.
 The lock rotation is the matching one, less 7 if it is 11 or more, so that it
 lies between 4 and 10. A lock waits while the clock picker's select has just
 wrapped and its slip has not reached the aligner, because the data pickers
@@ -844,14 +846,19 @@ the same rule as the line buffer's (the last VS level resets to high). When a
 line event is taken, the burst copy takes registers 0 to 7 from the shadow
 (see Configuration) before that burst is built, and the line buffer's line
 available flag is read once for each burst, after that load. The first byte
-reaches the PPI six to ten core cycles after the line event. With video
+reaches the PPI six to ten core cycles after the line event. At the pins, with
+no burst running, the first ``ppi_req`` comes D/2 link cycles plus 0.21 to
+0.27 us after HS rises at link A's pins in mode_a, and D/2 + 22 or D/2 + 23
+link cycles after it in mode_b (the bench runs at D = 64 in both modes and at
+D = 16 in mode_a). With video
 disabled (CTRL bit 0 low) no burst is sent, an available line is released
 without being read, and a pending commit is still loaded at each frame start,
 so a committed write can enable video again. ``ppi_clk_req`` follows the
 video enable of the burst copy, so it changes only between bursts. HACT is
 taken as a multiple of four (bits 10 to 2), and a CMD_COUNT above 28 sends 28
 entries. A line event that arrives during a burst is kept and taken when the burst ends; a second one that arrives then is
-lost and sets sts_err[3].
+lost and sets sts_err[3]. A lost event does not change the VS level from which
+the next frame start is found.
 
 The bytes of a burst are spread over four lanes in mode_a and three in mode_b,
 byte ``i`` on lane ``i mod N`` in the ``i div N``-th cycle of the burst. The
