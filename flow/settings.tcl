@@ -139,9 +139,11 @@ set CLOCK_PAD_WINDOW 0.2
 # Leaf buffers take at most eight test enables, Liberty's fanout limit, and
 # each level above takes eight of the level below. A group that spans more
 # than its level's limit (um) is split at its widest gap. On the default
-# rule a millimetre of wire is about 2 kohm and 0.17 pF.
+# rule a millimetre of wire is about 2 kohm and 0.17 pF. The fifth level's
+# limit keeps the root's net off the die's far corners: with one root over
+# five fourth-level buffers, a 1.06 ns slew at typical reached the farthest.
 set SCAN_EN_FANOUT 8
-set SCAN_EN_SPANS {150 400 700 900}
+set SCAN_EN_SPANS {150 400 700 900 1100}
 set SCAN_EN_CELLS {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16}
 set SCAN_EN_SIZES {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Slew aims at typical on placement estimates: at the test enables, under
