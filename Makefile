@@ -115,7 +115,7 @@ $(STAMPS)/route.sha: $(GROUTE) FORCE
 $(STAMPS)/eco.sha: $(ROUTED) FORCE
 	@echo "$(ECO_MODES)" > $(STAMPS)/eco_modes.txt
 	$(call stamp,$(ROUTED) $(STAMPS)/eco_modes.txt flow/settings.tcl flow/checks.tcl flow/libraries.tcl \
-	  flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/clock_tree.tcl flow/scan_enable_hold.tcl flow/global_route_settings.tcl \
+	  flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_opens.tcl flow/split_nets.tcl flow/clock_tree.tcl flow/scan_enable_hold.tcl flow/global_route_settings.tcl \
 	  $(REPAIR_TCL) \
 	  $(REPORT_FILES) $(LAYOUT_KIT_FILES) $(RCX_RULES))
 
@@ -186,7 +186,8 @@ $(ROUTED): $(STAMPS)/route.sha
 	$(call report_modes,5_route,extracted,built)
 
 # ECO rounds on the routed database: the hub's delay chains first, then one
-# repair round for each mode in ECO_MODES
+# repair round for each mode in ECO_MODES, and last the nets that extraction
+# reads as open routed again
 eco: $(ECO)
 $(ECO): $(STAMPS)/eco.sha
 	MODE=shift STAGE_IN=5_route STAGE_OUT=6_0_clock \
@@ -199,7 +200,19 @@ $(ECO): $(STAMPS)/eco.sha
 	  grep -h "^eco:" $(LAYOUT_DIR)/$$out.log; \
 	  in=$$out; step=$$((step + 1)); \
 	done; \
-	for suffix in odb def v; do cp $(LAYOUT_DIR)/$$in.$$suffix $(LAYOUT_DIR)/6_eco.$$suffix; done
+	DEF=$(LAYOUT_DIR)/$$in.def SPEF=$(LAYOUT_DIR)/6_9_split.spef NETS=$(LAYOUT_DIR)/6_9_split.txt \
+	  openroad -no_splash -exit -threads 1 flow/split_nets.tcl > $(LAYOUT_DIR)/6_9_split.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/6_9_split.log; exit 1; }; \
+	grep -h "^split_nets:" $(LAYOUT_DIR)/6_9_split.log; \
+	STAGE_IN=$$in STAGE_OUT=6_9_opens NETS=$(LAYOUT_DIR)/6_9_split.txt \
+	  $(call run_pnr,flow/eco_opens.tcl,$(LAYOUT_DIR)/6_9_opens.log) || { tail -20 $(LAYOUT_DIR)/6_9_opens.log; exit 1; }; \
+	grep -h "^eco_opens:" $(LAYOUT_DIR)/6_9_opens.log; \
+	DEF=$(LAYOUT_DIR)/6_9_opens.def SPEF=$(LAYOUT_DIR)/6_9_split.spef NETS=$(LAYOUT_DIR)/6_9_split_after.txt FAIL_ON_SPLIT=1 \
+	  openroad -no_splash -exit -threads 1 flow/split_nets.tcl > $(LAYOUT_DIR)/6_9_split_after.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/6_9_split_after.log; exit 1; }; \
+	grep -h "^split_nets:" $(LAYOUT_DIR)/6_9_split_after.log; \
+	rm -f $(LAYOUT_DIR)/6_9_split.spef; \
+	for suffix in odb def v; do cp $(LAYOUT_DIR)/6_9_opens.$$suffix $(LAYOUT_DIR)/6_eco.$$suffix; done
 	$(call report_modes,6_eco,extracted,built)
 
 # hand-off layout: DEF and netlist of the last ECO, GDS merged from the kit's cell views
