@@ -582,9 +582,11 @@ module ldb_mode_switch_tb;
   // reaches clear of their edges: it clears the status copies 2.3 ns after the
   // pin at slow, and a clear 0.3 ns ahead of an edge reads as a setup miss on
   // the flops that it clears. The case therefore checks the crossings at the
-  // release, not a clear that meets a clk_pll edge. rst_core_n changes 5.0 to 5.6 ns after a
-  // clk_pll rising edge and 1.5 to 10 ns after each link clock's, because
-  // its effects reach the hub and status flops 2 to 5 ns after the pin.
+  // release, not a clear that meets a clk_pll edge. rst_core_n changes 4.1 to
+  // 4.7 ns after a clk_pll rising edge and 1.5 to 10 ns after each link
+  // clock's. Its assertion clears the clock switch's clk_pll enable about 3 ns
+  // after the pin at slow, and 5.0 to 5.6 ns put that clear inside the clock
+  // gate's setup window of the next edge.
   int  flag_rounds_passed = 0;
   bit  watch_link_flags = 1'b0;
 
@@ -613,7 +615,7 @@ module ldb_mode_switch_tb;
   endfunction
 
   function automatic bit core_reset_slot();
-    return distance(pll_offset($realtime), 5.3) <= 0.3 &&
+    return distance(pll_offset($realtime), 4.4) <= 0.3 &&
            link_offset(la_rise, $realtime) >= 1.5 && link_offset(la_rise, $realtime) <= 10.0 &&
            link_offset(lb_rise, $realtime) >= 1.5 && link_offset(lb_rise, $realtime) <= 10.0;
   endfunction
