@@ -967,3 +967,83 @@ was eased. The last column gives the result on release 2.2's release run
      - the release build on 11 cores and the repeat build on 4, both at 8
        threads, gave equal final DEF, netlist and GDS (426 s and 506 s to
        the GDS), as had the pairs on commits 1ab5420 and 1ba7d95
+
+Review of release 2.3
+---------------------
+
+Release 2.3 mends five faults of release 2.2's RTL, each found by a case
+worked through the RTL against the interface, the specification and the
+requirements. Four are shown by bench runs that fail on release 2.2's RTL,
+and the fifth by sign-off's crossing check with the narrowed entry.
+It is a new synthesis and layout with release 2.2's flow, tree plan and spare
+rule. The last column gives the result on release 2.3's release run
+(``make signoff`` on commit b8baf46).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 18 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - F1
+     - serious
+     - Link B skewed by DESKEW_DEPTH/2 against link A, counted with each
+       link's word framing (lagging 31.25 link cycles at opposite 3/4-word
+       clock phases, or 32.0 at equal phases, and the same leading): every
+       odd pixel of every line was zero and sts_err[2] was set, at depth 64
+       and 16.
+     - The deskew FIFO has D + 6 entries and link A a delay of D/2 + 4,
+       derived with every term (specification, Deskew FIFO, Sizes).
+     - bench runs deskew_window_64 and deskew_window_16
+     - both runs pass; sign-off's bench passes
+   * - F2
+     - serious
+     - Clock-lane edges on the pickers' reset sampling point with up to 1/16
+       bit of jitter: the clock picker could rest on the edge past the search
+       start, the link locked falsely, relocked (sts_err[0]) and sent HSS
+       bursts every 67 ns (sts_err[3]).
+     - A picked sample on an edge is walked off it towards later samples, and
+       the first lock waits, up to word 600, for the clock picker to settle.
+       The vote-to-select loop stays at three link cycles.
+     - bench runs picker_edge, picker_sweep, picker_lead and picker_jitter
+     - the four runs pass; the loop stays at three link cycles in every bench run
+   * - F3
+     - serious
+     - ppi_ready held low across a frame start, and the host's next group
+       started two cycles after VS rose at link A: frame n+1 carried HSA 77
+       from the next group with CTRL 0x0003 from the committed one.
+     - The shadow loads when the frame start's line event arrives, and each
+       burst reads registers 0 to 7 from a copy taken when it starts. The
+       host's rule is given against VS at link A (interface, Programming
+       sequence).
+     - bench runs commit_ready_a, commit_ready_b, commit_ready_gap_b,
+       commit_ready_held_a and commit_ready_held_b
+     - the five runs pass
+   * - F4
+     - serious
+     - mode_b, rst_core_n asserted at cycle 717 of the line before an
+       active line and released at cycle 1174 of the active line: the link
+       A side merged in mode_a while the mode control switched back, and the
+       line buffer flagged an overlong line (sts_err[3]).
+     - rst_core_n holds the core until the mode control is ready in the
+       strap's mode, and until then the link A side takes the mode from its
+       own mode_sel synchronizer and the status stays in reset.
+     - bench runs core_reset_b and core_reset_b_link_b
+     - both runs pass; the mode-switch test passes on the RTL and the routed netlist
+   * - F5
+     - moderate
+     - A lone rst_la_n after a flag was set and cleared: the status block's
+       clk_pll copies of the error toggle were cleared over separate nets by
+       a reset released on clk_la, and a clk_pll edge inside their
+       difference could set sts_err[0] again.
+     - The copies take each domain's reset pin through a reset synchronizer
+       on clk_pll, and only a registered edge flop reaches sts_err. The reset
+       crossing entry lists only what its reason covers.
+     - sign-off crossings; timed mode-switch runs without the expected
+       violations on the copies; bench run link_reset_flags and the
+       mode-switch test's lone link resets
+     - crossings passes with the narrowed entry; see the run record release_2_3 for the timed runs

@@ -5,19 +5,84 @@ Hazelnut-LDB is delivered as a hard block for the bridge chip's top level. It
 sits between the two LVDS receive front ends on its west edge, the D-PHY
 transmitter on its east edge and the chip's control and test logic on its south
 edge. The chip PLL sits in the north-east corner, inside the block's keep-out.
-The block is a 4:3 rectangle of 2313.12 x 1735.02 um, with its origin at the
+The block is a 4:3 rectangle of 2325.12 x 1746.36 um, with its origin at the
 south-west corner.
 
-These notes describe release 2.2. Its RTL and synthesized netlist are those
-of releases 2.0 and 2.1, which is release 1.2's function with clock gates on
-the register banks that rarely load, and like release 2.1 it times the scan
-capture mode as a fourth mode. The layout is new. The flow laid the block out
-again in the same outline with the same pins, clock-tree plan, spare-cell rule
-and bank gates, this time with a buffer tree of its own design on scan_en,
-shared tie cells, and routes that stop on iteration counts (see Release 2.2).
-The chip therefore takes new masks and new views. The figures below come from
-the release build, ``make signoff`` on commit be92266 from an empty build
-folder, unless they are named as another release's.
+These notes describe release 2.3. It mends five faults of release 2.2's RTL
+(see Release 2.3) and is a new synthesis and layout with release 2.2's flow,
+clock-tree plan, spare-cell rule and outline rule, so the chip takes new
+masks and new views. Figures named as release 2.3's come from the release
+build, ``make signoff`` on commit b8baf46. The other figures of the layout in
+these notes (tree tables, pin arrivals, view comparisons and the like) are
+release 2.2's, from ``make signoff`` on commit be92266, and were not measured
+again unless the Release 2.3 section gives them.
+
+Release 2.3
+-----------
+
+Five faults of release 2.2's RTL are mended (design review, Review of
+release 2.3). What the chip
+sees:
+
+* Link B may be skewed against link A by DESKEW_DEPTH/2 pixels either way at
+  every bit phase of either link. The deskew FIFO has D + 6 entries and link
+  A a delay of D/2 + 4 link cycles, one more than before, so output comes one
+  link cycle later after HS at link A.
+* A link locks 6.98 us after its reset once its clock picker has settled, and
+  by 8.12 us in every case, within the 10 us that the switch to mode_a waits
+  for link B. The pickers tolerate 1/8 bit of edge jitter (specification,
+  Front-end interface).
+* The host may start its next configuration group 2 link cycles after VS
+  rises at link A, whatever ``ppi_ready`` does (interface, Programming
+  sequence).
+* In mode_b an rst_core_n pulse of any length sets no flag, and the flags can
+  be cleared with link B running (see Mode switch).
+* A lone link reset never sets a flag.
+
+The outline grows from 2313.12 x 1735.02 um to 2325.12 x 1746.36 um, because
+the mends add 227 flops and the outline rule takes the netlist's area at 53%
+utilization, and the pins move with it (see Pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.2 (``make signoff`` on commit be92266)
+     - release 2.3 (``make signoff`` on commit b8baf46)
+   * - setup slack at slow, mode_a / mode_b / shift and capture (ns)
+     - +0.572 / +0.336 / +1.419
+     - +0.671 / +0.306 / +1.226
+   * - hold slack at fast, every mode (ns)
+     - +0.093
+     - +0.095
+   * - worst insertion at slow, own clock check (ns)
+     - 2.392 (clk_core, mode_a)
+     - 2.661 (clk_core, mode_b)
+   * - worst skew at slow, own clock check (ns)
+     - 0.296 (clk_tst)
+     - 0.493 (clk_tst)
+   * - PLL duty range at the pin (views)
+     - 48.40% to 51.03%
+     - 48.27% to 50.97%
+   * - power on workload_a, typical (mW)
+     - 51.395
+     - 52.233
+   * - scan flops on scan_en, bank gates
+     - 7,504 and 466
+     - 7,734 and 487
+   * - scan_en tree, cells with the port buffer
+     - 1,168 in 6 levels
+     - 1,210 in 7 levels
+   * - SE pins in capture, setup at slow / hold at fast (ns)
+     - +4.552 / +1.007
+     - +4.742 / +0.884
+   * - timed mode switch at slow: shortest phase, longest switch (ns)
+     - 4.111 / 4.094, 108.6
+     - 4.132 / 4.099, 114.1
+
+The high end of the PLL duty range is 0.06 points lower than release 2.2's,
+so a PLL held to release 2.2's range does not meet release 2.3's (see
+Clocks, where the pulse-width figures are release 2.2's).
 
 Release 2.2
 -----------
@@ -267,9 +332,11 @@ The table is generated from the release's DEF by ``scripts/chip_pin_map.py``
 pin centres along the edge, north to south on the west and east edges and
 west to east on the south edge and the keep-out's south side, and a range
 such as ``la_smp[0:27]`` lists the bits in that order. The table that
-``make views`` wrote from release 2.2's final DEF (``make signoff`` on commit
-be92266) equals release 2.1's and release 2.0's line for line, so no pin
-moved.
+``make views`` wrote from release 2.3's final DEF (``make signoff`` on commit
+b8baf46) keeps every pin's edge, layer and order, but the larger outline
+moves the signal pins by up to 12 um from release 2.2's positions (which
+equalled release 2.1's and release 2.0's), and each supply has 46 TopMetal1
+straps where it had 45.
 
 .. list-table::
    :header-rows: 1
@@ -282,183 +349,183 @@ moved.
    * - west
      - Metal3
      - la_smp[0:27]
-     - 1714.86
-     - 1579.62
+     - 1726.20
+     - 1590.12
    * - west
      - Metal3
      - la_code[0:4]
-     - 1574.58
-     - 1554.42
+     - 1585.08
+     - 1564.92
    * - west
      - Metal3
      - la_smp[28:55]
-     - 1549.38
-     - 1414.14
+     - 1559.88
+     - 1423.38
    * - west
      - Metal3
      - la_code[5:9]
-     - 1409.10
-     - 1388.94
+     - 1418.34
+     - 1398.18
    * - west
      - Metal3
      - la_smp[56:83]
-     - 1383.90
-     - 1248.66
+     - 1393.14
+     - 1256.64
    * - west
      - Metal3
      - la_code[10:14]
-     - 1243.62
-     - 1223.46
+     - 1251.60
+     - 1231.44
    * - west
      - Metal3
      - la_smp[84:111]
-     - 1218.42
-     - 1083.18
+     - 1226.40
+     - 1090.32
    * - west
      - Metal3
      - la_code[15:19]
-     - 1078.14
-     - 1057.98
+     - 1084.86
+     - 1064.70
    * - west
      - Metal3
      - la_smp[112:139]
-     - 1052.94
-     - 917.70
+     - 1059.66
+     - 923.58
    * - west
      - Metal3
      - la_code[20:24]
-     - 912.66
-     - 892.50
+     - 918.54
+     - 898.38
    * - west
      - Metal3
      - clk_la
-     - 887.46
-     - 887.46
+     - 893.34
+     - 893.34
    * - west
      - Metal3
      - clk_lb
-     - 847.56
-     - 847.56
+     - 853.02
+     - 853.02
    * - west
      - Metal3
      - lb_smp[0:27]
-     - 842.52
-     - 707.28
+     - 847.98
+     - 711.90
    * - west
      - Metal3
      - lb_code[0:4]
-     - 702.24
-     - 682.08
+     - 706.86
+     - 686.70
    * - west
      - Metal3
      - lb_smp[28:55]
-     - 677.04
-     - 541.38
+     - 681.66
+     - 545.16
    * - west
      - Metal3
      - lb_code[5:9]
-     - 536.76
-     - 516.60
+     - 540.12
+     - 519.96
    * - west
      - Metal3
      - lb_smp[56:83]
-     - 511.56
-     - 375.90
+     - 514.92
+     - 378.42
    * - west
      - Metal3
      - lb_code[10:14]
-     - 370.86
-     - 351.12
+     - 373.38
+     - 353.22
    * - west
      - Metal3
      - lb_smp[84:111]
-     - 346.08
-     - 210.42
+     - 348.18
+     - 211.68
    * - west
      - Metal3
      - lb_code[15:19]
-     - 205.38
-     - 185.64
+     - 206.64
+     - 186.48
    * - west
      - Metal3
      - lb_smp[112:139]
-     - 180.60
-     - 44.94
+     - 181.44
+     - 45.36
    * - west
      - Metal3
      - lb_code[20:24]
-     - 39.90
+     - 40.32
      - 20.16
    * - east
      - Metal3
      - ppi_lane_en[3]
-     - 1329.30
-     - 1329.30
+     - 1338.54
+     - 1338.54
    * - east
      - Metal3
      - ppi_req[3]
-     - 1324.26
-     - 1324.26
+     - 1333.50
+     - 1333.50
    * - east
      - Metal3
      - ppi_data[31:24]
-     - 1319.22
-     - 1283.94
+     - 1328.46
+     - 1293.60
    * - east
      - Metal3
      - ppi_lane_en[2]
-     - 1278.90
-     - 1278.90
+     - 1288.56
+     - 1288.56
    * - east
      - Metal3
      - ppi_req[2]
-     - 1274.28
-     - 1274.28
+     - 1283.52
+     - 1283.52
    * - east
      - Metal3
      - ppi_data[23:16]
-     - 1269.24
-     - 1233.96
+     - 1278.48
+     - 1243.62
    * - east
      - Metal3
      - ppi_lane_en[1]
-     - 1228.92
-     - 1228.92
+     - 1238.58
+     - 1238.58
    * - east
      - Metal3
      - ppi_req[1]
-     - 1224.30
-     - 1224.30
+     - 1233.54
+     - 1233.54
    * - east
      - Metal3
      - ppi_data[15:8]
-     - 1219.26
-     - 1183.98
+     - 1228.50
+     - 1193.64
    * - east
      - Metal3
      - ppi_lane_en[0]
-     - 1178.94
-     - 1178.94
+     - 1188.60
+     - 1188.60
    * - east
      - Metal3
      - ppi_req[0]
-     - 1173.90
-     - 1173.90
+     - 1183.56
+     - 1183.56
    * - east
      - Metal3
      - ppi_data[7:0]
-     - 1169.28
-     - 1134.00
+     - 1178.52
+     - 1143.66
    * - east
      - Metal3
      - ppi_clk_req
-     - 1128.96
-     - 1128.96
+     - 1138.62
+     - 1138.62
    * - east
      - Metal3
      - ppi_ready
-     - 1123.92
-     - 1123.92
+     - 1133.58
+     - 1133.58
    * - south
      - Metal2
      - rst_la_n
@@ -467,63 +534,63 @@ moved.
    * - south
      - Metal2
      - rst_lb_n
-     - 71.52
-     - 71.52
+     - 72.00
+     - 72.00
    * - south
      - Metal2
      - scan_in[0:15]
-     - 123.36
-     - 898.08
+     - 123.84
+     - 902.88
    * - south
      - Metal2
      - test_mode
-     - 949.92
-     - 949.92
+     - 954.72
+     - 954.72
    * - south
      - Metal2
      - scan_en
-     - 1001.76
-     - 1001.76
+     - 1006.56
+     - 1006.56
    * - south
      - Metal2
      - mode_sel
-     - 1053.12
-     - 1053.12
+     - 1058.88
+     - 1058.88
    * - south
      - Metal2
      - rst_core_n
-     - 1104.96
-     - 1104.96
+     - 1110.72
+     - 1110.72
    * - south
      - Metal2
      - clk_tst
-     - 1156.32
-     - 1156.32
+     - 1162.56
+     - 1162.56
    * - south
      - Metal2
      - scan_out[0:15]
-     - 1208.16
-     - 1983.36
+     - 1214.40
+     - 1993.44
    * - south
      - Metal2
      - sts_lock[0:1]
-     - 2034.72
-     - 2086.56
+     - 2045.28
+     - 2097.60
    * - south
      - Metal2
      - sts_err[0:3]
-     - 2137.92
-     - 2292.96
+     - 2149.44
+     - 2304.96
    * - keep-out south
      - Metal4
      - clk_pll
-     - 1937.28
-     - 1937.28
+     - 1947.36
+     - 1947.36
    * - top
      - TopMetal1
-     - VDD, 45 straps at 50.0 um
+     - VDD, 46 straps at 50.0 um
      - 60.08
-     - 2260.08
+     - 2310.08
    * - top
      - TopMetal1
      - VSS, 46 straps at 50.0 um
@@ -732,8 +799,8 @@ restarts at the next frame start in the new mode, from the register defaults
 until the host commits its set again. A switch to mode_b while clk_la is dead
 waits, with the core held, until clk_la runs.
 
-The timed mode-switch test on release 2.2's routed netlist passed at both
-corners with these figures (``make signoff`` on commit be92266):
+The timed mode-switch test on release 2.3's routed netlist passed at both
+corners with these figures (``make signoff`` on commit 2290864):
 
 .. list-table::
    :header-rows: 1
@@ -743,16 +810,16 @@ corners with these figures (``make signoff`` on commit be92266):
      - longest at fast (ns)
      - limit (ns)
    * - to mode_a, both clocks running
-     - 108.6
-     - 107.8
+     - 114.1
+     - 108.9
      - 215.5
    * - to mode_b, both clocks running
-     - 105.8
-     - 100.7
+     - 100.0
+     - 100.0
      - 215.5
    * - to mode_a with clk_la stopped
-     - 49.4
-     - 49.3
+     - 50.6
+     - 50.4
      - 133.3
 
 From release 1.2 link B's own events set no error flag in mode_b, so link B

@@ -1129,9 +1129,8 @@ because the hub is not scanned.
 scan_en distribution
 ~~~~~~~~~~~~~~~~~~~~
 
-scan_en drives 7,974 test enables: the SE pins of the 7,504 scan flops and
-four head flops, and the SCE pins of the 466 bank gates. From release 2.2 it
-reaches them through a buffer tree that the flow builds in a stage of its own,
+scan_en drives 8,221 test enables: the SE pins of the 7,730 scan flops and
+four head flops, and the SCE pins of the 487 bank gates. It reaches them through a buffer tree that the flow builds in a stage of its own,
 after the clock trees and before the repairs that follow them. Until then the
 net behind the port buffer stays unbuffered, and every repair leaves the built
 tree alone. A repair may only pad a hold miss in front of a single test
@@ -1162,8 +1161,8 @@ The tree is built bottom-up:
        its widest gap
    * - upper levels
      - the buffers of the level below grouped again by place, at most eight
-       to a buffer, with spans of at most 400, 700 and 900 um from the second
-       level up, until one root buffer is left
+       to a buffer, with spans of at most 400, 700, 900 and 1,100 um from the
+       second level up, until one root buffer is left
    * - trunk
      - the port buffer at the south pin drives the root alone, since eight
        top buffers spread over the die would give its net a slew of about
@@ -1176,10 +1175,14 @@ The tree is built bottom-up:
      - a driver whose net is slower than 0.12 ns at typical at a test enable,
        or 0.7 ns at an upper level, takes the next size
 
-7,974 sinks at eight a leaf need at least 997 leaves, and the span limit adds
-a few more. Five levels of buffers then end in one root, so a test enable
-sits six cells from the pin with the port buffer, and at most eight with delay
-cells. The 0.15 ns clock-pin target at typical holds at every test enable. It
+8,221 sinks at eight a leaf need at least 1,028 leaves, and the span limit
+adds a few more (1,046 in release 2.3). One root over the fourth level's
+buffers would span the die, and its net reached the farthest at 1.06 ns at
+typical, so the fifth level is split at 1,100 um and six levels of buffers
+end in the root. A test enable then sits seven cells from the pin with the
+port buffer, the most that the plan allows (design review, Review of release
+2.2, E1), so a delay cell would
+break that bound; release 2.3 needed none. The 0.15 ns clock-pin target at typical holds at every test enable. It
 cannot hold on the upper levels, whose nets run up to about a millimetre on
 the default rule, at about 2 kohm and 0.17 pF a millimetre. Their aim is the
 flow's 0.8 ns slew bound at slow. The tree's routes take the default rule.

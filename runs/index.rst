@@ -253,3 +253,11 @@ Runs
      - as release_2_2
      - as release_2_2
      - as release_2_2
+   * - release_2_3
+     - new synthesis and layout of the RTL with five mends (deskew window, picker edge, commit point, link A mode during a core reset, status copies); the first build (314e4d5) stopped in the scan_en tree stage (1.06 ns slew at the root's farthest load), the second (b7b3dd9) failed parasitics on one net that sign-off's extraction read as open, the third (b8baf46) routes such nets again: SIGNOFF OPEN (28 checks, die-area goal pending), own checks 11 passed, 2 failed (leaf-net span, timed mode switch); the release run on 2290864 reuses that layout; 52.23 mW; duty range 48.27% to 50.97%
+     - 0.671 / 0.306 / 1.226, capture 1.226, at sign-off
+     - 0
+     - 0.095 (fast, every mode)
+     - 3,218 gcell edges over the adjusted capacity
+     - 0 (router and the kit's deck)
+     - cell area 821,346 (sign-off)
