@@ -88,8 +88,9 @@ The figures come from the runs named in
 - `make clock-breakdown duty-breakdown census` and
   `scripts/power_breakdown.py` on that build, and the views of the run for
   the PLL duty range.
-- The landing checks (`.ci/run`) passed on a clean clone of commit 5c5e265
-  with an empty HOME: `8 passed, 0 failed` in 7 min 56 s.
+- The landing checks (`.ci/run`) passed on a clean clone of commit 2b28c5a
+  with an empty HOME: `8 passed, 0 failed` in 7 min 17 s (and on commit
+  5c5e265 in 7 min 56 s).
 - `signoff run signoff/hazelnut_ldb.toml --release` on commit 3442b86 gave
   SIGNOFF FAIL with 29 checks passed, the record of 17 figures included, and
   the die-area goal failed, because a release run takes no pending row.
