@@ -248,10 +248,33 @@ synthesis with the SRAMs, 2,446 in the clock trees and hub chains, 491 bank
 gates, 1,209 in the scan_en network, 1,381 hold pads, 4,528 repair cells, 413
 port buffers, 4,054 spares and ties and 7 scan chain cells.
 
+Other runs on the release build
+-------------------------------
+
+``make repeat-build repeat-compare`` on commit fb8abd8 built the layout again
+from an empty folder on cores 0 to 3 at 8 threads in 519 s::
+
+  compare_builds: SAME, final DEF, netlist and GDS (without its dates) are equal
+
+``signoff run signoff/hazelnut_ldb_power_b.toml --only power`` on the release
+build gave ``power_mw=39.436`` in mode_b (release 2.2: 38.775).
+
+``make drc-extra`` on the release GDS ran the kit's 862 extra rules in
+1,398 s with no marker::
+
+  PASS  drc          3 of 3 items passed, 1398 s
+
 Not run
 -------
 
-The repeat build, the kit's extra DRC rules, the mode_b power run and the
-whole-block equivalence against release 1.2 were not run on release 2.3.
-The mutants that survive in the phase picker's escape logic were not run
-against the picker runs beyond sign-off's twelve.
+The whole-block equivalence against release 1.2 was not run on release 2.3.
+The six mutants that survive sign-off's draw in the phase picker's escape
+logic were each made on their own instance in a scratch copy of commit
+fb8abd8 and run against the four picker runs. Five fail: four on the bench's
+checks in picker_edge (for example ``la_code data lanes are 17 15 15 15 after
+edge 1374, expected 15 15 15 15``) and one, the escape's hold-off guard
+inverted in link B's data picker 1, only on the RTL's
+``escape_only_with_vote`` assertion in picker_sweep. The sixth, ``!near_now``
+stuck at 0 in ``clear_now`` of link A's data picker 2, passes all four runs,
+although the mutated signal differs in most cycles and the escape forces 82
+to 285 votes; it needs a better test.

@@ -94,8 +94,13 @@ The figures come from the runs named in
 - `signoff run signoff/hazelnut_ldb.toml --release` on commit 3442b86 gave
   SIGNOFF FAIL with 29 checks passed, the record of 17 figures included, and
   the die-area goal failed, because a release run takes no pending row.
-- The kit's extra DRC rules, the repeat build and the mode_b power run were
-  not run on release 2.3.
+- `make repeat-build repeat-compare` built release 2.3's layout again from
+  an empty folder on 4 of the 15 cores (519 s), and the final DEF, netlist
+  and GDS equal the release build's. `signoff run
+  signoff/hazelnut_ldb_power_b.toml --only power` on the release build gave
+  39.44 mW in mode_b.
+- `make drc-extra` on the release build: the kit's extra DRC rules, 862
+  rules, no marker, 1,398 s.
 - The commits after 2290864 change documents and run records, not the flow,
   the tests or the layout. This README's figures are those of the build of
   commit b8baf46 as signed off by the run on 2290864.
@@ -137,10 +142,14 @@ Open items and known weaknesses:
   check the crossings at the release, not a clear that meets an edge.
 - The mutant draw has 3 survivors of 30 and 4 of 20 (90% and 80%, against
   85% and 70%). Six of them sit in the phase picker's new escape logic of
-  the data pickers, which none of sign-off's twelve runs puts on a bit edge,
-  and the picker runs beyond the twelve were not run against them. The
-  seventh is the packetizer's `ready_count`, which also survived in release
-  2.2 ([runs/bench_02.rst](runs/bench_02.rst)).
+  the data pickers, which none of sign-off's twelve runs puts on a bit edge.
+  Made one by one on their instances in a scratch copy, five fail the picker
+  runs beyond the twelve (four on the bench's checks, one on an assertion in
+  the RTL in `picker_sweep`). The sixth, `clear_now` with `!near_now` stuck
+  at 0 in link A's data picker 2, passes all four picker runs, so no run
+  tells a transition next to the sample from none while a data picker
+  escapes. The seventh survivor is the packetizer's `ready_count`, which
+  also survived in release 2.2 ([runs/bench_02.rst](runs/bench_02.rst)).
 - The picker tolerates 1/8 bit of edge jitter. With jitter, a data lane's
   skew plus twice the peak jitter must stay within 7/16 bit, and after a lock
   at the 603rd word without jitter the skew must stay under 47/128 bit, both
@@ -234,7 +243,7 @@ otherwise. Earlier releases' figures are in
 | target (specification) | result | from |
 |---|---|---|
 | power 55.0 mW or less on the bench's workload_a, mode_a, typical corner | 52.23 mW (release 2.2: 51.40 mW, release 2.0: 51.77 mW, release 1.2: 65.12 mW); the deskew FIFO (10.664 mW against 10.5) and the merge, spares, hub, configuration and status group (3.109 against 3.1) are over their budgets in the specification | sign-off power, `scripts/power_breakdown.py` |
-| power in mode_b on the bench's stream_b, no target | not run on release 2.3 (release 2.2: 38.78 mW) | signoff/hazelnut_ldb_power_b.toml |
+| power in mode_b on the bench's stream_b, no target | 39.44 mW (release 2.2: 38.78 mW), an estimate on the bench's workload, whose DE is high less often than in a real frame (`signoff run signoff/hazelnut_ldb_power_b.toml --only power` on the release build) | sign-off power, signoff/hazelnut_ldb_power_b.toml |
 | setup at slow with 5% OCV, all modes: clk_core 8.333 ns (mode_a), 13.468 ns (mode_b), links 13.468 ns, clk_tst 40 ns | slack +0.671 ns (mode_a), +0.306 ns (mode_b), +1.226 ns (shift and capture); floors (release 2.0) +0.404, +0.217, +1.004; release 2.2: +0.572, +0.336, +1.419 | sign-off |
 | hold at slow and fast, all modes, at least +0.064 ns in mode_a and mode_b and +0.043 ns in shift and capture | +0.095 ns in every mode at fast, in the hub's clk_la toggle synchronizer (release 2.2: +0.093 ns) | sign-off |
 | capture: scan_en 0 to 10 ns after the rising edge of clk_tst, into the scan flops' SE pins and the bank gates' test enables; the gates' enables with scan_en low | SE pins +4.742 ns setup (slow, target +2.951), +0.884 ns hold (fast, target +0.085); gates' test enables +24.752 / +1.093 ns; enables +31.371 / +0.338 ns (release 2.2: SE +4.552 / +1.007 ns) | sign-off, `make timing-classes` |
@@ -250,13 +259,13 @@ otherwise. Earlier releases' figures are in
 | PLL keep-out, a square of one sixth of the width, empty | 387.84 um square, no cells, routes or grid | floorplan check and layout |
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals on Metal2 to Metal5, grid on Metal1 rails, Metal5 over the SRAMs and TopMetal1 | floorplan check, sign-off routing |
 | static IR drop 3% or less per rail | 0.127% worst (VSS) | sign-off |
-| DRC and LVS clean | 0 router violations, kit DRC (590 rules) and LVS pass; the kit's extra rules were not run on release 2.3 (release 2.2: 862 rules, no marker) | sign-off |
+| DRC and LVS clean | 0 router violations, kit DRC (590 rules) and LVS pass; the kit's extra rules pass (862 rules, no marker, 1,398 s) | sign-off, `make drc-extra` on the release build |
 | mode switch: 20 each way at random phase, no phase under 4.0 ns, done within 16 cycles of the slower clock (clk_pll when clk_la stopped) | timed: shortest phases 4.132 ns high and 4.099 ns low at slow, 4.158 and 4.134 ns at fast; longest switch 114.1 ns at slow and 108.9 ns at fast of 215.5, 50.6 ns of 133.3 with clk_la stopped; 16 lone link resets after a cleared flag set no flag | timed mode-switch test |
 | throughput 4 bytes a core cycle in mode_a, 3 in mode_b (goals 3.95, 2.95) | 3.9986 and 2.999 | sign-off (bench workload_a and stream_b) |
 | about 30,000 cells and nine SRAMs; sign-off ceiling 60,000 | 21,221 cells after synthesis (release 2.2: 20,458) with 487 clock gates, 34,314 placed cells with spares, ties, trees and repairs (release 2.2: 32,905), counted by role in the census | sign-off, `make census` |
 | 16 scan chains | 16 chains of 483 to 484 flops with 4 head flops and 3 lockup latches; all shift, capture and unload correctly, zero-delay and timed at slow and fast | scan shift simulations |
 | scan capture with scan_en at the latest point of its budget | 748 falling-edge and 6,982 rising-edge flops, 97 open and 390 closed bank gates compared with the netlist without delays, 0 mismatches at slow and fast | timed scan capture test |
-| a layout that repeats on another machine: no stage stops on a time | not run on release 2.3; two builds of release 2.2 (commit be92266) on 11 and 4 cores gave equal DEF, netlist and GDS | `make repeat-build repeat-compare` ([runs/repeat_01.rst](runs/repeat_01.rst)) |
+| a layout that repeats on another machine: no stage stops on a time | a second build of commit fb8abd8 from an empty folder on 4 of 15 cores at 8 threads (519 s) gave final DEF, netlist and GDS equal to the release build's | `make repeat-build repeat-compare` |
 | bench coverage 90%, mutants 85% and 70% | lines and branches 100%, mutants 27/30 and 16/20 (see Open items) | sign-off |
 | release 1.2's function: link B's events set no flag in mode_b | bench run clock_stop (18 of 18 runs pass on the RTL, netlists and gate-level) | sign-off bench and gatesim |
 | the five mends of release 2.3 | bench runs deskew_window_64/16, picker_edge/sweep/lead/jitter, commit_ready_a/b/gap_b/held_a/held_b, core_reset_b/_link_b and link_reset_flags pass (14 runs) and fail on release 2.2's RTL but link_reset_flags | `make bench-runs` |
@@ -291,7 +300,7 @@ project's sign-off.
 Every stage restarts only when the content of its inputs changes. `build/` is
 created by the first command and is never committed.
 
-Releases 1.0, 1.1, 1.2, 2.0 and 2.1 are built from their own commits, as
+Releases 1.0, 1.1, 1.2, 2.0, 2.1 and 2.2 are built from their own commits, as
 the table in Status gives.
 
 ## Repository
