@@ -661,7 +661,10 @@ link cycles on a pointer's synchronization. A pointer step is made one edge
 after the pixel that causes it, and the other side's two synchronizer stages
 pass it on, the first of them up to one cycle after the step.
 
-* Link A passes a fixed delay of D/2 + L + 1 link cycles.
+* Link A passes a fixed delay of D/2 + L + 1 link cycles. A stage of the
+  delay takes its pixel only when the stage before it holds a valid pixel with
+  DE high (see Power), and its control bits move on every cycle, so the pixel
+  is current wherever the control shows DE.
 * Link B writes every valid pixel with DE high, marked as a line's first when
   DE was low in the cycle before.
 * The FIFO has N = D + L + 3 entries. Both sizes are derived below.
@@ -764,7 +767,9 @@ link B pixel, so a word takes two link cycles. In mode_b it takes four. A line
 must have a multiple of four pixels, and a partial word at the end of a line is
 dropped. The merge also marks the line start (the delayed link A's HS rising,
 after a valid cycle with HS low) with the VS level at that time, and the line
-end (DE falling).
+end (DE falling). The word register shifts only with a valid pixel with DE
+high (see Power). The slot count restarts whenever DE is low, so a word that
+reaches the line buffer holds that line's pixels alone.
 
 Line buffer
 -----------
@@ -1369,12 +1374,25 @@ of the two banks that cost most and load least.
      - clk_lb
      - the entry's write (a push at its index)
      - 0.8% of clk_lb edges
+   * - link A delay, each stage's pixel
+     - 36 x 24
+     - clk_la
+     - a valid pixel with DE high in the stage before
+     - 55% of clk_la edges
+   * - pixel merge, word register
+     - 96
+     - clk_la
+     - a valid pixel with DE high
+     - 55% of clk_la edges
 
 Each gate is an ``sg13g2_slgcp_1`` behind ``ldb_bank_gate`` and drives at
-most eight registers, one byte of a register file entry or seven bits of a
-FIFO entry in the RTL. The enables are the banks' own load conditions, so
-the function is the same as with hold muxes. The register file's gates are
-also open while its reset is asserted, so that every register sees clock
+most eight registers, one byte of a register file entry, seven bits of a
+FIFO entry or eight bits of a delay stage or of the merge's word in the RTL.
+The enables are the banks' own load conditions, so the function is the same
+as with hold muxes. The link A delay's pixels and the merge's word hold their
+last pixel through blanking instead of shifting, and nothing reads them
+there, so the block's outputs are the same as with free-running registers.
+The register file's gates are also open while its reset is asserted, so that every register sees clock
 edges during reset as the ungated ones do (review of release 2.0). The
 commit flag and every other bank stay ungated: the packetizer's word slots
 and byte ring would save about 2.6 mW more (power_01), which the target does
@@ -1561,3 +1579,23 @@ Changes since the freeze, each with its reason:
        when ``ppi_ready`` held a burst over the frame start. The bench runs
        commit_ready_a, commit_ready_b, commit_ready_gap_b, commit_ready_held_a
        and commit_ready_held_b fail on release 2.2's RTL
+   * - the core held in reset until the mode control is ready, link A's own
+       synchronizer for the mode strap, and the status held in reset with
+       the core (see Resets and Status)
+     - in mode_b a long rst_core_n released inside an active line set
+       sts_err[3]. The bench runs core_reset_b and core_reset_b_link_b fail
+       on release 2.2's RTL
+   * - the status's clk_pll copies of each error toggle cleared through reset
+       synchronizers on clk_pll, with a registered change flop ahead of
+       sts_err (see Status)
+     - a lone link reset could set its own link's flag where the copies'
+       resets arrive apart in a layout. Sign-off's crossing check, with the
+       reset entry narrowed to what its reason holds for, fails on release
+       2.2's layout
+   * - clock gates on the link A delay's pixels and on the merge's word
+       register (see Power)
+     - sign-off's power by unit on release 2.3's first layout (``make
+       signoff`` on commit b8baf46) put the deskew at 10.664 mW against its
+       budget of 10.5 and the group of merge, spares, hub, configuration and
+       status at 3.109 mW against 3.1, after the mends above added a delay
+       stage and two FIFO entries

@@ -261,6 +261,7 @@ module hazelnut_ldb #(
     .clk        (clk_la_root),
     .rst_n      (rst_la_sync_n),
     .mode_b     (mode_b_la),
+    .scan_en    (scan_en),
     .in_rgb     (d_rgb),
     .in_hs      (d_hs),
     .in_vs      (d_vs),

@@ -181,8 +181,41 @@ module ldb_deskew_fifo #(
     end
   end
 
-  always_ff @(posedge clk_rd) begin
-    a_rgb_delay <= {a_rgb_delay[DELAY-2:0], a_rgb};
+  // A stage's pixel loads only when the pixel behind it is a valid DE pixel,
+  // through three gates of eight bits, since the pixel is read only at DE.
+  // Each stage's control bits tell whether its pixel is current.
+  logic [DELAY-1:0] a_rgb_load;
+
+  assign a_rgb_load[0] = a_valid & a_de;
+
+  for (genvar stage = 0; stage < DELAY; stage++) begin : g_stage
+    logic [23:0] pixel_in;
+    logic [23:0] pixel;
+    logic [2:0]  stage_clk;
+
+    if (stage == 0) begin : g_first
+      assign pixel_in = a_rgb;
+    end else begin : g_next
+      assign pixel_in = a_rgb_delay[stage-1];
+      assign a_rgb_load[stage] = a_ctrl_delay[stage-1][3] & a_ctrl_delay[stage-1][2];
+    end
+
+    for (genvar group = 0; group < 3; group++) begin : g_group
+      ldb_bank_gate u_gate (
+        .clk       (clk_rd),
+        .enable    (a_rgb_load[stage]),
+        .scan_en   (scan_en),
+        .gated_clk (stage_clk[group])
+      );
+    end
+
+    for (genvar b = 0; b < 24; b++) begin : g_bit
+      always_ff @(posedge stage_clk[b / 8]) begin
+        pixel[b] <= pixel_in[b];
+      end
+    end
+
+    assign a_rgb_delay[stage] = pixel;
   end
 
   assign {out_valid, out_de, out_vs, out_hs} = a_ctrl_delay[DELAY-1];

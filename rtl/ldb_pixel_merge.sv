@@ -9,6 +9,7 @@ module ldb_pixel_merge (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        mode_b,
+  input  logic        scan_en,
   input  logic [23:0] in_rgb,
   input  logic        in_hs,
   input  logic        in_vs,
@@ -32,11 +33,26 @@ module ldb_pixel_merge (
   assign word_done = active & (mode_b ? (slot == 2'd3) : slot[0]);
 
   // word assembly
-  always_ff @(posedge clk) begin
-    if (mode_b) begin
-      word <= {in_rgb, word[95:24]};
-    end else begin
-      word <= {in_b_rgb, in_rgb, word[95:48]};
+  // The word shifts only with an active pixel, through twelve gates of eight
+  // bits. A finished word holds active pixels alone, because the slot count
+  // restarts whenever DE is low.
+  logic [95:0] word_next;
+  logic [11:0] word_clk;
+
+  assign word_next = mode_b ? {in_rgb, word[95:24]} : {in_b_rgb, in_rgb, word[95:48]};
+
+  for (genvar group = 0; group < 12; group++) begin : g_group
+    ldb_bank_gate u_gate (
+      .clk       (clk),
+      .enable    (active),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk[group])
+    );
+  end
+
+  for (genvar b = 0; b < 96; b++) begin : g_bit
+    always_ff @(posedge word_clk[b / 8]) begin
+      word[b] <= word_next[b];
     end
   end
 
