@@ -1481,13 +1481,18 @@ Spare cells). Nothing was added to reach a size. Sign-off holds the block under 
 size, because synthesis settings alone can move the count by half. Release 2.0's
 clock gates replace about 3,200 hold muxes, so its netlist has 20,458 cells after
 synthesis (19,511 logic cells) with 466 gates, and its outline is derived again
-from that netlist: 2313.12 x 1735.02 um.
+from that netlist: 2313.12 x 1735.02 um. Later netlists keep that outline
+(see Floorplan).
 
 Floorplan
 ---------
 
 The outline is a 4:3 rectangle at 53% starting utilization, counting standard
 cells with scan flops and macros over the core area outside the PLL keep-out.
+It is fixed at the RTL freeze from the frozen netlist, and a later change of
+the RTL keeps it, so that the pins and the chip's views stay. The floorplan
+log reports the utilization of the current netlist in it, which the
+floorplan check holds within one point of 53%.
 Data flows from west to east. The pickers sit against their sample pins on the
 west edge, link A in the north half and link B in the south half, with the
 deskew FIFO, merge and configuration receiver between them. The SRAM array of

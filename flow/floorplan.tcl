@@ -17,8 +17,10 @@ link_design $top
 source flow/scan_swap.tcl
 
 # die size
-# Solve the 4:3 die for the target utilization, with the keep-out square of a
-# sixth of the die width taken off the core.
+# The outline was fixed at RTL freeze by solving the 4:3 die for the target
+# utilization, with the keep-out square of a sixth of the die width taken off
+# the core. That solve still runs on the current netlist, but only to report
+# the utilization in the frozen outline.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -32,16 +34,22 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+proc free_area {width} {
+  set side [expr {$width * $::PLL_KEEPOUT_SHARE}]
+  return [expr {($width - 2 * $::CORE_MARGIN) * ($width * $::CORE_ASPECT_RATIO - 2 * $::CORE_MARGIN)
+    - ($side - $::CORE_MARGIN) ** 2}]
+}
 set needed [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
 set low 100.0
 set high 10000.0
 while {$high - $low > 0.01} {
   set width [expr {($low + $high) / 2}]
-  set side [expr {$width * $PLL_KEEPOUT_SHARE}]
-  set free [expr {($width - 2 * $CORE_MARGIN) * ($width * $CORE_ASPECT_RATIO - 2 * $CORE_MARGIN)
-    - ($side - $CORE_MARGIN) ** 2}]
-  if {$free < $needed} { set low $width } else { set high $width }
+  if {[free_area $width] < $needed} { set low $width } else { set high $width }
 }
+lassign $DIE_SIZE die_width die_height
+puts [format "floorplan: this netlist alone would need a die %.2f um wide; the frozen outline is %.2f x %.2f um, at %.2f%% utilization" \
+  $high $die_width $die_height [expr {100 * ($cell_area + $macro_area) / [free_area $die_width]}]]
+
 foreach lib [[ord::get_db] getLibs] {
   if {[set site [$lib findSite $PLACE_SITE]] ne "NULL"} break
 }
@@ -49,10 +57,13 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set margin_x [expr {ceil($CORE_MARGIN / $site_width) * $site_width}]
 set margin_y [expr {ceil($CORE_MARGIN / $row_height) * $row_height}]
-set core_width [expr {ceil(($high - 2 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {ceil(($high * $CORE_ASPECT_RATIO - 2 * $margin_y) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+foreach {length step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($length / $step - round($length / $step)) > 1e-6} {
+    error "floorplan: the core side $length um is not a whole number of $step um steps"
+  }
+}
 initialize_floorplan -site $PLACE_SITE \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -17,6 +17,9 @@ set MAX_ROUTING_LAYER Metal5
 set CORE_UTILIZATION 53
 set CORE_ASPECT_RATIO 0.75
 set CORE_MARGIN 10.0
+# The outline is fixed at RTL freeze from release 2.0's netlist, for which the
+# 4:3 solve at 53% gave this die. Later netlists keep it.
+set DIE_SIZE {2313.12 1735.02}
 set PLL_KEEPOUT_SHARE [expr {1.0 / 6}]
 
 # macros
