@@ -122,6 +122,40 @@ proc narrow_groups {groups limit} {
   return $result
 }
 
+# Splits nodes into parts of at most capacity by bisection, trying both axes
+# and every cut that the capacity allows at each level, and returns
+# {widest parts}, where widest is the largest span of a part. Only small pools
+# are given to it: a FIFO entry of 25 registers takes about 300 tries.
+proc span_of {nodes} {
+  if {[llength $nodes] < 2} { return 0 }
+  set xs [lmap node $nodes { lindex $node 1 }]
+  set ys [lmap node $nodes { lindex $node 2 }]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+proc split_narrowest {nodes parts capacity} {
+  set parts [expr {min($parts, [llength $nodes])}]
+  if {$parts <= 1} { return [list [span_of $nodes] [list $nodes]] }
+  set lower [expr {$parts / 2}]
+  set upper [expr {$parts - $lower}]
+  set count [llength $nodes]
+  set best ""
+  foreach axis {1 2} {
+    set sorted [lsort -integer -index $axis $nodes]
+    for {set cut [expr {max($lower, $count - $capacity * $upper)}]} {$cut <= min($count - $upper, $capacity * $lower)} {incr cut} {
+      lassign [split_narrowest [lrange $sorted 0 $cut-1] $lower $capacity] low_span low_parts
+      if {$best ne "" && $low_span >= [lindex $best 0]} continue
+      lassign [split_narrowest [lrange $sorted $cut end] $upper $capacity] high_span high_parts
+      set widest [expr {max($low_span, $high_span)}]
+      if {$best eq "" || $widest < [lindex $best 0]} {
+        set best [list $widest [concat $low_parts $high_parts]]
+      }
+    }
+  }
+  return $best
+}
+
 proc centroid {nodes} {
   set sum_x 0; set sum_y 0
   foreach node $nodes { incr sum_x [lindex $node 1]; incr sum_y [lindex $node 2] }
@@ -239,7 +273,10 @@ proc gate_leaf {name gate} {
 
 # Gates with the same clock, enable and test enable give the same gated
 # clock, so their registers are pooled and split again by place, one group
-# for each gate. A register byte's flops are often spread over a few hundred
+# for each gate. A small pool is split where its widest group is narrowest,
+# because a FIFO entry's bits lie in the FIFO's bit slices, up to 1,000 um
+# apart, and the plain split left leaf nets of up to 754 um (layout of commit
+# 55f42e1). A register byte's flops are often spread over a few hundred
 # microns, and the gate's single drive strength made such groups the latest
 # sinks of the tree. Repairs buffer the enables, so they are compared at
 # their source (release 2.0's first tree: 196 of 466 groups over 100 um
@@ -271,7 +308,11 @@ proc regroup_gates {root_net} {
       }
     }
     set size [level_limit 1]
-    set parts [split_nodes $nodes [llength $gates] $size]
+    if {[llength $nodes] <= $::CLOCK_GATE_POOL_SEARCH} {
+      set parts [lindex [split_narrowest $nodes [llength $gates] $size] 1]
+    } else {
+      set parts [split_nodes $nodes [llength $gates] $size]
+    }
     if {[llength $parts] != [llength $gates]} {
       error "clock tree: [llength $nodes] registers of [llength $gates] gates split into [llength $parts] groups"
     }

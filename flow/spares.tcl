@@ -95,6 +95,11 @@ lappend keep_away {*}$sram_boxes
 set array_left [tcl::mathfunc::min {*}[lmap macro $macros { [$macro getBBox] xMin }]]
 set array_right [tcl::mathfunc::max {*}[lmap macro $macros { [$macro getBBox] xMax }]]
 set margin [expr {round($SPARE_MARGIN * $dbu)}]
+# A register near a gap's open end counts as outside from twice the margin,
+# because legalization can still carry it out of the gap, past the margin
+# that the floorplan check takes (u_sram_0_1.a_din_q[31], layout of commit
+# 55f42e1, ended 328.5 um from the nearest cluster).
+set end_trim [expr {2 * $margin}]
 set channels {}
 set row_gaps {}
 foreach lower $macros {
@@ -107,8 +112,8 @@ foreach lower $macros {
   }
   if {$upper eq ""} continue
   set above [$upper getBBox]
-  lappend row_gaps [list [expr {max([$below xMin], [$above xMin]) + $margin}] [$below yMax] \
-    [expr {min([$below xMax], [$above xMax]) - $margin}] [$above yMin]]
+  lappend row_gaps [list [expr {max([$below xMin], [$above xMin]) + $end_trim}] [$below yMax] \
+    [expr {min([$below xMax], [$above xMax]) - $end_trim}] [$above yMin]]
   set channel [list $array_left [$below yMax] $array_right [$above yMin]]
   if {[$lower getOrient] eq "MX" && [$upper getOrient] eq "R0" && $channel ni $channels} { lappend channels $channel }
 }
