@@ -596,6 +596,25 @@ bit early or late at random and clock edges at 32 phases 1/32 bit apart, the
 clock picker lay within the jitter plus 1/16 bit of an edge for at most 160
 link cycles after a reset at 1/16 bit of jitter and 154 at 1/8 bit.
 
+A data picker runs from reset as the clock picker does until the aligner first
+loads it, so it can start on an edge and escape too. The load puts it at the
+clock picker's sample, and the skew rule of the front-end interface keeps the
+lane's edges more than the peak jitter from that sample (see Aligner), so a
+data picker does not straddle while its link stays locked. The end of a data
+picker's escape therefore shows only between a reset and the lock, when an
+edge comes up to the sample from the later side and must get an *earlier*
+vote. With dual-Dirac jitter every sample within the peak jitter of the eye
+centre votes earlier as often as later, so the picker does not follow a wander
+inside that band, and at 1/8 bit the next edge turns near as soon as the
+sample lies 1/8 bit late. The bench run picker_clear puts the data lanes'
+edges on the reset sampling point at 1/8 bit of jitter, with the clock lane
+22/128 bit earlier. From 250 link cycles after each reset the data lanes move
+44/128 bit earlier against the clock lane, 1/128 bit every four link cycles,
+so the skew stays within the 3/16 bit allowed at that jitter. In seeds 1 to 30
+every data picker escaped after each of the six resets of its link, and after
+the escape had ended and before the lock it took 4 to 30 near words whose own
+vote was *earlier* or none.
+
 Aligner
 -------
 

@@ -43,6 +43,12 @@ bench_defines_picker_lead = PICKER_RESETS=32 PICKER_PHASE_STEP=4 PICKER_DATA_LAG
 bench_test_picker_jitter = picker_edge
 bench_defines_picker_jitter = PICKER_RESETS=32 PICKER_PHASE_STEP=4 PICKER_JITTER=16 PICKER_DATA_LAG=24
 
+# Data lane edges on the pickers' reset sampling point at 1/8 bit of jitter, and a
+# wander of the data lanes towards the next edge after the data pickers' escape
+BENCH_RUNS += picker_clear
+bench_test_picker_clear = picker_clear
+bench_defines_picker_clear =
+
 # a configuration group started right after VS rises, with bursts held over the frame start
 BENCH_RUNS += commit_ready_a commit_ready_b commit_ready_gap_b commit_ready_held_a commit_ready_held_b
 

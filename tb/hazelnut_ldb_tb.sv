@@ -1161,12 +1161,12 @@ module hazelnut_ldb_tb;
 
   // One reset of width link cycles, in which the clock edges move to edge_position. sts_lock must
   // fall, rise again by LOCK_EDGE and then stay high, with no error flag of the link.
-  task automatic reset_and_relock(int link, int width, int edge_position);
+  task automatic reset_and_relock(int link, int width, int edge_position, int lag = `PICKER_DATA_LAG);
     realtime released;
     realtime limit;
     int cycles;
     assert_link_reset(link);
-    place_edges(link, edge_position, `PICKER_DATA_LAG, rng.below(7) - 3);
+    place_edges(link, edge_position, lag, rng.below(7) - 3);
     wait_link_edges(link, width - 1);
     release_link_reset(link);
     released = $realtime;
@@ -1227,6 +1227,96 @@ module hazelnut_ldb_tb;
       $display("bench: %s locked %0d to %0d link cycles after %0d resets, edge jitter %0d/128 bit, clock lane near an edge up to cycle %0d",
                fronts[link].name, lock_shortest[link], lock_longest[link], `PICKER_RESETS,
                `PICKER_JITTER, latest_on_edge[link]);
+    wait_position(now_at().frame + 1, 1, 200);
+  endtask
+
+  // Data lane edges on the pickers' reset sampling point with 1/8 bit of jitter, the clock lanes
+  // CLEAR_LAG/128 bit earlier. After each link reset the data pickers escape from the edge and
+  // reach their eye centres, and then, before the search starts, the data lanes wander
+  // CLEAR_WANDER/128 bit earlier against the clock lane, one step every CLEAR_STEP_CYCLES link
+  // cycles, so that the next edge comes up to the picked sample from the later side. A picker
+  // whose escape has ended votes earlier there, and its code on the pins must follow the
+  // model's word by word. The wander runs before the lock because a load clears the escape.
+  // The skew runs from CLEAR_LAG to CLEAR_LAG - CLEAR_WANDER, inside the 3/16 bit that the
+  // front-end interface allows at this jitter.
+  localparam int RESET_SAMPLE_PHASE = (14 * 32 + 16) % 128;
+  localparam int CLEAR_JITTER = 16;
+  localparam int CLEAR_LAG = 22;
+  localparam int CLEAR_WANDER = 44;
+  localparam int CLEAR_STEP_CYCLES = 4;
+  localparam int CLEAR_WANDER_START = 250;
+  localparam int CLEAR_RESETS = 6;
+
+  task automatic wander_data_lanes(int link);
+    if (link == 0)
+      @(posedge rst_la_n);
+    else
+      @(posedge rst_lb_n);
+    wait_link_edges(link, CLEAR_WANDER_START);
+    repeat (CLEAR_WANDER) begin
+      for (int l = 0; l < 4; l++)
+        fronts[link].lane_offset[l]++;
+      wait_link_edges(link, CLEAR_STEP_CYCLES);
+    end
+  endtask
+
+  task automatic test_picker_clear();
+    int edge_position;
+    int escapes [2][4];
+    int least_near [2][4];
+    int most_near [2][4];
+    ready_startup = 4;
+    prepare(0);
+    edge_position = RESET_SAMPLE_PHASE - CLEAR_LAG;
+    for (int link = 0; link < 2; link++) begin
+      place_edges(link, edge_position, CLEAR_LAG, rng.below(7) - 3);
+      fronts[link].edge_jitter = CLEAR_JITTER;
+      fronts[link].jitter_seed = rng.next();
+      for (int l = 0; l < 4; l++) begin
+        escapes[link][l] = 0;
+        least_near[link][l] = 1000000;
+        most_near[link][l] = 0;
+      end
+    end
+    start_up();
+    wait_position(0, 0, 100);
+    err_rule[2] = ERR_FREE;
+
+    // resets, each with its wander, kept clear of the line starts as in picker_edge
+    for (int link = 0; link < 2; link++)
+      for (int n = 0; n < CLEAR_RESETS; n++) begin
+        wait_link_edges(link, 1050 + rng.below(100) - LOCK_EDGE);
+        while (!(now_at().x >= 100 && now_at().x < 190) && !(now_at().x >= 600 && now_at().x < 900))
+          @(posedge clk_la);
+        fork
+          reset_and_relock(link, 2 + rng.below(9), edge_position, CLEAR_LAG);
+          wander_data_lanes(link);
+        join
+
+        // Every data picker must have escaped, and then have taken a near word after its escape
+        // ended, or the round has not tested the escape's end.
+        for (int l = 0; l < 4; l++) begin
+          if (fronts[link].data_escapes[l] == 0)
+            fail($sformatf("bench: %s data lane %0d did not escape after reset %0d", fronts[link].name,
+                           l, n));
+          if (fronts[link].near_after_escape[l] == 0)
+            fail($sformatf("bench: %s data lane %0d saw no word near its sample after its escape ended, reset %0d",
+                           fronts[link].name, l, n));
+          escapes[link][l] += fronts[link].data_escapes[l];
+          if (fronts[link].near_after_escape[l] < least_near[link][l])
+            least_near[link][l] = fronts[link].near_after_escape[l];
+          if (fronts[link].near_after_escape[l] > most_near[link][l])
+            most_near[link][l] = fronts[link].near_after_escape[l];
+        end
+      end
+    for (int link = 0; link < 2; link++) begin
+      $display("bench: %s locked %0d to %0d link cycles after %0d resets, edge jitter %0d/128 bit",
+               fronts[link].name, lock_shortest[link], lock_longest[link], CLEAR_RESETS, CLEAR_JITTER);
+      for (int l = 0; l < 4; l++)
+        $display("bench: %s data lane %0d escaped after %0d of %0d resets, then took %0d to %0d near words before the lock",
+                 fronts[link].name, l, escapes[link][l], CLEAR_RESETS, least_near[link][l],
+                 most_near[link][l]);
+    end
     wait_position(now_at().frame + 1, 1, 200);
   endtask
 
@@ -2014,6 +2104,10 @@ module hazelnut_ldb_tb;
       "picker_edge": begin
         watchdog_ns = 40000.0 + 2.0 * `PICKER_RESETS * 1200 * LINK_PERIOD;
         test_picker_edge();
+      end
+      "picker_clear": begin
+        watchdog_ns = 40000.0 + 2.0 * CLEAR_RESETS * 1200 * LINK_PERIOD;
+        test_picker_clear();
       end
       "commit_ready": begin
         watchdog_ns = 1400000.0;

@@ -61,6 +61,13 @@ package ldb_tb_front_end_pkg;
     // edge_jitter + 8 of a nominal bit edge, before the lock
     int last_near_edge;
 
+    // Data lanes whose picker has escaped from an edge since its last load or reset, and the
+    // words near the picked sample with no later vote that the loop took after the escape had
+    // ended and before the next load. Such a word would step later if the escape went on.
+    bit data_escaped [4];
+    int data_escapes [4];
+    int near_after_escape [4];
+
     longint cached_cycle [8];
     bit [34:0] cached_word [8];
 
@@ -107,6 +114,11 @@ package ldb_tb_front_end_pkg;
       longest_loop = 0;
       shortest_loop = 1000;
       last_near_edge = 0;
+      for (int l = 0; l < 4; l++) begin
+        data_escaped[l] = 0;
+        data_escapes[l] = 0;
+        near_after_escape[l] = 0;
+      end
     endfunction
 
     function void add_spread_point(longint cycle, int value);
@@ -254,6 +266,11 @@ package ldb_tb_front_end_pkg;
       if (in_reset) begin
         since_release = 0;
         last_near_edge = 0;
+        for (int l = 0; l < 4; l++) begin
+          data_escaped[l] = 0;
+          data_escapes[l] = 0;
+          near_after_escape[l] = 0;
+        end
         reset_models();
       end else if (since_release < 2) begin
         since_release++;
@@ -298,8 +315,15 @@ package ldb_tb_front_end_pkg;
         last_near_edge = since_release;
 
       // data lanes, loaded with the clock lane's select and code at lock
-      for (int l = 0; l < 4; l++)
+      for (int l = 0; l < 4; l++) begin
+        if (!load && data_lane[l].hold_off == 0 && data_escaped[l] && !data_lane[l].escape &&
+            data_lane[l].near_q && !data_lane[l].straddle_q && data_lane[l].vote_q <= 0)
+          near_after_escape[l]++;
         data_lane[l].step(last_word[l], load, clock_sp, clock_code);
+        if (data_lane[l].escape && !data_escaped[l])
+          data_escapes[l]++;
+        data_escaped[l] = !load && (data_escaped[l] || data_lane[l].escape);
+      end
     endfunction
 
     // Distance in 1/128 bit from the clock lane's picked sample to the nearest bit edge without

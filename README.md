@@ -146,9 +146,10 @@ Open items and known weaknesses:
   Made one by one on their instances in a scratch copy, five fail the picker
   runs beyond the twelve (four on the bench's checks, one on an assertion in
   the RTL in `picker_sweep`). The sixth, `clear_now` with `!near_now` stuck
-  at 0 in link A's data picker 2, passes all four picker runs, so no run
-  tells a transition next to the sample from none while a data picker
-  escapes. The seventh survivor is the packetizer's `ready_count`, which
+  at 0 in link A's data picker 2, passes all four picker runs and fails the
+  bench run `picker_clear`, whose data lanes wander towards the next edge
+  after the data pickers' escape (la_code leaves the model's codes before
+  the relock). The seventh survivor is the packetizer's `ready_count`, which
   also survived in release 2.2 ([runs/bench_02.rst](runs/bench_02.rst)).
 - The picker tolerates 1/8 bit of edge jitter. With jitter, a data lane's
   skew plus twice the peak jitter must stay within 7/16 bit, and after a lock
