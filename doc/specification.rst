@@ -959,7 +959,9 @@ reads as an error. The copies take the domain's reset pin through their own
 synchronizer on clk_pll (see Resets). The reset reaches the copies over
 separate nets, so while it is asserted the comparison can differ for a moment,
 but the edge detector's flop is cleared by the same reset and sts_err never
-samples the comparison itself.
+samples the comparison itself. The bench run link_reset_skew clears either
+copy 500 ps after the other, with a clk_pll edge in between, and checks that
+the lone link reset sets no flag.
 
 No event after a reset is lost. The copies leave reset on the second clk_pll
 edge after the reset pin rises and sample the toggle from the third, at most

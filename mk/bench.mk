@@ -26,6 +26,11 @@ BENCH_RUNS += link_reset_flags
 bench_test_link_reset_flags = link_reset_flags
 bench_defines_link_reset_flags =
 
+# the same with one clk_pll copy of each error toggle reset 500 ps after the other
+BENCH_RUNS += link_reset_skew
+bench_test_link_reset_skew = link_reset_flags
+bench_defines_link_reset_skew = LINK_RESET_SKEW=500
+
 # the pickers with clock edges at their reset sampling point
 BENCH_RUNS += picker_edge picker_sweep picker_lead picker_jitter
 

@@ -1767,10 +1767,166 @@ module hazelnut_ldb_tb;
   // set no flag but sts_err[2], which a link reset in mode_a sets by itself.
   localparam int RESET_ROUNDS = 12;
 
+  // With LINK_RESET_SKEW=PS the link reset reaches one of the status block's two clk_pll copies of
+  // an error toggle PS picoseconds after the other, and a clk_pll edge falls in between. Link A's
+  // rounds skew the copies of its toggles 0 (sts_err[0]) and 2 (sts_err[3]), link B's those of
+  // toggle 3 (sts_err[1]). Even rounds hold the synchronizer's second stage late, odd rounds the
+  // last copy, and the edge moves through the window every two rounds. The skew must be at least
+  // 12 ps, so that the edge falls at least 1 ps inside the window.
+  // LINK_RESET_SKEW_TOGGLE=N skews toggle N alone, and LINK_RESET_SKEW_LATE=0 or 1 holds the
+  // synchronizer or the last copy in every round.
+`ifdef LINK_RESET_SKEW
+  `define LINK_RESET_COPIES
+`else
+  `define LINK_RESET_SKEW 0
+`endif
+`ifndef LINK_RESET_SKEW_TOGGLE
+  `define LINK_RESET_SKEW_TOGGLE -1
+`endif
+`ifndef LINK_RESET_SKEW_LATE
+  `define LINK_RESET_SKEW_LATE -1
+`endif
+
+  localparam real RESET_SKEW = `LINK_RESET_SKEW / 1000.0;
+  localparam int COPY_SYNC = 0;
+  localparam int COPY_LAST = 1;
+  localparam int HOLD_SET = 1;
+  localparam int HOLD_CLOCK = 2;
+  localparam int HOLD_RESET = 3;
+
+  // The clk_pll copies of each error toggle
+  // In zero-delay simulation a reset clears both copies in the same instant. In a layout they take
+  // it over separately buffered nets, so one copy can keep its value for a fraction of a nanosecond
+  // after the other has cleared. A force on the late copy stands in for that net's delay: it holds
+  // the copy at 1 from the reset's assertion until a clk_pll edge, where the copy's own clock takes
+  // it, or until the skew has passed, where it is cleared as its reset would clear it. Either way
+  // the force is released while the copy's reset is still asserted, so the flop's own reset and
+  // clock drive it from then on.
+  logic [5:0] copy_seen;
+  logic [5:0] copy_last;
+  logic [5:0] copy_reset_n;
+  int hold_seen [6];
+  int hold_last [6];
+  int skewed_resets [6][2];
+  realtime edge_least = 1.0e9;
+  realtime edge_most = 0.0;
+
+  // The names below exist only in the RTL, so a run on a netlist, which never sets the define,
+  // leaves them out.
+`ifdef LINK_RESET_COPIES
+  for (genvar i = 0; i < 6; i++) begin : g_copy
+    assign copy_seen[i] = dut.u_status.g_toggle[i].u_sync.stage2;
+    assign copy_last[i] = dut.u_status.g_toggle[i].last;
+    assign copy_reset_n[i] = dut.u_status.g_toggle[i].u_sync.rst_n;
+
+    always @(hold_seen[i])
+      case (hold_seen[i])
+        HOLD_SET: force dut.u_status.g_toggle[i].u_sync.stage2 = 1'b1;
+        HOLD_CLOCK: release dut.u_status.g_toggle[i].u_sync.stage2;
+        HOLD_RESET: begin
+          force dut.u_status.g_toggle[i].u_sync.stage2 = 1'b0;
+          release dut.u_status.g_toggle[i].u_sync.stage2;
+        end
+        default: begin
+        end
+      endcase
+
+    always @(hold_last[i])
+      case (hold_last[i])
+        HOLD_SET: force dut.u_status.g_toggle[i].last = 1'b1;
+        HOLD_CLOCK: release dut.u_status.g_toggle[i].last;
+        HOLD_RESET: begin
+          force dut.u_status.g_toggle[i].last = 1'b0;
+          release dut.u_status.g_toggle[i].last;
+        end
+        default: begin
+        end
+      endcase
+  end
+`else
+  assign copy_seen = '0;
+  assign copy_last = '0;
+  assign copy_reset_n = '1;
+`endif
+
+  // the toggles whose copies a link's reset skews
+  function automatic bit [5:0] skewed_toggles(int link);
+    bit [5:0] toggles;
+    if (`LINK_RESET_SKEW == 0)
+      return '0;
+    toggles = (link == 0) ? 6'b000101 : 6'b001000;
+    if (`LINK_RESET_SKEW_TOGGLE >= 0)
+      toggles &= 6'b1 << `LINK_RESET_SKEW_TOGGLE;
+    return toggles;
+  endfunction
+
+  task automatic hold_copies(bit [5:0] toggles, int late);
+    for (int i = 0; i < 6; i++)
+      if (toggles[i]) begin
+        if (copy_seen[i] !== 1'b1 || copy_last[i] !== 1'b1)
+          fail($sformatf("bench: the copies of error toggle %0d hold %b and %b before the link reset, not 1",
+                         i, copy_seen[i], copy_last[i]));
+        if (late == COPY_SYNC)
+          hold_seen[i] = HOLD_SET;
+        else
+          hold_last[i] = HOLD_SET;
+      end
+  endtask
+
+  task automatic end_hold(bit [5:0] toggles, int late);
+    realtime start;
+    realtime edge_at;
+    start = $realtime;
+    edge_at = -1.0;
+    fork
+      begin
+        fork
+          begin
+            @(posedge clk_pll);
+            edge_at = $realtime;
+          end
+          #(RESET_SKEW);
+        join_any
+        disable fork;
+      end
+    join
+    if (edge_at < 0.0)
+      fail($sformatf("bench: no clk_pll edge within %0d ps of the link reset", `LINK_RESET_SKEW));
+    for (int i = 0; i < 6; i++)
+      if (toggles[i]) begin
+        if (copy_reset_n[i] !== 1'b0)
+          fail($sformatf("bench: the reset of error toggle %0d's copies is not asserted", i));
+        if ({copy_seen[i], copy_last[i]} !== (late == COPY_SYNC ? 2'b10 : 2'b01))
+          fail($sformatf("bench: the copies of error toggle %0d hold %b and %b within the skew", i,
+                         copy_seen[i], copy_last[i]));
+        if (late == COPY_SYNC)
+          hold_seen[i] = (edge_at == $realtime) ? HOLD_CLOCK : HOLD_RESET;
+        else
+          hold_last[i] = (edge_at == $realtime) ? HOLD_CLOCK : HOLD_RESET;
+        skewed_resets[i][late]++;
+      end
+    if (edge_at - start < edge_least)
+      edge_least = edge_at - start;
+    if (edge_at - start > edge_most)
+      edge_most = edge_at - start;
+
+    #(0.001);
+    for (int i = 0; i < 6; i++)
+      if (toggles[i] && (copy_seen[i] !== 1'b0 || copy_last[i] !== 1'b0))
+        fail($sformatf("bench: the copies of error toggle %0d hold %b and %b after the skew", i,
+                       copy_seen[i], copy_last[i]));
+    if (verbose)
+      $display("%0.1f ns: toggles %b, %s late, clk_pll edge %0.3f ns after the link reset", $realtime, toggles,
+               late == COPY_SYNC ? "synchronizer" : "last", edge_at - start);
+  endtask
+
   task automatic link_reset_round(int link, int round, int frame);
     int flag;
     realtime phase;
     realtime deadline;
+    realtime period;
+    bit [5:0] toggles;
+    int late;
     flag = (link == 0) ? 0 : 1;
     wait_position(frame, 0, 100);
     if (!sts_lock[link])
@@ -1786,9 +1942,24 @@ module hazelnut_ldb_tb;
 
     phase = (real'(round) + 0.5) * pll_period / real'(RESET_ROUNDS);
     @(posedge clk_pll);
+
+    // with skew, the reset asserts just ahead of the next clk_pll edge
+    toggles = skewed_toggles(link);
+    late = (`LINK_RESET_SKEW_LATE >= 0) ? `LINK_RESET_SKEW_LATE : round % 2;
+    if (toggles != 0) begin
+      period = $realtime;
+      @(posedge clk_pll);
+      period = $realtime - period;
+      phase = period - (real'(round / 2) + 0.5) / real'(RESET_ROUNDS / 2) * RESET_SKEW;
+    end
+
     #(phase);
     err_rule[2] = ERR_FREE;
+    if (toggles != 0)
+      hold_copies(toggles, late);
     assert_link_reset(link);
+    if (toggles != 0)
+      end_hold(toggles, late);
     #(100.0 + rng.below(200));
     release_link_reset(link);
     deadline = $realtime + (SEARCH_WAIT + 200) * LINK_PERIOD;
@@ -1807,6 +1978,11 @@ module hazelnut_ldb_tb;
   endtask
 
   task automatic test_link_reset_flags();
+    if (`LINK_RESET_SKEW != 0 && (`LINK_RESET_SKEW < RESET_ROUNDS || RESET_SKEW >= pll_period))
+      fail($sformatf("bench: LINK_RESET_SKEW=%0d ps is not between %0d ps and one clk_pll period", `LINK_RESET_SKEW,
+                     RESET_ROUNDS));
+    if (!(`LINK_RESET_SKEW_TOGGLE inside {-1, 0, 2, 3}) || !(`LINK_RESET_SKEW_LATE inside {-1, 0, 1}))
+      fail("bench: LINK_RESET_SKEW_TOGGLE must be 0, 2 or 3 and LINK_RESET_SKEW_LATE 0 or 1");
     ready_startup = 4;
     prepare(0);
     for (int frame = 1; frame <= RESET_ROUNDS; frame++)
@@ -1817,6 +1993,12 @@ module hazelnut_ldb_tb;
     for (int round = 0; round < RESET_ROUNDS; round++)
       link_reset_round(1, round, RESET_ROUNDS + round + 1);
     wait_position(2 * RESET_ROUNDS + 2, 1, 200);
+    for (int i = 0; i < 6; i++)
+      if (skewed_resets[i][COPY_SYNC] + skewed_resets[i][COPY_LAST] > 0)
+        $display("bench: error toggle %0d, copies reset %0d ps apart: %0d link resets with the synchronizer late, %0d with last late",
+                 i, `LINK_RESET_SKEW, skewed_resets[i][COPY_SYNC], skewed_resets[i][COPY_LAST]);
+    if (`LINK_RESET_SKEW > 0)
+      $display("bench: clk_pll edges %0.3f to %0.3f ns after the link reset", edge_least, edge_most);
   endtask
 
   // The host commits a first set in frame 1's VS lines and starts its next group in frame 2 at
