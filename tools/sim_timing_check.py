@@ -95,9 +95,11 @@ def check_violations(args, scope, problems):
         problems.append(f"timing-check table {args.violations} has no header {' '.join(COLUMNS)}")
         return
     start = args.after * 1000.0
-    windows, window_cells = read_windows(args, problems)
+    if len(args.windows) != len(args.window_cells):
+        problems.append("each --windows needs its --window-cells")
+    pairs = [read_windows(windows, cells, problems) for windows, cells in zip(args.windows, args.window_cells)]
     early = 0
-    in_windows = 0
+    in_windows = [0] * len(pairs)
     expected = {}
     unexpected = []
     for row in rows[1:]:
@@ -114,10 +116,14 @@ def check_violations(args, scope, problems):
                             if fnmatch.fnmatchcase(row[1], glob) and row[3] in kinds), None)
         if pattern:
             expected[pattern] = expected.get(pattern, 0) + 1
-        elif row[1].removeprefix(scope + ".") in window_cells and any(low <= time < high for low, high in windows):
-            in_windows += 1
         else:
-            unexpected.append(row)
+            cell = row[1].removeprefix(scope + ".")
+            pair = next((index for index, (windows, cells) in enumerate(pairs)
+                         if cell in cells and any(low <= time < high for low, high in windows)), None)
+            if pair is None:
+                unexpected.append(row)
+            else:
+                in_windows[pair] += 1
 
     print(f"timing: {len(rows) - 1} timing-check violations, {early} before {args.after:g} ns")
     for glob in args.expect:
@@ -125,9 +131,9 @@ def check_violations(args, scope, problems):
     for glob, kinds in args.expect_check:
         label = f"{glob} ({' '.join(kinds)})"
         print(f"timing: {expected.get(label, 0)} violations expected on {label}")
-    if args.windows:
-        print(f"timing: {in_windows} violations on the {len(window_cells)} listed cells inside "
-              f"{len(windows)} windows of {args.windows}")
+    for (windows, cells), count, path in zip(pairs, in_windows, args.windows):
+        print(f"timing: {count} violations on the {len(cells)} listed cells inside "
+              f"{len(windows)} windows of {path}")
     kinds = {}
     for row in unexpected:
         kinds[row[3]] = kinds.get(row[3], 0) + 1
@@ -141,26 +147,24 @@ def check_violations(args, scope, problems):
         problems.append(f"{len(unexpected)} timing-check violations after {args.after:g} ns outside the expected cells")
 
 
-def read_windows(args, problems):
+def read_windows(path, cells_path, problems):
     """Windows in ns from a file of start and end pairs, and the cells they excuse."""
-    if not args.windows:
-        return [], set()
     windows = []
     try:
-        with open(args.windows) as handle:
+        with open(path) as handle:
             for line in handle:
                 fields = line.split()
                 if len(fields) != 2:
                     problems.append(f"window not understood: {line.strip()}")
                     continue
                 windows.append((float(fields[0]) * 1000.0, float(fields[1]) * 1000.0))
-        with open(args.window_cells) as handle:
+        with open(cells_path) as handle:
             cells = {line.strip() for line in handle if line.strip()}
     except (OSError, TypeError) as error:
         problems.append(f"windows unreadable: {error}")
         return [], set()
     if not windows or not cells:
-        problems.append(f"no windows in {args.windows} or no cells in {args.window_cells}")
+        problems.append(f"no windows in {path} or no cells in {cells_path}")
     return windows, cells
 
 
@@ -181,8 +185,11 @@ def main():
                         help="instance glob and comma-separated check kinds ($recovery,$removal) expected there")
     parser.add_argument("--macro", action="append", type=macro, default=[],
                         help="CELL:ROWS, a macro that may keep ROWS model paths at default")
-    parser.add_argument("--windows", help="file of start and end times in ns, one window a line")
-    parser.add_argument("--window-cells", help="cells, one a line, whose violations inside a window are expected")
+    parser.add_argument("--windows", action="append", default=[],
+                        help="file of start and end times in ns, one window a line; may repeat")
+    parser.add_argument("--window-cells", action="append", default=[],
+                        help="cells, one a line, whose violations inside the windows of the --windows "
+                             "in the same place are expected")
     parser.add_argument("--show", type=int, default=20)
     args = parser.parse_args()
 
