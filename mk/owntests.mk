@@ -124,23 +124,28 @@ scan-shift-timed: $(SCAN_SHIFT_TIMED_RUNS)
 # pins, one behind every leaf of the tree. Violations before 10 ns come from
 # the trees leaving X, and those on the first stage of a synchronizer are
 # expected. So are those on the cells of the clk_core tree while the core is
-# in reset, because the reset reaches them with the reset tree's skew.
+# in reset, because the reset reaches them with the reset tree's skew, and
+# those on the status's sts_err and sts_lock flops while their reset holds
+# them.
 $(MODE_SWITCH_TIMED_RUNS): mode-switch-timed-%: $(TIMED_BUILD)/%/$(TOP)_functional.sdf
 	mkdir -p $(TIMED_BUILD)/$*/mode_switch
-	rm -f $(TIMED_BUILD)/$*/mode_switch/violations.tsv $(TIMED_BUILD)/$*/mode_switch/reset_windows.txt
+	rm -f $(TIMED_BUILD)/$*/mode_switch/violations.tsv $(TIMED_BUILD)/$*/mode_switch/reset_windows.txt \
+	  $(TIMED_BUILD)/$*/mode_switch/status_windows.txt
 	python3 tests/mode_switch/core_clock_pins.py $(TIMED_BUILD)/$*/$(TOP).v \
 	  --report $(TIMED_BUILD)/$*/mode_switch/core_clock_pins.txt --map $(TIMED_BUILD)/$*/mode_switch/ldb_core_clock_pins.sv \
 	  --cells $(TIMED_BUILD)/$*/mode_switch/core_cells.txt
 	timeout $(TIMED_TIMEOUT) $(call sim_run_timed,tests/mode_switch/mode_switch_timed.f,ldb_mode_switch_tb,$(SEED),$<,$*, \
 	  $(TIMED_BUILD)/$*/mode_switch/violations.tsv,$(call sim_define,LDB_NETLIST) $(call sim_define,LDB_CORE_PINS) \
 	  +reset_windows=$(TIMED_BUILD)/$*/mode_switch/reset_windows.txt \
+	  +status_windows=$(TIMED_BUILD)/$*/mode_switch/status_windows.txt \
 	  $(TIMED_BUILD)/$*/$(TOP).v $(TIMED_BUILD)/$*/mode_switch/ldb_core_clock_pins.sv) \
 	  > $(TIMED_BUILD)/$*/mode_switch/mode_switch.log 2>&1 || { tail -n 40 $(TIMED_BUILD)/$*/mode_switch/mode_switch.log; exit 1; }
 	grep -e '^mode_switch' -e '^cases:' $(TIMED_BUILD)/$*/mode_switch/mode_switch.log
 	grep -q '^mode_switch PASSED' $(TIMED_BUILD)/$*/mode_switch/mode_switch.log
 	$(TIMED_CHECK) --log $(TIMED_BUILD)/$*/mode_switch/mode_switch.log --sdf $< \
 	  --violations $(TIMED_BUILD)/$*/mode_switch/violations.tsv --after 10 --expect '*.stage1$$*' \
-	  --windows $(TIMED_BUILD)/$*/mode_switch/reset_windows.txt --window-cells $(TIMED_BUILD)/$*/mode_switch/core_cells.txt
+	  --windows $(TIMED_BUILD)/$*/mode_switch/reset_windows.txt --window-cells $(TIMED_BUILD)/$*/mode_switch/core_cells.txt \
+	  --windows $(TIMED_BUILD)/$*/mode_switch/status_windows.txt --window-cells tests/mode_switch/status_cells.txt
 
 # Scan shift and unload on the timed netlist, with every violation after the
 # trees leave X counted.

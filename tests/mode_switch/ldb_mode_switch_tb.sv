@@ -336,6 +336,36 @@ module ldb_mode_switch_tb;
   final begin
     if (window_file != 0) $fclose(window_file);
   end
+
+  // Status reset windows. The status flops on clk_pll are held in reset with
+  // the core, and the clear of an sts_err flop changes its own D pin, which
+  // takes the flop's Q, so an rst_core_n pulse can put that change inside the
+  // setup window of the next clk_pll edge while the flop is still held (3
+  // such misses at slow on the layout of commit 2e97b66). A window lasts
+  // while the reset pin of any sts_err or sts_lock flop is low.
+  wire status_reset_low = dut.\u_status.sts_err[0]$_DFF_PP0_ .RESET_B === 1'b0 ||
+                          dut.\u_status.sts_err[1]$_DFF_PP0_ .RESET_B === 1'b0 ||
+                          dut.\u_status.sts_err[2]$_DFF_PP0_ .RESET_B === 1'b0 ||
+                          dut.\u_status.sts_err[3]$_DFF_PP0_ .RESET_B === 1'b0 ||
+                          dut.\u_status.sts_lock[0]$_DFF_PP0_ .RESET_B === 1'b0 ||
+                          dut.\u_status.sts_lock[1]$_DFF_PP0_ .RESET_B === 1'b0;
+  int  status_window_file = 0;
+  real status_start = 0.0;
+
+  initial begin
+    string path;
+    if ($value$plusargs("status_windows=%s", path)) status_window_file = $fopen(path, "w");
+  end
+
+  always @(posedge status_reset_low) status_start = $realtime;
+
+  always @(negedge status_reset_low) begin
+    if (status_window_file != 0) $fdisplay(status_window_file, "%0.3f %0.3f", status_start, $realtime);
+  end
+
+  final begin
+    if (status_window_file != 0) $fclose(status_window_file);
+  end
 `endif
 
   // register clock pins of a timed run
