@@ -28,7 +28,8 @@ source flow/scan_stitch.tcl
 # Every port that switches gets a buffer of its own. buffer_ports skips the
 # inputs that the constraints hold by case analysis, so those get one here,
 # kept from later repairs, which would take a buffer on a constant net out.
-buffer_ports -inputs -outputs -buffer_cell $PORT_BUFFER
+buffer_ports -inputs -buffer_cell $INPUT_PORT_BUFFER
+buffer_ports -outputs -buffer_cell $PORT_BUFFER
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]

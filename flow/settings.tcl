@@ -61,6 +61,13 @@ set PDN_SRAM_M5_PITCH 20.0
 # placement
 set PLACE_DENSITY 0.60
 set PORT_BUFFER sg13g2_buf_4
+# The switching inputs start on the smallest buffer, and repair enlarges
+# those that timing needs. The 280 sample pins toggle on most link cycles,
+# and on sg13g2_buf_4 they took 0.9 uW each against 0.4 on sg13g2_buf_1,
+# which put the link receivers at 8.719 mW against their budget of 8.6
+# (layout of commit 2e97b66). Release 2.3's first layout had them at
+# sg13g2_buf_1 after the tree stage's repair, and 8.596 mW.
+set INPUT_PORT_BUFFER sg13g2_buf_1
 set CLOCK_PORTS {clk_la clk_lb clk_pll clk_tst}
 # Constant pins share tie cells, up to Liberty's fanout limit each, within a
 # span that keeps the tie's wires short.
