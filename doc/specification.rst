@@ -669,7 +669,9 @@ consecutive words, or when a rotation leaves 0 to 14.
 The unpacked pixel (RGB, HS, VS, DE and RES, as in the mapping table) is valid
 from the tenth cycle after lock until the link unlocks or is reset. The delay
 covers the loaded code, which reaches the data lanes' samples three words
-after the load, and the picked words already in the window.
+after the load, and the picked words already in the window. The RGB bits
+load only from an aligned word with DE high (see Power), so they hold the
+line's last pixel through blanking.
 
 Deskew FIFO
 -----------
@@ -1405,14 +1407,21 @@ of the two banks that cost most and load least.
      - clk_la
      - a valid pixel with DE high
      - 55% of clk_la edges
+   * - link aligners, RGB bits of the unpacked pixel
+     - 2 x 24
+     - clk_la, clk_lb
+     - DE high in the aligned word
+     - 55% of clk_la and clk_lb edges
 
 Each gate is an ``sg13g2_slgcp_1`` behind ``ldb_bank_gate`` and drives at
 most eight registers, one byte of a register file entry, seven bits of a
-FIFO entry or eight bits of a delay stage or of the merge's word in the RTL.
+FIFO entry, or eight bits of a delay stage, of the merge's word or of an
+aligner's pixel in the RTL.
 The enables are the banks' own load conditions, so the function is the same
-as with hold muxes. The link A delay's pixels and the merge's word hold their
-last pixel through blanking instead of shifting, and nothing reads them
-there, so the block's outputs are the same as with free-running registers.
+as with hold muxes. The aligners' pixels, the link A delay's pixels and the
+merge's word hold their last pixel through blanking instead of loading, and
+nothing reads them there, so the block's outputs are the same as with
+free-running registers.
 The register file's gates are also open while its reset is asserted, so that every register sees clock
 edges during reset as the ungated ones do (review of release 2.0). The
 commit flag and every other bank stay ungated: the packetizer's word slots
@@ -1625,3 +1634,6 @@ Changes since the freeze, each with its reason:
        budget of 10.5 and the group of merge, spares, hub, configuration and
        status at 3.109 mW against 3.1, after the mends above added a delay
        stage and two FIFO entries
+   * - clock gates on the RGB bits of each link aligner's pixel (see Power)
+     - sign-off's power by unit on the layout of commit f7cd277 put the link
+       receivers at 8.630 mW against their budget of 8.6

@@ -187,6 +187,7 @@ module hazelnut_ldb #(
   ldb_link_rx u_link_a (
     .clk       (clk_la_root),
     .rst_n     (rst_la_sync_n),
+    .scan_en   (scan_en),
     .smp       (la_smp),
     .code      (la_code),
     .pix_rgb   (a_rgb),
@@ -202,6 +203,7 @@ module hazelnut_ldb #(
   ldb_link_rx u_link_b (
     .clk       (clk_lb_root),
     .rst_n     (rst_lb_sync_n),
+    .scan_en   (scan_en),
     .smp       (lb_smp),
     .code      (lb_code),
     .pix_rgb   (b_rgb),

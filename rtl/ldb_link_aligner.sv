@@ -9,6 +9,7 @@
 module ldb_link_aligner (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic [4:0][6:0] bits,
   input  logic [4:0]      slip_later,
   input  logic [4:0]      slip_earlier,
@@ -197,18 +198,42 @@ module ldb_link_aligner (
   end
 
   // pixel unpack
+  // The pixel loads only when the aligned word has DE high, through three
+  // gates of eight bits, since it is read only at DE.
+  logic [23:0] pixel_next;
+  logic [2:0]  pixel_clk;
+
+  assign pixel_next = {aligned[3][1:0], aligned[0][5:0],
+                       aligned[3][3:2], aligned[1][4:0], aligned[0][6],
+                       aligned[3][5:4], aligned[2][3:0], aligned[1][6:5]};
+
+  for (genvar group = 0; group < 3; group++) begin : g_pixel_group
+    ldb_bank_gate u_gate (
+      .clk       (clk),
+      .enable    (aligned[2][6]),
+      .scan_en   (scan_en),
+      .gated_clk (pixel_clk[group])
+    );
+  end
+
+  for (genvar b = 0; b < 24; b++) begin : g_pixel_bit
+    always_ff @(posedge pixel_clk[b / 8] or negedge rst_n) begin
+      if (!rst_n) begin
+        pix_rgb[b] <= 1'b0;
+      end else begin
+        pix_rgb[b] <= pixel_next[b];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pix_rgb <= '0;
       pix_hs <= 1'b0;
       pix_vs <= 1'b0;
       pix_de <= 1'b0;
       pix_res <= 1'b0;
       pix_valid <= 1'b0;
     end else begin
-      pix_rgb <= {aligned[3][1:0], aligned[0][5:0],
-                  aligned[3][3:2], aligned[1][4:0], aligned[0][6],
-                  aligned[3][5:4], aligned[2][3:0], aligned[1][6:5]};
       pix_hs <= aligned[2][4];
       pix_vs <= aligned[2][5];
       pix_de <= aligned[2][6];

@@ -2,6 +2,7 @@
 module ldb_link_rx (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [139:0] smp,
   output logic [24:0]  code,
   output logic [23:0]  pix_rgb,
@@ -113,6 +114,7 @@ module ldb_link_rx (
   ldb_link_aligner u_aligner (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .bits          (bits),
     .slip_later    (slip_later),
     .slip_earlier  (slip_earlier),
