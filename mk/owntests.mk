@@ -125,7 +125,7 @@ scan-shift-timed: $(SCAN_SHIFT_TIMED_RUNS)
 # the trees leaving X, and those on the first stage of a synchronizer are
 # expected. So are those on the cells of the clk_core tree while the core is
 # in reset, because the reset reaches them with the reset tree's skew, and
-# those on the status's sts_err and sts_lock flops while their reset holds
+# those on the status's sts_err, sts_lock and lock synchronizer flops while their reset holds
 # them.
 $(MODE_SWITCH_TIMED_RUNS): mode-switch-timed-%: $(TIMED_BUILD)/%/$(TOP)_functional.sdf
 	mkdir -p $(TIMED_BUILD)/$*/mode_switch

@@ -341,14 +341,19 @@ module ldb_mode_switch_tb;
   // the core, and the clear of an sts_err flop changes its own D pin, which
   // takes the flop's Q, so an rst_core_n pulse can put that change inside the
   // setup window of the next clk_pll edge while the flop is still held (3
-  // such misses at slow on the layout of commit 2e97b66). A window lasts
-  // while the reset pin of any sts_err or sts_lock flop is low.
+  // such misses at slow on the layout of commit 2e97b66). The lock
+  // synchronizers' second stages take the same reset, and the clear of their
+  // first stages can land inside their setup window in the same way (one
+  // miss at slow on the layout of commit 209e84a). A window lasts while the
+  // reset pin of any of these flops is low.
   wire status_reset_low = dut.\u_status.sts_err[0]$_DFF_PP0_ .RESET_B === 1'b0 ||
                           dut.\u_status.sts_err[1]$_DFF_PP0_ .RESET_B === 1'b0 ||
                           dut.\u_status.sts_err[2]$_DFF_PP0_ .RESET_B === 1'b0 ||
                           dut.\u_status.sts_err[3]$_DFF_PP0_ .RESET_B === 1'b0 ||
                           dut.\u_status.sts_lock[0]$_DFF_PP0_ .RESET_B === 1'b0 ||
-                          dut.\u_status.sts_lock[1]$_DFF_PP0_ .RESET_B === 1'b0;
+                          dut.\u_status.sts_lock[1]$_DFF_PP0_ .RESET_B === 1'b0 ||
+                          dut.\u_status.u_sync_lock_a.stage2$_DFF_PP0_ .RESET_B === 1'b0 ||
+                          dut.\u_status.u_sync_lock_b.stage2$_DFF_PP0_ .RESET_B === 1'b0;
   int  status_window_file = 0;
   real status_start = 0.0;
 
