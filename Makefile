@@ -115,7 +115,7 @@ $(STAMPS)/route.sha: $(GROUTE) FORCE
 $(STAMPS)/eco.sha: $(ROUTED) FORCE
 	@echo "$(ECO_MODES)" > $(STAMPS)/eco_modes.txt
 	$(call stamp,$(ROUTED) $(STAMPS)/eco_modes.txt flow/settings.tcl flow/checks.tcl flow/libraries.tcl \
-	  flow/eco.tcl flow/eco_clock.tcl flow/eco_sram.tcl flow/eco_route.tcl flow/eco_opens.tcl flow/split_nets.tcl flow/clock_tree.tcl flow/scan_enable_hold.tcl flow/global_route_settings.tcl \
+	  flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_opens.tcl flow/split_nets.tcl flow/clock_tree.tcl flow/scan_enable_hold.tcl flow/global_route_settings.tcl \
 	  $(REPAIR_TCL) \
 	  $(REPORT_FILES) $(LAYOUT_KIT_FILES) $(RCX_RULES))
 
@@ -185,18 +185,15 @@ $(ROUTED): $(STAMPS)/route.sha
 	$(call run_pnr,flow/route.tcl,$(LAYOUT_DIR)/5_route.log) || (tail -20 $(LAYOUT_DIR)/5_route.log; exit 1)
 	$(call report_modes,5_route,extracted,built)
 
-# ECO rounds on the routed database: the hub's delay chains first, the SRAM
-# read flops' clock pads, then one repair round for each mode in ECO_MODES,
-# and last the nets that extraction reads as open routed again
+# ECO rounds on the routed database: the hub's delay chains first, then one
+# repair round for each mode in ECO_MODES, and last the nets that extraction
+# reads as open routed again
 eco: $(ECO)
 $(ECO): $(STAMPS)/eco.sha
 	MODE=shift STAGE_IN=5_route STAGE_OUT=6_0_clock \
 	  $(call run_pnr,flow/eco_clock.tcl,$(LAYOUT_DIR)/6_0_clock.log) || (tail -20 $(LAYOUT_DIR)/6_0_clock.log; exit 1)
 	@grep -h "^eco_clock:" $(LAYOUT_DIR)/6_0_clock.log
-	MODE=mode_a STAGE_IN=6_0_clock STAGE_OUT=6_0_sram \
-	  $(call run_pnr,flow/eco_sram.tcl,$(LAYOUT_DIR)/6_0_sram.log) || (tail -20 $(LAYOUT_DIR)/6_0_sram.log; exit 1)
-	@grep -h "^eco_sram:" $(LAYOUT_DIR)/6_0_sram.log
-	@in=6_0_sram; step=1; for mode in $(ECO_MODES); do \
+	@in=6_0_clock; step=1; for mode in $(ECO_MODES); do \
 	  out=6_$${step}_eco_$$mode; \
 	  MODE=$$mode STAGE_IN=$$in STAGE_OUT=$$out \
 	    $(call run_pnr,flow/eco.tcl,$(LAYOUT_DIR)/$$out.log) || { tail -20 $(LAYOUT_DIR)/$$out.log; exit 1; }; \

@@ -214,11 +214,6 @@ set ECO_CAP_MARGIN 15
 # buffer's bank select into the packetizer, whose nets cross the SRAM array,
 # the flow read 0.424 ns of slack where sign-off read -0.112 ns (route_02).
 set ECO_SETUP_MARGIN 0.6
-# SRAM read paths in mode_a at slow: the floor is +0.404 ns, and sign-off read
-# them up to 0.176 ns below this stage's extraction (u_sram_1_0: +0.442 here,
-# +0.266 at sign-off, layout of commit 209e84a). At most three pads.
-set SRAM_READ_SLACK_AIM 0.65
-set SRAM_READ_PADS 3
 
 # Sign-off read the scan path between two SRAM address flops 0.05 ns tighter
 # for hold at the fast corner than this stage (release 2.0, run try4: 0.0199
