@@ -149,7 +149,16 @@ delay than the rising one at slow and so offsets the late fall of the clock
 switch and the test mux. Ahead of a subtree with bank gates, which pass the
 fall early as well, the same step swaps them in place for ``sg13g2_buf_2``,
 whose edges match, to keep clk_pll's duty range wide at its low end (run
-record release_2_2). Every
+record release_2_2).
+
+An SRAM's read path, from its clock pin through B_DOUT to the read flop in
+the channel, has no logic to repair, so its slack at slow is what the
+clock leaves between the SRAM and its read flops. Each SRAM's read clock
+pin and its 32 read flops therefore form leaf groups under second-level
+buffers of their own, and share the tree down to them. Placed with the
+other sinks, one SRAM's clock came 0.72 ns after its read flop's through a
+second-level cluster 480 um across, and four SRAMs read under the mode_a
+floor (layout of commit 209e84a). Every
 step of the flow takes the vias at the technology LEF's resistance, as
 sign-off does.
 

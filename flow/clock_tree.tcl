@@ -337,6 +337,7 @@ proc build_tree {name root_net} {
   set nodes {}
   set gates {}
   set spares {}
+  set read_ports [dict create]
   set moved [regroup_gates $root_net]
   puts "clock tree: $name, $moved registers moved between gates of one enable"
   foreach iterm [loads_of $root_net] {
@@ -346,6 +347,11 @@ proc build_tree {name root_net} {
       lappend gates [list $iterm {*}[centre $iterm]]
     } elseif {[string match spare_* [$inst getName]]} {
       lappend spares [list $iterm {*}[centre $iterm]]
+    } elseif {[$inst isBlock] && [[$iterm getMTerm] getName] eq $::SRAM_READ_CLOCK_PIN} {
+      dict lappend read_ports [string range [$inst getName] 0 [expr {[string last . [$inst getName]] - 1}]] \
+        [list $iterm {*}[centre $iterm]]
+    } elseif {[regexp "^(.+)\\.$::SRAM_READ_FLOPS" [$inst getName] -> wrapper]} {
+      dict lappend read_ports $wrapper [list $iterm {*}[centre $iterm]]
     } else {
       lappend nodes [list $iterm {*}[centre $iterm]]
     }
@@ -378,6 +384,23 @@ proc build_tree {name root_net} {
   }
   set units {}
   set cluster_size [level_limit 2]
+
+  # SRAM read ports
+  # An SRAM's read clock pin and its read flops get second-level buffers of
+  # their own, so that the read path, which has no logic to repair, sees only
+  # the leaf stages' difference as skew. Hung on the tree by place, one
+  # SRAM's read clock came 0.72 ns after its read flops' through a cluster
+  # 480 um across (layout of commit 209e84a).
+  dict for {wrapper members} $read_ports {
+    set read_groups {}
+    foreach group [split_nodes $members [expr {int(ceil([llength $members] / double($::CLOCK_GROUP_MEAN)))}] $leaf_size] {
+      lappend read_groups [list [list group $group] {*}[centroid $group]]
+    }
+    foreach cluster [split_nodes $read_groups [expr {int(ceil([llength $read_groups] / double($::CLOCK_GROUP_MEAN)))}] $cluster_size] {
+      lappend units [list [list cluster $cluster] {*}[centroid $cluster]]
+    }
+    puts [format "clock tree: %s, read port of %s, %d sinks in %d leaf groups" $name $wrapper [llength $members] [llength $read_groups]]
+  }
   if {[llength $groups]} {
     foreach cluster [split_nodes $groups [expr {int(ceil([llength $groups] / double($::CLOCK_GROUP_MEAN)))}] $cluster_size] {
       lappend units [list [list cluster $cluster] {*}[centroid $cluster]]

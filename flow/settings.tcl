@@ -131,6 +131,10 @@ set CLOCK_GATE_CELL sg13g2_slgcp_1
 # Pools of gates with one enable up to this many registers are split by a
 # full search (a FIFO entry has 25, a delay stage 24).
 set CLOCK_GATE_POOL_SEARCH 32
+# An SRAM's read clock pin and its read flops (instance names below the SRAM
+# wrapper) share their second-level buffers.
+set SRAM_READ_CLOCK_PIN B_CLK
+set SRAM_READ_FLOPS {b_dout_q}
 set CLOCK_PAD_CELL sg13g2_buf_4
 # The routed ECO swaps the pads ahead of a subtree with bank gates for
 # sg13g2_buf_2. sg13g2_buf_4 gives the falling edge 22 ps less delay than the
