@@ -393,7 +393,8 @@ proc build_tree {name root_net} {
   # 480 um across (layout of commit 209e84a).
   dict for {wrapper members} $read_ports {
     set read_groups {}
-    foreach group [split_nodes $members [expr {int(ceil([llength $members] / double($::CLOCK_GROUP_MEAN)))}] $leaf_size] {
+    set leaf_groups [split_nodes $members [expr {int(ceil([llength $members] / double($::CLOCK_GROUP_MEAN)))}] $leaf_size]
+    foreach group [narrow_groups $leaf_groups [expr {round($::CLOCK_GROUP_SPAN * $::dbu)}]] {
       lappend read_groups [list [list group $group] {*}[centroid $group]]
     }
     foreach cluster [split_nodes $read_groups [expr {int(ceil([llength $read_groups] / double($::CLOCK_GROUP_MEAN)))}] $cluster_size] {
@@ -402,7 +403,8 @@ proc build_tree {name root_net} {
     puts [format "clock tree: %s, read port of %s, %d sinks in %d leaf groups" $name $wrapper [llength $members] [llength $read_groups]]
   }
   if {[llength $groups]} {
-    foreach cluster [split_nodes $groups [expr {int(ceil([llength $groups] / double($::CLOCK_GROUP_MEAN)))}] $cluster_size] {
+    set clusters [split_nodes $groups [expr {int(ceil([llength $groups] / double($::CLOCK_GROUP_MEAN)))}] $cluster_size]
+    foreach cluster [narrow_groups $clusters [expr {round($::CLOCK_CLUSTER_SPAN * $::dbu)}]] {
       lappend units [list [list cluster $cluster] {*}[centroid $cluster]]
     }
   }

@@ -115,6 +115,11 @@ set CLOCK_GROUP_MEAN 7
 # its far register had a clock slew of 196 ps at the typical corner against
 # sign-off's 150 ps (run try3).
 set CLOCK_GROUP_SPAN 150.0
+# A second-level cluster that spans more than this is split at its widest
+# gap. One of 480 um made an SRAM's clock 0.72 ns later than its read flops'
+# and routed 0.4 ns slower than placement estimated (layout of commit
+# 209e84a); at 300 um clk_core's skew fell from 0.588 to 0.333 ns on a trial.
+set CLOCK_CLUSTER_SPAN 300.0
 # The tree's nets from the second level up run 500 to 1,900 um, across the
 # SRAM array's channels, and on the default width their wire took up to
 # 0.18 ns at slow (release 2.1: clknet_core_4_2, 1,339 um across, against
