@@ -973,11 +973,14 @@ Review of release 2.3
 
 Release 2.3 mends five faults of release 2.2's RTL, each found by a case
 worked through the RTL against the interface, the specification and the
-requirements. Four are shown by bench runs that fail on release 2.2's RTL,
-and the fifth by sign-off's crossing check with the narrowed entry.
-It is a new synthesis and layout with release 2.2's flow, tree plan and spare
-rule. The last column gives the result on release 2.3's release run
-(``make signoff`` on commit b8baf46).
+requirements. Each is shown by bench runs that fail on release 2.2's RTL,
+and the fifth also by sign-off's crossing check with the narrowed entry.
+It is a new synthesis and layout with release 2.2's flow, tree plan, spare
+rule and outline. Its first layout (``make signoff`` on commit b8baf46)
+missed the die-area goal and two units' power budgets (rows F6 and F7), the
+layouts that mended them showed rows F8 to F10, and row F11 answers a
+mutant that no run caught. The last column gives the result on release
+2.3's release run (``make signoff`` on commit 53ef61b).
 
 .. list-table::
    :header-rows: 1
@@ -1044,6 +1047,75 @@ rule. The last column gives the result on release 2.3's release run
        on clk_pll, and only a registered edge flop reaches sts_err. The reset
        crossing entry lists only what its reason covers.
      - sign-off crossings; timed mode-switch runs without the expected
-       violations on the copies; bench run link_reset_flags and the
-       mode-switch test's lone link resets
-     - crossings passes with the narrowed entry; see the run record release_2_3 for the timed runs
+       violations on the copies; bench runs link_reset_flags and
+       link_reset_skew (the copies' resets 500 ps apart, which fails on
+       release 2.2's RTL) and the mode-switch test's lone link resets
+     - crossings passes with the narrowed entry; link_reset_skew passes; see
+       the run records release_2_3 and release_2_3b for the timed runs
+   * - F6
+     - moderate
+     - The floorplan solved the outline again from the mended netlist,
+       2325.12 x 1746.36 um, so the die missed sign-off's goal by 0.16% and
+       every pin moved by up to 12 um, though the architecture fixes the
+       outline at RTL freeze.
+     - The outline stays release 2.0's, 2313.12 x 1735.02 um
+       (``DIE_SIZE``), and the floorplan reports the netlist's utilization
+       in it (specification, Floorplan).
+     - sign-off goals; floorplan check (utilization within a point of 53%)
+     - die area 4,013,309 um2 at 53.64% utilization; the views' pin table
+       equals release 2.2's
+   * - F7
+     - moderate
+     - Sign-off's power by unit on the first layout: the deskew at 10.664 mW
+       against its budget of 10.5, and merge, spares, hub, configuration and
+       status at 3.109 mW against 3.1. The link A delay's 864 pixel flops
+       alone took 5.84 mW, loading on every clk_la edge.
+     - Clock gates on the link A delay's pixels and the merge's word
+       register, enabled by a valid DE pixel (specification, Power).
+     - sign-off power and ``scripts/power_breakdown.py``
+     - deskew 7.186 mW, the group 2.880 mW
+   * - F8
+     - moderate
+     - The first layout in the frozen outline put the link receivers at
+       8.719 mW against 8.6: the sample pins' port buffers stayed at
+       sg13g2_buf_4, and the aligners' pixel RGB flops load on every link
+       cycle.
+     - Switching inputs start on sg13g2_buf_1 port buffers, and clock gates
+       on each aligner's RGB bits, enabled by DE in the aligned word.
+     - sign-off power and ``scripts/power_breakdown.py``
+     - link receivers 8.533 mW against 8.6
+   * - F9
+     - minor
+     - The first layout in the frozen outline missed three own checks: 12
+       clock leaf nets over 400 um (754.2 um on a FIFO entry's gate),
+       clk_tst's skew of 0.610 ns, and one register 328.5 um from a spare
+       cluster. Its timed mode-switch run failed on setup checks of sts_err
+       flops that the status reset was clearing.
+     - The tree stage splits small gate pools for the narrowest widest
+       group, the spare stage counts registers near a gap's open end as
+       outside from twice the margin, and the timed run excuses the sts_err
+       and sts_lock flops while their reset pin is low.
+     - floorplan and clock checks; timed mode-switch runs
+     - all pass
+   * - F10
+     - moderate
+     - The layout of commit 209e84a passed sign-off with mode_a's setup at
+       +0.266 ns, under the +0.404 ns floor: four SRAMs' read paths, whose
+       clocks reached the SRAM up to 0.72 ns after their read flops'. Pads
+       ahead of the read flops (commit 67a3ca0) met the floor but put
+       clk_core's insertion at 2.758 ns and skew at 0.664 ns.
+     - Each SRAM's read clock pin and its read flops get second-level
+       buffers of their own in the tree stage, a second-level cluster spans
+       at most 300 um (specification, Clock distribution), and the pads are
+       reverted. The read ports' own buffers alone met the floor but left
+       clk_core's insertion at 2.763 ns (commit 1a7c26d).
+     - sign-off slack in mode_a at slow; the own clock check
+     - mode_a setup +0.724 ns at sign-off; clk_core insertion 2.441 ns and skew 0.300 ns at most
+   * - F11
+     - minor
+     - A mutant of the picker's escape clear (``!near_now`` stuck at 0 in
+       ``clear_now``) passed every run.
+     - The bench run picker_clear wanders the data lanes towards the next
+       edge after the data pickers' escape, before the lock.
+     - bench run picker_clear
+     - fails on the mutant at five placements, passes on the RTL

@@ -5,17 +5,18 @@ Hazelnut-LDB is delivered as a hard block for the bridge chip's top level. It
 sits between the two LVDS receive front ends on its west edge, the D-PHY
 transmitter on its east edge and the chip's control and test logic on its south
 edge. The chip PLL sits in the north-east corner, inside the block's keep-out.
-The block is a 4:3 rectangle of 2325.12 x 1746.36 um, with its origin at the
+The block is a 4:3 rectangle of 2313.12 x 1735.02 um, with its origin at the
 south-west corner.
 
 These notes describe release 2.3. It mends five faults of release 2.2's RTL
-(see Release 2.3) and is a new synthesis and layout with release 2.2's flow,
-clock-tree plan, spare-cell rule and outline rule, so the chip takes new
-masks and new views. Figures named as release 2.3's come from the release
-build, ``make signoff`` on commit b8baf46. The other figures of the layout in
-these notes (tree tables, pin arrivals, view comparisons and the like) are
-release 2.2's, from ``make signoff`` on commit be92266, and were not measured
-again unless the Release 2.3 section gives them.
+and gates three more pixel registers (see Release 2.3), and is a new
+synthesis and layout with release 2.2's flow, clock-tree plan, spare-cell
+rule, outline and pins, so the chip takes new masks and new views. Figures
+named as release 2.3's come from the release build, ``make signoff`` on
+commit 53ef61b. The other figures of the layout in these notes (tree tables,
+pin arrivals, view comparisons and the like) are release 2.2's, from ``make
+signoff`` on commit be92266, and were not measured again unless the Release
+2.3 section gives them.
 
 Release 2.3
 -----------
@@ -38,51 +39,57 @@ sees:
 * In mode_b an rst_core_n pulse of any length sets no flag, and the flags can
   be cleared with link B running (see Mode switch).
 * A lone link reset never sets a flag.
+* The RGB bits of each link's unpacked pixel, the link A delay's pixels and
+  the merge's word load only with DE high, so they hold the line's last
+  pixel through blanking (specification, Power). Nothing at the ports
+  changes.
 
-The outline grows from 2313.12 x 1735.02 um to 2325.12 x 1746.36 um, because
-the mends add 227 flops and the outline rule takes the netlist's area at 53%
-utilization, and the pins move with it (see Pins).
+The outline and the pins are release 2.2's. The mends add 227 flops and the
+gates 126 clock gates, so the netlist fills the outline to 53.64%.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 2.2 (``make signoff`` on commit be92266)
-     - release 2.3 (``make signoff`` on commit b8baf46)
+     - release 2.3 (``make signoff`` on commit 53ef61b)
    * - setup slack at slow, mode_a / mode_b / shift and capture (ns)
      - +0.572 / +0.336 / +1.419
-     - +0.671 / +0.306 / +1.226
+     - +0.724 / +0.316 / +1.449
    * - hold slack at fast, every mode (ns)
      - +0.093
-     - +0.095
+     - +0.085
    * - worst insertion at slow, own clock check (ns)
      - 2.392 (clk_core, mode_a)
-     - 2.661 (clk_core, mode_b)
+     - 2.474 (clk_la)
    * - worst skew at slow, own clock check (ns)
      - 0.296 (clk_tst)
-     - 0.493 (clk_tst)
+     - 0.300 (clk_core, mode_a)
    * - PLL duty range at the pin (views)
      - 48.40% to 51.03%
-     - 48.27% to 50.97%
+     - 48.39% to 50.98%
    * - power on workload_a, typical (mW)
      - 51.395
-     - 52.233
+     - 47.394
    * - scan flops on scan_en, bank gates
      - 7,504 and 466
-     - 7,734 and 487
+     - 7,734 and 613
    * - scan_en tree, cells with the port buffer
      - 1,168 in 6 levels
-     - 1,210 in 7 levels
+     - 1,236 in 7 levels
    * - SE pins in capture, setup at slow / hold at fast (ns)
      - +4.552 / +1.007
-     - +4.742 / +0.884
+     - +5.320 / +0.835
    * - timed mode switch at slow: shortest phase, longest switch (ns)
      - 4.111 / 4.094, 108.6
-     - 4.132 / 4.099, 114.1
+     - 4.117 / 4.093, 109.2
 
-The high end of the PLL duty range is 0.06 points lower than release 2.2's,
-so a PLL held to release 2.2's range does not meet release 2.3's (see
-Clocks, where the pulse-width figures are release 2.2's).
+The high end of the PLL duty range is 0.05 points lower than release 2.2's,
+so a PLL held to release 2.2's range does not meet release 2.3's, and one
+held to release 2.1's 48.46% to 50.98% does (see Clocks, where the
+pulse-width figures are release 2.2's). Each SRAM's read clock pin and its
+read flops share second-level buffers of the clock tree (specification,
+Clock distribution).
 
 Release 2.2
 -----------
@@ -288,13 +295,31 @@ the clock tree, on these banks:
      - clk_core
      - 97, as the main registers
      - the shadow load, or the core domain in reset
+   * - register file, burst copy of registers 0 to 7
+     - clk_core
+     - 13, one for each byte of registers 0 to 7 that holds settings
+     - the packetizer's take of a line event, or the core domain in reset
    * - deskew FIFO, 70 entries of 25 bits
      - clk_lb
      - 280, four for each entry
      - the entry's write
+   * - link A delay, 36 stages of 24 pixel bits
+     - clk_la
+     - 108, three for each stage
+     - a valid pixel with DE high in the stage before
+   * - pixel merge, 96-bit word
+     - clk_la
+     - 12
+     - a valid pixel with DE high
+   * - link aligners, 24 RGB bits each
+     - clk_la, clk_lb
+     - 3 on each link
+     - DE high in the aligned word
 
-A gated register loads in the same cycles as it did through release 1.2's
-hold mux, so nothing changes at the ports. Equivalence proves the register file
+A gated register of the register file or the FIFO loads in the same cycles as
+it did through release 1.2's hold mux, and a gated pixel register holds its
+last pixel through blanking, where nothing reads it, so nothing changes at the
+ports. Equivalence proves the register file
 equal to release 1.2's RTL, and the deskew FIFO equal to release 1.2's FIFO at
 a depth two larger, which has the same entries and link A delay (``make
 equiv-release``). Every gate takes scan_en on its test enable, so scan_en high
@@ -333,10 +358,8 @@ pin centres along the edge, north to south on the west and east edges and
 west to east on the south edge and the keep-out's south side, and a range
 such as ``la_smp[0:27]`` lists the bits in that order. The table that
 ``make views`` wrote from release 2.3's final DEF (``make signoff`` on commit
-b8baf46) keeps every pin's edge, layer and order, but the larger outline
-moves the signal pins by up to 12 um from release 2.2's positions (which
-equalled release 2.1's and release 2.0's), and each supply has 46 TopMetal1
-straps where it had 45.
+53ef61b) equals release 2.2's, release 2.1's and release 2.0's line for line,
+so no pin moved.
 
 .. list-table::
    :header-rows: 1
@@ -349,183 +372,183 @@ straps where it had 45.
    * - west
      - Metal3
      - la_smp[0:27]
-     - 1726.20
-     - 1590.12
+     - 1714.86
+     - 1579.62
    * - west
      - Metal3
      - la_code[0:4]
-     - 1585.08
-     - 1564.92
+     - 1574.58
+     - 1554.42
    * - west
      - Metal3
      - la_smp[28:55]
-     - 1559.88
-     - 1423.38
+     - 1549.38
+     - 1414.14
    * - west
      - Metal3
      - la_code[5:9]
-     - 1418.34
-     - 1398.18
+     - 1409.10
+     - 1388.94
    * - west
      - Metal3
      - la_smp[56:83]
-     - 1393.14
-     - 1256.64
+     - 1383.90
+     - 1248.66
    * - west
      - Metal3
      - la_code[10:14]
-     - 1251.60
-     - 1231.44
+     - 1243.62
+     - 1223.46
    * - west
      - Metal3
      - la_smp[84:111]
-     - 1226.40
-     - 1090.32
+     - 1218.42
+     - 1083.18
    * - west
      - Metal3
      - la_code[15:19]
-     - 1084.86
-     - 1064.70
+     - 1078.14
+     - 1057.98
    * - west
      - Metal3
      - la_smp[112:139]
-     - 1059.66
-     - 923.58
+     - 1052.94
+     - 917.70
    * - west
      - Metal3
      - la_code[20:24]
-     - 918.54
-     - 898.38
+     - 912.66
+     - 892.50
    * - west
      - Metal3
      - clk_la
-     - 893.34
-     - 893.34
+     - 887.46
+     - 887.46
    * - west
      - Metal3
      - clk_lb
-     - 853.02
-     - 853.02
+     - 847.56
+     - 847.56
    * - west
      - Metal3
      - lb_smp[0:27]
-     - 847.98
-     - 711.90
+     - 842.52
+     - 707.28
    * - west
      - Metal3
      - lb_code[0:4]
-     - 706.86
-     - 686.70
+     - 702.24
+     - 682.08
    * - west
      - Metal3
      - lb_smp[28:55]
-     - 681.66
-     - 545.16
+     - 677.04
+     - 541.38
    * - west
      - Metal3
      - lb_code[5:9]
-     - 540.12
-     - 519.96
+     - 536.76
+     - 516.60
    * - west
      - Metal3
      - lb_smp[56:83]
-     - 514.92
-     - 378.42
+     - 511.56
+     - 375.90
    * - west
      - Metal3
      - lb_code[10:14]
-     - 373.38
-     - 353.22
+     - 370.86
+     - 351.12
    * - west
      - Metal3
      - lb_smp[84:111]
-     - 348.18
-     - 211.68
+     - 346.08
+     - 210.42
    * - west
      - Metal3
      - lb_code[15:19]
-     - 206.64
-     - 186.48
+     - 205.38
+     - 185.64
    * - west
      - Metal3
      - lb_smp[112:139]
-     - 181.44
-     - 45.36
+     - 180.60
+     - 44.94
    * - west
      - Metal3
      - lb_code[20:24]
-     - 40.32
+     - 39.90
      - 20.16
    * - east
      - Metal3
      - ppi_lane_en[3]
-     - 1338.54
-     - 1338.54
+     - 1329.30
+     - 1329.30
    * - east
      - Metal3
      - ppi_req[3]
-     - 1333.50
-     - 1333.50
+     - 1324.26
+     - 1324.26
    * - east
      - Metal3
      - ppi_data[31:24]
-     - 1328.46
-     - 1293.60
+     - 1319.22
+     - 1283.94
    * - east
      - Metal3
      - ppi_lane_en[2]
-     - 1288.56
-     - 1288.56
+     - 1278.90
+     - 1278.90
    * - east
      - Metal3
      - ppi_req[2]
-     - 1283.52
-     - 1283.52
+     - 1274.28
+     - 1274.28
    * - east
      - Metal3
      - ppi_data[23:16]
-     - 1278.48
-     - 1243.62
+     - 1269.24
+     - 1233.96
    * - east
      - Metal3
      - ppi_lane_en[1]
-     - 1238.58
-     - 1238.58
+     - 1228.92
+     - 1228.92
    * - east
      - Metal3
      - ppi_req[1]
-     - 1233.54
-     - 1233.54
+     - 1224.30
+     - 1224.30
    * - east
      - Metal3
      - ppi_data[15:8]
-     - 1228.50
-     - 1193.64
+     - 1219.26
+     - 1183.98
    * - east
      - Metal3
      - ppi_lane_en[0]
-     - 1188.60
-     - 1188.60
+     - 1178.94
+     - 1178.94
    * - east
      - Metal3
      - ppi_req[0]
-     - 1183.56
-     - 1183.56
+     - 1173.90
+     - 1173.90
    * - east
      - Metal3
      - ppi_data[7:0]
-     - 1178.52
-     - 1143.66
+     - 1169.28
+     - 1134.00
    * - east
      - Metal3
      - ppi_clk_req
-     - 1138.62
-     - 1138.62
+     - 1128.96
+     - 1128.96
    * - east
      - Metal3
      - ppi_ready
-     - 1133.58
-     - 1133.58
+     - 1123.92
+     - 1123.92
    * - south
      - Metal2
      - rst_la_n
@@ -534,63 +557,63 @@ straps where it had 45.
    * - south
      - Metal2
      - rst_lb_n
-     - 72.00
-     - 72.00
+     - 71.52
+     - 71.52
    * - south
      - Metal2
      - scan_in[0:15]
-     - 123.84
-     - 902.88
+     - 123.36
+     - 898.08
    * - south
      - Metal2
      - test_mode
-     - 954.72
-     - 954.72
+     - 949.92
+     - 949.92
    * - south
      - Metal2
      - scan_en
-     - 1006.56
-     - 1006.56
+     - 1001.76
+     - 1001.76
    * - south
      - Metal2
      - mode_sel
-     - 1058.88
-     - 1058.88
+     - 1053.12
+     - 1053.12
    * - south
      - Metal2
      - rst_core_n
-     - 1110.72
-     - 1110.72
+     - 1104.96
+     - 1104.96
    * - south
      - Metal2
      - clk_tst
-     - 1162.56
-     - 1162.56
+     - 1156.32
+     - 1156.32
    * - south
      - Metal2
      - scan_out[0:15]
-     - 1214.40
-     - 1993.44
+     - 1208.16
+     - 1983.36
    * - south
      - Metal2
      - sts_lock[0:1]
-     - 2045.28
-     - 2097.60
+     - 2034.72
+     - 2086.56
    * - south
      - Metal2
      - sts_err[0:3]
-     - 2149.44
-     - 2304.96
+     - 2137.92
+     - 2292.96
    * - keep-out south
      - Metal4
      - clk_pll
-     - 1947.36
-     - 1947.36
+     - 1937.28
+     - 1937.28
    * - top
      - TopMetal1
-     - VDD, 46 straps at 50.0 um
+     - VDD, 45 straps at 50.0 um
      - 60.08
-     - 2310.08
+     - 2260.08
    * - top
      - TopMetal1
      - VSS, 46 straps at 50.0 um

@@ -122,7 +122,10 @@ are grouped by place into leaf groups of seven on average and eight at most,
 each behind an ``sg13g2_buf_8``, and a group that still spans more than
 150 um is split at its widest gap, so that no leaf net crosses an SRAM row.
 The leaf groups are clustered the same way under second-level
-``sg13g2_buf_16`` cells. Each bank clock gate (see Power) stands in place of
+``sg13g2_buf_16`` cells, and a cluster that spans more than 300 um is split
+at its widest gap too. Clusters of up to 480 um routed up to 0.4 ns slower
+than placement estimated, which no padding saw (layout of commit 209e84a).
+Each bank clock gate (see Power) stands in place of
 such a second-level buffer and drives a leaf buffer of its own, which takes
 the clock only while the gate is open. The second-level clusters and the
 gates are the units of the three upper levels, which split them into even
@@ -154,8 +157,8 @@ record release_2_2).
 An SRAM's read path, from its clock pin through B_DOUT to the read flop in
 the channel, has no logic to repair, so its slack at slow is what the
 clock leaves between the SRAM and its read flops. Each SRAM's read clock
-pin and its 32 read flops therefore form leaf groups under second-level
-buffers of their own, and share the tree down to them. Placed with the
+pin and its 32 read flops therefore form leaf groups (of 150 um at most)
+under second-level buffers of their own, and share the tree down to them. Placed with the
 other sinks, one SRAM's clock came 0.72 ns after its read flop's through a
 second-level cluster 480 um across, and four SRAMs read under the mode_a
 floor (layout of commit 209e84a). Every

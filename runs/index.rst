@@ -261,3 +261,19 @@ Runs
      - 3,218 gcell edges over the adjusted capacity
      - 0 (router and the kit's deck)
      - cell area 821,346 (sign-off)
+   * - release_2_3b
+     - release 2.3 in release 2.0's outline with gates on the link A delay's pixels, the merge's word and the aligners' RGB bits; layouts of 55f42e1 (three own checks missed: leaf nets, clk_tst skew, a spare cluster; timed mode switch), 2e97b66 / c00d6f0 (SIGNOFF PASS, 13 passed, links 8.719 mW against 8.6), f7cd277 (trial, 8.630 mW), 209e84a (SIGNOFF PASS, mode_a +0.266 ns under the floor), a2808d2 (read flops padded: SIGNOFF PASS, insertion 2.770 ns), 1a7c26d (read ports on their own buffers: insertion 2.763 ns) and trials of the cluster span; the release run on 53ef61b: SIGNOFF PASS (29 checks) and 13 passed, 0 failed; 47.39 mW; duty range 48.39% to 50.98%
+     - 0.724 / 0.316 / 1.449, capture 1.449, at sign-off
+     - 0
+     - 0.085 (fast, every mode)
+     - 2,566 gcell edges over the adjusted capacity at the first global route, all with free tracks
+     - 0 (router and the kit's deck)
+     - cell area 825,465 (sign-off)
+   * - repeat_02
+     - release 2.3 built again from an empty folder on 4 of 15 cores at 8 threads (make repeat-build) in 343 s: final DEF, netlist and GDS equal to the release build's
+     - as release_2_3b
+     - as release_2_3b
+     - as release_2_3b
+     - as release_2_3b
+     - as release_2_3b
+     - as release_2_3b

@@ -9,6 +9,10 @@ fail on release 2.2's RTL and pass on release 2.3's, and the fifth with
 sign-off's crossing check, which fails on release 2.2's layout with the
 narrowed entry (design review, Review of release 2.3).
 
+This record covers the mends and the first layout, which ended SIGNOFF
+OPEN. The released layout, in release 2.0's outline, and the runs that led
+to it are in run record release_2_3b.
+
 .. image:: release_2_3_clocks_small.png
    :alt: placement after the clock trees, cells coloured by clock domain, spare clusters in black, with the tree wires, the hub, the SRAMs and the PLL keep-out
 
