@@ -98,6 +98,8 @@ The figures come from the runs named in
   power` on the release build gave 32.89 mW in mode_b.
 - `make drc-extra` on the release build: the kit's extra DRC rules, no
   marker, 1,314 s.
+- The landing checks (`.ci/run`) passed on a clean clone of commit 27fe3c0
+  with an empty HOME: `8 passed, 0 failed` in 7 min 52 s.
 - The commits after 4dcb75c change documents and run records, not the flow,
   the tests or the layout.
 
