@@ -7,8 +7,8 @@ from the mended netlist, which missed sign-off's die-area goal by 0.16%, and
 the deskew and the group of merge, spares, hub, configuration and status
 were over their power budgets in the specification. This record covers what
 closed them and the layouts that led to the release run, ``make signoff
-SIGNOFF_FLAGS=--record`` on commit 1a7c26d: SIGNOFF PASS with 29 checks, and ``13 passed, 0 failed`` over
-sign-off and the own checks.
+SIGNOFF_FLAGS=--record`` on commit 53ef61b: SIGNOFF PASS with 29 checks,
+and ``13 passed, 0 failed`` over sign-off and the own checks.
 
 .. image:: release_2_3b_clocks_small.png
    :alt: placement after the clock trees in the frozen outline, cells coloured by clock domain, spare clusters in black, with the tree wires, the hub, the SRAMs and the PLL keep-out
@@ -59,6 +59,11 @@ Changes
        floor, on four SRAM read paths; an ECO step that padded the read
        flops' clocks instead (67a3ca0) broke the insertion and skew targets
        and was reverted (28bb6ad)
+   * - second-level clusters split at their widest gap past 300 um, and the
+       read ports' leaf groups at 150 um
+     - 53ef61b
+     - clk_core's insertion at 2.763 ns on 1a7c26d's layout, through
+       upper-level nets that routed far slower than placement estimated
 
 Two bench runs were added beside them: picker_clear for a mutant that every
 run passed, and link_reset_skew, which fails on release 2.2's RTL for the
