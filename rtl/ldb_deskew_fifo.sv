@@ -46,8 +46,8 @@ module ldb_deskew_fifo #(
   localparam int INDEX_BITS = $clog2(ENTRIES);
   localparam logic [PTR_BITS-1:0] FIRST_STATE = PTR_BITS'(2 ** (PTR_BITS - 1) - ENTRIES);
   localparam logic [PTR_BITS-1:0] LAST_STATE = PTR_BITS'(2 ** (PTR_BITS - 1) + ENTRIES - 1);
-  localparam logic [PTR_BITS-1:0] FULL_AHEAD = PTR_BITS'(ENTRIES);
-  localparam logic [PTR_BITS-1:0] FULL_BEHIND = PTR_BITS'(2 ** PTR_BITS - ENTRIES);
+  localparam logic [PTR_BITS-1:0] FULL_FILL = PTR_BITS'(ENTRIES);
+  localparam logic [PTR_BITS-1:0] STATES = PTR_BITS'(2 * ENTRIES);
   localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(ENTRIES - 1);
   localparam int WAIT_BITS = $clog2(ENTRIES + 1);
   localparam logic [WAIT_BITS-1:0] STALE_WAIT = WAIT_BITS'(ENTRIES);
@@ -72,8 +72,8 @@ module ldb_deskew_fifo #(
   function automatic logic [INDEX_BITS-1:0] entry_of(logic [PTR_BITS-1:0] state);
     logic [PTR_BITS-1:0] offset;
     offset = state - FIRST_STATE;
-    if (offset >= FULL_AHEAD) begin
-      offset = offset - FULL_AHEAD;
+    if (offset >= FULL_FILL) begin
+      offset = offset - FULL_FILL;
     end
     return offset[INDEX_BITS-1:0];
   endfunction
@@ -94,6 +94,7 @@ module ldb_deskew_fifo #(
   logic                  wr_alive;
   logic                  wr_blank;
   logic [PTR_BITS-1:0]   rd_gray_wr;
+  logic [PTR_BITS-1:0]   rd_bin_wr;
   logic [PTR_BITS-1:0]   wr_fill;
   logic                  wr_full;
   logic                  wr_pixel;
@@ -109,10 +110,12 @@ module ldb_deskew_fifo #(
     );
   end
 
-  // Equal states mean empty, and a fill of N either way round the 2N states
-  // means full.
-  assign wr_fill = wr_bin - from_gray(rd_gray_wr);
-  assign wr_full = (wr_fill == FULL_AHEAD) | (wr_fill == FULL_BEHIND);
+  // The fill counts round the 2N states in use: where the write pointer has
+  // wrapped and the read pointer has not, the difference takes 2N more. Equal
+  // states mean empty, and a fill of N means full.
+  assign rd_bin_wr = from_gray(rd_gray_wr);
+  assign wr_fill = (wr_bin >= rd_bin_wr) ? wr_bin - rd_bin_wr : wr_bin - rd_bin_wr + STATES;
+  assign wr_full = wr_fill == FULL_FILL;
   assign wr_pixel = wr_alive & wr_valid & wr_de;
   assign wr_push = wr_pixel & ~wr_full;
   assign wr_bin_next = step(wr_bin);

@@ -29,6 +29,17 @@ module ldb_link_aligner (
 
   localparam logic [6:0] CLOCK_PATTERN = 7'b1100011;
 
+  // slips in use
+  // A data picker's slip flag in the cycle after a load belongs to the last word it
+  // picked before the load, at the select that the load replaced, so neither the
+  // loaded rotation nor the window takes it. The clock lane is never loaded.
+  logic       reloaded;
+  logic [4:0] slip_later_in;
+  logic [4:0] slip_earlier_in;
+
+  assign slip_later_in = slip_later & {1'b1, {4{!reloaded}}};
+  assign slip_earlier_in = slip_earlier & {1'b1, {4{!reloaded}}};
+
   // windows
   // A later slip repeats the last bit, which we drop. An earlier slip skips a bit,
   // which the picker hands over as lost_bit. After a later slip the rotation is at
@@ -38,9 +49,9 @@ module ldb_link_aligner (
 
   always_comb begin
     for (int lane = 0; lane < 5; lane++) begin
-      if (slip_later[lane]) begin
+      if (slip_later_in[lane]) begin
         window[lane] = {bits[lane][6:1], history[lane], history[lane][0]};
-      end else if (slip_earlier[lane]) begin
+      end else if (slip_earlier_in[lane]) begin
         window[lane] = {bits[lane], lost_bit[lane], history[lane][13:1]};
       end else begin
         window[lane] = {bits[lane], history[lane]};
@@ -56,8 +67,8 @@ module ldb_link_aligner (
 
   always_comb begin
     for (int lane = 0; lane < 5; lane++) begin
-      rotation_now[lane] = rotation[lane] + 4'(slip_later[lane]) - 4'(slip_earlier[lane]);
-      out_of_range[lane] = (slip_later[lane] && rotation[lane] == 4'd14) || (slip_earlier[lane] && rotation[lane] == 4'd0);
+      rotation_now[lane] = rotation[lane] + 4'(slip_later_in[lane]) - 4'(slip_earlier_in[lane]);
+      out_of_range[lane] = (slip_later_in[lane] && rotation[lane] == 4'd14) || (slip_earlier_in[lane] && rotation[lane] == 4'd0);
     end
   end
 
@@ -157,8 +168,10 @@ module ldb_link_aligner (
       misses <= '0;
       settle <= '0;
       err <= 1'b0;
+      reloaded <= 1'b0;
     end else begin
       err <= unlock;
+      reloaded <= load;
 
       if (!locked) begin
         settle <= '0;
@@ -252,6 +265,12 @@ module ldb_link_aligner (
   for (genvar lane = 0; lane < 5; lane++) begin : g_rotation_check
     rotation_range: assert property (@(posedge clk) disable iff (in_reset)
       locked |-> rotation[lane] <= 4'd14);
+  end
+
+  // A data lane keeps the loaded rotation through the cycle after the load.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_reload_check
+    reload_keeps_rotation: assert property (@(posedge clk) disable iff (in_reset)
+      reloaded |=> rotation[lane] == $past(rotation[lane]));
   end
 
   valid_only_locked: assert property (@(posedge clk) disable iff (in_reset)
