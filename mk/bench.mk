@@ -14,6 +14,13 @@ bench_defines_deskew_window_64 =
 bench_test_deskew_window_16 = deskew_window
 bench_defines_deskew_window_16 = LDB_DESKEW_DEPTH=16
 
+# line first words on every deskew pointer state, at the smallest depth and at one with 2^k below 3N
+BENCH_RUNS += deskew_wrap_16 deskew_wrap_40
+bench_test_deskew_wrap_16 = deskew_wrap
+bench_defines_deskew_wrap_16 = LDB_DESKEW_DEPTH=16 DESKEW_POINTER_PROBE
+bench_test_deskew_wrap_40 = deskew_wrap
+bench_defines_deskew_wrap_40 = LDB_DESKEW_DEPTH=40 DESKEW_POINTER_PROBE
+
 # rst_core_n in mode_b, with link B held in reset and with link B running
 BENCH_RUNS += core_reset_b core_reset_b_link_b
 bench_test_core_reset_b = core_reset_b

@@ -5,6 +5,11 @@
 `define CORE_RESET_LINK_B 0
 `endif
 
+// stray link B words before frame 2 of the deskew_wrap test, odd to change the pointer parity
+`ifndef DESKEW_WRAP_STRAYS
+`define DESKEW_WRAP_STRAYS 17
+`endif
+
 module hazelnut_ldb_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -179,6 +184,19 @@ module hazelnut_ldb_tb;
   // the deskew window's point under test
   string window_point = "";
 
+  // Deskew pointer states, from the specification's Deskew FIFO: 2N central states of 2^k, where
+  // place p is state WRAP_FIRST + p and the wrap is the step from place 2N - 1 to place 0.
+  localparam int WRAP_STATES = 2 * DESKEW_ENTRIES;
+  localparam int WRAP_FIRST = 2 ** ($clog2(WRAP_STATES) - 1) - DESKEW_ENTRIES;
+
+  // places of the line first words that the read side took in the counted frames
+  bit wrap_counting = 0;
+  int wrap_round = 0;
+  int wrap_frame = -1;
+  int wrap_line = 0;
+  int wrap_hits [2][WRAP_STATES];
+  string wrap_recent [$];
+
   // HS rising at link A's pins to the burst's first ppi_req, for line starts that find the core idle
   realtime hs_rise_at = -1.0;
   realtime latency_least [2] = '{0.0, 0.0};
@@ -188,6 +206,11 @@ module hazelnut_ldb_tb;
   function automatic void fail(string message);
     if (window_point != "")
       $display("bench: deskew window point: %s", window_point);
+    if (wrap_counting) begin
+      foreach (wrap_recent[i])
+        $display("bench: deskew wrap: %s", wrap_recent[i]);
+      $display("bench: deskew wrap: sts_err %b", sts_err);
+    end
     $display("BENCH FAIL at %0.3f ns (%s): %s", $realtime, test_name, message);
     $finish;
   endfunction
@@ -1781,6 +1804,135 @@ module hazelnut_ldb_tb;
              DESKEW_DEPTH / 2, DESKEW_DEPTH, points);
   endtask
 
+  // Line first words against the deskew pointers' wrap
+
+  // A line's first word taken by the read side, at its pointer state
+  function automatic void note_wrap_place(int state);
+    int place;
+    place = state - WRAP_FIRST;
+    if (place < 0 || place >= WRAP_STATES)
+      fail($sformatf("the deskew read pointer is at state %0d, outside states %0d to %0d", state,
+                     WRAP_FIRST, WRAP_FIRST + WRAP_STATES - 1));
+    wrap_hits[wrap_round][place]++;
+    wrap_recent.push_back($sformatf("frame %0d line %0d started at place %0d (state %0d), with %0d of its words before the wrap",
+                                    wrap_frame, wrap_line, place, state, WRAP_STATES - place));
+    if (wrap_recent.size() > 3)
+      void'(wrap_recent.pop_front());
+    if (verbose)
+      $display("%0.1f ns: %s", $realtime, wrap_recent[wrap_recent.size() - 1]);
+    wrap_line++;
+  endfunction
+
+  // The read side decides at the clk_la edge on the state it holds, which is settled at the
+  // falling edge before it. These names exist only in the RTL.
+`ifdef DESKEW_POINTER_PROBE
+  always @(negedge dut.u_deskew.clk_rd)
+    if (wrap_counting && dut.u_deskew.take_start === 1'b1)
+      note_wrap_place(int'(dut.u_deskew.rd_bin));
+`endif
+
+  // One counted frame of short lines. Every line must come whole from both links, each pixel
+  // packet is checked exactly, and the read side must start every line on its first word.
+  // sts_err[2] is judged once the frame's bursts are checked, so that a dropped pixel is reported
+  // where it lies first. The flags hold until rst_core_n, so none can go unseen.
+  task automatic count_wrap_frame(int frame, video_format format);
+    int lines_before;
+    longint key;
+    wait_position(frame, 0, 0);
+    lines_before = board.lines_checked;
+    err_rule[2] = ERR_FREE;
+    wrap_frame = frame;
+    wrap_line = 0;
+    wrap_recent.delete();
+    wrap_counting = 1;
+    wait_position(frame, format.vs_lines + format.active_lines, 100);
+    while (board.burst_pending())
+      @(posedge clk_pll);
+    for (int line = 0; line < format.active_lines; line++) begin
+      key = longint'(frame) * 4096 + line;
+      if (!board.b_line.exists(key) || board.b_line[key] != 2)
+        fail($sformatf("bench: link B did not deliver line %0d of frame %0d whole", line, frame));
+    end
+    if (board.lines_checked - lines_before != format.active_lines)
+      fail($sformatf("%0d pixel packets checked in frame %0d, expected %0d", board.lines_checked - lines_before,
+                     frame, format.active_lines));
+    if (wrap_line != format.active_lines)
+      fail($sformatf("the deskew read side started %0d lines on their first word in frame %0d, expected %0d",
+                     wrap_line, frame, format.active_lines));
+    if (sts_err != 0)
+      fail($sformatf("sts_err is %b after frame %0d", sts_err, frame));
+    wrap_counting = 0;
+    err_rule[2] = ERR_CLEAR;
+  endtask
+
+  // Short lines whose first link B words fall on every one of the 2N pointer states, so that each
+  // line meets the wrap at its own place. A line carries 74 words, and 37 is a prime above N/2 at
+  // every depth, so the first words of N lines take every state of one parity. Lines of a whole
+  // number of 96-bit words always have an even count of words, so the parity changes only with the
+  // stray link B words of a lead-in, which the FIFO drops as stale, setting sts_err[2]. Frame 0
+  // and frame 2 have no active lines and carry the settings, frame 1 counts one parity and frame 3
+  // the other. The stray words come after frame 1, and rst_core_n in frame 2's VS line clears the
+  // flag and the registers, which frame 2 then writes again after it.
+  task automatic test_deskew_wrap();
+    video_format wrap_format;
+    video_format settings_format;
+    longint frame_one;
+    longint frame_two;
+    longint frame_three;
+    int reached [2];
+    string missing;
+`ifndef DESKEW_POINTER_PROBE
+    fail("bench: deskew_wrap reads the deskew FIFO's pointers, so it needs the define DESKEW_POINTER_PROBE");
+`endif
+    format_a.active_lines = 0;
+    prepare(0);
+    write_register(0, REG_HACT_A, 16'd148);
+    write_register(0, REG_CTRL, CTRL_COMMIT | 16'h0001);
+    source.add_idle_until(2, 500);
+    write_register(2, REG_HACT_A, 16'd148);
+    write_register(2, REG_CTRL, CTRL_COMMIT | 16'h0001);
+
+    wrap_format = new(0, 140, DESKEW_ENTRIES + 2);
+    wrap_format.active_cycles = 74;
+    settings_format = new(0, 980, 0);
+    frame_one = LEAD_IN + format_a.frame_cycles() + 200;
+    frame_two = frame_one + wrap_format.frame_cycles() + 200;
+    frame_three = frame_two + settings_format.frame_cycles();
+    source.switch_format(frame_one - 200, wrap_format, -200);
+    source.switch_format(frame_two - 200, settings_format, -200, `DESKEW_WRAP_STRAYS);
+    source.switch_format(frame_three, wrap_format, 0);
+    start_up();
+
+    wrap_round = 0;
+    count_wrap_frame(1, wrap_format);
+
+    // parity change
+    expect_error(2, 500.0 * LINK_PERIOD);
+    wait_position(2, 0, 300);
+    if (sts_err[2] !== 1'b1)
+      fail("bench: the stray link B words before frame 2 did not set sts_err[2]");
+    reset_core(800.0);
+
+    wrap_round = 1;
+    count_wrap_frame(3, wrap_format);
+
+    missing = "";
+    reached = '{0, 0};
+    for (int place = 0; place < WRAP_STATES; place++) begin
+      for (int round = 0; round < 2; round++)
+        if (wrap_hits[round][place] > 0)
+          reached[round]++;
+      if (wrap_hits[0][place] + wrap_hits[1][place] == 0)
+        missing = {missing, missing == "" ? "" : " ", $sformatf("%0d", place)};
+    end
+    if (missing != "")
+      fail($sformatf("no checked line started at these of the %0d places from the pointers' wrap: %s",
+                     WRAP_STATES, missing));
+    $display("bench: deskew wrap at depth %0d: %0d lines of %0d words, their first words at all %0d places from the pointers' wrap (states %0d to %0d), %0d in frame 1 and %0d in frame 3",
+             DESKEW_DEPTH, 2 * wrap_format.active_lines, wrap_format.active_cycles, WRAP_STATES, WRAP_FIRST,
+             WRAP_FIRST + WRAP_STATES - 1, reached[0], reached[1]);
+  endtask
+
   // One rst_core_n in mode_b, from a point of the next frame to a point of the same or a later
   // frame (frames_on), or for hold ns. A few link cycles of the seed's choice move both points.
   // No flag may be set, and the first frame after the release must be sent whole.
@@ -2274,6 +2426,10 @@ module hazelnut_ldb_tb;
       "deskew_window": begin
         watchdog_ns = 9.0e6;
         test_deskew_window();
+      end
+      "deskew_wrap": begin
+        watchdog_ns = 600000.0;
+        test_deskew_wrap();
       end
       "core_reset_b": begin
         watchdog_ns = 4000000.0;
