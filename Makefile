@@ -336,5 +336,3 @@ clean:
 
 FORCE:
 
-# metal-only changes of the released layout
-include $(wildcard eco/*/eco.mk)
