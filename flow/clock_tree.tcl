@@ -259,16 +259,27 @@ proc place_gate {gate} {
 }
 
 # A leaf buffer between a gate and its registers, beside the gate. It takes
-# the clock only while the gate is open.
+# the clock only while the gate is open. A gate whose registers still span
+# more than CLOCK_GATE_LEAF_SPAN after the regrouping drives a leaf buffer
+# for each part, split at the widest gaps and placed at the part's centre.
 proc gate_leaf {name gate} {
   set net [[$gate findITerm GCLK] getNet]
-  lassign [$gate getLocation] x y
-  set index [incr ::clock_tree_count($name,gate)]
-  set leaf [new_buffer clkbuf_${name}_1_gate_$index [lindex $::CLOCK_TREE_CELLS 0] $x $y]
-  set leaf_net [new_net clknet_${name}_1_gate_$index]
-  [pin_of $leaf X] connect $leaf_net
-  foreach sink [loads_of $net] { move_load $sink $leaf_net }
-  [pin_of $leaf A] connect $net
+  set nodes [lmap iterm [loads_of $net] { list $iterm {*}[centre $iterm] }]
+  set parts [narrow_groups [list $nodes] [expr {round($::CLOCK_GATE_LEAF_SPAN * $::dbu)}]]
+  foreach part $parts {
+    if {[llength $parts] == 1} {
+      lassign [$gate getLocation] x y
+    } else {
+      lassign [centroid $part] x y
+    }
+    set index [incr ::clock_tree_count($name,gate)]
+    set leaf [new_buffer clkbuf_${name}_1_gate_$index [lindex $::CLOCK_TREE_CELLS 0] $x $y]
+    set leaf_net [new_net clknet_${name}_1_gate_$index]
+    [pin_of $leaf X] connect $leaf_net
+    foreach node $part { move_load [lindex $node 0] $leaf_net }
+    [pin_of $leaf A] connect $net
+  }
+  return [llength $parts]
 }
 
 # Gates with the same clock, enable and test enable give the same gated
@@ -408,11 +419,13 @@ proc build_tree {name root_net} {
       lappend units [list [list cluster $cluster] {*}[centroid $cluster]]
     }
   }
+  set split_gates 0
   foreach gate $gates {
     lassign $gate iterm x y
-    gate_leaf $name [$iterm getInst]
+    if {[gate_leaf $name [$iterm getInst]] > 1} { incr split_gates }
     lappend units [list [list gate $iterm] $x $y]
   }
+  puts [format "clock tree: %s, %d gates with their registers under more than one leaf buffer" $name $split_gates]
   set levels $::CLOCK_TREE_LEVELS
   set parts [split_nodes $units [unit_fanout [llength $units] [expr {$levels + 1}]] [unit_capacity $levels]]
   foreach part $parts {

@@ -1,4 +1,4 @@
-# Hub register delay chains and gated subtrees' pads on the routed database
+# Hub register delay chains, over-padded branches and gated subtrees' pads on the routed database
 
 source flow/settings.tcl
 source flow/checks.tcl
@@ -46,12 +46,11 @@ proc chain_cells {port} {
   return $cells
 }
 
-# The trees' padding stays as the tree stage set it. Taking padding stages off
-# here reroutes the parent net of each cut chain, which moves every sibling
-# branch: on release 2.1's layout eight stages came off clk_la's tree for a
-# latest sink of 2.137 ns by estimate in shift, and the rerouted parents took
-# clk_la from 2.463 to 2.703 ns in mode_a. Each tree's earliest and latest
-# sink are measured for the hub chains below.
+# Whole padding chains stay. Taking a chain off reroutes its parent net, which
+# moves every sibling branch: on release 2.1's layout eight stages came off
+# clk_la's tree for a latest sink of 2.137 ns by estimate in shift, and the
+# rerouted parents took clk_la from 2.463 to 2.703 ns in mode_a. Each tree's
+# earliest and latest sink are measured for the hub chains below.
 proc tree_spread {root} {
   lassign [arrival_spread [root_sinks $root]] earliest - latest
   puts [format "eco_clock: %s tree, sinks from %.3f to %.3f ns" $root $earliest $latest]
@@ -97,6 +96,100 @@ foreach port {clk_la clk_lb clk_pll} {
   odb::dbNet_destroy $old_net
   if {[$head_net getWire] ne "NULL"} { odb::dbWire_destroy [$head_net getWire] }
 }
+
+# over-padded branches
+# Routed, the upper levels' nets come out slower than placement estimated, so
+# a branch that the tree stage padded can end past every unpadded sink of the
+# four trees (layout of commit 3089033: a spare flop behind two pads set
+# clk_core's insertion at 2.701 ns in mode_b). Such a chain loses whole stages
+# from its subtree's end, rounded, down to its first stage, so that the
+# chain's parent net keeps its routed wire. Chains are taken from the top
+# level down, each counting what its ancestors lost.
+proc free_latest {} {
+  set latest -1e9
+  foreach root {la lb pll core} {
+    foreach leaf [leaf_nets_below [$::block findNet clknet_${root}_root]] {
+      if {[padded_above [$::block findNet $leaf]]} continue
+      set pins [get_pins -of_objects [get_nets $leaf] -filter "direction==input"]
+      if {[catch {arrival_spread $pins} spread]} continue
+      set latest [expr {max($latest, [lindex $spread 2])}]
+    }
+  }
+  return $latest
+}
+proc pad_chain_of {inst} {
+  if {[regexp {^clkbuf_pad_(clknet_.+)_([0-9]+)$} [$inst getName] -> subtree stage]} { return $subtree }
+  return ""
+}
+proc padded_above {net} {
+  while {[set driver [driver_of $net]] ne ""} {
+    set inst [$driver getInst]
+    if {[pad_chain_of $inst] ne ""} { return 1 }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    if {$input eq "NULL" || [string match u_clock_hub.* [$inst getName]]} { return 0 }
+    set net [$input getNet]
+  }
+  return 0
+}
+proc ancestor_trim {net trimmed} {
+  set total 0.0
+  while {[set driver [driver_of $net]] ne ""} {
+    set inst [$driver getInst]
+    set chain [pad_chain_of $inst]
+    if {$chain ne "" && [dict exists $trimmed $chain]} {
+      set total [expr {$total + [dict get $trimmed $chain]}]
+      dict unset trimmed $chain
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    if {$input eq "NULL" || [string match u_clock_hub.* [$inst getName]]} break
+    set net [$input getNet]
+  }
+  return $total
+}
+
+set chains [dict create]
+foreach inst [$block getInsts] {
+  set subtree [pad_chain_of $inst]
+  if {$subtree ne ""} { dict lappend chains $subtree $inst }
+}
+set unpadded [free_latest]
+set order [lsort -integer -decreasing -index 1 [lmap subtree [dict keys $chains] {
+  regexp {^clknet_[a-z]+_([0-9]+)_} $subtree -> level
+  list $subtree $level
+}]]
+set trimmed [dict create]
+set stages_off 0
+foreach entry $order {
+  set subtree [lindex $entry 0]
+  set cells [lsort -dictionary [lmap inst [dict get $chains $subtree] { $inst getName }]]
+  set count [llength $cells]
+  if {$count < 2} continue
+  set net [$block findNet $subtree]
+  if {$net eq "NULL" || [latest_below $net] eq ""} continue
+  set latest [expr {[latest_below $net] - [ancestor_trim [[[[driver_of $net] getInst] findITerm A] getNet] $trimmed]}]
+  set stage [expr {([mean_arrival [get_pins [lindex $cells end]/X]] - [mean_arrival [get_pins [lindex $cells 0]/A]]) / $count}]
+  set off [expr {min($count - 1, int(floor(($latest - $unpadded) / $stage + 0.5)))}]
+  if {$off <= 0} continue
+  puts [format "eco_clock: %s ends at %.3f ns against %.3f unpadded, %d of %d pad stages off" \
+    $subtree $latest $unpadded $off $count]
+  set buffer [[driver_of $net] getInst]
+  set kept [[[$block findInst [lindex $cells [expr {$count - 1 - $off}]]] findITerm X] getNet]
+  [$buffer findITerm A] disconnect
+  foreach cell [lrange $cells end-[expr {$off - 1}] end] {
+    set inst [$block findInst $cell]
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {[$output getWire] ne "NULL"} { odb::dbWire_destroy [$output getWire] }
+    odb::dbNet_destroy $output
+  }
+  [$buffer findITerm A] connect $kept
+  if {[$kept getWire] ne "NULL"} { odb::dbWire_destroy [$kept getWire] }
+  dict set trimmed $subtree [expr {$off * $stage}]
+  incr stages_off $off
+}
+puts [format "eco_clock: %d pad stages off over-padded branches, unpadded sinks end at %.3f ns" $stages_off $unpadded]
 
 # pads ahead of gated subtrees
 # The cells keep their places, since the new cell is narrower, and the nets
