@@ -679,6 +679,7 @@ package ldb_model_pkg;
     int settle;
     int startup;
     bit load;
+    bit reloaded;
     bit unlock;
     bit valid;
     int lock_count;
@@ -702,6 +703,7 @@ package ldb_model_pkg;
       settle = 0;
       startup = 0;
       load = 0;
+      reloaded = 0;
       unlock = 0;
       valid = 0;
     endfunction
@@ -709,6 +711,8 @@ package ldb_model_pkg;
     // Returns 1 when the data pickers are loaded at this edge.
     function bit step(phase_picker lane [5]);
       bit [20:0] window [5];
+      bit later [5];
+      bit earlier [5];
       int rotation_now [5];
       bit out_of_range;
       bit [14:0] clock_hit;
@@ -718,16 +722,23 @@ package ldb_model_pkg;
       bit expected_match;
       bit clock_miss;
 
+      // A data lane's slip at the edge after a load belongs to the word picked before the load, at
+      // the select that the load replaced, so neither its window nor its rotation takes it.
+      for (int l = 0; l < 5; l++) begin
+        later[l] = lane[l].slip_later && !(reloaded && l < 4);
+        earlier[l] = lane[l].slip_earlier && !(reloaded && l < 4);
+      end
+
       // windows and rotations
       out_of_range = 0;
       for (int l = 0; l < 5; l++) begin
-        if (lane[l].slip_later)
+        if (later[l])
           window[l] = {lane[l].bits[6:1], history[l], history[l][0]};
-        else if (lane[l].slip_earlier)
+        else if (earlier[l])
           window[l] = {lane[l].bits, lane[l].lost_bit, history[l][13:1]};
         else
           window[l] = {lane[l].bits, history[l]};
-        rotation_now[l] = rotation[l] + lane[l].slip_later - lane[l].slip_earlier;
+        rotation_now[l] = rotation[l] + later[l] - earlier[l];
         if (rotation_now[l] < 0 || rotation_now[l] > 14)
           out_of_range = 1;
       end
@@ -785,6 +796,7 @@ package ldb_model_pkg;
         history[l] = window[l][20:7];
         rotation[l] = load ? (expected >= 4 ? expected : expected + 7) : rotation_now[l];
       end
+      reloaded = load;
       return load;
     endfunction
   endclass
