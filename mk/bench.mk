@@ -54,6 +54,13 @@ BENCH_RUNS += picker_clear
 bench_test_picker_clear = picker_clear
 bench_defines_picker_clear =
 
+# slow drift through losses of lock, link A later and link B earlier, then the other way round
+BENCH_RUNS += lock_slip_later lock_slip_earlier
+bench_test_lock_slip_later = lock_slip
+bench_defines_lock_slip_later = LOCK_SLIP_DRIFT=1
+bench_test_lock_slip_earlier = lock_slip
+bench_defines_lock_slip_earlier = LOCK_SLIP_DRIFT=-1
+
 # a configuration group started right after VS rises, with bursts held over the frame start
 BENCH_RUNS += commit_ready_a commit_ready_b commit_ready_gap_b commit_ready_held_a commit_ready_held_b
 

@@ -1320,6 +1320,264 @@ module hazelnut_ldb_tb;
     wait_position(now_at().frame + 1, 1, 200);
   endtask
 
+  // Losses of lock under a slow drift. A link's five lanes lie within 1/128 bit of each other with
+  // 4/128 bit of edge jitter, and drift one way by 1/128 bit every SLIP_DRIFT_CYCLES link cycles
+  // until a rotation leaves its range, so that the link unlocks and locks again a few words later.
+  // The data lanes then slip at about the same time as the clock lane, and one of them can make
+  // its coarse move in the word before the load. With LOCK_SLIP_DRIFT=1 link A drifts later and
+  // link B earlier, and with -1 the other way.
+`ifndef LOCK_SLIP_RELOCKS
+  `define LOCK_SLIP_RELOCKS 32
+`endif
+
+  // The front end covers lane phases of up to 14 bits either way. The drift keeps 2 bits clear of
+  // that, and a phase start brings a link back from the end of its range.
+  localparam int SLIP_JITTER = 4;
+  localparam int SLIP_DRIFT_CYCLES = 10;
+  localparam int SLIP_PHASE_LIMIT = 1500;
+  localparam int SLIP_HOLD_CODES = 10;
+
+  int slip_loads [2] = '{0, 0};
+  int slips_in_flight [2][2] = '{'{0, 0}, '{0, 0}};
+  int slip_relocks [2] = '{0, 0};
+  int slip_phase_starts [2] = '{0, 0};
+  int lines_at_relock [2] = '{-1, -1};
+  int frame_at_relock [2] = '{0, 0};
+  bit slip_resuming [2] = '{0, 0};
+
+  // aligner state of both links
+  // These names exist only in the RTL. A netlist run never sets LOCK_SLIP_DRIFT and leaves them out.
+  logic [1:0]           probe_load;
+  logic [1:0][4:0][3:0] probe_rotation;
+  logic [1:0][3:0]      probe_slip_later;
+  logic [1:0][3:0]      probe_slip_earlier;
+
+`ifdef LOCK_SLIP_DRIFT
+  assign probe_load[0] = dut.u_link_a.u_aligner.load;
+  assign probe_rotation[0] = dut.u_link_a.u_aligner.rotation;
+  assign probe_slip_later[0] = dut.u_link_a.u_aligner.slip_later[3:0];
+  assign probe_slip_earlier[0] = dut.u_link_a.u_aligner.slip_earlier[3:0];
+  assign probe_load[1] = dut.u_link_b.u_aligner.load;
+  assign probe_rotation[1] = dut.u_link_b.u_aligner.rotation;
+  assign probe_slip_later[1] = dut.u_link_b.u_aligner.slip_later[3:0];
+  assign probe_slip_earlier[1] = dut.u_link_b.u_aligner.slip_earlier[3:0];
+`else
+  assign probe_load = '0;
+  assign probe_rotation = '0;
+  assign probe_slip_later = '0;
+  assign probe_slip_earlier = '0;
+`endif
+
+  // Every data lane must still stand at the clock lane's lock rotation in the second cycle after a
+  // load. A data lane's slip flag in the first one belongs to the word picked before the load.
+  task automatic watch_loads(int link);
+    bit loaded;
+    bit reloaded;
+    int lock_rotation;
+    string in_flight;
+    loaded = 0;
+    reloaded = 0;
+    lock_rotation = 0;
+    in_flight = "";
+    forever begin
+      if (link == 0)
+        @(posedge clk_la);
+      else
+        @(posedge clk_lb);
+      #1;
+      if (link_in_reset(link)) begin
+        loaded = 0;
+        reloaded = 0;
+      end else begin
+        if (reloaded)
+          for (int l = 0; l < 4; l++)
+            if (probe_rotation[link][l] != lock_rotation)
+              fail($sformatf("%s data lane %0d is at rotation %0d after a load at rotation %0d%s",
+                             fronts[link].name, l, probe_rotation[link][l], lock_rotation, in_flight));
+        reloaded = loaded;
+        if (loaded) begin
+          slip_loads[link]++;
+          lock_rotation = probe_rotation[link][4];
+          in_flight = "";
+          if (probe_slip_later[link] != 0) begin
+            slips_in_flight[link][0]++;
+            in_flight = $sformatf(", with a later slip of data lanes %b in flight", probe_slip_later[link]);
+          end
+          if (probe_slip_earlier[link] != 0) begin
+            slips_in_flight[link][1]++;
+            in_flight = {in_flight, $sformatf(", with an earlier slip of data lanes %b in flight",
+                                              probe_slip_earlier[link])};
+          end
+          if (verbose && in_flight != "")
+            $display("%0.1f ns: %s loaded at rotation %0d%s", $realtime, fronts[link].name, lock_rotation,
+                     in_flight);
+        end
+        loaded = probe_load[link];
+      end
+    end
+  endtask
+
+  // A lane in the last quarter bit before its rotation leaves the range, less than
+  // SLIP_HOLD_CODES code steps from the saturated code
+  function automatic bit near_range_end(int link, int direction);
+    phase_picker lane;
+    for (int l = 0; l < 5; l++) begin
+      lane = (l == 4) ? fronts[link].clock_lane : fronts[link].data_lane[l];
+      if (direction > 0 && fronts[link].aligner.rotation[l] == 14 && lane.sp == 27 &&
+          lane.code >= 31 - SLIP_HOLD_CODES)
+        return 1;
+      if (direction < 0 && fronts[link].aligner.rotation[l] == 0 && lane.sp == 0 &&
+          lane.code <= SLIP_HOLD_CODES)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // room in the bench's phase range for the drift to the next loss of lock, with a bit to spare
+  function automatic bit room_to_range_end(int link, int direction);
+    int phase;
+    int slips;
+    phase = fronts[link].lane_phase(4, link_cycle[link]);
+    slips = (direction > 0) ? 15 - fronts[link].aligner.rotation[4] : fronts[link].aligner.rotation[4] + 1;
+    return direction * phase - (slips + 1) * 128 >= -SLIP_PHASE_LIMIT;
+  endfunction
+
+  // start the drift from the link's present phase, later for direction 1
+  function automatic void drift(int link, int direction);
+    longint from;
+    int value;
+    from = link_cycle[link] + 1;
+    value = fronts[link].spread(from);
+    fronts[link].hold_spread(from);
+    fronts[link].add_spread_point(from + 1000000 * SLIP_DRIFT_CYCLES, value - direction * 1000000);
+  endfunction
+
+  // Every active line of the frame in which a link last lost lock must have been checked before a
+  // reset of the link can excuse the lines that follow it.
+  task automatic check_lines_after_loss(int link);
+    int lines;
+    int frame;
+    lines = lines_at_relock[link];
+    frame = frame_at_relock[link];
+    if (lines < 0)
+      return;
+    wait_position(frame + 1, 0, 0);
+    if (board.lines_checked < lines + format_a.active_lines)
+      fail($sformatf("bench: %0d of the %0d active lines after %s lost lock in frame %0d were checked",
+                     board.lines_checked - lines, format_a.active_lines, fronts[link].name, frame));
+    if (lines_at_relock[link] == lines)
+      lines_at_relock[link] = -1;
+  endtask
+
+  // A phase start is a link reset with the lanes put back near the end of the phase range that the
+  // drift leaves from. It keeps clear of the line starts as in picker_edge, and of any frame in
+  // which either link loses lock, since a reset of link A stops the pixel checks until the next
+  // frame start.
+  task automatic slip_phase_start(int link, int direction);
+    int start;
+    fronts[link].hold_spread(link_cycle[link] + 1);
+    do begin
+      wait (!slip_resuming[1 - link]);
+      check_lines_after_loss(0);
+      check_lines_after_loss(1);
+      while (!(now_at().x >= 100 && now_at().x < 190) && !(now_at().x >= 600 && now_at().x < 900))
+        @(posedge clk_la);
+    end while (slip_resuming[1 - link] || lines_at_relock[1 - link] >= 0);
+    err_rule[2] = ERR_FREE;
+    start = direction * (SLIP_PHASE_LIMIT - 3 * 128 - rng.below(128));
+    fronts[link].spread_cycle.delete();
+    fronts[link].spread_value.delete();
+    reset_and_relock(link, 2 + rng.below(9), -start, 0);
+    slip_phase_starts[link]++;
+  endtask
+
+  task automatic slip_drift(int link, int direction);
+    int unlocks;
+    while (slip_relocks[link] < `LOCK_SLIP_RELOCKS) begin
+      if (!room_to_range_end(link, direction))
+        slip_phase_start(link, direction);
+
+      unlocks = fronts[link].aligner.unlock_count;
+      drift(link, direction);
+      while (!near_range_end(link, direction)) begin
+        wait_link_edges(link, 1);
+        if (fronts[link].aligner.unlock_count != unlocks)
+          fail($sformatf("bench: %s lost lock before its drift reached the end of the rotation range",
+                         fronts[link].name));
+      end
+
+      // The pixels of the line in which a link loses lock are undefined, so the drift is held until
+      // a VS line, where the loss and the relock cost no pixel.
+      if (!(now_at().line == 0 && now_at().x < 400)) begin
+        fronts[link].hold_spread(link_cycle[link] + 1);
+        wait_position(now_at().frame + 1, 0, 40);
+        if (fronts[link].aligner.unlock_count != unlocks)
+          fail($sformatf("bench: %s lost lock while its drift was held", fronts[link].name));
+        drift(link, direction);
+      end
+      slip_resuming[link] = 1;
+      expect_link_error(link, 1000 * LINK_PERIOD);
+      lock_from[link] = 1.0e12;
+      while (fronts[link].aligner.unlock_count == unlocks || !fronts[link].aligner.valid) begin
+        if (now_at().line != 0)
+          fail($sformatf("bench: %s did not lose lock and lock again within the VS line", fronts[link].name));
+        wait_link_edges(link, 1);
+      end
+      expect_lock(link, 1, 3.0 * pll_period);
+      slip_relocks[link]++;
+      check_lines_after_loss(link);
+      lines_at_relock[link] = board.lines_checked;
+      frame_at_relock[link] = now_at().frame;
+      slip_resuming[link] = 0;
+    end
+    fronts[link].hold_spread(link_cycle[link] + 1);
+  endtask
+
+  task automatic test_lock_slip();
+    int direction [2];
+    int kind;
+`ifdef LOCK_SLIP_DRIFT
+    direction[0] = `LOCK_SLIP_DRIFT;
+`else
+    direction[0] = 0;
+`endif
+    if (direction[0] != 1 && direction[0] != -1)
+      fail("bench: lock_slip needs LOCK_SLIP_DRIFT=1 or LOCK_SLIP_DRIFT=-1, which also brings in the aligner probes");
+    direction[1] = -direction[0];
+    ready_startup = 4;
+    prepare(0);
+    for (int link = 0; link < 2; link++) begin
+      place_edges(link, -direction[link] * (SLIP_PHASE_LIMIT - 3 * 128 - rng.below(128)), 0, rng.below(7) - 3);
+      fronts[link].edge_jitter = SLIP_JITTER;
+      fronts[link].jitter_seed = rng.next();
+    end
+    start_up();
+    fork
+      watch_loads(0);
+      watch_loads(1);
+    join_none
+    wait_position(0, 0, 100);
+
+    fork
+      slip_drift(0, direction[0]);
+      slip_drift(1, direction[1]);
+    join
+    check_lines_after_loss(0);
+    check_lines_after_loss(1);
+
+    // Each link must have had a data lane's slip of its own drift in flight at a load.
+    for (int link = 0; link < 2; link++) begin
+      kind = (direction[link] > 0) ? 0 : 1;
+      $display("bench: %s drifted %s through %0d losses of lock and %0d phase starts: %0d loads, %0d with a later and %0d with an earlier data lane slip in flight",
+               fronts[link].name, direction[link] > 0 ? "later" : "earlier", slip_relocks[link],
+               slip_phase_starts[link], slip_loads[link], slips_in_flight[link][0], slips_in_flight[link][1]);
+      if (slips_in_flight[link][kind] == 0)
+        fail($sformatf("bench: none of the %0d loads of %s came with a data lane's %s slip in flight",
+                       slip_loads[link], fronts[link].name, direction[link] > 0 ? "later" : "earlier"));
+    end
+    wait_position(now_at().frame + 1, 1, 200);
+  endtask
+
   // bits that the register file stores
   function automatic bit [15:0] stored_bits(int address);
     case (address)
@@ -2290,6 +2548,10 @@ module hazelnut_ldb_tb;
       "picker_clear": begin
         watchdog_ns = 40000.0 + 2.0 * CLEAR_RESETS * 1200 * LINK_PERIOD;
         test_picker_clear();
+      end
+      "lock_slip": begin
+        watchdog_ns = 100000.0 + `LOCK_SLIP_RELOCKS * 20000 * LINK_PERIOD;
+        test_lock_slip();
       end
       "commit_ready": begin
         watchdog_ns = 1400000.0;
