@@ -260,25 +260,36 @@ proc place_gate {gate} {
 
 # A leaf buffer between a gate and its registers, beside the gate. It takes
 # the clock only while the gate is open. A gate whose registers still span
-# more than CLOCK_GATE_LEAF_SPAN after the regrouping drives a leaf buffer
-# for each part, split at the widest gaps and placed at the part's centre.
+# more than CLOCK_GATE_LEAF_SPAN after the regrouping gets a branch buffer
+# beside it, which drives a leaf buffer at the centre of each part, split at
+# the widest gaps. The gate's single drive strength can't take the long wire
+# itself: with the leaf buffers at their parts and no branch buffer, they
+# were the tree's latest sinks by far and every tree was padded to them, and
+# with the leaf buffers beside the gate a leaf wire spanned 476 um (layouts
+# of commit bc3c648 and the one after it). The extra stage lands on the
+# merge word, whose registers are the clk_la tree's earliest.
 proc gate_leaf {name gate} {
   set net [[$gate findITerm GCLK] getNet]
   set nodes [lmap iterm [loads_of $net] { list $iterm {*}[centre $iterm] }]
   set parts [narrow_groups [list $nodes] [expr {round($::CLOCK_GATE_LEAF_SPAN * $::dbu)}]]
+  lassign [$gate getLocation] x y
+  set input $net
+  if {[llength $parts] > 1} {
+    set index [incr ::clock_tree_count($name,branch)]
+    set branch [new_buffer clkbuf_${name}_branch_$index [lindex $::CLOCK_TREE_CELLS 0] $x $y]
+    set input [new_net clknet_${name}_branch_$index]
+    [pin_of $branch X] connect $input
+  }
   foreach part $parts {
-    if {[llength $parts] == 1} {
-      lassign [$gate getLocation] x y
-    } else {
-      lassign [centroid $part] x y
-    }
+    if {[llength $parts] > 1} { lassign [centroid $part] x y }
     set index [incr ::clock_tree_count($name,gate)]
     set leaf [new_buffer clkbuf_${name}_1_gate_$index [lindex $::CLOCK_TREE_CELLS 0] $x $y]
     set leaf_net [new_net clknet_${name}_1_gate_$index]
     [pin_of $leaf X] connect $leaf_net
     foreach node $part { move_load [lindex $node 0] $leaf_net }
-    [pin_of $leaf A] connect $net
+    [pin_of $leaf A] connect $input
   }
+  if {[llength $parts] > 1} { [pin_of $branch A] connect $net }
   return [llength $parts]
 }
 
