@@ -262,12 +262,10 @@ proc place_gate {gate} {
 # the clock only while the gate is open. A gate whose registers still span
 # more than CLOCK_GATE_LEAF_SPAN after the regrouping gets a branch buffer
 # beside it, which drives a leaf buffer at the centre of each part, split at
-# the widest gaps. The gate's single drive strength can't take the long wire
-# itself: with the leaf buffers at their parts and no branch buffer, they
-# were the tree's latest sinks by far and every tree was padded to them, and
-# with the leaf buffers beside the gate a leaf wire spanned 476 um (layouts
-# of commit bc3c648 and the one after it). The extra stage lands on the
-# merge word, whose registers are the clk_la tree's earliest.
+# the widest gaps. The gate's single drive strength can't take the long
+# wires to the parts, and a leaf buffer beside the gate would leave a long
+# leaf wire. The extra stage lands on the merge word, whose registers are the
+# clk_la tree's earliest.
 proc gate_leaf {name gate} {
   set net [[$gate findITerm GCLK] getNet]
   set nodes [lmap iterm [loads_of $net] { list $iterm {*}[centre $iterm] }]
@@ -297,12 +295,10 @@ proc gate_leaf {name gate} {
 # clock, so their registers are pooled and split again by place, one group
 # for each gate. A small pool is split where its widest group is narrowest,
 # because a FIFO entry's bits lie in the FIFO's bit slices, up to 1,000 um
-# apart, and the plain split left leaf nets of up to 754 um (layout of commit
-# 55f42e1). A register byte's flops are often spread over a few hundred
-# microns, and the gate's single drive strength made such groups the latest
-# sinks of the tree. Repairs buffer the enables, so they are compared at
-# their source (release 2.0's first tree: 196 of 466 groups over 100 um
-# across, sinks up to 0.26 ns behind the gate's clock pin).
+# apart, where the plain split leaves long leaf nets. A register byte's flops
+# are often spread over a few hundred microns, and with the gate's single
+# drive strength such groups would be the latest sinks of the tree. Repairs
+# buffer the enables, so they are compared at their source.
 proc unbuffered {net} {
   while {[set driver [driver_of $net]] ne ""} {
     set inst [$driver getInst]
@@ -398,8 +394,8 @@ proc build_tree {name root_net} {
   }
   # Each spare flop gets a leaf buffer of its own beside it, so it sees the
   # same number of stages as every register and a short leaf wire. Joining
-  # an existing leaf net instead stretched some by 400 to 500 um, and their
-  # clock slew broke sign-off's limit (route_05).
+  # an existing leaf net instead can stretch it by 400 to 500 um, past
+  # sign-off's clock slew limit.
   foreach spare $spares {
     lassign $spare iterm x y
     lappend groups [list [list spare $iterm] $x $y]
@@ -410,9 +406,8 @@ proc build_tree {name root_net} {
   # SRAM read ports
   # An SRAM's read clock pin and its read flops get second-level buffers of
   # their own, so that the read path, which has no logic to repair, sees only
-  # the leaf stages' difference as skew. Hung on the tree by place, one
-  # SRAM's read clock came 0.72 ns after its read flops' through a cluster
-  # 480 um across (layout of commit 209e84a).
+  # the leaf stages' difference as skew. Hung on the tree by place, an SRAM's
+  # read clock can come late against its read flops' through a wide cluster.
   dict for {wrapper members} $read_ports {
     set read_groups {}
     set leaf_groups [split_nodes $members [expr {int(ceil([llength $members] / double($::CLOCK_GROUP_MEAN)))}] $leaf_size]

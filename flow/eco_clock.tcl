@@ -20,10 +20,9 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
 # The tree stage sets each chain by placement estimates so that the hub's
 # registers sit at the middle of their domain's latencies. Routed, the chains
-# came out later than the trees (route_05: clk_pll's hub registers at up to
-# 2.591 ns against a tree ending at 2.473 ns). Whole inverter pairs are taken
-# off the head of a chain while the registers' mean lies more than half a
-# pair past that middle.
+# come out later than the trees, so whole inverter pairs are taken off the
+# head of a chain while the registers' mean lies more than half a pair past
+# that middle.
 proc root_sinks {root} {
   set pins {}
   foreach leaf [leaf_nets_below [$::block findNet clknet_${root}_root]] {
@@ -46,11 +45,9 @@ proc chain_cells {port} {
   return $cells
 }
 
-# Whole padding chains stay. Taking a chain off reroutes its parent net, which
-# moves every sibling branch: on release 2.1's layout eight stages came off
-# clk_la's tree for a latest sink of 2.137 ns by estimate in shift, and the
-# rerouted parents took clk_la from 2.463 to 2.703 ns in mode_a. Each tree's
-# earliest and latest sink are measured for the hub chains below.
+# Whole padding chains stay, because taking a chain off reroutes its parent
+# net, which moves every sibling branch by more than the estimate shows. Each
+# tree's earliest and latest sink are measured for the hub chains below.
 proc tree_spread {root} {
   lassign [arrival_spread [root_sinks $root]] earliest - latest
   puts [format "eco_clock: %s tree, sinks from %.3f to %.3f ns" $root $earliest $latest]
@@ -100,11 +97,10 @@ foreach port {clk_la clk_lb clk_pll} {
 # over-padded branches
 # Routed, the upper levels' nets come out slower than placement estimated, so
 # a branch that the tree stage padded can end past every unpadded sink of the
-# four trees (layout of commit 3089033: a spare flop behind two pads set
-# clk_core's insertion at 2.701 ns in mode_b). Such a chain loses whole stages
-# from its subtree's end, rounded, down to its first stage, so that the
-# chain's parent net keeps its routed wire. Chains are taken from the top
-# level down, each counting what its ancestors lost.
+# four trees. Such a chain loses whole stages from its subtree's end,
+# rounded, down to its first stage, so that the chain's parent net keeps its
+# routed wire. Chains are taken from the top level down, each counting what
+# its ancestors lost.
 proc free_latest {} {
   set latest -1e9
   foreach root {la lb pll core} {

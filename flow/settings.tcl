@@ -137,10 +137,9 @@ set CLOCK_GATE_CELL sg13g2_slgcp_1
 # full search (a FIFO entry has 25, a delay stage 24).
 set CLOCK_GATE_POOL_SEARCH 32
 # A gate whose registers span more than this drives a leaf buffer for each
-# part. The merge word's 96 registers follow their SRAM input flops in
-# clusters of 7 to 40, so full groups of eight can join two clusters: one
-# leaf net spanned 514 um and clocked its far register at 151.8 ps at typical
-# against sign-off's 150 ps (layout of commit 3089033).
+# part through a branch buffer. The merge word's 96 registers follow their
+# SRAM input flops in clusters of 7 to 40, so full groups of eight under its
+# twelve gates join two clusters, up to about 500 um apart.
 set CLOCK_GATE_LEAF_SPAN 300.0
 # An SRAM's read clock pin and its read flops (instance names below the SRAM
 # wrapper) share their second-level buffers.
