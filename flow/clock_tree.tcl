@@ -264,8 +264,8 @@ proc place_gate {gate} {
 # beside it, which drives a leaf buffer at the centre of each part, split at
 # the widest gaps. The gate's single drive strength can't take the long
 # wires to the parts, and a leaf buffer beside the gate would leave a long
-# leaf wire. The extra stage lands on the merge word, whose registers are the
-# clk_la tree's earliest.
+# leaf wire. The extra stage lands on the merge word's registers, which sit
+# early enough in the clk_la tree to take it.
 proc gate_leaf {name gate} {
   set net [[$gate findITerm GCLK] getNet]
   set nodes [lmap iterm [loads_of $net] { list $iterm {*}[centre $iterm] }]
