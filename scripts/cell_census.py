@@ -15,6 +15,7 @@ ROLES = [
     ("scan_en_hold", "  of which scan_en_hold pads"),
     ("hold", "hold padding"),
     ("repair", "slew, load and setup repair"),
+    ("antenna", "antenna diodes"),
     ("ports", "port buffers"),
     ("spares", "spares and ties"),
     ("chain", "scan chain cells"),
@@ -24,6 +25,7 @@ SUB_ROLES = {"macro", "scan_en_hold"}
 FILLER_CELL = re.compile(r"sg13g2_(fill|decap)_")
 TIE_CELL = re.compile(r"sg13g2_tie(hi|lo)$")
 GATE_CELL = re.compile(r"sg13g2_s?lgcp_1$")
+ANTENNA_CELL = re.compile(r"sg13g2_antenna")
 
 # Name rules, each anchored at the start of the instance name
 NAME_RULES = [
@@ -265,6 +267,9 @@ def classify(components, synthesis, network, port_buffers, library, nets, clock_
             continue
         if GATE_CELL.match(master) and name in synthesis:
             roles[name] = "gates"
+            continue
+        if ANTENNA_CELL.match(master) and name not in synthesis:
+            roles[name] = "antenna"
             continue
 
         matches = [role for role, pattern in NAME_RULES if pattern.match(name)]

@@ -126,8 +126,10 @@ def read_table(path, columns):
 
 def read_instances(path):
     rows = read_table(path, COLUMNS)
+    # Liberty's internal power may be negative (an antenna diode's reads
+    # -1.3e-16 W); switching, leakage and the total may not.
     for name, (cell, internal, switching, leakage, total) in rows.items():
-        if min(internal, switching, leakage) < 0:
+        if min(switching, leakage, total) < 0:
             raise InputError(f"{path}: {name} has a negative power figure")
         if not math.isclose(internal + switching + leakage, total, rel_tol=1e-6, abs_tol=1e-12):
             raise InputError(f"{path}: {name}: internal, switching and leakage do not add up to total_w")
