@@ -1119,3 +1119,83 @@ mutant that no run caught. The last column gives the result on release
        edge after the data pickers' escape, before the lock.
      - bench run picker_clear
      - fails on the mutant at five placements, passes on the RTL
+
+Review of release 2.4
+---------------------
+
+Release 2.4 mends two faults of release 2.3's RTL, each found by a case
+worked through the RTL against the requirements and the specification, and
+each shown by bench runs that fail on release 2.3's RTL. It is a new
+synthesis and layout in the same outline with release 2.3's flow, but for
+two changes to the clock tree that its first layout called for (rows G3 and
+G4). The last column gives the result on the release run (``make signoff``
+on commit 5d32378).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 18 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - G1
+     - serious
+     - mode_a at DESKEW_DEPTH 16 (N = 22, pointer states 10 to 53 of 64),
+       clean video: a line whose first word sat at state 52 met the write
+       pointer's wrap two words later, the write side read a fill of
+       10 - 52 = 22 (mod 64) as full and dropped link B's words, so the
+       line's odd pixels were zero from pixel 5 on and sts_err[2] was set.
+       The binary difference over all 2^k states is off by 2^k - 2N after
+       the write pointer's wrap, which normal operation meets wherever
+       2N < 2^k < 3N (at D = 40 the line lost pixel 21).
+     - The write side counts the fill round the 2N states in use, adding 2N
+       where the write pointer stands below the read pointer, and a fill of
+       N is full (specification, Deskew FIFO).
+     - bench runs deskew_wrap_16 and deskew_wrap_40, which start lines on
+       every one of the 2N states
+     - both runs pass; sign-off's twelve runs pass
+   * - G2
+     - serious
+     - mode_a, link A's lanes within 1/128 bit, 4/128 bit of jitter and a
+       slow drift later: after a loss of lock the aligner loaded the data
+       pickers while data lane 3's slip of the word before the load was in
+       flight, and that slip stepped lane 3's loaded rotation to 8 against
+       the clock lane's 7, so every pixel of link A was wrong until the next
+       lock.
+     - The aligner takes no data lane's slip flag in the cycle after a load,
+       for the window, the rotation or the range check (specification,
+       Aligner). An assertion holds each data lane's rotation through that
+       cycle, and the reference model does the same.
+     - bench runs lock_slip_later and lock_slip_earlier (both links, both
+       directions, each with data-lane slips in flight at loads)
+     - both runs pass
+   * - G3
+     - moderate
+     - The first layout of the mended RTL (commit 3089033) missed sign-off's
+       clock-pin slew at typical, 151.78 ps against 150 at a merge word
+       register, and the floorplan check's 400 um leaf-net limit: the merge
+       word's 96 registers lie in clusters of 7 to 40 near their SRAM input
+       flops, so groups of exactly eight under twelve gates join two
+       clusters (514 um), and no split of the pool gets under 485 um.
+     - A gate whose registers span more than 300 um drives, through a
+       branch buffer beside it, a leaf buffer at the centre of each part
+       (specification, Clock distribution).
+     - the own clock check and the floorplan check; sign-off clocks
+     - clock-pin slew 87.5 ps at typical (sign-off), widest leaf net
+       298.7 um
+   * - G4
+     - moderate
+     - The same layout put clk_core's insertion at 2.701 ns in mode_b,
+       over the 2.7 ns target, at a spare flop behind two padding stages on
+       a branch under long upper-level nets that routed slower than
+       placement estimated.
+     - The routed ECO takes whole stages off a padding chain whose branch
+       ends past every unpadded sink of the four trees, from the subtree's
+       end and never its first stage, so that the parent net keeps its wire
+       (specification, Clock distribution).
+     - the own clock check
+     - clk_core's insertion 2.559 ns in mode_a and 2.580 ns in mode_b,
+       2.589 ns at most (clk_la)

@@ -8,15 +8,74 @@ edge. The chip PLL sits in the north-east corner, inside the block's keep-out.
 The block is a 4:3 rectangle of 2313.12 x 1735.02 um, with its origin at the
 south-west corner.
 
-These notes describe release 2.3. It mends five faults of release 2.2's RTL
-and gates three more pixel registers (see Release 2.3), and is a new
-synthesis and layout with release 2.2's flow, clock-tree plan, spare-cell
-rule, outline and pins, so the chip takes new masks and new views. Figures
-named as release 2.3's come from the release build, ``make signoff`` on
-commit 53ef61b. The other figures of the layout in these notes (tree tables,
-pin arrivals, view comparisons and the like) are release 2.2's, from ``make
-signoff`` on commit be92266, and were not measured again unless the Release
-2.3 section gives them.
+These notes describe release 2.4. It mends two faults of release 2.3's RTL
+(see Release 2.4) and is a new synthesis and layout with release 2.3's flow,
+clock-tree plan, spare-cell rule, outline and pins, so the chip takes new
+masks and new views. Figures named as release 2.4's come from the release
+build, ``make signoff`` on commit 5d32378. The other figures of the layout in
+these notes (tree tables, pin arrivals, view comparisons and the like) are
+release 2.2's, from ``make signoff`` on commit be92266, and were not measured
+again unless the Release 2.3 or Release 2.4 section gives them.
+
+Release 2.4
+-----------
+
+Two faults of release 2.3's RTL are mended (design review, Review of release
+2.4). What the chip sees:
+
+* At a DESKEW_DEPTH from 16 to 24 or from 38 to 56 the deskew FIFO no longer
+  drops link B's words of a line that meets its pointers' wrap. At the
+  default depth of 64 nothing changes.
+* After a loss of lock the link's pixels are right from the line after the
+  one in which the lock was lost, also when a data lane slipped in the word
+  before the relock.
+
+Nothing at the ports changes otherwise. The mends add two flops. A bank gate
+whose registers span more than 300 um now drives its leaf buffers through a
+branch buffer (the merge word's two such gates), and the routed ECO takes
+stages off padding chains that routed late (specification, Clock
+distribution).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.3 (``make signoff`` on commit 53ef61b)
+     - release 2.4 (``make signoff`` on commit 5d32378)
+   * - setup slack at slow, mode_a / mode_b / shift and capture (ns)
+     - +0.724 / +0.316 / +1.449
+     - +0.764 / +0.303 / +1.176
+   * - hold slack at fast, every mode (ns)
+     - +0.085
+     - +0.100
+   * - worst insertion at slow, own clock check (ns)
+     - 2.474 (clk_la)
+     - 2.589 (clk_la)
+   * - worst skew at slow, own clock check (ns)
+     - 0.300 (clk_core, mode_a)
+     - 0.336 (clk_core, mode_a)
+   * - PLL duty range at the pin (views)
+     - 48.39% to 50.98%
+     - 48.57% to 50.95%
+   * - power on workload_a, typical (mW)
+     - 47.394
+     - 47.217
+   * - scan_en tree, cells with the port buffer
+     - 1,236 in 7 levels
+     - 1,227 in 7 levels
+   * - SE pins in capture, setup at slow / hold at fast (ns)
+     - +5.320 / +0.835
+     - +5.214 / +0.888
+   * - timed mode switch at slow: shortest phases, longest switch (ns)
+     - 4.117 / 4.093, 109.2
+     - 4.111 / 4.089, 109.2
+
+The PLL duty range is narrower at both ends than release 2.3's, so a PLL
+held to release 2.3's range does not meet release 2.4's. Both ends are set by
+spare flops of the core tree: ``spare_core_3_flop``, behind five
+``sg13g2_buf_4`` pads that pass the fall early, sets the high phase that the
+pin needs (4.047 ns at slow), and ``spare_core_18_flop`` the low phase
+(4.088 ns). The pulse-width figures under Clocks are release 2.2's.
 
 Release 2.3
 -----------

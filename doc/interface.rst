@@ -135,11 +135,13 @@ Error flags
 
 A stopped link clock sets no sts_err[0] or sts_err[1], because its aligner no
 longer runs. Its lock bit falls instead. In mode_a a stopped or reset link B
-sets sts_err[2], because the deskew read side finds no link B line.
-Every flag stays set until rst_core_n. From release 1.2, link B's own events
-(its loss of lock, its lane range and a full FIFO at its write) set no flag
-while the block is in mode_b, in which link B is idle. Release 1.1 set
-sts_err[1] and sts_err[2] for them in mode_b too. At a mode switch the status
+sets sts_err[2], because the deskew read side finds no link B line. When link
+B's clock stops or starts again inside an active line, the odd pixels of that
+line are undefined, because link B's words after the restart start a line of
+their own in the deskew FIFO.
+Every flag stays set until rst_core_n. Link B's own events (its loss of lock,
+its lane range and a full FIFO at its write) set no flag while the block is
+in mode_b, in which link B is idle. At a mode switch the status
 register takes the new mode 13 to 15 clk_pll cycles after ``mode_sel``
 changes (7 on a switch to mode_a with clk_la stopped, and 16 at the latest),
 and an event is judged by the mode in force when it reaches the register. The specification (section Status) gives the exact
@@ -337,7 +339,7 @@ starts its frame at the next line start, and the count then runs from there.
 A write in the commit point's own cycle is already left out of the load, so a
 group that starts 2 link cycles after VS rises has 6 core cycles to spare in
 mode_a and 3 in mode_b. The frame start reaches the core through the link A
-delay of the deskew FIFO (35 link cycles at a ``DESKEW_DEPTH`` of 64), the merge
+delay of the deskew FIFO (36 link cycles at a ``DESKEW_DEPTH`` of 64), the merge
 and the line buffer, while a write waits for the 40 bits of its packet and its
 own crossing. The word alignment of link A moves both by one link cycle
 together, and in mode_a the phase of clk_pll against clk_la moves each by up to
@@ -360,8 +362,8 @@ After rst_core_n or a mode switch every register holds its default and no
 commit is pending, so the first frame uses the defaults until the host writes
 and commits its set again. A configuration request raised within two core
 cycles after the core leaves reset may be acknowledged without a write, so the
-host sends its first packet only after rst_core_n has ended, in release 1.2 as
-in release 2.0 (the specification, section Resets). A link A reset can drop
+host sends its first packet only after rst_core_n has ended (specification,
+Resets). A link A reset can drop
 the write in flight, so the host repeats a group that was in flight during
 rst_la_n.
 

@@ -46,7 +46,7 @@ Operating modes
 
 The functional mode is chosen by ``mode_sel`` (0 for mode_a, 1 for mode_b).
 Scan shift is entered with ``test_mode`` and ``scan_en`` both high, and scan
-capture with ``test_mode`` high and ``scan_en`` low. From release 2.1 the
+capture with ``test_mode`` high and ``scan_en`` low. The
 capture mode is timed: ``scan_en`` changes within 10 ns after a rising edge of
 clk_tst, the falling-edge scan flops capture at the next falling edge, and the
 rising-edge flops and the bank gates at the next rising edge. In mode_a
@@ -123,58 +123,60 @@ each behind an ``sg13g2_buf_8``, and a group that still spans more than
 150 um is split at its widest gap, so that no leaf net crosses an SRAM row.
 The leaf groups are clustered the same way under second-level
 ``sg13g2_buf_16`` cells, and a cluster that spans more than 300 um is split
-at its widest gap too. Clusters of up to 480 um routed up to 0.4 ns slower
-than placement estimated, which no padding saw (layout of commit 209e84a).
+at its widest gap too, because a wider cluster routes slower than placement
+estimates and the padding, which is set from those estimates, cannot see it.
 Each bank clock gate (see Power) stands in place of
 such a second-level buffer and drives a leaf buffer of its own, which takes
-the clock only while the gate is open. The second-level clusters and the
+the clock only while the gate is open. A gate whose registers span more than
+300 um drives, through a branch buffer beside it, one leaf buffer at the
+centre of each part, split at the widest gaps, so its registers see one stage
+more than the rest (two of the merge word's gates). The second-level clusters and the
 gates are the units of the three upper levels, which split them into even
 counts by bisecting the longer side of their area, with a split moved into a
 wide gap (such as the channel between two SRAM rows) where both sides still
-fit. Every sink therefore sees the same number of stages. The upper levels
+fit. Every sink therefore sees the same number of stages, but for a split
+gate's. The upper levels
 fan out at most 2, 4 and 8 from the root down, are routed on Metal4 and
 Metal5, and every driver keeps Liberty's fanout limit of 8. The root nets
 and the nets of levels two to five run 500 to 1,900 um across the SRAM
 array's channels, so they take the trunks' double-width rule, which halves
-their resistance. On the default width their routed wire was up to 0.18 ns
-at the slow corner, more than twice the placement estimate. After the trees
+their resistance. After the trees
 are built, roots and subtrees that end early are delayed with buffers until
 they fall within 0.2 ns of the latest sink, and the hub's own registers on
 the pin clocks sit behind a delay chain that brings them to the middle of
 their domain's latencies. Padding and chains are set by placement estimates,
 so the first step on the routed layout measures the trees again with
 extracted parasitics and takes whole inverter pairs off any hub chain whose
-registers came out more than half a pair late. It leaves the trees' padding
-as it is, because taking a padding stage off reroutes the chain's parent net
-and moves that net's other branches as well (run record route_07). The
+registers came out more than half a pair late. A padded branch whose latest
+sink ends past every unpadded sink of the four trees, because the upper
+levels' nets routed slower than estimated, loses whole stages from the
+subtree's end of its chain, down to the chain's first stage. No chain is
+taken off whole, because that reroutes the chain's parent net and moves that
+net's other branches as well. The
 padding stages are ``sg13g2_buf_4``, which gives the falling edge 22 ps less
 delay than the rising one at slow and so offsets the late fall of the clock
 switch and the test mux. Ahead of a subtree with bank gates, which pass the
 fall early as well, the same step swaps them in place for ``sg13g2_buf_2``,
-whose edges match, to keep clk_pll's duty range wide at its low end (run
-record release_2_2).
+whose edges match, to keep clk_pll's duty range wide at its low end.
 
 An SRAM's read path, from its clock pin through B_DOUT to the read flop in
 the channel, has no logic to repair, so its slack at slow is what the
 clock leaves between the SRAM and its read flops. Each SRAM's read clock
 pin and its 32 read flops therefore form leaf groups (of 150 um at most)
-under second-level buffers of their own, and share the tree down to them. Placed with the
-other sinks, one SRAM's clock came 0.72 ns after its read flop's through a
-second-level cluster 480 um across, and four SRAMs read under the mode_a
-floor (layout of commit 209e84a). Every
-step of the flow takes the vias at the technology LEF's resistance, as
+under second-level buffers of their own, and share the tree down to them,
+so that an SRAM's clock cannot come late against its read flops through a
+wide cluster of other sinks. Every step of the flow takes the vias at the technology LEF's resistance, as
 sign-off does.
 
 The insertion delay is budgeted at the slow corner as follows, which leaves
 0.15 ns below the 2.7 ns target. The skew budget is 0.55 ns, 0.05 ns below the
 0.6 ns target: 0.2 ns inside each tree after padding, 0.15 ns between trees in
-shift mode and 0.2 ns for the hub registers' delay chains. From release 2.0
-the tree's part includes the bank gate of a gated register, which stands in
-place of a second-level buffer. The last two columns give the worst of each
-part over the domains and modes at the slow corner, from ``make
-clock-breakdown`` with the kit's via resistance: release 2.1's layout (the
-build of ``make signoff`` on commit 4e52c34) and release 2.0's layout (the
-build of commit cbbc32f, which rebuilt release 2.0's layout unchanged).
+shift mode and 0.2 ns for the hub registers' delay chains. The tree's part
+includes the bank gate of a gated register, which stands in place of a
+second-level buffer. The last column gives the worst of each part over the
+domains and modes at the slow corner, from ``make clock-breakdown`` with the
+kit's via resistance on the release build (``make signoff`` on commit
+5d32378).
 
 .. list-table::
    :header-rows: 1
@@ -182,45 +184,35 @@ build of commit cbbc32f, which rebuilt release 2.0's layout unchanged).
    * - part
      - from, to
      - budget (ns)
-     - release 2.1 (ns)
-     - release 2.0 (ns)
+     - result (ns)
    * - trunk
      - clock pin to the first hub cell
      - 0.35
-     - 0.377 (clk_tst)
-     - 0.382 (clk_tst)
+     - 0.363 (clk_core from clk_pll, mode_a)
    * - hub
      - clock gate and AND-OR cell (clk_la, clk_pll, core), test mux
      - 0.55
-     - 0.563 (clk_core from clk_la, mode_b)
-     - 0.559 (clk_core from clk_la, mode_b)
+     - 0.527 (clk_la)
    * - tree
      - root buffer, five levels with a bank gate in place of a second-level
        buffer where there is one, padding and the inverter of a falling-edge
        register
      - 1.65
-     - 1.669 (clk_la); 1.514 behind a gate (clk_core, 1.337 and 0.177 in
+     - 1.709 (clk_core); 1.659 behind a gate (clk_la, 1.451 and 0.208 in
        the gate)
-     - 1.874 (clk_la); 1.661 behind a gate (clk_core)
    * - total
      - 
      - 2.55
-     - 2.532 (clk_la)
-     - 2.785 (clk_core from clk_la, mode_b)
+     - 2.586 (clk_la)
 
-On release 2.1's layout every domain ends inside the 2.55 ns total. The
-trunk, the hub and the tree each run over their own share by up to 0.027 ns,
-and the total holds because the trees are balanced to their latest subtree
-rather than to the sum of the shares. clk_la's latest sinks, the SRAM input
-flops in a channel, end at 2.532 ns, clk_core's at 2.472 ns in mode_a and
-2.518 ns in mode_b, the hub registers on clk_pll at 2.466 ns behind their
-delay chain, and clk_lb's sinks at 1.977 ns. The own clock check, which takes the
-later of each pin's two edges from the timer's latency report, reads
-clk_core at 2.542 ns in mode_a at most, 0.158 ns under the 2.7 ns target. On release 2.0's layout clk_la
-and clk_core reached 2.735 and 2.785 ns, over the target, because the long
-upper-level nets of the core tree were slower routed than estimated and set
-the latency that every tree was padded to (run records extract_01 and
-route_07).
+The trunk and the tree each run over their own share by up to 0.059 ns, and
+the trees are balanced to their latest subtree rather than to the sum of the
+shares, so clk_la's latest sinks, the SRAM input flops in a channel, end at
+2.586 ns and clk_core's at 2.545 ns in mode_a and 2.580 ns in mode_b, 0.036
+ns past the 2.55 ns total and 0.114 ns under the 2.7 ns target. The hub
+registers on clk_pll end at 2.492 ns behind their delay chain, and clk_lb's
+sinks at 2.184 ns. The own clock check, which takes the later of each pin's
+two edges from the timer's latency report, reads at most 2.589 ns (clk_la).
 
 Skew and insertion delay are measured on the routed layout as the tree's own
 delay, without the on-chip variation derates, from each clock pin to every
@@ -297,14 +289,13 @@ Route run 6, extracted, slow corner, clk_core in mode_a:
 The clk_pll duty-cycle range that keeps every clk_core phase at 4.0 ns or
 more is then 47.9% to 51.7% at the switch cell's output and 48.3% to 51.8% at
 the register clock pins (both corners). The block's own pulse-width check,
-which adds the derates and which the timing views carry, asked for 48.7% to
-51.7% at the pin in release 1.1, against 48.4% to 50.7% in release 1.0.
+which adds the derates and which the timing views carry, gives the range at
+the pin.
 
-In release 2.0 the bank gates (see Power) pass the falling edge 0.03 to 0.07
-ns earlier than the rising one at the slow corner, which shortens the high
-phase at a gated register, so the range is measured again on the routed
-release. The integration notes (section Clocks) give the chip the range of
-the current release.
+The bank gates (see Power) pass the falling edge 0.03 to 0.07 ns earlier than
+the rising one at the slow corner, which shortens the high phase at a gated
+register, so the range is measured on each routed release. The integration
+notes (section Clocks) give the chip the range of the current release.
 
 Clock activity detectors
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -556,9 +547,10 @@ During an escape from an edge (next section) a word may vote *later* in place
 of its own vote.
 
 Because every fine step clears ``h``, a coarse move needs four saturated votes
-in the same direction with no fine step between them. A lane whose eye centre
-lies on a sample boundary then dithers between code 0 and 1 (or 30 and 31)
-instead of moving its select back and forth.
+in the same direction with no fine step between them. A lane without jitter
+whose eye centre lies on a sample boundary (half a code step past code 31, for
+example) gets such votes on either side of it, so its picker moves its select
+back and forth by coarse moves and never settles.
 
 Every change of the code, whether a fine step or the recentring after a
 coarse move, sets the hold-off to 5. The next vote used is then that of the
@@ -651,7 +643,12 @@ wrapped and its slip has not reached the aligner, because the data pickers
 would otherwise take the new select with the old rotation and land one bit
 off. Every lane takes the lock rotation, and the four data
 pickers are loaded with the clock picker's select and code, so that every data
-lane restarts its tracking at the clock lane's sample. Because the lane skew
+lane restarts its tracking at the clock lane's sample. A data picker's slip
+reaches the aligner one cycle after the move that makes it, so a slip flag in
+the cycle after a load belongs to a word picked at the select that the load
+replaced. The aligner takes no data lane's slip in that cycle, for its window
+or its rotation, so every data lane keeps the lock rotation (bench runs
+lock_slip_later and lock_slip_earlier). Because the lane skew
 is under half a bit, each data lane then settles on the bit that belongs to
 the same word as the clock lane.
 
@@ -660,9 +657,8 @@ ends (two edges of reset synchronizer, 512 words of wait and four matching
 words), which is 6.98 us at 74.25 MHz, when its clock picker has settled by
 then, and by the 603rd edge (8.12 us) in every case. sts_lock follows within
 three clk_pll cycles. In the bench's picker runs sts_lock rose within 586 link
-cycles of the reset at 1/16 bit of jitter. A clock lane without jitter whose eye centre
-lies on a sample boundary never settles, because its picker moves between the
-two selects by coarse moves, and so locks at the 603rd edge.
+cycles of the reset at 1/16 bit of jitter. A clock picker that never settles
+(see Loops) locks at the 603rd edge.
 
 At a settled lock the clock lane's sample lies within the peak jitter plus
 1/128 bit of its eye centre. A data lane starts at that sample and needs its
@@ -705,6 +701,9 @@ pass it on, the first of them up to one cycle after the step.
   (from ``2^(k-1) - N`` to ``2^(k-1) + N - 1``, with ``2^k`` the smallest power
   of two of at least 2N). The two end states differ in one bit, so every step,
   the wrap included, changes one bit. The entry is the state's offset modulo N.
+* The write side's fill is its state less the synchronized read state, plus
+  2N where the write pointer has wrapped and the read pointer has not, and a
+  fill of N is full.
 
 The read side pairs one link B word with each delayed link A pixel that has DE
 high, in mode_a only. A line starts with a valid pixel with DE high after a
@@ -783,12 +782,18 @@ word then waits at the head for at most D + 1 cycles.
 
 The bench's runs deskew_window_64 and deskew_window_16 take link B to both
 ends of the window and to points inside it, at every quarter-word place of
-each link's word boundary.
+each link's word boundary. The runs deskew_wrap_16 and deskew_wrap_40 start
+lines on each of the 2N pointer states, so that a line's words meet the wrap
+at every place.
 
 A link that loses lock without a reset leaves the pixels of that line
 undefined from that point. In mode_a the odd pixels then stay undefined, and
 sts_err[2] may be set, until the second line start after both links are
-locked again.
+locked again. When link A loses lock inside an active line, the merge sees DE
+fall while the pixels are not valid and ends that line twice. The line buffer
+then either reports an overrun (sts_err[3]) or holds one line more, which the
+next line event of the same frame sends as a pixel packet, also in the burst
+of a blank line.
 
 Pixel merge
 -----------
@@ -886,9 +891,15 @@ line event is taken, the burst copy takes registers 0 to 7 from the shadow
 available flag is read once for each burst, after that load. The first byte
 reaches the PPI six to ten core cycles after the line event. At the pins, with
 no burst running, the first ``ppi_req`` comes D/2 link cycles plus 0.21 to
-0.27 us after HS rises at link A's pins in mode_a, and D/2 + 22 or D/2 + 23
-link cycles after it in mode_b (the bench runs at D = 64 in both modes and at
-D = 16 in mode_a). With video
+0.27 us after HS rises at link A's pins in mode_a. In mode_b it comes D/2 +
+24, D/2 + 25 or D/2 + 26 link cycles after the rising clk_la edge of the link
+A word in which HS rises, counted to the first rising clk_la edge at
+which ``ppi_req`` is high (56, 57 or 58 at D = 64, and 32, 33 or 34 at D =
+16), or D/2 + 23 to D/2 + 25 counted to the edge that raises it. The value is
+set by the lock's word alignment and stays while the link stays locked. The
+bench's stream_b run, which counts from the word's samples at the pins to the
+change of ``ppi_req``, reads 54.00 link cycles at D = 64 and 30.00 at D = 16
+(11 bursts each, on the RTL of commit 1c63115). With video
 disabled (CTRL bit 0 low) no burst is sent, an available line is released
 without being read, and a pending commit is still loaded at each frame start,
 so a committed write can enable video again. ``ppi_clk_req`` follows the
@@ -944,7 +955,7 @@ The commit point is the cycle of the frame start's line event, a cycle after
 the line buffer signals it. It does not wait for the packetizer, whose burst
 in progress ``ppi_ready`` can hold for any time, so it comes a fixed number of
 link cycles after VS rises at link A: 44.1 to 45.7 in mode_a and 47 to 48 in
-mode_b, of which 35 are link A's delay in the deskew FIFO. The load takes the
+mode_b, of which 36 are link A's delay in the deskew FIFO. The load takes the
 main file as it is then, so a write that lands after a commit but before the
 commit point is loaded with the committed set. A write in the same core cycle
 as a load is not seen by that load. If that write is a commit, it stays
@@ -1013,13 +1024,13 @@ The status register itself leaves reset with the mode control's ready flag (see
 Mode switch), so after rst_core_n every event is judged by the mode that the
 block is in, and in mode_b sts_lock[1] stays low.
 
-Link B is idle in mode_b, so from release 1.2 its own events set no flag
+Link B is idle in mode_b, so its own events set no flag
 there. These are the aligner's loss of lock and lane range events (sts_err[1])
 and a write that finds the deskew FIFO full (the write-side part of
 sts_err[2]). Their edge detectors mask them with the clk_pll mode register of
 the mode control, the same bit that holds sts_lock[1] low in mode_b. Link A,
 the deskew read side, configuration, line buffer and packet events are
-counted in both modes. Release 1.1 recorded link B's events in mode_b too.
+counted in both modes.
 
 Window at a switch
 ~~~~~~~~~~~~~~~~~~
@@ -1100,8 +1111,7 @@ no flag, which the bench's clock_stop run checks in each direction. In that orde
 ``mode_sel`` change, in link A's vertical blanking. An rst_core_n pulse in
 mode_b is no switch, because the link A side and the status keep mode_b across
 it (see Mode switch), and the bench runs core_reset_b and core_reset_b_link_b
-check that it sets no flag. Three cases remain that release 1.2 does not
-change:
+check that it sets no flag. Three cases still set a flag:
 
 * A link B that carries the mode_a video while the block is still in mode_b
   makes line events that a mode_b line cannot take, and sts_err[3] is set.
@@ -1144,8 +1154,8 @@ the first stage of a synchronizer.
 In shift mode the SRAMs are disabled, so the 288 read data flops capture an
 unknown value in a capture cycle and must be masked by pattern generation.
 The hub's flops keep in test the values they had when test_mode rose, because
-test_mode holds their resets off. The mode register gates sts_lock[1] and,
-from release 1.2, link B's error terms, so test entry starts from a functional
+test_mode holds their resets off. The mode register gates sts_lock[1] and
+link B's error terms, so test entry starts from a functional
 reset with mode_sel low (integration notes, section Test and scan), and
 pattern generation takes the mode register as 0.
 The register banks' clock gates (see Power) use ``sg13g2_slgcp_1`` with
@@ -1169,8 +1179,8 @@ because the hub is not scanned.
 scan_en distribution
 ~~~~~~~~~~~~~~~~~~~~
 
-scan_en drives 8,221 test enables: the SE pins of the 7,730 scan flops and
-four head flops, and the SCE pins of the 487 bank gates. It reaches them through a buffer tree that the flow builds in a stage of its own,
+scan_en drives 8,349 test enables: the SE pins of the 7,732 scan flops and
+four head flops, and the SCE pins of the 613 bank gates. It reaches them through a buffer tree that the flow builds in a stage of its own,
 after the clock trees and before the repairs that follow them. Until then the
 net behind the port buffer stays unbuffered, and every repair leaves the built
 tree alone. A repair may only pad a hold miss in front of a single test
@@ -1215,14 +1225,14 @@ The tree is built bottom-up:
      - a driver whose net is slower than 0.12 ns at typical at a test enable,
        or 0.7 ns at an upper level, takes the next size
 
-8,221 sinks at eight a leaf need at least 1,028 leaves, and the span limit
-adds a few more (1,046 in release 2.3). One root over the fourth level's
+8,349 sinks at eight a leaf need at least 1,044 leaves, and the span limit
+adds a few more (1,059 on the release layout). One root over the fourth level's
 buffers would span the die, and its net reached the farthest at 1.06 ns at
 typical, so the fifth level is split at 1,100 um and six levels of buffers
 end in the root. A test enable then sits seven cells from the pin with the
 port buffer, the most that the plan allows (design review, Review of release
 2.2, E1), so a delay cell would
-break that bound; release 2.3 needed none. The 0.15 ns clock-pin target at typical holds at every test enable. It
+break that bound; the release layout needs none. The 0.15 ns clock-pin target at typical holds at every test enable. It
 cannot hold on the upper levels, whose nets run up to about a millimetre on
 the default rule, at about 2 kohm and 0.17 pF a millimetre. Their aim is the
 flow's 0.8 ns slew bound at slow. The tree's routes take the default rule.
@@ -1375,10 +1385,10 @@ Power
 
 The block must take 55.0 mW or less on the bench's workload_a run in mode_a,
 as sign-off's power check computes it at the typical corner from the final
-netlist, its extracted parasitics and the activity of that run. Release 1.2
-took 65.1 mW, of which 25.9 mW went into register clock pins that load at no
-or few edges (run record power_01). Release 2.0 therefore gates the clocks
-of the two banks that cost most and load least.
+netlist, its extracted parasitics and the activity of that run. Without
+clock gates the block took 65.1 mW, of which 25.9 mW went into register clock
+pins that load at no or few edges (run record power_01), so the banks that
+cost most and load least have gated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -1435,7 +1445,7 @@ merge's word hold their last pixel through blanking instead of loading, and
 nothing reads them there, so the block's outputs are the same as with
 free-running registers.
 The register file's gates are also open while its reset is asserted, so that every register sees clock
-edges during reset as the ungated ones do (review of release 2.0). The
+edges during reset as the ungated ones do. The
 commit flag and every other bank stay ungated: the packetizer's word slots
 and byte ring would save about 2.6 mW more (power_01), which the target does
 not need.
@@ -1456,22 +1466,18 @@ sampled while the clock is low. The capture mode times ``scan_en`` into the
 gates' test enables and the flops' SE pins, and the enables with ``scan_en``
 low (see Scan).
 
-The budgets below split the target by unit, from power_01's figures for
-release 1.2 less the savings that it estimates for the gated banks. The
-first split gave the deskew 8.0 mW and the clock tree 16.5 mW. The first
-routed layout that passed every other check (run try4 in run record
-gating_01) took 10.3 mW in the deskew and 14.2 mW in the clock tree, because
-the FIFO's registers now take the write bus on their D pins directly and
-their master latches follow it while the gate holds the clock low (1.52 uW
-for each register, against 2.17 uW with its hold mux and clock in release
-1.2), which power_01 left out. The deskew and the clock tree were split
-again from that run, and the total stays at 55.0 mW.
+The budgets below split the target by unit, from the ungated block's figures
+(power_01) less the savings estimated for the gated banks, with the deskew
+and the clock tree split again from the first gated layout (run record
+gating_01). A gated FIFO register takes the write bus on its D pin directly,
+and its master latch follows the bus while the gate holds the clock low
+(1.52 uW a register), which the estimate left out.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - release 1.2 (mW)
+     - ungated (mW)
      - budget (mW)
    * - clock tree and hub delay chains
      - 19.1
@@ -1501,8 +1507,8 @@ again from that run, and the total stays at 55.0 mW.
      - 65.1
      - 55.0
 
-In mode_b the same analysis on the bench's stream_b run gave 52.7 mW for
-release 1.2. It has no target. The bench's workload has DE high less often
+In mode_b the same analysis on the bench's stream_b run gives 32.92 mW on the
+release build. It has no target. The bench's workload has DE high less often
 than a real frame, so both figures understate the SRAM and data power of a
 1080p60 or 720p60 stream.
 
@@ -1516,15 +1522,16 @@ cells, and an entry costs about 129 cells in practice, so the planned 30,000
 cannot be reached inside the accepted depths. ``DESKEW_DEPTH`` is therefore 64,
 the nearest accepted value, which covers link skew of 32 pixels either way and
 gave 27,725 logic cells (25,468 without buffers) with nine macros. This count
-replaces the planned 30,000 as the block's size. With the changes since the
-RTL freeze the block has 27,958 cells after synthesis (25,675 without buffers
-and ties, route run 6), and the layout adds 1,079 spare and tie cells (see
-Spare cells). Nothing was added to reach a size. Sign-off holds the block under a ceiling of 60,000 cells, twice the planned
-size, because synthesis settings alone can move the count by half. Release 2.0's
-clock gates replace about 3,200 hold muxes, so its netlist has 20,458 cells after
-synthesis (19,511 logic cells) with 466 gates, and its outline is derived again
-from that netlist: 2313.12 x 1735.02 um. Later netlists keep that outline
-(see Floorplan).
+replaces the planned 30,000 as the block's size. The clock gates (see Power)
+replace about 3,200 hold muxes, and the outline is derived from the first
+gated netlist (20,458 cells after synthesis, 466 gates): 2313.12 x 1735.02
+um, which later netlists keep (see Floorplan). The current netlist has 21,399
+cells after synthesis by sign-off's count (20,384 without buffers and ties), and the layout has
+33,795 placed cells with the trees, repair, spare and tie cells (``make
+census`` on the release build).
+Nothing was added to reach a size. Sign-off holds the block under a ceiling
+of 60,000 cells, twice the planned size, because synthesis settings alone can
+move the count by half.
 
 Floorplan
 ---------
@@ -1557,7 +1564,8 @@ from there, so the pin is a Metal4 shape whose top edge lies on the keep-out's
 south side, 10 um east of its south-west corner. The PLL's output comes
 straight down to it on Metal4 inside the keep-out, with no chip wire along the
 block's edge, and the pin is about 1,170 um from the hub along the routes,
-against 1,320 um from the lower end of the PPI run where release 1.0 had it.
+against 1,320 um from the lower end of the PPI run, the other place
+considered for it.
 We took the south side rather than the east edge at the keep-out's corner
 because the router, the sign-off layout checks and the LEF abstract all take a
 pin there, and the south side is the side that faces the hub. The router reads
@@ -1649,3 +1657,14 @@ Changes since the freeze, each with its reason:
    * - clock gates on the RGB bits of each link aligner's pixel (see Power)
      - sign-off's power by unit on the layout of commit f7cd277 put the link
        receivers at 8.630 mW against their budget of 8.6
+   * - the deskew FIFO's write side counts its fill round the 2N pointer
+       states (see Deskew FIFO)
+     - at DESKEW_DEPTH 16 the binary difference over all 2^k states read a
+       fill of 2 as full after the write pointer's wrap and dropped link B's
+       words. The bench runs deskew_wrap_16 and deskew_wrap_40 fail on release
+       2.3's RTL
+   * - the aligner takes no data lane's slip in the cycle after a load (see
+       Aligner)
+     - a data lane's slip in flight at a lock stepped its loaded rotation, so
+       the link's pixels were wrong until the next lock. The bench runs
+       lock_slip_later and lock_slip_earlier fail on release 2.3's RTL

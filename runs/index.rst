@@ -277,3 +277,19 @@ Runs
      - as release_2_3b
      - as release_2_3b
      - as release_2_3b
+   * - release_2_4
+     - new synthesis and layout of the RTL with two mends (deskew fill at the pointers' wrap, data-lane slip at a lock); the first layout (3089033) missed sign-off's clock-pin slew (151.78 ps at a merge word register) and the own checks' leaf-net span and clk_core insertion (2.701 ns); bc3c648 (split gates' leaf buffers at their parts) padded every tree to 3.34 ns; 6aa92e3 (branch buffer) passed; the release run on 5d32378, whose layout equals 6aa92e3's: SIGNOFF PASS (29 checks) and 13 passed, 0 failed; 47.22 mW; duty range 48.57% to 50.95%
+     - 0.764 / 0.303 / 1.176, capture 1.176, at sign-off
+     - 0
+     - 0.100 (fast, every mode)
+     - 2,762 gcell edges over the adjusted capacity at the end of global routing
+     - 0 (router and the kit's deck)
+     - cell area 818,521 (sign-off)
+   * - repeat_03
+     - release 2.4's layout (commit 6aa92e3) built again from an empty folder on 4 of 15 cores at 8 threads (make repeat-build) in 474 s: final DEF, netlist and GDS equal to the build's
+     - as release_2_4
+     - as release_2_4
+     - as release_2_4
+     - as release_2_4
+     - as release_2_4
+     - as release_2_4
