@@ -136,8 +136,8 @@ Error flags
 A stopped link clock sets no sts_err[0] or sts_err[1], because its aligner no
 longer runs. Its lock bit falls instead. In mode_a a stopped or reset link B
 sets sts_err[2], because the deskew read side finds no link B line. When link
-B's clock stops or starts again inside an active line, the odd pixels of that
-line are undefined, because link B's words after the restart start a line of
+B's clock stops or starts again inside an active line in mode_a, the odd
+pixels of that line are undefined, because link B's words after the restart start a line of
 their own in the deskew FIFO.
 Every flag stays set until rst_core_n. Link B's own events (its loss of lock,
 its lane range and a full FIFO at its write) set no flag while the block is

@@ -53,10 +53,12 @@ The figures come from the runs named in
   release build's.
 - `make drc-extra` on 6aa92e3's build, whose GDS equals the release GDS: the
   kit's extra DRC rules, no marker, 1,468 s.
-- The landing checks (`.ci/run`) on a clean clone of commit @@CICOMMIT@@
-  with an empty HOME: @@CILINE@@.
-- The commits after b722390 change documents and run records, not the
-  flow, the tests or the layout.
+- The landing checks (`.ci/run`) on a clean clone of commit 438ecd4 with an
+  empty HOME: `8 passed, 0 failed` in 11 min 41 s.
+- The commits after b722390 change documents, run records, the power
+  breakdown and census scripts and one comment in flow/clock_tree.tcl (commit
+  952ec82), not the tests or the layout: `make all` on 952ec82 in an empty
+  folder rebuilt the release layout (final DEF, netlist and GDS equal).
 
 The folder eco/ keeps the scripts and patches of earlier layout changes that
 this layout does not need: release 1.2's metal-only change, which runs at
