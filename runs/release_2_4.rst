@@ -290,6 +290,16 @@ holds a marker::
 
   PASS  drc          3 of 3 items passed, 1468 s
 
+``make all`` on commit 952ec82, which changes one comment in
+flow/clock_tree.tcl, rebuilt the release layout in an empty folder, and
+``scripts/compare_builds.py`` found its final DEF, netlist and GDS equal to
+the release build's.
+
+The landing checks (``.ci/run``) passed on a clean clone of commit 438ecd4
+with an empty HOME in 701 s::
+
+  8 passed, 0 failed
+
 Misses and not run
 ------------------
 
